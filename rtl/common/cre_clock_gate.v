@@ -1,0 +1,19 @@
+// ============================================================================
+// cre_clock_gate.v : integrated clock gate wrapper
+// ============================================================================
+
+module cre_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,23 @@
+// ============================================================================
+// cre_sram_256x64.v : single-port 256x64 SRAM wrapper
+// ============================================================================
+
+module cre_sram_256x64 (
+    input         clk,
+    input         ce,
+    input         we,
+    input  [7:0]  addr,
+    input  [63:0] wdata,
+    output [63:0] rdata
+);
+
+    fakeram_256x64 u_macro (
+        .rd_out  (rdata),
+        .addr_in (addr),
+        .we_in   (we),
+        .wd_in   (wdata),
+        .clk     (clk),
+        .ce_in   (ce)
+    );
+
+endmodule
