@@ -58,7 +58,8 @@ Port                       Dir   Width   Description
 
 Ingress and egress ports are synchronous to ``clk``. APB ports and
 ``interrupt`` are synchronous to ``pclk``. ``scan_in`` and ``scan_out`` are
-timed to ``clk`` in scan shift mode and are held low in functional mode.
+used in scan shift mode only, each chain on the clock of its flip-flops. In
+functional mode ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
 2. Ingress links
 ================
@@ -326,7 +327,8 @@ flight is lost, and APB accesses complete with an error (6.1). After it is
 released, the block clears every arrival count in 128 cycles, with
 ``ingress{k}_ready`` low, and then sets ``STATUS.READY`` and opens the
 ingress links. Headers and bitmaps are kept. Every group restarts at round 0
-with the epoch of its header, enabled or not as its header says.
+with the epoch of its header and no recorded completion, enabled or not as
+its header says.
 
 7.2 APB reset
 -------------
@@ -371,4 +373,6 @@ class, and each port has a credit counter for each class, returned by
 ``egress{k}_credit_class``. Copy lanes and egress links grant class 1 except
 at every eighth grant, which goes to class 0 when class 0 has a copy
 waiting, so that under a sustained load of both classes the copy rates are
-seven to one. Four of each bank's 16 job entries are kept for class 1.
+seven to one. Each bank's round picker follows the same rule between the
+ready groups of the two classes. Four of each bank's 16 job entries are kept
+for class 1.

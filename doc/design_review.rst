@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the architecture and their fixes
+.. ===========================================================================
+
+=====================================
+Design review
+=====================================
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it step by step. Rows R1 to R12 are
+the faults found then. Rows S1 to S6 were found when the changed
+architecture was worked through again in the same way. Each row gives the
+failing case, its severity, the fix or the reason for none, and the
+testbench run or check that is to cover it. Run names are those of the
+testbench. The final drop's own runs come later, and the table says so where
+one is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Every group in bank 0, with full bitmaps. A credit returns 4 cycles
+       after its copy left, so a lane with 2 credits sends two copies in
+       every four cycles, half the required rate.
+     - serious
+     - Lane buffer entries and credits to cover the loop (4, later 5 per
+       bank and lane, see S6).
+     - onebank: at least 0.98 copies queued per lane and cycle.
+   * - R2
+     - Final drop. A normal copy that ends group A's job waits on lane 0
+       for a full normal queue half. A priority copy behind it is accepted
+       first and pops A's tag, so A advances with a copy outstanding. A
+       normal copy at the head of the lane also blocks the priority copies
+       behind it.
+     - serious
+     - A copy queue and a tag FIFO per lane and class, accepts in order per
+       lane and class, buffer entries kept per class, and a lane emitter
+       that grants as the arbiter does.
+     - Final-drop bench, not written yet: one port's normal half held full
+       with priority traffic on its lane, an assertion that no round
+       advances early, and the sustained rates of seven to one within 2%.
+   * - R3
+     - Groups of two and three rounds, both in round 1 with a job in
+       flight, hold the same scheduler state, and the header SRAM is busy
+       in every cycle. One of them releases early or never.
+     - serious
+     - Round count and class held per group in the scheduler, loaded from
+       the header with each completion event and header write. The release
+       is marked at the pick.
+     - rounds: groups of 1, 2, 3 and 8 rounds over three epochs, with the
+       round, release and epoch of every copy checked.
+   * - R4
+     - A stream of descriptors with one copy per lane holds a job entry for
+       about 12 cycles, so 8 entries carry 0.67 descriptors per cycle.
+       Allocating after B0 loses descriptors already in B1 to B3.
+     - serious
+     - 16 job entries. A barrier job takes its entry at the pick, which
+       waits for one. A descriptor reserves its entry as it leaves B0 and
+       frees it at its last emission.
+     - multicast: intake of at least 0.98 descriptors per cycle in one bank,
+       an assertion on job table overflow, and notifications of other
+       groups still counted.
+   * - R5
+     - A starved port fills bank 1's job table and stalls its input. A
+       table write behind the stall holds ``pready`` low, so no register
+       can be read and ``presetn`` alone has no finite minimum length. A
+       bitmap rewritten between completion and issue lands before or after
+       the issue depending on credit timing.
+     - serious
+     - A table channel with its own ready, served ahead of traffic and
+       completing within 64 cycles. A sequence bit in the register bridge,
+       whose core side either reset clears. Software disables a group and
+       waits for it to be idle before rewriting it, and the bitmap is read
+       at the issue.
+     - starve: table reads and writes complete within the bound while bank
+       1 is stalled. reset_apb: ``presetn`` alone in mid-access, then an
+       access in the first cycle after it returns its own data.
+   * - R6
+     - ``rst_n`` falls just before an edge while ``ingress0_ready`` is
+       high. The register still shows ready and the word is lost. A gated
+       idle unit sees no clock edge during reset and its valid stays
+       unknown.
+     - serious
+     - Ready outputs forced low by the asynchronously asserted reset, and
+       every clock gate enabled during reset.
+     - reset_core and reset_apb: resets at random phases under
+       back-to-back traffic, no handshake during reset, scoreboard
+       complete. Four-state simulation of each reset alone at its minimum
+       length, with an access in the first cycle after.
+   * - R7
+     - With a registered ready on both sides the ready loop holds four
+       registers, so a two-entry skid buffer drops notifications when the
+       bank stalls.
+     - serious
+     - Bank input FIFO of 4 entries.
+     - stall: one notification per cycle with table access and job-full
+       stalls, none lost.
+   * - R8
+     - The final drop's flip-flop count is only an estimate when the pins
+       freeze, and the lane buffer depth alone moves it by about 14 chains.
+     - serious
+     - The final drop's RTL is written under its define before the pins
+       freeze. Chains are counted from the larger count of both revisions
+       with 20% spare, and flip-flops spread evenly.
+     - Synthesis of both revisions with the same scan pins. The scan check
+       (at most 300 flip-flops, one clock and one level per chain) and the
+       scan shift simulation through every chain.
+   * - R9
+     - Per-class lane buffers added only in the final drop take about
+       2,100 um2, but the step from 51% to 57% leaves less than 1,500 um2
+       in the replication.
+     - serious
+     - Per-class storage built into the base as a shared pool. The final
+       drop's increments budgeted at 4 points in a bank and 6 in the
+       replication.
+     - Synthesis of both revisions before RTL freeze, with the area
+       difference within the budget. Sign-off utilization at most 63% and
+       57% in the frozen outlines.
+   * - R10
+     - Every macro pin lies on M4 at one vertical side. With the pin sides
+       facing the logic from the west and east edges, a bank 135 um tall
+       holds only 6 of its 11 macros.
+     - moderate
+     - Columns of three bitmap SRAMs on the west and east edges with pins
+       facing inward, and a row of the header, two bitmap and both flags
+       SRAMs along the outer edge with 5 um free beside each pin side.
+     - Floorplan of all 11 macros with clean placement and macro checks,
+       and the floorplan check of orientation and free bands.
+   * - R11
+     - At ``L = 4`` a lane serves 16 ports, which a 3-bit port field cannot
+       name.
+     - moderate
+     - Port field of ``log2(64 / L)`` bits.
+     - random (seeds 1 and 2) with the testbench built at ``L = 4`` and
+       ``L = 2`` and bitmaps over all 64 ports: every copy reaches its own
+       link and port.
+   * - R12
+     - Four saturated links with uniform groups through an input-queued
+       4x4 distributor give about 0.66 words per bank and cycle. A port
+       that returns no credits stops its lane.
+     - moderate
+     - A two-entry queue per link and bank in the distributor. The starved
+       port is a stated limit of the specification.
+     - workload: intake of at least 0.95 per bank and cycle. starve: ports
+       on other lanes keep their rate until a bank's job table fills.
+   * - S1
+     - A multicast job frees its entry at its last emission, and a barrier
+       job takes the entry before the multicast copy is accepted. The late
+       accept is charged to the barrier job, which then finishes with a copy
+       outstanding.
+     - serious
+     - A barrier bit in each job tag. Accepts of multicast copies charge no
+       job.
+     - reconfig
+   * - S2
+     - A notification of the next epoch arrives before the release of the
+       current one is accepted, while the group still counts the current
+       epoch. Its outcome was not defined, and dropping it would leave the
+       next barrier one arrival short.
+     - serious
+     - Arrivals counted whatever their epoch within ``E`` to ``E + 1``, and
+       up to two recorded completions per round.
+     - reconfig, rounds
+   * - S3
+     - A bitmap table access and the picker's bitmap read fall in the same
+       cycle on the single-port bitmap SRAM.
+     - serious
+     - The table access stalls the picker's bitmap read for that cycle.
+     - multicast
+   * - S4
+     - A group disabled in the middle of a barrier and enabled again keeps
+       its old counts and completes early.
+     - serious
+     - The header write that enables a group clears its counts, round and
+       recorded completions and loads its epoch.
+     - reconfig
+   * - S5
+     - Final drop. Normal-class jobs blocked by a starved port fill the
+       shared job table and stop the priority class.
+     - serious
+     - 4 of the 16 job entries kept for class 1, and the starved-port limit
+       of the specification corrected.
+     - Final-drop run, not built yet (final-drop bench, not written yet).
+   * - S6
+     - With one of 4 buffer entries kept for each class, a class holds at
+       most 3 credits, which covers three quarters of the 4-cycle loop. One
+       bank alone then fills three quarters of a lane.
+     - serious
+     - 5 buffer entries per bank and lane, at most 4 per class, built in
+       both revisions.
+     - onebank, and the final-drop sustained run (final-drop bench, not
+       written yet).
