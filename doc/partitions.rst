@@ -43,13 +43,17 @@ Port                    Dir   Width       Description
 1.1 Input channels
 ------------------
 
-At most one of ``notify_valid[1:0]`` is high in a cycle. A word moves on a
-channel when its valid and ready are both high. Both readies are registered
-outputs, and both are forced low while ``rst_n`` is low. The traffic channel
-feeds a four-entry input FIFO, whose ready accounts for the four-cycle loop
-through the registers on both sides. The table channel has a one-entry
-holding register and is served ahead of traffic, so a table access never
-waits behind stalled traffic.
+At most one of ``notify_valid[1:0]`` is high in a cycle. Because both
+sides are registered, each ready works as a credit and not as a handshake.
+The top raises a channel's valid in cycle ``c`` only if that channel's ready,
+as the bank drove it, was high in cycle ``c - 2``. The bank takes every word
+whose valid is high, whatever its ready shows in that cycle. The traffic
+channel feeds a four-entry input FIFO, and its ready is high only while the
+FIFO's fill plus every word that a high ready of the last two cycles can still
+bring stays below four. The table channel has a one-entry holding register
+and is served ahead of traffic, so a table access never waits behind stalled
+traffic. Both readies are registered outputs, forced low while ``rst_n`` is
+low.
 
 Traffic word (``notify_valid[0]``):
 
