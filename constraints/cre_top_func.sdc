@@ -1,0 +1,104 @@
+# ============================================================================
+# cre_top_func.sdc : top level constraints, functional mode
+# ============================================================================
+
+set_cmd_units -time ps -capacitance fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 800   [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 24  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold  8   [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Core clock interfaces
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# ingress links
+set_input_delay  {*}$core_clock -max 400 [get_ports {ingress?_valid ingress?_data*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {ingress?_valid ingress?_data*}]
+set_output_delay {*}$core_clock -max 440 [get_ports ingress?_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports ingress?_ready]
+
+# egress links
+set_output_delay {*}$core_clock -max 440 [get_ports {egress?_valid egress?_data*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {egress?_valid egress?_data*}]
+set_input_delay  {*}$core_clock -max 360 [get_ports egress?_credit_*]
+set_input_delay  {*}$core_clock -min 0   [get_ports egress?_credit_*]
+
+# test ports, held in this mode
+set_input_delay  {*}$core_clock -max 400 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# APB clock interfaces
+# ----------------------------------------------------------------------------
+
+set apb_clock [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_clock -max 4000 [get_ports {psel penable pwrite paddr* pwdata*}]
+set_input_delay  {*}$apb_clock -min 0    [get_ports {psel penable pwrite paddr* pwdata*}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {prdata* pready pslverr interrupt}]
+set_output_delay {*}$apb_clock -min 0    [get_ports {prdata* pready pslverr interrupt}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously and reach only the reset
+# synchronizers. Their paths are bounded to one core cycle so that every
+# synchronizer of a reset sees its edge in the same cycle.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# No hold check on the resets, whose release the synchronizers retime
+set_false_path -hold -from [get_ports {rst_n presetn}]
+# pready falls with presetn at the port, and the APB side samples it on pclk,
+# so that path is bounded to one pclk cycle in place of one core cycle.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]
+
+# ----------------------------------------------------------------------------
+# Register bridge crossings
+# ----------------------------------------------------------------------------
+
+# pclk and clk are asynchronous. Requests and acknowledges cross through
+# two-flop synchronizers, and the address, data and response words are held
+# until the handshake ends, so only the skew between bits matters. It is
+# bounded to one core cycle, below the two cycles of the synchronizers.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Core to APB side of the same crossings, with the same bound
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check from the APB side across the crossing
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check from the core side across the crossing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,27 @@
+# Limits of the bank partition (placed four times)
+kind = "block"
+kit = "asap7"
+cells = 94000
+
+[limits]
+ir_drop_pct = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.024]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_128x64 = 4.0

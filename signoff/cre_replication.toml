@@ -1,0 +1,81 @@
+# ============================================================================
+# cre_replication.toml : sign-off configuration of the replication partition
+# ============================================================================
+
+include = "signoff/cre_replication.limits.toml"
+design = "designs/cre_replication.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/synth/cre_replication/$revision/netlist.v"
+def   = "build/pnr/cre_replication/$revision/final.def"
+gds   = "build/pnr/cre_replication/$revision/cre_replication.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_replication_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_replication_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The egress links leave the block from this partition's registers: the
+# block's budgets (440 ps out, 360 ps in) plus 40 ps of route across the east
+# margin.
+[[timing.port]]
+name     = ["egress*_credit*"]
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["egress*_valid", "egress*_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.48]
+
+# Every other port is registered on both sides. Of the 776 ps left after
+# uncertainty, the far partition keeps 296 ps and the top's route 184 ps
+# (350 um at most, about 150 ps with repeaters), so each port gets 480 ps.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in layout; the RTL ties scan_out low and leaves scan_in unread"

@@ -1,0 +1,114 @@
+# ============================================================================
+# cre_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/cre_top.limits.toml"
+design = "design.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/synth/cre_top/$revision/netlist.v"
+def   = "build/pnr/cre_top/$revision/final.def"
+gds   = "build/pnr/cre_top/$revision/cre_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "cre_bank"
+lef  = "build/pnr/cre_bank/$revision/cre_bank.lef"
+gds  = "build/pnr/cre_bank/$revision/cre_bank.gds"
+lib  = { slow = "build/pnr/cre_bank/$revision/cre_bank_slow.lib", typical = "build/pnr/cre_bank/$revision/cre_bank_typical.lib", fast = "build/pnr/cre_bank/$revision/cre_bank_fast.lib" }
+
+[[macro]]
+name = "cre_replication"
+lef  = "build/pnr/cre_replication/$revision/cre_replication.lef"
+gds  = "build/pnr/cre_replication/$revision/cre_replication.gds"
+lib  = { slow = "build/pnr/cre_replication/$revision/cre_replication_slow.lib", typical = "build/pnr/cre_replication/$revision/cre_replication_typical.lib", fast = "build/pnr/cre_replication/$revision/cre_replication_fast.lib" }
+
+[power]
+macro_mw.fakeram_256x64     = 3.0
+macro_mw.fakeregfile_128x64 = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in layout; the RTL ties the top's scan_out bits low and leaves its scan_in bits unread"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin: asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset pin: asserted asynchronously, released through the APB and bridge reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Register bridge
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_toggle*"]
+reason = "request toggle of the APB side, synchronized into clk by u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack_toggle*"]
+reason = "acknowledge toggle of the core side, synchronized into pclk by u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stable*"]
+reason = "core reset state, synchronized into pclk by u_running_sync so that accesses during a core reset end with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.interrupt_level*"]
+reason = "interrupt level of the core registers, synchronized into pclk by u_interrupt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.address_hold*", "u_apb.wdata_hold*", "u_apb.write_hold*"]
+reason = "address, data and direction held by the APB side until the acknowledge; read in clk only after the request toggle has passed u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.result_data*", "u_bridge.result_error*"]
+reason = "response held by the core side from before the acknowledge toggle; read in pclk only after it has passed u_ack_sync"
