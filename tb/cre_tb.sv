@@ -1,0 +1,2661 @@
+// ============================================================================
+// cre_tb.sv : self-checking top-level testbench of the block
+// ============================================================================
+
+`timescale 1ns/1ps
+`include "cre_defines.vh"
+
+module cre_tb;
+
+  import cre_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Build options and register map
+  // --------------------------------------------------------------------------
+  localparam int LANES = `CRE_COPY_LANES;
+  localparam int SCAN  = `CRE_TOP_CHAINS + 4 * `CRE_BANK_CHAINS + `CRE_REPL_CHAINS;
+`ifdef CRE_FINAL_DROP
+  localparam bit FINAL = 1'b1;
+`else
+  localparam bit FINAL = 1'b0;
+`endif
+
+  localparam bit [11:0] A_ID          = 12'h000;
+  localparam bit [11:0] A_STATUS      = 12'h004;
+  localparam bit [11:0] A_INT_STATUS  = 12'h008;
+  localparam bit [11:0] A_INT_ENABLE  = 12'h00C;
+  localparam bit [11:0] A_CREDIT_INIT = 12'h010;
+  localparam bit [11:0] A_TABLE_ADDR  = 12'h020;
+  localparam bit [11:0] A_TABLE_LO    = 12'h024;
+  localparam bit [11:0] A_TABLE_HI    = 12'h028;
+  localparam bit [11:0] A_TABLE_CMD   = 12'h02C;
+  localparam bit [11:0] A_NOTIFY      = 12'h040;
+  localparam bit [11:0] A_DROP        = 12'h050;
+  localparam bit [11:0] A_SENT        = 12'h060;
+
+  localparam real PCLK_NS   = 10.04;
+  localparam real RESET_NS  = 40.0;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  real  period_ns;
+  logic clk;
+  logic pclk;
+
+  initial begin
+    period_ns = 0.8;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The pclk period is no multiple of the core period, so the phase between
+  // the two clocks sweeps through a whole core cycle every 20 APB cycles.
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+  logic            rst_n;
+  logic            presetn;
+  logic [3:0]      in_valid;
+  logic [95:0]     in_data [4];
+  wire  [3:0]      in_ready;
+  wire  [7:0]      eg_valid;
+  wire  [79:0]     eg_data [8];
+  logic [7:0]      cr_valid;
+  logic [2:0]      cr_port [8];
+  logic [7:0]      cr_class;
+  logic            psel;
+  logic            penable;
+  logic            pwrite;
+  logic [11:0]     paddr;
+  logic [31:0]     pwdata;
+  wire  [31:0]     prdata;
+  wire             pready;
+  wire             pslverr;
+  wire             interrupt;
+  wire  [SCAN-1:0] scan_out;
+
+  cre_top dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .ingress0_valid        (in_valid[0]),
+    .ingress0_ready        (in_ready[0]),
+    .ingress0_data         (in_data[0]),
+    .ingress1_valid        (in_valid[1]),
+    .ingress1_ready        (in_ready[1]),
+    .ingress1_data         (in_data[1]),
+    .ingress2_valid        (in_valid[2]),
+    .ingress2_ready        (in_ready[2]),
+    .ingress2_data         (in_data[2]),
+    .ingress3_valid        (in_valid[3]),
+    .ingress3_ready        (in_ready[3]),
+    .ingress3_data         (in_data[3]),
+    .egress0_valid         (eg_valid[0]),
+    .egress0_data          (eg_data[0]),
+    .egress0_credit_valid  (cr_valid[0]),
+    .egress0_credit_port   (cr_port[0]),
+    .egress0_credit_class  (cr_class[0]),
+    .egress1_valid         (eg_valid[1]),
+    .egress1_data          (eg_data[1]),
+    .egress1_credit_valid  (cr_valid[1]),
+    .egress1_credit_port   (cr_port[1]),
+    .egress1_credit_class  (cr_class[1]),
+    .egress2_valid         (eg_valid[2]),
+    .egress2_data          (eg_data[2]),
+    .egress2_credit_valid  (cr_valid[2]),
+    .egress2_credit_port   (cr_port[2]),
+    .egress2_credit_class  (cr_class[2]),
+    .egress3_valid         (eg_valid[3]),
+    .egress3_data          (eg_data[3]),
+    .egress3_credit_valid  (cr_valid[3]),
+    .egress3_credit_port   (cr_port[3]),
+    .egress3_credit_class  (cr_class[3]),
+    .egress4_valid         (eg_valid[4]),
+    .egress4_data          (eg_data[4]),
+    .egress4_credit_valid  (cr_valid[4]),
+    .egress4_credit_port   (cr_port[4]),
+    .egress4_credit_class  (cr_class[4]),
+    .egress5_valid         (eg_valid[5]),
+    .egress5_data          (eg_data[5]),
+    .egress5_credit_valid  (cr_valid[5]),
+    .egress5_credit_port   (cr_port[5]),
+    .egress5_credit_class  (cr_class[5]),
+    .egress6_valid         (eg_valid[6]),
+    .egress6_data          (eg_data[6]),
+    .egress6_credit_valid  (cr_valid[6]),
+    .egress6_credit_port   (cr_port[6]),
+    .egress6_credit_class  (cr_class[6]),
+    .egress7_valid         (eg_valid[7]),
+    .egress7_data          (eg_data[7]),
+    .egress7_credit_valid  (cr_valid[7]),
+    .egress7_credit_port   (cr_port[7]),
+    .egress7_credit_class  (cr_class[7]),
+    .pclk                  (pclk),
+    .presetn               (presetn),
+    .psel                  (psel),
+    .penable               (penable),
+    .pwrite                (pwrite),
+    .paddr                 (paddr),
+    .pwdata                (pwdata),
+    .prdata                (prdata),
+    .pready                (pready),
+    .pslverr               (pslverr),
+    .interrupt             (interrupt),
+    .scan_en               (1'b0),
+    .test_mode             (1'b0),
+    .scan_in               ({SCAN{1'b0}}),
+    .scan_out              (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+  string           test_name;
+  int              seed;
+  int              errors;
+  longint          cycle;
+  longint          cycle_limit;
+  bit              judge;
+  cre_model        model;
+  cre_model        plan;
+  longint unsigned rng_state;
+  bit [31:0]   table_cache_addr;
+  bit [31:0]   table_cache_lo;
+  bit [31:0]   table_cache_hi;
+  bit          table_cache_valid;
+
+  function automatic int unsigned rnd(int unsigned n);
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return (n == 0) ? 0 : int'(rng_state % longint'(n));
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return rnd(100) < percent;
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40)
+      $display("%0t ns cycle %0d MISMATCH %s", $realtime, cycle, msg);
+  endfunction
+
+  task automatic finish_fail(string msg);
+    errors++;
+    $display("%0t ns cycle %0d MISMATCH %s", $realtime, cycle, msg);
+    $display("BENCH FAIL");
+    $error("%s: %0d mismatches", test_name, errors);
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ingress links
+  // --------------------------------------------------------------------------
+  bit [95:0]   link_queue [4][$];
+  bit          link_completing [4][$];
+  bit          driven_completing [4];
+  int          queued_words [1024];
+  int          queued_notify [1024][4];
+  int          queued_completing [1024][4];
+  longint      link_transfers [4];
+  longint      bank_transfers [4];
+  longint      link_stalls [4];
+  longint      link_idle [4];
+  int          link_gap_pct;
+  longint      last_transfer_cycle;
+  longint      last_egress_cycle;
+
+  // --------------------------------------------------------------------------
+  // Egress ports and credits
+  // --------------------------------------------------------------------------
+  int          credit_base [64][2];
+  int          credits_sent [64][2];
+  int          credits_returned [64][2];
+  int          credits_owed [64][2];
+  longint      link_sent [8];
+  longint      port_sent [64];
+  int          credit_pointer [8];
+  bit [63:0]   starved;
+  int          credit_skip_pct;
+  int          slow_port;
+  int          slow_gap;
+  longint      slow_next;
+  int          extra_returns [64];
+  int          credit_drops;
+  bit          credit_event;
+
+  // --------------------------------------------------------------------------
+  // Probes
+  // --------------------------------------------------------------------------
+  int          probe_group;
+  int          trace_group;
+  longint      probe_start;
+  longint      probe_end;
+  longint      group_release_seen [1024];
+  int          watch_group;
+  longint      watch_round_seen;
+  int          watch_round;
+  int          watch_epoch;
+  int          watch_port;
+  longint      watch_port_seen;
+
+  // --------------------------------------------------------------------------
+  // Reset watch
+  // --------------------------------------------------------------------------
+  longint      release_cycle;
+  longint      first_ready_cycle;
+  bit          ready_watch;
+
+  // --------------------------------------------------------------------------
+  // Traffic generator
+  // --------------------------------------------------------------------------
+  bit          gen_on;
+  bit [3:0]    gen_links;
+  int          gen_depth;
+  int          w_notify;
+  int          w_multicast;
+  int          w_drop;
+  int          w_reserved;
+  int          bank_mode;
+  int          link_bank [4];
+  longint      gen_count [4];
+  int          barrier_groups [$];
+  int          multicast_groups [$];
+  int          disabled_groups [$];
+  int          slots_used [1024];
+  bit          frozen [1024];
+  int          cursor_round [1024];
+  bit [1:0]    cursor_epoch [1024];
+  int          epoch_limit [1024];
+  int          epochs_done [1024];
+  longint      payload_next;
+  longint      reserved_sent;
+  longint      generator_errors;
+  int          drain_limit;
+  bit          drain_busy;
+  int          script_link [$];
+  int          script_group [$];
+  int          script_round [$];
+  bit [1:0]    script_epoch [$];
+  int          script_wait;
+
+  // --------------------------------------------------------------------------
+  // Ingress words
+  // --------------------------------------------------------------------------
+  function automatic bit [95:0] notify_word(int g, int r, bit [1:0] e);
+    bit [95:0] w;
+    w = '0;
+    w[93:61] = 33'(rnd(32'hFFFF_FFFF));
+    w[45:0]  = 46'(rnd(32'hFFFF_FFFF));
+    w[95:94] = 2'b00;
+    w[60:58] = 3'(r);
+    w[57:56] = e;
+    w[55:46] = 10'(g);
+    return w;
+  endfunction
+
+  function automatic bit [95:0] multicast_word(int g, int slot);
+    bit [95:0] w;
+    w = '0;
+    w[93:61] = 33'(rnd(32'hFFFF_FFFF));
+    w[95:94] = 2'b01;
+    w[60:58] = 3'(slot);
+    w[57:56] = 2'(rnd(4));
+    w[55:46] = 10'(g);
+    payload_next++;
+    w[45:0]  = {6'(rnd(64)), 40'(payload_next)};
+    return w;
+  endfunction
+
+  function automatic bit [95:0] reserved_word(int g);
+    bit [95:0] w;
+    w = notify_word(g, rnd(8), 2'(rnd(4)));
+    w[95:94] = chance(50) ? 2'b10 : 2'b11;
+    return w;
+  endfunction
+
+  // Words enter the plan when they are queued and the model when they are
+  // transferred, so the generator can see what the queues already hold.
+  function automatic string push_word(int k, bit [95:0] w);
+    string outcome;
+    outcome = plan.accept(w);
+    link_queue[k].push_back(w);
+    link_completing[k].push_back(outcome == "complete" || outcome == "overflow");
+    queued_words[int'(w[55:46])]++;
+    if (w[95:94] == 2'b00)
+      queued_notify[int'(w[55:46])][k]++;
+    if (outcome == "complete" || outcome == "overflow")
+      queued_completing[int'(w[55:46])][k]++;
+    return outcome;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Generator guards
+  // --------------------------------------------------------------------------
+  // The bank may hold any epoch from the last one the egress has proved to
+  // the one after every release still open; a word must mean the same in all.
+  function automatic int epoch_span(int g);
+    return plan.releases[g] - model.releases_done[g];
+  endfunction
+
+  function automatic bit epoch_kept_always(int g, bit [1:0] e);
+    bit [1:0] state;
+    int       span;
+    span = epoch_span(g);
+    if (span < 0 || span > 1)
+      return 1'b0;
+    for (int s = 0; s <= span; s++) begin
+      state = model.epoch_sure(g) + 2'(s);
+      if (e != state && e != state + 2'd1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit epoch_dropped_always(int g, bit [1:0] e);
+    bit [1:0] state;
+    int       span;
+    span = epoch_span(g);
+    if (span < 0 || span > 1)
+      return 1'b0;
+    for (int s = 0; s <= span; s++) begin
+      state = model.epoch_sure(g) + 2'(s);
+      if (e == state || e == state + 2'd1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A round never holds more than two completions that the egress has not
+  // shown to be issued, so no overflow depends on timing.
+  function automatic bit notify_safe(int g, int r, bit [1:0] e);
+    if (!plan.enable[g] || r >= plan.rounds_of(g))
+      return 1'b0;
+    if (!epoch_kept_always(g, e))
+      return 1'b0;
+    if (plan.count[g][r] + 1 >= plan.expected_of(g, r) &&
+        plan.completions[g][r] + 1 - model.made_known[g][r] > 2)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void advance_cursor(int g);
+    if (cursor_round[g] + 1 >= plan.rounds_of(g)) begin
+      cursor_round[g] = 0;
+      cursor_epoch[g] = cursor_epoch[g] + 2'd1;
+      epochs_done[g]++;
+    end else begin
+      cursor_round[g] = cursor_round[g] + 1;
+    end
+  endfunction
+
+  function automatic void reset_cursors();
+    for (int g = 0; g < 1024; g++) begin
+      cursor_round[g] = 0;
+      cursor_epoch[g] = plan.header[g][62:61];
+    end
+  endfunction
+
+  function automatic bit barrier_candidate(int g);
+    if (frozen[g] || !plan.enable[g])
+      return 1'b0;
+    if (epoch_limit[g] > 0 && epochs_done[g] >= epoch_limit[g])
+      return 1'b0;
+    return notify_safe(g, cursor_round[g], cursor_epoch[g]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Word choice
+  // --------------------------------------------------------------------------
+  // Words of one group stay on one link until they are taken, so the bank
+  // counts them in the order in which the plan saw them.
+  // A word that completes a round may release the group, and would then
+  // change the meaning of words of the group on other links.
+  function automatic bit link_free_for(int g, int k, bit completes);
+    for (int j = 0; j < 4; j++)
+      if (j != k && (queued_completing[g][j] > 0 || (completes && queued_notify[g][j] > 0)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit would_complete(int g, int r);
+    return plan.count[g][r] + 1 >= plan.expected_of(g, r);
+  endfunction
+
+  function automatic int pick_group(ref int list [$], input int bank, input bit barrier, input int k);
+    int start;
+    int g;
+    if (list.size() == 0)
+      return -1;
+    start = rnd(list.size());
+    for (int i = 0; i < list.size(); i++) begin
+      g = list[(start + i) % list.size()];
+      if (bank >= 0 && g % 4 != bank)
+        continue;
+      if (barrier && !barrier_candidate(g))
+        continue;
+      if (barrier && !link_free_for(g, k, would_complete(g, cursor_round[g])))
+        continue;
+      if (!barrier && (frozen[g] || !plan.enable[g]))
+        continue;
+      return g;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit generate_word(int k);
+    int        bank;
+    int        choice;
+    int        g;
+    int        r;
+    bit [1:0]  e;
+    bit [95:0] w;
+    string     outcome;
+    bank = -1;
+    if (bank_mode == 1)
+      bank = int'((k + gen_count[k]) % 4);
+    else if (bank_mode == 2)
+      bank = link_bank[k];
+    choice = rnd(w_notify + w_multicast + w_drop + w_reserved);
+    if (choice < w_notify) begin
+      g = pick_group(barrier_groups, bank, 1'b1, k);
+      if (g < 0)
+        g = pick_group(barrier_groups, -1, 1'b1, k);
+      if (g < 0)
+        return 1'b0;
+      w = notify_word(g, cursor_round[g], cursor_epoch[g]);
+      outcome = push_word(k, w);
+      if (outcome != "count" && outcome != "complete") begin
+        generator_errors++;
+        fail($sformatf("generator: notification for group %0d gave %s in the plan", g, outcome));
+      end
+      if (outcome == "complete")
+        advance_cursor(g);
+    end else if (choice < w_notify + w_multicast) begin
+      g = pick_group(multicast_groups, bank, 1'b0, k);
+      if (g < 0)
+        g = pick_group(multicast_groups, -1, 1'b0, k);
+      if (g < 0)
+        return 1'b0;
+      w = multicast_word(g, rnd(slots_used[g]));
+      void'(push_word(k, w));
+    end else if (choice < w_notify + w_multicast + w_drop) begin
+      w = drop_word(k);
+      if (w[95:94] == 2'b11)
+        return 1'b0;
+      outcome = push_word(k, w);
+      if (outcome != "drop") begin
+        generator_errors++;
+        fail($sformatf("generator: drop word %h gave %s in the plan", w, outcome));
+      end
+    end else begin
+      g = rnd(1024);
+      w = reserved_word(g);
+      void'(push_word(k, w));
+      reserved_sent++;
+    end
+    gen_count[k]++;
+    return 1'b1;
+  endfunction
+
+  // Returns opcode 11 when no drop of the chosen kind is possible now.
+  function automatic bit [95:0] drop_word(int k);
+    bit [95:0] w;
+    int        g;
+    int        kind;
+    bit [1:0]  e;
+    w = '1;
+    kind = rnd(4);
+    if (kind == 0 && disabled_groups.size() > 0) begin
+      g = disabled_groups[rnd(disabled_groups.size())];
+      w = chance(50) ? notify_word(g, rnd(8), 2'(rnd(4))) : multicast_word(g, rnd(8));
+    end else if (barrier_groups.size() > 0) begin
+      g = barrier_groups[rnd(barrier_groups.size())];
+      if (frozen[g] || !plan.enable[g] || !link_free_for(g, k, 1'b0))
+        return w;
+      if (kind == 1 && plan.rounds_of(g) < 8) begin
+        w = notify_word(g, plan.rounds_of(g) + rnd(8 - plan.rounds_of(g)), cursor_epoch[g]);
+      end else begin
+        e = 2'(rnd(4));
+        for (int i = 0; i < 4; i++) begin
+          if (epoch_dropped_always(g, e + 2'(i))) begin
+            w = notify_word(g, rnd(plan.rounds_of(g)), e + 2'(i));
+            if (g == trace_group)
+              $display("cycle %0d link %0d stale word epoch %0d: sure %0d span %0d (plan releases %0d, done %0d)",
+                       cycle, k, e + 2'(i), model.epoch_sure(g), epoch_span(g), plan.releases[g], model.releases_done[g]);
+            break;
+          end
+        end
+      end
+    end
+    return w;
+  endfunction
+
+  // Called from the cycle block ahead of the handshakes, so a link with a
+  // queue depth of one still sends back to back.
+  function automatic void generate_words();
+    if (gen_on && rst_n === 1'b1) begin
+      for (int k = 0; k < 4; k++) begin
+        if (gen_links[k] && link_queue[k].size() < gen_depth && !chance(link_gap_pct))
+          void'(generate_word(k));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cycle block: egress check, credit return, ingress handshake
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    int        p;
+    int        c;
+    int        g;
+    bit [79:0] word;
+    string     msg;
+    bit        taken;
+
+    cycle = cycle + 1;
+    model.tick(cycle);
+    if (cycle > cycle_limit)
+      finish_fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+
+    if (trace_group >= 0 && cycle % 500 == 0)
+      $display("cycle %0d: %0d copies outstanding, %0d copies checked", cycle, model.outstanding(), model.copies_observed);
+
+    // egress words
+    for (int k = 0; k < 8; k++) begin
+      if (judge && eg_valid[k] !== 1'b0 && eg_valid[k] !== 1'b1)
+        fail($sformatf("egress%0d_valid is %b", k, eg_valid[k]));
+      if (eg_valid[k] === 1'b1 && judge) begin
+        if (rst_n !== 1'b1) begin
+          fail($sformatf("egress%0d_valid high while rst_n is low", k));
+          continue;
+        end
+        word = eg_data[k];
+        if ($isunknown(word)) begin
+          fail($sformatf("egress%0d_data has unknown bits: %h", k, word));
+          continue;
+        end
+        p = k * 8 + int'(word[78:76]);
+        c = FINAL ? int'(word[79]) : 0;
+        credits_sent[p][c]++;
+        link_sent[k]++;
+        port_sent[p]++;
+        if (credits_sent[p][c] > credit_base[p][c] + credits_returned[p][c])
+          fail($sformatf("port %0d class %0d sent word %0d with only %0d credits loaded and %0d returned",
+                         p, c, credits_sent[p][c], credit_base[p][c], credits_returned[p][c]));
+        credits_owed[p][c]++;
+        last_egress_cycle = cycle;
+        if (int'(word[55:46]) == trace_group)
+          $display("cycle %0d port %0d sends %h", cycle, p, word[63:46]);
+        msg = model.observe(k, word);
+        if (msg != "")
+          fail(msg);
+        g = int'(word[55:46]);
+        if (!word[62]) begin
+          if (g == probe_group && probe_start >= 0 && probe_end < 0)
+            probe_end = cycle;
+          if (word[61] && group_release_seen[g] < 0)
+            group_release_seen[g] = cycle;
+          if (g == watch_group && int'(word[60:58]) == watch_round && int'(word[57:56]) == watch_epoch &&
+              !word[61] && watch_round_seen < 0)
+            watch_round_seen = cycle;
+          if (g == watch_group && p == watch_port && word[60:58] == 3'd1 && watch_port_seen < 0)
+            watch_port_seen = cycle;
+        end
+      end
+    end
+
+    // credits returned at this edge
+    for (int k = 0; k < 8; k++) begin
+      if (cr_valid[k] && rst_n === 1'b1) begin
+        p = k * 8 + int'(cr_port[k]);
+        c = FINAL ? int'(cr_class[k]) : 0;
+        if (credit_base[p][c] + credits_returned[p][c] - credits_sent[p][c] >= 31) begin
+          credit_drops++;
+          credit_event = 1'b1;
+        end else begin
+          credits_returned[p][c]++;
+        end
+      end
+    end
+
+    // credits for the next edge
+    for (int k = 0; k < 8; k++) begin
+      cr_valid[k] <= 1'b0;
+      if (rst_n !== 1'b1 || chance(credit_skip_pct))
+        continue;
+      for (int i = 0; i < 8; i++) begin
+        p = k * 8 + (credit_pointer[k] + i) % 8;
+        if (starved[p])
+          continue;
+        if (p == slow_port && cycle < slow_next)
+          continue;
+        if (extra_returns[p] > 0) begin
+          extra_returns[p]--;
+          cr_valid[k] <= 1'b1;
+          cr_port[k]  <= 3'(p % 8);
+          cr_class[k] <= 1'b0;
+          credit_pointer[k] = (p % 8 + 1) % 8;
+          break;
+        end
+        c = (credits_owed[p][1] > 0) ? 1 : 0;
+        if (credits_owed[p][c] > 0) begin
+          credits_owed[p][c]--;
+          cr_valid[k] <= 1'b1;
+          cr_port[k]  <= 3'(p % 8);
+          cr_class[k] <= 1'(c);
+          credit_pointer[k] = (p % 8 + 1) % 8;
+          if (p == slow_port)
+            slow_next = cycle + slow_gap;
+          break;
+        end
+      end
+    end
+
+    // ingress handshakes
+    generate_words();
+    for (int k = 0; k < 4; k++) begin
+      if (judge && in_ready[k] !== 1'b0 && in_ready[k] !== 1'b1)
+        fail($sformatf("ingress%0d_ready is %b", k, in_ready[k]));
+      if (judge && in_ready[k] === 1'b1 && rst_n !== 1'b1)
+        fail($sformatf("ingress%0d_ready high while rst_n is low", k));
+      if (ready_watch && in_ready[k] === 1'b1 && rst_n === 1'b1 && first_ready_cycle < 0)
+        first_ready_cycle = cycle;
+      taken = 1'b0;
+      if (in_valid[k] && in_ready[k] === 1'b1 && rst_n === 1'b1) begin
+        taken = 1'b1;
+        g = int'(in_data[k][55:46]);
+        msg = model.accept(in_data[k]);
+        if (g == trace_group)
+          $display("cycle %0d link %0d takes %h: op %0d round %0d epoch %0d -> %s (model epoch %0d round %0d counts %0d %0d)",
+                   cycle, k, in_data[k][95:46], in_data[k][95:94], in_data[k][60:58], in_data[k][57:56], msg,
+                   model.epoch[g], model.current[g], model.count[g][0], model.count[g][1]);
+        if (g == probe_group && msg == "complete" && probe_start < 0)
+          probe_start = cycle;
+        link_transfers[k]++;
+        bank_transfers[g % 4]++;
+        queued_words[g]--;
+        if (in_data[k][95:94] == 2'b00)
+          queued_notify[g][k]--;
+        if (driven_completing[k])
+          queued_completing[g][k]--;
+        last_transfer_cycle = cycle;
+      end else if (in_valid[k]) begin
+        link_stalls[k]++;
+      end else begin
+        link_idle[k]++;
+      end
+      if (!in_valid[k] || taken) begin
+        if (link_queue[k].size() > 0) begin
+          in_valid[k] <= 1'b1;
+          in_data[k]  <= link_queue[k].pop_front();
+          driven_completing[k] = link_completing[k].pop_front();
+        end else begin
+          in_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset seen by the bench
+  // --------------------------------------------------------------------------
+  // Everything in flight is lost, so the expectations start again from the
+  // reset state; the word each link holds stays valid and is planned anew.
+  always @(negedge rst_n) begin
+    if (model != null) begin
+      for (int k = 0; k < 4; k++) begin
+        while (link_queue[k].size() > 0) begin
+          queued_words[int'(link_queue[k][0][55:46])]--;
+          if (link_queue[k][0][95:94] == 2'b00)
+            queued_notify[int'(link_queue[k][0][55:46])][k]--;
+          if (link_completing[k][0])
+            queued_completing[int'(link_queue[k][0][55:46])][k]--;
+          void'(link_queue[k].pop_front());
+          void'(link_completing[k].pop_front());
+        end
+      end
+      model.reset_core();
+      plan.reset_core();
+      reset_cursors();
+      for (int k = 0; k < 4; k++)
+        if (in_valid[k])
+          void'(plan.accept(in_data[k]));
+      for (int p = 0; p < 64; p++) begin
+        for (int c = 0; c < 2; c++) begin
+          credit_base[p][c]      = 8;
+          credits_sent[p][c]     = 0;
+          credits_returned[p][c] = 0;
+          credits_owed[p][c]     = 0;
+        end
+        extra_returns[p] = 0;
+      end
+      for (int k = 0; k < 8; k++)
+        link_sent[k] = 0;
+      credit_event = 1'b0;
+      reserved_sent = 0;
+      table_cache_valid = 1'b0;
+      first_ready_cycle = -1;
+      ready_watch = 1'b0;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    release_cycle     = cycle;
+    first_ready_cycle = -1;
+    ready_watch       = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+  // Every access goes through one command queue served by one thread, so the
+  // access sequence exists once; table accesses expand into plain accesses.
+  localparam int OP_ACCESS      = 0;
+  localparam int OP_TABLE_WRITE = 1;
+  localparam int OP_TABLE_READ  = 2;
+  localparam int OP_APPLY       = 3;
+  localparam int OP_CLEAR       = 4;
+
+  localparam int CHK_RAW        = 0;
+  localparam int CHK_OK         = 1;
+  localparam int CHK_EQUAL      = 2;
+  localparam int CHK_COUNTERS   = 3;
+  localparam int CHK_INT_STATUS = 4;
+  localparam int CHK_ID         = 5;
+  localparam int CHK_COMMAND    = 6;
+  localparam int CHK_DATA_LO    = 7;
+  localparam int CHK_DATA_HI    = 8;
+  localparam int CHK_READY      = 9;
+
+  class apb_op;
+    int        kind;
+    int        check;
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [31:0] expected;
+    int        index;
+    int        group;
+    int        table_number;
+    bit        compare;
+    bit [63:0] word;
+    int        batch;
+    real       start;
+    string     what;
+  endclass
+
+  apb_op       apb_ops [$];
+  bit          apb_idle;
+  int          apb_sequence;
+  int          apb_waits_max;
+  int          apb_waits_plain_max;
+  int          apb_waits_table_max;
+  bit          apb_abandoned;
+  bit [31:0]   apb_rdata;
+  bit          apb_err;
+  int          apb_waits;
+  bit [63:0]   apb_word;
+  bit          apb_ready_timeout;
+
+  always @(posedge pclk) begin
+    if (judge && presetn === 1'b0 && pready === 1'b1)
+      fail("pready high while presetn is low");
+  end
+
+  always @(negedge presetn) begin
+    table_cache_valid = 1'b0;
+  end
+
+  function automatic apb_op new_access(bit write, bit [11:0] addr, bit [31:0] data, int check);
+    apb_op op;
+    op          = new;
+    op.kind     = OP_ACCESS;
+    op.write    = write;
+    op.addr     = addr;
+    op.data     = data;
+    op.check    = check;
+    op.batch = apb_sequence;
+    op.what     = "";
+    return op;
+  endfunction
+
+  function automatic void enqueue(apb_op op);
+    apb_ops.push_back(op);
+    apb_idle = 1'b0;
+  endfunction
+
+  // A table access reaches the core a plain access's time after it starts,
+  // and must then be done within 64 core cycles.
+  function automatic int table_bound();
+    return apb_waits_plain_max + int'($ceil(64.0 * period_ns / PCLK_NS)) + 1;
+  endfunction
+
+  // Table accesses become plain accesses when they reach the queue's head,
+  // so the register cache is current.
+  function automatic void expand(apb_op op);
+    apb_op     list [$];
+    apb_op     a;
+    bit [31:0] address;
+    address = {12'h0, 4'(op.table_number), 6'h0, 10'(op.group)};
+    if (!table_cache_valid || address != table_cache_addr)
+      list.push_back(new_access(1'b1, A_TABLE_ADDR, address, CHK_OK));
+    if (op.kind == OP_TABLE_WRITE) begin
+      if (!table_cache_valid || op.word[31:0] != table_cache_lo)
+        list.push_back(new_access(1'b1, A_TABLE_LO, op.word[31:0], CHK_OK));
+      if (!table_cache_valid || op.word[63:32] != table_cache_hi)
+        list.push_back(new_access(1'b1, A_TABLE_HI, op.word[63:32], CHK_OK));
+      table_cache_lo = op.word[31:0];
+      table_cache_hi = op.word[63:32];
+      list.push_back(new_access(1'b1, A_TABLE_CMD, 32'h1, CHK_COMMAND));
+      a = new;
+      a.kind         = OP_APPLY;
+      a.group        = op.group;
+      a.table_number = op.table_number;
+      a.word         = op.word;
+      list.push_back(a);
+    end else begin
+      list.push_back(new_access(1'b1, A_TABLE_CMD, 32'h0, CHK_COMMAND));
+      list.push_back(new_access(1'b0, A_TABLE_LO, 32'h0, CHK_DATA_LO));
+      a = new_access(1'b0, A_TABLE_HI, 32'h0, CHK_DATA_HI);
+      a.group        = op.group;
+      a.table_number = op.table_number;
+      a.compare      = op.compare;
+      list.push_back(a);
+    end
+    table_cache_addr  = address;
+    table_cache_valid = 1'b1;
+    for (int i = list.size() - 1; i >= 0; i--) begin
+      list[i].batch = op.batch;
+      apb_ops.push_front(list[i]);
+    end
+  endfunction
+
+  function automatic void apply_table_write(apb_op op);
+    model.table_write(op.group, op.table_number, op.word);
+    plan.table_write(op.group, op.table_number, op.word);
+    if (op.table_number == 8 && op.word[0]) begin
+      cursor_round[op.group] = 0;
+      cursor_epoch[op.group] = op.word[62:61];
+      epochs_done[op.group]  = 0;
+    end
+  endfunction
+
+  function automatic bit [3:0] events_expected();
+    bit [3:0] ev;
+    ev = model.events;
+    ev[3] = ev[3] | credit_event;
+    return ev;
+  endfunction
+
+  function automatic void check_table_word(int g, int t, bit [63:0] data);
+    bit [63:0] expected;
+    bit [63:0] mask;
+    bit        known;
+    expected = model.table_expected(g, t, known, mask);
+    if (t == 9 && !known)
+      mask = 64'h10;
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("group %0d table %0d reads %h, expected %h under mask %h", g, t, data, expected, mask));
+  endfunction
+
+  function automatic void check_counter(int index, bit [31:0] value);
+    int b;
+    if (index < 4) begin
+      if (value != model.notify_count[index])
+        fail($sformatf("NOTIFY_COUNT%0d reads %0d, expected %0d", index, value, model.notify_count[index]));
+    end else if (index < 8) begin
+      b = index - 4;
+      if (value != model.drop_count[b] && value != model.drop_count[b] + model.reserved_count[b])
+        fail($sformatf("DROP_COUNT%0d reads %0d, expected %0d (%0d with reserved opcodes)", b, value,
+                       model.drop_count[b], model.drop_count[b] + model.reserved_count[b]));
+    end else begin
+      if (value != 32'(link_sent[index - 8]))
+        fail($sformatf("SENT_COUNT%0d reads %0d, expected %0d", index - 8, value, link_sent[index - 8]));
+    end
+  endfunction
+
+  // Judges a finished access; returns 1 when the same access must run again.
+  function automatic bit access_done(apb_op op);
+    bit [3:0] ev;
+    if (apb_abandoned) begin
+      while (apb_ops.size() > 0 && apb_ops[0].batch == op.batch)
+        void'(apb_ops.pop_front());
+      return 1'b0;
+    end
+    if (op.check != CHK_RAW && op.check != CHK_READY && apb_err)
+      fail($sformatf("%s of %h at %h ends with pslverr", op.write ? "write" : "read", op.data, op.addr));
+    if (op.check != CHK_COMMAND && op.check != CHK_RAW && apb_waits > apb_waits_plain_max)
+      apb_waits_plain_max = apb_waits;
+    case (op.check)
+      CHK_EQUAL: begin
+        if (apb_rdata !== op.expected)
+          fail($sformatf("%s (%h) reads %h, expected %h", op.what, op.addr, apb_rdata, op.expected));
+      end
+      CHK_COUNTERS: check_counter(op.index, apb_rdata);
+      CHK_INT_STATUS: begin
+        ev = events_expected();
+        if (apb_rdata[31:4] != 0 || apb_rdata[3:1] != ev[3:1] ||
+            (apb_rdata[0] != ev[0] && !(model.reserved_pending > 0 && apb_rdata[0])))
+          fail($sformatf("INT_STATUS reads %h, expected %h", apb_rdata, ev));
+      end
+      CHK_ID: begin
+        if (apb_rdata !== {16'h4352, 8'(LANES), FINAL ? 8'd2 : 8'd1})
+          fail($sformatf("ID reads %h", apb_rdata));
+      end
+      CHK_COMMAND: begin
+        if (apb_waits > apb_waits_table_max)
+          apb_waits_table_max = apb_waits;
+        if (apb_waits > table_bound())
+          fail($sformatf("table %s took %0d APB wait cycles, bound %0d (plain access %0d, 64 core cycles)",
+                         op.data[0] ? "write" : "read", apb_waits, table_bound(), apb_waits_plain_max));
+      end
+      CHK_DATA_LO: begin
+        apb_word[31:0] = apb_rdata;
+        table_cache_lo = apb_rdata;
+      end
+      CHK_DATA_HI: begin
+        apb_word[63:32] = apb_rdata;
+        table_cache_hi  = apb_rdata;
+        if (op.compare)
+          check_table_word(op.group, op.table_number, apb_word);
+      end
+      CHK_READY: begin
+        if (apb_err || apb_rdata[0] !== 1'b1) begin
+          if ($realtime - op.start < real'(op.index))
+            return 1'b1;
+          apb_ready_timeout = 1'b1;
+          fail("STATUS.READY never sets after core reset");
+        end
+      end
+      default: ;
+    endcase
+    return 1'b0;
+  endfunction
+
+  // The next access starts in the cycle after the last one completes, so
+  // queued accesses run back to back as APB allows.
+  initial begin
+    apb_op op;
+    apb_idle = 1'b1;
+    @(posedge pclk);
+    forever begin
+      if (apb_ops.size() == 0) begin
+        psel    <= 1'b0;
+        penable <= 1'b0;
+        apb_idle = 1'b1;
+        @(posedge pclk);
+        continue;
+      end
+      op = apb_ops.pop_front();
+      if (op.kind == OP_TABLE_WRITE || op.kind == OP_TABLE_READ) begin
+        expand(op);
+        op = apb_ops.pop_front();
+      end
+      if (op.kind == OP_APPLY) begin
+        apply_table_write(op);
+        continue;
+      end
+      if (op.kind == OP_CLEAR) begin
+        model.events           = '0;
+        model.reserved_pending = 0;
+        credit_event           = 1'b0;
+        continue;
+      end
+
+      // setup phase in this cycle, access phase from the next
+      apb_abandoned = 1'b0;
+      apb_rdata     = '0;
+      apb_err       = 1'b0;
+      apb_waits     = 0;
+      if (presetn !== 1'b1) begin
+        apb_abandoned = 1'b1;
+        psel    <= 1'b0;
+        penable <= 1'b0;
+        @(posedge pclk);
+      end else begin
+        psel    <= 1'b1;
+        penable <= 1'b0;
+        pwrite  <= op.write;
+        paddr   <= op.addr;
+        pwdata  <= op.data;
+        @(posedge pclk);
+        penable <= 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (presetn !== 1'b1) begin
+            apb_abandoned = 1'b1;
+            break;
+          end
+          if (pready === 1'b1)
+            break;
+          apb_waits++;
+          if (apb_waits > 600) begin
+            fail($sformatf("APB access to %h never completes", op.addr));
+            apb_abandoned = 1'b1;
+            break;
+          end
+        end
+        apb_rdata = prdata;
+        apb_err   = pslverr;
+        psel    <= 1'b0;
+        penable <= 1'b0;
+        if (!apb_abandoned && $isunknown({apb_err, apb_err ? 32'h0 : apb_rdata}))
+          fail($sformatf("APB access to %h returns unknown bits: pslverr %b prdata %h", op.addr, pslverr, prdata));
+        if (apb_waits > apb_waits_max)
+          apb_waits_max = apb_waits;
+      end
+      if (access_done(op))
+        apb_ops.push_front(op);
+      if (apb_abandoned)
+        @(posedge pclk);
+    end
+  end
+
+  task automatic apb_wait();
+    wait (apb_idle);
+  endtask
+
+  function automatic void queue_table_write(int g, int t, bit [63:0] data);
+    apb_op op;
+    apb_sequence++;
+    op              = new;
+    op.kind         = OP_TABLE_WRITE;
+    op.group        = g;
+    op.table_number = t;
+    op.word         = data;
+    op.batch     = apb_sequence;
+    enqueue(op);
+  endfunction
+
+  function automatic void queue_table_read(int g, int t, bit compare);
+    apb_op op;
+    apb_sequence++;
+    op              = new;
+    op.kind         = OP_TABLE_READ;
+    op.group        = g;
+    op.table_number = t;
+    op.compare      = compare;
+    op.batch     = apb_sequence;
+    enqueue(op);
+  endfunction
+
+  function automatic void queue_access(bit write, bit [11:0] addr, bit [31:0] data, int check,
+                                       bit [31:0] expected, int index, string what);
+    apb_op op;
+    apb_sequence++;
+    op          = new_access(write, addr, data, check);
+    op.expected = expected;
+    op.index    = index;
+    op.what     = what;
+    op.start    = $realtime;
+    enqueue(op);
+  endfunction
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit err, output int waits);
+    queue_access(write, addr, wdata, CHK_RAW, 32'h0, 0, "");
+    apb_wait();
+    rdata = apb_rdata;
+    err   = apb_err;
+    waits = apb_waits;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] wdata);
+    queue_access(1'b1, addr, wdata, CHK_OK, 32'h0, 0, "");
+    apb_wait();
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] rdata);
+    queue_access(1'b0, addr, 32'h0, CHK_OK, 32'h0, 0, "");
+    apb_wait();
+    rdata = apb_rdata;
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input string what);
+    queue_access(1'b0, addr, 32'h0, CHK_EQUAL, expected, 0, what);
+    apb_wait();
+  endtask
+
+  task automatic table_select(input int g, input int t);
+    bit [31:0] a;
+    a = {12'h0, 4'(t), 6'h0, 10'(g)};
+    if (!table_cache_valid || a != table_cache_addr)
+      reg_write(A_TABLE_ADDR, a);
+    table_cache_addr  = a;
+    table_cache_valid = 1'b1;
+  endtask
+
+  task automatic table_write(input int g, input int t, input bit [63:0] data);
+    queue_table_write(g, t, data);
+    apb_wait();
+  endtask
+
+  task automatic table_read(input int g, input int t, output bit [63:0] data);
+    queue_table_read(g, t, 1'b0);
+    apb_wait();
+    data = apb_word;
+  endtask
+
+  task automatic table_check(input int g, input int t);
+    queue_table_read(g, t, 1'b1);
+    apb_wait();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Group setup
+  // --------------------------------------------------------------------------
+  bit [63:0] cfg_maps [8];
+
+  function automatic bit [63:0] header_word(bit en, int rounds, bit [1:0] e, int expected);
+    bit [63:0] h;
+    h = '0;
+    h[0]     = en;
+    h[3:1]   = 3'(rounds - 1);
+    for (int r = 0; r < 8; r++)
+      h[4 + 7*r +: 7] = 7'(expected);
+    h[62:61] = e;
+    h[63]    = 1'(rnd(2));
+    if (!FINAL)
+      h[60]  = 1'(rnd(2));
+    return h;
+  endfunction
+
+  function automatic bit [63:0] random_ports(int n);
+    bit [63:0] m;
+    m = '0;
+    while ($countones(m) < n)
+      m[rnd(64)] = 1'b1;
+    return m;
+  endfunction
+
+  // One port on every lane, moved along by offset.
+  function automatic bit [63:0] lane_ports(int offset);
+    bit [63:0] m;
+    m = '0;
+    for (int j = 0; j < LANES; j++)
+      m[j * 8 + (offset % 8)] = 1'b1;
+    return m;
+  endfunction
+
+  task automatic config_group(input int g, input bit [63:0] h, input int slots);
+    for (int s = 0; s < slots; s++)
+      queue_table_write(g, s, cfg_maps[s]);
+    queue_table_write(g, 8, h);
+    apb_wait();
+    slots_used[g]   = slots;
+    frozen[g]       = 1'b0;
+    cursor_round[g] = 0;
+    cursor_epoch[g] = h[62:61];
+    epochs_done[g]  = 0;
+  endtask
+
+  task automatic barrier_group(input int g, input int rounds, input int expected, input int ports, input bit [1:0] e);
+    for (int s = 0; s < rounds; s++)
+      cfg_maps[s] = random_ports(ports);
+    config_group(g, header_word(1'b1, rounds, e, expected), rounds);
+    barrier_groups.push_back(g);
+  endtask
+
+  task automatic multicast_group(input int g, input int slots, input int ports);
+    for (int s = 0; s < slots; s++)
+      cfg_maps[s] = random_ports(ports);
+    config_group(g, header_word(1'b1, 1, 2'd0, 1), slots);
+    multicast_groups.push_back(g);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waiting and draining
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit links_empty();
+    if (script_link.size() > 0)
+      return 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (link_queue[k].size() > 0 || in_valid[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_links_empty(input int limit);
+    int n;
+    n = 0;
+    while (!links_empty()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail("ingress links never empty");
+        return;
+      end
+    end
+  endtask
+
+  function automatic string credit_report();
+    string s;
+    s = "";
+    for (int p = 0; p < 64; p++)
+      if (credits_owed[p][0] > 0 || credit_base[p][0] + credits_returned[p][0] - credits_sent[p][0] != credit_base[p][0])
+        s = {s, $sformatf("  port %0d: %0d loaded, %0d sent, %0d returned, %0d owed\n", p, credit_base[p][0],
+                          credits_sent[p][0], credits_returned[p][0], credits_owed[p][0])};
+    return s;
+  endfunction
+
+  // Draining runs in its own thread and the runs only wait for it.
+
+  initial begin
+    int n;
+    drain_busy = 1'b0;
+    forever begin
+      wait (drain_busy);
+      n = 0;
+      while (!links_empty() && n <= drain_limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (n > drain_limit)
+        finish_fail("ingress links never empty");
+      n = 0;
+      while ((model.outstanding() > 0 || model.settle_groups.size() > 0) && n <= drain_limit) begin
+        @(posedge clk);
+        n++;
+      end
+      if (n > drain_limit)
+        finish_fail($sformatf("%0d expected copies never sent (last egress word at cycle %0d, last ingress transfer at %0d):\n%s%s",
+                       model.outstanding(), last_egress_cycle, last_transfer_cycle, model.missing_report(12),
+                       {model.missing_by_port(), credit_report()}));
+      repeat (60) @(posedge clk);
+      drain_busy = 1'b0;
+    end
+  end
+
+  task automatic drain(input int limit);
+    gen_on          = 1'b0;
+    starved         = '0;
+    slow_port       = -1;
+    credit_skip_pct = 0;
+    drain_limit     = limit;
+    drain_busy      = 1'b1;
+    wait (!drain_busy);
+  endtask
+
+  task automatic wait_group_settled(input int g, input int limit);
+    int n;
+    n = 0;
+    while (queued_words[g] > 0 || !model.group_settled(g)) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        finish_fail($sformatf("group %0d never settles", g));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_now(input bit [3:0] links, input bit [95:0] w, input string expected);
+    string outcome;
+    for (int k = 0; k < 4; k++) begin
+      if (links[k]) begin
+        outcome = push_word(k, w);
+        if (expected != "" && outcome != expected && !(expected == "count" && outcome == "complete"))
+          fail($sformatf("script: word %h gives %s in the plan, meant %s", w, outcome, expected));
+      end
+    end
+  endtask
+
+  // Scripted notifications wait in order until the guards allow them.
+
+  function automatic void send_notify(int k, int g, int r, bit [1:0] e);
+    script_link.push_back(k);
+    script_group.push_back(g);
+    script_round.push_back(r);
+    script_epoch.push_back(e);
+  endfunction
+
+  always @(posedge clk) begin
+    if (script_link.size() > 0 && rst_n === 1'b1) begin
+      if (notify_safe(script_group[0], script_round[0], script_epoch[0]) &&
+          link_free_for(script_group[0], script_link[0], would_complete(script_group[0], script_round[0]))) begin
+        void'(push_word(script_link[0], notify_word(script_group[0], script_round[0], script_epoch[0])));
+        script_wait = 0;
+        void'(script_link.pop_front());
+        void'(script_group.pop_front());
+        void'(script_round.pop_front());
+        void'(script_epoch.pop_front());
+      end else begin
+        script_wait++;
+        if (script_wait > 20000) begin
+          fail($sformatf("script: group %0d round %0d epoch %0d never becomes safe",
+                         script_group[0], script_round[0], script_epoch[0]));
+          script_wait = 0;
+          void'(script_link.pop_front());
+          void'(script_group.pop_front());
+          void'(script_round.pop_front());
+          void'(script_epoch.pop_front());
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters and interrupt status
+  // --------------------------------------------------------------------------
+  task automatic check_counters();
+    for (int i = 0; i < 16; i++)
+      queue_access(1'b0, (i < 4) ? A_NOTIFY + 12'(4 * i) : (i < 8) ? A_DROP + 12'(4 * (i - 4)) : A_SENT + 12'(4 * (i - 8)),
+                   32'h0, CHK_COUNTERS, 32'h0, i, "");
+    apb_wait();
+  endtask
+
+  task automatic check_int_status(input bit clear);
+    apb_op op;
+    queue_access(1'b0, A_INT_STATUS, 32'h0, CHK_INT_STATUS, 32'h0, 0, "");
+    if (clear) begin
+      queue_access(1'b1, A_INT_STATUS, 32'hF, CHK_OK, 32'h0, 0, "");
+      op      = new;
+      op.kind = OP_CLEAR;
+      enqueue(op);
+    end
+    apb_wait();
+  endtask
+
+  // Credit counters can only be reloaded with nothing in flight.
+  task automatic set_credit_init(input int value);
+    drain(4000);
+    reg_write(A_CREDIT_INIT, 32'(value));
+    wait_cycles(20);
+    for (int p = 0; p < 64; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        credit_base[p][c]      = value;
+        credits_sent[p][c]     = 0;
+        credits_returned[p][c] = 0;
+        credits_owed[p][c]     = 0;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic wait_ready(input int limit_ns);
+    apb_ready_timeout = 1'b0;
+    queue_access(1'b0, A_STATUS, 32'h0, CHK_READY, 32'h0, limit_ns, "");
+    apb_wait();
+  endtask
+
+  task automatic check_ready_window();
+    wait_cycles(4);
+    if (first_ready_cycle < 0) begin
+      fail("ingress links never open after core reset");
+    end else begin
+      if (first_ready_cycle - release_cycle < 128)
+        fail($sformatf("ingress open %0d cycles after core reset, before the 128-cycle clear",
+                       first_ready_cycle - release_cycle));
+      if (first_ready_cycle - release_cycle > 128 + 32)
+        fail($sformatf("ingress open only %0d cycles after core reset", first_ready_cycle - release_cycle));
+    end
+  endtask
+
+  task automatic core_reset(input real hold_ns);
+    rst_n = 1'b0;
+    #0.001;
+    for (int k = 0; k < 4; k++)
+      if (in_ready[k] !== 1'b0)
+        fail($sformatf("ingress%0d_ready is %b just after rst_n falls", k, in_ready[k]));
+    #(hold_ns - 0.001);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_id();
+    queue_access(1'b0, A_ID, 32'h0, CHK_ID, 32'h0, 0, "");
+    apb_wait();
+  endtask
+
+  task automatic boot();
+    bit [31:0] value;
+    rst_n    = 1'b0;
+    presetn  = 1'b0;
+    psel     = 1'b0;
+    penable  = 1'b0;
+    pwrite   = 1'b0;
+    paddr    = '0;
+    pwdata   = '0;
+    in_valid = '0;
+    cr_valid = '0;
+    cr_class = '0;
+    for (int k = 0; k < 4; k++)
+      in_data[k] = '0;
+    for (int k = 0; k < 8; k++)
+      cr_port[k] = '0;
+    #(RESET_NS + 20.0 + 0.37 * rnd(8));
+    judge   = 1'b1;
+    presetn = 1'b1;
+    #(0.13 * rnd(8));
+    rst_n   = 1'b1;
+    wait_ready(2000);
+    check_ready_window();
+    check_id();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rates
+  // --------------------------------------------------------------------------
+  longint window_start;
+  longint window_sent [8];
+  longint window_transfers [4];
+  longint window_banks [4];
+  longint window_stalls;
+  longint window_idle;
+
+  task automatic window_open();
+    window_start = cycle;
+    for (int k = 0; k < 8; k++)
+      window_sent[k] = link_sent[k];
+    for (int k = 0; k < 4; k++) begin
+      window_transfers[k] = link_transfers[k];
+      window_banks[k]     = bank_transfers[k];
+    end
+    window_stalls = link_stalls[0] + link_stalls[1] + link_stalls[2] + link_stalls[3];
+    window_idle   = link_idle[0] + link_idle[1] + link_idle[2] + link_idle[3];
+  endtask
+
+  function automatic string window_links();
+    return $sformatf("ingress links stalled %0d and idle %0d link cycles of %0d",
+                     link_stalls[0] + link_stalls[1] + link_stalls[2] + link_stalls[3] - window_stalls,
+                     link_idle[0] + link_idle[1] + link_idle[2] + link_idle[3] - window_idle,
+                     4 * (cycle - window_start));
+  endfunction
+
+  function automatic real lane_rate(int j);
+    longint n;
+    n = 0;
+    for (int k = 0; k < 8; k++)
+      if (k % LANES == j)
+        n += link_sent[k] - window_sent[k];
+    return real'(n) / real'(cycle - window_start);
+  endfunction
+
+  function automatic real link_rate(int k);
+    return real'(link_transfers[k] - window_transfers[k]) / real'(cycle - window_start);
+  endfunction
+
+  function automatic real bank_rate(int b);
+    return real'(bank_transfers[b] - window_banks[b]) / real'(cycle - window_start);
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // rounds: round sequences, repeats and early arrivals
+  // --------------------------------------------------------------------------
+  task automatic test_rounds();
+    bit [63:0] h;
+    int        a;
+    int        b;
+    int        c;
+    int        d;
+    int        f;
+    a = 4;
+    b = 9;
+    c = 14;
+    d = 19;
+    f = 21;
+    cfg_maps[0] = random_ports(10);
+    config_group(a, header_word(1'b1, 1, 2'd0, 3), 1);
+    cfg_maps[0] = random_ports(6);
+    cfg_maps[1] = random_ports(12);
+    h = header_word(1'b1, 2, 2'd3, 2);
+    h[4 + 7 +: 7] = 7'd4;
+    config_group(b, h, 2);
+    for (int s = 0; s < 3; s++)
+      cfg_maps[s] = random_ports(3 + s);
+    h = header_word(1'b1, 3, 2'd1, 1);
+    h[4 + 7 +: 7]  = 7'd3;
+    h[4 + 14 +: 7] = 7'd2;
+    config_group(c, h, 3);
+    for (int s = 0; s < 8; s++)
+      cfg_maps[s] = random_ports(1 + rnd(6));
+    cfg_maps[4] = '0;
+    cfg_maps[7] = '1;
+    h = header_word(1'b1, 8, 2'd2, 1);
+    h[4 + 7 +: 7]  = 7'd2;
+    h[4 + 21 +: 7] = 7'd0;
+    h[4 + 28 +: 7] = 7'd3;
+    config_group(d, h, 8);
+    cfg_maps[0] = random_ports(2);
+    config_group(f, header_word(1'b1, 1, 2'd0, 8), 1);
+
+    // three epochs of every group, spread over the links
+    barrier_groups = '{a, b, c, d};
+    foreach (barrier_groups[i])
+      epoch_limit[barrier_groups[i]] = 3;
+    w_notify    = 100;
+    w_multicast = 0;
+    w_drop      = 0;
+    w_reserved  = 0;
+    gen_links   = 4'hF;
+    gen_on      = 1'b1;
+    begin
+      int n;
+      n = 0;
+      while (epochs_done[a] < 3 || epochs_done[b] < 3 || epochs_done[c] < 3 || epochs_done[d] < 3) begin
+        @(posedge clk);
+        n++;
+        if (n > 30000) begin
+          fail("rounds: the three epochs never finish");
+          break;
+        end
+      end
+    end
+    gen_on = 1'b0;
+    drain(4000);
+
+    // repeats: one group and round on all links at once, then on consecutive cycles
+    wait_links_empty(1000);
+    send_now(4'hF, notify_word(f, 0, 2'd0), "count");
+    send_now(4'hF, notify_word(f, 0, 2'd0), "count");
+    wait_links_empty(1000);
+    wait_cycles(40);
+    if (model.releases[f] != 1)
+      fail("rounds: eight repeat notifications do not make exactly one release");
+    send_now(4'hF, notify_word(b, 0, cursor_epoch[b]), "count");
+    wait_links_empty(1000);
+    send_now(4'h3, notify_word(b, 1, cursor_epoch[b]), "count");
+    send_now(4'h3, notify_word(b, 1, cursor_epoch[b]), "count");
+    send_now(4'h3, notify_word(b, 1, cursor_epoch[b] + 2'd1), "count");
+    send_now(4'h3, notify_word(b, 1, cursor_epoch[b] + 2'd1), "count");
+    cursor_epoch[b] = cursor_epoch[b] + 2'd2;
+    drain(4000);
+
+    // later round before earlier ones
+    for (int i = 0; i < 2; i++)
+      send_notify(i, c, 2, cursor_epoch[c]);
+    for (int i = 0; i < 3; i++)
+      send_notify(i + 1, c, 1, cursor_epoch[c]);
+    wait_links_empty(1000);
+    wait_cycles(100);
+    table_check(c, 9);
+    send_notify(3, c, 0, cursor_epoch[c]);
+    drain(4000);
+    cursor_epoch[c] = cursor_epoch[c] + 2'd1;
+
+    // next epoch before the release is accepted, and for round 0 while round 1 waits
+    for (int i = 0; i < 3; i++)
+      send_notify(i, a, 0, cursor_epoch[a]);
+    for (int i = 0; i < 3; i++)
+      send_notify(3 - i, a, 0, cursor_epoch[a] + 2'd1);
+    drain(4000);
+    cursor_epoch[a] = cursor_epoch[a] + 2'd2;
+    send_notify(0, b, 0, cursor_epoch[b]);
+    send_notify(1, b, 0, cursor_epoch[b]);
+    send_notify(2, b, 0, cursor_epoch[b] + 2'd1);
+    send_notify(3, b, 0, cursor_epoch[b] + 2'd1);
+    wait_links_empty(1000);
+    wait_cycles(100);
+    table_check(b, 9);
+    for (int i = 0; i < 4; i++)
+      send_notify(i, b, 1, cursor_epoch[b]);
+    drain(4000);
+    foreach (barrier_groups[i])
+      table_check(barrier_groups[i], 9);
+    table_check(f, 9);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // multicast: descriptors with barriers, table accesses against traffic
+  // --------------------------------------------------------------------------
+  task automatic test_multicast();
+    int        m0;
+    int        m1;
+    int        m2;
+    int        b3;
+    int        s0;
+    bit [63:0] data;
+    m0 = 40;
+    m1 = 41;
+    m2 = 46;
+    b3 = 43;
+    s0 = 44;
+    for (int s = 0; s < 4; s++)
+      cfg_maps[s] = random_ports(1 + rnd(20));
+    cfg_maps[3] = '1;
+    config_group(m0, header_word(1'b1, 1, 2'd1, 2), 4);
+    multicast_groups.push_back(m0);
+    barrier_groups.push_back(m0);
+    multicast_group(m1, 2, 6);
+    for (int s = 0; s < 2; s++)
+      cfg_maps[s] = random_ports(5);
+    config_group(m2, header_word(1'b1, 2, 2'd2, 2), 2);
+    multicast_groups.push_back(m2);
+    barrier_groups.push_back(m2);
+    barrier_group(b3, 2, 3, 4, 2'd0);
+    cfg_maps[0] = random_ports(3);
+    config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
+    disabled_groups.push_back(s0);
+
+    w_notify    = 45;
+    w_multicast = 45;
+    w_drop      = 10;
+    w_reserved  = 0;
+    gen_links   = 4'hF;
+    link_gap_pct = 10;
+    gen_on      = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      case (rnd(6))
+        0, 1: begin
+          data = random_ports(1 + rnd(30));
+          table_write(s0, rnd(2), data);
+          table_check(s0, int'(table_cache_addr[19:16]));
+        end
+        2: table_check(m0, 8);
+        3: table_check(m0, rnd(4));
+        4: table_check(s0, 9);
+        default: table_check(m1, 9);
+      endcase
+    end
+    gen_on = 1'b0;
+    drain(4000);
+    table_check(s0, 9);
+    table_check(m0, 9);
+    table_check(b3, 9);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random group sets shared by several runs
+  // --------------------------------------------------------------------------
+  task automatic random_groups(input int per_bank, input int max_rounds, input int max_expected, input int max_ports);
+    int g;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < per_bank; i++) begin
+        g = 64 + 4 * (8 * b + i) + b;
+        barrier_group(g, 1 + rnd(max_rounds), 1 + rnd(max_expected), 1 + rnd(max_ports), 2'(rnd(4)));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: core reset under traffic
+  // --------------------------------------------------------------------------
+  task automatic test_reset_core();
+    int        x;
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    x = 501;
+    random_groups(1, 2, 3, 6);
+    multicast_group(600, 2, 5);
+    multicast_group(603, 1, 9);
+    cfg_maps[0] = random_ports(4);
+    config_group(x, header_word(1'b1, 1, 2'd1, 3), 1);
+    set_credit_init(12);
+    reg_write(A_INT_ENABLE, 32'h5);
+    send_now(4'h3, notify_word(x, 0, 2'd1), "count");
+    w_notify     = 60;
+    w_multicast  = 30;
+    w_drop       = 10;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    for (int i = 0; i < 3; i++) begin
+      gen_on = 1'b1;
+      wait_cycles(300 + rnd(300));
+      #(0.011 * rnd(73));
+      core_reset(RESET_NS);
+      @(posedge pclk);
+      #0.01;
+      apb_access(1'b0, A_STATUS, 32'h0, value, err, waits);
+      if (err || value !== 32'h0)
+        fail($sformatf("first access after core reset: STATUS %h pslverr %b, expected 0 and no error", value, err));
+      wait_ready(3000);
+      check_ready_window();
+      reg_expect(A_CREDIT_INIT, 32'd8, "CREDIT_INIT after core reset");
+      reg_expect(A_INT_ENABLE, 32'd0, "INT_ENABLE after core reset");
+      if (i == 0) begin
+        table_check(x, 8);
+        gen_on = 1'b0;
+        wait_links_empty(2000);
+        send_now(4'h4, notify_word(x, 0, 2'd1), "count");
+        drain(4000);
+        table_check(x, 9);
+        check_counters();
+      end
+    end
+    gen_on = 1'b0;
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_apb: APB reset, both resets, resets swept across an access
+  // --------------------------------------------------------------------------
+  task automatic sweep_access(input int kind, input real delay_ns, input int s0);
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    fork
+      begin
+        apb_access(1'b1, A_TABLE_CMD, 32'h0, value, err, waits);
+      end
+      begin
+        #(delay_ns);
+        if (kind == 0 || kind == 2)
+          presetn = 1'b0;
+        if (kind == 2)
+          #(0.37 * rnd(10));
+        if (kind >= 1)
+          rst_n = 1'b0;
+        #(RESET_NS);
+        if (kind == 2 && chance(50)) begin
+          rst_n = 1'b1;
+          #(0.29 * rnd(30));
+          presetn = 1'b1;
+        end else begin
+          presetn = 1'b1;
+          if (kind >= 1) begin
+            #(0.29 * rnd(30));
+            rst_n = 1'b1;
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic test_reset_apb();
+    int        s0;
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    bit [63:0] old_map;
+    bit [63:0] new_map;
+    bit [63:0] data;
+    bit        completed;
+    bit [63:0] guard;
+    s0 = 700;
+    random_groups(1, 2, 3, 5);
+    multicast_group(601, 2, 5);
+    cfg_maps[0] = random_ports(3);
+    config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
+    guard = random_ports(9);
+    table_write(0, 0, guard);
+    reg_write(A_INT_ENABLE, 32'hA);
+    w_notify     = 60;
+    w_multicast  = 30;
+    w_drop       = 10;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 20;
+    gen_on       = 1'b1;
+
+    // APB reset alone during table writes and register reads
+    for (int i = 0; i < 3; i++) begin
+      old_map = model.bitmap[s0][0];
+      data   = random_ports(7);
+      table_select(s0, 0);
+      reg_write(A_TABLE_LO, data[31:0]);
+      reg_write(A_TABLE_HI, data[63:32]);
+      fork
+        begin
+          apb_access(1'b1, A_TABLE_CMD, 32'h1, value, err, waits);
+        end
+        begin
+          #(3.1 + 19.3 * i);
+          presetn = 1'b0;
+          #(RESET_NS + 0.7 * rnd(10));
+          presetn = 1'b1;
+        end
+      join
+      completed = !apb_abandoned;
+      check_id();
+      table_cache_valid = 1'b0;
+      table_read(s0, 0, new_map);
+      if (completed && new_map != data)
+        fail($sformatf("table write completed before APB reset but reads %h, expected %h", new_map, data));
+      if (new_map != old_map && new_map != data)
+        fail($sformatf("table write cut by APB reset leaves %h, neither %h nor %h", new_map, old_map, data));
+      model.table_write(s0, 0, new_map);
+      plan.table_write(s0, 0, new_map);
+      reg_expect(A_INT_ENABLE, 32'hA, "INT_ENABLE after APB reset");
+    end
+
+    // APB access while the core is in reset
+    drain(4000);
+    rst_n = 1'b0;
+    #(13.0);
+    apb_access(1'b0, A_ID, 32'h0, value, err, waits);
+    if (!err || value !== 32'h0)
+      fail($sformatf("read during core reset: prdata %h pslverr %b", value, err));
+    apb_access(1'b1, A_TABLE_CMD, 32'h1, value, err, waits);
+    if (!err)
+      fail("table write during core reset completes without pslverr");
+    apb_access(1'b1, A_INT_ENABLE, 32'hF, value, err, waits);
+    if (!err)
+      fail("register write during core reset completes without pslverr");
+    rst_n = 1'b1;
+    wait_ready(3000);
+    check_ready_window();
+    reg_expect(A_INT_ENABLE, 32'h0, "INT_ENABLE after core reset");
+    table_check(s0, 0);
+    table_check(0, 0);
+    check_counters();
+
+    // both resets together at their minimum length
+    gen_on = 1'b1;
+    wait_cycles(200);
+    presetn = 1'b0;
+    rst_n   = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    rst_n   = 1'b1;
+    check_id();
+    wait_ready(3000);
+    check_ready_window();
+
+    // each reset swept across one access
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < 5; i++) begin
+        table_select(s0, 8);
+        sweep_access(kind, 0.5 + 12.9 * i + 0.01 * rnd(100), s0);
+        @(posedge pclk);
+        check_id();
+        if (kind >= 1) begin
+          wait_ready(3000);
+          check_ready_window();
+        end
+      end
+      table_cache_valid = 1'b0;
+      table_check(s0, 8);
+    end
+    gen_on = 1'b0;
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stall: one notification per cycle per link against table and job stalls
+  // --------------------------------------------------------------------------
+  task automatic test_stall();
+    int burst_group;
+    longint stalls;
+    for (int b = 0; b < 4; b++)
+      barrier_group(64 + 33 * b, 2, 12, 3, 2'(b));
+    burst_group = 800;
+    for (int s = 0; s < 2; s++)
+      cfg_maps[s] = '1;
+    config_group(burst_group, header_word(1'b1, 1, 2'd0, 1), 2);
+    multicast_group(805, 2, 40);
+    w_notify     = 100;
+    w_multicast  = 0;
+    w_drop       = 0;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    bank_mode    = 1;
+    gen_on       = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 3; j++)
+        table_check(barrier_groups[rnd(barrier_groups.size())], 8);
+      for (int j = 0; j < 24; j++)
+        void'(push_word(i % 4, multicast_word(chance(50) ? burst_group : 805, rnd(2))));
+    end
+    gen_on = 1'b0;
+    drain(4000);
+    stalls = 0;
+    for (int k = 0; k < 4; k++)
+      stalls += link_stalls[k];
+    $display("stall: %0d link cycles with valid and no ready", stalls);
+    if (stalls == 0)
+      fail("stall: the ingress links never stalled");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // onebank: one bank at full copy rate, then a single-bank multicast stream
+  // --------------------------------------------------------------------------
+  task automatic test_onebank();
+    bit [63:0] h;
+    real rate;
+    real worst;
+    int  q;
+    // Every group has the same bitmap and header, so each table write after
+    // the first needs only the address and the command.
+    h = header_word(1'b1, 1, 2'd0, 1);
+    for (int i = 0; i < 16; i++)
+      queue_table_write(4 * i, 0, '1);
+    for (int i = 0; i < 16; i++) begin
+      queue_table_write(4 * i, 8, h);
+      barrier_groups.push_back(4 * i);
+    end
+    apb_wait();
+    w_notify     = 100;
+    w_multicast  = 0;
+    w_drop       = 0;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    gen_on       = 1'b1;
+    wait_cycles(300);
+    window_open();
+    wait_cycles(1000);
+    worst = 2.0;
+    for (int j = 0; j < LANES; j++) begin
+      rate = lane_rate(j);
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("FIGURE onebank_copy_rate %0.3f", worst);
+    $display("onebank: %s", window_links());
+    if (worst < 0.98)
+      fail($sformatf("onebank: a lane queues %0.3f copies per cycle from one bank, expected 0.98 or more", worst));
+    gen_on = 1'b0;
+    drain(4000);
+
+    // single-bank multicast stream beside notifications of other banks
+    q = 64;
+    for (int s = 0; s < 4; s++)
+      cfg_maps[s] = lane_ports(2 * s);
+    config_group(q, header_word(1'b1, 1, 2'd0, 1), 4);
+    barrier_groups.delete();
+    for (int b = 1; b < 4; b++) begin
+      cfg_maps[0] = random_ports(1);
+      config_group(900 + b, header_word(1'b1, 1, 2'd0, 127), 1);
+      barrier_groups.push_back(900 + b);
+    end
+    multicast_groups = '{q};
+    bank_mode = 2;
+    gen_links = 4'hE;
+    gen_on    = 1'b1;
+    fork
+      begin
+        int s;
+        s = 0;
+        repeat (1400) begin
+          @(posedge clk);
+          while (link_queue[0].size() < 2) begin
+            void'(push_word(0, multicast_word(q, s)));
+            s = (s + 1) % 4;
+          end
+        end
+      end
+      begin
+        wait_cycles(300);
+        window_open();
+        wait_cycles(1000);
+        rate = link_rate(0);
+        $display("FIGURE onebank_multicast_intake %0.3f", rate);
+        $display("onebank: %s", window_links());
+        if (rate < 0.98)
+          fail($sformatf("onebank: multicast intake of one bank %0.3f per cycle, expected 0.98 or more", rate));
+        for (int k = 1; k < 4; k++) begin
+          rate = link_rate(k);
+          if (rate < 0.95)
+            fail($sformatf("onebank: notifications on link %0d flow at %0.3f per cycle beside the stream", k, rate));
+        end
+      end
+    join
+    gen_on = 1'b0;
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // starve: one port returns no credits
+  // --------------------------------------------------------------------------
+  task automatic test_starve();
+    int        x;
+    int        qx;
+    int        s0;
+    bit [63:0] others;
+    real       rate;
+    real       worst;
+    int        n;
+    x  = 11;
+    qx = 128;
+    s0 = 132;
+    others = '0;
+    for (int p = 0; p < 64; p++)
+      if ((p / 8) % LANES != (x / 8) % LANES)
+        others[p] = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      cfg_maps[0] = random_ports(24) & others;
+      config_group(136 + b, header_word(1'b1, 1, 2'd0, 1), 1);
+      multicast_groups.push_back(136 + b);
+    end
+    cfg_maps[0] = 64'h1 << x;
+    config_group(qx, header_word(1'b1, 1, 2'd0, 1), 1);
+    cfg_maps[0] = random_ports(3);
+    config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
+    starved[x]   = 1'b1;
+    w_notify     = 0;
+    w_multicast  = 100;
+    w_drop       = 0;
+    w_reserved   = 0;
+    gen_links    = 4'hE;
+    link_gap_pct = 0;
+    gen_on       = 1'b1;
+    fork
+      begin
+        repeat (80) begin
+          wait_cycles(16);
+          void'(push_word(0, multicast_word(qx, 0)));
+        end
+      end
+      begin
+        wait_cycles(150);
+        window_open();
+        wait_cycles(400);
+        worst = 2.0;
+        for (int j = 0; j < LANES; j++) begin
+          if (j == (x / 8) % LANES)
+            continue;
+          rate = lane_rate(j);
+          if (rate < worst)
+            worst = rate;
+        end
+        $display("FIGURE starve_other_lane_rate %0.3f", worst);
+        $display("starve: %s", window_links());
+        if (worst < 0.95)
+          fail($sformatf("starve: other lanes fall to %0.3f copies per cycle before the job table fills", worst));
+      end
+    join
+
+    // bank 0 now waits for the starved port; table accesses must still finish
+    wait_cycles(300);
+    $display("starve: %0d copies to the starved port, %0d words held by link 0", port_sent[x], link_queue[0].size());
+    for (int i = 0; i < 4; i++) begin
+      table_write(s0, 0, random_ports(5));
+      table_check(s0, 0);
+      table_check(qx, 8);
+      table_check(137, 0);
+    end
+    if (port_sent[x] > credit_base[x][0])
+      fail("starve: the starved port sent more words than its credits");
+    gen_on = 1'b0;
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: latency and sustained rates over all banks and links
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int  worst_latency;
+    int  latency;
+    real rate;
+    real worst;
+    real total;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        cfg_maps[0] = random_ports(2 * LANES);
+        config_group(256 + 4 * i + b, header_word(1'b1, 1, 2'(rnd(4)), 40), 1);
+        barrier_groups.push_back(256 + 4 * i + b);
+      end
+    end
+
+    // uncontended round latency, one group per bank
+    worst_latency = 0;
+    for (int b = 0; b < 4; b++) begin
+      probe_group = 256 + b;
+      probe_start = -1;
+      probe_end   = -1;
+      for (int i = 0; i < 39; i++)
+        send_notify(i % 4, probe_group, 0, cursor_epoch[probe_group]);
+      wait_links_empty(1000);
+      wait_cycles(20);
+      send_notify(b, probe_group, 0, cursor_epoch[probe_group]);
+      wait_links_empty(1000);
+      wait_cycles(100);
+      cursor_epoch[probe_group] = cursor_epoch[probe_group] + 2'd1;
+      if (probe_start < 0 || probe_end < 0) begin
+        fail($sformatf("workload: no copy seen for the latency probe of group %0d", probe_group));
+        continue;
+      end
+      latency = int'(probe_end - 1 - probe_start) - 3;
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+    probe_group = -1;
+    $display("FIGURE round_latency_cycles %0d", worst_latency);
+    if (worst_latency > 15)
+      fail($sformatf("workload: round latency %0d cycles, bound 15", worst_latency));
+    drain(4000);
+
+    // sustained phase
+    w_notify     = 96;
+    w_multicast  = 0;
+    w_drop       = 4;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    bank_mode    = 1;
+    gen_depth    = 1;
+    gen_on       = 1'b1;
+    wait_cycles(400);
+    window_open();
+    wait_cycles(2500);
+    total = 0.0;
+    for (int j = 0; j < LANES; j++)
+      total += lane_rate(j);
+    $display("FIGURE copy_rate %0.3f", total / LANES);
+    worst = 2.0;
+    for (int b = 0; b < 4; b++) begin
+      rate = bank_rate(b);
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("FIGURE notification_rate %0.3f", worst);
+    $display("workload: %s", window_links());
+    if (worst < 0.95)
+      fail($sformatf("workload: a bank accepts %0.3f notifications per cycle, expected 0.95 or more", worst));
+    gen_on = 1'b0;
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reconfig: abandon and restart, early next epoch, job entry reuse
+  // --------------------------------------------------------------------------
+  task automatic test_reconfig();
+    int        g;
+    int        r;
+    int        m;
+    int        x;
+    int        y;
+    bit [63:0] h;
+    bit [63:0] data;
+    bit [63:0] others;
+    longint    t0;
+
+    // abandoned barrier starts from zero after re-enable
+    g = 300;
+    cfg_maps[0] = random_ports(5);
+    cfg_maps[1] = random_ports(5);
+    h = header_word(1'b1, 2, 2'd1, 4);
+    config_group(g, h, 2);
+    for (int i = 0; i < 3; i++)
+      send_notify(i, g, 0, 2'd1);
+    wait_links_empty(1000);
+    wait_cycles(40);
+    h[0] = 1'b0;
+    table_write(g, 8, h);
+    wait_group_settled(g, 2000);
+    table_check(g, 9);
+    h = header_word(1'b1, 2, 2'd3, 4);
+    table_write(g, 0, random_ports(6));
+    table_write(g, 8, h);
+    table_check(g, 9);
+    for (int i = 0; i < 3; i++)
+      send_notify(i, g, 0, 2'd3);
+    wait_links_empty(1000);
+    wait_cycles(60);
+    if (model.outstanding() != 0)
+      fail("reconfig: three arrivals after re-enable already complete in the model");
+    table_check(g, 9);
+    send_notify(3, g, 0, 2'd3);
+    drain(3000);
+    table_check(g, 9);
+
+    // bitmap rewrite of an enabled, idle group takes effect at its next issue
+    table_write(g, 1, random_ports(9));
+    for (int i = 0; i < 4; i++)
+      send_notify(i, g, 1, 2'd3);
+    drain(3000);
+
+    // release held by a starved port while the next epoch's round 0 completes
+    x = 13;
+    y = 14;
+    m = 304;
+    r = 308;
+    others = '0;
+    for (int p = 0; p < 64; p++)
+      if ((p / 8) % LANES != (x / 8) % LANES)
+        others[p] = 1'b1;
+    cfg_maps[0] = 64'h1 << x;
+    config_group(m, header_word(1'b1, 1, 2'd0, 1), 1);
+    cfg_maps[0] = random_ports(4) & others;
+    cfg_maps[0][0] = 1'b1;
+    cfg_maps[1] = random_ports(4) | (64'h1 << x);
+    config_group(r, header_word(1'b1, 2, 2'd2, 2), 2);
+    starved[x] = 1'b1;
+    for (int i = 0; i < 26; i++)
+      void'(push_word(i % 4, multicast_word(m, 0)));
+    wait_links_empty(2000);
+    wait_cycles(100);
+    for (int i = 0; i < 2; i++)
+      send_notify(i, r, 0, 2'd2);
+    for (int i = 0; i < 2; i++)
+      send_notify(i + 2, r, 1, 2'd2);
+    wait_links_empty(1000);
+    wait_cycles(60);
+    watch_group      = r;
+    watch_round      = 1;
+    watch_epoch      = 3;
+    watch_round_seen = -1;
+    for (int i = 0; i < 2; i++)
+      send_notify(i, r, 0, 2'd3);
+    wait_links_empty(1000);
+    wait_cycles(300);
+    if (model.releases_done[r] != 0)
+      fail("reconfig: the release to the starved port counts as accepted");
+    if (watch_round_seen >= 0)
+      fail("reconfig: next epoch's round 0 issued before the release was accepted");
+    starved[x] = 1'b0;
+    drain(4000);
+    if (watch_round_seen < 0)
+      fail("reconfig: next epoch's round 0 never issued after the release");
+    table_check(r, 9);
+
+    // delayed multicast accepts while a barrier job reuses the entry
+    g = 312;
+    cfg_maps[0] = (random_ports(6) & others) | (64'h1 << y);
+    cfg_maps[1] = random_ports(6) & others;
+    cfg_maps[2] = random_ports(6);
+    config_group(g, header_word(1'b1, 3, 2'd0, 1), 3);
+    starved[x] = 1'b1;
+    for (int i = 0; i < 28; i++)
+      void'(push_word(i % 4, multicast_word(m, 0)));
+    wait_links_empty(2000);
+    wait_cycles(100);
+    watch_group      = g;
+    watch_round      = 2;
+    watch_epoch      = 0;
+    watch_round_seen = -1;
+    watch_port       = y;
+    watch_port_seen  = -1;
+    send_notify(0, g, 0, 2'd0);
+    send_notify(1, g, 1, 2'd0);
+    wait_links_empty(1000);
+    wait_cycles(200);
+    if (watch_round_seen >= 0)
+      fail("reconfig: barrier round advanced while its copy waits behind delayed multicast copies");
+    slow_port  = x;
+    slow_gap   = 30;
+    slow_next  = cycle;
+    starved[x] = 1'b0;
+    t0 = cycle;
+    while ((watch_round_seen < 0 || watch_port_seen < 0) && cycle - t0 < 6000)
+      @(posedge clk);
+    if (watch_round_seen < 0 || watch_port_seen < 0)
+      fail("reconfig: the barrier behind the multicast copies never completes");
+    else if (watch_round_seen < watch_port_seen)
+      fail($sformatf("reconfig: round 1 copies at cycle %0d before the round 0 copy to port %0d at cycle %0d",
+                     watch_round_seen, y, watch_port_seen));
+    slow_port = -1;
+    drain(4000);
+    watch_group = -1;
+    watch_port  = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: drops, overflows, interrupt and register corners
+  // --------------------------------------------------------------------------
+  task automatic test_errors();
+    int        g1;
+    int        g2;
+    int        p;
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    bit [63:0] data;
+    bit [11:0] unmapped [4];
+    int        sent_before;
+    bit        racing;
+    unmapped = '{12'h014, 12'h030, 12'h080, 12'hFFC};
+    g1 = 401;
+    g2 = 402;
+    cfg_maps[0] = random_ports(5);
+    cfg_maps[1] = random_ports(5);
+    config_group(g1, header_word(1'b1, 2, 2'd1, 2), 2);
+    cfg_maps[0] = random_ports(5);
+    config_group(g2, header_word(1'b0, 1, 2'd0, 1), 1);
+    multicast_group(403, 1, 4);
+
+    // register corners
+    reg_expect(A_CREDIT_INIT, 32'd8, "CREDIT_INIT");
+    reg_expect(A_INT_STATUS, 32'd0, "INT_STATUS");
+    reg_expect(A_INT_ENABLE, 32'd0, "INT_ENABLE");
+    reg_write(A_ID, 32'hFFFF_FFFF);
+    check_id();
+    reg_write(A_INT_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(A_INT_ENABLE, 32'hF, "INT_ENABLE");
+    reg_write(A_TABLE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(A_TABLE_ADDR, 32'h000F_03FF, "TABLE_ADDR");
+    table_cache_valid = 1'b0;
+    reg_write(A_TABLE_LO, 32'h1234_5678);
+    reg_expect(A_TABLE_LO, 32'h1234_5678, "TABLE_DATA_LO");
+    reg_write(A_TABLE_HI, 32'h9ABC_DEF0);
+    reg_expect(A_TABLE_HI, 32'h9ABC_DEF0, "TABLE_DATA_HI");
+    foreach (unmapped[i]) begin
+      bit [11:0] a;
+      a = unmapped[i];
+      apb_access(1'b0, a, 32'h0, value, err, waits);
+      if (!err)
+        fail($sformatf("read of unmapped address %h completes without pslverr", a));
+      apb_access(1'b1, a, 32'hFFFF_FFFF, value, err, waits);
+      if (!err)
+        fail($sformatf("write of unmapped address %h completes without pslverr", a));
+    end
+    reg_expect(A_INT_ENABLE, 32'hF, "INT_ENABLE after unmapped writes");
+    reg_expect(A_CREDIT_INIT, 32'h8, "CREDIT_INIT after unmapped writes");
+    for (int t = 10; t < 16; t += 5) begin
+      table_write(g1, t, 64'hFFFF_FFFF_FFFF_FFFF);
+      table_check(g1, t);
+    end
+    table_check(g1, 8);
+    table_check(g1, 0);
+
+    // drops, each with the interrupt
+    reg_write(A_INT_ENABLE, 32'h1);
+    if (interrupt !== 1'b0)
+      fail("interrupt high with INT_STATUS clear");
+    send_now(4'h1, notify_word(g2, 0, 2'd0), "drop");
+    send_now(4'h2, multicast_word(g2, 0), "drop");
+    send_now(4'h4, notify_word(g1, 2, 2'd1), "drop");
+    send_now(4'h8, notify_word(g1, 7, 2'd1), "drop");
+    send_now(4'h1, notify_word(g1, 0, 2'd3), "drop");
+    send_now(4'h2, notify_word(g1, 0, 2'd0), "drop");
+    wait_links_empty(1000);
+    repeat (8) @(posedge pclk);
+    if (interrupt !== 1'b1)
+      fail("interrupt low with INT_STATUS.DROP set and enabled");
+    check_int_status(1'b1);
+    repeat (8) @(posedge pclk);
+    if (interrupt !== 1'b0)
+      fail("interrupt stays high after INT_STATUS is cleared");
+    reg_expect(A_INT_STATUS, 32'h0, "INT_STATUS after clearing");
+
+    // reserved opcodes: OPCODE alone raises the interrupt when only it is enabled
+    reg_write(A_INT_ENABLE, 32'h4);
+    send_now(4'h1, reserved_word(g1), "reserved");
+    send_now(4'h2, reserved_word(g2), "reserved");
+    wait_links_empty(1000);
+    repeat (8) @(posedge pclk);
+    if (interrupt !== 1'b1)
+      fail("interrupt low with INT_STATUS.OPCODE set and enabled");
+    reg_read(A_INT_STATUS, value);
+    if (value[2] !== 1'b1)
+      fail($sformatf("INT_STATUS %h without OPCODE after reserved opcodes", value));
+    reg_read(A_DROP + 12'(4 * (g1 % 4)), value);
+    $display("errors: DROP_COUNT%0d after a reserved opcode is %0d, INT_STATUS.DROP counts as %s",
+             g1 % 4, value, value == model.drop_count[g1 % 4] ? "not dropped by the bank" : "dropped by the bank");
+    check_int_status(1'b1);
+
+    // completion overflow: round 1 completes three times while round 0 waits
+    reg_write(A_INT_ENABLE, 32'h2);
+    for (int i = 0; i < 6; i++)
+      send_now(4'(1 << (i % 4)), notify_word(g1, 1, 2'd1), "");
+    wait_links_empty(1000);
+    wait_cycles(40);
+    if (model.overflow_count != 1)
+      fail("errors: the model did not see exactly one overflow");
+    table_check(g1, 9);
+    repeat (8) @(posedge pclk);
+    if (interrupt !== 1'b1)
+      fail("interrupt low with INT_STATUS.OVERFLOW set and enabled");
+    check_int_status(1'b1);
+    send_now(4'h1, notify_word(g1, 0, 2'd1), "count");
+    send_now(4'h2, notify_word(g1, 0, 2'd1), "complete");
+    drain(3000);
+    table_check(g1, 9);
+
+    // credit overflow on an idle port, then the port sends exactly 31 words
+    reg_write(A_INT_ENABLE, 32'h8);
+    p = 42;
+    extra_returns[p] = 24;
+    wait_cycles(60);
+    if (credit_drops != 1)
+      fail($sformatf("errors: %0d credit returns counted as dropped, expected 1", credit_drops));
+    repeat (8) @(posedge pclk);
+    if (interrupt !== 1'b1)
+      fail("interrupt low with INT_STATUS.CREDIT set and enabled");
+    check_int_status(1'b1);
+    cfg_maps[0] = 64'h1 << p;
+    config_group(404, header_word(1'b1, 1, 2'd0, 1), 1);
+    starved[p] = 1'b1;
+    sent_before = int'(port_sent[p]);
+    for (int i = 0; i < 34; i++)
+      void'(push_word(i % 4, multicast_word(404, 0)));
+    wait_links_empty(2000);
+    wait_cycles(200);
+    if (port_sent[p] - sent_before != 31)
+      fail($sformatf("errors: port %0d sent %0d words on a counter at 31", p, port_sent[p] - sent_before));
+    starved[p] = 1'b0;
+    drain(3000);
+    set_credit_init(8);
+
+    // clearing write racing a stream of drops sets the bit again
+    reg_write(A_INT_ENABLE, 32'h0);
+    racing = 1'b1;
+    fork
+      begin
+        while (racing) begin
+          @(posedge clk);
+          for (int k = 0; k < 4; k++)
+            if (link_queue[k].size() < 2)
+              void'(push_word(k, notify_word(g2, 0, 2'd0)));
+        end
+      end
+      begin
+        reg_write(A_INT_STATUS, 32'h1);
+        wait_cycles(30);
+        racing = 1'b0;
+      end
+    join
+    wait_links_empty(1000);
+    wait_cycles(10);
+    reg_read(A_INT_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail("INT_STATUS.DROP clear while drops continue after the clearing write");
+    if (interrupt !== 1'b0)
+      fail("interrupt high with INT_ENABLE clear");
+    check_counters();
+    check_int_status(1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: mixed traffic, credits and table accesses against the model
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    int        g;
+    int        action;
+    bit [63:0] h;
+    random_groups(1, 3, 4, 10);
+    for (int b = 0; b < 2; b++)
+      multicast_group(1001 + b, 1 + rnd(2), 1 + rnd(16));
+    cfg_maps[0] = random_ports(5);
+    config_group(1004, header_word(1'b0, 2, 2'd0, 1), 1);
+    disabled_groups.push_back(1004);
+    w_notify     = 50 + rnd(30);
+    w_multicast  = 10 + rnd(30);
+    w_drop       = 5 + rnd(8);
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = rnd(40);
+    gen_on       = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      action = rnd(10);
+      case (action)
+        0: begin
+          credit_skip_pct = rnd(70);
+        end
+        1: begin
+          starved = 64'h1 << rnd(64);
+          fork
+            begin
+              wait_cycles(100 + rnd(300));
+              starved = '0;
+            end
+          join_none
+        end
+        2: begin
+          g = barrier_groups[rnd(barrier_groups.size())];
+          frozen[g] = 1'b1;
+          wait_group_settled(g, 5000);
+          table_check(g, 9);
+          h = model.header[g];
+          h[0] = 1'b0;
+          table_write(g, 8, h);
+          wait_group_settled(g, 2000);
+          table_check(g, 9);
+          table_write(g, rnd(model.rounds_of(g)), random_ports(1 + rnd(12)));
+          h = header_word(1'b1, model.rounds_of(g), 2'(rnd(4)), 1 + rnd(4));
+          table_write(g, 8, h);
+          table_check(g, 9);
+          frozen[g] = 1'b0;
+        end
+        3: table_check(barrier_groups[rnd(barrier_groups.size())], 8);
+        4: table_check(multicast_groups[rnd(multicast_groups.size())], 0);
+        5: begin
+          table_write(1004, 0, random_ports(1 + rnd(20)));
+          table_check(1004, 0);
+        end
+        6: link_gap_pct = rnd(50);
+        7: slow_port = rnd(64);
+        default: wait_cycles(100 + rnd(200));
+      endcase
+      slow_gap  = 5 + rnd(20);
+    end
+    gen_on = 1'b0;
+    drain(4000);
+    check_int_status(1'b1);
+    if (chance(50)) begin
+      set_credit_init(2 + rnd(6));
+      gen_on = 1'b1;
+      wait_cycles(600);
+      gen_on = 1'b0;
+      drain(4000);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    errors      = 0;
+    cycle       = 0;
+    cycle_limit = 60000;
+    judge       = 1'b0;
+    seed        = 1;
+    test_name   = "rounds";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_group = -1;
+    void'($value$plusargs("trace_group=%d", trace_group));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h1000_0001);
+    for (int i = 0; i < 8; i++)
+      void'(rnd(2));
+    model = new(LANES, FINAL, 1'b1);
+    plan  = new(LANES, FINAL, 1'b0);
+    for (int g = 0; g < 1024; g++) begin
+      queued_words[g]       = 0;
+      for (int k = 0; k < 4; k++) begin
+        queued_notify[g][k]     = 0;
+        queued_completing[g][k] = 0;
+      end
+      slots_used[g]         = 1;
+      frozen[g]             = 1'b0;
+      epoch_limit[g]        = 0;
+      epochs_done[g]        = 0;
+      group_release_seen[g] = -1;
+    end
+    reset_cursors();
+    for (int k = 0; k < 4; k++) begin
+      link_transfers[k] = 0;
+      bank_transfers[k] = 0;
+      link_stalls[k]    = 0;
+      link_idle[k]      = 0;
+      gen_count[k]      = 0;
+      link_bank[k]      = k;
+      driven_completing[k] = 1'b0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      link_sent[k]      = 0;
+      credit_pointer[k] = 0;
+    end
+    for (int p = 0; p < 64; p++) begin
+      port_sent[p]     = 0;
+      extra_returns[p] = 0;
+      for (int c = 0; c < 2; c++) begin
+        credit_base[p][c]      = 8;
+        credits_sent[p][c]     = 0;
+        credits_returned[p][c] = 0;
+        credits_owed[p][c]     = 0;
+      end
+    end
+    starved             = '0;
+    credit_skip_pct     = 0;
+    slow_port           = -1;
+    slow_gap            = 10;
+    credit_drops        = 0;
+    credit_event        = 1'b0;
+    probe_group         = -1;
+    probe_start         = -1;
+    probe_end           = -1;
+    watch_group         = -1;
+    watch_round_seen    = -1;
+    watch_port          = -1;
+    watch_port_seen     = -1;
+    gen_on              = 1'b0;
+    gen_depth           = 2;
+    link_gap_pct        = 0;
+    bank_mode           = 0;
+    payload_next        = 0;
+    reserved_sent       = 0;
+    apb_waits_max       = 0;
+    apb_waits_plain_max = 0;
+    apb_waits_table_max = 0;
+    apb_sequence        = 0;
+    script_wait         = 0;
+    table_cache_valid   = 1'b0;
+    release_cycle       = 0;
+    first_ready_cycle   = -1;
+    ready_watch         = 1'b0;
+
+    boot();
+    case (test_name)
+      "rounds":     test_rounds();
+      "multicast":  test_multicast();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "stall":      test_stall();
+      "onebank":    test_onebank();
+      "starve":     test_starve();
+      "workload":   test_workload();
+      "reconfig":   test_reconfig();
+      "errors":     test_errors();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Sixteen counter reads cost about 1,200 core cycles, so the runs that
+    // do not aim at the counters leave them to the others.
+    drain(4000);
+    if (test_name inside {"reset_core", "reset_apb", "stall", "workload", "errors", "random"})
+      check_counters();
+    check_int_status(1'b0);
+    $display("%s: %0d cycles, %0d copies checked, table access wait up to %0d APB cycles (plain %0d)",
+             test_name, cycle, model.copies_observed, apb_waits_table_max, apb_waits_plain_max);
+    $display("%s: ingress stall cycles per link %0d %0d %0d %0d, transfers %0d %0d %0d %0d", test_name,
+             link_stalls[0], link_stalls[1], link_stalls[2], link_stalls[3],
+             link_transfers[0], link_transfers[1], link_transfers[2], link_transfers[3]);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
