@@ -1,0 +1,66 @@
+# ============================================================================
+# sim.mk : testbench runs in the simulator poppy
+# ============================================================================
+#
+#   make bench              every run of the bench in poppy
+#   make bench-rounds       one run (also bench-random-1, bench-random-2)
+#   make bench-lanes        every run at CRE_COPY_LANES=4 and 2
+#   make bench-final        every run of the final drop (CRE_FINAL_DROP)
+#
+# Logs go to build/sim/LANES-REVISION/RUN.log; a run fails when its last
+# line is not BENCH PASS.
+
+SIM_DIR        := build/sim
+SIM_THREADS    ?= 2
+SIM_PERIOD_NS  ?= 0.8
+SIM_SEED       ?= 1
+ASAP7_STDCELL  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+SIM_RUNS := rounds multicast reset_core reset_apb stall onebank starve workload reconfig errors random-1 random-2
+
+SIM_SOURCES := model/cre_model.sv tb/cre_tb.sv \
+               $(sort $(wildcard rtl/common/*.v rtl/macros/*.v rtl/bank/*.v rtl/replication/*.v rtl/top/*.v)) \
+               $(ASAP7_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# run name to plusargs: random-N is +test=random +seed=N
+sim_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(SIM_PERIOD_NS)
+
+.PHONY: bench bench-lanes bench-final $(addprefix bench-,$(SIM_RUNS))
+
+# bench-run LANES REVISION-DEFINES FOLDER RUN
+define bench-run
+	@mkdir -p $(SIM_DIR)/$(3)
+	@poppy sim +incdir+rtl $(2) +define+CRE_COPY_LANES=$(1) $(SIM_SOURCES) --top cre_tb \
+	    --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(call sim_plusargs,$(4)) > $(SIM_DIR)/$(3)/$(4).log 2>&1 ; \
+	  last=$$(tail -n 1 $(SIM_DIR)/$(3)/$(4).log) ; \
+	  printf '%-12s %-12s %s\n' $(3) $(4) "$$last" ; \
+	  test "$$last" = "BENCH PASS"
+endef
+
+bench: $(addprefix bench-,$(SIM_RUNS))
+
+$(addprefix bench-,$(SIM_RUNS)): bench-%:
+	$(call bench-run,8,,8-base,$*)
+
+bench-lanes:
+	@status=0 ; \
+	for lanes in 4 2 ; do \
+	  for run in $(SIM_RUNS) ; do \
+	    $(MAKE) -f tools/sim.mk --no-print-directory bench-lanes-one LANES=$$lanes RUN=$$run || status=1 ; \
+	  done ; \
+	done ; \
+	exit $$status
+
+bench-final:
+	@status=0 ; \
+	for run in $(SIM_RUNS) ; do \
+	  $(MAKE) -f tools/sim.mk --no-print-directory bench-final-one RUN=$$run || status=1 ; \
+	done ; \
+	exit $$status
+
+.PHONY: bench-lanes-one bench-final-one
+bench-lanes-one:
+	$(call bench-run,$(LANES),,$(LANES)-base,$(RUN))
+
+bench-final-one:
+	$(call bench-run,8,+define+CRE_FINAL_DROP,8-final,$(RUN))
