@@ -18,15 +18,15 @@
 // ----------------------------------------------------------------------------
 
 `ifndef CRE_BANK_CHAINS
-`define CRE_BANK_CHAINS 48
+`define CRE_BANK_CHAINS 59
 `endif
 
 `ifndef CRE_REPL_CHAINS
-`define CRE_REPL_CHAINS 64
+`define CRE_REPL_CHAINS 79
 `endif
 
 `ifndef CRE_TOP_CHAINS
-`define CRE_TOP_CHAINS 24
+`define CRE_TOP_CHAINS 15
 `endif
 
 `define CRE_SCAN_CHAINS (`CRE_TOP_CHAINS + 4 * `CRE_BANK_CHAINS + `CRE_REPL_CHAINS)
