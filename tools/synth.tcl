@@ -104,6 +104,11 @@ if {$revision eq "final"} {
     lappend options -define CRE_FINAL_DROP=1
 }
 
+# trial runs at another lane count
+if {[info exists env(SYNTH_LANES)]} {
+    lappend options -define CRE_COPY_LANES=$env(SYNTH_LANES)
+}
+
 read_rtl {*}$options {*}$files
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
