@@ -127,3 +127,26 @@ shift mode is not timed here. Synthesis infers about 2,800 clock gates in the
 replication's final drop, each driving about seven flip-flops. The RTL was
 still changing during the run, so the counts must be taken again once it is
 committed.
+
+6. Copy lanes
+=============
+
+The final drop of the two partitions was synthesized again at 4 and 2 copy
+lanes (trial runs with the lane define set, same script and constraints), to
+set the lane count nearest the cell estimates of the specification
+(section 1: bank 47,000, replication 71,000, top 33,000 in the final drop).
+
+=================== ========= ========= =========
+Level               8 lanes   4 lanes   2 lanes
+=================== ========= ========= =========
+``cre_bank``        86,273    79,845    76,858
+``cre_replication`` 62,945    45,829    36,288
+=================== ========= ========= =========
+
+The replication comes nearest its estimate at 8 lanes. The bank stays 60 to
+85% above its estimate at every lane count, because most of its cells hold
+and update the 256 group states of the scheduler, which the lane count does
+not change. Fewer lanes would cut the block's copy rate by a factor of two
+or four for a bank that is at most 11% smaller, so the lane count stays at
+8. The design is off the estimates by these figures, and no function was
+cut or added to move them.
