@@ -59,6 +59,10 @@ set_input_delay  {*}$core_clock -min 0   [get_ports egress?_credit_*]
 # test ports, held in this mode
 set_input_delay  {*}$core_clock -max 400 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
+# scan_in reaches only the scan inputs of scan flip-flops and partitions, which
+# take it only while scan_en is high, and scan_en is held low in this mode.
+# The hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 
@@ -83,6 +87,13 @@ set_output_delay {*}$apb_clock -min 0    [get_ports {prdata* pready pslverr inte
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # No hold check on the resets, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# rst_n also forces ingress{k}_ready and egress{k}_valid low through one gate
+# at each port. That assertion is asynchronous and is not a transfer of data:
+# the ports follow the reset within two core cycles, inside the 50 cycles of
+# the shortest core reset, and a transfer in the cycle that rst_n falls is
+# lost in any case (interface datasheet, section 7.1). The forcing paths get
+# that bound in place of the one core cycle above.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ingress?_ready egress?_valid}]
 # pready falls with presetn at the port, and the APB side samples it on pclk,
 # so that path is bounded to one pclk cycle in place of one core cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]

@@ -121,7 +121,7 @@ Port                    Dir   Width       Description
 ``config_credit_init``  in    5           credits loaded into every port counter
 ``config_credit_load``  in    1           one-cycle pulse: load config_credit_init
 ``config_stat_select``  in    3           egress link whose sent count is read
-``status_stat_data``    out   32          sent count of the selected link, one cycle later
+``status_stat_data``    out   32          sent count of the selected link, two cycles later
 ``status_credit_error`` out   1           one-cycle pulse: a credit return was dropped
 ``clk``, ``rst_n``      in    1           as for the bank
 ``scan_en``             in    1

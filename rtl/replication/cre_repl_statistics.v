@@ -31,11 +31,23 @@ module cre_repl_statistics (
   // Read port
   // ----------------------------------------------------------------------------
 
+  // The select is registered at the port like every other input, so the
+  // count of a link follows its select by two cycles.
+  reg [2:0] select_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      select_q <= 3'd0;
+    end else begin
+      select_q <= select;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       count_data <= 32'd0;
     end else begin
-      count_data <= sent_count[select*32 +: 32];
+      count_data <= sent_count[select_q*32 +: 32];
     end
   end
 

@@ -408,8 +408,7 @@ module cre_replication #(
 
   assign status_credit_error = credit_error;
 
-  // The select goes straight into the read multiplexer so that the count
-  // is on status_stat_data one cycle after the select.
+  // sent counts, read two cycles after their select
   cre_repl_statistics u_statistics (
     .clk        (clk),
     .reset      (reset),
