@@ -323,7 +323,9 @@ next issue.
 block. It must be held low for at least 40 ns, which covers four cycles of
 ``pclk`` and fifty of ``clk``. While it is low, ``ingress{k}_ready`` and
 ``egress{k}_valid`` are low, every notification, descriptor and copy in
-flight is lost, and APB accesses complete with an error (6.1). After it is
+flight is lost, and APB accesses complete with an error (6.1). A transfer
+in the cycle in which ``rst_n`` falls may be lost as well, since the ports
+follow the asynchronous assertion within two cycles. After it is
 released, the block clears every arrival count in 128 cycles, with
 ``ingress{k}_ready`` low, and then sets ``STATUS.READY`` and opens the
 ingress links. Headers and bitmaps are kept. Every group restarts at round 0

@@ -1,0 +1,58 @@
+# ============================================================================
+# setup.tcl : settings of the bank partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.59
+set plan_outline       {165.0 135.0}
+set outline_from       [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "netlist"}]
+set frozen_outline     {}
+set x_grid             1.728
+set y_grid             2.16
+set macro_x_grid       0.432
+set pin_clearance      5.0
+set macro_row_halo     2.0
+set header_pattern     *header*
+set pin_layer          M3
+set pin_pitch_tracks   4
+set corner_keepout     2.0
+
+# Rows stop two rows short of the north and south edges: rails on the die
+# edge get no vias to the straps, and their cells saw a drop of 6.7 %.
+set core_margin        0.54
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_width          0.108
+set tap_distance       25
+
+set grid_top_layer     M6
+set grid_m5_pitch      5.4
+set grid_m6_pitch      5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains        [define_value CRE_BANK_CHAINS]
+set scan_limit         300
+set scan_excluded      {}
+set scan_out_gate      AND2x2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------------
+set routing_layers     M2-M6
+set signal_rc_layers   {M2 M3 M4 M5}
+set clock_rc_layer     M5
+set placement_density  0.70
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set switching_activity 0.1
+set macro_power_mw     {fakeram_256x64 3.0 fakeregfile_128x64 4.0}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                        DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                        DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl : settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The partitions block M1 to M6 and M7 runs north-south, so every east-west
+# wire of the top runs in the channels beside the strip: they are kept near
+# the 12 um limit.
+set own_utilization    0.50
+set west_minimum       20.736
+set channel_minimum    10.0
+set channel_maximum    12.0
+set south_margin       6.48
+set east_margin        6.912
+set x_grid             1.728
+set y_grid             2.16
+set corner_keepout     2.0
+set side_pin_layer     M4
+set south_pin_layer    M3
+set pin_pitch_tracks   4
+set south_pitch_tracks 64
+set south_centre_pins  {clk scan_en test_mode}
+set repl_pins          $::env(FLOW_REPL_PINS)
+set macro_row_halo     2.0
+
+# Rows stop two rows short of the north and south edges: rails on the die
+# edge get no vias to the straps, and their cells saw a drop of 6.7 %.
+set core_margin        0.54
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_width          0.108
+set tap_distance       25
+
+# Every third M7 track is kept free over the whole die. Supply straps use
+# the two tracks between, at the least M7 width, since a wider strap would
+# reach a reserved track.
+set reserved_layer     M7
+set reserved_every     3
+set grid_top_layer     M7
+set grid_m5_pitch      5.4
+set grid_m6_pitch      5.4
+set grid_m7_width      0.032
+set grid_m7_spacing    0.032
+set grid_m7_pitch      5.76
+set grid_partitions    {cre_bank cre_replication}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains        [define_value CRE_TOP_CHAINS]
+set scan_limit         300
+set scan_excluded      {*reset_sync* *u_rst*}
+set scan_out_gate      AND2x2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------------
+set routing_layers     M2-M7
+set signal_rc_layers   {M2 M3 M4 M5}
+set clock_rc_layer     M5
+set placement_density  0.70
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Partitions at the power that their own placed runs report
+set switching_activity 0.1
+set macro_power_mw     {cre_bank 64 cre_replication 67}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                        DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                        DECAPx10_ASAP7_75t_R}

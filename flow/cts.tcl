@@ -1,0 +1,60 @@
+# ============================================================================
+# cts.tcl : clock tree stage of every level
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/clock.tcl
+
+load_stage place
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Memory clock pins join the register tree after it is built. Left on the
+# clock net, they get a macro tree of their own and are clocked well ahead
+# of the registers.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $memory_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend memory_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -max_skew $clock_max_skew
+
+foreach {iterm root} $memory_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest $root
+  set best Inf
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [[$inst findITerm Y] getNet]
+    }
+  }
+  $iterm connect $nearest
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+global_connect
+save_stage
+report_stage

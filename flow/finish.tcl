@@ -1,0 +1,20 @@
+# ============================================================================
+# finish.tcl : fill, late changes and hand-over of every level
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/setup.tcl
+
+load_stage droute
+set_propagated_clock [all_clocks]
+
+source $flow_dir/$level/eco.tcl
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+report_stage

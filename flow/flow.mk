@@ -1,0 +1,183 @@
+# ============================================================================
+# flow.mk : layout targets by level and stage
+# ============================================================================
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_ROOT)/tools/pnr.mk
+
+REV        ?= base
+LEVELS     := cre_bank cre_replication cre_top
+PARTITIONS := cre_bank cre_replication
+STAGES     := floorplan place cts groute droute finish
+LAST_STAGE ?= place
+OUTLINE    ?= netlist
+PNR_BUILD  := $(FLOW_ROOT)/build/pnr
+PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
+DEFINES    ?= $(FLOW_ROOT)/rtl/cre_defines.vh
+FLOW_DIR   := $(FLOW_ROOT)/flow
+OPENROAD   ?= openroad
+SIGNOFF    ?= signoff
+CONVERT    ?= convert
+SHELL      := /bin/bash
+
+# ----------------------------------------------------------------------------
+# Inputs and threads by level
+# ----------------------------------------------------------------------------
+$(foreach level,$(LEVELS),\
+  $(eval NETLIST_$(level) ?= $(FLOW_ROOT)/build/synth/$(level)/$(REV)/netlist.v)\
+  $(eval SDC_$(level) ?= $(FLOW_ROOT)/constraints/$(level)_func.sdc))
+
+THREADS_cre_bank        ?= 4
+CPUS_cre_bank           ?= 8-11
+THREADS_cre_replication ?= 2
+CPUS_cre_replication    ?= 12-13
+THREADS_cre_top         ?= 4
+CPUS_cre_top            ?= 8-11
+
+out = $(PNR_BUILD)/$(1)/$(REV)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+previous_place  := floorplan
+previous_cts    := place
+previous_groute := cts
+previous_droute := groute
+previous_finish := droute
+
+inputs_floorplan = $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
+  $(NETLIST_$(1)) $(DEFINES) $(partition_inputs_$(1))
+inputs_place     = $(FLOW_DIR)/scan.tcl
+inputs_cts       = $(FLOW_DIR)/$(1)/clock.tcl
+inputs_groute    =
+inputs_droute    =
+inputs_finish    = $(FLOW_DIR)/$(1)/eco.tcl
+
+partition_inputs_cre_replication = $(call out,cre_bank)/pins.tsv
+partition_inputs_cre_top = $(call out,cre_replication)/pins.tsv \
+  $(foreach part,$(PARTITIONS),$(addprefix $(call out,$(part))/$(part),.lef _slow.lib _fast.lib))
+
+# Every stage times the design, so the constraints and the partitions'
+# timing views count at each one.
+timing_inputs_cre_top = $(foreach part,$(PARTITIONS),$(addprefix $(call out,$(part))/$(part),_slow.lib _fast.lib))
+
+stage_inputs = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl \
+  $(SDC_$(1)) $(timing_inputs_$(1)) \
+  $(call inputs_$(2),$(1)) $(if $(previous_$(2)),$(call out,$(1))/$(previous_$(2)).odb)
+
+flow_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(call out,$(1)) \
+  FLOW_PLATFORM=$(PLATFORM) FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
+  FLOW_DEFINES=$(DEFINES) FLOW_OUTLINE=$(OUTLINE) FLOW_BANK_PINS=$(call out,cre_bank)/pins.tsv \
+  FLOW_REPL_PINS=$(call out,cre_replication)/pins.tsv \
+  FLOW_PARTITIONS="$(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),$(part)=$(call out,$(part))))"
+
+# A stage runs again when the content of one of its inputs changes, whatever
+# the file dates say: its .sum is rewritten only on a new content hash.
+content_sum = mkdir -p $(dir $(1)) && (cat $(2); echo "outline $(OUTLINE)") | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+define stage_rule
+$(call out,$(1))/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
+	@$$(call content_sum,$$@,$(call stage_inputs,$(1),$(2)))
+
+$(call out,$(1))/$(2).odb: $(call out,$(1))/$(2).sum
+	@echo "layout: $(1) $(2)"
+	@$(call flow_env,$(1),$(2)) $$(call pnr_run,$(FLOW_DIR)/$(2).tcl,$(call out,$(1))/$(2).log,$(THREADS_$(1)),$(CPUS_$(1)))
+
+pnr-$(1)-$(2): $(call out,$(1))/$(2).odb
+.PHONY: pnr-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# The level's folder links to the placed design of the last revision run
+define level_rule
+$(call out,$(1))/pins.tsv: $(call out,$(1))/floorplan.odb ;
+$(call out,$(1))/placed.def: $(call out,$(1))/place.odb ;
+
+pnr-$(1): pnr-$(1)-$(LAST_STAGE)
+	@ln -sfn $(REV)/placed.def $(PNR_BUILD)/$(1)/placed.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# One session a corner, so that each timing view holds its own corner only,
+# from the constraints without the driving cells of the slow library.
+define views_rule
+$(call out,$(1))/views.sum: $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/$(1)/setup.tcl \
+    $(call out,$(1))/place.odb $(SDC_$(1)) FORCE
+	@$$(call content_sum,$$@,$$(filter-out FORCE,$$^))
+
+$(call out,$(1))/views.done: $(call out,$(1))/views.sum
+	@echo "layout: $(1) views"
+	@grep -v set_driving_cell $(SDC_$(1)) > $(call out,$(1))/views.sdc
+	@for corner in slow fast typical; do \
+	  $(call flow_env,$(1),views) FLOW_SDC=$(call out,$(1))/views.sdc FLOW_CORNERS=$$$$corner \
+	    $$(call pnr_run,$(FLOW_DIR)/views.tcl,$(call out,$(1))/views_$$$$corner.log,$(THREADS_$(1)),$(CPUS_$(1))) \
+	    || exit 1; \
+	done
+	@touch $$@
+
+$(addprefix $(call out,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib): $(call out,$(1))/views.done ;
+pnr-$(1)-views: $(call out,$(1))/views.done
+.PHONY: pnr-$(1)-views
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call views_rule,$(part))))
+
+# ----------------------------------------------------------------------------
+# Pictures, floorplan check and early sign-off
+# ----------------------------------------------------------------------------
+lefs_of = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),$(call out,$(part))/$(part).lef))
+
+define report_rule
+pnr-$(1)-picture: $(call out,$(1))/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call lefs_of,$(1))" PICTURE_DEF=$$< \
+	  PICTURE_PNG=$(call out,$(1))/placed_large.png \
+	  taskset -c $(CPUS_$(1)) $(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl \
+	  > $(call out,$(1))/picture.log 2>&1
+	$(CONVERT) $(call out,$(1))/placed_large.png -resize 640x -colors 64 $(FLOW_ROOT)/runs/$(1)_placed.png
+
+pnr-$(1)-check: $(call out,$(1))/placed.def
+	CHECK_LEVEL=$(1) CHECK_LEFS="$(call lefs_of,$(1))" CHECK_DEF=$$< CHECK_FLOW=$(FLOW_DIR) \
+	  CHECK_DEFINES=$(DEFINES) CHECK_BANK_PINS=$(call out,cre_bank)/pins.tsv \
+	  CHECK_REPL_PINS=$(call out,cre_replication)/pins.tsv \
+	  taskset -c $(CPUS_$(1)) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+pnr-$(1)-early: $(call out,$(1))/placed.def
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/$(1).toml --early $$< --out build/signoff_early/$(1)
+
+.PHONY: pnr-$(1)-picture pnr-$(1)-check pnr-$(1)-early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
+
+# A stage that fails leaves no database behind
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE $(addprefix pnr-,$(LEVELS))
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Floorplan check on a bad input
+# ----------------------------------------------------------------------------
+# A copy of the placed bank with one memory turned by 90 degrees must fail.
+pnr-check-selftest: $(call out,cre_bank)/placed.def
+	mkdir -p $(PNR_BUILD)/selftest
+	awk '!done && /fakeram_256x64 \+/ { sub(/\) F?[NS] ;/, ") W ;"); done = 1 } { print }' \
+	  $< > $(PNR_BUILD)/selftest/turned.def
+	! CHECK_LEVEL=cre_bank CHECK_LEFS="$(call lefs_of,cre_bank)" CHECK_DEF=$(PNR_BUILD)/selftest/turned.def \
+	  CHECK_FLOW=$(FLOW_DIR) CHECK_DEFINES=$(DEFINES) CHECK_BANK_PINS=$(call out,cre_bank)/pins.tsv \
+	  CHECK_REPL_PINS=$(call out,cre_replication)/pins.tsv \
+	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: pnr-check-selftest

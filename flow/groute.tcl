@@ -1,0 +1,25 @@
+# ============================================================================
+# groute.tcl : global routing stage of every level
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/clock.tcl
+
+load_stage cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+global_route -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_connect
+save_stage
+report_stage
