@@ -98,8 +98,11 @@ hold at most four of them. ``lane_accept[2j+c]`` returns one credit of class
 ``c`` to lane ``j`` and tells the bank that the oldest outstanding copy of
 that class on that lane has been written into its port queue. Accepts of a
 lane and class come back in the order of the copies. The bank's copy
-register and the replication's input register make a credit loop of four
-cycles.
+register, the replication's input register and buffer, the queue write and
+the accept register make a credit loop of five cycles, since the bank counts
+an accept into its credit counter straight from the port. Five credits
+therefore carry one copy per lane per cycle. In the final drop one class alone
+holds at most four credits, which carry four copies in five cycles.
 
 Multicast copies return credits but are not charged to a job, since a
 multicast job frees its entry when its last copy is sent. Each entry of the

@@ -38,6 +38,13 @@ module cre_bank #(
     reset <= ~rst_n;
   end
 
+  // Each copy lane has a reset register of its own to split the reset tree.
+  reg [COPY_LANES-1:0] lane_reset;
+
+  always @(posedge clk) begin
+    lane_reset <= {COPY_LANES{~rst_n}};
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       accept_q <= {2*COPY_LANES{1'b0}};
@@ -57,6 +64,7 @@ module cre_bank #(
 
   wire [1:0]  ingress_ready;
   wire        notify_class;
+  wire [7:0]  class_group;
   wire        descriptor_class;
   wire        flags_busy;
   wire        descriptor_request;
@@ -79,6 +87,7 @@ module cre_bank #(
     .flags_busy         (flags_busy),
     .notify_valid       (notify_valid),
     .notify_data        (notify_data),
+    .class_group        (class_group),
     .notify_class       (notify_class),
     .ready              (ingress_ready),
     .descriptor_request (descriptor_request),
@@ -96,7 +105,16 @@ module cre_bank #(
     .op_wdata           (op_wdata)
   );
 
-  assign notify_ready = ingress_ready & {2{rst_n}};
+  // Held low by a copy of the registered reset kept near the ports, since the
+  // feed of the top is reset by the same synchronizer and launches nothing
+  // meanwhile.
+  reg ready_reset;
+
+  always @(posedge clk) begin
+    ready_reset <= ~rst_n;
+  end
+
+  assign notify_ready = ingress_ready & {2{~ready_reset}};
 
   // ----------------------------------------------------------------------------
   // Counting pipeline
@@ -106,10 +124,10 @@ module cre_bank #(
   wire [7:0]  epoch_group;
   wire [1:0]  epoch_value;
   wire        epoch_loaded;
-  wire [7:0]  state_group;
   wire [2:0]  state_round;
   wire        state_busy;
   wire [1:0]  state_epoch;
+  wire [7:0]  state_group;
   wire        state_loaded;
   wire        state_ready;
   wire [15:0] state_completions;
@@ -175,6 +193,7 @@ module cre_bank #(
     .result_class       (result_class),
     .overflow           (overflow),
     .release_done       (done_valid & done_release),
+    .release_group      (done_group),
     .status_valid       (status_valid),
     .status_data        (status_data)
   );
@@ -212,7 +231,7 @@ module cre_bank #(
     .epoch_group        (epoch_group),
     .epoch_value        (epoch_value),
     .epoch_loaded       (epoch_loaded),
-    .class_group        (notify_data[55:48]),
+    .class_group        (class_group),
     .class_value        (notify_class),
     .state_group        (state_group),
     .state_round        (state_round),
@@ -307,7 +326,7 @@ module cre_bank #(
         .PORT_BITS  (PORT_BITS)
       ) u_lane (
         .clk                (clk),
-        .reset              (reset),
+        .reset              (lane_reset[j]),
         .scan_en            (scan_en),
         .job_valid          (job_valid),
         .push               (job_lane_push[j]),
@@ -315,6 +334,7 @@ module cre_bank #(
         .push_tag           (job_tag),
         .push_bitmap        (job_bitmap),
         .entry_words        (entry_words),
+        .accept_port        (lane_accept[2*j +: 2]),
         .accept             (accept_q[2*j +: 2]),
         .lane_valid         (lane_valid[j]),
         .lane_port          (lane_port[PORT_BITS*j +: PORT_BITS]),

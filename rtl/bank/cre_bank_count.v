@@ -44,6 +44,7 @@ module cre_bank_count (
   output wire        result_class,
   input  wire        overflow,
   input  wire        release_done,
+  input  wire [7:0]  release_group,
   output wire        status_valid,
   output wire [67:0] status_data
 );
@@ -85,6 +86,9 @@ module cre_bank_count (
   wire [63:0] flags_rdata [0:1];
 
   reg  [7:0]  b3_group;
+  reg  [7:0]  b3_state_group;
+  reg         b3_load_epoch;
+  reg  [1:0]  b3_epoch;
   reg         b3_flags_write;
   reg  [63:0] b3_flags_word;
   reg         b2_valid;
@@ -129,7 +133,17 @@ module cre_bank_count (
   // Later stages can still change the word or epoch this op reads, so the
   // group matches are taken here and settled against their writes in B2.
   wire match_b3 = b2_valid & (op_group == b2_group);
-  wire match_b4 = b3_flags_write & (op_group == b3_group);
+  wire same_b3  = (op_group == b3_group);
+  wire match_b4 = b3_flags_write & same_b3;
+
+  // Epoch read, settled against the scheduler writes of this cycle
+  wire       epoch_load_now    = b3_load_epoch & same_b3;
+  wire       epoch_release_now = release_done & (release_group == op_group);
+  wire [1:0] epoch_read        = epoch_load_now    ? b3_epoch :
+                                 epoch_release_now ? epoch_value + 2'd1 :
+                                                     epoch_value;
+
+  assign epoch_group = op_group;
 
   // ----------------------------------------------------------------------------
   // Stage B2 register
@@ -146,6 +160,8 @@ module cre_bank_count (
   reg [3:0]  b2_tag;
   reg        b2_match_b3;
   reg        b2_match_b4;
+  reg  [1:0] b2_epoch_read;
+  reg        b2_epoch_loaded;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -169,6 +185,8 @@ module cre_bank_count (
       b2_tag          <= op_tag;
       b2_match_b3     <= match_b3;
       b2_match_b4     <= match_b4;
+      b2_epoch_read   <= epoch_read;
+      b2_epoch_loaded <= epoch_loaded | epoch_load_now;
     end
   end
 
@@ -176,8 +194,6 @@ module cre_bank_count (
   // Stage B2: count and completion
   // ----------------------------------------------------------------------------
 
-  reg         b3_load_epoch;
-  reg  [1:0]  b3_epoch;
   reg  [63:0] b4_flags_word;
 
   wire        b2_notify       = b2_valid & ~b2_table & ~b2_kind;
@@ -218,12 +234,10 @@ module cre_bank_count (
 
   // Current epoch of the group
   wire       epoch_bypass = b2_match_b3 & b3_load_epoch;
-  wire       epoch_known  = epoch_bypass | epoch_loaded;
-  wire [1:0] epoch_now    = epoch_bypass ? b3_epoch :
-                            epoch_loaded ? epoch_value :
-                                           header[62:61];
-
-  assign epoch_group = b2_group;
+  wire       epoch_known  = epoch_bypass | b2_epoch_loaded;
+  wire [1:0] epoch_now    = epoch_bypass    ? b3_epoch :
+                            b2_epoch_loaded ? b2_epoch_read :
+                                              header[62:61];
 
   wire epoch_match = (b2_epoch == epoch_now) | (b2_epoch == epoch_now + 2'd1);
   wire counted     = header[0] & (b2_round <= header[3:1]) & epoch_match;
@@ -289,6 +303,7 @@ module cre_bank_count (
   always @(posedge clk) begin
     if (b2_valid) begin
       b3_group           <= b2_group;
+      b3_state_group     <= b2_group;
       b3_flags_word      <= b2_header_write ? 64'd0 : flags_counted;
       b3_round           <= b2_round;
       b3_last            <= last_source;
@@ -329,7 +344,9 @@ module cre_bank_count (
   // Status register
   // ----------------------------------------------------------------------------
 
-  assign state_group = b3_group;
+  // The state reads take a copy of the B3 group register of their own, to
+  // keep them clear of the load of the update decode.
+  assign state_group = b3_state_group;
 
   wire [1:0]  state_epoch_now = state_loaded ? state_epoch : b3_data[62:61];
   wire        state_idle      = ~state_busy & ~state_ready & ~state_multicast;

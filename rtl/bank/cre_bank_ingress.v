@@ -8,6 +8,7 @@ module cre_bank_ingress (
   input  wire        flags_busy,
   input  wire [1:0]  notify_valid,
   input  wire [79:0] notify_data,
+  output wire [7:0]  class_group,
   input  wire        notify_class,
   output wire [1:0]  ready,
   output wire        descriptor_request,
@@ -25,21 +26,19 @@ module cre_bank_ingress (
   output wire [63:0] op_wdata
 );
 
-  localparam TRAFFIC_BITS = 61;
+  localparam TRAFFIC_BITS = 60;
 
   // ----------------------------------------------------------------------------
   // Traffic FIFO
   // ----------------------------------------------------------------------------
 
   reg  [1:0] ready_q;
-  wire       traffic_push = notify_valid[0] & ready_q[0];
+  wire       traffic_push = notify_valid[0];
   wire       traffic_pop;
   wire       traffic_empty;
   wire [2:0] traffic_count;
 
-  // The group's class goes with the word, so that a descriptor can take a job
-  // entry without a table lookup in B1.
-  wire [TRAFFIC_BITS-1:0] traffic_word = {notify_class, notify_data[64], notify_data[60:56], notify_data[55:48], notify_data[45:0]};
+  wire [TRAFFIC_BITS-1:0] traffic_word = {notify_data[64], notify_data[60:56], notify_data[55:48], notify_data[45:0]};
   wire [TRAFFIC_BITS-1:0] traffic_head;
 
   cre_bank_fifo #(
@@ -58,6 +57,51 @@ module cre_bank_ingress (
     .count     (traffic_count)
   );
 
+  // ----------------------------------------------------------------------------
+  // Class of the queued words
+  // ----------------------------------------------------------------------------
+
+  // The group's class goes with the word, so that a descriptor can take a job
+  // entry without a table lookup in B1. It is looked up from a register in the
+  // cycle after the push, to keep the 256-way select off the input port, and
+  // a word that reaches the head in that cycle takes the lookup directly.
+  reg       push_last;
+  reg [7:0] push_group_last;
+  reg [1:0] push_entry_last;
+  reg [1:0] class_write_entry;
+  reg [1:0] class_read_entry;
+  reg [3:0] class_bits;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      push_last         <= 1'b0;
+      class_write_entry <= 2'd0;
+      class_read_entry  <= 2'd0;
+    end else begin
+      push_last <= traffic_push;
+      if (traffic_push) begin
+        class_write_entry <= class_write_entry + 2'd1;
+      end
+      if (traffic_pop) begin
+        class_read_entry <= class_read_entry + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (traffic_push) begin
+      push_group_last <= notify_data[55:48];
+      push_entry_last <= class_write_entry;
+    end
+    if (push_last) begin
+      class_bits[push_entry_last] <= notify_class;
+    end
+  end
+
+  assign class_group = push_group_last;
+
+  wire head_class = (push_last & (class_read_entry == push_entry_last)) ? notify_class : class_bits[class_read_entry];
+
   wire unused_notify_bits = &{1'b0, notify_data[78:77], notify_data[63:61], notify_data[47:46]};
 
   // ----------------------------------------------------------------------------
@@ -70,7 +114,7 @@ module cre_bank_ingress (
   reg [7:0]  hold_index;
   reg [63:0] hold_data;
 
-  wire table_push = notify_valid[1] & ready_q[1];
+  wire table_push = notify_valid[1];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -93,16 +137,30 @@ module cre_bank_ingress (
   // Ready registers
   // ----------------------------------------------------------------------------
 
-  // The traffic ready leaves room for the word that can still arrive in the
-  // cycle the register changes, so the pop is kept out of this path.
-  wire [3:0] traffic_fill = {1'b0, traffic_count} + {3'b000, traffic_push};
+  // Both readies act as credits. The top launches a word two cycles after it
+  // sees a high ready, so the traffic ready counts the words that the readies
+  // of this and the last cycle can still bring. Push and pop only pick the
+  // bound at the end, to keep them off the count arithmetic.
+  reg        traffic_ready_last;
+  wire [3:0] traffic_claim = {1'b0, traffic_count} + {3'b000, ready_q[0]} + {3'b000, traffic_ready_last};
+  reg        traffic_room;
+
+  always @(*) begin
+    case ({traffic_push, traffic_pop})
+      2'b10:   traffic_room = (traffic_claim <= 4'd2);
+      2'b01:   traffic_room = (traffic_claim <= 4'd4);
+      default: traffic_room = (traffic_claim <= 4'd3);
+    endcase
+  end
 
   always @(posedge clk) begin
     if (reset) begin
-      ready_q <= 2'b00;
+      ready_q            <= 2'b00;
+      traffic_ready_last <= 1'b0;
     end else begin
-      ready_q[0] <= ~flags_busy & (traffic_fill <= 4'd3);
-      ready_q[1] <= ~table_push;
+      ready_q[0]         <= ~flags_busy & traffic_room;
+      ready_q[1]         <= ~table_push;
+      traffic_ready_last <= ready_q[0];
     end
   end
 
@@ -121,7 +179,7 @@ module cre_bank_ingress (
   assign op_valid        = hold_valid | traffic_pop;
   assign op_table        = hold_valid;
   assign op_kind         = head_descriptor;
-  assign op_class        = traffic_head[60];
+  assign op_class        = head_class;
   assign op_group        = hold_valid ? hold_index : traffic_head[53:46];
   assign op_round        = traffic_head[58:56];
   assign op_epoch        = traffic_head[55:54];

@@ -18,6 +18,7 @@ module cre_bank_lane #(
   input  wire [3:0]           push_tag,
   input  wire [63:0]          push_bitmap,
   input  wire [16*62-1:0]     entry_words,
+  input  wire [1:0]           accept_port,
   input  wire [1:0]           accept,
   output wire                 lane_valid,
   output wire [PORT_BITS-1:0] lane_port,
@@ -46,14 +47,17 @@ module cre_bank_lane #(
   // Lane clock
   // ----------------------------------------------------------------------------
 
-  // The gate opens for every job, since the slice test comes too late for its enable.
+  // The gate opens for every job, since the slice test comes too late for its
+  // enable. It stays open while copies are outstanding, so that the credit
+  // count sees the accept port without taking it into the enable.
   wire                 lane_clock;
   wire [CLASSES-1:0]   head_valid;
   reg                  lane_valid_q;
+  wire [CLASSES*3-1:0] class_outstanding;
 
   cre_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (reset | job_valid | (|accept) | (|head_valid) | lane_valid_q),
+    .enable      (reset | job_valid | (|accept) | (|head_valid) | lane_valid_q | (|class_outstanding)),
     .test_enable (scan_en),
     .gclk        (lane_clock)
   );
@@ -109,7 +113,6 @@ module cre_bank_lane #(
   wire [CLASSES*SLICE-1:0]     class_first;
   wire [CLASSES*4-1:0]         class_tag;
   wire [CLASSES-1:0]           class_last;
-  wire [CLASSES*3-1:0]         class_outstanding;
 
   generate
     for (c = 0; c < CLASSES; c = c + 1) begin : g_class
@@ -187,10 +190,12 @@ module cre_bank_lane #(
         .count     (tag_count)
       );
 
+      // Credits come back straight from the port, so that a credit is free
+      // again in the cycle after its accept. The tag is released a cycle later.
       always @(posedge lane_clock) begin
         if (reset) begin
           outstanding_q <= 3'd0;
-        end else if (emit_class[c] != accept[c]) begin
+        end else if (emit_class[c] != accept_port[c]) begin
           outstanding_q <= emit_class[c] ? outstanding_q + 3'd1 : outstanding_q - 3'd1;
         end
       end
@@ -271,6 +276,6 @@ module cre_bank_lane #(
   assign multicast_done     = emit & granted_word[60] & class_last[grant_class];
   assign multicast_done_tag = granted_tag;
 
-  wire unused_lane = &{1'b0, accept[1]};
+  wire unused_lane = &{1'b0, accept[1], accept_port[1]};
 
 endmodule

@@ -64,7 +64,6 @@ module cre_bank_sched (
   wire [GROUPS-1:0]    update_hit = update_valid ? (256'd1 << update_group) : 256'd0;
   wire [GROUPS-1:0]    done_hit   = done_valid ? (256'd1 << done_group) : 256'd0;
   wire [GROUPS-1:0]    take_hit   = pick_take ? pick_onehot_q : 256'd0;
-  wire [GROUPS-1:0]    group_overflow;  // round of the update holds two
   wire [7:0]           update_round_onehot = update_completion ? (8'd1 << update_round) : 8'd0;
   wire [GROUPS-1:0]    group_ready;
   wire [GROUPS-1:0]    group_class;
@@ -105,8 +104,6 @@ module cre_bank_sched (
 
         assign completions_next[2*k +: 2] = held + {1'b0, added_one} - {1'b0, taken_one};
       end
-
-      assign group_overflow[g] = (completions_q[{update_round, 1'b0} +: 2] == 2'd2);
 
       // Ready for each round the group can hold next cycle, so that the late
       // group decodes only steer the last select.
@@ -172,21 +169,18 @@ module cre_bank_sched (
     end
   endgenerate
 
-  // The overflow flag is reduced over two cycles.
-  reg [15:0] block_overflow_q;
-  reg        overflow_q;
+  // The overflow test shares the state read, whose group register is a copy of
+  // the update's group. Its flag takes two cycles.
+  reg overflow_found_q;
+  reg overflow_q;
 
-  always @(posedge clk) begin : overflow_reduce
-    integer b;
+  always @(posedge clk) begin
     if (reset) begin
-      block_overflow_q <= 16'd0;
+      overflow_found_q <= 1'b0;
       overflow_q       <= 1'b0;
     end else begin
-      for (b = 0; b < 16; b = b + 1) begin
-        block_overflow_q[b] <= update_valid & update_completion & (update_group[7:4] == b[3:0]) &
-                               group_overflow[{b[3:0], update_group[3:0]}];
-      end
-      overflow_q <= |block_overflow_q;
+      overflow_found_q <= update_valid & update_completion & (state_completions[{update_round, 1'b0} +: 2] == 2'd2);
+      overflow_q       <= overflow_found_q;
     end
   end
 
@@ -300,9 +294,33 @@ module cre_bank_sched (
     end
   endgenerate
 
-  // The normal class is held back when its job entries are used up.
-  wire selected_class = (CLASSES > 1) ? class_any[CLASSES-1] : 1'b0;
-  wire pick_found     = selected_class | (class_any[0] & normal_room);
+  // Class choice. The normal class is held back when its job entries are used
+  // up. A pending normal pick of the registered stage counts as its turn
+  // already, because the turn counter only moves with the take.
+  wire normal_found = class_any[0] & normal_room;
+  wire selected_class;
+
+  generate
+    if (CLASSES > 1) begin : g_turn
+      reg  [2:0] pick_turn;
+      wire       normal_pending = pick_valid_q & ~pick_class_q;
+      wire       normal_turn    = normal_found & (~class_any[1] | ((pick_turn == 3'd7) & ~normal_pending));
+
+      always @(posedge clk) begin
+        if (reset) begin
+          pick_turn <= 3'd0;
+        end else if (pick_take) begin
+          pick_turn <= pick_turn + 3'd1;
+        end
+      end
+
+      assign selected_class = class_any[1] & ~normal_turn;
+    end else begin : g_single_turn
+      assign selected_class = 1'b0;
+    end
+  endgenerate
+
+  wire pick_found = class_any[CLASSES-1] | normal_found;
 
   always @(posedge clk) begin
     if (reset) begin
