@@ -193,6 +193,10 @@ one is needed.
        bank alone then fills three quarters of a lane.
      - serious
      - 5 buffer entries per bank and lane, at most 4 per class, built in
-       both revisions.
-     - onebank, and the final-drop sustained run (final-drop bench, not
-       written yet).
+       both revisions. Open in the final drop: the loop came out at five
+       cycles, so one class alone from one bank still fills four fifths of a
+       lane (0.800 copies per cycle in the onebank run built with the final
+       drop's define). Closing it needs a sixth entry or a four-cycle loop.
+     - onebank (base: 1.000 copies per lane and cycle; final drop: 0.800,
+       a listed miss), and the final-drop sustained run (final-drop bench,
+       not written yet).
