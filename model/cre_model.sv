@@ -62,6 +62,7 @@ package cre_model_pkg;
     cre_issue    open_issues  [1024][$];
     int          settle_groups [$];
     int          multicast_open [1024];
+    longint      settled_at [1024];
 
     // expected copies
     cre_issue    barrier_fifo [int][$];
@@ -128,6 +129,7 @@ package cre_model_pkg;
         releases_done[g] = 0;
         open_issues[g].delete();
         multicast_open[g] = 0;
+        settled_at[g]     = now;
         for (int r = 0; r < 8; r++) begin
           count[g][r]       = 0;
           recorded[g][r]    = 0;
@@ -376,6 +378,8 @@ package cre_model_pkg;
         releases_done[g]++;
       if (open_issues[g].size() > 0 && open_issues[g][0].copies == 0)
         start_settle(open_issues[g][0]);
+      if (group_settled(g))
+        settled_at[g] = now;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -428,6 +432,8 @@ package cre_model_pkg;
         multicast_open[g]--;
         if (is.observed == is.copies)
           multicast_map.delete(longint'(copy[45:0]));
+        if (group_settled(g))
+          settled_at[g] = now;
       end else begin
         learn(is);
       end

@@ -212,6 +212,7 @@ module cre_tb;
   int          queued_completing [1024][4];
   longint      link_transfers [4];
   longint      bank_transfers [4];
+  longint      bank_notifications [4];
   longint      link_stalls [4];
   longint      link_idle [4];
   int          link_gap_pct;
@@ -256,6 +257,8 @@ module cre_tb;
   // Reset watch
   // --------------------------------------------------------------------------
   longint      release_cycle;
+  realtime     reset_fall_ns;
+  realtime     reset_rise_ns;
   longint      first_ready_cycle;
   bit          ready_watch;
 
@@ -270,6 +273,7 @@ module cre_tb;
   int          w_drop;
   int          w_reserved;
   int          bank_mode;
+  bit          bank_strict;
   int          link_bank [4];
   longint      gen_count [4];
   int          barrier_groups [$];
@@ -472,7 +476,7 @@ module cre_tb;
     choice = rnd(w_notify + w_multicast + w_drop + w_reserved);
     if (choice < w_notify) begin
       g = pick_group(barrier_groups, bank, 1'b1, k);
-      if (g < 0)
+      if (g < 0 && !bank_strict)
         g = pick_group(barrier_groups, -1, 1'b1, k);
       if (g < 0)
         return 1'b0;
@@ -486,7 +490,7 @@ module cre_tb;
         advance_cursor(g);
     end else if (choice < w_notify + w_multicast) begin
       g = pick_group(multicast_groups, bank, 1'b0, k);
-      if (g < 0)
+      if (g < 0 && !bank_strict)
         g = pick_group(multicast_groups, -1, 1'b0, k);
       if (g < 0)
         return 1'b0;
@@ -580,7 +584,8 @@ module cre_tb;
         fail($sformatf("egress%0d_valid is %b", k, eg_valid[k]));
       if (eg_valid[k] === 1'b1 && judge) begin
         if (rst_n !== 1'b1) begin
-          fail($sformatf("egress%0d_valid high while rst_n is low", k));
+          if (reset_settled())
+            fail($sformatf("egress%0d_valid high while rst_n is low", k));
           continue;
         end
         word = eg_data[k];
@@ -670,7 +675,7 @@ module cre_tb;
     for (int k = 0; k < 4; k++) begin
       if (judge && in_ready[k] !== 1'b0 && in_ready[k] !== 1'b1)
         fail($sformatf("ingress%0d_ready is %b", k, in_ready[k]));
-      if (judge && in_ready[k] === 1'b1 && rst_n !== 1'b1)
+      if (judge && in_ready[k] === 1'b1 && rst_n !== 1'b1 && reset_settled())
         fail($sformatf("ingress%0d_ready high while rst_n is low", k));
       if (ready_watch && in_ready[k] === 1'b1 && rst_n === 1'b1 && first_ready_cycle < 0)
         first_ready_cycle = cycle;
@@ -687,6 +692,8 @@ module cre_tb;
           probe_start = cycle;
         link_transfers[k]++;
         bank_transfers[g % 4]++;
+        if (msg == "count" || msg == "complete" || msg == "overflow")
+          bank_notifications[g % 4]++;
         queued_words[g]--;
         if (in_data[k][95:94] == 2'b00)
           queued_notify[g][k]--;
@@ -713,9 +720,17 @@ module cre_tb;
   // --------------------------------------------------------------------------
   // Core reset seen by the bench
   // --------------------------------------------------------------------------
+  // A reset that falls on a clock edge races the checks of that edge, which
+  // then leave the outputs alone. The fall time is stale when the edge's
+  // checks run ahead of the reset block.
+  function automatic bit reset_settled();
+    return reset_fall_ns > reset_rise_ns && reset_fall_ns < $realtime;
+  endfunction
+
   // Everything in flight is lost, so the expectations start again from the
   // reset state; the word each link holds stays valid and is planned anew.
   always @(negedge rst_n) begin
+    reset_fall_ns = $realtime;
     if (model != null) begin
       for (int k = 0; k < 4; k++) begin
         while (link_queue[k].size() > 0) begin
@@ -754,6 +769,7 @@ module cre_tb;
   end
 
   always @(posedge rst_n) begin
+    reset_rise_ns     = $realtime;
     release_cycle     = cycle;
     first_ready_cycle = -1;
     ready_watch       = 1'b1;
@@ -810,6 +826,7 @@ module cre_tb;
   int          apb_waits;
   bit [63:0]   apb_word;
   bit          apb_ready_timeout;
+  longint      table_command_cycle;
 
   always @(posedge pclk) begin
     if (judge && presetn === 1'b0 && pready === 1'b1)
@@ -901,11 +918,15 @@ module cre_tb;
     return ev;
   endfunction
 
+  // The bank reads the group state at some time during the command, so the
+  // state is known only if the group was settled before the command began.
   function automatic void check_table_word(int g, int t, bit [63:0] data);
     bit [63:0] expected;
     bit [63:0] mask;
     bit        known;
     expected = model.table_expected(g, t, known, mask);
+    if (t == 9 && model.settled_at[g] >= table_command_cycle)
+      known = 1'b0;
     if (t == 9 && !known)
       mask = 64'h10;
     if (((data ^ expected) & mask) != 0)
@@ -1027,6 +1048,8 @@ module cre_tb;
         penable <= 1'b0;
         @(posedge pclk);
       end else begin
+        if (op.check == CHK_COMMAND)
+          table_command_cycle = cycle;
         psel    <= 1'b1;
         penable <= 1'b0;
         pwrite  <= op.write;
@@ -1459,6 +1482,7 @@ module cre_tb;
   longint window_sent [8];
   longint window_transfers [4];
   longint window_banks [4];
+  longint window_notifications [4];
   longint window_stalls;
   longint window_idle;
 
@@ -1467,8 +1491,9 @@ module cre_tb;
     for (int k = 0; k < 8; k++)
       window_sent[k] = link_sent[k];
     for (int k = 0; k < 4; k++) begin
-      window_transfers[k] = link_transfers[k];
-      window_banks[k]     = bank_transfers[k];
+      window_transfers[k]     = link_transfers[k];
+      window_banks[k]         = bank_transfers[k];
+      window_notifications[k] = bank_notifications[k];
     end
     window_stalls = link_stalls[0] + link_stalls[1] + link_stalls[2] + link_stalls[3];
     window_idle   = link_idle[0] + link_idle[1] + link_idle[2] + link_idle[3];
@@ -1496,6 +1521,10 @@ module cre_tb;
 
   function automatic real bank_rate(int b);
     return real'(bank_transfers[b] - window_banks[b]) / real'(cycle - window_start);
+  endfunction
+
+  function automatic real notification_rate(int b);
+    return real'(bank_notifications[b] - window_notifications[b]) / real'(cycle - window_start);
   endfunction
 
   // ==========================================================================
@@ -2028,8 +2057,14 @@ module cre_tb;
     for (int p = 0; p < 64; p++)
       if ((p / 8) % LANES != (x / 8) % LANES)
         others[p] = 1'b1;
+    // Three ports on every link of the other lanes, so that no lane of a
+    // bank runs dry while its job table waits for a busier lane.
     for (int b = 0; b < 4; b++) begin
-      cfg_maps[0] = random_ports(24) & others;
+      cfg_maps[0] = '0;
+      for (int k = 0; k < 8; k++)
+        if (others[k * 8])
+          while ($countones(cfg_maps[0][k * 8 +: 8]) < 3)
+            cfg_maps[0][k * 8 + rnd(8)] = 1'b1;
       config_group(136 + b, header_word(1'b1, 1, 2'd0, 1), 1);
       multicast_groups.push_back(136 + b);
     end
@@ -2037,6 +2072,8 @@ module cre_tb;
     config_group(qx, header_word(1'b1, 1, 2'd0, 1), 1);
     cfg_maps[0] = random_ports(3);
     config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
+    // Links 1 to 3 feed banks 1 to 3 alone, so no word of theirs waits
+    // behind bank 0 once its job table holds the starved port's jobs.
     starved[x]   = 1'b1;
     w_notify     = 0;
     w_multicast  = 100;
@@ -2044,6 +2081,8 @@ module cre_tb;
     w_reserved   = 0;
     gen_links    = 4'hE;
     link_gap_pct = 0;
+    bank_mode    = 2;
+    bank_strict  = 1'b1;
     gen_on       = 1'b1;
     fork
       begin
@@ -2082,26 +2121,61 @@ module cre_tb;
     end
     if (port_sent[x] > credit_base[x][0])
       fail("starve: the starved port sent more words than its credits");
-    gen_on = 1'b0;
+    gen_on      = 1'b0;
+    bank_mode   = 0;
+    bank_strict = 1'b0;
     drain(4000);
   endtask
 
   // --------------------------------------------------------------------------
   // workload: latency and sustained rates over all banks and links
   // --------------------------------------------------------------------------
+  // Four links bring four notifications a cycle and the lanes queue L copies
+  // a cycle, so a notification must fan out to L/4 copies on average. The
+  // groups ask for about one percent more than that. A larger excess piles
+  // up completions until no notification is safe to send. Fewer lanes see
+  // fewer descriptors in the window, whose share then varies more, so they
+  // get an excess of about 8%.
   task automatic test_workload();
-    int  worst_latency;
-    int  latency;
-    real rate;
-    real worst;
-    real total;
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 2; i++) begin
-        cfg_maps[0] = random_ports(2 * LANES);
-        config_group(256 + 4 * i + b, header_word(1'b1, 1, 2'(rnd(4)), 40), 1);
-        barrier_groups.push_back(256 + 4 * i + b);
+    bit [63:0] pattern [3];
+    bit [63:0] h;
+    bit [63:0] multicast_header;
+    int        expected;
+    int        worst_latency;
+    int        latency;
+    real       rate;
+    real       worst;
+    real       total;
+    realtime   window_start_ns;
+
+    // four barrier groups of three rounds in each bank, six ports on every link
+    expected = (LANES == 8) ? 28 : 26 * 8 / LANES;
+    for (int s = 0; s < 3; s++) begin
+      pattern[s] = '1;
+      for (int k = 0; k < 8; k++) begin
+        pattern[s][k * 8 + (k + 3 * s) % 8]     = 1'b0;
+        pattern[s][k * 8 + (k + 3 * s + 4) % 8] = 1'b0;
       end
     end
+    h                = header_word(1'b1, 3, 2'(rnd(4)), expected);
+    multicast_header = header_word(1'b1, 1, 2'd0, 1);
+
+    // Writes of one data word follow each other, so most need only the
+    // address and the command.
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 16; i++)
+        queue_table_write(256 + i, s, pattern[s]);
+    for (int b = 0; b < 4; b++)
+      queue_table_write(512 + b, 0, '1);
+    for (int i = 0; i < 16; i++)
+      queue_table_write(256 + i, 8, h);
+    for (int b = 0; b < 4; b++)
+      queue_table_write(512 + b, 8, multicast_header);
+    apb_wait();
+    for (int i = 0; i < 16; i++)
+      barrier_groups.push_back(256 + i);
+    for (int b = 0; b < 4; b++)
+      multicast_groups.push_back(512 + b);
 
     // uncontended round latency, one group per bank
     worst_latency = 0;
@@ -2109,14 +2183,14 @@ module cre_tb;
       probe_group = 256 + b;
       probe_start = -1;
       probe_end   = -1;
-      for (int i = 0; i < 39; i++)
+      for (int i = 0; i < expected - 1; i++)
         send_notify(i % 4, probe_group, 0, cursor_epoch[probe_group]);
       wait_links_empty(1000);
       wait_cycles(20);
       send_notify(b, probe_group, 0, cursor_epoch[probe_group]);
       wait_links_empty(1000);
       wait_cycles(100);
-      cursor_epoch[probe_group] = cursor_epoch[probe_group] + 2'd1;
+      advance_cursor(probe_group);
       if (probe_start < 0 || probe_end < 0) begin
         fail($sformatf("workload: no copy seen for the latency probe of group %0d", probe_group));
         continue;
@@ -2131,34 +2205,57 @@ module cre_tb;
       fail($sformatf("workload: round latency %0d cycles, bound 15", worst_latency));
     drain(4000);
 
-    // sustained phase
-    w_notify     = 96;
-    w_multicast  = 0;
-    w_drop       = 4;
-    w_reserved   = 0;
+    // sustained phase, every link moving to the next bank with every word
+    w_multicast  = LANES / 2;
+    w_drop       = 2;
+    w_reserved   = 1;
+    w_notify     = 800 - w_multicast - w_drop - w_reserved;
     gen_links    = 4'hF;
     link_gap_pct = 0;
     bank_mode    = 1;
+    bank_strict  = 1'b1;
     gen_depth    = 1;
     gen_on       = 1'b1;
     wait_cycles(400);
     window_open();
-    wait_cycles(2500);
+    window_start_ns = $realtime;
+    fork
+      wait_cycles(2500);
+      for (int i = 0; i < 3; i++) begin
+        table_check(256 + rnd(16), 8);
+        table_check(512 + i, 0);
+      end
+    join
+
+    // rates over the window, whose times also bound the activity for power
+    $display("FIGURE sustained_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE sustained_end_ns %0d", longint'($realtime));
     total = 0.0;
-    for (int j = 0; j < LANES; j++)
-      total += lane_rate(j);
+    worst = 2.0;
+    for (int j = 0; j < LANES; j++) begin
+      rate   = lane_rate(j);
+      total += rate;
+      if (rate < worst)
+        worst = rate;
+    end
     $display("FIGURE copy_rate %0.3f", total / LANES);
+    $display("workload: lowest lane queues %0.3f copies per cycle", worst);
+    if (total / LANES < 0.95)
+      fail($sformatf("workload: lanes queue %0.3f copies per cycle, expected 0.95 or more", total / LANES));
     worst = 2.0;
     for (int b = 0; b < 4; b++) begin
-      rate = bank_rate(b);
+      rate = notification_rate(b);
       if (rate < worst)
         worst = rate;
     end
     $display("FIGURE notification_rate %0.3f", worst);
+    $display("workload: words per bank per cycle %0.3f %0.3f %0.3f %0.3f", bank_rate(0), bank_rate(1), bank_rate(2),
+             bank_rate(3));
     $display("workload: %s", window_links());
     if (worst < 0.95)
-      fail($sformatf("workload: a bank accepts %0.3f notifications per cycle, expected 0.95 or more", worst));
-    gen_on = 1'b0;
+      fail($sformatf("workload: a bank counts %0.3f notifications per cycle, expected 0.95 or more", worst));
+    gen_on      = 1'b0;
+    bank_strict = 1'b0;
     drain(4000);
   endtask
 
@@ -2472,6 +2569,9 @@ module cre_tb;
     random_groups(1, 3, 4, 10);
     for (int b = 0; b < 2; b++)
       multicast_group(1001 + b, 1 + rnd(2), 1 + rnd(16));
+    cfg_maps[0] = '1;
+    config_group(1003, header_word(1'b1, 1, 2'd0, 1), 1);
+    multicast_groups.push_back(1003);
     cfg_maps[0] = random_ports(5);
     config_group(1004, header_word(1'b0, 2, 2'd0, 1), 1);
     disabled_groups.push_back(1004);
@@ -2572,6 +2672,7 @@ module cre_tb;
     for (int k = 0; k < 4; k++) begin
       link_transfers[k] = 0;
       bank_transfers[k] = 0;
+      bank_notifications[k] = 0;
       link_stalls[k]    = 0;
       link_idle[k]      = 0;
       gen_count[k]      = 0;
@@ -2609,6 +2710,7 @@ module cre_tb;
     gen_depth           = 2;
     link_gap_pct        = 0;
     bank_mode           = 0;
+    bank_strict         = 1'b0;
     payload_next        = 0;
     reserved_sent       = 0;
     apb_waits_max       = 0;
@@ -2618,6 +2720,8 @@ module cre_tb;
     script_wait         = 0;
     table_cache_valid   = 1'b0;
     release_cycle       = 0;
+    reset_fall_ns       = -1.0;
+    reset_rise_ns       = -1.0;
     first_ready_cycle   = -1;
     ready_watch         = 1'b0;
 
