@@ -1,14 +1,6 @@
 # ============================================================================
 # sim.mk : testbench runs in the simulator poppy
 # ============================================================================
-#
-#   make bench              every run of the bench in poppy
-#   make bench-rounds       one run (also bench-random-1, bench-random-2)
-#   make bench-lanes        every run at CRE_COPY_LANES=4 and 2
-#   make bench-final        every run of the final drop (CRE_FINAL_DROP)
-#
-# Logs go to build/sim/LANES-REVISION/RUN.log; a run fails when its last
-# line is not BENCH PASS.
 
 SIM_DIR        := build/sim
 SIM_THREADS    ?= 2
@@ -16,7 +8,9 @@ SIM_PERIOD_NS  ?= 0.8
 SIM_SEED       ?= 1
 ASAP7_STDCELL  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-SIM_RUNS := rounds multicast reset_core reset_apb stall onebank starve workload reconfig errors random-1 random-2
+SIM_RUNS      := rounds multicast reset_core reset_apb stall onebank starve workload reconfig errors random-1 random-2
+SIM_LANES     := 4 2
+SIM_PORT_RUNS := random-1 random-2
 
 SIM_SOURCES := model/cre_model.sv tb/cre_tb.sv \
                $(sort $(wildcard rtl/common/*.v rtl/macros/*.v rtl/bank/*.v rtl/replication/*.v rtl/top/*.v)) \
@@ -25,9 +19,13 @@ SIM_SOURCES := model/cre_model.sv tb/cre_tb.sv \
 # run name to plusargs: random-N is +test=random +seed=N
 sim_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(SIM_PERIOD_NS)
 
-.PHONY: bench bench-lanes bench-final $(addprefix bench-,$(SIM_RUNS))
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
 
 # bench-run LANES REVISION-DEFINES FOLDER RUN
+# The log goes to build/sim/FOLDER/RUN.log, and the run fails when its last
+# line is not BENCH PASS.
 define bench-run
 	@mkdir -p $(SIM_DIR)/$(3)
 	@poppy sim +incdir+rtl $(2) +define+CRE_COPY_LANES=$(1) $(SIM_SOURCES) --top cre_tb \
@@ -37,19 +35,52 @@ define bench-run
 	  test "$$last" = "BENCH PASS"
 endef
 
+# ----------------------------------------------------------------------------
+# Runs at eight lanes
+# ----------------------------------------------------------------------------
+
+.PHONY: bench $(addprefix bench-,$(SIM_RUNS))
+
 bench: $(addprefix bench-,$(SIM_RUNS))
 
 $(addprefix bench-,$(SIM_RUNS)): bench-%:
 	$(call bench-run,8,,8-base,$*)
 
+# ----------------------------------------------------------------------------
+# Runs at four and two lanes
+# ----------------------------------------------------------------------------
+
+# bench-lanes runs every run at each lane count and goes on after a failure.
+# bench-ports runs only the random runs, whose bitmaps cover all 64 ports,
+# so that a copy sent to a wrong link or port fails the scoreboard.
+.PHONY: bench-lanes bench-ports bench-lanes-one
+
 bench-lanes:
 	@status=0 ; \
-	for lanes in 4 2 ; do \
+	for lanes in $(SIM_LANES) ; do \
 	  for run in $(SIM_RUNS) ; do \
 	    $(MAKE) -f tools/sim.mk --no-print-directory bench-lanes-one LANES=$$lanes RUN=$$run || status=1 ; \
 	  done ; \
 	done ; \
 	exit $$status
+
+bench-ports:
+	@status=0 ; \
+	for lanes in $(SIM_LANES) ; do \
+	  for run in $(SIM_PORT_RUNS) ; do \
+	    $(MAKE) -f tools/sim.mk --no-print-directory bench-lanes-one LANES=$$lanes RUN=$$run || status=1 ; \
+	  done ; \
+	done ; \
+	exit $$status
+
+bench-lanes-one:
+	$(call bench-run,$(LANES),,$(LANES)-base,$(RUN))
+
+# ----------------------------------------------------------------------------
+# Runs of the final drop
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-final bench-final-one
 
 bench-final:
 	@status=0 ; \
@@ -57,10 +88,6 @@ bench-final:
 	  $(MAKE) -f tools/sim.mk --no-print-directory bench-final-one RUN=$$run || status=1 ; \
 	done ; \
 	exit $$status
-
-.PHONY: bench-lanes-one bench-final-one
-bench-lanes-one:
-	$(call bench-run,$(LANES),,$(LANES)-base,$(RUN))
 
 bench-final-one:
 	$(call bench-run,8,+define+CRE_FINAL_DROP,8-final,$(RUN))
