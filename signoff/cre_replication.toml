@@ -79,3 +79,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
+from_ns  = "sustained_start_ns"
+to_ns    = "sustained_end_ns"

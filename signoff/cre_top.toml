@@ -50,6 +50,9 @@ gds  = "build/pnr/cre_replication/$revision/cre_replication.gds"
 lib  = { slow = "build/pnr/cre_replication/$revision/cre_replication_slow.lib", typical = "build/pnr/cre_replication/$revision/cre_replication_typical.lib", fast = "build/pnr/cre_replication/$revision/cre_replication_fast.lib" }
 
 [power]
+workload = "test=workload"
+from_ns  = "sustained_start_ns"
+to_ns    = "sustained_end_ns"
 macro_mw.fakeram_256x64     = 3.0
 macro_mw.fakeregfile_128x64 = 4.0
 
