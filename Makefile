@@ -16,7 +16,7 @@ include murphi/model.mk
 SIGNOFF_LEVELS := cre_bank cre_replication cre_top
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: help ci ci-function ci-flow ci-early ci-check ci-equivalence signoff layout
+.PHONY: help ci ci-function ci-flow signoff layout
 
 help:
 	@echo "make ci          what continuous integration runs (README, 'Testing')"
@@ -41,32 +41,47 @@ layout:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function checks at every level: the design description, the testbench on
-# the RTL and its mutants. Each level gets its own output folder.
-ci-function:
-	@set -e; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants \
-	    --out $(SIGNOFF_OUT)/ci-$$level 2>&1 | tee $(SIGNOFF_OUT)-ci-$$level.log | tail -40; \
-	  test $${PIPESTATUS[0]} -eq 0; \
-	done
+CI_CORES ?= 4
 
+# Function checks: the design description and the testbench on the RTL at
+# every level. Mutants are drawn at the top, whose RTL holds every module of
+# the three levels.
+ci-function:
+	@set -e; \
+	for level in cre_bank cre_replication; do \
+	  signoff run signoff/$$level.toml -j $(CI_CORES) --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/ci-$$level > $(SIGNOFF_OUT)/ci-$$level.log 2>&1 \
+	    || { tail -40 $(SIGNOFF_OUT)/ci-$$level.log; exit 1; }; \
+	  tail -6 $(SIGNOFF_OUT)/ci-$$level.log; \
+	done; \
+	signoff run signoff/cre_top.toml -j $(CI_CORES) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/ci-cre_top > $(SIGNOFF_OUT)/ci-cre_top.log 2>&1 \
+	  || { tail -40 $(SIGNOFF_OUT)/ci-cre_top.log; exit 1; }; \
+	tail -12 $(SIGNOFF_OUT)/ci-cre_top.log
+
+# Layout at full size, then the stage gate, the floorplan and scan check with
+# its check on a bad input, and the early constraint checks on every placed
+# level, side by side.
 ci-flow: layout
 
-ci-early: ci-flow
-	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) pnr-$$level-early; done
+ci-layout-checks: ci-flow
+	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory pnr-$$level-gate; done
+	$(MAKE) --no-print-directory pnr-gate-selftest
+	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory pnr-$$level-check; done
+	$(MAKE) --no-print-directory pnr-check-selftest
+	$(MAKE) --no-print-directory -j3 $(addprefix ci-early-,$(SIGNOFF_LEVELS))
 
-ci-check: ci-flow
-	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) pnr-$$level-check; done
-
-ci-equivalence: ci-flow
-	$(MAKE) equivalence-cre_top-$(REV)
+$(addprefix ci-early-,$(SIGNOFF_LEVELS)): ci-early-%:
+	@signoff run signoff/$*.toml -j 3 --early build/pnr/$*/placed.def \
+	  --out $(SIGNOFF_OUT)/early-$* > $(SIGNOFF_OUT)/early-$*.log 2>&1 \
+	  || { tail -30 $(SIGNOFF_OUT)/early-$*.log; exit 1; }; \
+	tail -8 $(SIGNOFF_OUT)/early-$*.log
 
 ci:
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) ci-function
-	$(MAKE) ci-flow
-	$(MAKE) ci-check
-	$(MAKE) ci-early
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout-checks
+
+.PHONY: ci-layout-checks $(addprefix ci-early-,$(SIGNOFF_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -61,8 +61,8 @@ set_input_delay  {*}$core_clock -max 400 [get_ports {scan_en test_mode scan_in*}
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
 # scan_in reaches only the scan inputs of scan flip-flops and partitions, which
 # take it only while scan_en is high, and scan_en is held low in this mode.
-# The hold check stays.
-set_false_path -setup -from [get_ports scan_in*]
+# The hold check stays, and the pclk chain keeps the bound of the crossing.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 

@@ -149,15 +149,15 @@ proc design_figures {} {
     tap_area $tap_area core_area $core_area utilization $utilization
 }
 
-# Worst endpoints at the slow corner, and the same grouped by register name
-# with indices taken out, for the owners of the logic
+# Worst endpoints at the slow corner, met or not, and the same grouped by
+# register name with indices taken out, for the owners of the logic
 proc report_worst_paths {file} {
   set out [open $file w]
   puts $out [format "%9s %6s  %-60s %s" slack levels startpoint endpoint]
   set groups {}
   set listed 0
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
-                  -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                  -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
@@ -169,7 +169,7 @@ proc report_worst_paths {file} {
     if {![dict exists $groups $key]} { dict set groups $key [list $slack 0] }
     dict set groups $key [list [lindex [dict get $groups $key] 0] [expr {[lindex [dict get $groups $key] 1] + 1}]]
   }
-  puts $out "\nby register group: worst slack, failing endpoints"
+  puts $out "\nby register group: worst slack, endpoints among the worst 2000"
   dict for {key value} $groups {
     puts $out [format "%9.1f %6d  %s" {*}$value $key]
   }

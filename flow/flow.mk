@@ -28,11 +28,15 @@ $(foreach level,$(LEVELS),\
   $(eval SDC_$(level) ?= $(FLOW_ROOT)/constraints/$(level)_func.sdc))
 
 THREADS_cre_bank        ?= 4
-CPUS_cre_bank           ?= 8-11
 THREADS_cre_replication ?= 2
-CPUS_cre_replication    ?= 12-13
 THREADS_cre_top         ?= 4
-CPUS_cre_top            ?= 8-11
+
+# A machine's core numbers are unknown in advance, so the jobs are pinned to
+# cores only where CPUS_<level> names them (CPUS_cre_bank=0-3).
+CPUS_cre_bank           ?=
+CPUS_cre_replication    ?=
+CPUS_cre_top            ?=
+pin_cpus = $(if $(strip $(1)),taskset -c $(strip $(1)))
 
 out = $(PNR_BUILD)/$(1)/$(REV)
 
@@ -143,7 +147,7 @@ define report_rule
 pnr-$(1)-picture: $(call out,$(1))/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call lefs_of,$(1))" PICTURE_DEF=$$< \
 	  PICTURE_PNG=$(call out,$(1))/placed_large.png \
-	  taskset -c $(CPUS_$(1)) $(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl \
+	  $(call pin_cpus,$(CPUS_$(1))) $(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl \
 	  > $(call out,$(1))/picture.log 2>&1
 	$(CONVERT) $(call out,$(1))/placed_large.png -resize 640x -colors 64 $(FLOW_ROOT)/runs/$(1)_placed.png
 
@@ -151,7 +155,7 @@ pnr-$(1)-check: $(call out,$(1))/placed.def
 	CHECK_LEVEL=$(1) CHECK_LEFS="$(call lefs_of,$(1))" CHECK_DEF=$$< CHECK_FLOW=$(FLOW_DIR) \
 	  CHECK_DEFINES=$(DEFINES) CHECK_BANK_PINS=$(call out,cre_bank)/pins.tsv \
 	  CHECK_REPL_PINS=$(call out,cre_replication)/pins.tsv \
-	  taskset -c $(CPUS_$(1)) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	  $(call pin_cpus,$(CPUS_$(1))) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 pnr-$(1)-early: $(call out,$(1))/placed.def
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/$(1).toml --early $$< --out build/signoff_early/$(1)
@@ -181,3 +185,37 @@ pnr-check-selftest: $(call out,cre_bank)/placed.def
 	  $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 .PHONY: pnr-check-selftest
+
+# ----------------------------------------------------------------------------
+# Gate on the stage reached
+# ----------------------------------------------------------------------------
+# Every finding that signoff/pending does not list fails the gate.
+GATE_PENDING ?= $(FLOW_ROOT)/signoff/pending
+
+define gate_rule
+pnr-$(1)-gate: $(call out,$(1))/$(LAST_STAGE).odb
+	@$(call flow_env,$(1),$(LAST_STAGE)) GATE_PENDING=$(GATE_PENDING) \
+	  $$(call pnr_run,$(FLOW_ROOT)/scripts/check_stage.tcl,$(call out,$(1))/gate.log,$(THREADS_$(1)),$(CPUS_$(1))); \
+	  status=$$$$?; \
+	  grep '^gate' $(call out,$(1))/gate.log || tail -20 $(call out,$(1))/gate.log; \
+	  exit $$$$status
+
+.PHONY: pnr-$(1)-gate
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gate_rule,$(level))))
+
+# The bank's placement has hold to fix before its clock tree, so a pending
+# file without the slack rows must fail the gate on it.
+pnr-gate-selftest: $(call out,cre_bank)/place.odb
+	mkdir -p $(PNR_BUILD)/selftest
+	grep -v ':slack ' $(GATE_PENDING) > $(PNR_BUILD)/selftest/pending
+	@if $(MAKE) --no-print-directory pnr-cre_bank-gate LAST_STAGE=place \
+	    GATE_PENDING=$(PNR_BUILD)/selftest/pending > $(PNR_BUILD)/selftest/gate.log 2>&1; then \
+	  cat $(PNR_BUILD)/selftest/gate.log; echo "gate passed without the slack rows"; exit 1; \
+	fi
+	@cat $(PNR_BUILD)/selftest/gate.log
+	@grep -q 'cre_bank:slack:.*NOT LISTED' $(PNR_BUILD)/selftest/gate.log
+	@echo "gate failed as it should without the slack rows"
+
+.PHONY: pnr-gate-selftest

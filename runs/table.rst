@@ -23,30 +23,34 @@ it. No run has reached detailed routing, so no DRC count exists yet.
 The runs are listed below in the order in which they were made. Runs that
 decided something have a record of their own, named in the last column.
 
-=== =============== ====== ======= ======== ======= ======== ==== ======== ==========================
-Run Level           Stage  WNS ps  TNS ps   Hold ps Overflow DRC  Area um2 Record
-=== =============== ====== ======= ======== ======= ======== ==== ======== ==========================
-1   cre_bank        place  -220.2  -11828.0 -10.0   --       --   11115.5  run01_first_base.rst
-1   cre_replication place  -81.6   -3691.5  -9.6    --       --   9625.3   run01_first_base.rst
-1   cre_top         place  -330.0  -60310.6 -6.8    --       --   2246.4   run01_first_base.rst
-2   cre_bank        place  -220.3  -12280.2 -10.5   0        --   11074.4  run02_scan_out_gate.rst
-2   cre_replication place  -80.3   -4084.1  -7.0    0        --   9615.1   run02_scan_out_gate.rst
-2   cre_top         place  -261.6  -13914.3 -6.8    --       --   2224.6   run02_scan_out_gate.rst
-3   cre_top         place  -256.9  -12952.9 -6.8    266      --   2229.1   run03_top_pins.rst
-4   cre_top         place  -250.0  -9401.0  -6.4    0        --   2186.5   run03_top_pins.rst
-5   cre_top         place  -228.2  -8203.7  -7.0    0        --   2161.0   run03_top_pins.rst
-6   cre_bank        place  -220.3  -17035.6 -10.5   --       --   11129.8  run06_bank_effort.rst
-7   cre_replication place  -57.8   -1892.5  -9.5    0        --   9630.9   run07_queue_gap.rst
-8   cre_top         place  -283.9  -15652.8 -6.8    --       --   2184.8   run03_top_pins.rst
-9   cre_top         place  -190.1  -7929.7  -6.8    0        --   2181.4   run03_top_pins.rst
-10  cre_bank        cts    -293.2  -355251.8 0.8    --       --   12076.2  run10_bank_tree.rst
-11  cre_replication place  -62.1   -2496.4  -9.5    --       --   9609.7   run11_supply_grid.rst
-12  cre_bank        place  -220.6  -13595.2 -10.5   0        --   11064.0  run12_base_placement.rst
-12  cre_replication place  -56.9   -1847.5  -9.6    0        --   9623.3   run12_base_placement.rst
-12  cre_top         place  -206.1  -9318.3  -6.7    0        --   2179.7   run12_base_placement.rst
-13  cre_bank        place  -220.7  -441.3   -10.3   --       --   11411.0  run13_bank_new_netlist.rst
-=== =============== ====== ======= ======== ======= ======== ==== ======== ==========================
+=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
+Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC  Area um2 Record
+=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
+1   cre_bank        place  -220.2  -11828.0  -10.0   --       --   11115.5  run01_first_base.rst
+1   cre_replication place  -81.6   -3691.5   -9.6    --       --   9625.3   run01_first_base.rst
+1   cre_top         place  -330.0  -60310.6  -6.8    --       --   2246.4   run01_first_base.rst
+2   cre_bank        place  -220.3  -12280.2  -10.5   0        --   11074.4  run02_scan_out_gate.rst
+2   cre_replication place  -80.3   -4084.1   -7.0    0        --   9615.1   run02_scan_out_gate.rst
+2   cre_top         place  -261.6  -13914.3  -6.8    --       --   2224.6   run02_scan_out_gate.rst
+3   cre_top         place  -256.9  -12952.9  -6.8    266      --   2229.1   run03_top_pins.rst
+4   cre_top         place  -250.0  -9401.0   -6.4    0        --   2186.5   run03_top_pins.rst
+5   cre_top         place  -228.2  -8203.7   -7.0    0        --   2161.0   run03_top_pins.rst
+6   cre_bank        place  -220.3  -17035.6  -10.5   --       --   11129.8  run06_bank_effort.rst
+7   cre_replication place  -57.8   -1892.5   -9.5    0        --   9630.9   run07_queue_gap.rst
+8   cre_top         place  -283.9  -15652.8  -6.8    --       --   2184.8   run03_top_pins.rst
+9   cre_top         place  -190.1  -7929.7   -6.8    0        --   2181.4   run03_top_pins.rst
+10  cre_bank        cts    -293.2  -355251.8 0.8     --       --   12076.2  run10_bank_tree.rst
+11  cre_replication place  -62.1   -2496.4   -9.5    --       --   9609.7   run11_supply_grid.rst
+12  cre_bank        place  -220.6  -13595.2  -10.5   0        --   11064.0  run12_base_placement.rst
+12  cre_replication place  -56.9   -1847.5   -9.6    0        --   9623.3   run12_base_placement.rst
+12  cre_top         place  -206.1  -9318.3   -6.7    0        --   2179.7   run12_base_placement.rst
+13  cre_bank        place  -220.7  -441.3    -10.3   --       --   11411.0  run13_bank_new_netlist.rst
+14  cre_bank        place  23.3    0.0       -10.9   --       --   11088.8  run14_new_chain_counts.rst
+14  cre_replication place  28.9    0.0       -6.9    --       --   9586.8   run14_new_chain_counts.rst
+14  cre_top         place  16.3    0.0       -6.8    --       --   2232.7   run14_new_chain_counts.rst
+=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
 
-Run 12 is the present placement of the base revision at all three levels.
-Run 13 placed the bank's newer netlist on its own, since the other levels
-had not yet been synthesized with the new chain counts.
+Run 14 is the present placement of the base revision at all three levels,
+with 59, 79 and 15 scan chains. Run 13 placed the bank's newer netlist on
+its own, since the other levels had not yet been synthesized with the new
+chain counts.
