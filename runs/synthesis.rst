@@ -150,3 +150,21 @@ not change. Fewer lanes would cut the block's copy rate by a factor of two
 or four for a bank that is at most 11% smaller, so the lane count stays at
 8. The design is off the estimates by these figures, and no function was
 cut or added to move them.
+
+7. Bank after its interface and timing fixes
+============================================
+
+The bank was synthesized again after its traffic channel, credit loop,
+picker and B1/B2 changes (``make synth-cre_bank-base``,
+``make synth-cre_bank-final``). The table below gives the new counts.
+
+========= ======= =========== =========== ====== ============
+Revision  Cells   Flip-flops  Area (um2)  SLVT   Slack (ps)
+========= ======= =========== =========== ====== ============
+base      70,601  11,798      16,612.9    8.7%   +12
+final     81,525  14,229      18,131.0    10.8%  +32
+========= ======= =========== =========== ====== ============
+
+The scan chain count of 59 per bank still holds 20% spare over the final
+drop's 14,229 flip-flops. The replication's base netlist after its statistics
+select was registered has 44,205 cells and 16,891 flip-flops (+4 ps).
