@@ -52,6 +52,7 @@
   "spec": "doc/specification.rst",
   "model": "model/cre_model.sv",
   "macros": [
+    "fakeram_256x64",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

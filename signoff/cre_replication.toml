@@ -66,6 +66,12 @@ load_ff = 10
 # Macros
 # ----------------------------------------------------------------------------
 
+# The partition is tested where it stands, in the top's bench, whose banks
+# hold the 256x64 memories too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
