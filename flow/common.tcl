@@ -215,7 +215,7 @@ proc report_stage {} {
 }
 
 # ----------------------------------------------------------------------------
-# Floorplan helpers
+# Floorplan procedures
 # ----------------------------------------------------------------------------
 proc define_value {name} {
   set text [exec cat $::env(FLOW_DEFINES)]

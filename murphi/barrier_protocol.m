@@ -83,7 +83,7 @@ var
   notes       : array [peer_t] of array [group_t] of notify_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function next_epoch(e : epoch_t) : epoch_t;
