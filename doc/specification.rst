@@ -509,14 +509,22 @@ on one vertical side, the 11 macros of a bank are arranged as follows:
   bitmap and both flags SRAMs, with their pin sides facing sideways and at
   least 5 um free beside each
 * the flags SRAMs in the middle of the row, nearest the B2 logic, with the
-  header beside them
+  header beside them, both mirrored (MY)
 
 The row needs 3 x 16.72 + 2 x 8.36 + 5 x 5 = 91.9 um, and the space between
 the columns with their 5 um bands is 121.6 um. The south banks are mirrored
 (MX), so their pin edge faces the strip as well.
 
-The queue SRAMs sit at the strip's east end beside their egress drains, in
-two rows of four, which take 4 x (8.36 + 5) = 53.4 um of the strip.
+The queue SRAMs sit at the strip's east end in one row of eight, halfway up
+the strip, each with its egress drain in the gap east of it. The row takes
+8 x (8.36 + 10.8) = 153 um of the strip.
+
+Register files are placed mirrored (MY) at both levels. The pins of a
+register file abut its supply stripes on M4, and in an unmirrored one their
+centres fall on M5 tracks. The router then reaches them by vias whose M4
+patches touch the stripes, which left 321 markers at one flags SRAM and 5,800
+in the queue row (layout run 16). Mirrored, the pins fall between the tracks
+and are reached on M4 from outside.
 
 7.4 Pins
 --------
@@ -525,7 +533,11 @@ Bank signal pins sit on the edge that faces the strip, and a lane's pins sit
 at the same offset in every bank. The strip's pins for a bank lie opposite
 that bank's pins, so each lane net crosses its channel straight. Ingress pins
 are spread on the west edge, egress pins on the east edge at the strip's
-height, and APB, clocks, resets and scan on the south edge. The pin counts
+height, and APB, clocks, resets and scan on the south edge. The strip's
+clock pin is the exception on its own level. It sits in the middle of the
+strip's south edge, in the channel between the south banks, because a tree
+fed from the west end was 420 ps deep and the derates take a tenth of a
+tree's depth from every port path (layout run 16). The pin counts
 at ``L = 8`` with the provisional chain counts are given below, with the
 share of tracks they take on one layer.
 

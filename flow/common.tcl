@@ -105,19 +105,31 @@ proc timing_setup {} {
   set_wire_rc -clock  -layer  $::clock_rc_layer
 
   set_dont_use $::dont_use
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
+# Behind the clock tree the port delays count from the registers' mean
+# clock arrival, which the constraints find only with this flag set.
 proc load_stage {previous} {
   read_libraries
   read_db $::out_dir/$previous.odb
+  set ::clock_tree_built [expr {$previous ni {floorplan place}}]
   timing_setup
 }
 
 proc save_stage {} {
   write_db $::out_dir/$::stage.odb
+}
+
+set rc_rules $platform/rcx_patterns.rules
+
+proc routed_parasitics {} {
+  extract_parasitics -for_timing -ext_model_file $::rc_rules
 }
 
 # ----------------------------------------------------------------------------

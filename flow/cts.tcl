@@ -43,6 +43,9 @@ foreach {iterm root} $memory_clocks {
   $iterm connect $nearest
 }
 
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+timing_setup
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

@@ -10,11 +10,20 @@ set_propagated_clock [all_clocks]
 
 source $flow_dir/$level/eco.tcl
 
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
 filler_placement $fill_cells
 global_connect
 check_placement
+set markers [detailed_route -check_only -output_drc $out_dir/reports/finish_drc.rpt]
+puts "finish: $markers router markers after fill"
 
+# ----------------------------------------------------------------------------
+# Hand-over
+# ----------------------------------------------------------------------------
 save_stage
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
+routed_parasitics
 report_stage

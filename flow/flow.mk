@@ -115,7 +115,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
 # from the constraints without the driving cells of the slow library.
 define views_rule
 $(call out,$(1))/views.sum: $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/$(1)/setup.tcl \
-    $(call out,$(1))/place.odb $(SDC_$(1)) FORCE
+    $(call out,$(1))/finish.odb $(SDC_$(1)) FORCE
 	@$$(call content_sum,$$@,$$(filter-out FORCE,$$^))
 
 $(call out,$(1))/views.done: $(call out,$(1))/views.sum
@@ -136,12 +136,35 @@ endef
 $(foreach part,$(PARTITIONS),$(eval $(call views_rule,$(part))))
 
 # ----------------------------------------------------------------------------
-# Pictures, floorplan check and early sign-off
+# GDS
 # ----------------------------------------------------------------------------
+# The memories have no layout in the kit and stay empty cells; a partition
+# enters the top's stream with its own GDS.
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
 lefs_of = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
   $(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),$(call out,$(part))/$(part).lef))
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_of     = $(CELL_GDS) $(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),$(call out,$(part))/$(part).gds))
+
+define gds_rule
+$(call out,$(1))/$(1).gds: $(call out,$(1))/finish.odb $(FLOW_DIR)/gds.py \
+    $(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),$(call out,$(part))/$(part).gds))
+	@echo "layout: $(1) gds"
+	@GDS_LYT=$(PLATFORM)/KLayout/asap7.lyt GDS_DEF=$(call out,$(1))/final.def GDS_OUT=$$@ \
+	  GDS_LEFS="$(call lefs_of,$(1))" GDS_CELLS="$(call gds_of,$(1))" GDS_ALLOW_EMPTY='^fake' \
+	  $(PYTHON) $(FLOW_DIR)/gds.py > $(call out,$(1))/gds.log 2>&1 || { tail $(call out,$(1))/gds.log; exit 1; }
+
+pnr-$(1)-gds: $(call out,$(1))/$(1).gds
+.PHONY: pnr-$(1)-gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Pictures, floorplan check and early sign-off
+# ----------------------------------------------------------------------------
 
 define report_rule
 pnr-$(1)-picture: $(call out,$(1))/placed.def
@@ -150,6 +173,13 @@ pnr-$(1)-picture: $(call out,$(1))/placed.def
 	  $(call pin_cpus,$(CPUS_$(1))) $(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl \
 	  > $(call out,$(1))/picture.log 2>&1
 	$(CONVERT) $(call out,$(1))/placed_large.png -resize 640x -colors 64 $(FLOW_ROOT)/runs/$(1)_placed.png
+
+pnr-$(1)-picture-final: $(call out,$(1))/finish.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call lefs_of,$(1))" PICTURE_DEF=$(call out,$(1))/final.def \
+	  PICTURE_PNG=$(call out,$(1))/final_large.png \
+	  $(call pin_cpus,$(CPUS_$(1))) $(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl \
+	  > $(call out,$(1))/picture_final.log 2>&1
+	$(CONVERT) $(call out,$(1))/final_large.png -resize 640x -colors 64 $(FLOW_ROOT)/runs/$(1)_final.png
 
 pnr-$(1)-check: $(call out,$(1))/placed.def
 	CHECK_LEVEL=$(1) CHECK_LEFS="$(call lefs_of,$(1))" CHECK_DEF=$$< CHECK_FLOW=$(FLOW_DIR) \
@@ -160,7 +190,7 @@ pnr-$(1)-check: $(call out,$(1))/placed.def
 pnr-$(1)-early: $(call out,$(1))/placed.def
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/$(1).toml --early $$< --out build/signoff_early/$(1)
 
-.PHONY: pnr-$(1)-picture pnr-$(1)-check pnr-$(1)-early
+.PHONY: pnr-$(1)-picture pnr-$(1)-picture-final pnr-$(1)-check pnr-$(1)-early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))

@@ -12,6 +12,12 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 global_route -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# The tree was balanced on estimated wires; on the global routes its gated
+# branches came out up to 50 ps behind the mean, past the limit for
+# registers at ports.
+repair_clock_tree -max_skew $clock_max_skew
+estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

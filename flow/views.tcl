@@ -1,13 +1,13 @@
 # ============================================================================
-# views.tcl : abstract and timing view of a placed partition
+# views.tcl : abstract and timing view of a finished partition
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/setup.tcl
 
-load_stage place
-set_routing_layers -signal $routing_layers
-estimate_parasitics -placement
+load_stage finish
+set_propagated_clock [all_clocks]
+routed_parasitics
 
 set corner [lindex $corners 0]
 if {$corner eq "slow"} {

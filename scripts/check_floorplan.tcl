@@ -176,6 +176,7 @@ proc expected_edge {name} {
       if {[regexp {^bank([01])_} $name]} { return top }
       if {[regexp {^bank([23])_} $name]} { return bottom }
       if {[string match egress* $name]} { return right }
+      if {$name eq "clk"} { return bottom }
       return left
     }
     cre_top {

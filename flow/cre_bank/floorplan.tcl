@@ -65,12 +65,14 @@ for {set k 0} {$k < 3} {incr k} {
 }
 
 # Outer row: pins face sideways with room beside each pin side, and the
-# flags memories meet back to back in the middle, next to the B2 logic.
+# flags memories sit in the middle, next to the B2 logic. Register files are
+# mirrored only: unmirrored, their pins fall on M5 tracks, and the router's
+# via to such a pin left markers against the supply stripes that abut it.
 set row [list \
   [lindex $bitmaps 6] MY $ram_width $ram_height \
   $header              MY $ram_width $ram_height \
   [lindex $regfiles 0] MY $regfile_width $regfile_height \
-  [lindex $regfiles 1] R0 $regfile_width $regfile_height \
+  [lindex $regfiles 1] MY $regfile_width $regfile_height \
   [lindex $bitmaps 7] R0 $ram_width $ram_height]
 
 set weights {}

@@ -45,16 +45,18 @@ source $platform/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Queue memories
 # ----------------------------------------------------------------------------
-# One row at the east end, halfway up, pins facing west toward the lane
-# arbiters; each drain sits in the gap in front of its queue.
+# One row at the east end, halfway up, mirrored so that the pins face east;
+# each drain sits in the gap in front of its queue. Unmirrored, the pins of
+# a register file fall on M5 tracks, and the router's via to such a pin left
+# markers against the supply stripes that abut it.
 set queues [macros_of fakeregfile_128x64]
 if {[llength $queues] != 8} { error "floorplan: expected eight queue memories" }
 if {$queue_gap < $pin_clearance} { error "floorplan: queue gap under the pin clearance" }
 set y [snap [expr {($height - $regfile_height) / 2}] $y_grid]
-set x [expr {floor(($width - $east_margin - $regfile_width) / $macro_x_grid) * $macro_x_grid}]
+set x [expr {floor(($width - $east_margin - $queue_gap - $regfile_width) / $macro_x_grid) * $macro_x_grid}]
 set step [snap_up [expr {$regfile_width + $queue_gap}] $macro_x_grid]
 foreach inst [lreverse $queues] {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   set x [expr {$x - $step}]
 }
 
@@ -82,10 +84,16 @@ for {set link 0} {[$block findBTerm egress${link}_valid] ne "NULL"} {incr link} 
 }
 spread_pins $egress $side_pin_layer right $corner_keepout [expr {$height - $corner_keepout}] 2
 
-set west [concat clk rst_n scan_en test_mode [bus_bits config_credit_init] config_credit_load \
+set west [concat rst_n scan_en test_mode [bus_bits config_credit_init] config_credit_load \
   [bus_bits config_stat_select] [bus_bits status_stat_data] status_credit_error]
 foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
   lappend west $scan_in $scan_out
 }
 spread_pins $west $side_pin_layer left $corner_keepout [expr {$height - $corner_keepout}] 4
+# The clock enters at the middle of the south edge, in the channel between
+# the south banks and nearest the top's clock pin: from the west end its tree
+# was 420 ps deep, and a tenth of that is lost to the derates on every port
+# path.
+set clock_x [expr {$bank_width + $bank_channel / 2.0}]
+place_pin -pin_name clk -layer $pin_layer -location [list $clock_x 0] -force_to_die_boundary
 write_pin_table $out_dir/pins.tsv

@@ -50,13 +50,23 @@ set routing_layers     M2-M6
 set signal_rc_layers   {M2 M3 M4 M5}
 set clock_rc_layer     M5
 set placement_density  0.70
-set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops stay free for sizing: an output port's flop drives the wire to
+# its pin, and SDFHx1 alone gave it 145 ps.
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# The delay cells are barred with the other small cells of the library, but
+# hold repair at the partition ports needs them: a port's earliest data comes
+# with the mean clock arrival, which the capturing register's late clock
+# passes by a tenth of the tree under the derates.
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set switching_activity 0.1
 set macro_power_mw     {fakeregfile_128x64 4.0}
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                        DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                        DECAPx10_ASAP7_75t_R}
+# Gaps take the fill of the threshold flavour beside them, so every flavour
+# is offered.
+set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                        DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_*
+                        DECAPx10_ASAP7_75t_*}

@@ -3,8 +3,8 @@
 # ============================================================================
 
 set clock_layers       M4-M7
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     30
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
