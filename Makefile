@@ -12,6 +12,8 @@ include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
 include murphi/model.mk
+include scripts/checks.mk
+include tools/xcheck.mk
 
 SIGNOFF_LEVELS := cre_bank cre_replication cre_top
 SIGNOFF_OUT    := build/signoff
