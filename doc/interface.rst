@@ -103,6 +103,10 @@ A word with a reserved opcode is accepted and dropped, and sets
 Each group has a header, eight bitmaps (slots 0 to 7) and eight arrival
 counts. Header and bitmaps are written by software (section 6.3) and are kept
 through every reset. Arrival counts are cleared after each core reset.
+Headers and bitmaps are not cleared at power-up, so software must write the
+header of every group before the first notification or descriptor for any
+group of that bank. The outcome of traffic for a group whose header was
+never written is undefined, and its copies may reach any port.
 
 The 64-bit header has these fields.
 
@@ -346,6 +350,11 @@ its result is discarded. Traffic and core registers are not affected.
 
 The two resets may be asserted in any order and overlap in any way. The
 first access after both have been released completes normally.
+
+At power-up both resets must be asserted. The APB side's request toggle
+reaches the core side through a synchronizer that only ``presetn`` clears,
+so a core reset alone from an unknown state can leave a request pending,
+which the bridge may then carry out as a register or table access.
 
 8. Limits
 =========
