@@ -105,3 +105,43 @@ $(EQCHECK_TARGETS): eqcheck-%: synth-%
 # Tool-neutral names for the equivalence targets
 $(subst eqcheck-,equivalence-,$(EQCHECK_TARGETS)): equivalence-%: eqcheck-%
 .PHONY: $(subst eqcheck-,equivalence-,$(EQCHECK_TARGETS))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the laid-out netlists
+# ----------------------------------------------------------------------------
+
+# The last netlist of the layout flow, without fill and taps, against the
+# RTL, with the synthesis run's hints. Scan stitching and repair renamed no
+# register, so the hints still match.
+LAYOUT_EQ_TARGETS := $(foreach level,$(SYNTH_LEVELS),eqcheck-layout-$(level))
+LAYOUT_EQ_REV     ?= base
+
+.PHONY: $(LAYOUT_EQ_TARGETS) $(subst eqcheck-,equivalence-,$(LAYOUT_EQ_TARGETS))
+
+$(LAYOUT_EQ_TARGETS): eqcheck-layout-%:
+	@set -e; \
+	level=$*; \
+	revision=$(LAYOUT_EQ_REV); \
+	netlist=build/pnr/$$level/$$revision/final_logic.v; \
+	test -f $$netlist || { echo "$@: no $$netlist"; exit 1; }; \
+	synth=$$(readlink -f $(SYNTH_DIR)/$$level/$$revision); \
+	work=$$(readlink -f build/pnr/$$level/$$revision)/eqcheck; \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	gatesyn ref --top $$level $(addprefix --lib ,$(EQCHECK_LIBS)) -I rtl \
+	    $(eqcheck_boxes_$*) $(eqcheck_define_$(LAYOUT_EQ_REV)) \
+	    --remove-port scan_out --findings $$work/in/ref.findings -o $$work/in/ref.v \
+	    $(call synth_sources,$*) > $$work/ref.log 2>&1 \
+	    || { tail -20 $$work/ref.log; exit 1; }; \
+	touch $$work/in/ref.v.boxes; \
+	python3 tools/remove_output.py $$netlist $$level scan_out $$work/in/netlist.v; \
+	cp -r $$synth/hints $$work/in/hints; \
+	sed -e 's|@LIBS@|$(eqcheck_lib_list)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	    -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/$$level.yaml > $$work/job.yaml; \
+	cd $$work; \
+	if eqcheck --config job.yaml > eqcheck.log 2>&1; then status=0; else status=$$?; fi; \
+	tail -3 eqcheck.log; \
+	echo "$@: eqcheck exit $$status"; \
+	exit $$status
+
+$(subst eqcheck-,equivalence-,$(LAYOUT_EQ_TARGETS)): equivalence-%: eqcheck-%
