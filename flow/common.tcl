@@ -151,6 +151,8 @@ proc design_figures {} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells

@@ -25,14 +25,40 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -max_skew $clock_max_skew
+  -sink_clustering_enable -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 
+# Buffers of the tree that the memory's own net feeds through buffers alone.
+# A buffer behind a clock gate carries a gated clock and is never taken.
+proc ungated_buffers {root} {
+  set found {}
+  set nets [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![string match clkbuf* [$inst getName]] || ![$load isInputSignal]} continue
+      lappend found $inst
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+  return $found
+}
+
+set candidates {}
 foreach {iterm root} $memory_clocks {
+  if {![dict exists $candidates [$root getName]]} {
+    dict set candidates [$root getName] [ungated_buffers $root]
+  }
   lassign [$iterm getAvgXY] found x y
   set nearest $root
   set best Inf
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+  foreach inst [dict get $candidates [$root getName]] {
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best} {

@@ -25,5 +25,15 @@ puts "finish: $markers router markers after fill"
 save_stage
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
+
+# The equivalence check reads logic only, without fill, decap and taps
+set physical_only {}
+foreach master [[ord::get_db_block] getInsts] {
+  set name [[$master getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    dict set physical_only $name 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical_only] $out_dir/final_logic.v
 routed_parasitics
 report_stage

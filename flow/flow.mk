@@ -9,7 +9,7 @@ REV        ?= base
 LEVELS     := cre_bank cre_replication cre_top
 PARTITIONS := cre_bank cre_replication
 STAGES     := floorplan place cts groute droute finish
-LAST_STAGE ?= place
+LAST_STAGE ?= finish
 OUTLINE    ?= netlist
 PNR_BUILD  := $(FLOW_ROOT)/build/pnr
 PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
@@ -23,13 +23,23 @@ SHELL      := /bin/bash
 # ----------------------------------------------------------------------------
 # Inputs and threads by level
 # ----------------------------------------------------------------------------
-$(foreach level,$(LEVELS),\
-  $(eval NETLIST_$(level) ?= $(FLOW_ROOT)/build/synth/$(level)/$(REV)/netlist.v)\
+$(foreach level,$(PARTITIONS),\
   $(eval SDC_$(level) ?= $(FLOW_ROOT)/constraints/$(level)_func.sdc))
+$(foreach level,$(LEVELS),\
+  $(eval NETLIST_$(level) ?= $(FLOW_ROOT)/build/synth/$(level)/$(REV)/netlist.v))
 
-THREADS_cre_bank        ?= 4
-THREADS_cre_replication ?= 2
-THREADS_cre_top         ?= 4
+# The top's constraints join those of the revision, which hold what the
+# revision ties off inside the partitions.
+SDC_cre_top ?= $(PNR_BUILD)/cre_top/$(REV)/constraints.sdc
+$(PNR_BUILD)/cre_top/$(REV)/constraints.sdc: $(FLOW_ROOT)/constraints/cre_top_func.sdc \
+    $(wildcard $(FLOW_ROOT)/constraints/cre_top_$(REV).sdc) FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+THREADS_cre_bank        ?= 6
+THREADS_cre_replication ?= 4
+THREADS_cre_top         ?= 6
 
 # A machine's core numbers are unknown in advance, so the jobs are pinned to
 # cores only where CPUS_<level> names them (CPUS_cre_bank=0-3).
@@ -112,7 +122,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
 # Partition views
 # ----------------------------------------------------------------------------
 # One session a corner, so that each timing view holds its own corner only,
-# from the constraints without the driving cells of the slow library.
+# from the constraints without the driving cells of the slow library. The
+# views keep the scan paths, so scan_en is left free: held at 0, the scan
+# outputs had no arc, and the top's shift mode could not time its chains.
 define views_rule
 $(call out,$(1))/views.sum: $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/$(1)/setup.tcl \
     $(call out,$(1))/finish.odb $(SDC_$(1)) FORCE
@@ -120,7 +132,8 @@ $(call out,$(1))/views.sum: $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $(FLOW_
 
 $(call out,$(1))/views.done: $(call out,$(1))/views.sum
 	@echo "layout: $(1) views"
-	@grep -v set_driving_cell $(SDC_$(1)) > $(call out,$(1))/views.sdc
+	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $(SDC_$(1)) \
+	  > $(call out,$(1))/views.sdc
 	@for corner in slow fast typical; do \
 	  $(call flow_env,$(1),views) FLOW_SDC=$(call out,$(1))/views.sdc FLOW_CORNERS=$$$$corner \
 	    $$(call pnr_run,$(FLOW_DIR)/views.tcl,$(call out,$(1))/views_$$$$corner.log,$(THREADS_$(1)),$(CPUS_$(1))) \

@@ -18,6 +18,10 @@ estimate_parasitics -global_routing
 # registers at ports.
 repair_clock_tree -max_skew $clock_max_skew
 estimate_parasitics -global_routing
+
+# scan_en is held in both modes and takes no repair unless asked; its tree
+# reached 470 ps of slew at the clock gates once routed.
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,6 +22,10 @@ scan_stitch $scan_chains $scan_limit $scan_excluded scan_en $scan_out_gate \
 global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
 
+# Every port that switches gets a buffer of its own, which later repairs
+# keep, so that no port meets logic straight.
+buffer_ports
+
 # scan_en is held by case analysis in the functional constraints, and only
 # -case_ports gives its net a buffer tree.
 repair_design -case_ports

@@ -141,7 +141,7 @@ if {$routed} {
   }
 
   # A routed stage without its DRC report is a failure, not a pass
-  set drc_report $out_dir/reports/droute_drc.rpt
+  set drc_report $out_dir/reports/${stage}_drc.rpt
   if {![file exists $drc_report]} {
     finding routing drc "no report $drc_report"
   } else {
