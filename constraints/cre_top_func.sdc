@@ -61,10 +61,14 @@ set_input_delay  {*}$core_clock -max 400 [get_ports {scan_en test_mode scan_in*}
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
 # scan_in reaches only the scan inputs of scan flip-flops and partitions, which
 # take it only while scan_en is high, and scan_en is held low in this mode.
-# The hold check stays, and the pclk chain keeps the bound of the crossing.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
+# The hold checks stay. The chain on pclk is timed in shift mode.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {clk pclk}]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+# Each partition's scan outputs leave through AND gates with scan_en, which
+# this mode holds low, so they are constant 0 here. Their timing views keep
+# the scan arcs for shift mode and cannot carry the case value inside.
+set_case_analysis 0 [get_pins {u_bank?/scan_out[*] u_replication/scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # APB clock interfaces

@@ -75,3 +75,17 @@ reason = "scan chains are stitched in layout; the RTL ties scan_out low and leav
 workload = "test=workload"
 from_ns  = "sustained_start_ns"
 to_ns    = "sustained_end_ns"
+
+# ----------------------------------------------------------------------------
+# Inputs that the bank does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["notify_data[77]", "notify_data[78]"]
+reason = "bits 78:77 of the table access word are zero by the partition interface (section 1.1) and keep the word's fields aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank takes its reset synchronized from the top and has no reset synchronizer of its own to bypass; the port keeps the partitions' test pins alike"

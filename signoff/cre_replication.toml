@@ -90,3 +90,12 @@ reason = "scan chains are stitched in layout; the RTL ties scan_out low and leav
 workload = "test=workload"
 from_ns  = "sustained_start_ns"
 to_ns    = "sustained_end_ns"
+
+# ----------------------------------------------------------------------------
+# Inputs that the replication does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the replication takes its reset synchronized from the top and has no reset synchronizer of its own to bypass; the port keeps the partitions' test pins alike"

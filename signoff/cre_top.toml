@@ -19,11 +19,11 @@ gds   = "build/pnr/cre_top/$revision/cre_top.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/cre_top_func.sdc"]
+sdc  = ["constraints/cre_top_func.sdc", "constraints/cre_top_$revision.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/cre_top_shift.sdc"]
+sdc  = ["constraints/cre_top_shift.sdc", "constraints/cre_top_$revision.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros and hardened partitions
