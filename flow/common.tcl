@@ -105,9 +105,15 @@ proc timing_setup {} {
   set_wire_rc -clock  -layer  $::clock_rc_layer
 
   set_dont_use $::dont_use
-  if {[info exists ::hold_cells]} {
-    unset_dont_use $::hold_cells
-  }
+}
+
+# The delay cells are freed for hold repair alone. Left free for every
+# repair, they served as port and slew buffers, and one of them drove a
+# 15 fF wire in 178 ps at the top.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 # ----------------------------------------------------------------------------

@@ -19,11 +19,14 @@ estimate_parasitics -global_routing
 repair_clock_tree -max_skew $clock_max_skew
 estimate_parasitics -global_routing
 
-# scan_en is held in both modes and takes no repair unless asked; its tree
-# reached 470 ps of slew at the clock gates once routed.
-repair_design -case_ports
+# scan_en is held in both modes, so its tree has no slew to repair while the
+# case value stands; once routed it reached 480 ps at the clock gates.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -case_ports -slew_margin 20
+set_case_analysis 0 $test_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

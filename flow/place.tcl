@@ -23,8 +23,29 @@ global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own, which later repairs
-# keep, so that no port meets logic straight.
+# keep, so that no port meets logic straight. The test ports and the scan
+# outputs behind them are constant in this mode but switch in shift mode, so
+# their case values are lifted while the buffers go in.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 buffer_ports
+set_case_analysis 0 $test_ports
+
+# An input that no logic reads keeps no buffer, whose input would be an
+# endpoint without a check.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match input* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      break
+    }
+  }
+}
 
 # scan_en is held by case analysis in the functional constraints, and only
 # -case_ports gives its net a buffer tree.

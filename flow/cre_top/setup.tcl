@@ -66,9 +66,9 @@ set placement_density  0.70
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # The delay cells are barred with the other small cells of the library, but
-# hold repair at the partition ports needs them: a port's earliest data comes
-# with the mean clock arrival, which the capturing register's late clock
-# passes by a tenth of the tree under the derates.
+# hold repair at the ports needs them: a port's earliest data comes with the
+# mean clock arrival, which the capturing register's late clock passes by a
+# tenth of the tree under the derates. They are freed for hold repair only.
 set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Partitions at the power that their own placed runs report
