@@ -61,8 +61,12 @@ set_input_delay  {*}$core_clock -max 400 [get_ports {scan_en test_mode scan_in*}
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
 # scan_in reaches only the scan inputs of scan flip-flops and partitions, which
 # take it only while scan_en is high, and scan_en is held low in this mode.
-# The hold checks stay. The chain on pclk is timed in shift mode.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {clk pclk}]
+# The hold check stays.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
+# The pclk chain keeps a bound on the crossing, but of half a pclk cycle:
+# its first scan input is read only in shift mode, which times it on pclk,
+# and one core cycle would hold a wire across the die that no register uses.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pclk]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 # Each partition's scan outputs leave through AND gates with scan_en, which
