@@ -80,11 +80,14 @@ bench-lanes-one:
 # Runs of the final drop
 # ----------------------------------------------------------------------------
 
+# The class run comes first; it is not one of the sign-off runs.
+SIM_FINAL_RUNS := final $(SIM_RUNS)
+
 .PHONY: bench-final bench-final-one
 
 bench-final:
 	@status=0 ; \
-	for run in $(SIM_RUNS) ; do \
+	for run in $(SIM_FINAL_RUNS) ; do \
 	  $(MAKE) -f tools/sim.mk --no-print-directory bench-final-one RUN=$$run || status=1 ; \
 	done ; \
 	exit $$status
