@@ -21,8 +21,9 @@ expectation comes from the interface datasheet, not from the RTL.
 
 The core clock runs at the period given by ``+period_ns`` (0.8 ns for
 sign-off). The APB clock runs at 10.04 ns, so its phase against the core
-clock sweeps through a whole core cycle every 20 APB cycles. Scan inputs,
-``scan_en`` and ``test_mode`` are held low.
+clock sweeps through a whole core cycle every 20 APB cycles. Scan inputs and
+``scan_en`` are held low. ``test_mode`` is held low except around one core
+reset of the reset_core run.
 
 The bench has the parts below.
 
@@ -35,7 +36,7 @@ Traffic generator     notifications, descriptors and words that must be
                       dropped, for chosen groups, banks and links
 Downstream ports      one credit counter per port and class, credits returned
                       one per link per cycle, with starved, slow and delayed
-                      ports on demand
+                      ports on demand, and class 0 credits withheld per port
 Scoreboard            every egress word is matched against the model
 APB master            one command queue served by one thread, accesses back
                       to back; table accesses expand into register accesses
@@ -105,16 +106,21 @@ rounds         groups of 1, 2, 3 and 8 rounds in four banks over three epochs,  
                round at once; later rounds before earlier ones; next-epoch
                arrivals before the release and for round 0 while round 1
                waits; group state after each part
-multicast      descriptors on four slots mixed with barriers and drops; table   none
+multicast      descriptors on all eight slots of a group in bank 0 and one in   none
+               bank 1, mixed with barriers of every bank and drops; table
                reads and writes under traffic, each within the completion
-               bound; bitmap writes of a disabled group of the bank whose
-               groups are issuing, read back
+               bound; bitmap writes to any slot of a disabled group of the
+               bank whose groups are issuing, read back
 reset_core     core reset three times at random phases under back-to-back       none
                traffic, held 40 ns: ready low at once and at every edge,
                egress quiet, STATUS read in the first APB cycle after release
                (no error, READY 0), ingress open no sooner than 128 cycles,
                CREDIT_INIT and INT_ENABLE back to reset values, headers kept,
-               arrival counts cleared
+               arrival counts cleared; ingress opens exactly 2 cycles later
+               after a release in functional mode than after one in test
+               mode; an access whose edge falls on the first or second APB
+               edge after the release does not repeat the last write before
+               the reset
 reset_apb      presetn alone swept across a table write under traffic (write    none
                done or not, nothing else changed, next access normal); APB
                accesses during core reset end with pslverr and change no
@@ -142,16 +148,22 @@ reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      
                rewrite of an idle enabled group; release held by a starved
                port while the next epoch completes round 0 (no issue before
                the release is accepted); barrier behind delayed multicast
-               copies on its lane (no next round before its copy is accepted)
+               copies on its lane (no next round before its copy is accepted);
+               in every bank, a group disabled in round 1 and enabled again
+               issues its round 0
 errors         drops (disabled group, stale epoch both ways, round beyond the   none
                rounds, descriptor of a disabled group), reserved opcodes,
                completion overflow, credit overflow (the port then sends
-               exactly 31 words), INT_STATUS set, clear and set again under
+               exactly 31 words, and exactly 8 after CREDIT_INIT is written);
+               every port queue filled to 16 copies with no credit returned,
+               each port sending exactly its credits; INT_STATUS set, clear
+               and set again under
                events, interrupt per enable bit, unmapped addresses, read-only
                and reserved table writes, register field widths
 random         random groups, descriptors (one group with all 64 ports in its   none
                bitmap), drops, credit delays, starved and slow ports, table
-               reads, group disable and rewrite, CREDIT_INIT change; run twice
+               reads, group disable and rewrite, CREDIT_INIT change; the group
+               sweep of section 2.3 beside this traffic; run twice
                (``+seed=1``, ``+seed=2``)
 ============== ================================================================ ======================================
 
@@ -213,7 +225,31 @@ offered copies           ``1.01 * L`` per cycle at ``L = 8`` (1.71 from
 The whole run, set-up and drain included, is about 17,800 core cycles
 long.
 
-2.3 Table access bound
+2.3 Group sweep
+---------------
+
+The random runs configure groups drawn over every index of every bank. The
+256 indices of a bank are split into 8 bands of 32 and one group is drawn
+from each band, so each seed adds 32 groups and the two seeds together 64.
+All sweep groups take one bitmap of two ports and a header of one round with
+an expected count of 1. Their epoch is the group index modulo 4, so every
+epoch value is loaded. Writes of one data word follow each other, so most
+need only ``TABLE_ADDR`` and ``TABLE_CMD``.
+
+Each sweep group then takes two notifications back to back on one link. The
+second completion is recorded while the first issue is open, so the bank
+must hold the second issue until every copy of the first has been accepted,
+and must then send it with the next epoch. A scheduler state that forgets
+the busy flag, the epoch or the release of its group therefore shows at the
+egress. The sweep runs beside the random traffic and adds about 11,000
+cycles to each random run.
+
+The runs cannot sweep every group of every bank within the run time of
+section 2.6. A group needs its bitmap and header written, four APB accesses
+of about 6 APB cycles each, so all 1,024 groups would take about 4,100
+accesses, some 300,000 core cycles or 45 s in the simulator on their own.
+
+2.4 Table access bound
 ----------------------
 
 The APB side cannot see when an access reaches the core. A table access
@@ -221,7 +257,7 @@ therefore passes when its wait cycles are no more than the longest plain
 register access seen so far, plus the 64 core cycles of the bound in APB
 cycles, plus one APB cycle of synchronizer phase.
 
-2.4 Lane counts
+2.5 Lane counts
 ---------------
 
 The bench reads ``CRE_COPY_LANES`` and runs at 8, 4 and 2 lanes without
@@ -237,33 +273,193 @@ any expected copy is missing. The simulator's make include runs these four
 runs alone (``make bench-ports``) and all twelve runs at both lane counts
 (``make bench-lanes``).
 
-2.5 Run time
+2.6 Run time
 ------------
 
 The sign-off command runs the bench in Verilator, where the twelve runs must
-take less than 40 s together. In the last sign-off bench check they took
-22.0 s, measured as listed below at ``L = 8``.
+take less than 40 s together. In the sign-off bench check of RUNTIME_NOTE
+they are listed below at ``L = 8``.
 
-============== ======== ======== =================================================
-Run            Cycles   Seconds  Figures
-============== ======== ======== =================================================
-rounds          9,655   1.28
-multicast      11,462   1.72
-reset_core     11,927   2.02
-reset_apb      17,599   2.60
-stall          11,450   1.60
-onebank        12,127   1.91     ``onebank_copy_rate`` 1.000,
-                                 ``onebank_multicast_intake`` 0.999
-starve         10,810   1.82     ``starve_other_lane_rate`` 1.000
-workload       17,273   2.51     ``round_latency_cycles`` 12, ``copy_rate``
-                                 1.000, ``notification_rate`` 0.981
-reconfig        8,061   1.09
-errors         12,906   1.83
-random 1       13,194   2.03
-random 2       11,098   1.60
-============== ======== ======== =================================================
+============== ======== =================================================
+Run            Cycles   Figures
+============== ======== =================================================
+rounds          9,655
+multicast      14,826
+reset_core     13,370
+reset_apb      17,599
+stall          11,450
+onebank        12,127   ``onebank_copy_rate`` 1.000,
+                        ``onebank_multicast_intake`` 0.999
+starve         10,810   ``starve_other_lane_rate`` 1.000
+workload       17,273   ``round_latency_cycles`` 12, ``copy_rate``
+                        1.000, ``notification_rate`` 0.981
+reconfig       11,487
+errors         14,299
+random 1       27,388
+random 2       21,490
+============== ======== =================================================
 
-3. Not checked
+2.7 Final drop run
+------------------
+
+The run final (``+test=final``) checks the class arbitration of the final
+drop. It is not one of the sign-off runs and fails at once in the base
+revision. The simulator's make include runs it first in ``make
+bench-final``, followed by the twelve runs, all built with
+``CRE_FINAL_DROP``. The run has two parts.
+
+In the first part both classes are saturated. Every bank holds four groups
+of each class, of one round and with every port in the bitmap, and every
+link sends a notification in every cycle in which the guards of section 1.3
+allow one. In a window of 2,500 cycles that opens 600 cycles into the load,
+the class 1 words of every link must be 7 times its class 0 words within
+2%, and no link may go more than 64 cycles without a word of either class.
+
+In the second part class 0 of bank 0 waits for a port. Port 2 returns no
+class 0 credits, and twelve class 0 groups of bank 0 with every port in
+their bitmaps hold the twelve job entries that class 0 may take. Four class
+1 groups of bank 0 with eight rounds each go on, two sending to the lane of
+port 2 alone and two to the other lanes alone, since a job that spans both
+would pace the free lanes by the held one. In a window of 1,000 cycles class
+1 of bank 0 must carry at least 0.75 copies per cycle on every free lane,
+the 0.800 that one class of one bank can fill (design review S6), and at
+least 0.24 on the held lane, whose class 0 copies hold four of its five
+buffer entries (*Miltenberg-CRE specification*, section 10.5, one copy in
+four cycles).
+
+The results at ``L = 8`` are given below.
+
+================================= =========== ==================================
+Figure                            Result      Bound
+================================= =========== ==================================
+``final_class_ratio``             6.987       6.86 to 7.14, every link
+``final_class1_rate``             0.875       none (words per link and cycle)
+``final_class0_rate``             0.125       none (words per link and cycle)
+longest gap, class 0 and class 1  8 and 2     64 cycles
+``final_other_lane_class1_rate``  0.800       0.75
+``final_held_lane_class1_rate``   0.200       0.24, missed
+================================= =========== ==================================
+
+3. Mutants and coverage
+=======================
+
+3.1 Mutant score
+----------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and
+20 in control logic, and a run that fails or hangs catches a mutant. The
+scores below are those of the check run with ``--only
+lock,design,bench,mutants`` into ``build/h_tb3/mut3`` on 2026-12-23 with the
+runs of section 2. They are compared with the previous check of 2026-12-22,
+made on the same RTL before the group sweep and the checks listed below were
+added. The draw did not change.
+
+========= ======== ========== =========
+Draw      Bar      Previous   Now
+========= ======== ========== =========
+all       26 of 30 21         25
+control   14 of 20 10         13
+========= ======== ========== =========
+
+The mutants caught by the new checks are listed below.
+
+======== ====================================================== ================
+Mutant   Change                                                 Caught by
+======== ====================================================== ================
+10       bank 0, data bit 7 stuck high at the slot 7 bitmap     multicast
+         memory
+20       APB request toggle turned while the core is seen in    reset_core
+         reset
+22       ``CREDIT_INIT`` write never loads the credit counters  errors
+24       core reset synchronizer bypassed as in test mode       reset_core
+92       enabling header write does not restart the group in    reconfig
+         bank 1
+93       slot 2 bitmap memory of bank 1 read out of turn, and   multicast
+         not read for a descriptor of slot 2
+109      bit 3 of one port queue count of link 2 cleared when   errors
+         the count does not rise
+======== ====================================================== ================
+
+The survivors and the reason each survives are listed below. Mutants 1, 28,
+98 and 107 are equivalent, as shown from the RTL in the reason given. The
+sign-off command did not try to prove them, because the design is too large
+for its analysis.
+
+======== ====================================================================
+Mutant   Reason
+======== ====================================================================
+0        busy flag of group 144 in bank 1 (group 577) held low. The group is
+         outside the sweep, and no run configures it.
+90       epoch of group 122 in bank 1 (group 489) loaded in every cycle.
+         Outside the sweep.
+101      epoch bit 1 of group 213 in bank 0 (group 852) stuck low. Outside
+         the sweep.
+105      release of group 88 in bank 3 (group 355) taken from every other
+         group's release. Outside the sweep.
+27, 29   ready flag after a job done, in groups 182 of bank 3 and 215 of
+         bank 1. The flag is recomputed from the held completions in the
+         next cycle, so the issue comes one cycle late with the same
+         content. No run measures that delay, and the 15-cycle bound does
+         not apply to a round completed while its group was busy. Both
+         groups are also outside the sweep.
+1, 28    load enable of a job entry held high. The enable drives only the
+         entry's clock gate, and the entry word is written only under the
+         barrier or descriptor write, so the extra clock edges change
+         nothing. Equivalent.
+98       release bit of the job done, with the term of the lower entries held
+         at zero. ``done_select`` keeps only the lowest set bit, so that term
+         is zero whenever the entry is selected. Equivalent.
+107      bit 4 of a port queue count minus one held at zero. A queue holds at
+         most 16 copies and the count falls only when it is not zero, so the
+         bit is zero whenever it is used. Equivalent.
+99       table holding register of bank 1 valid during and one cycle after
+         reset. The bank then repeats its last table access after a core
+         reset. A repeated write stores the same word and the idle table
+         unit ignores the repeated response, so only a write cut by the
+         reset in its one cycle in the register would differ, and the
+         datasheet leaves its outcome open. Not shown equivalent.
+100      direction register of the APB side set high in every cycle that
+         does not load it. The core side takes the register within three
+         core cycles of the request toggle, well before the next APB edge
+         at 0.8 ns and 10 ns, so no port shows the change at the datasheet's
+         clocks. Not shown equivalent, since a slower core clock would show
+         it.
+======== ====================================================================
+
+Both bars are missed by one mutant. Each remaining mutant that a test can
+reach sits in the scheduler state of a single group, which only a sweep of
+that group reaches (section 2.3).
+
+3.2 Coverage
+------------
+
+The sign-off command's coverage check counts the lines and branches of the
+RTL reached by the twelve runs together, with the instances of a module
+counted as one. It was run with ``--only coverage`` into ``build/h_tb3/cov``
+on 2026-12-23 with the runs of section 2, and gave the figures below.
+
+========= ============ =========== =====
+Measure   Reached      Percent     Bar
+========= ============ =========== =====
+lines     888 of 892   99.6%       90%
+branches  412 of 416   99.0%       90%
+========= ============ =========== =====
+
+The misses are listed below.
+
+=============================== ==============================================
+Place                           Not reached
+=============================== ==============================================
+``cre_reg_block.v`` 179, 185    carry into the upper half of ``NOTIFY_COUNT``
+                                and ``DROP_COUNT``, which needs 65,536 events
+                                of one bank (two lines and two branches)
+``cre_bridge_core.v`` 100       a table command decoded while a table access
+                                abandoned by ``presetn`` is still outstanding
+``cre_table_unit.v`` 62         a table access that waits for its bank's
+                                table channel
+=============================== ==============================================
+
+4. Not checked
 ==============
 
 The bench leaves the points below unchecked.
@@ -280,9 +476,13 @@ The bench leaves the points below unchecked.
   error; only its completion and the next access are checked.
 * The exact cycle at which an ``INT_STATUS`` clearing write meets an event;
   the errors run only checks that events after the write set the bit again.
-* Scan and test mode, and the final drop's class arbitration. The bench
-  builds with ``CRE_FINAL_DROP`` and then expects revision 2 and class
-  fields, but no run measures the seven-to-one class rates yet.
+* Scan shift, and test mode beyond the release of the core reset.
+* The scheduler state of about 880 of the 1,024 groups. The sign-off runs
+  configure about 80 groups for their own parts, and the sweep of section
+  2.3 adds 64.
+* In the final drop, whether a round advances while its normal copy waits
+  behind a full class 0 queue half (design review R2), and the rates of
+  classes that share one job.
 * The group state of a group that had copies outstanding at any time after
   its read command began, because the bank reads it at an unknown time
   during the command. Only the enable bit is then compared.
@@ -290,14 +490,22 @@ The bench leaves the points below unchecked.
   cannot order the reset against that edge, so it leaves those outputs
   alone and checks them from the next edge.
 
-4. Known misses
+5. Known misses
 ===============
 
-No run fails at present. In the last sign-off bench check all twelve runs
-passed at ``L = 8``, and all twelve passed in Verilator at ``L = 4`` and
-``L = 2``. The lane counts were run outside the sign-off command, and
-``make bench-lanes`` passed all 24 runs in the simulator. The final drop was
-not run.
+In the sign-off bench check of section 2.6 all twelve runs passed at
+``L = 8``. LANES_NOTE
+
+Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
+in Verilator. The onebank run fails as design review S6 foresees, with 0.800
+copies per lane and cycle from one bank and a multicast intake of 0.795,
+against 0.98 for both. The final run (section 2.7) meets its class ratio and
+its free-lane rate but fails on the held lane, where class 1 of the bank
+carries 0.200 copies per cycle against the one copy in four cycles given in
+the *Miltenberg-CRE specification*, section 10.5. With class 0 holding four
+of the lane's five buffer entries, class 1 keeps one credit, which returns
+after the five-cycle loop noted in S6, so the two misses have one cause.
+FINAL_POPPY_NOTE
 
 The workload run at ``L = 2`` has the least margin. Its copy rate was 0.985,
 against 0.999 at ``L = 4`` and 1.000 at ``L = 8``, and its notification

@@ -55,7 +55,11 @@ foreach line [split $report \n] {
   if {[regexp {unconstrained endpoints} $line]} { set listing 1; continue }
   if {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} { lappend unconstrained $pin }
 }
+# An input port that nothing reads is listed by the timer too; sign-off
+# judges those as unread inputs of the structure check instead.
 foreach pin $unconstrained {
+  set port [get_ports -quiet $pin]
+  if {[llength $port] && [get_property $port direction] eq "input"} continue
   finding constrained $pin "endpoint without a timing check"
 }
 if {[regexp {There are (\d+) unconstrained} $report -> count] && $count != [llength $unconstrained]} {
@@ -157,8 +161,7 @@ if {$routed} {
 # Slack at the stage reached
 # ----------------------------------------------------------------------------
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  routed_parasitics
 } else {
   estimate_parasitics -placement
 }

@@ -68,6 +68,7 @@ module cre_tb;
   // --------------------------------------------------------------------------
   logic            rst_n;
   logic            presetn;
+  logic            test_mode;
   logic [3:0]      in_valid;
   logic [95:0]     in_data [4];
   wire  [3:0]      in_ready;
@@ -154,7 +155,7 @@ module cre_tb;
     .pslverr               (pslverr),
     .interrupt             (interrupt),
     .scan_en               (1'b0),
-    .test_mode             (1'b0),
+    .test_mode             (test_mode),
     .scan_in               ({SCAN{1'b0}}),
     .scan_out              (scan_out)
   );
@@ -230,6 +231,10 @@ module cre_tb;
   longint      port_sent [64];
   int          credit_pointer [8];
   bit [63:0]   starved;
+  bit [63:0]   starved_normal;
+  longint      class_sent [8][2];
+  longint      class_seen [8][2];
+  longint      class_gap [8][2];
   int          credit_skip_pct;
   int          slow_port;
   int          slow_gap;
@@ -597,6 +602,10 @@ module cre_tb;
         c = FINAL ? int'(word[79]) : 0;
         credits_sent[p][c]++;
         link_sent[k]++;
+        class_sent[k][c]++;
+        if (cycle - class_seen[k][c] > class_gap[k][c])
+          class_gap[k][c] = cycle - class_seen[k][c];
+        class_seen[k][c] = cycle;
         port_sent[p]++;
         if (credits_sent[p][c] > credit_base[p][c] + credits_returned[p][c])
           fail($sformatf("port %0d class %0d sent word %0d with only %0d credits loaded and %0d returned",
@@ -656,7 +665,7 @@ module cre_tb;
           credit_pointer[k] = (p % 8 + 1) % 8;
           break;
         end
-        c = (credits_owed[p][1] > 0) ? 1 : 0;
+        c = (credits_owed[p][1] > 0 || starved_normal[p]) ? 1 : 0;
         if (credits_owed[p][c] > 0) begin
           credits_owed[p][c]--;
           cr_valid[k] <= 1'b1;
@@ -1310,6 +1319,7 @@ module cre_tb;
   task automatic drain(input int limit);
     gen_on          = 1'b0;
     starved         = '0;
+    starved_normal  = '0;
     slow_port       = -1;
     credit_skip_pct = 0;
     drain_limit     = limit;
@@ -1451,16 +1461,17 @@ module cre_tb;
 
   task automatic boot();
     bit [31:0] value;
-    rst_n    = 1'b0;
-    presetn  = 1'b0;
-    psel     = 1'b0;
-    penable  = 1'b0;
-    pwrite   = 1'b0;
-    paddr    = '0;
-    pwdata   = '0;
-    in_valid = '0;
-    cr_valid = '0;
-    cr_class = '0;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    test_mode = 1'b0;
+    psel      = 1'b0;
+    penable   = 1'b0;
+    pwrite    = 1'b0;
+    paddr     = '0;
+    pwdata    = '0;
+    in_valid  = '0;
+    cr_valid  = '0;
+    cr_class  = '0;
     for (int k = 0; k < 4; k++)
       in_data[k] = '0;
     for (int k = 0; k < 8; k++)
@@ -1526,6 +1537,74 @@ module cre_tb;
   function automatic real notification_rate(int b);
     return real'(bank_notifications[b] - window_notifications[b]) / real'(cycle - window_start);
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Group sweep
+  // --------------------------------------------------------------------------
+  // One group is drawn from each band of 256 / per_bank indices in every bank.
+  // Each takes two completions of its single round back to back, so its
+  // second issue must wait until every copy of the first has been accepted,
+  // and must then carry the next epoch. The epoch of a group is its index
+  // modulo 4, so all four values are loaded.
+  int        sweep_list [$];
+  bit [63:0] sweep_map;
+  bit        sweep_busy;
+
+  function automatic void sweep_plan(int per_bank);
+    int band;
+    int g;
+    band = 256 / per_bank;
+    sweep_list.delete();
+    for (int i = 0; i < per_bank; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        g = 4 * (band * i + rnd(band)) + b;
+        if (plan.header[g] == '0 && queued_words[g] == 0)
+          sweep_list.push_back(g);
+      end
+    end
+    sweep_map = random_ports(2);
+  endfunction
+
+  // Writes of one data word follow each other, so most need only the address
+  // and the command.
+  task automatic sweep_run(input int chunk);
+    int        part [$];
+    int        e;
+    bit [63:0] h;
+    while (sweep_list.size() > 0) begin
+      part.delete();
+      while (sweep_list.size() > 0 && part.size() < chunk)
+        part.push_back(sweep_list.pop_front());
+      foreach (part[i])
+        queue_table_write(part[i], 0, sweep_map);
+      for (e = 0; e < 4; e++) begin
+        h = '0;
+        h[0] = 1'b1;
+        h[4 +: 7] = 7'd1;
+        h[62:61] = 2'(e);
+        foreach (part[i])
+          if ((part[i] / 4) % 4 == e)
+            queue_table_write(part[i], 8, h);
+      end
+      apb_wait();
+      foreach (part[i]) begin
+        e = (part[i] / 4) % 4;
+        send_notify(i % 4, part[i], 0, 2'(e));
+        send_notify(i % 4, part[i], 0, 2'(e + 1));
+      end
+    end
+  endtask
+
+  // The sweep runs in a thread of its own beside the run's traffic.
+  task automatic sweep_start();
+    sweep_busy = 1'b1;
+    fork
+      begin
+        sweep_run(16);
+        sweep_busy = 1'b0;
+      end
+    join_none
+  endtask
 
   // ==========================================================================
   // Runs
@@ -1654,21 +1733,34 @@ module cre_tb;
     int        m0;
     int        m1;
     int        m2;
+    int        b1;
     int        b3;
     int        s0;
     bit [63:0] data;
     m0 = 40;
     m1 = 41;
     m2 = 46;
+    b1 = 45;
     b3 = 43;
     s0 = 44;
-    for (int s = 0; s < 4; s++)
+    // m0 and m1 share their eight bitmaps, so each second write needs only
+    // the address and the command
+    for (int s = 0; s < 8; s++)
       cfg_maps[s] = random_ports(1 + rnd(20));
     cfg_maps[3] = '1;
-    config_group(m0, header_word(1'b1, 1, 2'd1, 2), 4);
+    for (int s = 0; s < 8; s++) begin
+      queue_table_write(m0, s, cfg_maps[s]);
+      queue_table_write(m1, s, cfg_maps[s]);
+    end
+    queue_table_write(m0, 8, header_word(1'b1, 1, 2'd1, 2));
+    queue_table_write(m1, 8, header_word(1'b1, 1, 2'd0, 1));
+    apb_wait();
+    slots_used[m0] = 8;
+    slots_used[m1] = 8;
     multicast_groups.push_back(m0);
+    multicast_groups.push_back(m1);
     barrier_groups.push_back(m0);
-    multicast_group(m1, 2, 6);
+    barrier_group(b1, 1, 2, 4, 2'd1);
     for (int s = 0; s < 2; s++)
       cfg_maps[s] = random_ports(5);
     config_group(m2, header_word(1'b1, 2, 2'd2, 2), 2);
@@ -1690,7 +1782,7 @@ module cre_tb;
       case (rnd(6))
         0, 1: begin
           data = random_ports(1 + rnd(30));
-          table_write(s0, rnd(2), data);
+          table_write(s0, rnd(8), data);
           table_check(s0, int'(table_cache_addr[19:16]));
         end
         2: table_check(m0, 8);
@@ -1727,6 +1819,7 @@ module cre_tb;
     bit [31:0] value;
     bit        err;
     int        waits;
+    longint    open_cycles [2];
     x = 501;
     random_groups(1, 2, 3, 6);
     multicast_group(600, 2, 5);
@@ -1768,6 +1861,42 @@ module cre_tb;
     end
     gen_on = 1'b0;
     drain(4000);
+
+    // release through the synchronizer, and around it in test mode
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      @(posedge clk);
+      #(0.4 * period_ns);
+      rst_n = 1'b1;
+      wait_ready(3000);
+      check_ready_window();
+      open_cycles[mode] = first_ready_cycle - release_cycle;
+      test_mode = 1'b0;
+    end
+    if (open_cycles[0] - open_cycles[1] != 2)
+      fail($sformatf("ingress opens %0d cycles after core reset, %0d in test mode; the synchronizer should add 2",
+                     open_cycles[0], open_cycles[1]));
+
+    // An access whose edge finds the bridge out of reset while the APB side
+    // still sees the core in reset must not repeat the last access before the
+    // reset. The release is placed 5 ns and 14 ns ahead of the access edge, so
+    // that edge is the first and then the second one after the release.
+    for (int i = 0; i < 2; i++) begin
+      reg_write(A_INT_ENABLE, 32'hF);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      @(posedge pclk);
+      #1.0;
+      queue_access(1'b0, A_STATUS, 32'h0, CHK_RAW, 32'h0, 0, "");
+      #(3.0 * PCLK_NS - 1.0 - ((i == 0) ? 5.0 : 14.0));
+      rst_n = 1'b1;
+      apb_wait();
+      wait_ready(3000);
+      check_ready_window();
+      reg_expect(A_INT_ENABLE, 32'h0, "INT_ENABLE after an access at the core reset release");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2391,6 +2520,30 @@ module cre_tb;
     drain(4000);
     watch_group = -1;
     watch_port  = -1;
+
+    // an enabling write restarts a group that stopped in round 1, in every bank
+    cfg_maps[0] = random_ports(4);
+    h = header_word(1'b1, 2, 2'd2, 1);
+    for (int b = 0; b < 4; b++)
+      queue_table_write(320 + b, 0, cfg_maps[0]);
+    for (int b = 0; b < 4; b++)
+      queue_table_write(320 + b, 8, h);
+    apb_wait();
+    for (int b = 0; b < 4; b++)
+      send_notify(b, 320 + b, 0, 2'd2);
+    drain(3000);
+    h[0] = 1'b0;
+    for (int b = 0; b < 4; b++)
+      queue_table_write(320 + b, 8, h);
+    apb_wait();
+    h = header_word(1'b1, 2, 2'd0, 1);
+    for (int b = 0; b < 4; b++)
+      queue_table_write(320 + b, 8, h);
+    apb_wait();
+    for (int b = 0; b < 4; b++)
+      send_notify(b, 320 + b, 0, 2'd0);
+    drain(3000);
+    table_check(321, 9);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2406,6 +2559,7 @@ module cre_tb;
     bit [63:0] data;
     bit [11:0] unmapped [4];
     int        sent_before;
+    longint    port_base [64];
     bit        racing;
     unmapped = '{12'h014, 12'h030, 12'h080, 12'hFFC};
     g1 = 401;
@@ -2528,7 +2682,37 @@ module cre_tb;
       fail($sformatf("errors: port %0d sent %0d words on a counter at 31", p, port_sent[p] - sent_before));
     starved[p] = 1'b0;
     drain(3000);
+
+    // a CREDIT_INIT write loads the counter that stood at 31
     set_credit_init(8);
+    starved[p] = 1'b1;
+    sent_before = int'(port_sent[p]);
+    for (int i = 0; i < 12; i++)
+      void'(push_word(i % 4, multicast_word(404, 0)));
+    wait_links_empty(2000);
+    wait_cycles(200);
+    if (port_sent[p] - sent_before != 8)
+      fail($sformatf("errors: port %0d sent %0d words after CREDIT_INIT was written with 8", p,
+                     port_sent[p] - sent_before));
+    starved[p] = 1'b0;
+    drain(3000);
+
+    // every port queue filled to its depth while no port returns a credit
+    cfg_maps[0] = '1;
+    config_group(405, header_word(1'b1, 1, 2'd0, 1), 1);
+    starved = '1;
+    for (int q = 0; q < 64; q++)
+      port_base[q] = port_sent[q];
+    for (int i = 0; i < 24; i++)
+      void'(push_word(i % 4, multicast_word(405, 0)));
+    wait_links_empty(3000);
+    wait_cycles(300);
+    for (int q = 0; q < 64; q++)
+      if (port_sent[q] - port_base[q] != credit_base[q][0])
+        fail($sformatf("errors: starved port %0d sent %0d words on %0d credits", q, port_sent[q] - port_base[q],
+                       credit_base[q][0]));
+    starved = '0;
+    drain(3000);
 
     // clearing write racing a stream of drops sets the bit again
     reg_write(A_INT_ENABLE, 32'h0);
@@ -2575,6 +2759,7 @@ module cre_tb;
     cfg_maps[0] = random_ports(5);
     config_group(1004, header_word(1'b0, 2, 2'd0, 1), 1);
     disabled_groups.push_back(1004);
+    sweep_plan(8);
     w_notify     = 50 + rnd(30);
     w_multicast  = 10 + rnd(30);
     w_drop       = 5 + rnd(8);
@@ -2582,6 +2767,7 @@ module cre_tb;
     gen_links    = 4'hF;
     link_gap_pct = rnd(40);
     gen_on       = 1'b1;
+    sweep_start();
     for (int i = 0; i < 8; i++) begin
       action = rnd(10);
       case (action)
@@ -2625,6 +2811,7 @@ module cre_tb;
       endcase
       slow_gap  = 5 + rnd(20);
     end
+    wait (!sweep_busy);
     gen_on = 1'b0;
     drain(4000);
     check_int_status(1'b1);
@@ -2635,6 +2822,165 @@ module cre_tb;
       gen_on = 1'b0;
       drain(4000);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // final: class arbitration of the final drop
+  // --------------------------------------------------------------------------
+  function automatic void class_window_open(ref longint base [8][2]);
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        base[k][c]       = class_sent[k][c];
+        class_seen[k][c] = cycle;
+        class_gap[k][c]  = 0;
+      end
+    end
+  endfunction
+
+  function automatic longint class_gap_now(int k, int c);
+    return (cycle - class_seen[k][c] > class_gap[k][c]) ? cycle - class_seen[k][c] : class_gap[k][c];
+  endfunction
+
+  task automatic test_final();
+    bit [63:0] h [2];
+    int        x;
+    longint    base [8][2];
+    longint    words [2];
+    longint    gap [2];
+    real       ratio;
+    real       low;
+    real       high;
+    real       rate;
+    real       worst;
+    int        lane_x;
+    bit [63:0] held;
+    if (!FINAL) begin
+      fail("final: this run needs the final drop, built with CRE_FINAL_DROP");
+      return;
+    end
+
+    // four groups of each class in every bank, every port in the bitmap
+    for (int c = 0; c < 2; c++) begin
+      h[c] = header_word(1'b1, 1, 2'd0, 1);
+      h[c][60] = 1'(c);
+    end
+    for (int i = 0; i < 32; i++)
+      queue_table_write(600 + i, 0, '1);
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 16; i++)
+        queue_table_write(600 + 16 * c + i, 8, h[c]);
+    apb_wait();
+    for (int i = 0; i < 32; i++)
+      barrier_groups.push_back(600 + i);
+
+    // both classes saturated on every link
+    w_notify     = 100;
+    w_multicast  = 0;
+    w_drop       = 0;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    bank_mode    = 1;
+    bank_strict  = 1'b1;
+    gen_depth    = 1;
+    gen_on       = 1'b1;
+    wait_cycles(600);
+    window_open();
+    class_window_open(base);
+    wait_cycles(2500);
+    words = '{0, 0};
+    gap   = '{0, 0};
+    low   = 100.0;
+    high  = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        words[c] += class_sent[k][c] - base[k][c];
+        if (class_gap_now(k, c) > gap[c])
+          gap[c] = class_gap_now(k, c);
+      end
+      if (class_sent[k][0] == base[k][0]) begin
+        fail($sformatf("final: link %0d sends no class 0 word in the window", k));
+        continue;
+      end
+      ratio = real'(class_sent[k][1] - base[k][1]) / real'(class_sent[k][0] - base[k][0]);
+      if (ratio < low)
+        low = ratio;
+      if (ratio > high)
+        high = ratio;
+    end
+    ratio = (words[0] > 0) ? real'(words[1]) / real'(words[0]) : 0.0;
+    $display("FIGURE final_class_ratio %0.3f", ratio);
+    $display("FIGURE final_class1_rate %0.3f", real'(words[1]) / real'(8 * (cycle - window_start)));
+    $display("FIGURE final_class0_rate %0.3f", real'(words[0]) / real'(8 * (cycle - window_start)));
+    $display("final: class ratio per link %0.3f to %0.3f, longest gap class 0 %0d class 1 %0d cycles", low, high,
+             gap[0], gap[1]);
+    $display("final: %s", window_links());
+    if (low < 7.0 * 0.98 || high > 7.0 * 1.02)
+      fail($sformatf("final: class 1 to class 0 words per link %0.3f to %0.3f, expected 7 within 2%%", low, high));
+    if (gap[0] > 64 || gap[1] > 64)
+      fail($sformatf("final: a link goes %0d cycles without class 0 and %0d without class 1 under load", gap[0], gap[1]));
+    gen_on      = 1'b0;
+    bank_strict = 1'b0;
+    drain(8000);
+
+    // Class 0 of bank 0 waits for a port without class 0 credits and holds
+    // its twelve job entries, while class 1 of bank 0 goes on. A lane whose
+    // buffer entries hold class 0 copies of the bank carries class 1 at one
+    // copy in four cycles, the other lanes at the four fifths that one class
+    // of one bank can fill. Each class 1 group sends either to the held lane
+    // alone or to the other lanes alone, since a job that spans both would
+    // pace the free lanes by the held one, and has eight rounds, so that its
+    // issues follow each other without waiting for the egress.
+    x      = 2;
+    lane_x = (x / 8) % LANES;
+    held   = '0;
+    for (int p = 0; p < 64; p++)
+      if ((p / 8) % LANES == lane_x)
+        held[p] = 1'b1;
+    for (int i = 0; i < 12; i++)
+      queue_table_write(640 + 4 * i, 0, '1);
+    for (int i = 0; i < 12; i++)
+      queue_table_write(640 + 4 * i, 8, h[0]);
+    for (int r = 0; r < 8; r++)
+      for (int i = 0; i < 4; i++)
+        queue_table_write(700 + 4 * i, r, (i < 2) ? ~held : held);
+    h[1] = header_word(1'b1, 8, 2'd0, 1);
+    h[1][60] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      queue_table_write(700 + 4 * i, 8, h[1]);
+    apb_wait();
+    barrier_groups.delete();
+    for (int i = 0; i < 12; i++)
+      barrier_groups.push_back(640 + 4 * i);
+    for (int i = 0; i < 4; i++)
+      barrier_groups.push_back(700 + 4 * i);
+    starved_normal[x] = 1'b1;
+    bank_mode = 0;
+    gen_on    = 1'b1;
+    wait_cycles(1500);
+    window_open();
+    class_window_open(base);
+    wait_cycles(1000);
+    worst = 2.0;
+    for (int j = 0; j < LANES; j++) begin
+      rate = 0.0;
+      for (int k = 0; k < 8; k++)
+        if (k % LANES == j)
+          rate += real'(class_sent[k][1] - base[k][1]);
+      rate = rate / real'(cycle - window_start);
+      if (j == lane_x) begin
+        $display("FIGURE final_held_lane_class1_rate %0.3f", rate);
+        if (rate < 0.24)
+          fail($sformatf("final: class 1 of bank 0 falls to %0.3f copies per cycle on the lane held by class 0", rate));
+      end else if (rate < worst) begin
+        worst = rate;
+      end
+    end
+    $display("FIGURE final_other_lane_class1_rate %0.3f", worst);
+    if (worst < 0.75)
+      fail($sformatf("final: class 1 of bank 0 falls to %0.3f copies per cycle on a free lane while class 0 waits", worst));
+    gen_on = 1'b0;
+    drain(8000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2682,6 +3028,11 @@ module cre_tb;
     for (int k = 0; k < 8; k++) begin
       link_sent[k]      = 0;
       credit_pointer[k] = 0;
+      for (int c = 0; c < 2; c++) begin
+        class_sent[k][c] = 0;
+        class_seen[k][c] = 0;
+        class_gap[k][c]  = 0;
+      end
     end
     for (int p = 0; p < 64; p++) begin
       port_sent[p]     = 0;
@@ -2694,6 +3045,7 @@ module cre_tb;
       end
     end
     starved             = '0;
+    starved_normal      = '0;
     credit_skip_pct     = 0;
     slow_port           = -1;
     slow_gap            = 10;
@@ -2718,6 +3070,7 @@ module cre_tb;
     apb_waits_table_max = 0;
     apb_sequence        = 0;
     script_wait         = 0;
+    sweep_busy          = 1'b0;
     table_cache_valid   = 1'b0;
     release_cycle       = 0;
     reset_fall_ns       = -1.0;
@@ -2738,6 +3091,7 @@ module cre_tb;
       "reconfig":   test_reconfig();
       "errors":     test_errors();
       "random":     test_random();
+      "final":      test_final();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
