@@ -206,6 +206,31 @@ flat-timing-placed-inputs:
 	  echo "flat-timing-placed-inputs: $$level written to $$folder" ; \
 	done
 
+# The same from each level's finished layout, with extracted parasitics and
+# the clock trees built.
+FLAT_ROUTED_INPUTS := $(FLAT_DIR)/routed-inputs
+
+.PHONY: flat-timing-routed flat-timing-routed-inputs
+flat-timing-routed-inputs:
+	@set -e ; for level in $(FLAT_LEVELS) ; do \
+	  folder=$(FLAT_ROUTED_INPUTS)/$$level ; \
+	  mkdir -p $$folder/layout $$folder/parasitics ; \
+	  lefs="$(flat_placed_lefs_cre_top)" ; \
+	  if [ $$level != cre_top ] ; then lefs= ; fi ; \
+	  if ! FLAT_PLATFORM=$(FLAT_PLATFORM) FLAT_OUT=$$folder FLAT_EXPORT_DB=build/pnr/$$level/$(FLAT_PLACED_REV)/finish.odb \
+	      FLAT_EXPORT_ROUTED=1 FLAT_EXPORT_LEFS="$$lefs" FLAT_EXPORT_NETLIST=$$folder/layout/final.v \
+	      FLAT_EXPORT_SPEF=$$folder/parasitics/$(FLAT_SPEF_NAME_slow).spef \
+	      $(FLAT_EXE) -threads $(FLAT_THREADS) -no_splash -exit $(FLAT_SCRIPT) > $$folder/export.log 2>&1 ; then \
+	    tail -5 $$folder/export.log ; echo "flat-timing-routed-inputs: $$level failed" ; exit 1 ; \
+	  fi ; \
+	  ln -sfn $(FLAT_SPEF_NAME_slow).spef $$folder/parasitics/$(FLAT_SPEF_NAME_fast).spef ; \
+	  echo "flat-timing-routed-inputs: $$level written to $$folder" ; \
+	done
+
+flat-timing-routed: flat-timing-routed-inputs
+	@$(MAKE) -f tools/xcheck.mk --no-print-directory flat-timing \
+	  FLAT_DATA=routed FLAT_LEVEL_DIR=$(FLAT_ROUTED_INPUTS) FLAT_TREE=1
+
 # Placed data has no clock tree, so its clocks are ideal.
 flat-timing-placed: flat-timing-placed-inputs
 	@$(MAKE) -f tools/xcheck.mk --no-print-directory flat-timing \
