@@ -61,7 +61,8 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------------
 # Before a full run no level has a final netlist or SPEF. With FLAT_EXPORT_DB
 # set, one level's netlist and placement estimate are written from its
-# placed database instead, and the session ends there. Liberty is read
+# placed database instead, and the session ends there; with FLAT_EXPORT_ROUTED
+# as well, the parasitics are extracted from its routed database. Liberty is read
 # first, because without it the estimate is written with capacitances a
 # billion times too large.
 if {[info exists ::env(FLAT_EXPORT_DB)]} {
@@ -78,7 +79,12 @@ if {[info exists ::env(FLAT_EXPORT_DB)]} {
   set spef    [setting FLAT_EXPORT_SPEF]
   file mkdir [file dirname $netlist] [file dirname $spef]
   write_verilog $netlist
-  estimate_parasitics -placement -spef_file $spef
+  if {[info exists ::env(FLAT_EXPORT_ROUTED)] && $::env(FLAT_EXPORT_ROUTED)} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  } else {
+    estimate_parasitics -placement -spef_file $spef
+  }
   nonempty_report $netlist
   nonempty_report $spef
   exit 0
