@@ -18,7 +18,9 @@ checks_level_dir = $(CHECKS_ROOT)/build/pnr/$(1)/$(CHECKS_REV)
 checks_define    = $(shell sed -n 's/^`define $(1) *\([0-9][0-9]*\).*/\1/p' $(CHECKS_DEFINES))
 
 # A stage left from an earlier run can be older than the placement in front
-# of it, so the newest file is taken rather than the furthest stage.
+# of it, so the newest file is taken rather than the furthest stage. The
+# finished layout is read from its netlist without fill, decap and taps,
+# which have no simulation models.
 checks_newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
 
 .PHONY: checks checks-selftest
@@ -30,7 +32,7 @@ checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest
 # ----------------------------------------------------------------------------
 SCAN_MARGIN := 64
 SCAN_SEED   ?= 1
-SCAN_STAGES := final.v final.def finish.odb droute.odb groute.odb cts.odb place.odb
+SCAN_STAGES := final_logic.v droute.odb groute.odb cts.odb place.odb
 SCAN_OUT    := $(CHECKS_OUT)/scan
 SCAN_CELLS  := $(SCAN_OUT)/cells
 SCAN_MODELS := $(wildcard $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
