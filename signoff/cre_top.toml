@@ -53,8 +53,6 @@ lib  = { slow = "build/pnr/cre_replication/$revision/cre_replication_slow.lib", 
 workload = "test=workload"
 from_ns  = "sustained_start_ns"
 to_ns    = "sustained_end_ns"
-macro_mw.fakeram_256x64     = 3.0
-macro_mw.fakeregfile_128x64 = 4.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -138,3 +136,14 @@ reason = "bits 93:64 of the ingress word lie in its reserved field, which the bl
 what   = "unread_input"
 names  = ["egress?_credit_class"]
 reason = "the base revision has one class, so the class of a returned credit is not read; the final drop reads it"
+
+# ----------------------------------------------------------------------------
+# Scan inputs in functional mode
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_replication.scan_in"]
+modes  = ["func"]
+reason = "the partitions' scan inputs are read only while scan_en is high, which functional mode holds low, so they carry no data in this mode; shift mode times them on their chain's clock"
