@@ -241,13 +241,13 @@ second completion is recorded while the first issue is open, so the bank
 must hold the second issue until every copy of the first has been accepted,
 and must then send it with the next epoch. A scheduler state that forgets
 the busy flag, the epoch or the release of its group therefore shows at the
-egress. The sweep runs beside the random traffic and adds about 11,000
+egress. The sweep runs beside the random traffic and adds 10,000 to 14,000
 cycles to each random run.
 
 The runs cannot sweep every group of every bank within the run time of
 section 2.6. A group needs its bitmap and header written, four APB accesses
 of about 6 APB cycles each, so all 1,024 groups would take about 4,100
-accesses, some 300,000 core cycles or 45 s in the simulator on their own.
+accesses, some 300,000 core cycles or 45 s in Verilator on their own.
 
 2.4 Table access bound
 ----------------------
@@ -277,8 +277,11 @@ runs alone (``make bench-ports``) and all twelve runs at both lane counts
 ------------
 
 The sign-off command runs the bench in Verilator, where the twelve runs must
-take less than 40 s together. In the sign-off bench check of RUNTIME_NOTE
-they are listed below at ``L = 8``.
+take less than 40 s together. In the sign-off bench check of 2026-12-23
+(``build/h_tb3/mut3``) they took 30.5 s, on a machine that other jobs kept
+at a load of about 13 on 15 cores. The time grows with that load, so the
+margin to 40 s is smaller than the figure suggests. The runs are listed
+below at ``L = 8``.
 
 ============== ======== =================================================
 Run            Cycles   Figures
@@ -494,7 +497,10 @@ The bench leaves the points below unchecked.
 ===============
 
 In the sign-off bench check of section 2.6 all twelve runs passed at
-``L = 8``. LANES_NOTE
+``L = 8``, and ``make bench`` passed all twelve in the simulator. At ``L =
+4`` and ``L = 2`` all twelve passed in Verilator outside the sign-off
+command. ``make bench-lanes`` was not run in the simulator after the changes
+of sections 2.3 and 2.7.
 
 Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
 in Verilator. The onebank run fails as design review S6 foresees, with 0.800
@@ -505,7 +511,7 @@ carries 0.200 copies per cycle against the one copy in four cycles given in
 the *Miltenberg-CRE specification*, section 10.5. With class 0 holding four
 of the lane's five buffer entries, class 1 keeps one credit, which returns
 after the five-cycle loop noted in S6, so the two misses have one cause.
-FINAL_POPPY_NOTE
+``make bench-final`` gives the same results in the simulator.
 
 The workload run at ``L = 2`` has the least margin. Its copy rate was 0.985,
 against 0.999 at ``L = 4`` and 1.000 at ``L = 8``, and its notification
