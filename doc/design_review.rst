@@ -42,9 +42,10 @@ one is needed.
      - A copy queue and a tag FIFO per lane and class, accepts in order per
        lane and class, buffer entries kept per class, and a lane emitter
        that grants as the arbiter does.
-     - Final-drop bench, not written yet: one port's normal half held full
-       with priority traffic on its lane, an assertion that no round
-       advances early, and the sustained rates of seven to one within 2%.
+     - final (``make bench-final``): class ratio 6.987 on every link under
+       saturation, within 2% of seven to one. Not built yet: one port's
+       normal half held full with priority traffic on its lane, and an
+       assertion that no round advances early.
    * - R3
      - Groups of two and three rounds, both in round 1 with a job in
        flight, hold the same scheduler state, and the header SRAM is busy
@@ -186,7 +187,10 @@ one is needed.
      - serious
      - 4 of the 16 job entries kept for class 1, and the starved-port limit
        of the specification corrected.
-     - Final-drop run, not built yet (final-drop bench, not written yet).
+     - final (``make bench-final``): while class 0 of a bank holds its 12
+       entries, class 1 keeps 0.800 copies per cycle on the free lanes
+       (bound 0.75), and 0.200 on the held lane against the 0.25 of the
+       specification, a listed miss with the cause of S6.
    * - S6
      - With one of 4 buffer entries kept for each class, a class holds at
        most 3 credits, which covers three quarters of the 4-cycle loop. One
@@ -198,5 +202,5 @@ one is needed.
        lane (0.800 copies per cycle in the onebank run built with the final
        drop's define). Closing it needs a sixth entry or a four-cycle loop.
      - onebank (base: 1.000 copies per lane and cycle; final drop: 0.800,
-       a listed miss), and the final-drop sustained run (final-drop bench,
-       not written yet).
+       a listed miss), and final (``make bench-final``), whose held-lane
+       rate of 0.200 has the same cause.
