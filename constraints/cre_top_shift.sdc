@@ -84,11 +84,6 @@ set_output_delay {*}$apb_clock  -min 0    -add_delay [get_ports scan_out*]
 set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_in*] -to [get_clocks clk]
 # The same for the core clock's delay into the APB clock's chains
 set_false_path -hold -from [get_clocks clk] -through [get_ports scan_in*] -to [get_clocks pclk]
-# A scan output is captured on the clock of the chain that drives it, so its
-# hold check against the other clock's delay is dropped too.
-set_false_path -hold -from [get_clocks clk] -through [get_ports scan_out*] -to [get_clocks pclk]
-# The same for the APB clock's chains against the core clock's delay
-set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_out*] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Register bridge crossings
