@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. run18_top_routing.rst : first routed top level, runs 18 to 20
+.. run18_top_routing.rst : first routed top level, runs 18 to 22
 .. ===========================================================================
 
 ==============================================
-Runs 18 to 20: the top level to GDS
+Runs 18 to 22: the top level to GDS
 ==============================================
 
 1. Run
@@ -34,6 +34,7 @@ the strip's own port budget, so these are the paths that miss.
     -88.0      6  ingress1_valid -> g_link[*].u_ingress.g_bank[*].u_queue.fill[*]$_SDFF_PP0_/D   (run 18)
     -53.7      3  egress0_credit_port[*] -> u_replication/egress0_credit_port[*]                 (run 18)
     -142.8     3  egress2_credit_port[*] -> u_replication/egress2_credit_port[*]                 (run 20, global route)
+    -57.9      3  egress2_credit_port[*] -> u_replication/egress2_credit_port[*]                 (run 22)
 
 The cure is in the RTL: a register on each ingress word at the port, and the
 strip's egress and credit registers at its east edge, each one cycle of
@@ -61,7 +62,16 @@ Run   WNS ps  TNS ps     Hold ps  Markers Cells   Cell um2
 18    -88.0   -15,802    +8.0     0       24,406  3,015
 19    -96.6   -192       +8.0     0       22,015  2,788
 20    -116.3  -28,909    +4.9     0       21,865  2,852
+21    -326.2  -7,559     --       0       22,958  2,907
+22    -57.9   -474       +10.0    0       22,863  2,871
 ===== ======= ========== ======== ======= ======= =========
+
+Run 21 restored the bound of the crossing from ``scan_in`` to the pclk
+scan chain, which a false path had removed and the early sign-off run
+failed; at one core cycle that bound held a scan input wire across the die
+to a register that reads it only in shift mode, 326 ps over. Run 22 bounds
+it by half a pclk cycle. Its top misses on the credit ports, by up to 58 ps,
+and on the ingress words of link 2, by 0.8 ps.
 
 5. Not checked
 ==============

@@ -12,10 +12,11 @@ Layout runs
 Every run places the base revision's netlists from synthesis with the
 functional constraints of each level. Slacks are at the slow corner (SS
 libraries) with ideal clocks and wires estimated from the placement, and hold
-is at the fast corner (FF libraries). Area is the standard cell area in square
-microns without taps and macros. Overflow counts the gcell edges that the
-global router left short of tracks on the placed design, where a run measured
-it. No run has reached detailed routing, so no DRC count exists yet.
+is at the fast corner (FF libraries). From run 10 on, clocks are propagated
+through the built tree, and from run 16 on, routed stages are timed on
+extracted wires. Area is the standard cell area in square microns without
+taps, fill and macros. Overflow counts the gcell edges that the global router
+left short of tracks. DRC counts the router's markers after fill.
 
 2. Runs
 =======
@@ -48,9 +49,25 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC  Area um2 Reco
 14  cre_bank        place  23.3    0.0       -10.9   --       --   11088.8  run14_new_chain_counts.rst
 14  cre_replication place  28.9    0.0       -6.9    --       --   9586.8   run14_new_chain_counts.rst
 14  cre_top         place  16.3    0.0       -6.8    --       --   2232.7   run14_new_chain_counts.rst
+16  cre_bank        finish +11.5   0.0       +11.8   0        0    11480.0  run16_partition_routing.rst
+16  cre_replication finish -0.2    -0.2      +7.7    0        0    10812.0  run16_partition_routing.rst
+17  cre_bank        finish +11.9   0.0       +11.1   0        0    11578.4  run16_partition_routing.rst
+17  cre_replication finish +0.2    0.0       +8.2    0        0    10551.1  run16_partition_routing.rst
+18  cre_bank        finish +0.8    0.0       +10.4   0        0    11567.6  run16_partition_routing.rst
+18  cre_replication finish +4.3    0.0       +8.3    0        0    10554.7  run16_partition_routing.rst
+18  cre_top         finish -88.0   -15802.0  +8.0    0        0    3015.2   run18_top_routing.rst
+19  cre_bank        finish +16.2   0.0       --      0        0    11486.8  run18_top_routing.rst
+19  cre_replication finish -0.1    -0.1      --      0        0    10568.8  run18_top_routing.rst
+19  cre_top         finish -96.6   -192.0    +8.0    0        0    2788.3   run18_top_routing.rst
+20  cre_bank        finish +10.6   0.0       +10.7   0        0    11563.2  run18_top_routing.rst
+20  cre_replication finish -0.1    -0.1      +8.1    0        0    11062.5  run18_top_routing.rst
+20  cre_top         finish -116.3  -28909.0  +4.9    0        0    2852.2   run18_top_routing.rst
+21  cre_top         finish -326.2  -7559.0   --      0        0    2906.6   run18_top_routing.rst
+22  cre_top         finish -57.9   -474.2    +10.0   0        0    2870.9   run18_top_routing.rst
 === =============== ====== ======= ========= ======= ======== ==== ======== ==========================
 
-Run 14 is the present placement of the base revision at all three levels,
-with 59, 79 and 15 scan chains. Run 13 placed the bank's newer netlist on
+Run 14 is the last placement-only run. Runs 16 to 22 take every level to
+GDS; run 20's partitions and run 22's top are the present layout of the base
+revision. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.

@@ -1,0 +1,188 @@
+.. ===========================================================================
+.. signoff.rst : whole sign-off runs of the first full pass
+.. ===========================================================================
+
+==========================
+Sign-off runs, first pass
+==========================
+
+1. Runs
+=======
+
+Each level was given to the sign-off command whole, in both modes, one run
+at a time except where noted, from the layout runs named below. The lines
+are copied from the command's output; notes that only repeat a check's scope
+are left out.
+
+2. Bank, layout run 18
+======================
+
+``signoff run signoff/cre_bank.toml -j 4`` ran for 90 minutes and was then
+stopped by the machine's memory limit, while the replication's whole run had
+been started beside it. Its DRC and mutant checks had not ended, so the run
+has no verdict. What it had judged is below. The three failures were mended
+in the flow for layout run 20 (unread inputs listed, scan outputs and test
+ports buffered, scan_en repaired with its case value lifted); the clock slew
+is still open, and no whole run of run 20's bank has been made.
+
+::
+
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  size         2 of 2 items passed, 55 s
+    FAIL  structure    5 of 6 items passed, 69 s
+            fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": notify_data[77], notify_data[78], test_mode
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  design       14 of 14 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 211 s
+    PASS  lvs          7 of 7 items passed, 392 s
+    PASS  crossings    2 of 2 items passed, 636 s
+    FAIL  electrical   10 of 13 items passed, 1362 s
+            fail slew/func/SS: 10 pins over; worst clockgate$_326/SE 0.4836 ns (at most 0.32)
+            fail slew/shift/SS: 10 pins over; worst clockgate$_326/SE 0.4836 ns (at most 0.32)
+            fail port_buffers: 59 ports meet logic with no buffer or pad between: scan_out[0], ...
+    PASS  parasitics   3 of 3 items passed, 1364 s
+    PASS  slack        36 of 36 items passed, 1367 s
+    PASS  corners      11 of 11 items passed, 1368 s
+    PASS  bench        15 of 15 items passed, 1528 s
+    PASS  macros       11 of 11 items passed, 2355 s
+    PASS  rtl          6 of 6 items passed, 2379 s
+    PASS  routing      6 of 6 items passed, 2659 s
+    FAIL  coverage     3 of 4 items passed, 2842 s
+            fail pending/*: nothing fails under the pending row cre_*:coverage: remove the row
+    PASS  exceptions   3 of 3 items passed, 3191 s
+    PASS  constrained  19 of 19 items passed, 3193 s
+    FAIL  clocks       8 of 10 items passed, 3194 s
+            fail slew/func/TT: 63.18 ps (at most 60), u_sched.g_group[26].completions_q[7]$_SDFF_PP0_/CLK; 46 of 11798 pins over
+    PASS  sdc          20 of 20 items passed, 3195 s
+    PASS  power        3 of 3 items passed, 3948 s
+    PASS  ir           2 of 2 items passed, 5267 s
+    PASS  gatesim      24 of 24 items passed, 5353 s
+
+The static drop read from the run's logs is 0.94% on VDD and 0.89% on VSS.
+An earlier ``--only timing`` run on layout run 16's bank met setup by
+15.7 ps and hold by 11.5 ps.
+
+3. Replication, layout run 20
+=============================
+
+``signoff run signoff/cre_replication.toml -j 6`` ran alone for 42 minutes
+and was then stopped, to give the memory to the top's run, before its
+exceptions, constraints, clock, gate-level simulation, mutant and DRC checks
+ended. What it had judged is below. The structure failures are the base
+revision's tie-offs and the copy bits that the strip replaces; they are
+listed under ``[[allow]]`` since. The coverage failure is a stale row of the
+open list, which is removed.
+
+::
+
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  size         2 of 2 items passed, 70 s
+    FAIL  structure    5 of 7 items passed, 91 s
+            fail constant_output: 136 constant outputs not listed under [[allow]] ...: bank0_lane_accept[11], ...
+            fail unread_input: 72 unread inputs not listed under [[allow]] ...: bank0_lane_copy[110], ...
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  macros       7 of 7 items passed, 266 s
+    PASS  crossings    2 of 2 items passed, 437 s
+    PASS  lvs          7 of 7 items passed, 537 s
+    PASS  rtl          6 of 6 items passed, 1041 s
+    PASS  parasitics   3 of 3 items passed, 1452 s
+    PASS  electrical   13 of 13 items passed, 1452 s
+    FAIL  slack        35 of 36 items passed, 1459 s
+            fail setup/func/SS: -0.014075 ns (at least 0), bank3_lane_copy[380] to g_lane[5].g_bank[3].u_buffer.input_slot[58]$_DFF_P_/D; 128 of 36822 endpoints miss, by 0.4737 ns in all
+    PASS  corners      11 of 11 items passed, 1459 s
+    FAIL  coverage     3 of 4 items passed, 1782 s
+            fail pending/*: nothing fails under the pending row cre_*:coverage: remove the row
+    PASS  routing      6 of 6 items passed, 1847 s
+    PASS  bench        15 of 15 items passed, 2157 s
+    PASS  power        3 of 3 items passed, 2226 s
+    PASS  ir           2 of 2 items passed, 2530 s
+
+The static drop read from the run's logs is 0.40% on VDD and on VSS.
+
+4. Flat timing, layout runs 20 and 22
+=====================================
+
+``make -f tools/xcheck.mk flat-timing-routed`` wrote each level's netlist
+and extracted parasitics from its finished layout and timed the top with
+every partition copy read flat, one mode and corner a session. The shift
+mode figures are those after the scan ports' hold checks against the other
+clock were dropped; before, shift mode missed hold by 373 ps at SS from
+scan inputs timed against pclk into core-clock chains.
+
+=========== ====== ============ ============ ============
+Mode        Corner Setup WNS ps Setup TNS ps Hold WNS ps
+=========== ====== ============ ============ ============
+func        SS     -36.3        -4,012       +11.6
+func        FF     +136.1       0            +3.4
+shift       SS     +390.4       0            +11.6
+shift       FF     +600.0       0            +3.4
+=========== ====== ============ ============ ============
+
+The worst paths across levels in functional mode at SS are listed below.
+The banks' lane paths into the strip keep 170 to 195 ps, the top's feed
+paths into the banks 109 to 156 ps.
+
+::
+
+    from           to              slack_ps  paths  worst startpoint -> endpoint
+    cre_top        u_replication      -36.3     38  egress2_credit_port[2] -> u_replication/g_link[2].u_credits.return_port[2]$_DFF_P_/D
+    u_replication  cre_top            -20.4    562  u_replication/g_link[7].u_drain.egress_copy[46]$_DFFE_PP_/QN -> egress7_data[46]
+    u_bank0        cre_top             33.2     63  u_bank0/u_count.status_valid_q$_SDFF_PP0_/QN -> g_feed[0].u_feed.response_data[32]$_DFFE_PP_/D
+    u_bank3        u_replication      169.7     94  u_bank3/g_lane[0].u_lane.lane_copy_q[58]$_DFFE_PP_/QN -> u_replication/g_lane[0].g_bank[3].u_buffer.input_slot[56]$_DFF_P_/D
+
+Flat timing reads the flow's extraction, not the sign-off command's, so its
+figures differ from the sign-off runs' by a few picoseconds.
+
+5. Top, layout run 22
+=====================
+
+``signoff run signoff/cre_top.toml -j 6`` was started on layout run 22 with
+the partitions of run 20 as hardened blocks. It read the list of open items
+as it stood before this pass, so most of its failures are rows of that list
+under which nothing failed any longer (``fail pending/*: nothing fails under
+the pending row ...``): antenna, placement, equiv, grid, parasitics,
+electrical, corners, rtl, routing, macros, clocks, gatesim, coverage and
+lvs. In each of those every other item passed. The constraints were also
+edited while it ran (the shift mode's scan port exceptions), and it read
+different versions in different checks. The findings of its own are below;
+each is a row of the open list or was mended in the configuration since.
+
+::
+
+    OPEN  structure    5 of 6 items passed, 58 s
+            fail unread_input: 128 unread inputs not listed under [[allow]] what = "unread_input": egress0_credit_class, ... (listed since)
+    OPEN  slack        32 of 39 items passed, 638 s
+            fail setup/func/SS: -0.061048 ns (at least 0), egress2_credit_port[2] to u_replication/egress2_credit_port[2]; 21 of 9352 endpoints miss, by 0.534 ns in all
+            fail hold/shift/SS: -0.38614 ns (at least 0), scan_in[1] to g_link[1].u_ingress.g_bank[3].u_queue.head_entry[27]$_DFF_P_/SI; 194 of 9623 endpoints miss
+            fail output_hold/shift/SS: -0.075783 ns (at least 0), u_interrupt_sync.stable$_SDFF_PP0_/QN to scan_out[7]; 1 of 913 endpoints miss
+    OPEN  crossings    8 of 10 items passed, 650 s
+            fail unlisted/func: 315 crossings with no [[crossing]] entry: scan_in[329] (asynchronous) to u_replication.scan_in[78] (clk) (listed since)
+            fail reset/rst_n: rst_n reaches g_feed[0].u_feed.u_data_gate.u_icg.ENA, which is no flip-flop, ... and 561 more
+    OPEN  power        0 of 1 items passed, 825 s
+            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero (entry removed since)
+    PASS  bench        16 of 16 items passed, 856 s
+    FAIL  exceptions   2 of 3 items passed, 1120 s
+            fail reasons: 1 of 22 exceptions have no reason ...: set_false_path at constraints/cre_top_shift.sdc:93 (read while the file was edited)
+    PASS  sdc          21 of 21 items passed, 1124 s
+    OPEN  mutants      0 of 2 items passed, 3385 s
+            fail all: 25 of 30 caught; fail control: 13 of 20 caught
+
+The shift mode's hold misses are those that flat timing showed from scan
+ports timed against the other clock, whose checks the shift constraints now
+drop (section 4). The run ended after 79 minutes with SIGNOFF FAIL. Its DRC check ran the deck
+on 345 of the die's 1,722 windows, found nothing to judge there beyond the
+stale row, and left 134,718 markers in 15 rules that stock blocks break too
+unjudged. Its other findings of its own are these:
+
+::
+
+    OPEN  levels       0 of 2 items passed, 0 s
+            fail cre_bank: no run of its own has judged this GDS; see 'signoff help levels'
+            fail cre_replication: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cre_top: run once with --record, and commit it
+
+No run was made with ``--record`` in this pass, so the record check stays
+open at every level.
