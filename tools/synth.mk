@@ -77,29 +77,31 @@ $(SYNTH_TARGETS): synth-%:
 
 # eqcheck refuses paths through links and inputs in its working folder, so
 # each check runs in the real folder of the run, with its inputs in in/.
-$(EQCHECK_TARGETS): eqcheck-%: synth-%
+# eqcheck_job: level, revision, netlist, folder of the synthesis run, work folder
+define eqcheck_job
 	@set -e; \
-	level=$(call synth_level,$*); \
-	revision=$(call synth_revision,$*); \
-	out=$$(readlink -f $(SYNTH_DIR)/$$level/$$revision); \
-	work=$$out/eqcheck; \
+	work=$$(readlink -f $(5) || echo $(5)); \
 	rm -rf $$work; \
 	mkdir -p $$work/in; \
-	gatesyn ref --top $$level $(addprefix --lib ,$(EQCHECK_LIBS)) -I rtl \
-	    $(eqcheck_boxes_$(call synth_level,$*)) $(eqcheck_define_$(call synth_revision,$*)) \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) -I rtl \
+	    $(eqcheck_boxes_$(1)) $(eqcheck_define_$(2)) \
 	    --remove-port scan_out --findings $$work/in/ref.findings -o $$work/in/ref.v \
-	    $(call synth_sources,$(call synth_level,$*)) > $$work/ref.log 2>&1 \
+	    $(call synth_sources,$(1)) > $$work/ref.log 2>&1 \
 	    || { tail -20 $$work/ref.log; exit 1; }; \
 	touch $$work/in/ref.v.boxes; \
-	python3 tools/remove_output.py $$out/netlist.v $$level scan_out $$work/in/netlist.v; \
-	cp -r $$out/hints $$work/in/hints; \
+	python3 tools/remove_output.py $(3) $(1) scan_out $$work/in/netlist.v; \
+	cp -r $(4)/hints $$work/in/hints; \
 	sed -e 's|@LIBS@|$(eqcheck_lib_list)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
-	    -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/$$level.yaml > $$work/job.yaml; \
+	    -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/$(1).yaml > $$work/job.yaml; \
 	cd $$work; \
 	if eqcheck --config job.yaml > eqcheck.log 2>&1; then status=0; else status=$$?; fi; \
 	tail -3 eqcheck.log; \
 	echo "$@: eqcheck exit $$status"; \
 	exit $$status
+endef
+
+$(EQCHECK_TARGETS): eqcheck-%: synth-%
+	$(call eqcheck_job,$(call synth_level,$*),$(call synth_revision,$*),$(SYNTH_DIR)/$(call synth_level,$*)/$(call synth_revision,$*)/netlist.v,$(SYNTH_DIR)/$(call synth_level,$*)/$(call synth_revision,$*),$(abspath $(SYNTH_DIR))/$(call synth_level,$*)/$(call synth_revision,$*)/eqcheck)
 
 
 # Tool-neutral names for the equivalence targets
@@ -119,29 +121,7 @@ LAYOUT_EQ_REV     ?= base
 .PHONY: $(LAYOUT_EQ_TARGETS) $(subst eqcheck-,equivalence-,$(LAYOUT_EQ_TARGETS))
 
 $(LAYOUT_EQ_TARGETS): eqcheck-layout-%:
-	@set -e; \
-	level=$*; \
-	revision=$(LAYOUT_EQ_REV); \
-	netlist=build/pnr/$$level/$$revision/final_logic.v; \
-	test -f $$netlist || { echo "$@: no $$netlist"; exit 1; }; \
-	synth=$$(readlink -f $(SYNTH_DIR)/$$level/$$revision); \
-	work=$$(readlink -f build/pnr/$$level/$$revision)/eqcheck; \
-	rm -rf $$work; \
-	mkdir -p $$work/in; \
-	gatesyn ref --top $$level $(addprefix --lib ,$(EQCHECK_LIBS)) -I rtl \
-	    $(eqcheck_boxes_$*) $(eqcheck_define_$(LAYOUT_EQ_REV)) \
-	    --remove-port scan_out --findings $$work/in/ref.findings -o $$work/in/ref.v \
-	    $(call synth_sources,$*) > $$work/ref.log 2>&1 \
-	    || { tail -20 $$work/ref.log; exit 1; }; \
-	touch $$work/in/ref.v.boxes; \
-	python3 tools/remove_output.py $$netlist $$level scan_out $$work/in/netlist.v; \
-	cp -r $$synth/hints $$work/in/hints; \
-	sed -e 's|@LIBS@|$(eqcheck_lib_list)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
-	    -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/$$level.yaml > $$work/job.yaml; \
-	cd $$work; \
-	if eqcheck --config job.yaml > eqcheck.log 2>&1; then status=0; else status=$$?; fi; \
-	tail -3 eqcheck.log; \
-	echo "$@: eqcheck exit $$status"; \
-	exit $$status
+	@test -f build/pnr/$*/$(LAYOUT_EQ_REV)/final_logic.v || { echo "$@: no build/pnr/$*/$(LAYOUT_EQ_REV)/final_logic.v"; exit 1; }
+	$(call eqcheck_job,$*,$(LAYOUT_EQ_REV),build/pnr/$*/$(LAYOUT_EQ_REV)/final_logic.v,$(SYNTH_DIR)/$*/$(LAYOUT_EQ_REV),$(abspath build/pnr)/$*/$(LAYOUT_EQ_REV)/eqcheck)
 
 $(subst eqcheck-,equivalence-,$(LAYOUT_EQ_TARGETS)): equivalence-%: eqcheck-%
