@@ -115,7 +115,7 @@ Each has a target that runs it on a bad input, where it must fail.
 | SLVT share | `make check-slvt` | SLVT cells at most 28% of the standard cells, fill, decap and taps left out |
 | Drop split | `make check-ir-split` | each level's worst static drop per rail from the sign-off run, at most 1.5% in a partition and in the top, and 3% together |
 | Reset from an unknown state | `make xcheck` | the RTL and the synthesized netlists start unknown; after each reset and both, no ready, valid, interrupt or error output may be unknown |
-| Flat timing | `make flat-timing` | the top's netlist linked with each partition copy's netlist and parasitics, both modes, SS and FF, one session each |
+| Flat timing | `make flat-timing-routed`, `make flat-timing` | the top's netlist linked with each partition copy's netlist and parasitics, both modes, SS and FF, one session each; from the finished layouts' own extraction, or from the sign-off runs' netlists and parasitics |
 | Equivalence of the layout | `make equivalence-layout-LEVEL` | the last netlist of the layout flow, without fill and taps, against the RTL |
 
 ## Layout of the repository
