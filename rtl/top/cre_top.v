@@ -90,7 +90,7 @@ module cre_top (
     // Resets
     // ------------------------------------------------------------------------
 
-    wire core_rst_n;
+    wire core_sync_rst_n;
     wire apb_rst_n;
     wire bridge_apb_rst_n;
 
@@ -98,8 +98,19 @@ module cre_top (
         .clk       (clk),
         .arst_n    (rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_n)
+        .rst_n     (core_sync_rst_n)
     );
+
+    // The core reset is registered once more before it fans out. The clock
+    // gates OR it into their enables, and the synchronizer's asynchronous
+    // assertion (or its test bypass) must not reach a gate's latch. Every
+    // register of the core domain is reset synchronously, so none of them
+    // needed the asynchronous assertion.
+    reg core_rst_n;
+
+    always @(posedge clk) begin
+        core_rst_n <= core_sync_rst_n;
+    end
 
     cre_reset_sync u_apb_reset (
         .clk       (pclk),
@@ -234,7 +245,7 @@ module cre_top (
     cre_sync2 u_running_sync (
         .clk   (pclk),
         .rst_n (1'b1),
-        .d     (core_rst_n),
+        .d     (core_sync_rst_n),
         .q     (core_running)
     );
 
