@@ -53,7 +53,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # copy lanes from the banks
-set_input_delay  {*}$core_clock -max 480 [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
+# The banks' lane registers face this strip across a channel of at most
+# 12 um, so the lane inputs give 40 ps of the top's route share to the strip.
+# Flat timing of layout runs 20 and 22 left these paths 170 to 195 ps.
+set_input_delay  {*}$core_clock -max 440 [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
 set_output_delay {*}$core_clock -max 480 [get_ports bank?_lane_accept*]
 set_output_delay {*}$core_clock -min 0   [get_ports bank?_lane_accept*]
@@ -66,10 +69,15 @@ set_output_delay {*}$core_clock -min 0   [get_ports status_*]
 
 # The egress links leave the block straight from this partition's registers.
 # Their budgets are the block's own (440 ps out, 360 ps in) plus 40 ps of
-# route across the east margin to the block's pins.
+# route across the east margin to the block's pins. The credit inputs also
+# take the top's clock offset: the top's registers are clocked about 120 ps
+# after this strip's (top layout run 22, mean arrival 620 ps against 168 ps
+# at the strip's clock pin and its own 330 ps tree), and the top counts its
+# 360 ps from its own registers. 360 + 40 + 120 ps, and 40 ps of margin for
+# the top's tree, give 560 ps.
 set_output_delay {*}$core_clock -max 480 [get_ports {egress?_valid egress?_data*}]
 set_output_delay {*}$core_clock -min 0   [get_ports {egress?_valid egress?_data*}]
-set_input_delay  {*}$core_clock -max 400 [get_ports egress?_credit_*]
+set_input_delay  {*}$core_clock -max 560 [get_ports egress?_credit_*]
 set_input_delay  {*}$core_clock -min 0   [get_ports egress?_credit_*]
 
 # test ports, held in this mode

@@ -321,8 +321,12 @@ from ``INT_STATUS`` and ``INT_ENABLE``.
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in the top. In ``test_mode`` the synchronizer output follows the
 reset pin. Every other flip-flop is reset synchronously, because ASAP7 scan
-flip-flops have no asynchronous reset. Partitions take ``rst_n`` as a
-registered synchronous input.
+flip-flops have no asynchronous reset. The core reset passes one more
+register after its synchronizer before it fans out to the top's logic and
+the partitions, so that the clock gates, which OR the reset into their
+enables, see it only from a register of ``clk``. The core logic therefore
+enters and leaves reset one cycle after the synchronizer. Partitions take
+``rst_n`` as a registered synchronous input.
 
 The outputs listed below are forced low by the asynchronously asserted reset
 of their domain, so no port accepts or sends a transfer while the logic
@@ -637,14 +641,19 @@ for the top's route.
 Partition ports                               Input delay   Output delay
 ============================================= ============= ==============
 bank and replication, between levels          480 ps        480 ps
+replication lane inputs from the banks        440 ps
 replication ``egress{k}_valid``, ``_data``                  480 ps
-replication ``egress{k}_credit_*``            400 ps
+replication ``egress{k}_credit_*``            560 ps
 ============================================= ============= ==============
 
 The replication's egress budget adds 40 ps of route across the east margin
-to the block's 440 ps, and its credit budget adds the same to the block's
-360 ps. The flat timing check across the hierarchy confirms these budgets
-after routing.
+to the block's 440 ps. Its credit budget adds the same 40 ps to the block's
+360 ps, and also the offset between the trees: the top's registers are
+clocked about 120 ps after the replication's, and the block's budget counts
+from the top's registers. A further 40 ps covers changes of the top's tree.
+The lane inputs face the banks' lane registers across a 12 um channel, so
+they give 40 ps of the route share to the replication. The flat timing check
+across the hierarchy confirms these budgets after routing.
 
 8.4 Power, area and threshold voltage
 -------------------------------------

@@ -31,11 +31,18 @@ sdc  = ["constraints/cre_replication_shift.sdc"]
 
 # The egress links leave the block from this partition's registers: the
 # block's budgets (440 ps out, 360 ps in) plus 40 ps of route across the east
-# margin.
+# margin. The credit inputs also take the 120 ps by which the top's registers
+# are clocked after this strip's, and 40 ps of margin.
 [[timing.port]]
 name     = ["egress*_credit*"]
 modes    = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.56]
+
+# The banks' lane registers face the strip across a channel of at most 12 um.
+[[timing.port]]
+name     = ["bank*_lane_valid*", "bank*_lane_port*", "bank*_lane_copy*"]
+modes    = ["func"]
+input_ns = [0.0, 0.44]
 
 [[timing.port]]
 name      = ["egress*_valid", "egress*_data*"]
