@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, SLVT share and static drop split
+# checks.mk : scan, SLVT share, drop split and outline fit
 # ============================================================================
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -24,8 +24,8 @@ checks_define    = $(shell sed -n 's/^`define $(1) *\([0-9][0-9]*\).*/\1/p' $(CH
 checks_newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
 
 .PHONY: checks checks-selftest
-checks: check-scan check-slvt check-ir-split
-checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest
+checks: check-scan check-slvt check-ir-split check-outline-fit
+checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest check-outline-fit-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -183,3 +183,43 @@ check-ir-split-selftest:
 	  fi ; \
 	done
 	@echo "ir_split: both bad inputs failed as they should"
+
+# ----------------------------------------------------------------------------
+# Outline fit of both revisions
+# ----------------------------------------------------------------------------
+# Both revisions' synthesized netlists in the frozen base floorplan, by the
+# measure that sized the outlines: cells and macros over the core, plus the
+# taps' share. The final drop must stay within its utilization limit.
+FIT_PARTITIONS   := cre_bank cre_replication
+FIT_LIMIT_cre_bank        := 63
+FIT_LIMIT_cre_replication := 57
+FIT_TAP_SHARE    := 0.00432
+FIT_LEFS          = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECKS_PLATFORM)/lef/fakeram_256x64.lef $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef
+fit_netlist       = $(CHECKS_ROOT)/build/synth/$(1)/$(2)/netlist.v
+
+.PHONY: check-outline-fit $(addprefix check-outline-fit-,$(FIT_PARTITIONS)) check-outline-fit-selftest
+check-outline-fit:
+	@status=0 ; \
+	for level in $(FIT_PARTITIONS) ; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline-fit-$$level || status=1 ; \
+	done ; \
+	exit $$status
+
+$(addprefix check-outline-fit-,$(FIT_PARTITIONS)): check-outline-fit-%:
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline_fit.py --level $* \
+	  --floorplan $(call checks_level_dir,$*)/placed.def \
+	  --netlist base $(call fit_netlist,$*,base) --netlist final $(call fit_netlist,$*,final) \
+	  --lef $(FIT_LEFS) --tap-share $(FIT_TAP_SHARE) --limit final $(FIT_LIMIT_$*)
+
+# 14 um2 of cells in a core of 20 um2 must fail at 63%.
+check-outline-fit-selftest:
+	@result=$$($(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline_fit.py --level outline_over \
+	  --floorplan $(CHECKS_ROOT)/tests/cases/outline_over.def --netlist final $(CHECKS_ROOT)/tests/cases/outline_over.v \
+	  --lef $(CHECKS_ROOT)/tests/cases/outline_over.lef --tap-share 0 --limit final 63) ; \
+	status=$$? ; \
+	echo "$$result" ; \
+	if [ $$status -eq 0 ] || ! echo "$$result" | grep -q 'utilization 70.00 % FAIL over 63.0 %' ; then \
+	  echo "outline: the bad input did not fail" ; exit 1 ; \
+	fi
+	@echo "outline: the bad input failed as it should"
