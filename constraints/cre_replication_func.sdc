@@ -68,16 +68,12 @@ set_output_delay {*}$core_clock -max 480 [get_ports status_*]
 set_output_delay {*}$core_clock -min 0   [get_ports status_*]
 
 # The egress links leave the block straight from this partition's registers.
-# Their budgets are the block's own (440 ps out, 360 ps in) plus 40 ps of
-# route across the east margin to the block's pins. The credit inputs also
-# take the top's clock offset: the top's registers are clocked about 120 ps
-# after this strip's (top layout run 22, mean arrival 620 ps against 168 ps
-# at the strip's clock pin and its own 330 ps tree), and the top counts its
-# 360 ps from its own registers. 360 + 40 + 120 ps, and 40 ps of margin for
-# the top's tree, give 560 ps.
+# Their output budget is the block's own 440 ps plus 40 ps of route across
+# the east margin to the block's pins. The credit returns come from the top's
+# port registers, whose register and route take 400 ps.
 set_output_delay {*}$core_clock -max 480 [get_ports {egress?_valid egress?_data*}]
 set_output_delay {*}$core_clock -min 0   [get_ports {egress?_valid egress?_data*}]
-set_input_delay  {*}$core_clock -max 560 [get_ports egress?_credit_*]
+set_input_delay  {*}$core_clock -max 400 [get_ports egress?_credit_*]
 set_input_delay  {*}$core_clock -min 0   [get_ports egress?_credit_*]
 
 # test ports, held in this mode

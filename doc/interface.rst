@@ -217,7 +217,9 @@ Each port of each link has a credit counter of 5 bits. The counter is loaded
 with ``CREDIT_INIT`` (reset value 8) at core reset and whenever
 ``CREDIT_INIT`` is written. Each word sent takes one credit. Each cycle with
 ``egress{k}_credit_valid`` high returns one credit to port
-``egress{k}_credit_port``. A return and a send on one port in one cycle both
+``egress{k}_credit_port``. Each return passes a register at the port and
+one in front of the counters, so it is counted two cycles after it is
+presented. A return and a send that reach one counter in one cycle both
 take effect. A return that would take a counter past 31 is dropped and sets
 ``INT_STATUS.CREDIT``. In the base revision ``egress{k}_credit_class`` is
 ignored and one counter serves each port. In the final drop each port has one

@@ -116,7 +116,9 @@ The replication partition has, for each bank ``b`` (0 to 3), the ports
 ``bank{b}_lane_copy`` (L*64) and ``bank{b}_lane_accept`` (2L), with the
 meaning of section 1.3, the eight egress links with the ports and meaning of
 the block's ``egress{k}_*`` ports, and the configuration and status ports
-below.
+below. The egress words leave the block straight from this partition's
+registers. The credit returns reach it one cycle late, from registers at the
+block's ports in the top.
 
 ======================= ===== =========== ==============================================
 Port                    Dir   Width       Description

@@ -30,13 +30,12 @@ sdc  = ["constraints/cre_replication_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The egress links leave the block from this partition's registers: the
-# block's budgets (440 ps out, 360 ps in) plus 40 ps of route across the east
-# margin. The credit inputs also take the 120 ps by which the top's registers
-# are clocked after this strip's, and 40 ps of margin.
+# block's 440 ps out plus 40 ps of route across the east margin. The credit
+# returns come from the top's port registers, which keep 400 ps.
 [[timing.port]]
 name     = ["egress*_credit*"]
 modes    = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.4]
 
 # The banks' lane registers face the strip across a channel of at most 12 um.
 [[timing.port]]

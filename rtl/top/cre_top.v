@@ -507,6 +507,28 @@ module cre_top (
                                 egress3_credit_class, egress2_credit_class, egress1_credit_class, egress0_credit_class};
 `endif
 
+    // Credit returns are registered at the ports. The replication's counters
+    // lie across the die, and the top's tree clocks its own registers about
+    // 120 ps after the replication's, which left no room for the route.
+    reg [7:0]  credit_valid_q;
+    reg [23:0] credit_port_q;
+    reg [7:0]  credit_class_q;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            credit_valid_q <= 8'd0;
+        end else begin
+            credit_valid_q <= {egress7_credit_valid, egress6_credit_valid, egress5_credit_valid, egress4_credit_valid,
+                               egress3_credit_valid, egress2_credit_valid, egress1_credit_valid, egress0_credit_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        credit_port_q  <= {egress7_credit_port, egress6_credit_port, egress5_credit_port, egress4_credit_port,
+                           egress3_credit_port, egress2_credit_port, egress1_credit_port, egress0_credit_port};
+        credit_class_q <= credit_class;
+    end
+
     wire [7:0] egress_valid;
 
     cre_replication u_replication (
@@ -530,44 +552,44 @@ module cre_top (
         .bank3_lane_accept      (lane_accept[3*2*LANES +: 2*LANES]),
         .egress0_valid          (egress_valid[0]),
         .egress0_data           (egress0_data),
-        .egress0_credit_valid   (egress0_credit_valid),
-        .egress0_credit_port    (egress0_credit_port),
-        .egress0_credit_class   (credit_class[0]),
+        .egress0_credit_valid   (credit_valid_q[0]),
+        .egress0_credit_port    (credit_port_q[2:0]),
+        .egress0_credit_class   (credit_class_q[0]),
         .egress1_valid          (egress_valid[1]),
         .egress1_data           (egress1_data),
-        .egress1_credit_valid   (egress1_credit_valid),
-        .egress1_credit_port    (egress1_credit_port),
-        .egress1_credit_class   (credit_class[1]),
+        .egress1_credit_valid   (credit_valid_q[1]),
+        .egress1_credit_port    (credit_port_q[5:3]),
+        .egress1_credit_class   (credit_class_q[1]),
         .egress2_valid          (egress_valid[2]),
         .egress2_data           (egress2_data),
-        .egress2_credit_valid   (egress2_credit_valid),
-        .egress2_credit_port    (egress2_credit_port),
-        .egress2_credit_class   (credit_class[2]),
+        .egress2_credit_valid   (credit_valid_q[2]),
+        .egress2_credit_port    (credit_port_q[8:6]),
+        .egress2_credit_class   (credit_class_q[2]),
         .egress3_valid          (egress_valid[3]),
         .egress3_data           (egress3_data),
-        .egress3_credit_valid   (egress3_credit_valid),
-        .egress3_credit_port    (egress3_credit_port),
-        .egress3_credit_class   (credit_class[3]),
+        .egress3_credit_valid   (credit_valid_q[3]),
+        .egress3_credit_port    (credit_port_q[11:9]),
+        .egress3_credit_class   (credit_class_q[3]),
         .egress4_valid          (egress_valid[4]),
         .egress4_data           (egress4_data),
-        .egress4_credit_valid   (egress4_credit_valid),
-        .egress4_credit_port    (egress4_credit_port),
-        .egress4_credit_class   (credit_class[4]),
+        .egress4_credit_valid   (credit_valid_q[4]),
+        .egress4_credit_port    (credit_port_q[14:12]),
+        .egress4_credit_class   (credit_class_q[4]),
         .egress5_valid          (egress_valid[5]),
         .egress5_data           (egress5_data),
-        .egress5_credit_valid   (egress5_credit_valid),
-        .egress5_credit_port    (egress5_credit_port),
-        .egress5_credit_class   (credit_class[5]),
+        .egress5_credit_valid   (credit_valid_q[5]),
+        .egress5_credit_port    (credit_port_q[17:15]),
+        .egress5_credit_class   (credit_class_q[5]),
         .egress6_valid          (egress_valid[6]),
         .egress6_data           (egress6_data),
-        .egress6_credit_valid   (egress6_credit_valid),
-        .egress6_credit_port    (egress6_credit_port),
-        .egress6_credit_class   (credit_class[6]),
+        .egress6_credit_valid   (credit_valid_q[6]),
+        .egress6_credit_port    (credit_port_q[20:18]),
+        .egress6_credit_class   (credit_class_q[6]),
         .egress7_valid          (egress_valid[7]),
         .egress7_data           (egress7_data),
-        .egress7_credit_valid   (egress7_credit_valid),
-        .egress7_credit_port    (egress7_credit_port),
-        .egress7_credit_class   (credit_class[7]),
+        .egress7_credit_valid   (credit_valid_q[7]),
+        .egress7_credit_port    (credit_port_q[23:21]),
+        .egress7_credit_class   (credit_class_q[7]),
         .config_credit_init     (config_credit_init),
         .config_credit_load     (config_credit_load),
         .config_stat_select     (config_stat_select),
