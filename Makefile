@@ -49,8 +49,8 @@ layout:
 CI_CORES ?= 4
 
 # Function checks: the design description and the testbench on the RTL at
-# every level. Mutants are drawn at the top, whose RTL holds every module of
-# the three levels.
+# every level. Mutants and coverage are judged at the top, whose RTL holds
+# every module of the three levels.
 ci-function:
 	@set -e; \
 	for level in cre_bank cre_replication; do \
@@ -59,7 +59,7 @@ ci-function:
 	    || { tail -40 $(SIGNOFF_OUT)/ci-$$level.log; exit 1; }; \
 	  tail -6 $(SIGNOFF_OUT)/ci-$$level.log; \
 	done; \
-	signoff run signoff/cre_top.toml -j $(CI_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/cre_top.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/ci-cre_top > $(SIGNOFF_OUT)/ci-cre_top.log 2>&1 \
 	  || { tail -40 $(SIGNOFF_OUT)/ci-cre_top.log; exit 1; }; \
 	tail -12 $(SIGNOFF_OUT)/ci-cre_top.log
@@ -81,7 +81,8 @@ ci-layout-checks: ci-flow
 	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory pnr-$$level-check; done
 	$(MAKE) --no-print-directory pnr-check-selftest
 	$(MAKE) --no-print-directory check-scan check-slvt
-	$(MAKE) --no-print-directory check-scan-selftest check-slvt-selftest check-ir-split-selftest
+	$(MAKE) --no-print-directory check-scan-selftest check-slvt-selftest check-ir-split-selftest \
+	  check-outline-fit-selftest
 	@set -e; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory equivalence-layout-$$level; done
 	@set -e; for target in $(CI_XCHECK); do $(MAKE) --no-print-directory $$target; done
@@ -107,6 +108,7 @@ ci:
 # levels reads their runs. The own checks follow on the same layouts.
 signoff:
 	$(MAKE) layout
+	$(MAKE) synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
