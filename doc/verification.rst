@@ -229,25 +229,42 @@ long.
 ---------------
 
 The random runs configure groups drawn over every index of every bank. The
-256 indices of a bank are split into 8 bands of 32 and one group is drawn
-from each band, so each seed adds 32 groups and the two seeds together 64.
+256 indices of a bank are split into 14 bands of 18 or 19, and one group is
+drawn from each band, from the lower half of the band with ``+seed=1`` and
+from the upper half with ``+seed=2``. Each seed thus adds up to 56 groups (a
+draw that meets a group of the run's own traffic is skipped), and the two
+seeds sweep different groups, 55 each. The draw comes from a generator of
+the sweep's own, so the number of bands does not change the run's traffic.
 All sweep groups take one bitmap of two ports and a header of one round with
 an expected count of 1. Their epoch is the group index modulo 4, so every
-epoch value is loaded. Writes of one data word follow each other, so most
-need only ``TABLE_ADDR`` and ``TABLE_CMD``.
+epoch value is loaded. The bitmaps of all sweep groups are written first and
+the headers after them, ordered by epoch, so most writes need only
+``TABLE_ADDR`` and ``TABLE_CMD``.
 
 Each sweep group then takes two notifications back to back on one link. The
 second completion is recorded while the first issue is open, so the bank
 must hold the second issue until every copy of the first has been accepted,
-and must then send it with the next epoch. A scheduler state that forgets
-the busy flag, the epoch or the release of its group therefore shows at the
-egress. The sweep runs beside the random traffic and adds 10,000 to 14,000
-cycles to each random run.
+and must then send it with the next epoch. Once every sweep group of the run
+has been enabled, each group takes a third notification, whose issue must
+carry the epoch two above the one loaded, so the groups loaded with epoch 0
+also reach epoch bit 1. By then the other groups of its bank have made their
+releases. A scheduler state that forgets the busy flag of its group, loses
+an epoch bit, reloads its epoch or follows another group's release therefore
+shows at the egress, as a wrong copy or as a dropped notification whose
+copies never arrive. The random traffic stops once the last sweep
+notification has been queued, and the drain that follows sends the rest. In
+Verilator the random runs are 27,401 and 27,627 cycles long, against 27,388
+and 21,490 with the earlier sweep of 8 bands (section 2.6).
 
 The runs cannot sweep every group of every bank within the run time of
-section 2.6. A group needs its bitmap and header written, four APB accesses
-of about 6 APB cycles each, so all 1,024 groups would take about 4,100
-accesses, some 300,000 core cycles or 45 s in Verilator on their own.
+section 2.6. A sweep group needs its bitmap and its header written, four APB
+accesses of 6 APB cycles each (setup, access and four wait cycles), or about
+300 core cycles. All 1,024 groups would take about 308,000 core cycles, while
+the twelve runs together take 188,213 cycles and about 34 s in Verilator,
+against the limit of 40 s. A header write alone takes two accesses, so even a
+sweep without bitmaps would need about 154,000 cycles. The number of bands
+was chosen so that the twelve runs take about 1.5 s more than with 8 bands
+(section 2.6).
 
 2.4 Table access bound
 ----------------------
@@ -278,29 +295,46 @@ runs alone (``make bench-ports``) and all twelve runs at both lane counts
 
 The sign-off command runs the bench in Verilator, where the twelve runs must
 take less than 40 s together. In the sign-off bench check of 2026-12-23
-(``build/h_tb3/mut3``) they took 30.5 s, on a machine that other jobs kept
-at a load of about 13 on 15 cores. The time grows with that load, so the
-margin to 40 s is smaller than the figure suggests. The runs are listed
-below at ``L = 8``.
+(``build/h_tb3/mut3``), made before the core reset was registered and before
+the sweep of section 2.3 was widened, they took 30.5 s, on a machine that
+other jobs kept at a load of about 13 on 15 cores. The time grows with that
+load, so the margin to 40 s is smaller than the figure suggests.
 
-============== ======== =================================================
-Run            Cycles   Figures
-============== ======== =================================================
-rounds          9,655
-multicast      14,826
-reset_core     13,370
-reset_apb      17,599
-stall          11,450
-onebank        12,127   ``onebank_copy_rate`` 1.000,
-                        ``onebank_multicast_intake`` 0.999
-starve         10,810   ``starve_other_lane_rate`` 1.000
-workload       17,273   ``round_latency_cycles`` 12, ``copy_rate``
-                        1.000, ``notification_rate`` 0.981
-reconfig       11,487
-errors         14,299
-random 1       27,388
-random 2       21,490
-============== ======== =================================================
+The present runs passed the sign-off command's bench check with ``--only
+lock,design,bench`` into ``build/signoff_only/top_bench`` on 2026-12-23, all
+twelve within the time limit, on the RTL with the registered core reset and
+the credit registers at the ports. A sign-off
+bench check of an earlier form of the sweep, with 20 bands and random runs
+of 37,867 and 37,453 cycles (``build/h_mut/sig_bench``), passed all twelve
+runs but took 46.5 s at a load of about 10, so the sweep was cut to 14
+bands. The runs with the earlier sweep of 8 bands (before) and the present
+runs (now) were then timed in turn, run by run, with a Verilator build made
+as the sign-off command makes it, on the present RTL and at a load of about
+11 (``build/h_mut/vi.txt``). At such a load a single run varies by up to
+0.7 s from one start to the next. The runs are listed below at ``L = 8``,
+with their figures, which are the same in both sign-off checks and here.
+
+============== ======== ======== ======= ======= ==================================
+Run            Cycles   Cycles   Time    Time    Figures
+               before   now      before  now
+============== ======== ======== ======= ======= ==================================
+rounds           9,655    9,655    1.7 s   1.5 s
+multicast       14,826   14,826    2.9 s   3.0 s
+reset_core      13,571   13,571    2.3 s   2.4 s
+reset_apb       17,687   17,687    2.9 s   3.2 s
+stall           11,450   11,450    2.3 s   2.2 s
+onebank         12,127   12,127    2.3 s   2.7 s ``onebank_copy_rate`` 1.000,
+                                                 ``onebank_multicast_intake`` 0.999
+starve          10,810   10,810    2.6 s   2.2 s ``starve_other_lane_rate`` 1.000
+workload        17,273   17,273    3.3 s   2.6 s ``round_latency_cycles`` 12,
+                                                 ``copy_rate`` 1.000,
+                                                 ``notification_rate`` 0.981
+reconfig        11,487   11,487    1.6 s   1.6 s
+errors          14,299   14,299    2.0 s   2.1 s
+random 1        27,388   27,401    4.4 s   5.6 s
+random 2        21,490   27,627    3.9 s   4.8 s
+all twelve     182,063  188,213   32.3 s  33.8 s
+============== ======== ======== ======= ======= ==================================
 
 2.7 Final drop run
 ------------------
@@ -352,10 +386,12 @@ longest gap, class 0 and class 1  8 and 2     64 cycles
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic, and a run that fails or hangs catches a mutant. The
 scores below are those of the check run with ``--only
-lock,design,bench,mutants`` into ``build/h_tb3/mut3`` on 2026-12-23 with the
-runs of section 2. They are compared with the previous check of 2026-12-22,
-made on the same RTL before the group sweep and the checks listed below were
-added. The draw did not change.
+lock,design,bench,mutants`` into ``build/h_tb3/mut3`` on 2026-12-23, with the
+runs as they stood before the sweep of section 2.3 was widened to 14 bands
+and given its third notification. They are compared with the previous check
+of 2026-12-22, made on the same RTL before the group sweep and the checks
+listed below were added. The draw did not change. The check has not been run
+on the present runs, nor on the RTL with the registered core reset.
 
 ========= ======== ========== =========
 Draw      Bar      Previous   Now
@@ -391,8 +427,8 @@ for its analysis.
 ======== ====================================================================
 Mutant   Reason
 ======== ====================================================================
-0        busy flag of group 144 in bank 1 (group 577) held low. The group is
-         outside the sweep, and no run configures it.
+0        busy flag of group 144 in bank 1 (group 577) held low. The group
+         was outside the sweep of that check.
 90       epoch of group 122 in bank 1 (group 489) loaded in every cycle.
          Outside the sweep.
 101      epoch bit 1 of group 213 in bank 0 (group 852) stuck low. Outside
@@ -400,11 +436,8 @@ Mutant   Reason
 105      release of group 88 in bank 3 (group 355) taken from every other
          group's release. Outside the sweep.
 27, 29   ready flag after a job done, in groups 182 of bank 3 and 215 of
-         bank 1. The flag is recomputed from the held completions in the
-         next cycle, so the issue comes one cycle late with the same
-         content. No run measures that delay, and the 15-cycle bound does
-         not apply to a round completed while its group was busy. Both
-         groups are also outside the sweep.
+         bank 1. The issue comes one cycle late with the same content, and
+         no bound of the datasheet applies to that cycle (section 3.2).
 1, 28    load enable of a job entry held high. The enable drives only the
          entry's clock gate, and the entry word is written only under the
          barrier or descriptor write, so the extra clock edges change
@@ -429,17 +462,87 @@ Mutant   Reason
          it.
 ======== ====================================================================
 
-Both bars are missed by one mutant. Each remaining mutant that a test can
+Both bars were missed by one mutant. Each remaining mutant that a test can
 reach sits in the scheduler state of a single group, which only a sweep of
 that group reaches (section 2.3).
 
-3.2 Coverage
+3.2 Survivors applied by hand
+-----------------------------
+
+The six scheduler survivors were applied by hand, one at a time, to a copy
+of the present RTL (with the registered core reset), each limited to its own
+group and bank by a parameter of the copy. The random runs of section 2 were
+then run on each copy in the simulator at ``L = 8``. Mutants 0, 90, 101 and
+105 were also applied to a group of the same bank that the sweep of
+``+seed=1`` draws, to show what the sweep catches. The results are listed
+below.
+
+======== ================ =============== ======================================
+Mutant   Group            Run             Result
+======== ================ =============== ======================================
+0        577 (144 of 1)   random 1 and 2  passes, group not swept
+0        165 (41 of 1)    random 1        fails, release copy of epoch 1 where
+                                          epoch 2 is expected
+90       489 (122 of 1)   random 1 and 2  passes, group not swept
+90       249 (62 of 1)    random 1        fails, the copies of the second and
+                                          third issues (epochs 3 and 0) never
+                                          come
+101      852 (213 of 0)   random 1 and 2  passes, group not swept
+101      224 (56 of 0)    random 1        fails, the 2 copies of the third
+                                          issue (epoch 2, group loaded with
+                                          epoch 0) never come
+105      355 (88 of 3)    random 1 and 2  passes, group not swept
+105      87 (21 of 3)     random 1        fails, release copy of epoch 0 where
+                                          epoch 1 is expected
+27       731 (182 of 3)   random 1 and 2  passes
+29       861 (215 of 1)   random 1 and 2  passes, although seed 2 sweeps the
+                                          group
+======== ================ =============== ======================================
+
+The sweep thus caught each of mutants 0, 90, 101 and 105 in the swept group
+it was tried on, mutant 101 in a group loaded with epoch 0 through the third
+notification alone. None of the four groups named by the check is drawn by
+the present sweep, so if the draw does not change the scores stay at 25 of
+30 and 13 of 20, and both bars are still missed by one mutant. The earlier
+form with 20 bands (section 2.6) happened to draw group 577, and mutant 0
+then failed random 1, but that form took too long.
+
+Mutants 27 and 29 act only in a group of more than one round, when a round's
+completion is recorded before the job of the previous round is done. A probe
+on a copy of the bench, not one of the twelve runs, gave a group of two
+rounds in bank 1 one notification per round and swept the second
+notification over the cycles around the moment at which the copy of the
+first round is written into its port queue (cycle ``q``, 3 cycles before its
+``egress{k}_valid``). The cycles from the second notification's transfer to
+the first ``egress{k}_valid`` of its issue are given below, for the present
+RTL and for copies with mutant 27 or 29 applied to the probe group.
+
+==================== ======== ========== ==========
+Transfer             RTL      Mutant 27  Mutant 29
+==================== ======== ========== ==========
+``q - 5``            19       20         19
+``q - 2``            16       17         16
+``q - 1``            15       15         16
+``q`` to ``q + 10``  15       15         15
+==================== ======== ========== ==========
+
+From the cycle ``q`` on, every copy of the previous issue has been accepted,
+so the group can issue and section 5 of the interface datasheet bounds the
+delay at 18 cycles, but there the mutants change nothing, because the job
+done reaches the scheduler before the completion. Before ``q``, the group
+cannot issue at the transfer, and the datasheet gives no bound between the
+acceptance of the last copy and the next issue (sections 3.3 and 5). No
+check drawn from the datasheet can therefore see mutants 27 and 29, and the
+bench has none.
+
+3.3 Coverage
 ------------
 
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by the twelve runs together, with the instances of a module
 counted as one. It was run with ``--only coverage`` into ``build/h_tb3/cov``
-on 2026-12-23 with the runs of section 2, and gave the figures below.
+on 2026-12-23 with the runs as they stood before the sweep of section 2.3
+was widened, and gave the figures below.
 
 ========= ============ =========== =====
 Measure   Reached      Percent     Bar
@@ -480,9 +583,12 @@ The bench leaves the points below unchecked.
 * The exact cycle at which an ``INT_STATUS`` clearing write meets an event;
   the errors run only checks that events after the write set the bit again.
 * Scan shift, and test mode beyond the release of the core reset.
-* The scheduler state of about 880 of the 1,024 groups. The sign-off runs
+* The scheduler state of about 835 of the 1,024 groups. The sign-off runs
   configure about 80 groups for their own parts, and the sweep of section
-  2.3 adds 64.
+  2.3 adds 110. The sweep groups have one round, so the step from one round
+  to the next is reached only in the runs' own groups.
+* The cycle in which a group issues once the job of its previous issue is
+  done. The datasheet gives no bound for it (section 3.2).
 * In the final drop, whether a round advances while its normal copy waits
   behind a full class 0 queue half (design review R2), and the rates of
   classes that share one job.
@@ -496,11 +602,13 @@ The bench leaves the points below unchecked.
 5. Known misses
 ===============
 
-In the sign-off bench check of section 2.6 all twelve runs passed at
-``L = 8``, and ``make bench`` passed all twelve in the simulator. At ``L =
-4`` and ``L = 2`` all twelve passed in Verilator outside the sign-off
-command. ``make bench-lanes`` was not run in the simulator after the changes
-of sections 2.3 and 2.7.
+On the present RTL, all twelve runs passed in the simulator at ``L = 8``
+(each run of ``make bench`` made on its own, 2 threads) and in Verilator
+outside the sign-off command (section 2.6). At ``L = 4`` and ``L = 2`` the
+two random runs passed in the simulator with the present sweep, and the
+other ten runs passed with a form of the bench that differed from the
+present one only in the random run. The sign-off bench check of the present
+runs passed (section 2.6).
 
 Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
 in Verilator. The onebank run fails as design review S6 foresees, with 0.800
@@ -511,7 +619,17 @@ carries 0.200 copies per cycle against the one copy in four cycles given in
 the *Miltenberg-CRE specification*, section 10.5. With class 0 holding four
 of the lane's five buffer entries, class 1 keeps one credit, which returns
 after the five-cycle loop noted in S6, so the two misses have one cause.
-``make bench-final`` gives the same results in the simulator.
+``make bench-final`` gives the same results in the simulator. With the
+present sweep only the two random runs were built again with
+``CRE_FINAL_DROP``, and both passed in the simulator.
+
+An earlier form of the random run kept its traffic going until the last
+sweep notification had been sent. Built with ``CRE_FINAL_DROP``, both random
+runs then failed: one sweep group took longer than the bench's settling
+limit of 5,000 cycles, and another never issued while traffic continued.
+The present run stops the traffic once the sweep is queued and passes. The
+cause was not found. It may be a slow port that the longer traffic
+overloads, or a fault of the final drop's RTL, and it is left open.
 
 The workload run at ``L = 2`` has the least margin. Its copy rate was 0.985,
 against 0.999 at ``L = 4`` and 1.000 at ``L = 8``, and its notification

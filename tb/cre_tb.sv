@@ -1541,28 +1541,53 @@ module cre_tb;
   // --------------------------------------------------------------------------
   // Group sweep
   // --------------------------------------------------------------------------
-  // One group is drawn from each band of 256 / per_bank indices in every bank.
-  // Each takes two completions of its single round back to back, so its
-  // second issue must wait until every copy of the first has been accepted,
-  // and must then carry the next epoch. The epoch of a group is its index
-  // modulo 4, so all four values are loaded.
+  // One group is drawn from each of per_bank bands of every bank, from the
+  // lower half of the band for an odd seed and from the upper half for an
+  // even one, so the two random runs sweep different groups. Each takes two
+  // completions of its single round back to back, so its second issue must
+  // wait for every copy of the first and carry the next epoch. A third
+  // completion follows once every sweep group is enabled and the other groups
+  // of its bank have released, and its issue must carry the epoch two above
+  // the one loaded (the index modulo 4).
   int        sweep_list [$];
+  int        sweep_done [$];
   bit [63:0] sweep_map;
   bit        sweep_busy;
+  longint unsigned sweep_state;
+
+  // The sweep draws from a generator of its own, so its size does not change
+  // the run's traffic.
+  function automatic int unsigned sweep_rnd(int unsigned n);
+    sweep_state ^= sweep_state << 13;
+    sweep_state ^= sweep_state >> 7;
+    sweep_state ^= sweep_state << 17;
+    return (n == 0) ? 0 : int'(sweep_state % longint'(n));
+  endfunction
 
   function automatic void sweep_plan(int per_bank);
-    int band;
+    int first;
+    int width;
+    int half;
     int g;
-    band = 256 / per_bank;
+    sweep_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) * 64'h1000_0001);
     sweep_list.delete();
+    sweep_done.delete();
     for (int i = 0; i < per_bank; i++) begin
+      first = 256 * i / per_bank;
+      width = 256 * (i + 1) / per_bank - first;
+      half  = width / 2;
       for (int b = 0; b < 4; b++) begin
-        g = 4 * (band * i + rnd(band)) + b;
+        if (seed % 2 == 1)
+          g = 4 * (first + sweep_rnd(half)) + b;
+        else
+          g = 4 * (first + half + sweep_rnd(width - half)) + b;
         if (plan.header[g] == '0 && queued_words[g] == 0)
           sweep_list.push_back(g);
       end
     end
-    sweep_map = random_ports(2);
+    sweep_map = '0;
+    while ($countones(sweep_map) < 2)
+      sweep_map[sweep_rnd(64)] = 1'b1;
   endfunction
 
   // Writes of one data word follow each other, so most need only the address
@@ -1591,7 +1616,14 @@ module cre_tb;
         e = (part[i] / 4) % 4;
         send_notify(i % 4, part[i], 0, 2'(e));
         send_notify(i % 4, part[i], 0, 2'(e + 1));
+        sweep_done.push_back(part[i]);
       end
+    end
+
+    // third completion
+    foreach (sweep_done[i]) begin
+      e = (sweep_done[i] / 4) % 4;
+      send_notify(i % 4, sweep_done[i], 0, 2'(e + 2));
     end
   endtask
 
@@ -1600,7 +1632,7 @@ module cre_tb;
     sweep_busy = 1'b1;
     fork
       begin
-        sweep_run(16);
+        sweep_run(64);
         sweep_busy = 1'b0;
       end
     join_none
@@ -2759,7 +2791,7 @@ module cre_tb;
     cfg_maps[0] = random_ports(5);
     config_group(1004, header_word(1'b0, 2, 2'd0, 1), 1);
     disabled_groups.push_back(1004);
-    sweep_plan(8);
+    sweep_plan(14);
     w_notify     = 50 + rnd(30);
     w_multicast  = 10 + rnd(30);
     w_drop       = 5 + rnd(8);
