@@ -53,10 +53,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # copy lanes from the banks
-# The banks' lane registers face this strip across a channel of at most
-# 12 um, so the lane inputs give 40 ps of the top's route share to the strip.
-# Flat timing of layout runs 20 and 22 left these paths 170 to 195 ps.
-set_input_delay  {*}$core_clock -max 440 [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
+set_input_delay  {*}$core_clock -max 480 [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {bank?_lane_valid* bank?_lane_port* bank?_lane_copy*}]
 set_output_delay {*}$core_clock -max 480 [get_ports bank?_lane_accept*]
 set_output_delay {*}$core_clock -min 0   [get_ports bank?_lane_accept*]

@@ -641,7 +641,6 @@ for the top's route.
 Partition ports                               Input delay   Output delay
 ============================================= ============= ==============
 bank and replication, between levels          480 ps        480 ps
-replication lane inputs from the banks        440 ps
 replication ``egress{k}_valid``, ``_data``                  480 ps
 replication ``egress{k}_credit_*``            400 ps
 ============================================= ============= ==============
@@ -651,10 +650,8 @@ to the block's 440 ps. The credit returns are registered at the block's
 ports in the top and reach the replication from those registers, whose
 clock-to-output and route the 400 ps cover. The top's tree clocks its own
 registers about 120 ps after the replication's, which left a port path
-straight into the replication 61 ps short. The lane inputs face the banks'
-lane registers across a 12 um channel, so they give 40 ps of the route share
-to the replication. The flat timing check across the hierarchy confirms
-these budgets after routing.
+straight into the replication 61 ps short. The flat timing check across the
+hierarchy confirms these budgets after routing.
 
 8.4 Power, area and threshold voltage
 -------------------------------------

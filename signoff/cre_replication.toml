@@ -37,12 +37,6 @@ name     = ["egress*_credit*"]
 modes    = ["func"]
 input_ns = [0.0, 0.4]
 
-# The banks' lane registers face the strip across a channel of at most 12 um.
-[[timing.port]]
-name     = ["bank*_lane_valid*", "bank*_lane_port*", "bank*_lane_copy*"]
-modes    = ["func"]
-input_ns = [0.0, 0.44]
-
 [[timing.port]]
 name      = ["egress*_valid", "egress*_data*"]
 modes     = ["func"]
