@@ -51,6 +51,7 @@ proc ungated_buffers {root} {
 }
 
 set candidates {}
+set memory_buffers {}
 foreach {iterm root} $memory_clocks {
   if {![dict exists $candidates [$root getName]]} {
     dict set candidates [$root getName] [ungated_buffers $root]
@@ -64,10 +65,24 @@ foreach {iterm root} $memory_clocks {
     if {$distance < $best} {
       set best $distance
       set nearest [[$inst findITerm Y] getNet]
+      set nearest_buffer $inst
     }
   }
   $iterm connect $nearest
+  if {$nearest ne $root} {
+    dict set memory_buffers [$nearest_buffer getName] $nearest_buffer
+  }
 }
+
+# A memory clock pin loads its buffer with 25 fF, as much as forty
+# registers. Joined to a BUFx4 leaf, two of them drove the slew at that
+# leaf's registers to 106 ps at the typical corner (run 29), so every buffer
+# that took a memory becomes the strongest clock buffer.
+set strong [[ord::get_db] findMaster $clock_root_buffer]
+foreach inst [dict values $memory_buffers] {
+  $inst swapMaster $strong
+}
+puts "cts: [dict size $memory_buffers] memory clock buffers made $clock_root_buffer"
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1

@@ -20,7 +20,7 @@ detailed_route -output_drc $out_dir/reports/droute_drc.rpt \
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rc_rules] -design_args -case_ports
 set markers [finish_route]
 set faults [check_wiring]

@@ -12,3 +12,4 @@ set clock_max_skew     30
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
+set setup_margin       0

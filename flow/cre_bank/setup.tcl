@@ -8,7 +8,9 @@
 set target_utilization 0.59
 set plan_outline       {165.0 135.0}
 set outline_from       [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "netlist"}]
-set frozen_outline     {}
+# Fixed at RTL freeze: the outline that the base netlist gave at 59% in
+# layout run 20, so that a new netlist of either revision keeps the floorplan
+set frozen_outline     {186.624 153.36}
 set x_grid             1.728
 set y_grid             2.16
 set macro_x_grid       0.432

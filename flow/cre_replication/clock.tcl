@@ -12,3 +12,7 @@ set clock_max_skew     30
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
+
+# The sign-off extraction read the lane inputs 14 ps later than the flow's
+# own (run 20), so routed repair aims 20 ps above zero.
+set setup_margin       20
