@@ -76,13 +76,15 @@ foreach {iterm root} $memory_clocks {
 
 # A memory clock pin loads its buffer with 25 fF, as much as forty
 # registers. Joined to a BUFx4 leaf, two of them drove the slew at that
-# leaf's registers to 106 ps at the typical corner (run 29), so every buffer
-# that took a memory becomes the strongest clock buffer.
-set strong [[ord::get_db] findMaster $clock_root_buffer]
-foreach inst [dict values $memory_buffers] {
-  $inst swapMaster $strong
+# leaf's registers to 106 ps at the typical corner (run 28), so a level can
+# make every buffer that took a memory the strongest clock buffer.
+if {$memory_buffers_strong} {
+  set strong [[ord::get_db] findMaster $clock_root_buffer]
+  foreach inst [dict values $memory_buffers] {
+    $inst swapMaster $strong
+  }
+  puts "cts: [dict size $memory_buffers] memory clock buffers made $clock_root_buffer"
 }
-puts "cts: [dict size $memory_buffers] memory clock buffers made $clock_root_buffer"
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1

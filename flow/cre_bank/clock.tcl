@@ -11,5 +11,6 @@ set clock_max_skew     30
 # aimed at the library's own limit reached 62 ps there once routed.
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
+set memory_buffers_strong 1
 set hold_margin        8
 set setup_margin       0

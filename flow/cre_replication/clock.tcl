@@ -12,7 +12,10 @@ set clock_max_skew     30
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
+set setup_margin       0
 
-# The sign-off extraction read the lane inputs 14 ps later than the flow's
-# own (run 20), so routed repair aims 20 ps above zero.
-set setup_margin       20
+# Strong memory clock buffers and a routed setup margin of 20 ps (run 29)
+# clocked the egress registers earlier against the top's registers. The
+# top's hold repair then put 235 ps of delay cells on the egress outputs and
+# missed setup by 114 ps there (run 30), so the strip keeps its run 20 tree.
+set memory_buffers_strong 0

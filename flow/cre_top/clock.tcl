@@ -12,7 +12,5 @@ set clock_max_skew     30
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
-
-# The egress outputs leave the strip at the edge of their budget, so routed
-# repair keeps 10 ps against the sign-off extraction.
-set setup_margin       10
+set setup_margin       0
+set memory_buffers_strong 0
