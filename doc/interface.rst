@@ -234,7 +234,7 @@ copy lane that serves the port, and in time the banks that send on it (see
 -------------------------
 
 A copy written into an empty port queue whose port holds a credit appears at
-``egress{k}_valid`` exactly 4 cycles after the queue write, when no other
+``egress{k}_valid`` exactly 3 cycles after the queue write, when no other
 port of that link is sending.
 
 5. Throughput and latency
@@ -245,7 +245,7 @@ one copy per copy lane per cycle and each egress link sends one word per
 cycle. With no contention, a notification that completes a round whose group
 can issue leads to its first copy being written into a port queue at most 15
 cycles after its ingress transfer. At the ports this is seen as at most
-15 + 4 cycles from the ingress transfer to the first copy's
+15 + 3 cycles from the ingress transfer to the first copy's
 ``egress{k}_valid``.
 
 6. Registers

@@ -271,9 +271,9 @@ Cycle      Work
 
 The testbench sees only ports, so it measures to the first copy's
 ``egress{k}_valid`` and subtracts the depth from queue write to egress valid.
-That depth is fixed at 4 cycles: the drain's registered pick, the queue SRAM
-read, the drain's egress register and the top's port register. The planned
-figure at the ports is therefore 16 cycles, against a limit of 19.
+That depth is fixed at 3 cycles: the drain's registered pick, the queue SRAM
+read and the egress register. The planned figure at the ports is
+therefore 15 cycles, against a limit of 18.
 
 5. Clocks, resets and modes
 ===========================

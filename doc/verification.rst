@@ -175,7 +175,7 @@ figures of the workload run are printed by no other run.
 
 The round latency is counted from the clock edge of the completing
 notification's ingress transfer to the edge that raises the first next-round
-copy's ``egress{k}_valid``, less the 4 cycles of the queue-to-egress depth,
+copy's ``egress{k}_valid``, less the 3 cycles of the queue-to-egress depth,
 with every port holding credits and nothing else in flight. The copy rate is
 the egress words per lane per cycle, averaged over the lanes, in a window of
 2,500 cycles that opens 400 cycles after the sustained load starts. Lane
@@ -528,9 +528,7 @@ Transfer             RTL      Mutant 27  Mutant 29
 
 From the cycle ``q`` on, every copy of the previous issue has been accepted,
 so the group can issue and section 5 of the interface datasheet bounds the
-delay at 18 cycles (19 since the egress words are registered at the ports,
-which adds one cycle to every figure of the table, measured before), but
-there the mutants change nothing, because the job
+delay at 18 cycles, but there the mutants change nothing, because the job
 done reaches the scheduler before the completion. Before ``q``, the group
 cannot issue at the transfer, and the datasheet gives no bound between the
 acceptance of the last copy and the next issue (sections 3.3 and 5). No

@@ -2356,7 +2356,7 @@ module cre_tb;
         fail($sformatf("workload: no copy seen for the latency probe of group %0d", probe_group));
         continue;
       end
-      latency = int'(probe_end - 1 - probe_start) - 4;
+      latency = int'(probe_end - 1 - probe_start) - 3;
       if (latency > worst_latency)
         worst_latency = latency;
     end

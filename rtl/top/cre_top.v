@@ -529,8 +529,7 @@ module cre_top (
         credit_class_q <= credit_class;
     end
 
-    wire [7:0]   egress_valid;
-    wire [639:0] egress_word;
+    wire [7:0] egress_valid;
 
     cre_replication u_replication (
         .clk                    (clk),
@@ -552,42 +551,42 @@ module cre_top (
         .bank3_lane_copy        (lane_copy[3*LANES*64 +: LANES*64]),
         .bank3_lane_accept      (lane_accept[3*2*LANES +: 2*LANES]),
         .egress0_valid          (egress_valid[0]),
-        .egress0_data           (egress_word[80*0 +: 80]),
+        .egress0_data           (egress0_data),
         .egress0_credit_valid   (credit_valid_q[0]),
         .egress0_credit_port    (credit_port_q[2:0]),
         .egress0_credit_class   (credit_class_q[0]),
         .egress1_valid          (egress_valid[1]),
-        .egress1_data           (egress_word[80*1 +: 80]),
+        .egress1_data           (egress1_data),
         .egress1_credit_valid   (credit_valid_q[1]),
         .egress1_credit_port    (credit_port_q[5:3]),
         .egress1_credit_class   (credit_class_q[1]),
         .egress2_valid          (egress_valid[2]),
-        .egress2_data           (egress_word[80*2 +: 80]),
+        .egress2_data           (egress2_data),
         .egress2_credit_valid   (credit_valid_q[2]),
         .egress2_credit_port    (credit_port_q[8:6]),
         .egress2_credit_class   (credit_class_q[2]),
         .egress3_valid          (egress_valid[3]),
-        .egress3_data           (egress_word[80*3 +: 80]),
+        .egress3_data           (egress3_data),
         .egress3_credit_valid   (credit_valid_q[3]),
         .egress3_credit_port    (credit_port_q[11:9]),
         .egress3_credit_class   (credit_class_q[3]),
         .egress4_valid          (egress_valid[4]),
-        .egress4_data           (egress_word[80*4 +: 80]),
+        .egress4_data           (egress4_data),
         .egress4_credit_valid   (credit_valid_q[4]),
         .egress4_credit_port    (credit_port_q[14:12]),
         .egress4_credit_class   (credit_class_q[4]),
         .egress5_valid          (egress_valid[5]),
-        .egress5_data           (egress_word[80*5 +: 80]),
+        .egress5_data           (egress5_data),
         .egress5_credit_valid   (credit_valid_q[5]),
         .egress5_credit_port    (credit_port_q[17:15]),
         .egress5_credit_class   (credit_class_q[5]),
         .egress6_valid          (egress_valid[6]),
-        .egress6_data           (egress_word[80*6 +: 80]),
+        .egress6_data           (egress6_data),
         .egress6_credit_valid   (credit_valid_q[6]),
         .egress6_credit_port    (credit_port_q[20:18]),
         .egress6_credit_class   (credit_class_q[6]),
         .egress7_valid          (egress_valid[7]),
-        .egress7_data           (egress_word[80*7 +: 80]),
+        .egress7_data           (egress7_data),
         .egress7_credit_valid   (credit_valid_q[7]),
         .egress7_credit_port    (credit_port_q[23:21]),
         .egress7_credit_class   (credit_class_q[7]),
@@ -602,46 +601,14 @@ module cre_top (
         .scan_out               (scan_out[REPL_FIRST +: REPL_CHAINS])
     );
 
-    // ------------------------------------------------------------------------
-    // Egress port registers
-    // ------------------------------------------------------------------------
-
-    // The egress words are registered at the ports. Straight from the
-    // replication, whose registers are clocked ahead of the top's, the hold
-    // cells that the fast corner asked for on these outputs cost up to 142 ps
-    // of setup at the slow one.
-    reg [7:0]   egress_valid_q;
-    reg [639:0] egress_word_q;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            egress_valid_q <= 8'd0;
-        end else begin
-            egress_valid_q <= egress_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        egress_word_q <= egress_word;
-    end
-
-    assign egress0_data = egress_word_q[80*0 +: 80];
-    assign egress1_data = egress_word_q[80*1 +: 80];
-    assign egress2_data = egress_word_q[80*2 +: 80];
-    assign egress3_data = egress_word_q[80*3 +: 80];
-    assign egress4_data = egress_word_q[80*4 +: 80];
-    assign egress5_data = egress_word_q[80*5 +: 80];
-    assign egress6_data = egress_word_q[80*6 +: 80];
-    assign egress7_data = egress_word_q[80*7 +: 80];
-
     // Like the ingress ready, the egress valid falls with rst_n itself.
-    assign egress0_valid = egress_valid_q[0] & rst_n;
-    assign egress1_valid = egress_valid_q[1] & rst_n;
-    assign egress2_valid = egress_valid_q[2] & rst_n;
-    assign egress3_valid = egress_valid_q[3] & rst_n;
-    assign egress4_valid = egress_valid_q[4] & rst_n;
-    assign egress5_valid = egress_valid_q[5] & rst_n;
-    assign egress6_valid = egress_valid_q[6] & rst_n;
-    assign egress7_valid = egress_valid_q[7] & rst_n;
+    assign egress0_valid = egress_valid[0] & rst_n;
+    assign egress1_valid = egress_valid[1] & rst_n;
+    assign egress2_valid = egress_valid[2] & rst_n;
+    assign egress3_valid = egress_valid[3] & rst_n;
+    assign egress4_valid = egress_valid[4] & rst_n;
+    assign egress5_valid = egress_valid[5] & rst_n;
+    assign egress6_valid = egress_valid[6] & rst_n;
+    assign egress7_valid = egress_valid[7] & rst_n;
 
 endmodule
