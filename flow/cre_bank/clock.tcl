@@ -11,6 +11,12 @@ set clock_max_skew     30
 # aimed at the library's own limit reached 62 ps there once routed.
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
-set memory_buffers_strong 1
 set hold_margin        8
 set setup_margin       0
+
+# Strong memory clock buffers (runs 29 to 32) clocked the partitions'
+# registers earlier against the top's. The top's hold repair then put delay
+# cells on the strip's egress outputs and missed setup there by 114 and
+# 142 ps, so the trees stay as in run 20 and the typical-corner clock slew at
+# the memory leaves is left open.
+set memory_buffers_strong 0

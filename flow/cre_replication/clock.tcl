@@ -14,8 +14,9 @@ set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
 set setup_margin       0
 
-# Strong memory clock buffers and a routed setup margin of 20 ps (run 29)
-# clocked the egress registers earlier against the top's registers. The
-# top's hold repair then put 235 ps of delay cells on the egress outputs and
-# missed setup by 114 ps there (run 30), so the strip keeps its run 20 tree.
+# Strong memory clock buffers (runs 29 to 32) clocked the partitions'
+# registers earlier against the top's. The top's hold repair then put delay
+# cells on the strip's egress outputs and missed setup there by 114 and
+# 142 ps, so the trees stay as in run 20 and the typical-corner clock slew at
+# the memory leaves is left open.
 set memory_buffers_strong 0
