@@ -186,3 +186,77 @@ unjudged. Its other findings of its own are these:
 
 No run was made with ``--record`` in this pass, so the record check stays
 open at every level.
+
+6. Second pass
+==============
+
+Each level was run whole again, one run at a time, with ``--record``. The
+runs and their verdicts are listed below.
+
+=============== ======== ======================= ===============================
+Level           Layout   Verdict                 Failed or open
+=============== ======== ======================= ===============================
+cre_bank        20       SIGNOFF FAIL, 68 min    mutants (not yet listed);
+                                                 clocks (open)
+cre_bank        29       SIGNOFF FAIL, 80 min    clocks; mutants (open)
+cre_replication 33       still running at the    structure; slack (open)
+                         commit of this record
+=============== ======== ======================= ===============================
+
+The bank's run on layout run 20 read the bench while its runs were being
+changed, so its bench, power and mutant checks ran a form of the random run
+with 20 bands (37,867 cycles). Its lines::
+
+    OPEN  clocks       8 of 10 items passed, 2631 s
+            fail slew/func/TT: 68.494 ps (at most 60), u_sched.g_group[248].completions_q[2]$_SDFF_PP0_/CLK; 13 of 11798 pins over
+    FAIL  mutants      0 of 2 items passed, 4053 s
+            fail all: 56.667 % (at least 85), 17 of 30 caught (1 others proved equivalent)
+            fail control: 55 % (at least 70), 11 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Every other check passed: slack (setup +11.7 ps, hold +10.6 ps at FF), IR
+drop 0.94%, DRC, LVS, equivalence, gate-level simulation, coverage (100% of
+lines and branches), power 103 mW in the workload. On layout run 29, with
+strong memory clock buffers, the slew fell to 61.5 ps at 10 registers and a
+new draw caught 13 and 12 mutants::
+
+    FAIL  clocks       8 of 10 items passed, 2631 s
+            fail slew/func/TT: 61.48 ps (at most 60), u_count.clear_address[0]$_SDFFE_PP0P_/CLK; 10 of 11798 pins over
+    OPEN  mutants      0 of 2 items passed, 4771 s
+
+Run 29's bank was withdrawn afterwards (``runs/run24_port_paths.rst``), and
+its recorded figures were removed from ``runs/signoff.csv``, so the bank has
+no recorded row on its present layout.
+
+The replication's run on layout run 33, which repeats run 20's strip, had
+judged the following when this record was written::
+
+    FAIL  structure    4 of 7 items passed, 63 s
+            fail constant_output: 136 constant outputs not listed under [[allow]] ...: bank0_lane_accept[11], ...
+            fail unread_input: 72 unread inputs not listed under [[allow]] ...: bank0_lane_copy[110], ...
+            fail listed: 38 [[allow]] names that match no finding: unread_input bank?_lane_copy[46], ...
+    OPEN  slack        35 of 36 items passed, 724 s
+            fail setup/func/SS: -0.014075 ns (at least 0), bank3_lane_copy[380] to g_lane[5].g_bank[3].u_buffer.input_slot[58]$_DFF_P_/D; 128 of 36822 endpoints miss
+    PASS  mutants      2 of 2 items passed, 2448 s
+
+Placement, size, grid, design, crossings, LVS, equivalence, RTL, macros,
+parasitics, electrical, corners, coverage, bench, routing, power, gate-level
+simulation, DRC and IR drop passed. The allow entries of the replication's
+configuration name the tied-off lane bits with a pattern that the check
+does not match, which is not mended yet. The clock, exception and
+constraint checks had not ended.
+
+Flat timing on run 33 (``make -f tools/xcheck.mk flat-timing-routed``) is
+given below. The shift-mode hold miss is the scan output of a chain that now
+ends in an APB clock register, checked against the core clock's output
+delay as well.
+
+=========== ====== ============ ============ ============
+Mode        Corner Setup WNS ps Setup TNS ps Hold WNS ps
+=========== ====== ============ ============ ============
+func        SS     -3.1         -22.4        -3.0
+func        FF     +139.7       0            -0.8
+shift       SS     +423.7       0            -280.6
+shift       FF     +618.3       0            -203.7
+=========== ====== ============ ============ ============
+
+The top has no whole run on run 33 yet.

@@ -24,50 +24,67 @@ left short of tracks. DRC counts the router's markers after fill.
 The runs are listed below in the order in which they were made. Runs that
 decided something have a record of their own, named in the last column.
 
-=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
-Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC  Area um2 Record
-=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
-1   cre_bank        place  -220.2  -11828.0  -10.0   --       --   11115.5  run01_first_base.rst
-1   cre_replication place  -81.6   -3691.5   -9.6    --       --   9625.3   run01_first_base.rst
-1   cre_top         place  -330.0  -60310.6  -6.8    --       --   2246.4   run01_first_base.rst
-2   cre_bank        place  -220.3  -12280.2  -10.5   0        --   11074.4  run02_scan_out_gate.rst
-2   cre_replication place  -80.3   -4084.1   -7.0    0        --   9615.1   run02_scan_out_gate.rst
-2   cre_top         place  -261.6  -13914.3  -6.8    --       --   2224.6   run02_scan_out_gate.rst
-3   cre_top         place  -256.9  -12952.9  -6.8    266      --   2229.1   run03_top_pins.rst
-4   cre_top         place  -250.0  -9401.0   -6.4    0        --   2186.5   run03_top_pins.rst
-5   cre_top         place  -228.2  -8203.7   -7.0    0        --   2161.0   run03_top_pins.rst
-6   cre_bank        place  -220.3  -17035.6  -10.5   --       --   11129.8  run06_bank_effort.rst
-7   cre_replication place  -57.8   -1892.5   -9.5    0        --   9630.9   run07_queue_gap.rst
-8   cre_top         place  -283.9  -15652.8  -6.8    --       --   2184.8   run03_top_pins.rst
-9   cre_top         place  -190.1  -7929.7   -6.8    0        --   2181.4   run03_top_pins.rst
-10  cre_bank        cts    -293.2  -355251.8 0.8     --       --   12076.2  run10_bank_tree.rst
-11  cre_replication place  -62.1   -2496.4   -9.5    --       --   9609.7   run11_supply_grid.rst
-12  cre_bank        place  -220.6  -13595.2  -10.5   0        --   11064.0  run12_base_placement.rst
-12  cre_replication place  -56.9   -1847.5   -9.6    0        --   9623.3   run12_base_placement.rst
-12  cre_top         place  -206.1  -9318.3   -6.7    0        --   2179.7   run12_base_placement.rst
-13  cre_bank        place  -220.7  -441.3    -10.3   --       --   11411.0  run13_bank_new_netlist.rst
-14  cre_bank        place  23.3    0.0       -10.9   --       --   11088.8  run14_new_chain_counts.rst
-14  cre_replication place  28.9    0.0       -6.9    --       --   9586.8   run14_new_chain_counts.rst
-14  cre_top         place  16.3    0.0       -6.8    --       --   2232.7   run14_new_chain_counts.rst
-16  cre_bank        finish +11.5   0.0       +11.8   0        0    11480.0  run16_partition_routing.rst
-16  cre_replication finish -0.2    -0.2      +7.7    0        0    10812.0  run16_partition_routing.rst
-17  cre_bank        finish +11.9   0.0       +11.1   0        0    11578.4  run16_partition_routing.rst
-17  cre_replication finish +0.2    0.0       +8.2    0        0    10551.1  run16_partition_routing.rst
-18  cre_bank        finish +0.8    0.0       +10.4   0        0    11567.6  run16_partition_routing.rst
-18  cre_replication finish +4.3    0.0       +8.3    0        0    10554.7  run16_partition_routing.rst
-18  cre_top         finish -88.0   -15802.0  +8.0    0        0    3015.2   run18_top_routing.rst
-19  cre_bank        finish +16.2   0.0       --      0        0    11486.8  run18_top_routing.rst
-19  cre_replication finish -0.1    -0.1      --      0        0    10568.8  run18_top_routing.rst
-19  cre_top         finish -96.6   -192.0    +8.0    0        0    2788.3   run18_top_routing.rst
-20  cre_bank        finish +10.6   0.0       +10.7   0        0    11563.2  run18_top_routing.rst
-20  cre_replication finish -0.1    -0.1      +8.1    0        0    11062.5  run18_top_routing.rst
-20  cre_top         finish -116.3  -28909.0  +4.9    0        0    2852.2   run18_top_routing.rst
-21  cre_top         finish -326.2  -7559.0   --      0        0    2906.6   run18_top_routing.rst
-22  cre_top         finish -57.9   -474.2    +10.0   0        0    2870.9   run18_top_routing.rst
-=== =============== ====== ======= ========= ======= ======== ==== ======== ==========================
+=== =============== ====== ======= ========= ======= ======== ====== ======== ==========================
+Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Record
+=== =============== ====== ======= ========= ======= ======== ====== ======== ==========================
+1   cre_bank        place  -220.2  -11828.0  -10.0   --       --     11115.5  run01_first_base.rst
+1   cre_replication place  -81.6   -3691.5   -9.6    --       --     9625.3   run01_first_base.rst
+1   cre_top         place  -330.0  -60310.6  -6.8    --       --     2246.4   run01_first_base.rst
+2   cre_bank        place  -220.3  -12280.2  -10.5   0        --     11074.4  run02_scan_out_gate.rst
+2   cre_replication place  -80.3   -4084.1   -7.0    0        --     9615.1   run02_scan_out_gate.rst
+2   cre_top         place  -261.6  -13914.3  -6.8    --       --     2224.6   run02_scan_out_gate.rst
+3   cre_top         place  -256.9  -12952.9  -6.8    266      --     2229.1   run03_top_pins.rst
+4   cre_top         place  -250.0  -9401.0   -6.4    0        --     2186.5   run03_top_pins.rst
+5   cre_top         place  -228.2  -8203.7   -7.0    0        --     2161.0   run03_top_pins.rst
+6   cre_bank        place  -220.3  -17035.6  -10.5   --       --     11129.8  run06_bank_effort.rst
+7   cre_replication place  -57.8   -1892.5   -9.5    0        --     9630.9   run07_queue_gap.rst
+8   cre_top         place  -283.9  -15652.8  -6.8    --       --     2184.8   run03_top_pins.rst
+9   cre_top         place  -190.1  -7929.7   -6.8    0        --     2181.4   run03_top_pins.rst
+10  cre_bank        cts    -293.2  -355251.8 0.8     --       --     12076.2  run10_bank_tree.rst
+11  cre_replication place  -62.1   -2496.4   -9.5    --       --     9609.7   run11_supply_grid.rst
+12  cre_bank        place  -220.6  -13595.2  -10.5   0        --     11064.0  run12_base_placement.rst
+12  cre_replication place  -56.9   -1847.5   -9.6    0        --     9623.3   run12_base_placement.rst
+12  cre_top         place  -206.1  -9318.3   -6.7    0        --     2179.7   run12_base_placement.rst
+13  cre_bank        place  -220.7  -441.3    -10.3   --       --     11411.0  run13_bank_new_netlist.rst
+14  cre_bank        place  23.3    0.0       -10.9   --       --     11088.8  run14_new_chain_counts.rst
+14  cre_replication place  28.9    0.0       -6.9    --       --     9586.8   run14_new_chain_counts.rst
+14  cre_top         place  16.3    0.0       -6.8    --       --     2232.7   run14_new_chain_counts.rst
+16  cre_bank        finish +11.5   0.0       +11.8   0        0      11480.0  run16_partition_routing.rst
+16  cre_replication finish -0.2    -0.2      +7.7    0        0      10812.0  run16_partition_routing.rst
+17  cre_bank        finish +11.9   0.0       +11.1   0        0      11578.4  run16_partition_routing.rst
+17  cre_replication finish +0.2    0.0       +8.2    0        0      10551.1  run16_partition_routing.rst
+18  cre_bank        finish +0.8    0.0       +10.4   0        0      11567.6  run16_partition_routing.rst
+18  cre_replication finish +4.3    0.0       +8.3    0        0      10554.7  run16_partition_routing.rst
+18  cre_top         finish -88.0   -15802.0  +8.0    0        0      3015.2   run18_top_routing.rst
+19  cre_bank        finish +16.2   0.0       --      0        0      11486.8  run18_top_routing.rst
+19  cre_replication finish -0.1    -0.1      --      0        0      10568.8  run18_top_routing.rst
+19  cre_top         finish -96.6   -192.0    +8.0    0        0      2788.3   run18_top_routing.rst
+20  cre_bank        finish +10.6   0.0       +10.7   0        0      11563.2  run18_top_routing.rst
+20  cre_replication finish -0.1    -0.1      +8.1    0        0      11062.5  run18_top_routing.rst
+20  cre_top         finish -116.3  -28909.0  +4.9    0        0      2852.2   run18_top_routing.rst
+21  cre_top         finish -326.2  -7559.0   --      0        0      2906.6   run18_top_routing.rst
+22  cre_top         finish -57.9   -474.2    +10.0   0        0      2870.9   run18_top_routing.rst
+24  cre_replication finish -6.4    -27.0     -6.3    0        0      10815.8  run24_port_paths.rst
+25  cre_replication finish -22.6   -45.2     +4.4    0        0      11137.8  run24_port_paths.rst
+26  cre_replication finish -94.5   -13573.9  --      0        0      10846.2  run24_port_paths.rst
+27  cre_replication finish -0.1    -0.1      +8.1    0        0      11062.5  run24_port_paths.rst
+27  cre_top         finish +0.6    0.0       +8.2    0        0      2911.5   run24_port_paths.rst
+28  cre_bank        finish +15.8   0.0       +6.3    0        0      11593.4  run24_port_paths.rst
+28  cre_replication finish +1.2    0.0       +8.8    0        0      11096.8  run24_port_paths.rst
+29  cre_bank        finish +3.0    0.0       +10.2   0        0      11501.1  run24_port_paths.rst
+29  cre_replication finish +5.0    0.0       +4.8    0        0      10615.9  run24_port_paths.rst
+30  cre_top         finish -114.0  -44846.7  +8.1    0        0      2986.8   run24_port_paths.rst
+31  cre_replication finish -0.1    -0.1      +8.1    0        0      11062.5  run24_port_paths.rst
+31  cre_top         finish -142.0  -49905.2  --      0        0      3101.4   run24_port_paths.rst
+32  cre_replication finish +0.4    0.0       +8.3    0        0      10621.1  run24_port_paths.rst
+32  cre_top         finish -98.1   -478.0    -1.9    0        80673  3107.0   run24_port_paths.rst
+33  cre_bank        finish +10.6   0.0       +10.7   0        0      11563.2  run24_port_paths.rst
+33  cre_replication finish -0.1    -0.1      +8.1    0        0      11062.5  run24_port_paths.rst
+33  cre_top         finish +0.6    0.0       +8.2    0        0      2911.5   run24_port_paths.rst
+=== =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
-Run 14 is the last placement-only run. Runs 16 to 22 take every level to
-GDS; run 20's partitions and run 22's top are the present layout of the base
-revision. Run 13 placed the bank's newer netlist on
+Run 14 is the last placement-only run. Runs 16 to 33 take every level to
+GDS. Run 33 rebuilt run 20's partitions and run 27's top cell for cell from
+the committed flow, and is the present layout of the base revision. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
