@@ -199,8 +199,8 @@ Level           Layout   Verdict                 Failed or open
 cre_bank        20       SIGNOFF FAIL, 68 min    mutants (not yet listed);
                                                  clocks (open)
 cre_bank        29       SIGNOFF FAIL, 80 min    clocks; mutants (open)
-cre_replication 33       still running at the    structure; slack (open)
-                         commit of this record
+cre_replication 33       SIGNOFF FAIL, 85 min    structure; slack and clocks
+                                                 (open)
 =============== ======== ======================= ===============================
 
 The bank's run on layout run 20 read the bench while its runs were being
@@ -240,10 +240,20 @@ judged the following when this record was written::
 
 Placement, size, grid, design, crossings, LVS, equivalence, RTL, macros,
 parasitics, electrical, corners, coverage, bench, routing, power, gate-level
-simulation, DRC and IR drop passed. The allow entries of the replication's
-configuration name the tied-off lane bits with a pattern that the check
-does not match, which is not mended yet. The clock, exception and
-constraint checks had not ended.
+simulation, DRC and IR drop passed, and so did the exception, constraint
+and SDC checks that ended later. The allow entries of the replication's
+configuration name the tied-off lane bits as patterns with brackets, which
+the check reads as character classes, so none matches; that is not mended
+yet. The clock check ended open on the typical-corner slew at the memory
+leaves and on the skew of the egress port registers, 87 ps after the mean
+at SS against 40::
+
+    OPEN  clocks       6 of 10 items passed, 5094 s
+            fail port_skew/func/SS/clk: 0.086987 ns (at most 0.04), g_link[7].u_drain.egress_copy[59]$_DFFE_PP_/CLK at 0.422, mean 0.335; 64 of 2824 port registers over
+            fail slew/func/TT: 67.997 ps (at most 60), g_link[6].u_drain.egress_valid$_SDFF_PP0_/CLK; 9 of 16891 pins over
+    SIGNOFF FAIL cre_replication (not signed off): 24 passed; failed: structure; open: slack, clocks
+
+Its figures are recorded in ``runs/signoff.csv``.
 
 Flat timing on run 33 (``make -f tools/xcheck.mk flat-timing-routed``) is
 given below. The shift-mode hold miss is the scan output of a chain that now
