@@ -45,14 +45,14 @@ queues can rest on that check's failure.
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 0.8 ns | routed, flow's extraction, SS: bank +10.6 ps, replication -0.1 ps, top +0.6 ps; hold at FF +10.7, +8.1 and +8.2 ps | run 33 |
-| Sign-off slack | setup and hold met | bank (run 20) setup and hold met, 36 of 36 items; replication (run 33) setup -14 ps at 128 lane copy inputs, hold met; top not yet run on run 33 (run 22: -61 ps on the credit ports, since registered) | runs/signoff.rst |
+| Sign-off slack | setup and hold met | bank (run 20) setup and hold met, 36 of 36 items; replication (run 33) setup -14 ps at 128 lane copy inputs, hold met; top (run 33) functional setup +0.025 ps and hold met, shift-mode output hold -261 ps at scan_out[6] | runs/signoff.rst |
 | Router markers | none | 0 at every level | run 33 |
 | Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 62,945, top 9,747 (synthesis) | runs/synthesis.rst |
 | Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.3% and 49.9% | `make -f scripts/checks.mk check-outline-fit`, run 33 |
 | Utilization, final drop | bank at most 63%, replication at most 57% | bank 64.72% (fails), replication 48.65% | `check-outline-fit` |
 | Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
 | SLVT share | at most 28% | 4.8% (bank), 6.1% (replication), 6.6% (top) | `make check-slvt`, run 20 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94% (VDD), run 20; replication 0.40%, run 20; top not measured | runs/signoff.rst |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94% (VDD), run 20; replication 0.40%, run 20; top 0.51%, run 33 | runs/signoff.rst |
 | Clock slew, typical corner | at most 60 ps | bank 68.5 ps at 13 registers (run 20; 61.5 ps on run 29's tree) | runs/signoff.rst |
 | Round latency | at most 15 cycles | 12 cycles | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
@@ -78,7 +78,8 @@ Closed:
 - Layout of every level to GDS with 0 markers, each laid-out netlist
   proved equal to its RTL (`make equivalence-layout-LEVEL`, in CI).
 - The top's credit port paths (-61 ps at sign-off) and the reset reaching
-  clock-gate enables, by the RTL changes above.
+  clock-gate enables, by the RTL changes above; the top's whole run on
+  run 33 passes its slack in functional mode and its crossing check.
 - Own checks, each shown to fail on a bad input (see Checks below); the
   outline fit check is new.
 - Coverage joins CI at the top.
@@ -88,9 +89,12 @@ command judges it):
 
 - Whole sign-off runs: the bank's on run 20 ended SIGNOFF FAIL on its
   mutant score, and its run on run 29 on the clock slew; the replication's
-  on run 33 was still running at this commit, with its lane input setup
-  (-14 ps) open and its structure check failing on allow entries that match
-  no finding; the top has no whole run on run 33 yet.
+  on run 33 ended SIGNOFF FAIL on its structure check (allow entries that
+  match no finding), with lane input setup (-14 ps) and clocks open; the
+  top's on run 33 ended SIGNOFF FAIL on the same structure fault, with the
+  shift-mode hold of scan_out[6], the mutant score and the partitions'
+  runs (levels) open. Everything else passed at the top, the crossing
+  check and functional setup among them.
 - Clock slew at the typical corner, bank (68.5 ps) and replication (the
   flow reads up to 107.8 ps at leaves that carry memory clock pins). Strong
   buffers on those leaves cured it in run 29 but moved the partitions'
