@@ -12,7 +12,7 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 22; run 33 has the same floorplan).
+the west column (layout run 33).
 
 ## Status
 
