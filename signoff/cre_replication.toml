@@ -102,29 +102,29 @@ reason = "the replication takes its reset synchronized from the top and has no r
 
 [[allow]]
 what   = "unread_input"
-names  = ["bank?_lane_copy[46]", "bank?_lane_copy[47]", "bank?_lane_copy[110]",
-          "bank?_lane_copy[111]", "bank?_lane_copy[174]",
-          "bank?_lane_copy[175]", "bank?_lane_copy[238]",
-          "bank?_lane_copy[239]", "bank?_lane_copy[302]",
-          "bank?_lane_copy[303]", "bank?_lane_copy[366]",
-          "bank?_lane_copy[367]", "bank?_lane_copy[430]",
-          "bank?_lane_copy[431]", "bank?_lane_copy[494]",
-          "bank?_lane_copy[495]"]
+names  = ["bank*_lane_copy[46]", "bank*_lane_copy[47]", "bank*_lane_copy[110]",
+          "bank*_lane_copy[111]", "bank*_lane_copy[174]",
+          "bank*_lane_copy[175]", "bank*_lane_copy[238]",
+          "bank*_lane_copy[239]", "bank*_lane_copy[302]",
+          "bank*_lane_copy[303]", "bank*_lane_copy[366]",
+          "bank*_lane_copy[367]", "bank*_lane_copy[430]",
+          "bank*_lane_copy[431]", "bank*_lane_copy[494]",
+          "bank*_lane_copy[495]"]
 reason = "bits 47:46 of each copy carry the bank's group bits, which the replication replaces with the number of the bank that sent the copy (partition interface, section 2)"
 
 [[allow]]
 what   = "unread_input"
-names  = ["egress?_credit_class"]
+names  = ["egress*_credit_class"]
 reason = "the base revision has one class, so the class of a returned credit is not read; the final drop reads it"
 
 [[allow]]
 what   = "constant_output"
-names  = ["bank?_lane_accept[1]", "bank?_lane_accept[3]",
-          "bank?_lane_accept[5]", "bank?_lane_accept[7]",
-          "bank?_lane_accept[9]", "bank?_lane_accept[11]",
-          "bank?_lane_accept[13]", "bank?_lane_accept[15]", "egress?_data[64]",
-          "egress?_data[65]", "egress?_data[66]", "egress?_data[67]",
-          "egress?_data[68]", "egress?_data[69]", "egress?_data[70]",
-          "egress?_data[71]", "egress?_data[72]", "egress?_data[73]",
-          "egress?_data[74]", "egress?_data[75]", "egress?_data[79]"]
+names  = ["bank*_lane_accept[1]", "bank*_lane_accept[3]",
+          "bank*_lane_accept[5]", "bank*_lane_accept[7]",
+          "bank*_lane_accept[9]", "bank*_lane_accept[11]",
+          "bank*_lane_accept[13]", "bank*_lane_accept[15]", "egress*_data[64]",
+          "egress*_data[65]", "egress*_data[66]", "egress*_data[67]",
+          "egress*_data[68]", "egress*_data[69]", "egress*_data[70]",
+          "egress*_data[71]", "egress*_data[72]", "egress*_data[73]",
+          "egress*_data[74]", "egress*_data[75]", "egress*_data[79]"]
 reason = "the base revision has no priority class: the class-1 accepts, the egress class bit 79 and the reserved bits 75:64 are tied to 0, and the pins stay for the final drop"

@@ -120,21 +120,21 @@ reason = "response held by the core side from before the acknowledge toggle; rea
 
 [[allow]]
 what   = "unread_input"
-names  = ["ingress?_data[64]", "ingress?_data[65]", "ingress?_data[66]",
-          "ingress?_data[67]", "ingress?_data[68]", "ingress?_data[69]",
-          "ingress?_data[70]", "ingress?_data[71]", "ingress?_data[72]",
-          "ingress?_data[73]", "ingress?_data[74]", "ingress?_data[75]",
-          "ingress?_data[76]", "ingress?_data[77]", "ingress?_data[78]",
-          "ingress?_data[79]", "ingress?_data[80]", "ingress?_data[81]",
-          "ingress?_data[82]", "ingress?_data[83]", "ingress?_data[84]",
-          "ingress?_data[85]", "ingress?_data[86]", "ingress?_data[87]",
-          "ingress?_data[88]", "ingress?_data[89]", "ingress?_data[90]",
-          "ingress?_data[91]", "ingress?_data[92]", "ingress?_data[93]"]
+names  = ["ingress*_data[64]", "ingress*_data[65]", "ingress*_data[66]",
+          "ingress*_data[67]", "ingress*_data[68]", "ingress*_data[69]",
+          "ingress*_data[70]", "ingress*_data[71]", "ingress*_data[72]",
+          "ingress*_data[73]", "ingress*_data[74]", "ingress*_data[75]",
+          "ingress*_data[76]", "ingress*_data[77]", "ingress*_data[78]",
+          "ingress*_data[79]", "ingress*_data[80]", "ingress*_data[81]",
+          "ingress*_data[82]", "ingress*_data[83]", "ingress*_data[84]",
+          "ingress*_data[85]", "ingress*_data[86]", "ingress*_data[87]",
+          "ingress*_data[88]", "ingress*_data[89]", "ingress*_data[90]",
+          "ingress*_data[91]", "ingress*_data[92]", "ingress*_data[93]"]
 reason = "bits 93:64 of the ingress word lie in its reserved field, which the block ignores (interface datasheet, section 2.2)"
 
 [[allow]]
 what   = "unread_input"
-names  = ["egress?_credit_class"]
+names  = ["egress*_credit_class"]
 reason = "the base revision has one class, so the class of a returned credit is not read; the final drop reads it"
 
 # ----------------------------------------------------------------------------
