@@ -68,22 +68,27 @@ set_output_delay {*}$apb_clock -min 0    [get_ports {prdata* pready pslverr inte
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chains hold the flip-flops of one clock each, and which bits serve the pclk
-# chains is chosen at stitching, so every scan port is timed to both clocks.
-set_input_delay  {*}$core_clock -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0    [get_ports scan_in*]
-set_input_delay  {*}$apb_clock  -max 4000 -add_delay [get_ports scan_in*]
-set_input_delay  {*}$apb_clock  -min 0    -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0    [get_ports scan_out*]
-set_output_delay {*}$apb_clock  -max 4000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb_clock  -min 0    -add_delay [get_ports scan_out*]
-# A scan input is launched on the clock of the chain that it feeds, so its
-# delay against the other clock describes no launch. Its hold check into
-# that clock's chains is dropped; the setup check keeps the bound.
-set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_in*] -to [get_clocks clk]
-# The same for the core clock's delay into the APB clock's chains
-set_false_path -hold -from [get_clocks clk] -through [get_ports scan_in*] -to [get_clocks pclk]
+# The APB clock's flip-flops form chain 6 and every other chain shifts on the
+# core clock (interface datasheet, section 1), so each scan port is timed to
+# the clock of its own chain.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[6]}} { lappend core_scan_inputs $port }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne {scan_out[6]}} { lappend core_scan_outputs $port }
+}
+
+set_input_delay  {*}$core_clock -max 4000 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0    $core_scan_inputs
+set_output_delay {*}$core_clock -max 4000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0    $core_scan_outputs
+
+set_input_delay  {*}$apb_clock  -max 4000 [get_ports {scan_in[6]}]
+set_input_delay  {*}$apb_clock  -min 0    [get_ports {scan_in[6]}]
+set_output_delay {*}$apb_clock  -max 4000 [get_ports {scan_out[6]}]
+set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[6]}]
 
 # ----------------------------------------------------------------------------
 # Register bridge crossings
@@ -91,7 +96,7 @@ set_false_path -hold -from [get_clocks clk] -through [get_ports scan_in*] -to [g
 
 # No chain crosses between pclk and clk, so the functional crossings between
 # their flip-flops keep the bound of functional mode, one core cycle, and no
-# hold check. Scan ports are left out, as they are timed to both clocks.
+# hold check.
 set_max_delay 800 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # Core to APB side of the same crossings, with the same bound
 set_max_delay 800 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]

@@ -58,8 +58,10 @@ Port                       Dir   Width   Description
 
 Ingress and egress ports are synchronous to ``clk``. APB ports and
 ``interrupt`` are synchronous to ``pclk``. ``scan_in`` and ``scan_out`` are
-used in scan shift mode only, each chain on the clock of its flip-flops. In
-functional mode ``scan_in`` is ignored and ``scan_out`` carries no meaning.
+used in scan shift mode only. Chain 6 (``scan_in[6]`` to ``scan_out[6]``)
+holds the flip-flops of the ``pclk`` domain and shifts on ``pclk``. Every
+other chain shifts on ``clk``. In functional mode ``scan_in`` is ignored and
+``scan_out`` carries no meaning.
 
 2. Ingress links
 ================

@@ -14,7 +14,7 @@ set_routing_layers -signal $routing_layers
 # ----------------------------------------------------------------------------
 global_placement -density $placement_density -skip_routability
 scan_stitch $scan_chains $scan_limit $scan_excluded scan_en $scan_out_gate \
-  $out_dir/reports/scan_chains.rpt
+  $out_dir/reports/scan_chains.rpt $scan_clock_ports
 
 # ----------------------------------------------------------------------------
 # Placement and repair

@@ -210,7 +210,7 @@ proc remove_dangling {cells} {
   }
 }
 
-proc scan_stitch {chains limit excluded scan_enable gate_cell report} {
+proc scan_stitch {chains limit excluded scan_enable gate_cell report {clock_ports {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -264,13 +264,42 @@ proc scan_stitch {chains limit excluded scan_enable gate_cell report} {
     }
   }
 
-  # Chains west to east onto the ports in index order. Each scan output is
-  # gated by the enable, since the ports are held low in functional mode.
+  # Chains of a clock named in clock_ports take the port pairs given there,
+  # so that the tester knows each port's clock. The other chains take the
+  # remaining pairs west to east.
+  set fixed {}
+  set taken {}
+  foreach chain [lsort -integer -index 0 $built] {
+    set root [lindex $chain 1]
+    if {![dict exists $clock_ports $root]} continue
+    dict lappend fixed $root $chain
+  }
+  set assigned {}
+  dict for {root ports} $clock_ports {
+    set own [expr {[dict exists $fixed $root] ? [dict get $fixed $root] : {}}]
+    if {[llength $own] != [llength $ports]} {
+      error "scan: [llength $own] chains of $root for the [llength $ports] ports $ports"
+    }
+    foreach chain $own index $ports {
+      lappend assigned [list $index $chain]
+      lappend taken $index
+    }
+  }
+  set index 0
+  foreach chain [lsort -integer -index 0 $built] {
+    if {[dict exists $clock_ports [lindex $chain 1]]} continue
+    while {$index in $taken} { incr index }
+    lappend assigned [list $index $chain]
+    incr index
+  }
+
+  # Each scan output is gated by the enable, since the ports are held low in
+  # functional mode.
   set gate [$db findMaster $gate_cell]
   set enable_net [[$block findBTerm $scan_enable] getNet]
   set out [open $report w]
-  set index 0
-  foreach chain [lsort -integer -index 0 $built] {
+  foreach item [lsort -integer -index 0 $assigned] {
+    lassign $item index chain
     lassign $chain x root members
     set scan_in  [lindex $scan_ins $index]
     set scan_out [lindex $scan_outs $index]
@@ -303,7 +332,6 @@ proc scan_stitch {chains limit excluded scan_enable gate_cell report} {
     puts $out [format "%-4d %-14s %-14s %-6s %4d  %s .. %s" $index [$scan_in getName] \
       [$scan_out getName] $root [llength $members] [[lindex $members 0] getName] \
       [[lindex $members end] getName]]
-    incr index
   }
   close $out
   puts "scan: $total flops in $chains chains, longest [expr {($total + $chains - 1) / $chains}] or so"

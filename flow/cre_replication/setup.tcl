@@ -44,6 +44,7 @@ set scan_chains        [define_value CRE_REPL_CHAINS]
 set scan_limit         300
 set scan_excluded      {}
 set scan_out_gate      AND2x2_ASAP7_75t_R
+set scan_clock_ports   {}
 
 # ----------------------------------------------------------------------------
 # Placement and timing

@@ -53,6 +53,9 @@ set scan_chains        [define_value CRE_TOP_CHAINS]
 set scan_limit         300
 set scan_excluded      {*reset_sync* *u_rst*}
 set scan_out_gate      AND2x2_ASAP7_75t_R
+# The APB clock's chain takes port pair 6 (interface datasheet, section 1).
+# Clock roots are named as the stitcher prints them: port and inversion.
+set scan_clock_ports   {pclk0 {6}}
 
 # ----------------------------------------------------------------------------
 # Placement and timing
