@@ -52,12 +52,15 @@ proc ungated_buffers {root} {
 
 set candidates {}
 set memory_buffers {}
+set memory_nets {}
+set memory_cell [[ord::get_db] findMaster $memory_clock_buffer]
 foreach {iterm root} $memory_clocks {
   if {![dict exists $candidates [$root getName]]} {
     dict set candidates [$root getName] [ungated_buffers $root]
   }
   lassign [$iterm getAvgXY] found x y
   set nearest $root
+  set nearest_buffer ""
   set best Inf
   foreach inst [dict get $candidates [$root getName]] {
     lassign [$inst getLocation] bx by
@@ -68,10 +71,34 @@ foreach {iterm root} $memory_clocks {
       set nearest_buffer $inst
     }
   }
-  $iterm connect $nearest
-  if {$nearest ne $root} {
-    dict set memory_buffers [$nearest_buffer getName] $nearest_buffer
+  if {!$memory_buffers_own || $nearest_buffer eq ""} {
+    $iterm connect $nearest
+    if {$nearest_buffer ne ""} {
+      dict set memory_buffers [$nearest_buffer getName] $nearest_buffer
+    }
+    continue
   }
+
+  # A buffer of its own beside the nearest one, fed from the same net, so
+  # the memory is clocked with that leaf's registers and loads none of them.
+  # The clock pins of one memory share it.
+  set memory [[$iterm getInst] getName]
+  if {![dict exists $memory_nets $memory]} {
+    set index [dict size $memory_nets]
+    set parent [[$nearest_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $memory_cell clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set memory_nets $memory $net
+  }
+  $iterm connect [dict get $memory_nets $memory]
+}
+if {$memory_buffers_own} {
+  puts "cts: [dict size $memory_nets] memory clock buffers of their own ($memory_clock_buffer)"
 }
 
 # A memory clock pin loads its buffer with 25 fF, as much as forty

@@ -12,11 +12,16 @@ set clock_max_skew     30
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
-set setup_margin       0
+
+# Sign-off's extraction read the lane inputs 14 ps later than the flow's own
+# (run 33), so routed repair aims 20 ps above zero.
+set setup_margin       20
 
 # Strong memory clock buffers (runs 29 to 32) clocked the partitions'
-# registers earlier against the top's. The top's hold repair then put delay
-# cells on the strip's egress outputs and missed setup there by 114 and
-# 142 ps, so the trees stay as in run 20 and the typical-corner clock slew at
-# the memory leaves is left open.
+# registers earlier against the top's, whose egress outputs then missed
+# setup by 114 and 142 ps. From run 34 each memory has a clock buffer of its
+# own beside the nearest leaf, which keeps that leaf's arrival and takes the
+# memory pins' load off the leaf's registers.
 set memory_buffers_strong 0
+set memory_buffers_own    1
+set memory_clock_buffer   BUFx8_ASAP7_75t_L

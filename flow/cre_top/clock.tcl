@@ -14,3 +14,5 @@ set memory_clock_pins  {clk wclk rclk}
 set hold_margin        8
 set setup_margin       0
 set memory_buffers_strong 0
+set memory_buffers_own 0
+set memory_clock_buffer BUFx8_ASAP7_75t_L
