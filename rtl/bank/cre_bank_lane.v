@@ -106,6 +106,88 @@ module cre_bank_lane #(
 
   wire emit = |eligible;
 
+`ifdef CRE_FINAL_DROP
+  // ----------------------------------------------------------------------------
+  // Class queues as tag lists
+  // ----------------------------------------------------------------------------
+
+  // A job entry is freed only after its last copy on this lane has left the
+  // head, so a tag is queued at most once in the lane, whatever its class.
+  // The slice is therefore kept once per tag, and each class queue is a list
+  // linked through one table of next tags.
+  wire [CLASSES-1:0]       list_push;
+  wire [CLASSES-1:0]       list_pop;
+  wire [CLASSES*4-1:0]     list_first;
+  wire [CLASSES*4-1:0]     list_last;
+  wire [CLASSES-1:0]       list_filled;
+
+  reg [SLICE-1:0] slice_store [0:15];
+  reg [3:0]       next_tag    [0:15];
+
+  // Slice and link writes
+  wire       link_write = push & list_filled[push_class];
+  wire [3:0] link_tail  = list_last[4*push_class +: 4];
+
+  always @(posedge lane_clock) begin
+    if (push) begin
+      slice_store[push_tag] <= push_slice;
+    end
+  end
+
+  always @(posedge lane_clock) begin
+    if (link_write) begin
+      next_tag[link_tail] <= push_tag;
+    end
+  end
+
+  // A list is popped only when its class sends the last copy of its head,
+  // since a class with queued jobs always holds a head. Only the granted class
+  // sends, so one read of the tables serves both lists.
+  wire [3:0]       pop_tag   = list_first[4*grant_class +: 4];
+  wire [SLICE-1:0] pop_slice = slice_store[pop_tag];
+  wire [3:0]       pop_next  = next_tag[pop_tag];
+
+  // First and last tag of each class
+  generate
+    for (c = 0; c < CLASSES; c = c + 1) begin : g_list
+      reg       filled_q;
+      reg [3:0] first_q;
+      reg [3:0] last_q;
+
+      wire single = (first_q == last_q);
+      wire drain  = list_pop[c] & single;
+
+      always @(posedge lane_clock) begin
+        if (reset) begin
+          filled_q <= 1'b0;
+        end else if (list_push[c]) begin
+          filled_q <= 1'b1;
+        end else if (drain) begin
+          filled_q <= 1'b0;
+        end
+      end
+
+      always @(posedge lane_clock) begin
+        if (list_push[c] && (!filled_q || drain)) begin
+          first_q <= push_tag;
+        end else if (list_pop[c]) begin
+          first_q <= pop_next;
+        end
+      end
+
+      always @(posedge lane_clock) begin
+        if (list_push[c]) begin
+          last_q <= push_tag;
+        end
+      end
+
+      assign list_first[4*c +: 4] = first_q;
+      assign list_last[4*c +: 4]  = last_q;
+      assign list_filled[c]       = filled_q;
+    end
+  endgenerate
+`endif
+
   // ----------------------------------------------------------------------------
   // Per-class queues, emitter state and tags
   // ----------------------------------------------------------------------------
@@ -113,6 +195,13 @@ module cre_bank_lane #(
   wire [CLASSES*SLICE-1:0]     class_first;
   wire [CLASSES*4-1:0]         class_tag;
   wire [CLASSES-1:0]           class_last;
+
+`ifdef CRE_FINAL_DROP
+  // Only the granted class sends, so the copy sent is always its head's. Its
+  // tag is charged on the last copy of a barrier job.
+  wire [3:0] sent_tag    = class_tag[4*grant_class +: 4];
+  wire       sent_charge = ~entry_words[62*sent_tag + 60] & class_last[grant_class];
+`endif
 
   generate
     for (c = 0; c < CLASSES; c = c + 1) begin : g_class
@@ -126,6 +215,13 @@ module cre_bank_lane #(
       wire                  last      = ~|remaining;
       wire                  class_push = push & (push_class == c);
       wire                  emptied   = ~head_valid_q | (emit_class[c] & last);
+`ifdef CRE_FINAL_DROP
+      wire [QUEUE_BITS-1:0] queue_head  = {list_first[4*c +: 4], pop_slice};
+      wire                  queue_empty = ~list_filled[c];
+
+      assign list_push[c] = class_push & ~(emptied & queue_empty);
+      assign list_pop[c]  = emptied & ~queue_empty;
+`else
       wire [QUEUE_BITS-1:0] queue_head;
       wire                  queue_empty;
       wire [4:0]            queue_count;
@@ -145,6 +241,7 @@ module cre_bank_lane #(
         .empty     (queue_empty),
         .count     (queue_count)
       );
+`endif
 
       always @(posedge lane_clock) begin
         if (reset) begin
@@ -168,6 +265,31 @@ module cre_bank_lane #(
         end
       end
 
+`ifdef CRE_FINAL_DROP
+      // Tags of copies awaiting their accept, each with the bit that charges
+      // its job. A class holds no more tags than credits, because a tag
+      // leaves in the first cycle in which the credit of its accept can be
+      // spent again.
+      wire [4:0]  tag_head;
+      wire        tag_empty;
+      wire [2:0]  tag_count;
+
+      cre_bank_fifo #(
+        .WIDTH        (5),
+        .DEPTH        (CLASS_LIMIT),
+        .POINTER_BITS (2),
+        .COUNT_BITS   (3)
+      ) u_tags (
+        .clk       (lane_clock),
+        .reset     (reset),
+        .push      (emit_class[c]),
+        .push_data ({sent_tag, sent_charge}),
+        .pop       (accept[c]),
+        .head      (tag_head),
+        .empty     (tag_empty),
+        .count     (tag_count)
+      );
+`else
       // Tags of copies awaiting their accept
       wire        head_barrier = ~entry_words[62*head_tag_q + 60];
       wire [5:0]  tag_head;
@@ -189,6 +311,7 @@ module cre_bank_lane #(
         .empty     (tag_empty),
         .count     (tag_count)
       );
+`endif
 
       // Credits come back straight from the port, so that a credit is free
       // again in the cycle after its accept. The tag is released a cycle later.
@@ -206,10 +329,17 @@ module cre_bank_lane #(
       assign class_last[c]                = last;
       assign class_outstanding[3*c +: 3]  = outstanding_q;
 
+`ifdef CRE_FINAL_DROP
+      assign barrier_done[c]            = accept[c] & tag_head[0];
+      assign barrier_done_tag[4*c +: 4] = tag_head[4:1];
+
+      wire unused_class = &{1'b0, tag_empty, tag_count};
+`else
       assign barrier_done[c]         = accept[c] & tag_head[1] & tag_head[0];
       assign barrier_done_tag[4*c +: 4] = tag_head[5:2];
 
       wire unused_class = &{1'b0, queue_count, tag_empty, tag_count};
+`endif
     end
 
     if (CLASSES == 1) begin : g_single_tags
