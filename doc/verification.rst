@@ -25,6 +25,16 @@ clock sweeps through a whole core cycle every 20 APB cycles. Scan inputs and
 ``scan_en`` are held low. ``test_mode`` is held low except around one core
 reset of the reset_core run.
 
+While a run writes its tables before any traffic, the core clock is slowed
+to 20 ns, below the APB clock. This is done at the start of the rounds,
+multicast, stall, onebank, starve and random runs and for the tables of the
+group sweep (section 2.3). The interface datasheet gives the APB clock as
+asynchronous to the core clock, so the register bridge must work at this
+ratio too, and the set-up then costs about 10 core cycles per access instead
+of 75. No core reset, rate or latency falls in these phases, and the
+workload run keeps the nominal clock throughout. The APB wait cycles seen at
+the slow clock are left out of the table access bound (section 2.4).
+
 The bench has the parts below.
 
 ===================== ========================================================
@@ -105,7 +115,8 @@ rounds         groups of 1, 2, 3 and 8 rounds in four banks over three epochs,  
                consecutive cycles, counted once each; two completions of one
                round at once; later rounds before earlier ones; next-epoch
                arrivals before the release and for round 0 while round 1
-               waits; group state after each part
+               waits; group state after each part; the group sweep of
+               section 2.3 over banks 0 and 1
 multicast      descriptors on all eight slots of a group in bank 0 and one in   none
                bank 1, mixed with barriers of every bank and drops; table
                reads and writes under traffic, each within the completion
@@ -150,7 +161,8 @@ reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      
                the release is accepted); barrier behind delayed multicast
                copies on its lane (no next round before its copy is accepted);
                in every bank, a group disabled in round 1 and enabled again
-               issues its round 0
+               issues its round 0; the group sweep of section 2.3 over banks
+               2 and 3, with table reads across the slow core clock
 errors         drops (disabled group, stale epoch both ways, round beyond the   none
                rounds, descriptor of a disabled group), reserved opcodes,
                completion overflow, credit overflow (the port then sends
@@ -162,9 +174,8 @@ errors         drops (disabled group, stale epoch both ways, round beyond the   
                and reserved table writes, register field widths
 random         random groups, descriptors (one group with all 64 ports in its   none
                bitmap), drops, credit delays, starved and slow ports, table
-               reads, group disable and rewrite, CREDIT_INIT change; the group
-               sweep of section 2.3 beside this traffic; run twice
-               (``+seed=1``, ``+seed=2``)
+               reads, group disable and rewrite, CREDIT_INIT change; run
+               twice (``+seed=1``, ``+seed=2``)
 ============== ================================================================ ======================================
 
 Every run prints ``FIGURE cycles N``, its length in core cycles. The three
@@ -228,43 +239,57 @@ long.
 2.3 Group sweep
 ---------------
 
-The random runs configure groups drawn over every index of every bank. The
-256 indices of a bank are split into 14 bands of 18 or 19, and one group is
-drawn from each band, from the lower half of the band with ``+seed=1`` and
-from the upper half with ``+seed=2``. Each seed thus adds up to 56 groups (a
-draw that meets a group of the run's own traffic is skipped), and the two
-seeds sweep different groups, 55 each. The draw comes from a generator of
-the sweep's own, so the number of bands does not change the run's traffic.
-All sweep groups take one bitmap of two ports and a header of one round with
-an expected count of 1. Their epoch is the group index modulo 4, so every
-epoch value is loaded. The bitmaps of all sweep groups are written first and
-the headers after them, ordered by epoch, so most writes need only
-``TABLE_ADDR`` and ``TABLE_CMD``.
+Every group has its own current round, epoch and recorded completions
+(interface datasheet, section 3.3), and a group that no run enables is never
+checked. The rounds run therefore sweeps every
+group of banks 0 and 1 and the reconfig run every group of banks 2 and 3,
+each at the end of its own parts. A sweep takes every group of its banks
+whose header the run has not written. This leaves out groups 4, 9 and 21 of
+the rounds run and groups 322 and 323 of the reconfig run, which those runs
+take through several epochs of their own, so the rounds run sweeps 509
+groups and the reconfig run 510.
 
-Each sweep group then takes two notifications back to back on one link. The
-second completion is recorded while the first issue is open, so the bank
-must hold the second issue until every copy of the first has been accepted,
-and must then send it with the next epoch. Once every sweep group of the run
-has been enabled, each group takes a third notification, whose issue must
-carry the epoch two above the one loaded, so the groups loaded with epoch 0
-also reach epoch bit 1. By then the other groups of its bank have made their
-releases. A scheduler state that forgets the busy flag of its group, loses
-an epoch bit, reloads its epoch or follows another group's release therefore
+The settings of a sweep group follow from its number ``g`` and its index
+``i = g / 4`` within its bank, as listed below.
+
+================== =========================================================
+Item               Setting
+================== =========================================================
+rounds             2 when ``i / 4`` is odd, else 1, so half the groups of
+                   every bank have two rounds
+expected arrivals  1 in every round
+epoch loaded       ``i mod 4``, so every epoch value is loaded in every bank
+bitmap of slot s   ports ``(g + 16 s) mod 32`` and that port plus 32, one on
+                   a link of 0 to 3 and one on a link of 4 to 7
+link               ``i mod 4``, with every word of a group on that link
+================== =========================================================
+
+The bitmaps are written first, ordered by their value, and the headers
+after them, ordered by rounds and epoch, so that most writes need only
+``TABLE_ADDR`` and ``TABLE_CMD``. These writes run at the slow core clock
+of section 1.1. Four headers and bitmaps of sweep groups, ``ID`` and
+``CREDIT_INIT`` are then read back at that clock, before it returns to 0.8 ns.
+
+Every group then takes one notification per round for each of four epochs,
+``E`` to ``E + 3`` from the epoch ``E`` loaded, so every epoch bit of every
+group turns both ways. The first two epochs are sent back to back. A group
+of one round thus holds a second completion while its first issue is open,
+and must wait for every copy of that issue to be accepted before it sends
+the second with epoch ``E + 1``. A group of two rounds takes round 1 before
+round 0, then round 0 and round 1 of the next epoch, so it holds the next
+epoch's arrivals before its release. The third and the fourth epoch follow
+once every group of the link has taken its first two, by which time the
+other groups of the bank have made their releases. Each link sends its words
+in this order, each when the guards of section 1.3 allow it. A scheduler
+state that forgets its busy flag, loses an epoch bit, reloads its epoch,
+follows another group's release or loses a recorded completion therefore
 shows at the egress, as a wrong copy or as a dropped notification whose
-copies never arrive. The random traffic stops once the last sweep
-notification has been queued, and the drain that follows sends the rest. In
-Verilator the random runs are 27,401 and 27,627 cycles long, against 27,388
-and 21,490 with the earlier sweep of 8 bands (section 2.6).
+copies never arrive.
 
-The runs cannot sweep every group of every bank within the run time of
-section 2.6. A sweep group needs its bitmap and its header written, four APB
-accesses of 6 APB cycles each (setup, access and four wait cycles), or about
-300 core cycles. All 1,024 groups would take about 308,000 core cycles, while
-the twelve runs together take 188,213 cycles and about 34 s in Verilator,
-against the limit of 40 s. A header write alone takes two accesses, so even a
-sweep without bitmaps would need about 154,000 cycles. The number of bands
-was chosen so that the twelve runs take about 1.5 s more than with 8 bands
-(section 2.6).
+A sweep costs about 29,000 core cycles and 5 to 6 s in Verilator at a load
+of about 11, almost all of it in the table writes. At the nominal clock the same writes would
+take about 190,000 core cycles per sweep, past the watchdog and the run time
+limit.
 
 2.4 Table access bound
 ----------------------
@@ -272,7 +297,8 @@ was chosen so that the twelve runs take about 1.5 s more than with 8 bands
 The APB side cannot see when an access reaches the core. A table access
 therefore passes when its wait cycles are no more than the longest plain
 register access seen so far, plus the 64 core cycles of the bound in APB
-cycles, plus one APB cycle of synchronizer phase.
+cycles, plus one APB cycle of synchronizer phase. Accesses made at the slow
+core clock of section 1.1 do not count for the longest plain access.
 
 2.5 Lane counts
 ---------------
@@ -294,47 +320,44 @@ runs alone (``make bench-ports``) and all twelve runs at both lane counts
 ------------
 
 The sign-off command runs the bench in Verilator, where the twelve runs must
-take less than 40 s together. In the sign-off bench check of 2026-12-23
-(``build/h_tb3/mut3``), made before the core reset was registered and before
-the sweep of section 2.3 was widened, they took 30.5 s, on a machine that
-other jobs kept at a load of about 13 on 15 cores. The time grows with that
-load, so the margin to 40 s is smaller than the figure suggests.
-
-The present runs passed the sign-off command's bench check with ``--only
-lock,design,bench`` into ``build/signoff_only/top_bench`` on 2026-12-23, all
-twelve within the time limit, on the RTL with the registered core reset and
-the credit registers at the ports. A sign-off
-bench check of an earlier form of the sweep, with 20 bands and random runs
-of 37,867 and 37,453 cycles (``build/h_mut/sig_bench``), passed all twelve
-runs but took 46.5 s at a load of about 10, so the sweep was cut to 14
-bands. The runs with the earlier sweep of 8 bands (before) and the present
-runs (now) were then timed in turn, run by run, with a Verilator build made
-as the sign-off command makes it, on the present RTL and at a load of about
-11 (``build/h_mut/vi.txt``). At such a load a single run varies by up to
-0.7 s from one start to the next. The runs are listed below at ``L = 8``,
-with their figures, which are the same in both sign-off checks and here.
+take less than 40 s together. Verilator spends about 150 us on each core
+cycle of this design, whatever the traffic, so the run time follows the core
+cycles. The runs before the group sweep (before) are those of the sign-off
+bench check into ``build/signoff/cre_top``, and the present runs (now) those
+of the CI function check into ``build/h_mut2/ci/ci-cre_top``, both at
+``L = 8`` with 4 runs at a time. The machine stood at a load of about 11 in
+the present check, and a single run varies by up to 0.7 s from one start to
+the next at such a load. The figures are the same in both checks, except
+``onebank_multicast_intake``, which moves with the random draw of the run's
+traffic, and the slow set-up clock shifts that draw.
 
 ============== ======== ======== ======= ======= ==================================
-Run            Cycles   Cycles   Time    Time    Figures
+Run            Cycles   Cycles   Time    Time    Figures now
                before   now      before  now
 ============== ======== ======== ======= ======= ==================================
-rounds           9,655    9,655    1.7 s   1.5 s
-multicast       14,826   14,826    2.9 s   3.0 s
-reset_core      13,571   13,571    2.3 s   2.4 s
-reset_apb       17,687   17,687    2.9 s   3.2 s
-stall           11,450   11,450    2.3 s   2.2 s
-onebank         12,127   12,127    2.3 s   2.7 s ``onebank_copy_rate`` 1.000,
-                                                 ``onebank_multicast_intake`` 0.999
-starve          10,810   10,810    2.6 s   2.2 s ``starve_other_lane_rate`` 1.000
-workload        17,273   17,273    3.3 s   2.6 s ``round_latency_cycles`` 12,
+rounds           9,655   33,613    1.3 s   7.3 s
+multicast       14,826    7,344    2.0 s   1.8 s
+reset_core      13,571   13,571    1.9 s   3.1 s
+reset_apb       17,687   17,687    2.5 s   2.8 s
+stall           11,450    6,878    1.5 s   1.1 s
+onebank         12,127    4,734    1.9 s   0.9 s ``onebank_copy_rate`` 1.000,
+                                                 ``onebank_multicast_intake`` 0.989
+starve          10,810    7,553    1.5 s   1.6 s ``starve_other_lane_rate`` 1.000
+workload        17,273   17,273    2.6 s   3.2 s ``round_latency_cycles`` 12,
                                                  ``copy_rate`` 1.000,
                                                  ``notification_rate`` 0.981
-reconfig        11,487   11,487    1.6 s   1.6 s
-errors          14,299   14,299    2.0 s   2.1 s
-random 1        27,388   27,401    4.4 s   5.6 s
-random 2        21,490   27,627    3.9 s   4.8 s
-all twelve     182,063  188,213   32.3 s  33.8 s
+reconfig        11,500   40,734    1.5 s   7.4 s
+errors          14,299   14,299    2.0 s   2.0 s
+random 1        27,401    6,360    4.4 s   1.6 s
+random 2        27,627    4,051    4.2 s   0.7 s
+all twelve     188,226  174,097   27.2 s  33.7 s
 ============== ======== ======== ======= ======= ==================================
+
+The first check of the group sweep (``build/h_mut2/top_mut``), with the
+other runs still set up at the nominal clock, took 40.1 s at a load of about
+10, which the sign-off command passed with a note. The slow set-up clock of
+the other runs then brought the total down to the figures above. The margin
+to 40 s is still small when the machine is loaded.
 
 2.7 Final drop run
 ------------------
@@ -385,39 +408,49 @@ longest gap, class 0 and class 1  8 and 2     64 cycles
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic, and a run that fails or hangs catches a mutant. The
-scores below are those of the check run with ``--only
-lock,design,bench,mutants`` into ``build/h_tb3/mut3`` on 2026-12-23, with the
-runs as they stood before the sweep of section 2.3 was widened to 14 bands
-and given its third notification. They are compared with the previous check
-of 2026-12-22, made on the same RTL before the group sweep and the checks
-listed below were added. The draw did not change. The check has not been run
-on the present runs, nor on the RTL with the registered core reset.
+draw depends only on the RTL, which is unchanged, so the same 50 mutants
+were drawn in every check listed below.
 
-========= ======== ========== =========
-Draw      Bar      Previous   Now
-========= ======== ========== =========
-all       26 of 30 21         25
-control   14 of 20 10         13
-========= ======== ========== =========
+========================= ========================================= ======== ==========
+Check                     Runs                                      All      Control
+========================= ========================================= ======== ==========
+``build/signoff/cre_top`` sweep of 14 bands in the random runs      25       13
+``build/h_mut2/top_mut``  group sweep of section 2.3, other set-up  26       17
+                          at the nominal clock
+``build/h_mut2/ci``       present runs (CI function check)          26       17
+bar                                                                 26 of 30 14 of 20
+========================= ========================================= ======== ==========
 
-The mutants caught by the new checks are listed below.
+The check into ``build/h_mut2/top_mut`` was run with ``--only
+bench,mutants``, and the last one is the top's part of ``make ci-function``
+(``ci-cre_top`` in that folder), with coverage. In both the scores met the
+bars, and the mutant item failed only because the pending list of the
+sign-off configuration still names the top's mutant score as open. The
+present runs catch the same mutants as the first check. Mutant 25 (the
+acknowledge synchronizer of the bridge held high in reset) hangs the onebank
+run, which the check counts as caught.
+
+The mutants that the group sweep and the slow core clock catch are listed
+below.
 
 ======== ====================================================== ================
 Mutant   Change                                                 Caught by
 ======== ====================================================== ================
-10       bank 0, data bit 7 stuck high at the slot 7 bitmap     multicast
-         memory
-20       APB request toggle turned while the core is seen in    reset_core
-         reset
-22       ``CREDIT_INIT`` write never loads the credit counters  errors
-24       core reset synchronizer bypassed as in test mode       reset_core
-92       enabling header write does not restart the group in    reconfig
-         bank 1
-93       slot 2 bitmap memory of bank 1 read out of turn, and   multicast
-         not read for a descriptor of slot 2
-109      bit 3 of one port queue count of link 2 cleared when   errors
-         the count does not rise
+0        busy flag of group 144 in bank 1 (group 577) held low  rounds
+90       epoch of group 122 in bank 1 (group 489) loaded in     rounds
+         every cycle
+100      direction register of the APB side set high in every   reconfig
+         cycle that does not load it
+101      epoch bit 1 of group 213 in bank 0 (group 852) stuck   rounds
+         low
+105      release of group 88 in bank 3 (group 355) taken from   reconfig
+         every other group's release
 ======== ====================================================== ================
+
+Mutant 100 turns a read into a write once the core side takes the direction
+register after the next APB edge. At 0.8 ns the core side takes it within
+three core cycles of the request toggle, so only the reads at the slow core
+clock of section 1.1 show it, as a read that returns 0.
 
 The survivors and the reason each survives are listed below. Mutants 1, 28,
 98 and 107 are equivalent, as shown from the RTL in the reason given. The
@@ -427,14 +460,6 @@ for its analysis.
 ======== ====================================================================
 Mutant   Reason
 ======== ====================================================================
-0        busy flag of group 144 in bank 1 (group 577) held low. The group
-         was outside the sweep of that check.
-90       epoch of group 122 in bank 1 (group 489) loaded in every cycle.
-         Outside the sweep.
-101      epoch bit 1 of group 213 in bank 0 (group 852) stuck low. Outside
-         the sweep.
-105      release of group 88 in bank 3 (group 355) taken from every other
-         group's release. Outside the sweep.
 27, 29   ready flag after a job done, in groups 182 of bank 3 and 215 of
          bank 1. The issue comes one cycle late with the same content, and
          no bound of the datasheet applies to that cycle (section 3.2).
@@ -447,65 +472,40 @@ Mutant   Reason
          is zero whenever the entry is selected. Equivalent.
 107      bit 4 of a port queue count minus one held at zero. A queue holds at
          most 16 copies and the count falls only when it is not zero, so the
-         bit is zero whenever it is used. Equivalent.
+         bit is zero whenever it is used. The errors run fills every queue of
+         every link to 16. Equivalent.
 99       table holding register of bank 1 valid during and one cycle after
          reset. The bank then repeats its last table access after a core
          reset. A repeated write stores the same word and the idle table
          unit ignores the repeated response, so only a write cut by the
          reset in its one cycle in the register would differ, and the
          datasheet leaves its outcome open. Not shown equivalent.
-100      direction register of the APB side set high in every cycle that
-         does not load it. The core side takes the register within three
-         core cycles of the request toggle, well before the next APB edge
-         at 0.8 ns and 10 ns, so no port shows the change at the datasheet's
-         clocks. Not shown equivalent, since a slower core clock would show
-         it.
 ======== ====================================================================
 
-Both bars were missed by one mutant. Each remaining mutant that a test can
-reach sits in the scheduler state of a single group, which only a sweep of
-that group reaches (section 2.3).
+The bank's own draw (``signoff run signoff/cre_bank.toml --only mutants``),
+in which the bank is tested as bank 0 of this bench, was run on the present
+runs into ``build/h_mut2/bank_mut``. It caught 21 of 30 over the bank, against
+13 before and a bar of 26, and 19 of 20 in control logic, against 12 and a
+bar of 14. The survivors of the bank's draw are listed below. None of them
+was tried by hand, and no new check was made for them.
 
-3.2 Survivors applied by hand
------------------------------
+======== ====================================================================
+Mutant   Change and what would reach it
+======== ====================================================================
+0, 28    recorded completions of round 7 in groups 116 and 19. Only a group
+         of eight rounds reaches round 7, and the sweep has two at most.
+7        address bit 6 of the slot 6 bitmap memory held low. Only groups of
+         seven or more rounds, or descriptors of slot 6 in groups on both
+         sides of index 64, reach it.
+15       ready flag after a release in group 103 one cycle late, as mutants
+         27 and 29 of the top (section 3.2).
+1, 3,    idle query, read data of a bitmap write, state read flag of a
+8, 9,    write, a bit of the bank's accept register, the read clock of the
+23, 92   upper flags memory and the load of the flags word. Not analysed.
+======== ====================================================================
 
-The six scheduler survivors were applied by hand, one at a time, to a copy
-of the present RTL (with the registered core reset), each limited to its own
-group and bank by a parameter of the copy. The random runs of section 2 were
-then run on each copy in the simulator at ``L = 8``. Mutants 0, 90, 101 and
-105 were also applied to a group of the same bank that the sweep of
-``+seed=1`` draws, to show what the sweep catches. The results are listed
-below.
-
-======== ================ =============== ======================================
-Mutant   Group            Run             Result
-======== ================ =============== ======================================
-0        577 (144 of 1)   random 1 and 2  passes, group not swept
-0        165 (41 of 1)    random 1        fails, release copy of epoch 1 where
-                                          epoch 2 is expected
-90       489 (122 of 1)   random 1 and 2  passes, group not swept
-90       249 (62 of 1)    random 1        fails, the copies of the second and
-                                          third issues (epochs 3 and 0) never
-                                          come
-101      852 (213 of 0)   random 1 and 2  passes, group not swept
-101      224 (56 of 0)    random 1        fails, the 2 copies of the third
-                                          issue (epoch 2, group loaded with
-                                          epoch 0) never come
-105      355 (88 of 3)    random 1 and 2  passes, group not swept
-105      87 (21 of 3)     random 1        fails, release copy of epoch 0 where
-                                          epoch 1 is expected
-27       731 (182 of 3)   random 1 and 2  passes
-29       861 (215 of 1)   random 1 and 2  passes, although seed 2 sweeps the
-                                          group
-======== ================ =============== ======================================
-
-The sweep thus caught each of mutants 0, 90, 101 and 105 in the swept group
-it was tried on, mutant 101 in a group loaded with epoch 0 through the third
-notification alone. None of the four groups named by the check is drawn by
-the present sweep, so if the draw does not change the scores stay at 25 of
-30 and 13 of 20, and both bars are still missed by one mutant. The earlier
-form with 20 bands (section 2.6) happened to draw group 577, and mutant 0
-then failed random 1, but that form took too long.
+3.2 Mutants 27 and 29
+---------------------
 
 Mutants 27 and 29 act only in a group of more than one round, when a round's
 completion is recorded before the job of the previous round is done. A probe
@@ -540,15 +540,14 @@ bench has none.
 
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by the twelve runs together, with the instances of a module
-counted as one. It was run with ``--only coverage`` into ``build/h_tb3/cov``
-on 2026-12-23 with the runs as they stood before the sweep of section 2.3
-was widened, and gave the figures below.
+counted as one. The figures below are those of the CI function check into
+``build/h_mut2/ci/ci-cre_top`` on the present runs.
 
 ========= ============ =========== =====
 Measure   Reached      Percent     Bar
 ========= ============ =========== =====
-lines     888 of 892   99.6%       90%
-branches  412 of 416   99.0%       90%
+lines     900 of 904   99.6%       90%
+branches  414 of 418   99.0%       90%
 ========= ============ =========== =====
 
 The misses are listed below.
@@ -558,7 +557,7 @@ Place                           Not reached
 =============================== ==============================================
 ``cre_reg_block.v`` 179, 185    carry into the upper half of ``NOTIFY_COUNT``
                                 and ``DROP_COUNT``, which needs 65,536 events
-                                of one bank (two lines and two branches)
+                                of one bank (four lines and two branches)
 ``cre_bridge_core.v`` 100       a table command decoded while a table access
                                 abandoned by ``presetn`` is still outstanding
 ``cre_table_unit.v`` 62         a table access that waits for its bank's
@@ -583,10 +582,14 @@ The bench leaves the points below unchecked.
 * The exact cycle at which an ``INT_STATUS`` clearing write meets an event;
   the errors run only checks that events after the write set the bit again.
 * Scan shift, and test mode beyond the release of the core reset.
-* The scheduler state of about 835 of the 1,024 groups. The sign-off runs
-  configure about 80 groups for their own parts, and the sweep of section
-  2.3 adds 110. The sweep groups have one round, so the step from one round
-  to the next is reached only in the runs' own groups.
+* Groups of more than two rounds, beyond the few that the runs configure
+  for their own parts. The sweep of section 2.3 gives every group one or
+  two rounds, so rounds 2 to 7 are reached only in the runs' own groups.
+* The datasheet's rule that software writes the header of every group of a
+  bank before its first notification or descriptor (section 3.1). Apart
+  from the sweeps, which come after the runs' own parts, the runs write only
+  the headers they use and rely on the simulator starting the tables at
+  zero.
 * The cycle in which a group issues once the job of its previous issue is
   done. The datasheet gives no bound for it (section 3.2).
 * In the final drop, whether a round advances while its normal copy waits
@@ -602,13 +605,12 @@ The bench leaves the points below unchecked.
 5. Known misses
 ===============
 
-On the present RTL, all twelve runs passed in the simulator at ``L = 8``
-(each run of ``make bench`` made on its own, 2 threads) and in Verilator
-outside the sign-off command (section 2.6). At ``L = 4`` and ``L = 2`` the
-two random runs passed in the simulator with the present sweep, and the
-other ten runs passed with a form of the bench that differed from the
-present one only in the random run. The sign-off bench check of the present
-runs passed (section 2.6).
+The present runs passed the sign-off bench check at ``L = 8`` in Verilator
+(section 2.6). They were not run in the simulator, nor at ``L = 4`` and
+``L = 2``, nor with ``CRE_FINAL_DROP``. The results at those lane counts and
+in the final drop given below are those of the bench before the group sweep
+of section 2.3 and the slow set-up clock, when the random runs held a sweep
+of 14 bands.
 
 Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
 in Verilator. The onebank run fails as design review S6 foresees, with 0.800
@@ -619,17 +621,17 @@ carries 0.200 copies per cycle against the one copy in four cycles given in
 the *Miltenberg-CRE specification*, section 10.5. With class 0 holding four
 of the lane's five buffer entries, class 1 keeps one credit, which returns
 after the five-cycle loop noted in S6, so the two misses have one cause.
-``make bench-final`` gives the same results in the simulator. With the
-present sweep only the two random runs were built again with
-``CRE_FINAL_DROP``, and both passed in the simulator.
+``make bench-final`` gave the same results in the simulator.
 
 An earlier form of the random run kept its traffic going until the last
 sweep notification had been sent. Built with ``CRE_FINAL_DROP``, both random
 runs then failed: one sweep group took longer than the bench's settling
 limit of 5,000 cycles, and another never issued while traffic continued.
-The present run stops the traffic once the sweep is queued and passes. The
+A form that stopped the traffic once the sweep was queued passed. The
 cause was not found. It may be a slow port that the longer traffic
-overloads, or a fault of the final drop's RTL, and it is left open.
+overloads, or a fault of the final drop's RTL, and it is left open. The
+present sweeps run without other traffic and were not run in the final
+drop.
 
 The workload run at ``L = 2`` has the least margin. Its copy rate was 0.985,
 against 0.999 at ``L = 4`` and 1.000 at ``L = 8``, and its notification

@@ -40,12 +40,14 @@ module cre_tb;
   // Clocks
   // --------------------------------------------------------------------------
   real  period_ns;
+  real  nominal_ns;
   logic clk;
   logic pclk;
 
   initial begin
     period_ns = 0.8;
     void'($value$plusargs("period_ns=%f", period_ns));
+    nominal_ns = period_ns;
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -1188,6 +1190,32 @@ module cre_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core clock during set-up
+  // --------------------------------------------------------------------------
+  // Tables written before traffic go with the core clock at 20 ns, below the
+  // APB clock. An access then costs about 10 core cycles instead of 75, and
+  // the bridge is checked at that clock ratio too. The waits seen at the slow
+  // clock are kept out of the table access bound of the nominal clock.
+  localparam real SETUP_CLOCK_NS = 20.0;
+
+  int setup_waits_plain;
+  int setup_waits_table;
+
+  task automatic setup_clock(input bit slow);
+    @(posedge clk);
+    if (slow) begin
+      setup_waits_plain = apb_waits_plain_max;
+      setup_waits_table = apb_waits_table_max;
+      period_ns         = SETUP_CLOCK_NS;
+    end else begin
+      apb_waits_plain_max = setup_waits_plain;
+      apb_waits_table_max = setup_waits_table;
+      period_ns           = nominal_ns;
+    end
+    @(posedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Group setup
   // --------------------------------------------------------------------------
   bit [63:0] cfg_maps [8];
@@ -1541,101 +1569,151 @@ module cre_tb;
   // --------------------------------------------------------------------------
   // Group sweep
   // --------------------------------------------------------------------------
-  // One group is drawn from each of per_bank bands of every bank, from the
-  // lower half of the band for an odd seed and from the upper half for an
-  // even one, so the two random runs sweep different groups. Each takes two
-  // completions of its single round back to back, so its second issue must
-  // wait for every copy of the first and carry the next epoch. A third
-  // completion follows once every sweep group is enabled and the other groups
-  // of its bank have released, and its issue must carry the epoch two above
-  // the one loaded (the index modulo 4).
-  int        sweep_list [$];
-  int        sweep_done [$];
-  bit [63:0] sweep_map;
-  bit        sweep_busy;
-  longint unsigned sweep_state;
+  // Every group of the chosen banks that the run leaves unused is written
+  // with one or two rounds and an epoch of its index modulo 4, and then
+  // taken through four epochs. The first two epochs complete back to back, so
+  // the second issue must wait for every copy of the first, and in the groups
+  // of two rounds round 1 arrives before round 0. The last two epochs follow
+  // once every group of the link has been served, so the other groups of the
+  // bank have made their releases in between.
 
-  // The sweep draws from a generator of its own, so its size does not change
-  // the run's traffic.
-  function automatic int unsigned sweep_rnd(int unsigned n);
-    sweep_state ^= sweep_state << 13;
-    sweep_state ^= sweep_state >> 7;
-    sweep_state ^= sweep_state << 17;
-    return (n == 0) ? 0 : int'(sweep_state % longint'(n));
+  typedef struct {
+    int       group;
+    int       round;
+    bit [1:0] epoch;
+  } sweep_word_t;
+
+  sweep_word_t sweep_queue [4][$];
+  int          sweep_groups [$];
+
+  function automatic int sweep_rounds(int g);
+    return 1 + (g / 16) % 2;
   endfunction
 
-  function automatic void sweep_plan(int per_bank);
-    int first;
-    int width;
-    int half;
-    int g;
-    sweep_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) * 64'h1000_0001);
-    sweep_list.delete();
-    sweep_done.delete();
-    for (int i = 0; i < per_bank; i++) begin
-      first = 256 * i / per_bank;
-      width = 256 * (i + 1) / per_bank - first;
-      half  = width / 2;
-      for (int b = 0; b < 4; b++) begin
-        if (seed % 2 == 1)
-          g = 4 * (first + sweep_rnd(half)) + b;
-        else
-          g = 4 * (first + half + sweep_rnd(width - half)) + b;
-        if (plan.header[g] == '0 && queued_words[g] == 0)
-          sweep_list.push_back(g);
-      end
-    end
-    sweep_map = '0;
-    while ($countones(sweep_map) < 2)
-      sweep_map[sweep_rnd(64)] = 1'b1;
+  function automatic bit [1:0] sweep_epoch(int g);
+    return 2'((g / 4) % 4);
   endfunction
 
-  // Writes of one data word follow each other, so most need only the address
-  // and the command.
-  task automatic sweep_run(input int chunk);
-    int        part [$];
-    int        e;
+  // One port in each half of the switch, moved along by group and slot
+  function automatic bit [63:0] sweep_bitmap(int g, int s);
+    int p;
+    p = (g + 16 * s) % 32;
+    return (64'h1 << p) | (64'h1 << (p + 32));
+  endfunction
+
+  function automatic bit [63:0] sweep_header(int rounds, bit [1:0] e);
     bit [63:0] h;
-    while (sweep_list.size() > 0) begin
-      part.delete();
-      while (sweep_list.size() > 0 && part.size() < chunk)
-        part.push_back(sweep_list.pop_front());
-      foreach (part[i])
-        queue_table_write(part[i], 0, sweep_map);
-      for (e = 0; e < 4; e++) begin
-        h = '0;
-        h[0] = 1'b1;
-        h[4 +: 7] = 7'd1;
-        h[62:61] = 2'(e);
-        foreach (part[i])
-          if ((part[i] / 4) % 4 == e)
-            queue_table_write(part[i], 8, h);
-      end
-      apb_wait();
-      foreach (part[i]) begin
-        e = (part[i] / 4) % 4;
-        send_notify(i % 4, part[i], 0, 2'(e));
-        send_notify(i % 4, part[i], 0, 2'(e + 1));
-        sweep_done.push_back(part[i]);
-      end
-    end
+    h = '0;
+    h[0]   = 1'b1;
+    h[3:1] = 3'(rounds - 1);
+    for (int r = 0; r < rounds; r++)
+      h[4 + 7*r +: 7] = 7'd1;
+    h[62:61] = e;
+    return h;
+  endfunction
 
-    // third completion
-    foreach (sweep_done[i]) begin
-      e = (sweep_done[i] / 4) % 4;
-      send_notify(i % 4, sweep_done[i], 0, 2'(e + 2));
+  function automatic void sweep_push(int g, int r, bit [1:0] e);
+    sweep_word_t w;
+    w.group = g;
+    w.round = r;
+    w.epoch = e;
+    sweep_queue[(g / 4) % 4].push_back(w);
+  endfunction
+
+  function automatic bit sweep_pending();
+    for (int k = 0; k < 4; k++)
+      if (sweep_queue[k].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Words of one data value follow each other, so most writes need only the
+  // address and the command.
+  task automatic sweep_configure();
+    int        g;
+    setup_clock(1'b1);
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 32; p++)
+        foreach (sweep_groups[i]) begin
+          g = sweep_groups[i];
+          if (s < sweep_rounds(g) && (g + 16 * s) % 32 == p)
+            queue_table_write(g, s, sweep_bitmap(g, s));
+        end
+    for (int r = 1; r <= 2; r++)
+      for (int e = 0; e < 4; e++)
+        foreach (sweep_groups[i])
+          if (sweep_rounds(sweep_groups[i]) == r && sweep_epoch(sweep_groups[i]) == 2'(e))
+            queue_table_write(sweep_groups[i], 8, sweep_header(r, 2'(e)));
+    apb_wait();
+
+    // reads across the slow core clock
+    for (int i = 0; i < 4; i++) begin
+      g = sweep_groups[rnd(sweep_groups.size())];
+      table_check(g, 8);
+      table_check(g, sweep_rounds(g) - 1);
     end
+    check_id();
+    reg_expect(A_CREDIT_INIT, 32'(credit_base[0][0]), "CREDIT_INIT with a slow core clock");
+    setup_clock(1'b0);
   endtask
 
-  // The sweep runs in a thread of its own beside the run's traffic.
-  task automatic sweep_start();
-    sweep_busy = 1'b1;
-    fork
-      begin
-        sweep_run(64);
-        sweep_busy = 1'b0;
+  task automatic group_sweep(input bit [3:0] banks);
+    sweep_word_t     w;
+    int              g;
+    bit [1:0]        e;
+    int              stalled;
+    bit              moved;
+
+    sweep_groups.delete();
+    for (int i = 0; i < 1024; i++)
+      if (banks[i % 4] && plan.header[i] == '0 && queued_words[i] == 0)
+        sweep_groups.push_back(i);
+    sweep_configure();
+
+    // first two epochs, then the third and the fourth
+    foreach (sweep_groups[i]) begin
+      g = sweep_groups[i];
+      e = sweep_epoch(g);
+      if (sweep_rounds(g) == 1) begin
+        sweep_push(g, 0, e);
+        sweep_push(g, 0, e + 2'd1);
+      end else begin
+        sweep_push(g, 1, e);
+        sweep_push(g, 0, e);
+        sweep_push(g, 0, e + 2'd1);
+        sweep_push(g, 1, e + 2'd1);
       end
-    join_none
+    end
+    for (int s = 2; s < 4; s++)
+      foreach (sweep_groups[i])
+        for (int r = 0; r < sweep_rounds(sweep_groups[i]); r++)
+          sweep_push(sweep_groups[i], r, sweep_epoch(sweep_groups[i]) + 2'(s));
+
+    // Each link serves its own groups in order, a word once it is safe.
+    stalled = 0;
+    while (sweep_pending()) begin
+      @(posedge clk);
+      moved = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (sweep_queue[k].size() == 0 || link_queue[k].size() >= 2)
+          continue;
+        w = sweep_queue[k][0];
+        if (notify_safe(w.group, w.round, w.epoch) &&
+            link_free_for(w.group, k, would_complete(w.group, w.round))) begin
+          void'(push_word(k, notify_word(w.group, w.round, w.epoch)));
+          void'(sweep_queue[k].pop_front());
+          moved = 1'b1;
+        end
+      end
+      stalled = moved ? 0 : stalled + 1;
+      if (stalled > 5000) begin
+        w = sweep_queue[0].size() > 0 ? sweep_queue[0][0] : sweep_queue[1].size() > 0 ? sweep_queue[1][0] :
+            sweep_queue[2].size() > 0 ? sweep_queue[2][0] : sweep_queue[3][0];
+        finish_fail($sformatf("sweep: group %0d round %0d epoch %0d never becomes safe", w.group, w.round, w.epoch));
+      end
+    end
+    drain(4000);
+    $display("sweep: %0d groups of banks %b through four epochs", sweep_groups.size(), banks);
   endtask
 
   // ==========================================================================
@@ -1657,6 +1735,7 @@ module cre_tb;
     c = 14;
     d = 19;
     f = 21;
+    setup_clock(1'b1);
     cfg_maps[0] = random_ports(10);
     config_group(a, header_word(1'b1, 1, 2'd0, 3), 1);
     cfg_maps[0] = random_ports(6);
@@ -1681,6 +1760,7 @@ module cre_tb;
     config_group(d, h, 8);
     cfg_maps[0] = random_ports(2);
     config_group(f, header_word(1'b1, 1, 2'd0, 8), 1);
+    setup_clock(1'b0);
 
     // three epochs of every group, spread over the links
     barrier_groups = '{a, b, c, d};
@@ -1756,6 +1836,9 @@ module cre_tb;
     foreach (barrier_groups[i])
       table_check(barrier_groups[i], 9);
     table_check(f, 9);
+
+    // every other group of banks 0 and 1
+    group_sweep(4'b0011);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1775,6 +1858,7 @@ module cre_tb;
     b1 = 45;
     b3 = 43;
     s0 = 44;
+    setup_clock(1'b1);
     // m0 and m1 share their eight bitmaps, so each second write needs only
     // the address and the command
     for (int s = 0; s < 8; s++)
@@ -1802,6 +1886,7 @@ module cre_tb;
     cfg_maps[0] = random_ports(3);
     config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
     disabled_groups.push_back(s0);
+    setup_clock(1'b0);
 
     w_notify    = 45;
     w_multicast = 45;
@@ -2081,6 +2166,7 @@ module cre_tb;
   task automatic test_stall();
     int burst_group;
     longint stalls;
+    setup_clock(1'b1);
     for (int b = 0; b < 4; b++)
       barrier_group(64 + 33 * b, 2, 12, 3, 2'(b));
     burst_group = 800;
@@ -2088,6 +2174,7 @@ module cre_tb;
       cfg_maps[s] = '1;
     config_group(burst_group, header_word(1'b1, 1, 2'd0, 1), 2);
     multicast_group(805, 2, 40);
+    setup_clock(1'b0);
     w_notify     = 100;
     w_multicast  = 0;
     w_drop       = 0;
@@ -2123,6 +2210,7 @@ module cre_tb;
     // Every group has the same bitmap and header, so each table write after
     // the first needs only the address and the command.
     h = header_word(1'b1, 1, 2'd0, 1);
+    setup_clock(1'b1);
     for (int i = 0; i < 16; i++)
       queue_table_write(4 * i, 0, '1);
     for (int i = 0; i < 16; i++) begin
@@ -2130,6 +2218,7 @@ module cre_tb;
       barrier_groups.push_back(4 * i);
     end
     apb_wait();
+    setup_clock(1'b0);
     w_notify     = 100;
     w_multicast  = 0;
     w_drop       = 0;
@@ -2155,6 +2244,7 @@ module cre_tb;
 
     // single-bank multicast stream beside notifications of other banks
     q = 64;
+    setup_clock(1'b1);
     for (int s = 0; s < 4; s++)
       cfg_maps[s] = lane_ports(2 * s);
     config_group(q, header_word(1'b1, 1, 2'd0, 1), 4);
@@ -2164,6 +2254,7 @@ module cre_tb;
       config_group(900 + b, header_word(1'b1, 1, 2'd0, 127), 1);
       barrier_groups.push_back(900 + b);
     end
+    setup_clock(1'b0);
     multicast_groups = '{q};
     bank_mode = 2;
     gen_links = 4'hE;
@@ -2214,6 +2305,7 @@ module cre_tb;
     x  = 11;
     qx = 128;
     s0 = 132;
+    setup_clock(1'b1);
     others = '0;
     for (int p = 0; p < 64; p++)
       if ((p / 8) % LANES != (x / 8) % LANES)
@@ -2233,6 +2325,7 @@ module cre_tb;
     config_group(qx, header_word(1'b1, 1, 2'd0, 1), 1);
     cfg_maps[0] = random_ports(3);
     config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
+    setup_clock(1'b0);
     // Links 1 to 3 feed banks 1 to 3 alone, so no word of theirs waits
     // behind bank 0 once its job table holds the starved port's jobs.
     starved[x]   = 1'b1;
@@ -2576,6 +2669,9 @@ module cre_tb;
       send_notify(b, 320 + b, 0, 2'd0);
     drain(3000);
     table_check(321, 9);
+
+    // every other group of banks 2 and 3
+    group_sweep(4'b1100);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2782,6 +2878,7 @@ module cre_tb;
     int        g;
     int        action;
     bit [63:0] h;
+    setup_clock(1'b1);
     random_groups(1, 3, 4, 10);
     for (int b = 0; b < 2; b++)
       multicast_group(1001 + b, 1 + rnd(2), 1 + rnd(16));
@@ -2791,7 +2888,7 @@ module cre_tb;
     cfg_maps[0] = random_ports(5);
     config_group(1004, header_word(1'b0, 2, 2'd0, 1), 1);
     disabled_groups.push_back(1004);
-    sweep_plan(14);
+    setup_clock(1'b0);
     w_notify     = 50 + rnd(30);
     w_multicast  = 10 + rnd(30);
     w_drop       = 5 + rnd(8);
@@ -2799,7 +2896,6 @@ module cre_tb;
     gen_links    = 4'hF;
     link_gap_pct = rnd(40);
     gen_on       = 1'b1;
-    sweep_start();
     for (int i = 0; i < 8; i++) begin
       action = rnd(10);
       case (action)
@@ -2843,7 +2939,6 @@ module cre_tb;
       endcase
       slow_gap  = 5 + rnd(20);
     end
-    wait (!sweep_busy);
     gen_on = 1'b0;
     drain(4000);
     check_int_status(1'b1);
@@ -3102,7 +3197,6 @@ module cre_tb;
     apb_waits_table_max = 0;
     apb_sequence        = 0;
     script_wait         = 0;
-    sweep_busy          = 1'b0;
     table_cache_valid   = 1'b0;
     release_cycle       = 0;
     reset_fall_ns       = -1.0;
