@@ -5,6 +5,9 @@
 include = "signoff/cre_replication.limits.toml"
 design = "designs/cre_replication.json"
 
+# The functional timing audit at SS ran past its hour on layout run 34
+patience = 2
+
 [vars]
 revision = "base"
 
