@@ -81,10 +81,15 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 33  cre_bank        finish +10.6   0.0       +10.7   0        0      11563.2  run24_port_paths.rst
 33  cre_replication finish -0.1    -0.1      +8.1    0        0      11062.5  run24_port_paths.rst
 33  cre_top         finish +0.6    0.0       +8.2    0        0      2911.5   run24_port_paths.rst
+34  cre_bank        finish +9.6    0.0       +1.3    0        0      11508.6  run34_memory_clocks.rst
+34  cre_replication finish +1.0    0.0       +8.1    0        0      10635.1  run34_memory_clocks.rst
+34  cre_top         finish +0.6    0.0       +1.7    0        0      2857.3   run34_memory_clocks.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
-Run 14 is the last placement-only run. Runs 16 to 33 take every level to
+Run 14 is the last placement-only run. Runs 16 to 34 take every level to
 GDS. Run 33 rebuilt run 20's partitions and run 27's top cell for cell from
-the committed flow, and is the present layout of the base revision. Run 13 placed the bank's newer netlist on
+the committed flow. Run 34, with a clock buffer of its own for each memory
+and the APB clock's scan chain on a fixed port pair, is the present layout of
+the base revision. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
