@@ -389,6 +389,9 @@ into each enable.
 
 Full scan uses chains of at most 300 flip-flops, one clock each, within one
 level. The top keeps its ``clk`` and ``pclk`` flip-flops on separate chains.
+The ``pclk`` flip-flops form the top's chain 6 (``scan_in[6]`` to
+``scan_out[6]``), which the stitcher keeps on that port pair, so the tester
+knows the clock of every scan port.
 The final drop's RTL is written under its define before the pins freeze. The
 chain count of each level is set from the larger flip-flop count of the two
 revisions with 20% spare, that is ``ceil(1.2 x count / 300)`` chains, and
