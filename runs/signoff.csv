@@ -3,23 +3,23 @@ cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,17273
 cre_replication,bench_notification_rate,0.981
 cre_replication,bench_onebank_copy_rate,1
-cre_replication,bench_onebank_multicast_intake,0.999
+cre_replication,bench_onebank_multicast_intake,0.989
 cre_replication,bench_round_latency_cycles,12
 cre_replication,bench_starve_other_lane_rate,1
 cre_replication,bench_sustained_end_ns,12571
 cre_replication,bench_sustained_start_ns,10571
-cre_replication,cell_area_um2,11062.5
+cre_replication,cell_area_um2,10635.1
 cre_replication,core_area_um2,26929.8
 cre_replication,die_area_um2,27344.1
 cre_replication,excepted_endpoints,0
 cre_replication,exceptions,5
-cre_replication,hold_slack_ns,0.008026
+cre_replication,hold_slack_ns,0.004947
 cre_replication,period_ns,0.8
-cre_replication,power_mw,117.437
-cre_replication,setup_slack_ns,-0.014075
+cre_replication,power_mw,114.242
+cre_replication,setup_slack_ns,0.003719
 cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
-cre_replication,wire_length_um,706909
+cre_replication,wire_length_um,707306
 cre_top,bench_copy_rate,1
 cre_top,bench_cycles,17273
 cre_top,bench_notification_rate,0.981

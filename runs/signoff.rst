@@ -296,3 +296,68 @@ the only slack miss is the shift-mode output hold of scan_out[6] that flat
 timing showed. The structure failure has the same cause as the
 replication's (bracketed allow names). The static drop is 0.51%, the clock
 slew 27.7 ps. Every other check passed, DRC on 345 of 1,722 windows.
+
+7. Layout run 34
+================
+
+Layout run 34 gives each memory a clock buffer of its own and fixes the
+APB clock's scan chain on port pair 6 (``runs/run34_memory_clocks.rst``).
+The allow entries of the top's and the replication's structure checks were
+written with ``?``, which is no wildcard of the check (``*`` is the only
+one), so none matched. The bracketed bit names are read as they stand. With
+``*``, ``--only structure`` passed at both levels on run 33.
+
+The replication's first whole run on run 34 (``-j 8``, 84 minutes) passed
+23 checks, slack among them (setup +3.7 ps, hold +4.9 ps), and failed four
+because one tool did not end in time::
+
+    PASS  slack        36 of 36 items passed, 1136 s
+    PASS  mutants      2 of 2 items passed, 2423 s
+    ERROR sdc          0 of 1 items passed, 4994 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR clocks       0 of 1 items passed, 4994 s
+    ERROR constrained  0 of 1 items passed, 4994 s
+    ERROR exceptions   0 of 1 items passed, 4994 s
+    SIGNOFF FAIL cre_replication (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions
+
+The functional and shift audits at SS ran on one core each, and the
+functional one had not ended after 60 minutes. The replication's configuration now sets ``patience = 2``, and
+the run was repeated whole.
+
+The top on run 34 was judged by ``signoff run --only
+slack,structure,electrical,exceptions,sdc,constrained`` (not a whole run).
+Every item passed, in both modes::
+
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  electrical   13 of 13 items passed, 347 s
+    PASS  slack        39 of 39 items passed, 348 s
+    PASS  exceptions   3 of 3 items passed, 1190 s
+    PASS  constrained  19 of 19 items passed, 1191 s
+    PASS  sdc          21 of 21 items passed, 1194 s
+    figures: period_ns=0.8 setup_slack_ns=0.000951 hold_slack_ns=0.000589 timed_endpoints=20748 exceptions=22
+
+Setup is +0.95 ps at SS (``ingress0_data[37]`` into the ingress queue) and
+hold +0.59 ps at FF (``ingress1_data[47]``). The shift-mode output hold of
+``scan_out[6]`` is now checked against ``pclk`` alone; the worst shift-mode
+output hold is +132 ps at ``ingress2_ready``. The top's mutant score with the
+group sweep, 26 of 30 and 17 of 20, comes from the CI function target's
+check on the present bench, not from a whole run.
+
+The replication's repeated whole run (``patience = 2``, 97 minutes) ended
+as follows::
+
+    PASS  slack        36 of 36 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 2601 s
+    FAIL  clocks       9 of 10 items passed, 5830 s
+            fail port_skew/func/SS/clk: 0.05258 ns (at most 0.04), g_lane[6].g_bank[0].u_buffer.slot_data[150]$_DFFE_PP_/CLK at 0.4301, mean 0.3775; 1 of 2824 port registers over
+    PASS  constrained  19 of 19 items passed, 5831 s
+    PASS  sdc          20 of 20 items passed, 5835 s
+    SIGNOFF FAIL cre_replication (not signed off): 26 passed; failed: clocks
+
+The typical-corner slew passes at 32.4 ps (68.0 ps on run 33), and the
+egress port registers, 87 ps after the mean on run 33, are within the limit.
+One lane input register of lane 6 from bank 0 is clocked 52.6 ps after the
+mean at SS, against 40 (37.8 ps at TT and 29.2 ps at FF pass). Setup is
++3.7 ps and hold +4.9 ps, the static drop 0.49%, coverage 100% of lines and
+branches; its figures are recorded in ``runs/signoff.csv``. The bank and the
+top have no whole run on layout run 34.

@@ -12,55 +12,52 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 33).
+the west column (layout run 34).
 
 ## Status
 
-This is the second pass over the base revision. Every level is routed
+This is the third pass over the base revision. Every level is routed
 without a router marker and streamed to GDS, and the laid-out netlists are
-proved equal to the RTL. It is **not signed off**: no level has a whole
-sign-off run that ends in SIGNOFF PASS (see Open).
+proved equal to the RTL. It is **not signed off**: no level has a whole sign-off run that ends in
+SIGNOFF PASS. The replication's run on the present layout passed 26
+checks and failed one item of one: a single lane input register sits
+52.6 ps after the mean clock arrival at SS, against 40 (see Open).
 
-The present layout is run 33, which rebuilt run 20's partitions and run
-27's top cell for cell from the flow of the commit that holds this README.
-The layout figures come from it (`runs/table.rst`,
-`runs/run24_port_paths.rst`); the sign-off figures come from the runs named
-in `runs/signoff.rst`. Continuous integration passed on a clean clone of
-commit 2b89398 in 29 minutes; the commits after it change records,
+The present layout is run 34, made by the flow of the commit that holds
+this README: each memory has a clock buffer of its own, and the APB clock's
+scan chain sits on a fixed port pair. The layout figures come from it
+(`runs/table.rst`, `runs/run34_memory_clocks.rst`); the sign-off figures
+come from the runs named in `runs/signoff.rst`. Continuous integration passed on a clean clone of
+commit 2b7907b in 45 minutes; the commits after it change records,
 documents and the list of open items only.
 
-**RTL freeze** is declared at commit c072de8: the RTL of both revisions is
-the same in every later commit. The changes before it were the ones that
-the first pass's sign-off runs called for: the core reset passes one
-register after its synchronizer, so that no clock gate sees the reset pin
-through the synchronizer's test bypass, and the credit returns are
-registered at the block's ports. Egress registers at the ports were tried
-and taken out again (no room at the east edge, run 32). The outlines are
-fixed in `flow/cre_bank/setup.tcl` and `flow/cre_replication/setup.tcl`
-at the values that the base netlists gave in run 20. The final drop's bank
-does not fit its outline by the measure that sized it (64.72% against
-63%), which is open below; a later RTL change of the final drop's lane
-queues can rest on that check's failure.
+**RTL freeze** is declared at commit c072de8. Both revisions' base RTL is
+the same in every later commit. One later change touches the final drop
+alone (commit 37d355f): its bank did not fit its frozen outline
+(`check-outline-fit` read 64.72% against 63%), and its lane queues are now
+tag lists over one slice store, which brings it to 62.49% while the base
+netlist stays the same bit for bit. The outlines are fixed in
+`flow/cre_bank/setup.tcl` and `flow/cre_replication/setup.tcl`.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 0.8 ns | routed, flow's extraction, SS: bank +10.6 ps, replication -0.1 ps, top +0.6 ps; hold at FF +10.7, +8.1 and +8.2 ps | run 33 |
-| Sign-off slack | setup and hold met | bank (run 20) setup and hold met, 36 of 36 items; replication (run 33) setup -14 ps at 128 lane copy inputs, hold met; top (run 33) functional setup +0.025 ps and hold met, shift-mode output hold -261 ps at scan_out[6] | runs/signoff.rst |
-| Router markers | none | 0 at every level | run 33 |
-| Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 62,945, top 9,747 (synthesis) | runs/synthesis.rst |
-| Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.3% and 49.9% | `make -f scripts/checks.mk check-outline-fit`, run 33 |
-| Utilization, final drop | bank at most 63%, replication at most 57% | bank 64.72% (fails), replication 48.65% | `check-outline-fit` |
+| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.6 ps, replication +1.0 ps, top +0.6 ps; hold at FF +1.3, +8.1 and +1.7 ps | run 34 |
+| Sign-off slack | setup and hold met | replication (run 34) setup +3.7 ps, hold +4.9 ps, 36 of 36 items; top (run 34, `--only` slack and constraint checks) setup +0.95 ps at SS, hold +0.59 ps at FF, both modes, 39 of 39 items; bank: no sign-off run on run 34 (run 20: met) | runs/signoff.rst |
+| Router markers | none | 0 at every level | run 34 |
+| Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 62,945, top 9,747 (synthesis, before the final drop's lane queue change) | runs/synthesis.rst |
+| Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.1% and 48.3% | `check-outline-fit`, run 34 |
+| Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 48.65% (+10.30 points, over the plan's 6) | `check-outline-fit` |
 | Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
-| SLVT share | at most 28% | 4.8% (bank), 6.1% (replication), 6.6% (top) | `make check-slvt`, run 20 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94% (VDD), run 20; replication 0.40%, run 20; top 0.51%, run 33 | runs/signoff.rst |
-| Clock slew, typical corner | at most 60 ps | bank 68.5 ps at 13 registers (run 20; 61.5 ps on run 29's tree) | runs/signoff.rst |
+| SLVT share | at most 28% | 5.55% (bank), 6.10% (replication), 10.32% (top) | `make check-slvt`, run 34 |
+| Static IR drop | 1.5% top + 1.5% partition | replication 0.49% (run 34); bank 0.94% (run 20); top 0.51% (run 33) | runs/signoff.rst |
+| Clock slew, typical corner | at most 60 ps | flow's extraction, run 34: bank 31.5 ps, replication 42.7 ps (57.7 and 107.8 on run 33); sign-off: replication 32.4 ps (run 34), bank 68.5 ps (run 20, the tree before this change) | runs/run34_memory_clocks.rst |
 | Round latency | at most 15 cycles | 12 cycles | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan` |
-| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 13 of 20 (CI, present RTL); bank 17 and 11 (run 20), 13 and 12 (run 29); replication passed (run 33) | runs/signoff.rst |
-| Coverage | 90% of lines and branches | 100% of lines and branches (bank run 20, replication run 33); 99.6% and 99.0% at the top | runs/signoff.rst |
-| Flat timing | setup and hold met | run 33, func SS: setup -3.1 ps, hold -3.0 ps; FF hold -0.8 ps; shift SS hold -280.6 ps at scan_out[6] | runs/signoff.rst |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 34 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20 (CI on commit 2b7907b: PASS); bank 21 of 30 and 19 of 20 (`--only mutants`); replication passed (run 34) | runs/signoff.rst |
+| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 34); top 900 of 904 lines and 414 of 418 branches (CI function target) | runs/signoff.rst |
+| Flat timing | setup and hold met | run 34, func SS: setup -32.1 ps at the strip's egress outputs, hold -9.8 ps at ingress inputs; FF hold -17.4 ps; paths between levels inside the die met (+2.0 ps) | runs/run34_memory_clocks.rst |
 
 ## Closed and open
 
@@ -72,49 +69,55 @@ Closed:
   outside CI).
 - RTL of all three levels in both revisions, at 8 copy lanes, frozen.
 - Testbench and reference model: all twelve runs pass in the sign-off
-  command's bench check at every level.
+  command's bench check at every level; the rounds and reconfig runs now
+  sweep every group of every bank through four epochs.
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
 - Layout of every level to GDS with 0 markers, each laid-out netlist
   proved equal to its RTL (`make equivalence-layout-LEVEL`, in CI).
-- The top's credit port paths (-61 ps at sign-off) and the reset reaching
-  clock-gate enables, by the RTL changes above; the top's whole run on
-  run 33 passes its slack in functional mode and its crossing check.
-- Own checks, each shown to fail on a bad input (see Checks below); the
-  outline fit check is new.
-- Coverage joins CI at the top.
+- Typical-corner clock slew at the memory leaves, by a clock buffer of its
+  own for each memory: the replication's sign-off run reads 32.4 ps
+  (68.0 on run 33) and its egress port registers are within the skew
+  limit; the bank's is read on the flow's extraction only (31.5 ps).
+- The replication's lane inputs (-14 ps at sign-off on run 33, +3.7 ps on
+  run 34) and its structure check.
+- The top's shift-mode output hold at scan_out[6] and its structure check:
+  the APB clock's chain is fixed on port pair 6, each scan port is timed
+  to its own chain's clock, and the allow entries use the check's wildcard.
+- The top's mutant score (26 of 30, 17 of 20).
+- The final drop's bank fits its outline (62.49%).
+- Own checks, each shown to fail on a bad input (see Checks below).
 
 Open (each is a row of `signoff/pending` with its figure, where the sign-off
 command judges it):
 
-- Whole sign-off runs: the bank's on run 20 ended SIGNOFF FAIL on its
-  mutant score, and its run on run 29 on the clock slew; the replication's
-  on run 33 ended SIGNOFF FAIL on its structure check (allow entries that
-  match no finding), with lane input setup (-14 ps) and clocks open; the
-  top's on run 33 ended SIGNOFF FAIL on the same structure fault, with the
-  shift-mode hold of scan_out[6], the mutant score and the partitions'
-  runs (levels) open. Everything else passed at the top, the crossing
-  check and functional setup among them.
-- Clock slew at the typical corner, bank (68.5 ps) and replication (the
-  flow reads up to 107.8 ps at leaves that carry memory clock pins). Strong
-  buffers on those leaves cured it in run 29 but moved the partitions'
-  registers earlier against the top's, whose egress outputs then missed
-  setup by up to 142 ps.
-- Replication lane inputs: -14 ps at sign-off against -0.1 ps in the flow.
-- Mutants: the top's score is one short of each bar; the bank's own draw
-  catches 13 to 17 of 30. The survivors sit in the scheduler state of
-  single groups, which the bench cannot sweep within its time limit
-  (`doc/verification.rst`, section 3).
-- Final drop: the bank's synthesized final drop needs 64.72% of its frozen
-  outline (limit 63%, 5.34 points over the base against 4), since each
-  lane keeps a full 16-entry queue per class. One class alone from one
-  bank fills 0.800 of a lane (`doc/design_review.rst`, S6). An earlier form
-  of the random run failed in the final drop for a cause not found
-  (`doc/verification.rst`, section 5).
-- Flat timing: shift-mode hold at scan_out[6], whose chain now ends in an
-  APB clock register while the port's hold is also checked against the
-  core clock; an exception for it matched no path in the early check of
-  the placed top and was not kept.
+- Whole sign-off runs on layout run 34: the replication's ended SIGNOFF
+  FAIL on the port-register skew at SS of one lane input register
+  (`g_lane[6].g_bank[0].u_buffer.slot_data[150]`, 52.6 ps after the mean
+  against 40; 1 of 2,824); its 26 other checks passed, slack, mutants,
+  DRC, LVS and IR drop among them. The top and the bank
+  have no whole run on run 34; their last whole runs (top on run 33, bank
+  on runs 20 and 29) are in `runs/signoff.rst`. The top's slack, structure,
+  electrical and constraint checks were run alone on run 34 (see the
+  table).
+- Bank mutants: 21 of 30 over all modules (at least 26); the survivors
+  that were read need a group of eight rounds, a bitmap slot used on both
+  sides of index 64, or a one-cycle issue delay that the datasheet does not
+  bound (`doc/verification.rst`, section 3).
+- The bank's hold margin in the flow fell to +1.3 ps at a scan input on run
+  34 (+10.7 on run 33); flat timing reads port budgets against the mean of
+  every register of the die and misses at the strip's egress outputs
+  (-32.1 ps) and the ingress inputs (-17.4 ps hold at FF).
+- Final drop: the replication's step is 10.30 points against the plan's 6
+  (it fits the 57% limit). Two of its runs fail on the earlier and the
+  present RTL alike: onebank reads 0.800 copies per lane and cycle from one
+  bank against 0.98, and final reads 0.200 copies per cycle for class 1 on
+  a lane that class 0 holds, against one in four. Both follow from class 0
+  holding four of the lane's five buffer entries (design review S6,
+  `doc/verification.rst`, section 5).
+- The bench writes only some headers of a bank before its first traffic
+  and relies on the simulator starting memories at zero
+  (`doc/verification.rst`, section 4).
 - The reset run from an unknown state fails when `rst_n` alone is applied
   (listed miss, `make xcheck`).
 
