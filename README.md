@@ -31,7 +31,7 @@ come from the runs named in `runs/signoff.rst`. Continuous integration passed on
 commit 2b7907b in 45 minutes; the commits after it change records,
 documents and the list of open items only.
 
-**RTL freeze** is declared at commit c072de8. Both revisions' base RTL is
+**RTL freeze** is declared at commit c072de8. The base revision's RTL is
 the same in every later commit. One later change touches the final drop
 alone (commit 37d355f): its bank did not fit its frozen outline
 (`check-outline-fit` read 64.72% against 63%), and its lane queues are now
