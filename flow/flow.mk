@@ -65,7 +65,9 @@ inputs_place     = $(FLOW_DIR)/scan.tcl
 inputs_cts       = $(FLOW_DIR)/$(1)/clock.tcl
 inputs_groute    =
 inputs_droute    =
-inputs_finish    = $(FLOW_DIR)/$(1)/eco.tcl
+inputs_finish    = $(FLOW_DIR)/$(1)/eco.tcl $(eco_inputs_$(1))
+
+eco_inputs_cre_replication = $(FLOW_DIR)/port_clocks.tcl
 
 partition_inputs_cre_replication = $(call out,cre_bank)/pins.tsv
 partition_inputs_cre_top = $(call out,cre_replication)/pins.tsv \
