@@ -8,7 +8,7 @@ cre_replication,bench_round_latency_cycles,12
 cre_replication,bench_starve_other_lane_rate,1
 cre_replication,bench_sustained_end_ns,12571
 cre_replication,bench_sustained_start_ns,10571
-cre_replication,cell_area_um2,10635.1
+cre_replication,cell_area_um2,10635
 cre_replication,core_area_um2,26929.8
 cre_replication,die_area_um2,27344.1
 cre_replication,excepted_endpoints,0

@@ -361,3 +361,50 @@ mean at SS, against 40 (37.8 ps at TT and 29.2 ps at FF pass). Setup is
 +3.7 ps and hold +4.9 ps, the static drop 0.49%, coverage 100% of lines and
 branches; its figures are recorded in ``runs/signoff.csv``. The bank and the
 top have no whole run on layout run 34.
+
+8. Layout runs 35 and 36
+========================
+
+Layout run 35 rebuilt every level from the committed flow and took a
+single-load clock buffer off the strip's one late port register
+(``runs/run35_port_clocks.rst``). Run 36 repairs the bank's hold back to the
+flow's margin after its routed tree repair and rebuilds the top on the new
+bank views; the strip is that of run 35.
+
+The runs below were made from clean clones of the commits named, one whole
+run at a time.
+
+=============== ======== ======= ========================= =======================
+Level           Layout   Commit  Verdict                   Failed or open
+=============== ======== ======= ========================= =======================
+cre_bank        35       2c9e3f2 SIGNOFF FAIL, 29 min      record (no row);
+                                                           mutants (open)
+cre_replication 35       6a9cb66 SIGNOFF PASS, 35 min      none
+=============== ======== ======= ========================= =======================
+
+The bank's run on run 35 (``-j 6``, the bank of run 34) passed 26 checks,
+among them the clock check (10 of 10; the typical-corner slew of run 20 is
+mended), slack (setup +10.5 ps, hold +1.2 ps), IR drop, DRC and LVS. Its
+mutant score is 21 of 30 over the bank, as listed, and it failed the record
+check because ``runs/signoff.csv`` held no row for the bank::
+
+    PASS  clocks       10 of 10 items passed, 834 s
+    OPEN  mutants      1 of 2 items passed, 1745 s
+            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cre_bank: run once with --record, and commit it
+
+The replication's run on run 35 (``-j 8``, ``--record``) is the first whole
+run of a level that ends in SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed, 241 s
+    PASS  mutants      2 of 2 items passed, 745 s
+    PASS  clocks       10 of 10 items passed, 2082 s
+    PASS  sdc          20 of 20 items passed, 2083 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cre_replication: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +3.7 ps at SS and hold +4.9 ps at FF, the port registers lie
+within 29.8 ps of the mean (40 allowed), the typical-corner clock slew is
+32.4 ps, the static drop 0.49%, and the mutant check caught 96.7% over all
+modules and 80% in control logic. Its figures are in ``runs/signoff.csv``.
