@@ -380,6 +380,7 @@ Level           Layout   Commit  Verdict                   Failed or open
 cre_bank        35       2c9e3f2 SIGNOFF FAIL, 29 min      record (no row);
                                                            mutants (open)
 cre_replication 35       6a9cb66 SIGNOFF PASS, 35 min      none
+cre_bank        36       e5877ea SIGNOFF OPEN, 30 min      mutants (open)
 =============== ======== ======= ========================= =======================
 
 The bank's run on run 35 (``-j 6``, the bank of run 34) passed 26 checks,
@@ -408,3 +409,18 @@ Setup is +3.7 ps at SS and hold +4.9 ps at FF, the port registers lie
 within 29.8 ps of the mean (40 allowed), the typical-corner clock slew is
 32.4 ps, the static drop 0.49%, and the mutant check caught 96.7% over all
 modules and 80% in control logic. Its figures are in ``runs/signoff.csv``.
+
+The bank's run on run 36 (``-j 8``, ``--record``) passed every check but the
+mutant score, which is listed as open::
+
+    PASS  slack        36 of 36 items passed, 332 s
+    PASS  clocks       10 of 10 items passed, 1009 s
+    PASS  ir           2 of 2 items passed, 1435 s
+    OPEN  mutants      1 of 2 items passed, 1561 s
+            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN cre_bank (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +8.8 ps at SS and hold +10.5 ps at FF, the port registers lie
+within 21.8 ps of the mean, the typical-corner clock slew is 33.8 ps (68.5
+on run 20), the static drop 0.94%, and control logic caught 95% of its
+mutants. Its figures are in ``runs/signoff.csv``.
