@@ -121,7 +121,10 @@ multicast      descriptors on all eight slots of a group in bank 0 and one in   
                bank 1, mixed with barriers of every bank and drops; table
                reads and writes under traffic, each within the completion
                bound; bitmap writes to any slot of a disabled group of the
-               bank whose groups are issuing, read back
+               bank whose groups are issuing, read back; the idle bit of a
+               group whose descriptors last held every job entry of bank 0,
+               read while barrier picks of twelve other groups take those
+               entries (section 2.8)
 reset_core     core reset three times at random phases under back-to-back       none
                traffic, held 40 ns: ready low at once and at every edge,
                egress quiet, STATUS read in the first APB cycle after release
@@ -139,7 +142,10 @@ reset_apb      presetn alone swept across a table write under traffic (write    
                swept over 5 phases of one access
 stall          one notification per cycle per link with table reads and         ingress stall cycles
                bursts of full-bitmap descriptors; every notification counted
-               once
+               once; four groups of 12 arrivals in each bank, two in each
+               half of its arrival count memories (bank indices below and
+               from 128), so that words of two groups of one half follow
+               each other with counts part way
 onebank        16 groups of bank 0 with full bitmaps: copies per lane per       ``onebank_copy_rate``,
                cycle (0.98 or more); single-bank multicast with one copy per    ``onebank_multicast_intake``
                lane: descriptors taken per cycle (0.98 or more) while other
@@ -255,14 +261,22 @@ The settings of a sweep group follow from its number ``g`` and its index
 ================== =========================================================
 Item               Setting
 ================== =========================================================
-rounds             2 when ``i / 4`` is odd, else 1, so half the groups of
-                   every bank have two rounds
+rounds             8 when ``i mod 32`` is 19 or 20 (16 groups of every
+                   bank), else 2 when ``i / 4`` is odd and 1 when it is even
 expected arrivals  1 in every round
 epoch loaded       ``i mod 4``, so every epoch value is loaded in every bank
-bitmap of slot s   ports ``(g + 16 s) mod 32`` and that port plus 32, one on
-                   a link of 0 to 3 and one on a link of 4 to 7
+bitmap of slot s   port ``p = (g + 16 s + 8 x) mod 32`` on a link of 0 to 3,
+                   where ``x`` is the parity of bits 7:3 of ``i``, and port
+                   ``32 + (p + 8 (s / 2)) mod 32`` on a link of 4 to 7
 link               ``i mod 4``, with every word of a group on that link
 ================== =========================================================
+
+Two groups whose indices differ in one bit never share a bitmap, and the
+eight slots of a group of eight rounds all differ, so a bitmap memory that
+loses an address bit, or a slot read from the wrong memory, sends copies to
+ports that the model does not expect. The groups of eight rounds lie on both
+sides of index bits 5, 6 and 7, and they are the only sweep groups that use
+slots 2 to 7.
 
 The bitmaps are written first, ordered by their value, and the headers
 after them, ordered by rounds and epoch, so that most writes need only
@@ -275,21 +289,32 @@ Every group then takes one notification per round for each of four epochs,
 group turns both ways. The first two epochs are sent back to back. A group
 of one round thus holds a second completion while its first issue is open,
 and must wait for every copy of that issue to be accepted before it sends
-the second with epoch ``E + 1``. A group of two rounds takes round 1 before
-round 0, then round 0 and round 1 of the next epoch, so it holds the next
-epoch's arrivals before its release. The third and the fourth epoch follow
-once every group of the link has taken its first two, by which time the
-other groups of the bank have made their releases. Each link sends its words
-in this order, each when the guards of section 1.3 allow it. A scheduler
-state that forgets its busy flag, loses an epoch bit, reloads its epoch,
-follows another group's release or loses a recorded completion therefore
-shows at the egress, as a wrong copy or as a dropped notification whose
-copies never arrive.
+the second with epoch ``E + 1``. A group of more than one round takes its
+rounds from the last down to round 0 in the first epoch, then in order in
+the next, so every round holds a recorded completion while round 0 issues,
+and the group holds the next epoch's arrivals before its release. The third
+and the fourth epoch follow once every group of the link has taken its
+first two, by which time the other groups of the bank have made their
+releases. In the fourth epoch the round 7 word of a group of eight rounds is
+held until 40 cycles after the group's round 6 issue is seen at the egress,
+so the group must wait at round 7 with no completion recorded there. Each
+link sends its words in this order, each when the guards of section 1.3
+allow it. A group from index 128 starts its first two epochs only once the
+group before it on its link has been seen to issue round 0. Few groups of a
+bank are then ready at once, so the round-robin picker comes back to a group
+while its first issue is still open, and a group that issued its second
+completion then would send the first epoch's copy again. The groups below
+index 128 start as soon as the guards allow, so that many groups are ready
+together and the picker often wraps to the lowest. Each way caught a mutant
+that the other missed (section 3.1). A scheduler state that forgets its busy flag, loses an epoch bit,
+reloads its epoch, follows another group's release, or loses or invents a
+recorded completion therefore shows at the egress, as a wrong copy or as a
+dropped notification whose copies never arrive.
 
-A sweep costs about 29,000 core cycles and 5 to 6 s in Verilator at a load
-of about 11, almost all of it in the table writes. At the nominal clock the same writes would
-take about 190,000 core cycles per sweep, past the watchdog and the run time
-limit.
+A sweep costs about 37,200 core cycles, almost all of it in the table
+writes. At the nominal clock the same writes would take about 240,000 core
+cycles per sweep by the ratio of section 1.1, past the watchdog and the run
+time limit.
 
 2.4 Table access bound
 ----------------------
@@ -320,44 +345,44 @@ runs alone (``make bench-ports``) and all twelve runs at both lane counts
 ------------
 
 The sign-off command runs the bench in Verilator, where the twelve runs must
-take less than 40 s together. Verilator spends about 150 us on each core
-cycle of this design, whatever the traffic, so the run time follows the core
-cycles. The runs before the group sweep (before) are those of the sign-off
-bench check into ``build/signoff/cre_top``, and the present runs (now) those
-of the CI function check into ``build/h_mut2/ci/ci-cre_top``, both at
-``L = 8`` with 4 runs at a time. The machine stood at a load of about 11 in
-the present check, and a single run varies by up to 0.7 s from one start to
-the next at such a load. The figures are the same in both checks, except
-``onebank_multicast_intake``, which moves with the random draw of the run's
-traffic, and the slow set-up clock shifts that draw.
+take less than 40 s together. Verilator spends roughly 50 to 150 us on each
+core cycle of this design, depending on the machine's load and hardly on the
+traffic, so the run time follows the core cycles. The runs before the
+changes of sections 2.3, 2.8 and the stall run (before) are those of the
+sign-off bench check into ``build/h_mut3/bank_mut0``, and the present runs
+(now) those of the check into ``build/h_mut3/top_ci``, both at ``L = 8``,
+with 4 and 2 runs at a time and at machine loads of about 4 to 10 that were
+not the same, so the times compare less well than the cycles. The figures
+are the same in both checks.
 
 ============== ======== ======== ======= ======= ==================================
 Run            Cycles   Cycles   Time    Time    Figures now
                before   now      before  now
 ============== ======== ======== ======= ======= ==================================
-rounds           9,655   33,613    1.3 s   7.3 s
-multicast       14,826    7,344    2.0 s   1.8 s
-reset_core      13,571   13,571    1.9 s   3.1 s
-reset_apb       17,687   17,687    2.5 s   2.8 s
-stall           11,450    6,878    1.5 s   1.1 s
-onebank         12,127    4,734    1.9 s   0.9 s ``onebank_copy_rate`` 1.000,
+rounds          33,613   41,777   1.53 s  1.82 s
+multicast        7,344   14,950   0.52 s  0.65 s
+reset_core      13,571   13,571   0.57 s  0.52 s
+reset_apb       17,687   17,687   0.92 s  0.71 s
+stall            6,878    8,444   0.38 s  0.38 s
+onebank          4,734    4,734   0.33 s  0.21 s ``onebank_copy_rate`` 1.000,
                                                  ``onebank_multicast_intake`` 0.989
-starve          10,810    7,553    1.5 s   1.6 s ``starve_other_lane_rate`` 1.000
-workload        17,273   17,273    2.6 s   3.2 s ``round_latency_cycles`` 12,
+starve           7,553    7,553   0.38 s  0.44 s ``starve_other_lane_rate`` 1.000
+workload        17,273   17,273   0.77 s  0.67 s ``round_latency_cycles`` 12,
                                                  ``copy_rate`` 1.000,
                                                  ``notification_rate`` 0.981
-reconfig        11,500   40,734    1.5 s   7.4 s
-errors          14,299   14,299    2.0 s   2.0 s
-random 1        27,401    6,360    4.4 s   1.6 s
-random 2        27,627    4,051    4.2 s   0.7 s
-all twelve     188,226  174,097   27.2 s  33.7 s
+reconfig        40,734   48,960   2.12 s  1.97 s
+errors          14,299   14,299   0.56 s  0.51 s
+random 1         6,360    6,360   0.29 s  0.28 s
+random 2         4,051    4,051   0.24 s  0.19 s
+all twelve     174,097  199,659   8.59 s  8.35 s
 ============== ======== ======== ======= ======= ==================================
 
-The first check of the group sweep (``build/h_mut2/top_mut``), with the
-other runs still set up at the nominal clock, took 40.1 s at a load of about
-10, which the sign-off command passed with a note. The slow set-up clock of
-the other runs then brought the total down to the figures above. The margin
-to 40 s is still small when the machine is loaded.
+The present runs have 15% more core cycles than before. The runs before
+took 33.7 s in the CI function check into ``build/h_mut2/ci/ci-cre_top`` at
+a load of about 11, so at such a load the present runs would take about
+39 s by the cycle count. That was not measured, and the margin to 40 s is
+small when the machine is loaded. The reconfig run, the longest, stands at
+48,960 of the watchdog's 60,000 cycles.
 
 2.7 Final drop run
 ------------------
@@ -400,6 +425,35 @@ longest gap, class 0 and class 1  8 and 2     64 cycles
 ``final_held_lane_class1_rate``   0.200       0.24, missed
 ================================= =========== ==================================
 
+2.8 Idle bit against reused job entries
+---------------------------------------
+
+A group is idle when no copy of its issues is outstanding (interface
+datasheet, section 6.3). A barrier pick marks its job entry valid one cycle
+before the entry's word is written, so for that cycle the entry still names
+the group of its last job, and the idle bit of that group must ignore it.
+The last part of the multicast run checks this in bank 0, twelve times.
+
+Each time, group 48 first takes 20 descriptors whose bitmap holds the eight
+ports of link 2. The copies of each descriptor wait behind those of the one
+before on one lane, so the descriptors come to hold all 16 job entries, and
+every entry is left with a word of group 48. Once every copy has been seen,
+the bench reads the group's state. Twelve groups of bank 0 (148 to 192 in
+steps of 4), each of one round with the eight ports of link 1, then take one
+notification each, so that their picks take entries 0 to 11 in successive
+cycles while those jobs' copies wait on their lane. The notifications are
+timed from the core edge that first follows the APB edge on which the
+command's access phase begins, so that the pick into entry ``d`` falls in
+the cycle before the bank reads the state, and ``d`` runs from 0 to 11. The
+read must show the group idle, with its whole state as the model predicts.
+
+The offset was measured on the present RTL with a probe build that is not
+part of the bench, and every one of the twelve reads met its entry. Entries
+12 to 15 are not checked, because the first job's entry is free again before
+the thirteenth pick. A change of latency in the bank or the register bridge
+moves the picks off the reads without failing the run, which then no longer
+checks the bit. The part costs about 7,600 core cycles.
+
 3. Mutants and coverage
 =======================
 
@@ -417,21 +471,35 @@ Check                     Runs                                      All      Con
 ``build/signoff/cre_top`` sweep of 14 bands in the random runs      25       13
 ``build/h_mut2/top_mut``  group sweep of section 2.3, other set-up  26       17
                           at the nominal clock
-``build/h_mut2/ci``       present runs (CI function check)          26       17
+``build/h_mut2/ci``       runs before this change (CI function      26       17
+                          check)
+``build/h_mut3/top_ci0``  sweep groups of eight rounds, held round  25       17
+                          7, idle reads, stall groups
+``build/h_mut3/top_ci1``  the start rule of section 2.3 for every   26       17
+                          sweep group
+``build/h_mut3/top_ci``   present runs: the start rule from index   26       17
+                          128 only
 bar                                                                 26 of 30 14 of 20
 ========================= ========================================= ======== ==========
 
 The check into ``build/h_mut2/top_mut`` was run with ``--only
-bench,mutants``, and the last one is the top's part of ``make ci-function``
-(``ci-cre_top`` in that folder), with coverage. In both the scores met the
-bars, and the mutant item failed only because the pending list of the
-sign-off configuration still names the top's mutant score as open. The
-present runs catch the same mutants as the first check. Mutant 25 (the
-acknowledge synchronizer of the bridge held high in reset) hangs the onebank
-run, which the check counts as caught.
+bench,mutants``, the one into ``build/h_mut2/ci`` is the top's part of
+``make ci-function`` (``ci-cre_top`` in that folder), and the three into
+``build/h_mut3`` were run with ``--only lock,design,bench,mutants,coverage``.
+The mutant item of the ``build/h_mut2`` checks failed only because the
+pending list of the sign-off configuration then named the top's mutant score
+as open, and the one of ``build/h_mut3/top_ci`` passed. In
+``build/h_mut3/top_ci0`` mutant 0 survived. The old sweep had caught it only
+through the picker's timing, which the new sweep groups changed, and the
+start rule of section 2.3 catches it on purpose (group 577 lies above index
+128 of bank 1). The present runs leave the
+same seven survivors as the runs before. Mutant 25 (the acknowledge
+synchronizer of the bridge held high in reset) now fails the second random
+run, and before it hung the onebank run, which the check also counts as
+caught.
 
 The mutants that the group sweep and the slow core clock catch are listed
-below.
+below, with the run that caught each in ``build/h_mut3/top_ci``.
 
 ======== ====================================================== ================
 Mutant   Change                                                 Caught by
@@ -439,7 +507,7 @@ Mutant   Change                                                 Caught by
 0        busy flag of group 144 in bank 1 (group 577) held low  rounds
 90       epoch of group 122 in bank 1 (group 489) loaded in     rounds
          every cycle
-100      direction register of the APB side set high in every   reconfig
+100      direction register of the APB side set high in every   rounds
          cycle that does not load it
 101      epoch bit 1 of group 213 in bank 0 (group 852) stuck   rounds
          low
@@ -482,26 +550,87 @@ Mutant   Reason
          datasheet leaves its outcome open. Not shown equivalent.
 ======== ====================================================================
 
-The bank's own draw (``signoff run signoff/cre_bank.toml --only mutants``),
-in which the bank is tested as bank 0 of this bench, was run on the present
-runs into ``build/h_mut2/bank_mut``. It caught 21 of 30 over the bank, against
-13 before and a bar of 26, and 19 of 20 in control logic, against 12 and a
-bar of 14. The survivors of the bank's draw are listed below. None of them
-was tried by hand, and no new check was made for them.
+The bank's own draw (``signoff run signoff/cre_bank.toml --only
+bench,mutants``), in which the bank is tested as bank 0 of this bench, was
+run six times into ``build/h_mut3``, each check on the runs of its row and
+those above it. Group numbers below are bank 0's own, as the draw names
+them, with the block's group number in parentheses.
+
+============================ ============================================ ======== ==========
+Check                        Runs                                         All      Control
+============================ ============================================ ======== ==========
+``build/h_mut3/bank_mut0``   runs before this change (as in                21       19
+                             ``build/h_mut2/bank_mut``)
+``build/h_mut3/bank_mut1``   sweep groups of eight rounds and index-bit    24       19
+                             bitmaps (section 2.3), four groups per bank
+                             in the stall run
+``build/h_mut3/bank_mut2``   round 7 held back in the fourth epoch, and    25       19
+                             one idle read against entries 0 to 11
+``build/h_mut3/bank_mut3``   the idle read once for each of entries 0 to   26       19
+                             11 (section 2.8)
+``build/h_mut3/bank_mut4``   the start rule of section 2.3 for every       25       19
+                             sweep group
+``build/h_mut3/bank_mut``    present runs: the start rule from index 128   26       19
+                             only
+bar                                                                        26 of 30 14 of 20
+============================ ============================================ ======== ==========
+
+In ``build/h_mut3/bank_mut4`` mutant 21 (bit 1 of the index that the
+picker takes when it wraps to the lowest ready group) survived, most likely
+because the start rule left fewer groups ready at once, so that the picker
+wrapped less often. With the start rule from index 128 alone it is caught
+again. The cause was not traced further. The mutant item of the last
+check still fails, because the pending list of the sign-off configuration
+names the bank's mutant score as open, and the command asks for that row to
+be removed. The mutants that the new stimulus
+catches are listed below.
+
+======== ====================================================== =============
+Mutant   Change                                                 Caught by
+======== ====================================================== =============
+0        bit 0 of the next round 7 completion count of group    rounds
+         116 (group 464) held high
+1        entry 4's idle match taken for barrier entries too     multicast
+7        address bit 6 of the slot 6 bitmap memory held low     rounds
+9        read clock of the upper arrival count memory inverted  stall
+28       round 7 completions of group 19 (group 76) never       rounds
+         recorded
+======== ====================================================== =============
+
+Mutant 0 makes round 7 issue without its notification. Only the held round
+7 word of the fourth epoch shows it, because in the first three epochs the
+word reaches the bank before round 6 is done. Mutant 7 puts slot 6 of
+groups 83 and 19, for example, at one address, and one of the two then
+sends copies to the other's ports. Mutant 9 lets the output of the memory
+that holds the counts of indices 128 to 255 change at the falling edge, so
+a notification followed in the next cycle by one of another group of that
+half counts on the later group's word. The stall run is the first to send
+such pairs with counts part way. Mutant 28 leaves the group waiting at round
+7, and the drain fails. Mutant 1 acts only in the cycle that section 2.8
+aims at, and only in entry 4, as read from the mutated netlist, which is why
+the single read of ``build/h_mut3/bank_mut2`` (against entry 6) missed it.
+
+The survivors are listed below.
 
 ======== ====================================================================
-Mutant   Change and what would reach it
+Mutant   Change and reason
 ======== ====================================================================
-0, 28    recorded completions of round 7 in groups 116 and 19. Only a group
-         of eight rounds reaches round 7, and the sweep has two at most.
-7        address bit 6 of the slot 6 bitmap memory held low. Only groups of
-         seven or more rounds, or descriptors of slot 6 in groups on both
-         sides of index 64, reach it.
-15       ready flag after a release in group 103 one cycle late, as mutants
-         27 and 29 of the top (section 3.2).
-1, 3,    idle query, read data of a bitmap write, state read flag of a
-8, 9,    write, a bit of the bank's accept register, the read clock of the
-23, 92   upper flags memory and the load of the flags word. Not analysed.
+3, 23    response word of a bitmap write set to the bitmap read (3), and
+         state read flag set for a state table write (23). Both change only
+         the bank's response to a table write, which the table unit never
+         loads into ``TABLE_DATA``, since it takes response data for reads
+         alone. Not visible at the block's ports.
+8        bit 9 of the bank's registered accepts (lane 4, class 1) held low.
+         The base revision has one class, and the lanes read no class 1
+         accept. Visible only in the final drop, which the mutant check
+         does not build.
+15       ready flag after a release in group 103 (group 412) one cycle late,
+         as mutants 27 and 29 of the top (section 3.2).
+92       flags word of stage B3 loaded in cycles with no operation in B2.
+         The word is used only in the cycle after a B2 operation that
+         writes the flags, or through the B4 copy when the next operation
+         matched that write, so the extra loads change nothing. Not shown
+         equivalent, since the command's proof did not decide it.
 ======== ====================================================================
 
 3.2 Mutants 27 and 29
@@ -540,8 +669,10 @@ bench has none.
 
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by the twelve runs together, with the instances of a module
-counted as one. The figures below are those of the CI function check into
-``build/h_mut2/ci/ci-cre_top`` on the present runs.
+counted as one. The figures below are those of the check into
+``build/h_mut3/top_ci`` on the present runs, and are the same as those of
+the CI function check into ``build/h_mut2/ci/ci-cre_top`` before this
+change.
 
 ========= ============ =========== =====
 Measure   Reached      Percent     Bar
@@ -582,9 +713,14 @@ The bench leaves the points below unchecked.
 * The exact cycle at which an ``INT_STATUS`` clearing write meets an event;
   the errors run only checks that events after the write set the bit again.
 * Scan shift, and test mode beyond the release of the core reset.
-* Groups of more than two rounds, beyond the few that the runs configure
-  for their own parts. The sweep of section 2.3 gives every group one or
-  two rounds, so rounds 2 to 7 are reached only in the runs' own groups.
+* Groups of three to seven rounds, beyond the few that the runs configure
+  for their own parts. The sweep of section 2.3 gives its groups one, two
+  or eight rounds.
+* The part of the multicast run that reads the idle bit while barrier
+  picks take job entries (section 2.8) is timed by an offset that was
+  measured on the present RTL. A change of the bank's pick latency would
+  leave it running without checking the entry it aims at, and nothing in
+  the bench shows that. Job entries 12 to 15 are not reached by it.
 * The datasheet's rule that software writes the header of every group of a
   bank before its first notification or descriptor (section 3.1). Apart
   from the sweeps, which come after the runs' own parts, the runs write only

@@ -1570,23 +1570,30 @@ module cre_tb;
   // Group sweep
   // --------------------------------------------------------------------------
   // Every group of the chosen banks that the run leaves unused is written
-  // with one or two rounds and an epoch of its index modulo 4, and then
-  // taken through four epochs. The first two epochs complete back to back, so
-  // the second issue must wait for every copy of the first, and in the groups
-  // of two rounds round 1 arrives before round 0. The last two epochs follow
-  // once every group of the link has been served, so the other groups of the
-  // bank have made their releases in between.
+  // with one, two or eight rounds and an epoch of its index modulo 4, and
+  // then taken through four epochs. The first two epochs complete back to
+  // back, so the second issue must wait for every copy of the first, and in
+  // the groups of more than one round the later rounds arrive first. The last
+  // two epochs follow once every group of the link has been served, so the
+  // other groups of the bank have made their releases in between.
 
   typedef struct {
     int       group;
     int       round;
     bit [1:0] epoch;
+    bit       late;
+    int       after;
   } sweep_word_t;
 
   sweep_word_t sweep_queue [4][$];
   int          sweep_groups [$];
 
+  // Indices 19 and 20 of every 32 in a bank take eight rounds, so rounds 2
+  // to 7 and the slots behind them are reached in groups on both sides of
+  // every index bit from 5 up.
   function automatic int sweep_rounds(int g);
+    if ((g / 4) % 32 == 19 || (g / 4) % 32 == 20)
+      return 8;
     return 1 + (g / 16) % 2;
   endfunction
 
@@ -1594,11 +1601,18 @@ module cre_tb;
     return 2'((g / 4) % 4);
   endfunction
 
-  // One port in each half of the switch, moved along by group and slot
+  // One port in each half of the switch, moved along by group and slot. The
+  // parity of index bits 7:3 moves the low port by 8, so groups whose indices
+  // differ in any one bit never share a bitmap, and the high port moves with
+  // every second slot, so the eight slots of a group differ too.
+  function automatic int sweep_port(int g, int s);
+    return (g + 16 * s + 8 * int'(^(10'(g / 4) >> 3))) % 32;
+  endfunction
+
   function automatic bit [63:0] sweep_bitmap(int g, int s);
     int p;
-    p = (g + 16 * s) % 32;
-    return (64'h1 << p) | (64'h1 << (p + 32));
+    p = sweep_port(g, s);
+    return (64'h1 << p) | (64'h1 << (32 + (p + 8 * (s / 2)) % 32));
   endfunction
 
   function automatic bit [63:0] sweep_header(int rounds, bit [1:0] e);
@@ -1612,11 +1626,13 @@ module cre_tb;
     return h;
   endfunction
 
-  function automatic void sweep_push(int g, int r, bit [1:0] e);
+  function automatic void sweep_push(int g, int r, bit [1:0] e, bit late = 1'b0, int after = -1);
     sweep_word_t w;
     w.group = g;
     w.round = r;
     w.epoch = e;
+    w.late  = late;
+    w.after = after;
     sweep_queue[(g / 4) % 4].push_back(w);
   endfunction
 
@@ -1632,14 +1648,14 @@ module cre_tb;
   task automatic sweep_configure();
     int        g;
     setup_clock(1'b1);
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 8; s++)
       for (int p = 0; p < 32; p++)
         foreach (sweep_groups[i]) begin
           g = sweep_groups[i];
-          if (s < sweep_rounds(g) && (g + 16 * s) % 32 == p)
+          if (s < sweep_rounds(g) && sweep_port(g, s) == p)
             queue_table_write(g, s, sweep_bitmap(g, s));
         end
-    for (int r = 1; r <= 2; r++)
+    for (int r = 1; r <= 8; r++)
       for (int e = 0; e < 4; e++)
         foreach (sweep_groups[i])
           if (sweep_rounds(sweep_groups[i]) == r && sweep_epoch(sweep_groups[i]) == 2'(e))
@@ -1663,6 +1679,8 @@ module cre_tb;
     bit [1:0]        e;
     int              stalled;
     bit              moved;
+    longint          late_seen [4];
+    int              last_on_link [4];
 
     sweep_groups.delete();
     for (int i = 0; i < 1024; i++)
@@ -1670,27 +1688,33 @@ module cre_tb;
         sweep_groups.push_back(i);
     sweep_configure();
 
-    // first two epochs, then the third and the fourth
+    // First two epochs, then the third and the fourth. A group from index
+    // 128 starts its first two only once the group before it on its link has
+    // been seen to issue round 0, so that few groups of a bank are ready
+    // together and the picker comes back to a group while its first issue is
+    // still open. The lower half keeps many groups ready at once, which takes
+    // the picker round its wrap.
+    last_on_link = '{-1, -1, -1, -1};
     foreach (sweep_groups[i]) begin
       g = sweep_groups[i];
       e = sweep_epoch(g);
-      if (sweep_rounds(g) == 1) begin
-        sweep_push(g, 0, e);
-        sweep_push(g, 0, e + 2'd1);
-      end else begin
-        sweep_push(g, 1, e);
-        sweep_push(g, 0, e);
-        sweep_push(g, 0, e + 2'd1);
-        sweep_push(g, 1, e + 2'd1);
-      end
+      sweep_push(g, sweep_rounds(g) - 1, e, 1'b0, (g / 4 >= 128) ? last_on_link[(g / 4) % 4] : -1);
+      last_on_link[(g / 4) % 4] = g;
+      for (int r = sweep_rounds(g) - 2; r >= 0; r--)
+        sweep_push(g, r, e);
+      for (int r = 0; r < sweep_rounds(g); r++)
+        sweep_push(g, r, e + 2'd1);
     end
+    // In the fourth epoch round 7 comes 40 cycles after round 6 is seen
+    // issued, so the group waits at round 7 with no completion recorded there.
     for (int s = 2; s < 4; s++)
       foreach (sweep_groups[i])
         for (int r = 0; r < sweep_rounds(sweep_groups[i]); r++)
-          sweep_push(sweep_groups[i], r, sweep_epoch(sweep_groups[i]) + 2'(s));
+          sweep_push(sweep_groups[i], r, sweep_epoch(sweep_groups[i]) + 2'(s), s == 3 && r == 7);
 
     // Each link serves its own groups in order, a word once it is safe.
     stalled = 0;
+    late_seen = '{-1, -1, -1, -1};
     while (sweep_pending()) begin
       @(posedge clk);
       moved = 1'b0;
@@ -1698,6 +1722,17 @@ module cre_tb;
         if (sweep_queue[k].size() == 0 || link_queue[k].size() >= 2)
           continue;
         w = sweep_queue[k][0];
+        if (w.after >= 0 && model.made_known[w.after][0] == 0)
+          continue;
+        if (w.late) begin
+          if (model.made_known[w.group][w.round - 1] < plan.completions[w.group][w.round - 1])
+            late_seen[k] = -1;
+          else if (late_seen[k] < 0)
+            late_seen[k] = cycle;
+          if (late_seen[k] < 0 || cycle - late_seen[k] < 40)
+            continue;
+          late_seen[k] = -1;
+        end
         if (notify_safe(w.group, w.round, w.epoch) &&
             link_free_for(w.group, k, would_complete(w.group, w.round))) begin
           void'(push_word(k, notify_word(w.group, w.round, w.epoch)));
@@ -1841,6 +1876,23 @@ module cre_tb;
     group_sweep(4'b0011);
   endtask
 
+  // A barrier pick marks its job entry valid one cycle before it writes the
+  // entry's word, so in that cycle the entry still names its last group. The
+  // multicast run leaves a descriptor of one idle group in every entry and
+  // reads the group's state while barrier picks of twelve other groups of
+  // bank 0 take entries 0 to 11, one per cycle. The notifications are queued
+  // IDLE_DELAY - d cycles after the core edge that takes the command's
+  // request, that is d + 1 cycles before it, which on the present RTL puts the
+  // pick into entry d in the cycle before the bank reads the state. The offset
+  // was measured, and a change of latency moves the picks off the read
+  // without a failure.
+  localparam int IDLE_PICKS = 12;
+  localparam int IDLE_DELAY = -1;
+
+  function automatic int idle_pick_group(int j);
+    return 148 + 4 * j;
+  endfunction
+
   // --------------------------------------------------------------------------
   // multicast: descriptors with barriers, table accesses against traffic
   // --------------------------------------------------------------------------
@@ -1851,6 +1903,9 @@ module cre_tb;
     int        b1;
     int        b3;
     int        s0;
+    int        idle_group;
+    longint    command_before;
+    realtime   access_ns;
     bit [63:0] data;
     m0 = 40;
     m1 = 41;
@@ -1858,6 +1913,7 @@ module cre_tb;
     b1 = 45;
     b3 = 43;
     s0 = 44;
+    idle_group = 48;
     setup_clock(1'b1);
     // m0 and m1 share their eight bitmaps, so each second write needs only
     // the address and the command
@@ -1886,6 +1942,13 @@ module cre_tb;
     cfg_maps[0] = random_ports(3);
     config_group(s0, header_word(1'b0, 1, 2'd0, 1), 1);
     disabled_groups.push_back(s0);
+    cfg_maps[0] = 64'hFF << 16;
+    config_group(idle_group, header_word(1'b1, 1, 2'd0, 1), 1);
+    for (int j = 0; j < IDLE_PICKS; j++)
+      queue_table_write(idle_pick_group(j), 0, 64'hFF << 8);
+    for (int j = 0; j < IDLE_PICKS; j++)
+      queue_table_write(idle_pick_group(j), 8, header_word(1'b1, 1, 2'd0, 1));
+    apb_wait();
     setup_clock(1'b0);
 
     w_notify    = 45;
@@ -1913,6 +1976,27 @@ module cre_tb;
     table_check(s0, 9);
     table_check(m0, 9);
     table_check(b3, 9);
+
+    // idle bit while barrier picks reuse entries of the group's descriptors
+    for (int d = 0; d < IDLE_PICKS; d++) begin
+      for (int i = 0; i < 20; i++)
+        void'(push_word(i % 4, multicast_word(idle_group, 0)));
+      drain(4000);
+      command_before = table_command_cycle;
+      fork
+        table_check(idle_group, 9);
+        begin
+          // the request toggles on the second APB edge after the set-up starts
+          wait (table_command_cycle != command_before);
+          access_ns = $realtime + 2.0 * PCLK_NS;
+          @(posedge clk);
+          wait_cycles(int'($ceil((access_ns - $realtime) / period_ns)) + IDLE_DELAY - d);
+          for (int j = 0; j < IDLE_PICKS; j++)
+            void'(push_word(j % 4, notify_word(idle_pick_group(j), 0, 2'(d))));
+        end
+      join
+      drain(4000);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2166,9 +2250,13 @@ module cre_tb;
   task automatic test_stall();
     int burst_group;
     longint stalls;
+    // Four groups in each bank, two in each half of its arrival count
+    // memories, so that words of different groups of one half follow each
+    // other in the bank with counts part way to their expected arrivals.
     setup_clock(1'b1);
     for (int b = 0; b < 4; b++)
-      barrier_group(64 + 33 * b, 2, 12, 3, 2'(b));
+      for (int h = 0; h < 4; h++)
+        barrier_group(64 + 256 * h + 33 * b, 2, 12, 3, 2'(b));
     burst_group = 800;
     for (int s = 0; s < 2; s++)
       cfg_maps[s] = '1;
