@@ -67,7 +67,6 @@ inputs_groute    =
 inputs_droute    =
 inputs_finish    = $(FLOW_DIR)/$(1)/eco.tcl $(eco_inputs_$(1))
 
-eco_inputs_cre_bank        = $(FLOW_DIR)/cre_bank/clock.tcl
 eco_inputs_cre_replication = $(FLOW_DIR)/port_clocks.tcl
 
 partition_inputs_cre_replication = $(call out,cre_bank)/pins.tsv
