@@ -63,3 +63,32 @@ ingress inputs for hold), and every path between levels inside the die
 passes (worst setup +9.8 ps, bank 2's status register to the top's feed).
 The top's registers are clocked 33 ps (SS) and 23 ps (FF) after the die's
 mean (613.0 against 579.9 ps, 371.4 against 348.5 ps).
+
+4. The top at sign-off, and run 37
+==================================
+
+The top's whole sign-off run on run 36 failed one check, slack. Hold missed
+at FF by 12.9 ps on seven ingress inputs into the ingress queues' fill and
+ready registers, where the flow had read +1.2 ps on its own extraction::
+
+    FAIL  slack        37 of 39 items passed, 43 s
+            fail hold/func/FF: -0.01288 ns (at least 0), ingress3_data[95] to g_link[3].u_ingress.ready_q$_SDFF_PP0_/D; 7 of 9740 endpoints miss, by 0.02846 ns in all
+
+Sign-off times each corner in a session of its own, so its port budgets
+count from the register nearest the FF mean, whose early arrival is
+365.1 ps; the flow's session with both corners took a register at 352.8 ps.
+The capturing register is clocked 71 ps after that reference at sign-off.
+The same registers end paths of nine and ten levels from the ingress valid
+inputs with 3.7 to 6.3 ps of setup slack, so a hold cell at their inputs
+costs setup. Two tries on copies of run 36's top did not mend it: a hold
+margin of 22 ps through every stage of the top left setup at -22.6 ps, and a
+routed hold repair at 22 ps after the tree repair was undone by its own
+judgement (hold +1.8 ps, setup +0.9 ps).
+
+Run 37 therefore takes the bank's routed hold repair back. The bank and the
+top come out cell for cell as on run 35 (79,765 and 22,281 cells), and the
+top's sign-off slack check passes on it (``--only slack``: setup +10.6 ps,
+hold +5.2 ps, both modes). The bank keeps +1.3 ps of hold in the flow and
++1.2 ps at sign-off. The ingress window of the top stays narrow in every
+run, and its margin at sign-off depends on which register sits nearest the
+mean.

@@ -89,9 +89,11 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 35  cre_top         finish +1.5    0.0       +8.4    0        0      2857.8   run35_port_clocks.rst
 36  cre_bank        finish +9.2    0.0       +10.8   0        0      11540.5  run36_bank_hold.rst
 36  cre_top         finish +3.7    0.0       +1.2    0        0      2840.8   run36_bank_hold.rst
+37  cre_bank        finish +9.6    0.0       +1.3    0        0      11508.6  run36_bank_hold.rst
+37  cre_top         finish +1.5    0.0       +8.4    0        0      2857.8   run36_bank_hold.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
-Run 14 is the last placement-only run. Runs 16 to 36 take every level to
+Run 14 is the last placement-only run. Runs 16 to 37 take every level to
 GDS. Run 33 rebuilt run 20's partitions and run 27's top cell for cell from
 the committed flow. Run 34, with a clock buffer of its own for each memory
 and the APB clock's scan chain on a fixed port pair, was the layout of the
@@ -99,7 +101,8 @@ base revision until run 35, which rebuilt every level from the committed
 flow on a new machine (the bank and the strip up to detailed routing cell
 for cell as in run 34) and took a single-load clock buffer off the strip's
 one late port register. Run 36 repaired the bank's hold after its routed
-tree repair and rebuilt the top; with run 35's strip it is the present
-layout. Run 13 placed the bank's newer netlist on
+tree repair and rebuilt the top, whose sign-off hold then failed, and run
+37 took that repair back. Run 37, the same layouts as run 35, is the
+present layout. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
