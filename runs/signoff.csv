@@ -8,18 +8,18 @@ cre_bank,bench_round_latency_cycles,12
 cre_bank,bench_starve_other_lane_rate,1
 cre_bank,bench_sustained_end_ns,12571
 cre_bank,bench_sustained_start_ns,10571
-cre_bank,cell_area_um2,11540.5
+cre_bank,cell_area_um2,11508.6
 cre_bank,core_area_um2,28419.1
 cre_bank,die_area_um2,28620.7
 cre_bank,excepted_endpoints,0
 cre_bank,exceptions,5
-cre_bank,hold_slack_ns,0.010485
+cre_bank,hold_slack_ns,0.00122
 cre_bank,period_ns,0.8
-cre_bank,power_mw,102.285
-cre_bank,setup_slack_ns,0.0088
+cre_bank,power_mw,102.269
+cre_bank,setup_slack_ns,0.010513
 cre_bank,synth_cells,70590
 cre_bank,timed_endpoints,52659
-cre_bank,wire_length_um,611988
+cre_bank,wire_length_um,611633
 cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,17273
 cre_replication,bench_notification_rate,0.981
