@@ -45,21 +45,21 @@ cre_top,bench_copy_rate,1
 cre_top,bench_cycles,17273
 cre_top,bench_notification_rate,0.981
 cre_top,bench_onebank_copy_rate,1
-cre_top,bench_onebank_multicast_intake,0.999
+cre_top,bench_onebank_multicast_intake,0.989
 cre_top,bench_round_latency_cycles,12
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,2911.51
+cre_top,cell_area_um2,2857.81
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
-cre_top,excepted_endpoints,1049
-cre_top,exceptions,24
-cre_top,hold_slack_ns,-0.260957
+cre_top,excepted_endpoints,719
+cre_top,exceptions,22
+cre_top,hold_slack_ns,0.005242
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,8.70575
-cre_top,setup_slack_ns,2.5e-05
+cre_top,power_mw,531.749
+cre_top,setup_slack_ns,0.010593
 cre_top,synth_cells,9654
 cre_top,timed_endpoints,20748
-cre_top,wire_length_um,475811
+cre_top,wire_length_um,478940
