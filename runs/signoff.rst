@@ -381,6 +381,9 @@ cre_bank        35       2c9e3f2 SIGNOFF FAIL, 29 min      record (no row);
                                                            mutants (open)
 cre_replication 35       6a9cb66 SIGNOFF PASS, 35 min      none
 cre_bank        36       e5877ea SIGNOFF OPEN, 30 min      mutants (open)
+cre_top         36       a8d4fac SIGNOFF FAIL, 26 min      slack; levels (open)
+cre_bank        37       55dd312 SIGNOFF PASS, 29 min      none
+cre_top         37       528c64e SIGNOFF PASS, 22 min      none
 =============== ======== ======= ========================= =======================
 
 The bank's run on run 35 (``-j 6``, the bank of run 34) passed 26 checks,
@@ -424,3 +427,42 @@ Setup is +8.8 ps at SS and hold +10.5 ps at FF, the port registers lie
 within 21.8 ps of the mean, the typical-corner clock slew is 33.8 ps (68.5
 on run 20), the static drop 0.94%, and control logic caught 95% of its
 mutants. Its figures are in ``runs/signoff.csv``.
+
+The top's run on run 36 (``-j 10``, the bank of run 36) failed slack and left
+levels open, since the bank's run was open::
+
+    FAIL  slack        37 of 39 items passed, 43 s
+            fail hold/func/FF: -0.01288 ns (at least 0), ingress3_data[95] to g_link[3].u_ingress.ready_q$_SDFF_PP0_/D; 7 of 9740 endpoints miss, by 0.02846 ns in all
+    OPEN  levels       1 of 2 items passed, 0 s
+    SIGNOFF FAIL cre_top (not signed off): 27 passed; failed: slack; open: levels; ...
+
+Its other checks passed, among them clocks, DRC, LVS, IR drop (1.10%) and
+mutants. The cause of the hold miss and why run 37 takes the bank's change
+back are given in ``runs/run36_bank_hold.rst``. Its figures were not kept.
+
+On run 37 (the layouts of run 35) with the bench of the new group sweep,
+the bank's run (``-j 8``, ``--record``) passed every check::
+
+    PASS  clocks       10 of 10 items passed, 737 s
+    PASS  mutants      2 of 2 items passed, 1344 s
+    SIGNOFF PASS cre_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +10.5 ps and hold +1.2 ps, the clock slew 33.8 ps, the port
+registers within 21.8 ps of the mean, the static drop 0.94%, and the mutant
+check caught 26 of 30 (86.7%) and 19 of 20 in control logic. The top's run
+that followed (``-j 12``, ``--record``) passed every check, levels among
+them::
+
+    PASS  slack        39 of 39 items passed, 38 s
+    PASS  clocks       16 of 16 items passed, 193 s
+    PASS  mutants      2 of 2 items passed, 744 s
+    PASS  drc          3 of 3 items passed, 937 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS cre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +10.6 ps at SS and hold +5.2 ps at FF in both modes, the clock slew
+27.1 ps, the port registers within 15.0 ps of the mean, the static drop
+1.10%, the mutant check 26 of 30 and 17 of 20, and the three levels hold
+334,849 cells. With the replication's run on run 35 every level of the base
+revision ends in SIGNOFF PASS on the present GDS. The figures of the bank's
+and the top's runs are in ``runs/signoff.csv``.

@@ -12,23 +12,25 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 34).
+the west column (layout run 37).
 
 ## Status
 
 This is the third pass over the base revision. Every level is routed
 without a router marker and streamed to GDS, and the laid-out netlists are
-proved equal to the RTL. It is **not signed off**: no level has a whole sign-off run that ends in
-SIGNOFF PASS. The replication's run on the present layout passed 26
-checks and failed one item of one: a single lane input register sits
-52.6 ps after the mean clock arrival at SS, against 40 (see Open).
+proved equal to the RTL. Both partitions are signed off: the whole sign-off
+runs of `cre_replication` (layout run 35) and `cre_bank` (layout run 37)
+end in SIGNOFF PASS. The top's whole run on layout run 37, with both
+partitions as hardened blocks, ends in **SIGNOFF PASS** as well, so every
+level of the base revision is signed off on the present layout. Flat timing
+across the levels, an own check, still misses at the die's ports (see Open).
 
-The present layout is run 34, made by the flow of the commit that holds
-this README: each memory has a clock buffer of its own, and the APB clock's
-scan chain sits on a fixed port pair. The layout figures come from it
-(`runs/table.rst`, `runs/run34_memory_clocks.rst`); the sign-off figures
-come from the runs named in `runs/signoff.rst`. Continuous integration passed on a clean clone of
-commit 2b7907b in 45 minutes; the commits after it change records,
+The present layout is run 37, made by the flow of the commit that holds
+this README; it repeats run 35 cell for cell at every level. The layout figures come
+from it (`runs/table.rst`, `runs/run35_port_clocks.rst`,
+`runs/run36_bank_hold.rst`); the sign-off figures come from the runs named
+in `runs/signoff.rst`. Continuous integration passed on a clean clone of
+commit 55dd312 in 18 minutes; the commits after it change records,
 documents and the list of open items only.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
@@ -41,23 +43,24 @@ netlist stays the same bit for bit. The outlines are fixed in
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.6 ps, replication +1.0 ps, top +0.6 ps; hold at FF +1.3, +8.1 and +1.7 ps | run 34 |
-| Sign-off slack | setup and hold met | replication (run 34) setup +3.7 ps, hold +4.9 ps, 36 of 36 items; top (run 34, `--only` slack and constraint checks) setup +0.95 ps at SS, hold +0.59 ps at FF, both modes, 39 of 39 items; bank: no sign-off run on run 34 (run 20: met) | runs/signoff.rst |
-| Router markers | none | 0 at every level | run 34 |
+| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.6 ps, replication +1.0 ps, top +1.5 ps; hold at FF +1.3, +8.1 and +8.4 ps | run 37 |
+| Sign-off slack | setup and hold met | bank setup +10.5 ps, hold +1.2 ps (run 37); replication +3.7 ps, +4.9 ps (run 35); top +10.6 ps, +5.2 ps, both modes (run 37) | runs/signoff.rst |
+| Router markers | none | 0 at every level | run 37 |
 | Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 62,945, top 9,747 (synthesis, before the final drop's lane queue change) | runs/synthesis.rst |
-| Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.1% and 48.3% | `check-outline-fit`, run 34 |
+| Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.1% and 48.3% | `check-outline-fit`, run 37 |
 | Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 48.65% (+10.30 points, over the plan's 6) | `check-outline-fit` |
 | Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
-| SLVT share | at most 28% | 5.55% (bank), 6.10% (replication), 10.32% (top) | `make check-slvt`, run 34 |
-| Static IR drop | 1.5% top + 1.5% partition | replication 0.49% (run 34); bank 0.94% (run 20); top 0.51% (run 33) | runs/signoff.rst |
-| Clock slew, typical corner | at most 60 ps | flow's extraction, run 34: bank 31.5 ps, replication 42.7 ps (57.7 and 107.8 on run 33); sign-off: replication 32.4 ps (run 34), bank 68.5 ps (run 20, the tree before this change) | runs/run34_memory_clocks.rst |
+| SLVT share | at most 28% | 5.55% (bank), 6.10% (replication), 7.27% (top) | `make check-slvt`, run 37 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94% (run 37), replication 0.49% (run 35), top 1.10% (run 37), 2.04% for a bank and the top together | runs/signoff.rst |
+| Clock slew, typical corner | at most 60 ps | sign-off: bank 33.8 ps (run 37), replication 32.4 ps (run 35), top 27.1 ps (run 37) | runs/signoff.rst |
+| Port register skew | within 40 ps of the mean | sign-off: bank 21.8 ps (run 37), replication 29.8 ps (run 35, 52.6 ps on run 34), top 15.0 ps (run 37) | runs/signoff.rst |
 | Round latency | at most 15 cycles | 12 cycles | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 34 |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20 (CI on commit 2b7907b: PASS); bank 21 of 30 and 19 of 20 (`--only mutants`); replication passed (run 34) | runs/signoff.rst |
-| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 34); top 900 of 904 lines and 414 of 418 branches (CI function target) | runs/signoff.rst |
-| Flat timing | setup and hold met | run 34, func SS: setup -32.1 ps at the strip's egress outputs, hold -9.8 ps at ingress inputs; FF hold -17.4 ps; paths between levels inside the die met (+2.0 ps) | runs/run34_memory_clocks.rst |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 37 |
+| Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20 (run 37); replication 96.7% and 80% (run 35, the bench before the bank's sweep change); top 26 of 30 and 17 of 20 (run 37) | runs/signoff.rst |
+| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 35); top 900 of 904 lines and 414 of 418 branches (CI function target, commit 55dd312) | runs/signoff.rst |
+| Flat timing | setup and hold met | run 37 (as run 35), func SS: setup -51.5 ps at the strip's egress outputs, hold -33.0 ps at ingress inputs; FF hold -21.9 ps; paths between levels inside the die met (+3.2 ps) | runs/run35_port_clocks.rst |
 
 ## Closed and open
 
@@ -69,45 +72,43 @@ Closed:
   outside CI).
 - RTL of all three levels in both revisions, at 8 copy lanes, frozen.
 - Testbench and reference model: all twelve runs pass in the sign-off
-  command's bench check at every level; the rounds and reconfig runs now
-  sweep every group of every bank through four epochs.
+  command's bench check at every level and in the simulator at 8, 4 and 2
+  lanes; the group sweep takes every group of every bank through four
+  epochs, with groups of eight rounds in every bank.
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
 - Layout of every level to GDS with 0 markers, each laid-out netlist
   proved equal to its RTL (`make equivalence-layout-LEVEL`, in CI).
+- Sign-off of every level: the replication (run 35), the bank (run 37) and
+  the top (run 37) end in SIGNOFF PASS. The strip's late lane register is mended by its
+  routed ECO (`flow/port_clocks.tcl`), and the bank's mutant score reaches
+  26 of 30 with the new sweep groups.
 - Typical-corner clock slew at the memory leaves, by a clock buffer of its
-  own for each memory: the replication's sign-off run reads 32.4 ps
-  (68.0 on run 33) and its egress port registers are within the skew
-  limit; the bank's is read on the flow's extraction only (31.5 ps).
-- The replication's lane inputs (-14 ps at sign-off on run 33, +3.7 ps on
-  run 34) and its structure check.
-- The top's shift-mode output hold at scan_out[6] and its structure check:
-  the APB clock's chain is fixed on port pair 6, each scan port is timed
-  to its own chain's clock, and the allow entries use the check's wildcard.
-- The top's mutant score (26 of 30, 17 of 20).
+  own for each memory (bank 33.8 ps, replication 32.4 ps at sign-off).
+- The top's shift-mode output hold at scan_out[6] and its structure check.
 - The final drop's bank fits its outline (62.49%).
 - Own checks, each shown to fail on a bad input (see Checks below).
 
 Open (each is a row of `signoff/pending` with its figure, where the sign-off
 command judges it):
 
-- Whole sign-off runs on layout run 34: the replication's ended SIGNOFF
-  FAIL on the port-register skew at SS of one lane input register
-  (`g_lane[6].g_bank[0].u_buffer.slot_data[150]`, 52.6 ps after the mean
-  against 40; 1 of 2,824); its 26 other checks passed, slack, mutants,
-  DRC, LVS and IR drop among them. The top and the bank
-  have no whole run on run 34; their last whole runs (top on run 33, bank
-  on runs 20 and 29) are in `runs/signoff.rst`. The top's slack, structure,
-  electrical and constraint checks were run alone on run 34 (see the
-  table).
-- Bank mutants: 21 of 30 over all modules (at least 26); the survivors
-  that were read need a group of eight rounds, a bitmap slot used on both
-  sides of index 64, or a one-cycle issue delay that the datasheet does not
-  bound (`doc/verification.rst`, section 3).
-- The bank's hold margin in the flow fell to +1.3 ps at a scan input on run
-  34 (+10.7 on run 33); flat timing reads port budgets against the mean of
-  every register of the die and misses at the strip's egress outputs
-  (-32.1 ps) and the ingress inputs (-17.4 ps hold at FF).
+- Flat timing reads port budgets against the mean of every register of the
+  die and misses at the strip's egress outputs (-51.5 ps setup at SS) and
+  the ingress inputs (-33.0 ps hold at SS, -21.9 ps at FF). The top's own
+  registers are clocked about 40 ps (SS) after the die's mean, and the top's
+  sign-off counts from them; the paths from the partitions into the top
+  rely on that lateness, so a fix needs a new split of the budgets between
+  the levels (`runs/run35_port_clocks.rst`, section 5).
+- The top's ingress inputs have a narrow window between setup at SS and
+  hold at FF. On run 36 the top missed sign-off hold by 12.9 ps there while
+  the flow read +1.2 ps, because sign-off takes another reference register
+  for the port budgets with one corner loaded (`runs/run36_bank_hold.rst`).
+  The bank keeps +1.3 ps of hold in its flow (+1.2 ps at sign-off) for that
+  reason.
+- The replication's passing run used the bench from before the bank's
+  sweep change; the present bench passes its bench check in CI.
+- The idle-bit part of the multicast run is timed by an offset measured on
+  the present RTL (`doc/verification.rst`, section 2.8).
 - Final drop: the replication's step is 10.30 points against the plan's 6
   (it fits the 57% limit). Two of its runs fail on the earlier and the
   present RTL alike: onebank reads 0.800 copies per lane and cycle from one
