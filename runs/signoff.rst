@@ -384,6 +384,7 @@ cre_bank        36       e5877ea SIGNOFF OPEN, 30 min      mutants (open)
 cre_top         36       a8d4fac SIGNOFF FAIL, 26 min      slack; levels (open)
 cre_bank        37       55dd312 SIGNOFF PASS, 29 min      none
 cre_top         37       528c64e SIGNOFF PASS, 22 min      none
+cre_replication 37       251fc2d SIGNOFF PASS, 36 min      none
 =============== ======== ======= ========================= =======================
 
 The bank's run on run 35 (``-j 6``, the bank of run 34) passed 26 checks,
@@ -463,6 +464,9 @@ them::
 Setup is +10.6 ps at SS and hold +5.2 ps at FF in both modes, the clock slew
 27.1 ps, the port registers within 15.0 ps of the mean, the static drop
 1.10%, the mutant check 26 of 30 and 17 of 20, and the three levels hold
-334,849 cells. With the replication's run on run 35 every level of the base
-revision ends in SIGNOFF PASS on the present GDS. The figures of the bank's
+334,849 cells. The replication's run was then repeated on run 37 (its layout is that of
+run 35) with the new bench, and passed again with the same figures, so
+every level of the base revision ends in SIGNOFF PASS on the present GDS
+and bench. The static drop of a partition and the top together is at most
+2.03% (``make check-ir-split``, 3% allowed). The figures of the bank's
 and the top's runs are in ``runs/signoff.csv``.
