@@ -30,8 +30,7 @@ this README; it repeats run 35 cell for cell at every level. The layout figures 
 from it (`runs/table.rst`, `runs/run35_port_clocks.rst`,
 `runs/run36_bank_hold.rst`); the sign-off figures come from the runs named
 in `runs/signoff.rst`. Continuous integration passed on a clean clone of
-commit 55dd312 in 18 minutes; the commits after it change records,
-documents and the list of open items only.
+commit 0fba9ff in 12 minutes; the commit after it changes this README only.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
 the same in every later commit. One later change touches the final drop
@@ -59,7 +58,7 @@ netlist stays the same bit for bit. The outlines are fixed in
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
 | Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 37 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20 (run 37); replication 96.7% and 80% (run 37); top 26 of 30 and 17 of 20 (run 37) | runs/signoff.rst |
-| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 37); top 900 of 904 lines and 414 of 418 branches (CI function target, commit 55dd312) | runs/signoff.rst |
+| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 37); top 900 of 904 lines and 414 of 418 branches (CI function target, commit 0fba9ff) | runs/signoff.rst |
 | Flat timing | setup and hold met | run 37 (as run 35), func SS: setup -51.5 ps at the strip's egress outputs, hold -33.0 ps at ingress inputs; FF hold -21.9 ps; paths between levels inside the die met (+3.2 ps) | runs/run35_port_clocks.rst |
 
 ## Closed and open
