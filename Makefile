@@ -105,12 +105,13 @@ ci:
 # ----------------------------------------------------------------------------
 
 # One whole run at a time, the partitions first, since the top's check of
-# levels reads their runs. The own checks follow on the same layouts.
+# levels reads their runs. The own checks follow on the same layouts, with
+# flat timing on the netlists and parasitics of the sign-off runs.
 signoff:
 	$(MAKE) layout
 	$(MAKE) synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks flat-timing || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_FLAT_DATA=final || status=1; \
 	exit $$status

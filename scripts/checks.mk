@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, SLVT share, drop split and outline fit
+# checks.mk : own checks and their open items
 # ============================================================================
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -23,9 +23,9 @@ checks_define    = $(shell sed -n 's/^`define $(1) *\([0-9][0-9]*\).*/\1/p' $(CH
 # which have no simulation models.
 checks_newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
 
-.PHONY: checks checks-selftest
-checks: check-scan check-slvt check-ir-split check-outline-fit
-checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest check-outline-fit-selftest
+.PHONY: checks-selftest
+checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest check-outline-fit-selftest \
+  check-pending-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -196,7 +196,12 @@ FIT_LIMIT_cre_replication := 57
 FIT_TAP_SHARE    := 0.00432
 FIT_LEFS          = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECKS_PLATFORM)/lef/fakeram_256x64.lef $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef
-fit_netlist       = $(CHECKS_ROOT)/build/synth/$(1)/$(2)/netlist.v
+FIT_SYNTH        ?= $(CHECKS_ROOT)/build/synth
+fit_netlist       = $(FIT_SYNTH)/$(1)/$(2)/netlist.v
+fit_run           = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline_fit.py --level $(1) \
+  --floorplan $(call checks_level_dir,$(1))/placed.def \
+  --netlist base $(call fit_netlist,$(1),base) --netlist final $(call fit_netlist,$(1),final) \
+  --lef $(FIT_LEFS) --tap-share $(FIT_TAP_SHARE) --limit final $(FIT_LIMIT_$(1))
 
 .PHONY: check-outline-fit $(addprefix check-outline-fit-,$(FIT_PARTITIONS)) check-outline-fit-selftest
 check-outline-fit:
@@ -207,10 +212,7 @@ check-outline-fit:
 	exit $$status
 
 $(addprefix check-outline-fit-,$(FIT_PARTITIONS)): check-outline-fit-%:
-	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline_fit.py --level $* \
-	  --floorplan $(call checks_level_dir,$*)/placed.def \
-	  --netlist base $(call fit_netlist,$*,base) --netlist final $(call fit_netlist,$*,final) \
-	  --lef $(FIT_LEFS) --tap-share $(FIT_TAP_SHARE) --limit final $(FIT_LIMIT_$*)
+	@$(call fit_run,$*)
 
 # 14 um2 of cells in a core of 20 um2 must fail at 63%.
 check-outline-fit-selftest:
@@ -223,3 +225,212 @@ check-outline-fit-selftest:
 	  echo "outline: the bad input did not fail" ; exit 1 ; \
 	fi
 	@echo "outline: the bad input failed as it should"
+
+# The final drop may add at most 4 points to a bank and 6 to the
+# replication (Miltenberg-CRE specification, section 9).
+FIT_STEP_LIMIT_cre_bank        := 4
+FIT_STEP_LIMIT_cre_replication := 6
+
+.PHONY: check-outline-step
+check-outline-step:
+	@status=0 ; \
+	for level in $(FIT_PARTITIONS) ; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-outline-step-$$level || status=1 ; \
+	done ; \
+	exit $$status
+
+.PHONY: $(addprefix check-outline-step-,$(FIT_PARTITIONS))
+$(addprefix check-outline-step-,$(FIT_PARTITIONS)): check-outline-step-%:
+	@result=$$($(call fit_run,$*)) ; \
+	echo "$$result" | grep -v ' step ' ; \
+	step=$$(echo "$$result" | sed -n 's/^outline: $* step \([-+][0-9.]*\) points$$/\1/p') ; \
+	if [ -z "$$step" ] ; then echo "outline: FAIL $*: no step between the revisions" ; exit 1 ; fi ; \
+	if awk -v step=$$step -v limit=$(FIT_STEP_LIMIT_$*) 'BEGIN { exit !(step <= limit) }' ; then \
+	  echo "outline: $* step $$step points pass at most $(FIT_STEP_LIMIT_$*)" ; \
+	else \
+	  echo "outline: $* step $$step points FAIL over $(FIT_STEP_LIMIT_$*)" ; exit 1 ; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Own checks against the open items
+# ----------------------------------------------------------------------------
+# Every own check is run, and each that fails must have a row under its key
+# in signoff/pending. A row whose check passes fails the run, so that rows
+# leave the list with their miss. A check counts as a miss only when its log
+# shows its own failing verdict. A check that cannot run fails whatever the
+# list says.
+PENDING_FILE   ?= $(CHECKS_ROOT)/signoff/pending
+PENDING_OUT    ?= $(CHECKS_OUT)/pending
+PENDING_KEYS   := scan_shift slvt_share ir_split outline_fit final_step flat_timing \
+  xcheck_core_alone final_onebank final_classes
+PENDING_CHECKS ?= $(PENDING_KEYS)
+
+# Flat timing reads the finished layouts (routed) or the sign-off runs (final)
+CHECKS_FLAT_DATA ?= routed
+checks_flat_target = $(if $(filter final,$(1)),flat-timing,flat-timing-$(1))
+
+pending_target_scan_shift        := check-scan
+pending_target_slvt_share        := check-slvt
+pending_target_ir_split          := check-ir-split
+pending_target_outline_fit       := check-outline-fit
+pending_target_final_step        := check-outline-step
+pending_target_flat_timing       := check-flat-timing
+pending_target_xcheck_core_alone := xcheck-rtl-core xcheck-gates-core
+pending_target_final_onebank     := check-bench-final-onebank
+pending_target_final_classes     := check-bench-final-final
+
+pending_fail_scan_shift        := ^scan_shift: (FAIL|cre_[a-z_]+ SCAN FAIL)
+pending_miss_scan_shift        := ^scan_shift: cre_[a-z_]+ SCAN FAIL$$
+pending_fail_slvt_share        := ^slvt: FAIL
+pending_miss_slvt_share        := ^slvt: FAIL [a-z_]+: SLVT [0-9.]+ %
+pending_fail_ir_split          := ^ir_split:   [a-z]
+pending_miss_ir_split          := ^ir_split:   .*: [0-9.]+ % over [0-9.]+ %$$
+pending_fail_outline_fit       := ^outline: .*FAIL
+pending_miss_outline_fit       := ^outline: [a-z_]+ [a-z]+: .* utilization [0-9.]+ % FAIL over
+pending_fail_final_step        := ^outline: .*FAIL
+pending_miss_final_step        := ^outline: [a-z_]+ step [-+][0-9.]+ points FAIL over
+pending_fail_flat_timing       := ^flat_timing: .*FAIL|^flat-timing.*: failed
+pending_miss_flat_timing       := ^flat_timing: [a-z]+ [a-z]+: setup .* FAIL$$
+pending_fail_xcheck_core_alone := XCHECK FAIL|no verdict|^xcheck
+pending_miss_xcheck_core_alone := ^[a-z]+-[a-z]+ +core +XCHECK FAIL \(exit [0-9]+\)$$
+pending_fail_final_onebank     := ^bench: final drop onebank
+pending_miss_final_onebank     := ^bench: final drop onebank BENCH FAIL$$
+pending_fail_final_classes     := ^bench: final drop final
+pending_miss_final_classes     := ^bench: final drop final BENCH FAIL$$
+
+# Flat timing ends without an error at negative slack, so its summaries are
+# read here. Summaries of an earlier session are removed first.
+.PHONY: check-flat-timing
+check-flat-timing:
+	@test -n "$(FLAT_DIR)" || { echo "flat_timing: FAIL no flat timing targets (run from the Makefile)" ; exit 1 ; }
+	@rm -f $(FLAT_DIR)/$(CHECKS_FLAT_DATA)/*.summary
+	@$(MAKE) --no-print-directory -C $(CHECKS_ROOT) -f Makefile $(call checks_flat_target,$(CHECKS_FLAT_DATA)) ; \
+	status=$$? ; \
+	for mode in $(FLAT_MODES) ; do \
+	  for corner in $(FLAT_CORNERS) ; do \
+	    summary=$(FLAT_DIR)/$(CHECKS_FLAT_DATA)/$${mode}_$$corner.summary ; \
+	    setup=$$(awk '$$1 == "setup_wns_ps" { print $$2 }' $$summary 2>/dev/null) ; \
+	    hold=$$(awk '$$1 == "hold_wns_ps" { print $$2 }' $$summary 2>/dev/null) ; \
+	    if [ -z "$$setup" ] || [ -z "$$hold" ] ; then \
+	      echo "flat_timing: FAIL no figures in $$summary" ; status=1 ; continue ; \
+	    fi ; \
+	    if awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup >= 0 && hold >= 0) }' ; then verdict=pass ; \
+	    else verdict=FAIL ; status=1 ; fi ; \
+	    echo "flat_timing: $$mode $$corner: setup WNS $$setup ps, hold WNS $$hold ps $$verdict" ; \
+	  done ; \
+	done ; \
+	exit $$status
+
+# The simulator's error lines follow the bench's verdict, so the verdict
+# and figures are read from the run's log.
+.PHONY: check-bench-final-onebank check-bench-final-final
+check-bench-final-onebank check-bench-final-final: check-bench-final-%:
+	@$(MAKE) --no-print-directory -C $(CHECKS_ROOT) -f Makefile bench-final-one RUN=$* ; \
+	status=$$? ; \
+	log=$(SIM_DIR)/8-final/$*.log ; \
+	grep -h '^FIGURE' $$log 2>/dev/null ; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | tail -n 1) ; \
+	echo "bench: final drop $* $${verdict:-no verdict}" ; \
+	test $$status -eq 0
+
+# Each check runs from the project's root with the whole Makefile, which
+# holds the simulator and flat timing targets as well.
+.PHONY: checks check-pending-run check-pending-judge $(addprefix pending-run-,$(PENDING_KEYS))
+checks: check-pending-run
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending-judge
+
+check-pending-run:
+	@mkdir -p $(PENDING_OUT)
+	@for key in $(PENDING_CHECKS) ; do \
+	  rm -f $(PENDING_OUT)/$$key.status ; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pending-run-$$key ; \
+	done
+
+$(addprefix pending-run-,$(PENDING_KEYS)): pending-run-%:
+	@echo "pending: running $* ($(pending_target_$*))"
+	@mkdir -p $(PENDING_OUT)
+	@$(MAKE) --no-print-directory -C $(CHECKS_ROOT) -f Makefile $(pending_target_$*) > $(PENDING_OUT)/$*.log 2>&1 ; \
+	status=$$? ; \
+	failed=$$(grep -E '$(pending_fail_$*)' $(PENDING_OUT)/$*.log) ; \
+	missed=$$(echo "$$failed" | grep -cE '$(pending_miss_$*)') ; \
+	other=$$(echo "$$failed" | grep -vE '$(pending_miss_$*)' | grep -c .) ; \
+	if [ $$status -eq 0 ] && [ $$missed -eq 0 ] ; then result=pass ; \
+	elif [ $$status -ne 0 ] && [ $$missed -gt 0 ] && [ $$other -eq 0 ] ; then result=miss ; \
+	else result=error ; fi ; \
+	echo $$result > $(PENDING_OUT)/$*.status
+
+check-pending-judge:
+	@test -r $(PENDING_FILE) || { echo "pending: FAIL cannot read $(PENDING_FILE)" ; exit 1 ; }
+	@failures=0 ; listed=0 ; \
+	for key in $(PENDING_CHECKS) ; do \
+	  result=$$(cat $(PENDING_OUT)/$$key.status 2>/dev/null || echo "not run") ; \
+	  row=$$(grep -E "^$$key[[:space:]]" $(PENDING_FILE) | head -1) ; \
+	  rows=$$(grep -cE "^$$key([[:space:]]|$$)" $(PENDING_FILE)) ; \
+	  case "$$result" in \
+	    pass) \
+	      if [ $$rows -eq 0 ] ; then verdict="pass" ; \
+	      else verdict="FAIL stale row, the check passes" ; fi ;; \
+	    miss) \
+	      if [ $$rows -eq 1 ] && [ -n "$$(echo "$$row" | awk '{ $$1 = "" ; print }' | tr -d ' ')" ] ; then \
+	        verdict="miss, listed" ; listed=$$((listed + 1)) ; \
+	      elif [ $$rows -gt 1 ] ; then verdict="FAIL $$rows rows" ; \
+	      elif [ $$rows -eq 1 ] ; then verdict="FAIL row without a reason" ; \
+	      else verdict="FAIL miss NOT LISTED" ; fi ;; \
+	    *) verdict="FAIL check could not run ($$result)" ;; \
+	  esac ; \
+	  printf 'pending: %-18s %s\n' $$key "$$verdict" ; \
+	  if [ -n "$$row" ] ; then echo "pending:   $$row" ; fi ; \
+	  case "$$verdict" in \
+	    FAIL*) failures=$$((failures + 1)) ; \
+	      if [ -r $(PENDING_OUT)/$$key.log ] ; then tail -n 6 $(PENDING_OUT)/$$key.log | sed 's/^/pending:   | /' ; fi ;; \
+	  esac ; \
+	done ; \
+	for key in $$(grep -vE '^[[:space:]]*(#|$$)' $(PENDING_FILE) | awk '$$1 !~ /:/ { print $$1 }') ; do \
+	  case " $(PENDING_KEYS) " in \
+	    *" $$key "*) ;; \
+	    *) printf 'pending: %-18s FAIL row names no own check\n' $$key ; failures=$$((failures + 1)) ;; \
+	  esac ; \
+	done ; \
+	echo "pending: $(words $(PENDING_CHECKS)) own checks, $$listed misses listed, $$failures failures against $(PENDING_FILE)" ; \
+	if [ $$failures -gt 0 ] ; then echo "pending: FAIL" ; exit 1 ; fi ; \
+	echo "pending: pass"
+
+# The final drop's step misses in the replication and the SLVT share passes,
+# so a list without the step's row and a list with an SLVT row must both
+# fail, and so must the step's row when the netlists are missing. The list
+# itself must pass.
+PENDING_SELFTEST := $(CHECKS_SELFTEST)/pending
+
+.PHONY: check-pending-selftest
+check-pending-selftest:
+	@rm -rf $(PENDING_SELFTEST)
+	@mkdir -p $(PENDING_SELFTEST)/missing
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending-run \
+	  PENDING_CHECKS="final_step slvt_share" PENDING_OUT=$(PENDING_SELFTEST)/run
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending-run \
+	  PENDING_CHECKS=final_step PENDING_OUT=$(PENDING_SELFTEST)/missing FIT_SYNTH=$(PENDING_SELFTEST)/missing
+	@grep -Ev '^final_step[[:space:]]' $(PENDING_FILE) > $(PENDING_SELFTEST)/without_step ; test $$? -le 1
+	@{ cat $(PENDING_FILE) ; printf '%-20s %s\n' slvt_share "a row for a check that passes" ; } > $(PENDING_SELFTEST)/with_slvt
+	@run() { \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pending-judge \
+	    PENDING_CHECKS="$$(basename -s .status $(PENDING_SELFTEST)/$$1/*.status | tr '\n' ' ')" \
+	    PENDING_OUT=$(PENDING_SELFTEST)/$$1 PENDING_FILE=$$2 > $(PENDING_SELFTEST)/$$3.log 2>&1 ; \
+	} ; \
+	if ! run run $(PENDING_FILE) listed ; then \
+	  cat $(PENDING_SELFTEST)/listed.log ; echo "pending: the list itself failed" ; exit 1 ; \
+	fi ; \
+	grep '^pending: ' $(PENDING_SELFTEST)/listed.log | tail -n 1 ; \
+	for case in \
+	  "without_step|run|$(PENDING_SELFTEST)/without_step|final_step +FAIL miss NOT LISTED" \
+	  "with_slvt|run|$(PENDING_SELFTEST)/with_slvt|slvt_share +FAIL stale row" \
+	  "missing|missing|$(PENDING_FILE)|final_step +FAIL check could not run" ; do \
+	  name=$${case%%|*} ; rest=$${case#*|} ; \
+	  out=$${rest%%|*} ; rest=$${rest#*|} ; \
+	  list=$${rest%%|*} ; finding=$${rest#*|} ; \
+	  if run $$out $$list $$name ; then \
+	    cat $(PENDING_SELFTEST)/$$name.log ; echo "pending: case $$name passed" ; exit 1 ; \
+	  fi ; \
+	  grep -E "^pending: $$finding" $(PENDING_SELFTEST)/$$name.log || \
+	    { cat $(PENDING_SELFTEST)/$$name.log ; echo "pending: case $$name failed, but not with '$$finding'" ; exit 1 ; } ; \
+	done
+	@echo "pending: the three bad lists failed as they should"
