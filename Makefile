@@ -13,6 +13,7 @@ include tools/sim.mk
 include flow/flow.mk
 include murphi/model.mk
 include scripts/checks.mk
+include scripts/exceptions.mk
 include tools/xcheck.mk
 
 SIGNOFF_LEVELS := cre_bank cre_replication cre_top

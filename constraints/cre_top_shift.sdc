@@ -100,7 +100,9 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[6]}]
 set_max_delay 800 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # Core to APB side of the same crossings, with the same bound
 set_max_delay 800 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
-# No hold check from the APB side across the crossing
+# No hold check from the APB side across the crossing. The clocks are
+# asynchronous, and the synchronizers and held words give the same result
+# whichever edge takes a change.
 set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
-# No hold check from the core side across the crossing
+# No hold check from the core side across the crossing, for the same reason
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
