@@ -1,17 +1,26 @@
 # ============================================================================
-# xcheck.mk : reset unknown-value runs and flat timing
+# xcheck.mk : reset runs and flat timing
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Reset runs from an unknown state, in poppy
+# Reset runs from unknown and random start states, in poppy
 # ----------------------------------------------------------------------------
 
 XCHECK_DIR       ?= build/xcheck
 XCHECK_REV       ?= base
 XCHECK_THREADS   ?= 2
-XCHECK_SEQUENCES := core apb together core_first apb_first
+XCHECK_SEED      ?= 1
+XCHECK_SEQUENCES := apb together core_first apb_first core_after_apb traffic sweep
 XCHECK_VIEWS     := rtl gates
 ASAP7_STDCELL    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Every flop and memory of cre_top starts from values drawn from the seed,
+# and the simulator keeps cre_top in two states. Two-state netlists run at
+# about 35 ns of simulated time a second, so the long runs stay on the RTL.
+XCHECK_RANDOM_OPTIONS   = --two-state=random:$(XCHECK_SEED) --two-state-module cre_top \
+                          +memory_seed=$(XCHECK_SEED) --seed $(XCHECK_SEED)
+XCHECK_RANDOM_SEQUENCES := together core_first apb_first core_after_apb traffic sweep
+XCHECK_RANDOM_GATES     := together core_first apb_first core_after_apb
 
 XCHECK_BENCH    := tb/cre_reset_xcheck.sv
 XCHECK_NETLISTS ?= $(foreach level,cre_top cre_bank cre_replication,build/synth/$(level)/$(XCHECK_REV)/netlist.v)
@@ -56,14 +65,18 @@ define xcheck-run
 	  status=$$? ; \
 	  last=$$(tail -n 1 $(XCHECK_DIR)/$(1)/$(2).log) ; \
 	  verdict=$$(grep -E '^XCHECK (PASS|FAIL)$$' $(XCHECK_DIR)/$(1)/$(2).log | tail -n 1) ; \
-	  printf '%-16s %-12s %s (exit %s)\n' $(1) $(2) "$${verdict:-no verdict}" $$status ; \
+	  printf '%-22s %-16s %s (exit %s)\n' $(1) $(2) "$${verdict:-no verdict}" $$status ; \
 	  test $$status -eq 0 && test "$$last" = "XCHECK PASS"
 endef
 
+xcheck_rtl_sources  = $(XCHECK_RTL) $(XCHECK_MACROS) $(xcheck_seq_cells)
 xcheck_gate_sources = $(1) $(XCHECK_MACROS) $(xcheck_kit_cells) $(xcheck_vt_cells)
 
-.PHONY: xcheck xcheck-rtl xcheck-gates xcheck-inputs xcheck-selftest
-.PHONY: $(foreach view,$(XCHECK_VIEWS),$(addprefix xcheck-$(view)-,$(XCHECK_SEQUENCES)))
+XCHECK_RANDOM_TARGETS := $(addprefix xcheck-random-rtl-,$(XCHECK_RANDOM_SEQUENCES)) \
+                         $(addprefix xcheck-random-gates-,$(XCHECK_RANDOM_GATES))
+
+.PHONY: xcheck xcheck-rtl xcheck-gates xcheck-random xcheck-inputs xcheck-selftest
+.PHONY: $(foreach view,$(XCHECK_VIEWS),$(addprefix xcheck-$(view)-,$(XCHECK_SEQUENCES))) $(XCHECK_RANDOM_TARGETS)
 
 xcheck-inputs: $(xcheck_vt_cells)
 	@test -n "$(xcheck_kit_cells)" || { echo "xcheck: no cell models in $(ASAP7_STDCELL)"; exit 1; }
@@ -75,11 +88,21 @@ xcheck-inputs: $(xcheck_vt_cells)
 # RTL and netlist runs
 # ----------------------------------------------------------------------------
 
+# From an unknown state, in four states
 $(addprefix xcheck-rtl-,$(XCHECK_SEQUENCES)): xcheck-rtl-%:
-	$(call xcheck-run,$(XCHECK_REV)-rtl,$*,$(XCHECK_RTL) $(XCHECK_MACROS) $(xcheck_seq_cells),$(xcheck_define_$(XCHECK_REV)))
+	$(call xcheck-run,$(XCHECK_REV)-rtl,$*,$(xcheck_rtl_sources),$(xcheck_define_$(XCHECK_REV)))
 
 $(addprefix xcheck-gates-,$(XCHECK_SEQUENCES)): xcheck-gates-%: xcheck-inputs
 	$(call xcheck-run,$(XCHECK_REV)-gates,$*,$(call xcheck_gate_sources,$(XCHECK_NETLISTS)),-nospecify)
+
+# From a random state, in two states
+$(addprefix xcheck-random-rtl-,$(XCHECK_RANDOM_SEQUENCES)): xcheck-random-rtl-%:
+	$(call xcheck-run,$(XCHECK_REV)-random$(XCHECK_SEED)-rtl,$*,$(xcheck_rtl_sources),\
+	  $(xcheck_define_$(XCHECK_REV)) $(XCHECK_RANDOM_OPTIONS))
+
+$(addprefix xcheck-random-gates-,$(XCHECK_RANDOM_GATES)): xcheck-random-gates-%: xcheck-inputs
+	$(call xcheck-run,$(XCHECK_REV)-random$(XCHECK_SEED)-gates,$*,$(call xcheck_gate_sources,$(XCHECK_NETLISTS)),\
+	  -nospecify $(XCHECK_RANDOM_OPTIONS))
 
 # Every run, going on after a failure
 xcheck-rtl xcheck-gates: xcheck-%:
@@ -89,10 +112,18 @@ xcheck-rtl xcheck-gates: xcheck-%:
 	done ; \
 	exit $$status
 
+xcheck-random:
+	@status=0 ; \
+	for target in $(XCHECK_RANDOM_TARGETS) ; do \
+	  $(MAKE) -f tools/xcheck.mk --no-print-directory $$target || status=1 ; \
+	done ; \
+	exit $$status
+
 xcheck:
 	@status=0 ; \
 	$(MAKE) -f tools/xcheck.mk --no-print-directory xcheck-rtl || status=1 ; \
 	$(MAKE) -f tools/xcheck.mk --no-print-directory xcheck-gates || status=1 ; \
+	$(MAKE) -f tools/xcheck.mk --no-print-directory xcheck-random || status=1 ; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -116,6 +147,41 @@ xcheck-selftest: xcheck-inputs
 .PHONY: xcheck-run-selftest
 xcheck-run-selftest:
 	$(call xcheck-run,selftest,apb,$(call xcheck_gate_sources,$(XCHECK_DIR)/selftest/cre_top.v $(wordlist 2,3,$(XCHECK_NETLISTS))),-nospecify)
+
+# Each further run on a copy of the RTL with one line changed by a case in
+# tests/cases. Fields: run, RTL file, start, message the run must print.
+xcheck_bad_core_after_apb := core_reset_from_presetn rtl/top/cre_top.v    unknown ingress0_ready.is.1.while.the.core.is.in.reset
+xcheck_bad_traffic        := ready_not_gated      rtl/top/cre_top.v       unknown ingress0_ready.is.1
+xcheck_bad_sweep          := reset_error_lost     rtl/top/cre_bridge_core.v unknown reads.00000000,.expected.4352
+xcheck_bad_together       := pready_set_in_reset  rtl/top/cre_apb_slave.v random  pready.is.1.while.the.APB.side.is.in.reset
+
+XCHECK_BAD_RUNS := core_after_apb traffic sweep together
+
+.PHONY: $(addprefix xcheck-selftest-,$(XCHECK_BAD_RUNS)) xcheck-run-bad
+
+$(addprefix xcheck-selftest-,$(XCHECK_BAD_RUNS)): xcheck-selftest-%:
+	@set -- $(xcheck_bad_$*) ; \
+	  case=tests/cases/xcheck_$$1.sed ; file=$$2 ; start=$$3 ; message=$$(echo $$4 | tr . ' ') ; \
+	  folder=$(XCHECK_DIR)/bad-$* ; \
+	  mkdir -p $$folder ; \
+	  sed -f $$case $$file > $$folder/$$(basename $$file) ; \
+	  changed=$$(diff $$file $$folder/$$(basename $$file) | grep -c '^>') ; \
+	  test $$changed -eq 1 || { echo "$@: $$changed lines changed by $$case, expected 1"; exit 1; } ; \
+	  if $(MAKE) -f tools/xcheck.mk --no-print-directory xcheck-run-bad BAD_RUN=$* BAD_FILE=$$file \
+	      BAD_START=$$start ; then \
+	    echo "$@: the RTL changed by $$case passed" ; exit 1 ; \
+	  fi ; \
+	  grep -q "$$message" $$folder/$*.log || \
+	    { echo "$@: failed, but without '$$message'" ; tail -5 $$folder/$*.log ; exit 1 ; } ; \
+	  echo "$@: the RTL changed by $$case failed with '$$message', as expected"
+
+xcheck_bad_options_unknown :=
+xcheck_bad_options_random   = $(XCHECK_RANDOM_OPTIONS)
+
+xcheck-run-bad:
+	$(call xcheck-run,bad-$(BAD_RUN),$(BAD_RUN),\
+	  $(XCHECK_DIR)/bad-$(BAD_RUN)/$(notdir $(BAD_FILE)) $(filter-out $(BAD_FILE),$(XCHECK_RTL)) \
+	  $(XCHECK_MACROS) $(xcheck_seq_cells),$(xcheck_define_$(XCHECK_REV)) $(xcheck_bad_options_$(BAD_START)))
 
 # ----------------------------------------------------------------------------
 # Flat timing, in laypnr
