@@ -67,14 +67,14 @@ ci-function:
 
 # Layout at full size to GDS, then the stage gate, the floorplan and scan
 # check, the own checks on the layouts, the equivalence of the laid-out
-# netlists, the reset runs and the early constraint checks on every placed
-# level. Each own check also runs on its bad input, where it must fail. The
-# reset run of the core reset alone from an unknown state is left out: it
-# fails, and the interface datasheet excludes that case.
+# netlists, the reset runs, the exception checks and the early constraint
+# checks on every placed level. Each own check also runs on its bad input,
+# where it must fail.
 ci-flow: layout
 
-CI_XCHECK := xcheck-rtl xcheck-gates-apb xcheck-gates-together xcheck-gates-core_first \
-  xcheck-gates-apb_first xcheck-selftest
+CI_XCHECK := xcheck-rtl xcheck-gates xcheck-random xcheck-selftest \
+  xcheck-selftest-core_after_apb xcheck-selftest-traffic xcheck-selftest-sweep xcheck-selftest-together \
+  exceptions exceptions-selftest
 
 ci-layout-checks: ci-flow
 	@set -e; for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory pnr-$$level-gate; done

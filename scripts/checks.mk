@@ -262,7 +262,7 @@ $(addprefix check-outline-step-,$(FIT_PARTITIONS)): check-outline-step-%:
 PENDING_FILE   ?= $(CHECKS_ROOT)/signoff/pending
 PENDING_OUT    ?= $(CHECKS_OUT)/pending
 PENDING_KEYS   := scan_shift slvt_share ir_split outline_fit final_step flat_timing \
-  xcheck_core_alone final_onebank final_classes
+  reset_runs final_onebank final_classes
 PENDING_CHECKS ?= $(PENDING_KEYS)
 
 # Flat timing reads the finished layouts (routed) or the sign-off runs (final)
@@ -275,7 +275,7 @@ pending_target_ir_split          := check-ir-split
 pending_target_outline_fit       := check-outline-fit
 pending_target_final_step        := check-outline-step
 pending_target_flat_timing       := check-flat-timing
-pending_target_xcheck_core_alone := xcheck-rtl-core xcheck-gates-core
+pending_target_reset_runs        := xcheck-rtl xcheck-gates xcheck-random
 pending_target_final_onebank     := check-bench-final-onebank
 pending_target_final_classes     := check-bench-final-final
 
@@ -291,8 +291,8 @@ pending_fail_final_step        := ^outline: .*FAIL
 pending_miss_final_step        := ^outline: [a-z_]+ step [-+][0-9.]+ points FAIL over
 pending_fail_flat_timing       := ^flat_timing: .*FAIL|^flat-timing.*: failed
 pending_miss_flat_timing       := ^flat_timing: [a-z]+ [a-z]+: setup .* FAIL$$
-pending_fail_xcheck_core_alone := XCHECK FAIL|no verdict|^xcheck
-pending_miss_xcheck_core_alone := ^[a-z]+-[a-z]+ +core +XCHECK FAIL \(exit [0-9]+\)$$
+pending_fail_reset_runs        := XCHECK FAIL|no verdict|^xcheck
+pending_miss_reset_runs        := ^[a-z0-9-]+ +[a-z_]+ +XCHECK FAIL \(exit [0-9]+\)$$
 pending_fail_final_onebank     := ^bench: final drop onebank
 pending_miss_final_onebank     := ^bench: final drop onebank BENCH FAIL$$
 pending_fail_final_classes     := ^bench: final drop final
