@@ -14,6 +14,10 @@ module cre_repl_egress_drain #(
   output wire                 queue_ren,
   output reg  [6:0]           queue_raddr,
   input  wire [63:0]          queue_rdata,
+`ifdef CRE_FINAL_DROP
+  input  wire [63:0]          queue_written,
+  output wire [63:0]          queue_read,
+`endif
   output reg                  free_valid,
   output reg  [2:0]           free_port,
   output reg                  free_class,
@@ -27,6 +31,63 @@ module cre_repl_egress_drain #(
 
   genvar c;
 
+`ifdef CRE_FINAL_DROP
+  // ----------------------------------------------------------------------------
+  // Written copies per queue
+  // ----------------------------------------------------------------------------
+
+  // Queue q = port * CLASSES + class. The lane's write pointer of a queue
+  // steps at the end of the SRAM write cycle, so an entry is read no earlier
+  // than the next cycle. A read in the write cycle would return the old
+  // word. Both pointers carry one bit more than an entry number, and the
+  // queue holds a copy while they differ.
+  reg  [QUEUES*COUNT_BITS-1:0] read_pointer;
+  reg  [QUEUES-1:0]            stored_any;
+  reg  [QUEUES-1:0]            stored_any_next;
+  reg  [QUEUES-1:0]            written;
+  wire [QUEUES-1:0]            eligible = stored_any & credit_ready;
+
+  // Queue number is the top bits of the SRAM address
+  wire [CLASSES+1:0] write_queue = queue_waddr[6:ENTRY_BITS];
+  wire [ENTRY_BITS-1:0] unused_write_entry = queue_waddr[ENTRY_BITS-1:0];
+
+  always @* begin : write_decode
+    integer q;
+    for (q = 0; q < QUEUES; q = q + 1) begin
+      written[q] = queue_wen & (write_queue == q[CLASSES+1:0]);
+    end
+  end
+
+  // The send only steers the last choice, the compares use registers alone
+  always @* begin : stored_step
+    integer q;
+    reg [COUNT_BITS-1:0] write_q;
+    reg [COUNT_BITS-1:0] read_q;
+    for (q = 0; q < QUEUES; q = q + 1) begin
+      write_q = queue_written[q*COUNT_BITS +: COUNT_BITS];
+      read_q  = read_pointer[q*COUNT_BITS +: COUNT_BITS];
+      stored_any_next[q] = written[q] | (send[q] ? (write_q != read_q + 1'b1) : (write_q != read_q));
+    end
+  end
+
+  always @(posedge clk) begin : queue_update
+    integer q;
+    for (q = 0; q < QUEUES; q = q + 1) begin
+      if (reset) begin
+        stored_any[q]                            <= 1'b0;
+        read_pointer[q*COUNT_BITS +: COUNT_BITS] <= {COUNT_BITS{1'b0}};
+      end else begin
+        stored_any[q] <= stored_any_next[q];
+        if (send[q]) begin
+          read_pointer[q*COUNT_BITS +: COUNT_BITS] <= read_pointer[q*COUNT_BITS +: COUNT_BITS] + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign queue_read = read_pointer;
+
+`else
   // ----------------------------------------------------------------------------
   // Written copies per queue
   // ----------------------------------------------------------------------------
@@ -82,6 +143,8 @@ module cre_repl_egress_drain #(
       end
     end
   end
+
+`endif
 
   // ----------------------------------------------------------------------------
   // Port choice
@@ -157,7 +220,11 @@ module cre_repl_egress_drain #(
       for (m = 0; m < CLASSES; m = m + 1) begin
         send_port    = send_port | ({3{queue_grant[p*CLASSES + m]}} & p[2:0]);
         send_class   = send_class | (queue_grant[p*CLASSES + m] & m[0]);
+`ifdef CRE_FINAL_DROP
+        send_pointer = send_pointer | ({ENTRY_BITS{queue_grant[p*CLASSES + m]}} & read_pointer[(p*CLASSES + m)*COUNT_BITS +: ENTRY_BITS]);
+`else
         send_pointer = send_pointer | ({ENTRY_BITS{queue_grant[p*CLASSES + m]}} & read_pointer[(p*CLASSES + m)*ENTRY_BITS +: ENTRY_BITS]);
+`endif
       end
     end
   end

@@ -12,11 +12,19 @@ module cre_repl_lane_arbiter #(
   input  wire                           reset,
   input  wire [4*CLASSES-1:0]           head_valid,
   input  wire [4*CLASSES*PORT_BITS-1:0] head_port,
+`ifdef CRE_FINAL_DROP
+  input  wire [4*62-1:0]                read_data,
+`else
   input  wire [4*CLASSES*64-1:0]        head_copy,
+`endif
   output wire [4*CLASSES-1:0]           pop,
   input  wire [LINKS-1:0]               free_valid,
   input  wire [LINKS*3-1:0]             free_port,
   input  wire [LINKS-1:0]               free_class,
+`ifdef CRE_FINAL_DROP
+  input  wire [LINKS*64-1:0]            queue_read,
+  output wire [LINKS*64-1:0]            queue_written,
+`endif
   output reg  [LINKS-1:0]               queue_wen,
   output reg  [6:0]                     queue_waddr,
   output reg  [63:0]                    queue_wdata,
@@ -41,15 +49,20 @@ module cre_repl_lane_arbiter #(
 
   // Queue number {port field, class}. The count rises with the SRAM write
   // and falls one cycle after the drain reads. The full flag is registered
-  // and also counts the copy in the write register, so the pick never waits
+  // and also counts the copy granted in its cycle, so the pick never waits
   // on the counter arithmetic.
+`ifdef CRE_FINAL_DROP
+  reg  [QUEUES*COUNT_BITS-1:0] alloc_pointer;
+`else
   reg  [QUEUES*ENTRY_BITS-1:0] alloc_pointer;
   reg  [QUEUES*COUNT_BITS-1:0] queue_count;
+`endif
   reg  [QUEUES-1:0]            queue_full;
   wire [QUEUES-1:0]            in_flight;
 
   localparam [COUNT_BITS-1:0] LAST_FREE = (1 << ENTRY_BITS) - 1;
 
+`ifndef CRE_FINAL_DROP
   generate
     for (q = 0; q < QUEUES; q = q + 1) begin : g_full
       localparam integer       QUEUE_NUMBER = q;
@@ -58,6 +71,7 @@ module cre_repl_lane_arbiter #(
       assign in_flight[q] = queue_wen[q / (8 * CLASSES)] & (queue_waddr[6:ENTRY_BITS] == LOCAL_QUEUE);
     end
   endgenerate
+`endif
 
   // ----------------------------------------------------------------------------
   // Candidates
@@ -66,7 +80,9 @@ module cre_repl_lane_arbiter #(
   // Candidate n = bank * CLASSES + class
   wire [CANDIDATES-1:0]            candidate;
   wire [CANDIDATES*QUEUE_BITS-1:0] candidate_queue;
+`ifndef CRE_FINAL_DROP
   wire [CANDIDATES*ENTRY_BITS-1:0] candidate_pointer;
+`endif
 
   generate
     for (n = 0; n < CANDIDATES; n = n + 1) begin : g_candidate
@@ -82,7 +98,9 @@ module cre_repl_lane_arbiter #(
 
       assign candidate[n] = head_valid[n] & ~queue_full[queue_number];
       assign candidate_queue[n*QUEUE_BITS +: QUEUE_BITS] = queue_number;
+`ifndef CRE_FINAL_DROP
       assign candidate_pointer[n*ENTRY_BITS +: ENTRY_BITS] = alloc_pointer[queue_number*ENTRY_BITS +: ENTRY_BITS];
+`endif
     end
   endgenerate
 
@@ -153,6 +171,95 @@ module cre_repl_lane_arbiter #(
 
   assign pop = pick;
 
+`ifdef CRE_FINAL_DROP
+  // ----------------------------------------------------------------------------
+  // Granted queue
+  // ----------------------------------------------------------------------------
+
+  reg [QUEUE_BITS-1:0] pick_queue;
+  reg [1:0]            pick_bank;
+
+  always @* begin : pick_select
+    integer m;
+    pick_queue = {QUEUE_BITS{1'b0}};
+    pick_bank  = 2'd0;
+    for (m = 0; m < CANDIDATES; m = m + 1) begin
+      pick_queue = pick_queue | ({QUEUE_BITS{pick[m]}} & candidate_queue[m*QUEUE_BITS +: QUEUE_BITS]);
+      pick_bank  = pick_bank | ({2{pick[m]}} & m[2:1]);
+    end
+  end
+
+  wire [LINKS-1:0] pick_link;
+
+  generate
+    if (LINKS == 1) begin : g_one_link
+      assign pick_link = any_pick;
+    end else begin : g_links
+      for (l = 0; l < LINKS; l = l + 1) begin : g_link
+        localparam [QUEUE_BITS-CLASSES-3:0] LINK = l;
+        assign pick_link[l] = any_pick & (pick_queue[QUEUE_BITS-1:CLASSES+2] == LINK);
+      end
+    end
+  endgenerate
+
+  // ----------------------------------------------------------------------------
+  // Read stage
+  // ----------------------------------------------------------------------------
+
+  // The granted buffer reads its slot in the cycle after the grant. The
+  // queue entry is taken here too, so that the pointer lookup is done once
+  // for the lane rather than once per candidate.
+  reg [LINKS-1:0]      read_link;
+  reg [QUEUE_BITS-1:0] read_queue;
+  reg [1:0]            read_bank;
+  reg [61:0]           read_word;
+
+  wire                  read_any     = |read_link;
+  wire [ENTRY_BITS-1:0] read_pointer = alloc_pointer[read_queue*COUNT_BITS +: ENTRY_BITS];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      read_link <= {LINKS{1'b0}};
+    end else begin
+      read_link <= pick_link;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (any_pick) begin
+      read_queue <= pick_queue;
+      read_bank  <= pick_bank;
+    end
+  end
+
+  always @* begin : read_merge
+    integer m;
+    read_word = 62'd0;
+    for (m = 0; m < 4; m = m + 1) begin
+      read_word = read_word | read_data[m*62 +: 62];
+    end
+  end
+
+  generate
+    for (q = 0; q < QUEUES; q = q + 1) begin : g_full
+      assign in_flight[q] = read_any & (read_queue == q);
+    end
+  endgenerate
+
+  // ----------------------------------------------------------------------------
+  // Queue write
+  // ----------------------------------------------------------------------------
+
+  // The read stage writes the queue SRAM directly, from the read select
+  // registers through the slot mux and the OR of the four banks. No write
+  // register is kept, so this path crosses the strip in one cycle.
+  always @* begin
+    queue_wen   = read_link;
+    queue_waddr = {read_queue[CLASSES+1:0], read_pointer};
+    queue_wdata = {read_word[61:46], read_bank, read_word[45:0]};
+  end
+
+`else
   // ----------------------------------------------------------------------------
   // Selected copy
   // ----------------------------------------------------------------------------
@@ -207,6 +314,59 @@ module cre_repl_lane_arbiter #(
     end
   end
 
+`endif
+
+`ifdef CRE_FINAL_DROP
+  // ----------------------------------------------------------------------------
+  // Queue state update
+  // ----------------------------------------------------------------------------
+
+  // The entry pointers carry one bit more than an entry number, so that the
+  // pointer of the queue write and the drain's read pointer give the fill of
+  // a queue by their difference. The drain's pointer counts its reads up to
+  // the cycle before, which only delays the reuse of an entry.
+  reg [QUEUES-1:0] queue_take;
+
+  always @* begin : take_decode
+    integer m;
+    queue_take = {QUEUES{1'b0}};
+    for (m = 0; m < CANDIDATES; m = m + 1) begin
+      queue_take[candidate_queue[m*QUEUE_BITS +: QUEUE_BITS]] = queue_take[candidate_queue[m*QUEUE_BITS +: QUEUE_BITS]] | pick[m];
+    end
+  end
+
+  reg [QUEUES*COUNT_BITS-1:0] queue_fill;
+
+  always @* begin : fill_step
+    integer m;
+    for (m = 0; m < QUEUES; m = m + 1) begin
+      queue_fill[m*COUNT_BITS +: COUNT_BITS] = alloc_pointer[m*COUNT_BITS +: COUNT_BITS]
+                                             + {{ENTRY_BITS{1'b0}}, in_flight[m]}
+                                             - queue_read[m*COUNT_BITS +: COUNT_BITS];
+    end
+  end
+
+  always @(posedge clk) begin : queue_update
+    integer m;
+    for (m = 0; m < QUEUES; m = m + 1) begin
+      if (reset) begin
+        alloc_pointer[m*COUNT_BITS +: COUNT_BITS] <= {COUNT_BITS{1'b0}};
+        queue_full[m]                             <= 1'b0;
+      end else begin
+        if (in_flight[m]) begin
+          alloc_pointer[m*COUNT_BITS +: COUNT_BITS] <= alloc_pointer[m*COUNT_BITS +: COUNT_BITS] + 1'b1;
+        end
+        queue_full[m] <= queue_fill[m*COUNT_BITS + ENTRY_BITS]
+                       | ((queue_fill[m*COUNT_BITS +: COUNT_BITS] == LAST_FREE) & queue_take[m]);
+      end
+    end
+  end
+
+  assign queue_written = alloc_pointer;
+
+  wire unused_free = &{1'b0, free_valid, free_port, free_class};
+
+`else
   // ----------------------------------------------------------------------------
   // Queue state update
   // ----------------------------------------------------------------------------
@@ -284,6 +444,8 @@ module cre_repl_lane_arbiter #(
       end
     end
   end
+
+`endif
 
   // ----------------------------------------------------------------------------
   // Accepts

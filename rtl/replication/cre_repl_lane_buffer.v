@@ -16,7 +16,11 @@ module cre_repl_lane_buffer #(
   input  wire [CLASSES-1:0]           pop,
   output wire [CLASSES-1:0]           head_valid,
   output wire [CLASSES*PORT_BITS-1:0] head_port,
+`ifdef CRE_FINAL_DROP
+  output wire [61:0]                  read_data
+`else
   output wire [CLASSES*64-1:0]        head_copy
+`endif
 );
 
   localparam ENTRIES    = 5;
@@ -117,6 +121,115 @@ module cre_repl_lane_buffer #(
     end
   end
 
+`ifdef CRE_FINAL_DROP
+  // ----------------------------------------------------------------------------
+  // Arrival order per class
+  // ----------------------------------------------------------------------------
+
+  // The bank sends at most 4 copies of a class on a lane, so each class
+  // queues at most 4. A copy in the input register whose class has none
+  // queued is offered to the arbiter at once, which closes the credit loop in
+  // 4 cycles. It is still written to its slot, where the read finds it.
+  localparam CLASS_ENTRIES = 4;
+
+  reg [2:0] alloc_number;
+
+  always @* begin : allocation_number
+    integer e;
+    alloc_number = 3'd0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (alloc_slot[e]) begin
+        alloc_number = alloc_number | e[2:0];
+      end
+    end
+  end
+
+  wire [CLASSES*3-1:0] head_number;
+
+  generate
+    for (c = 0; c < CLASSES; c = c + 1) begin : g_class
+      localparam [0:0] CLASS = c;
+
+      reg [CLASS_ENTRIES*PORT_BITS-1:0] order_port;
+      reg [CLASS_ENTRIES*3-1:0]         order_number;
+      reg [1:0]                         first;
+      reg [1:0]                         next_free;
+      reg                               queued;
+
+      wire arrival = input_valid & (input_class == CLASS);
+      wire take    = pop[c] & queued;
+      wire append  = arrival & (queued | ~pop[c]);
+
+      // Equal pointers mean empty or all 4 queued, which the flag tells apart
+      wire last_taken = take & (first + 2'd1 == next_free);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          first     <= 2'd0;
+          next_free <= 2'd0;
+          queued    <= 1'b0;
+        end else begin
+          if (take) begin
+            first <= first + 2'd1;
+          end
+          if (append) begin
+            next_free <= next_free + 2'd1;
+          end
+          queued <= append | (queued & ~last_taken);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (append) begin
+          order_port[next_free*PORT_BITS +: PORT_BITS] <= input_port;
+          order_number[next_free*3 +: 3]               <= alloc_number;
+        end
+      end
+
+      assign head_valid[c]                       = queued | arrival;
+      assign head_port[c*PORT_BITS +: PORT_BITS] = queued ? order_port[first*PORT_BITS +: PORT_BITS] : input_port;
+      assign head_number[c*3 +: 3]               = queued ? order_number[first*3 +: 3] : alloc_number;
+    end
+  endgenerate
+
+  // ----------------------------------------------------------------------------
+  // Read after the grant
+  // ----------------------------------------------------------------------------
+
+  // At most one class pops in a cycle. Its slot is released at once and read
+  // in the next cycle, before a new copy can be written into it. The select
+  // is zero in every other cycle, because the arbiter ORs the four banks.
+  wire [2:0]         pop_number = pop[CLASSES-1] ? head_number[(CLASSES-1)*3 +: 3] : head_number[2:0];
+  wire [ENTRIES-1:0] pop_slot;
+  reg  [ENTRIES-1:0] read_select;
+  reg  [SLOT_BITS-1:0] read_word;
+
+  genvar s;
+
+  generate
+    for (s = 0; s < ENTRIES; s = s + 1) begin : g_pop_slot
+      assign pop_slot[s] = (|pop) & (pop_number == s);
+    end
+
+    for (c = 0; c < CLASSES; c = c + 1) begin : g_release
+      assign release_by_class[c*ENTRIES +: ENTRIES] = pop[c] ? pop_slot : {ENTRIES{1'b0}};
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    read_select <= pop_slot;
+  end
+
+  always @* begin : read_mux
+    integer e;
+    read_word = {SLOT_BITS{1'b0}};
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      read_word = read_word | ({SLOT_BITS{read_select[e]}} & slot_data[e*SLOT_BITS +: SLOT_BITS]);
+    end
+  end
+
+  assign read_data = read_word;
+`else
   // ----------------------------------------------------------------------------
   // Arrival order per class
   // ----------------------------------------------------------------------------
@@ -186,5 +299,7 @@ module cre_repl_lane_buffer #(
       assign head_copy[c*64 +: 64]              = {head_slot[61:46], BANK_NUMBER, head_slot[45:0]};
     end
   endgenerate
+
+`endif
 
 endmodule

@@ -157,12 +157,20 @@ module cre_replication #(
   wire [LANES*LINKS-1:0] lane_free_valid;
   wire [LANES*LINKS*3-1:0] lane_free_port;
   wire [LANES*LINKS-1:0] lane_free_class;
+`ifdef CRE_FINAL_DROP
+  wire [LANES*LINKS*64-1:0] lane_queue_read;
+  wire [LANES*LINKS*64-1:0] lane_queue_written;
+`endif
 
   generate
     for (j = 0; j < LANES; j = j + 1) begin : g_lane
       wire [4*CLASSES-1:0]           head_valid;
       wire [4*CLASSES*PORT_BITS-1:0] head_port;
+`ifdef CRE_FINAL_DROP
+      wire [4*62-1:0]                read_data;
+`else
       wire [4*CLASSES*64-1:0]        head_copy;
+`endif
       wire [4*CLASSES-1:0]           pop;
       wire [7:0]                     accept;
 
@@ -181,7 +189,11 @@ module cre_replication #(
           .pop        (pop[b*CLASSES +: CLASSES]),
           .head_valid (head_valid[b*CLASSES +: CLASSES]),
           .head_port  (head_port[b*CLASSES*PORT_BITS +: CLASSES*PORT_BITS]),
+`ifdef CRE_FINAL_DROP
+          .read_data  (read_data[b*62 +: 62])
+`else
           .head_copy  (head_copy[b*CLASSES*64 +: CLASSES*64])
+`endif
         );
 
         assign bank_accept[b*2*LANES + 2*j +: 2] = accept[2*b +: 2];
@@ -196,11 +208,19 @@ module cre_replication #(
         .reset       (reset),
         .head_valid  (head_valid),
         .head_port   (head_port),
+`ifdef CRE_FINAL_DROP
+        .read_data   (read_data),
+`else
         .head_copy   (head_copy),
+`endif
         .pop         (pop),
         .free_valid  (lane_free_valid[j*LINKS +: LINKS]),
         .free_port   (lane_free_port[j*LINKS*3 +: LINKS*3]),
         .free_class  (lane_free_class[j*LINKS +: LINKS]),
+`ifdef CRE_FINAL_DROP
+        .queue_read    (lane_queue_read[j*LINKS*64 +: LINKS*64]),
+        .queue_written (lane_queue_written[j*LINKS*64 +: LINKS*64]),
+`endif
         .queue_wen   (lane_wen[j*LINKS +: LINKS]),
         .queue_waddr (lane_waddr[j*7 +: 7]),
         .queue_wdata (lane_wdata[j*64 +: 64]),
@@ -224,6 +244,10 @@ module cre_replication #(
   wire [7:0]      link_free_valid;
   wire [8*3-1:0]  link_free_port;
   wire [7:0]      link_free_class;
+`ifdef CRE_FINAL_DROP
+  wire [8*64-1:0] link_queue_read;
+  wire [8*64-1:0] link_queue_written;
+`endif
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_queue_wiring
@@ -233,6 +257,10 @@ module cre_replication #(
       assign lane_free_valid[(k % LANES)*LINKS + k / LANES]        = link_free_valid[k];
       assign lane_free_port[((k % LANES)*LINKS + k / LANES)*3 +: 3] = link_free_port[k*3 +: 3];
       assign lane_free_class[(k % LANES)*LINKS + k / LANES]        = link_free_class[k];
+`ifdef CRE_FINAL_DROP
+      assign lane_queue_read[((k % LANES)*LINKS + k / LANES)*64 +: 64] = link_queue_read[k*64 +: 64];
+      assign link_queue_written[k*64 +: 64]                           = lane_queue_written[((k % LANES)*LINKS + k / LANES)*64 +: 64];
+`endif
     end
   endgenerate
 
@@ -344,6 +372,10 @@ module cre_replication #(
         .queue_ren    (queue_ren[k]),
         .queue_raddr  (queue_raddr[k*7 +: 7]),
         .queue_rdata  (queue_rdata[k*64 +: 64]),
+`ifdef CRE_FINAL_DROP
+        .queue_written (link_queue_written[k*64 +: 64]),
+        .queue_read    (link_queue_read[k*64 +: 64]),
+`endif
         .free_valid   (link_free_valid[k]),
         .free_port    (link_free_port[k*3 +: 3]),
         .free_class   (link_free_class[k]),
