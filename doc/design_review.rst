@@ -9,7 +9,12 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it step by step. Rows R1 to R12 are
 the faults found then. Rows S1 to S6 were found when the changed
-architecture was worked through again in the same way. Each row gives the
+architecture was worked through again in the same way. Row S7 came from the
+first synthesis of both revisions against the replication's outline goal,
+row S8 from layout trials at that outline, and row S9 from flat timing of
+the die. The changes of S7 and S9 were worked through in the same way before
+they were built into the flow or the RTL, and what that found is part of
+their rows. Each row gives the
 failing case, its severity, the fix or the reason for none, and the
 testbench run or check that is to cover it. Run names are those of the
 testbench. The final drop's own runs come later, and the table says so where
@@ -188,19 +193,86 @@ one is needed.
      - 4 of the 16 job entries kept for class 1, and the starved-port limit
        of the specification corrected.
      - final (``make bench-final``): while class 0 of a bank holds its 12
-       entries, class 1 keeps 0.800 copies per cycle on the free lanes
-       (bound 0.75), and 0.200 on the held lane against the 0.25 of the
-       specification, a listed miss with the cause of S6.
+       entries, class 1 keeps 0.925 copies per cycle on the free lanes
+       (bound 0.75), and 0.250 on the held lane, which meets the 0.25 of the
+       specification since S6 was closed.
    * - S6
      - With one of 4 buffer entries kept for each class, a class holds at
        most 3 credits, which covers three quarters of the 4-cycle loop. One
        bank alone then fills three quarters of a lane.
      - serious
      - 5 buffer entries per bank and lane, at most 4 per class, built in
-       both revisions. Open in the final drop: the loop came out at five
-       cycles, so one class alone from one bank still fills four fifths of a
-       lane (0.800 copies per cycle in the onebank run built with the final
-       drop's define). Closing it needs a sixth entry or a four-cycle loop.
-     - onebank (base: 1.000 copies per lane and cycle; final drop: 0.800,
-       a listed miss), and final (``make bench-final``), whose held-lane
-       rate of 0.200 has the same cause.
+       both revisions. The loop came out at five cycles, which the base
+       covers with its 5 credits. In the final drop a copy whose class has
+       nothing waiting in the lane buffer is granted from the replication's
+       input register, so the loop is four cycles and the 4 credits of a
+       class cover it (S7). A sixth entry would have cost about 2,000
+       flip-flops.
+     - onebank (base and final drop: 1.000 copies per lane and cycle), and
+       final (``make bench-final``), with 0.250 on the held lane.
+   * - S7
+     - Final drop. The replication's outline goal is 383.616 x 54.0 um,
+       where the base netlist takes 51% by the outline-fit check (the
+       layout keeps 71.28 um, S8). The final
+       drop's first synthesis added 2,788 um2 of cells and came to 64.5%,
+       against its 57%. Most of the step was in the lane arbiters, with a
+       head word and an entry-pointer lookup for each of eight candidates,
+       and in the lane buffers, with an order and a head word per class.
+     - serious
+     - Final drop only. The arbiter grants on the heads' port fields. The
+       granted buffer registers a one-hot read of its slot and in the next
+       cycle drives the slot's word, which the arbiter ORs over the four
+       banks and writes into the port queue with one entry-pointer lookup
+       per lane and no write register. Each class keeps its waiting copies
+       in a ring of 4, its credits. The fill counts of the drain and the
+       arbiter are replaced by the difference of the write and read
+       pointers. A copy whose class has nothing waiting is granted from
+       the input register, which closes S6 and leaves the round latency one
+       cycle shorter.
+     - Synthesis of both revisions and the outline-fit check in the 54.0 um
+       outline, before layout: final drop 54.3%, or 55.3% if the write
+       register has to return for timing, and 41.0% in the 71.28 um outline
+       of the layout. The base netlist is unchanged.
+       Every run of ``make bench-final`` passes (round latency 11 cycles).
+       Open: timing after layout, above all the path from the lane buffers
+       to the port queue SRAMs.
+   * - S8
+     - The specification's 51% base utilization gives the strip 383.616 x
+       54.0 um. Its eight queue memories, 33.6 um tall in one row, then
+       block M1 to M4 over 62% of the height, and the west banks' lane
+       copies, the queue writes and the 688 egress bits cross that row in
+       two bands of 10.2 um. The 688 egress pins no longer fit one M4 edge
+       at two tracks apart.
+     - serious
+     - Egress pins shared between M4 and M6 fit (780 free tracks at
+       54.0 um). The routing does not: every trial left 36% to 56% of the
+       die over what detailed routing can fill, against 16% at 71.28 um. The
+       strip keeps 71.28 um and the die its 406.62 um height, and both
+       outline goals stay open. Meeting them needs another placement of the
+       queue memories relative to the lane pins.
+     - Layout run 38 (``runs/run38_strip_outline.rst``); the open items.
+   * - S9
+     - The top's tree builder balances the top's registers against each
+       partition's latest register, so the top's registers were clocked 31
+       to 44 ps (SS) after the banks' register mean and 64 to 81 ps after
+       the strip's. Port budgets count from each level's own mean, so the
+       top's sign-off passed while flat timing of the die missed by 51.5 ps
+       (setup, egress outputs) and 33.0 ps (hold, ingress inputs), and the
+       paths from the partitions into the top relied on the late registers.
+       Worked through before it was built, the first fix measured each
+       partition's latency with an ideal clock at its pin (12 ps short
+       behind a small buffer), aligned each partition alone rather than the
+       die's mean, and could step past its aim.
+     - serious
+     - Each partition's views session writes its register latency at pin
+       slews of 0 to 120 ps. After the top's tree is built, the flow
+       delays each partition's clock pin (a buffer at the pin, smaller ones
+       in front) until its register mean meets the top's at SS and FF,
+       within 15 ps, reads the latency at the pin's own slew, and reports
+       the die's weighted mean. The partition budgets assume no offset; the
+       remainder comes out of the top's route share, and the top's routed
+       repair keeps 10 ps of setup for the die's ports.
+     - Flat timing across the levels (``make flat-timing-routed``) and the
+       top's sign-off; the clock plan's report in the top's clock tree
+       log.
+

@@ -33,10 +33,12 @@ each corner is part of the Liberty views (section 7).
 2. Resets
 =========
 
-Both resets are active low, may be asserted and released at any time, and
-are synchronized inside the block. Each must be held low for at least 40 ns.
-They may be asserted in any order and may overlap in any way. Their effects
-are listed below.
+Both resets are active low and are synchronized inside the block. Each must
+be held low for at least 40 ns. At power-up both must be asserted, and
+``presetn`` must be asserted before ``rst_n`` is released. After that they
+may be asserted in any order and may overlap in any way. Their effects are
+listed below, and the *Miltenberg-CRE interface datasheet*, section 7, gives
+the accesses that still end with an error just after a core reset.
 
 =========== ========== ====================================================================
 Reset       Domain     Effect

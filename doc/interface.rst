@@ -324,41 +324,68 @@ next issue.
 7. Resets
 =========
 
+Both resets are asserted asynchronously and released synchronously inside
+the block. Each must be held low for at least 40 ns, which is four cycles of
+``pclk`` and fifty of ``clk`` at the nominal clocks. The block itself needs
+four cycles of ``pclk`` and five of ``clk`` for ``rst_n``, and two cycles
+of ``pclk`` and three of ``clk`` for ``presetn``, so with slower clocks a
+reset must still span those cycles.
+
 7.1 Core reset
 --------------
 
-``rst_n`` is asserted asynchronously and released synchronously inside the
-block. It must be held low for at least 40 ns, which covers four cycles of
-``pclk`` and fifty of ``clk``. While it is low, ``ingress{k}_ready`` and
-``egress{k}_valid`` are low, every notification, descriptor and copy in
-flight is lost, and APB accesses complete with an error (6.1). A transfer
-in the cycle in which ``rst_n`` falls may be lost as well, since the ports
-follow the asynchronous assertion within two cycles. After it is
-released, the block clears every arrival count in 128 cycles, with
-``ingress{k}_ready`` low, and then sets ``STATUS.READY`` and opens the
+While ``rst_n`` is low, ``ingress{k}_ready`` and ``egress{k}_valid`` are low,
+and every notification, descriptor and copy in flight is lost. Both outputs
+fall with ``rst_n`` itself, so no word is taken or sent at a ``clk`` edge at
+which ``rst_n`` is low. A transfer in the cycle in which ``rst_n`` falls may
+still be lost inside the block. After the release, the block clears every
+arrival count in 128 cycles of ``clk``, with ``ingress{k}_ready`` and
+``egress{k}_valid`` low, and then sets ``STATUS.READY`` and opens the
 ingress links. Headers and bitmaps are kept. Every group restarts at round 0
 with the epoch of its header and no recorded completion, enabled or not as
 its header says.
 
+The APB side learns of the core reset through a two-flop synchronizer on
+``pclk``. An access that is set up and completed while ``rst_n`` is low
+completes with ``pslverr`` high, ``prdata`` 0 and no effect (6.1). An access
+in progress when ``rst_n`` falls completes, either normally or in that way.
+After the release, an access whose access phase begins at the first or
+second rising edge of ``pclk`` still completes with ``pslverr`` high,
+``prdata`` 0 and no effect. At the third edge it completes either way,
+depending on the phase of the two clocks. An access whose access phase
+begins at the fourth edge or later completes normally.
+
 7.2 APB reset
 -------------
 
-``presetn`` is asserted asynchronously and released synchronously. It must
-be held low for at least 40 ns. It resets the APB side of the register
-block and the core side of the register bridge. An APB access in progress is
-abandoned, and a table access already passed to a bank completes there but
-its result is discarded. Traffic and core registers are not affected.
+``presetn`` resets the APB side of the register block and the core side of
+the register bridge. ``pready`` is low while ``presetn`` is low, and stays
+low until the APB side leaves reset at the second rising edge of ``pclk``
+after ``presetn`` rises. ``interrupt`` is low from the first rising edge of
+``pclk`` after ``presetn`` falls until that second edge. An APB access in
+progress is abandoned, and a register write of it may or may not have taken
+effect. A table access already passed to a bank completes there but its
+result is discarded. An access set up in the first ``pclk`` cycle after
+``presetn`` rises is held with ``pready`` low until the APB side leaves
+reset, and then completes normally with its own data. Traffic and core
+registers are not affected.
 
 7.3 Both resets
 ---------------
 
-The two resets may be asserted in any order and overlap in any way. The
-first access after both have been released completes normally.
+At power-up both resets must be asserted, and ``presetn`` must be asserted
+before ``rst_n`` is released. The APB side's request toggle reaches the core
+side through a synchronizer that only ``presetn`` clears, so a core reset
+that ends before the first APB reset can leave a request pending, which the
+bridge may then carry out as a register or table access. The description of
+each reset alone in 7.1 and 7.2 holds once the other domain has been reset
+since power-up.
 
-At power-up both resets must be asserted. The APB side's request toggle
-reaches the core side through a synchronizer that only ``presetn`` clears,
-so a core reset alone from an unknown state can leave a request pending,
-which the bridge may then carry out as a register or table access.
+After that, the two resets may be asserted in any order and overlap in any
+way. The first access after both have been released completes as 7.1 and
+7.2 say: it is held while the APB side is in reset, and it may end with the
+error if its access phase begins within the first three rising edges of
+``pclk`` after ``rst_n`` rises.
 
 8. Limits
 =========
@@ -391,3 +418,8 @@ waiting, so that under a sustained load of both classes the copy rates are
 seven to one. Each bank's round picker follows the same rule between the
 ready groups of the two classes. Four of each bank's 16 job entries are kept
 for class 1.
+
+A copy lane carries either class from a single bank at one copy per cycle.
+While class-0 copies of one bank wait for a port without class-0 credits and
+hold four of a lane's five buffer entries, that bank still sends class-1
+copies on the lane at one copy in four cycles.

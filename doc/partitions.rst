@@ -102,7 +102,9 @@ register, the replication's input register and buffer, the queue write and
 the accept register make a credit loop of five cycles, since the bank counts
 an accept into its credit counter straight from the port. Five credits
 therefore carry one copy per lane per cycle. In the final drop one class alone
-holds at most four credits, which carry four copies in five cycles.
+holds at most four credits, and a copy whose class has nothing waiting in the
+buffer is granted from the input register, so the loop takes four cycles and
+the four credits carry one copy per lane per cycle.
 
 Multicast copies return credits but are not charged to a job, since a
 multicast job frees its entry when its last copy is sent. Each entry of the

@@ -230,11 +230,15 @@ Each bank drives ``L`` lanes of ``65 + P`` bits, where ``P = log2(64 / L)``
 (valid, the port among the lane's ``64 / L`` ports, and the 64-bit copy).
 At ``L = 8`` this is 68 bits per lane, 544 per bank and 2,176 in all. Each
 lane returns a 2-bit accept, one bit per class. Both ends of a lane are
-registered, so the credit loop is 4 cycles.
+registered. In the base revision a copy passes the buffer's order register
+before it can be granted, so the credit loop is 5 cycles. The final drop
+grants a copy from the input register and has a loop of 4 cycles (section
+9.1).
 
 The replication holds 5 buffer entries per bank and lane, and the bank holds
-5 credits for them. Four credits cover the loop, so one bank alone can fill a
-lane. The fifth entry serves the final drop (section 9).
+5 credits for them. The 5 credits cover the base revision's loop, so one bank
+alone can fill a lane. In the final drop each class holds at most 4 credits,
+which cover its loop of 4 cycles.
 
 3.6 Replication and egress
 --------------------------
@@ -268,6 +272,9 @@ Cycle      Work
 10         lane slice pick into the lane output register
 11 to 12   replication lane input register, arbitration and queue write
 ========== ========================================================================
+
+In the final drop the replication writes the queue one cycle earlier
+(section 9.1), which leaves 4 cycles of margin.
 
 The testbench sees only ports, so it measures to the first copy's
 ``egress{k}_valid`` and subtracts the depth from queue write to egress valid.
@@ -348,7 +355,9 @@ take their reset. After the core reset the banks clear the flags SRAMs in
 
 The core reset alone clears every flip-flop of the ``clk`` domain, so every
 notification, descriptor and copy in flight is lost. The APB side sees the
-core in reset through a synchronizer and completes any access with an error.
+core in reset through a synchronizer and completes an access with an error
+while the core is in reset and for up to three ``pclk`` edges after its
+release (*Miltenberg-CRE interface datasheet*, section 7.1).
 The APB reset alone clears the APB side and the core side of the bridge and
 leaves traffic untouched. An access already passed to a bank completes there
 and its result is discarded (5.2).
@@ -373,8 +382,11 @@ Reset         Must clear                                                     Nee
                                                                              (2.4 ns)
 ============= ============================================================== ==========
 
-The 40 ns minimum covers four cycles of ``pclk`` and fifty of ``clk``. The
-two resets may be asserted in any order and overlap in any way.
+The 40 ns minimum covers four cycles of ``pclk`` and fifty of ``clk``. At
+power-up both resets must be asserted, with ``presetn`` asserted before
+``rst_n`` is released, since the APB side's request toggle reaches the core
+through a synchronizer that only ``presetn`` clears. After that the two
+resets may be asserted in any order and overlap in any way.
 
 5.5 Clock gating
 ----------------
@@ -383,6 +395,48 @@ Clock gates use ``cre_clock_gate`` (an ICG with its test enable on
 ``scan_en``). They are inferred by synthesis on enabled registers and
 instantiated for idle units. The caller ORs the in-reset state of its domain
 into each enable.
+
+5.6 Clock distribution
+----------------------
+
+Each partition builds its own tree of ``clk`` from its pin, and the top's
+tree drives the partitions' pins and the top's own registers. Port budgets
+(8.3) count from the mean clock arrival of each level's own registers, so
+they add up across a boundary only where both levels share that mean. The
+top's tree builder balances the top's registers against each partition's
+latest register, which clocked them 31 to 44 ps after the banks' register
+mean at SS and 64 to 81 ps after the strip's.
+
+The layout flow therefore delays each partition's clock pin, by a buffer
+that drives the pin and smaller ones in front of it, until the mean of its
+registers meets the mean of the top's own registers at SS and FF. A
+partition's register latency is measured in its views session, one corner
+per session, at pin slews of 0 to 120 ps, and is read at the slew that the
+top's buffer gives. A buffer is added while it brings the larger of the two
+offsets down, and the flow stops on an offset over 15 ps. The latencies of
+the partitions are given below.
+
+=================== ======== ======== ========== ==========
+Partition           SS ps    FF ps    SS, 80 ps  Registers
+                    (ideal)  (ideal)  slew
+=================== ======== ======== ========== ==========
+``cre_bank``        288.0    172.2    303.7      11,809
+``cre_replication`` 346.1    200.4    357.9      16,899
+=================== ======== ======== ========== ==========
+
+The offsets that remain in layout run 42, the top's register mean less a
+partition's, are given below. The die's mean, weighed by registers, lies
+1.6 ps (SS) and 2.3 ps (FF) after the top's.
+
+=================== ======== ========
+Partition           SS ps    FF ps
+=================== ======== ========
+``u_bank0``         +2.5     -6.6
+``u_bank1``         +7.6     +8.7
+``u_bank2``         -6.8     -8.7
+``u_bank3``         +3.4     0.0
+``u_replication``   +1.6     +13.6
+=================== ======== ========
 
 6. Scan
 =======
@@ -640,21 +694,26 @@ about 32 ohm/um and 0.17 fF/um, that route takes about 150 ps with
 repeaters. The budgets below leave 296 ps inside each partition and 184 ps
 for the top's route.
 
-============================================= ============= ==============
-Partition ports                               Input delay   Output delay
-============================================= ============= ==============
-bank and replication, between levels          480 ps        480 ps
-replication ``egress{k}_valid``, ``_data``                  480 ps
-replication ``egress{k}_credit_*``            400 ps
-============================================= ============= ==============
+============================================= ============= ============== ===============
+Partition ports                               Input delay   Output delay   Clock offset
+                                                                           assumed
+============================================= ============= ============== ===============
+bank and replication, between levels          480 ps        480 ps         0 ps
+replication ``egress{k}_valid``, ``_data``                  480 ps         0 ps
+replication ``egress{k}_credit_*``            400 ps                       0 ps
+============================================= ============= ============== ===============
 
 The replication's egress budget adds 40 ps of route across the east margin
 to the block's 440 ps. The credit returns are registered at the block's
 ports in the top and reach the replication from those registers, whose
-clock-to-output and route the 400 ps cover. The top's tree clocks its own
-registers about 120 ps after the replication's, which left a port path
-straight into the replication 61 ps short. The flat timing check across the
-hierarchy confirms these budgets after routing.
+clock-to-output and route the 400 ps cover.
+
+Every budget above assumes that the two levels of a path share one mean
+clock arrival (5.6). The offset that the clock plan leaves, at most 15 ps,
+comes out of the top's 184 ps of route, and the top's routed repair keeps
+10 ps of setup in hand for the block's ports, whose budgets count from the
+die's mean. The flat timing check across the hierarchy confirms these
+budgets after routing.
 
 8.4 Power, area and threshold voltage
 -------------------------------------
@@ -707,6 +766,46 @@ before the outlines freeze. Both revisions build from one
 source tree and differ by the define ``CRE_FINAL_DROP``. Outlines, pins,
 macro placement and the power grid are the same in both. The sustained
 workload must show per-class copy rates of seven to one within 2%.
+
+9.1 Lane buffers of the final drop
+----------------------------------
+
+In the final drop each lane buffer keeps, for each class, the port field and
+slot number of its waiting copies in a ring of 4 entries. A class never holds
+more than its 4 credits, so the ring cannot overflow. A copy in the input
+register whose class has no copy waiting is offered to the lane arbiter in
+the cycle it arrives. It is written into its slot in that cycle as well, and
+joins the ring of its class only if it is not granted.
+
+The arbiter grants from the port fields alone. The granted buffer releases
+the slot at once and registers a one-hot read select, and in the next cycle
+it drives the slot's word while the other buffers of the lane drive zero.
+The arbiter ORs the four words, inserts the bank number and writes the port
+queue in that cycle, taking the queue's entry pointer at the same time. No
+write register is kept. A released slot can be written again at the end of
+the next cycle at the earliest, after its read. The fill of a port queue is
+the difference of its write pointer in the lane arbiter and its read pointer
+in the drain, each one bit wider than an entry number, so neither keeps a
+count of its own.
+
+The cycles of a copy whose class has nothing waiting are listed below,
+counted from the cycle in which the bank's lane emitter sends it.
+
+===== ======================================================================
+Cycle Work
+===== ======================================================================
+0     lane emitter, into the bank's lane output register
+1     lane wires, into the replication's input register
+2     grant from the input register, slot write, into the accept register
+3     slot read and port queue write, accept counted at the bank
+4     the freed credit can be spent
+===== ======================================================================
+
+The credit loop is therefore 4 cycles. One class alone from one bank fills a
+lane with its 4 credits, and a class left with the fifth credit, while the
+other class holds 4 entries of the lane, carries one copy in 4 cycles. The
+queue write comes one cycle earlier than in the base revision. A copy that
+waits in its ring is written one cycle after its grant.
 
 10. Protocol decisions
 ======================
