@@ -84,6 +84,13 @@ proc read_libraries {} {
 proc timing_setup {} {
   read_sdc $::sdc_file
 
+  # Hold at the level's input ports against an earlier arrival than the
+  # constraints give, where the level's setup asks for it
+  if {[info exists ::port_hold_margin] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::port_hold_margin}] \
+      [get_ports $::port_hold_ports]
+  }
+
   foreach clock [all_clocks] {
     set period [get_property $clock period]
     set_clock_uncertainty -setup [expr {0.03 * $period}] $clock
@@ -114,6 +121,44 @@ proc repair_hold {margin} {
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
+}
+
+# Latency of a register clock pin at one corner, midway between early and
+# late arrival of the rising edge, in the session's time unit
+proc clock_latency_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] ($corner): $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Register clock pins of the tree: macros, partitions and clock gates are
+# left out
+proc tree_sinks {{clock ""}} {
+  set sinks {}
+  set clocks [expr {$clock eq "" ? [all_clocks] : [get_clocks $clock]}]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clocks] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    set gate 0
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[get_property $out is_clock]} { set gate 1 }
+    }
+    if {!$gate} { lappend sinks $pin }
+  }
+  return $sinks
+}
+
+# Mean latency of the tree's register clock pins at one corner
+proc mean_register_latency {corner {clock clk}} {
+  set sinks [tree_sinks $clock]
+  if {![llength $sinks]} { error "no register clock pins" }
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [clock_latency_at $pin $corner]}]
+  }
+  expr {$total / [llength $sinks]}
 }
 
 # ----------------------------------------------------------------------------

@@ -121,6 +121,11 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+if {$clock_plan} {
+  source $flow_dir/clock_plan.tcl
+  align_partition_clocks
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 repair_hold $hold_margin

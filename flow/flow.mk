@@ -62,12 +62,17 @@ previous_finish := droute
 inputs_floorplan = $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
   $(NETLIST_$(1)) $(DEFINES) $(partition_inputs_$(1))
 inputs_place     = $(FLOW_DIR)/scan.tcl
-inputs_cts       = $(FLOW_DIR)/$(1)/clock.tcl
-inputs_groute    =
-inputs_droute    =
+inputs_cts       = $(FLOW_DIR)/$(1)/clock.tcl $(clock_inputs_$(1))
+inputs_groute    = $(FLOW_DIR)/$(1)/clock.tcl
+inputs_droute    = $(FLOW_DIR)/$(1)/clock.tcl
 inputs_finish    = $(FLOW_DIR)/$(1)/eco.tcl $(eco_inputs_$(1))
 
-eco_inputs_cre_replication = $(FLOW_DIR)/port_clocks.tcl
+eco_inputs_cre_bank        = $(FLOW_DIR)/cre_bank/clock.tcl
+eco_inputs_cre_top         = $(FLOW_DIR)/cre_top/clock.tcl
+eco_inputs_cre_replication = $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/cre_replication/clock.tcl
+
+clock_inputs_cre_top = $(FLOW_DIR)/clock_plan.tcl \
+  $(foreach part,$(PARTITIONS),$(addprefix $(call out,$(part))/$(part),_slow.latency _fast.latency))
 
 partition_inputs_cre_replication = $(call out,cre_bank)/pins.tsv
 partition_inputs_cre_top = $(call out,cre_replication)/pins.tsv \
@@ -143,7 +148,7 @@ $(call out,$(1))/views.done: $(call out,$(1))/views.sum
 	done
 	@touch $$@
 
-$(addprefix $(call out,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib): $(call out,$(1))/views.done ;
+$(addprefix $(call out,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib _slow.latency _fast.latency): $(call out,$(1))/views.done ;
 pnr-$(1)-views: $(call out,$(1))/views.done
 .PHONY: pnr-$(1)-views
 endef

@@ -2,31 +2,6 @@
 # port_clocks.tcl : clock arrival at the port registers
 # ============================================================================
 
-# Latency of a register clock pin at one corner, midway between early and
-# late arrival of the rising edge, in the session's time unit
-proc clock_latency_at {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin] ($corner): $text"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# Register clock pins of the tree: macros and clock gates are left out
-proc tree_sinks {} {
-  set sinks {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro]} continue
-    set gate 0
-    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-      if {[get_property $out is_clock]} { set gate 1 }
-    }
-    if {!$gate} { lappend sinks $pin }
-  }
-  return $sinks
-}
-
 # Registers that an input port reaches or that reach an output port
 proc port_register_names {} {
   set names {}

@@ -11,6 +11,8 @@ set clock_max_skew     30
 # aimed at the library's own limit reached 62 ps there once routed.
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
+# Hold reads 4 to 6 ps worse in flat timing than at the level's own
+# sign-off, which must keep at least 5 ps: the flow repairs to 8.
 set hold_margin        8
 
 # Sign-off's extraction read the lane inputs 14 ps later than the flow's own
@@ -25,3 +27,6 @@ set setup_margin       20
 set memory_buffers_strong 0
 set memory_buffers_own    1
 set memory_clock_buffer   BUFx8_ASAP7_75t_L
+
+# No partitions below this level
+set clock_plan       0

@@ -39,3 +39,15 @@ while {[dict size $late] && [incr round] <= 2} {
   set late [late_port_registers $port_clock_aim]
 }
 if {$round >= 1} { global_route -end_incremental }
+
+# ----------------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------------
+# Sign-off read the strip's hold 3.2 ps under the flow's on run 37 (+4.9
+# against +8.1 ps), and hold inside a partition reads 4 to 6 ps worse again
+# in flat timing. The routed design is repaired to a margin that leaves at
+# least 5 ps at sign-off.
+source $flow_dir/$level/clock.tcl
+set routed_hold_margin 11
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -rounds 2 \
+  -extract_args [list -ext_model_file $rc_rules] -design_args -case_ports

@@ -11,8 +11,25 @@ set clock_max_skew     30
 # aimed at the library's own limit reached 62 ps there once routed.
 set clock_sink_slew    50
 set memory_clock_pins  {clk wclk rclk}
+# Hold reads 4 to 6 ps worse in flat timing than at the level's own
+# sign-off, which must keep at least 5 ps: the flow repairs to 8.
 set hold_margin        8
-set setup_margin       0
+# Flat timing counts the ingress inputs from the die's mean clock arrival,
+# which lies a few ps from the top's own (run 39: top +0.3 ps, flat -4.8 ps
+# at the ingress queues), so routed repair aims 10 ps above zero.
+set setup_margin       10
 set memory_buffers_strong 0
 set memory_buffers_own 0
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+
+# Partition clock pins are delayed until each partition's registers meet
+# the mean of the top's own (flow/clock_plan.tcl). The limit is under half
+# of sign-off's 40 ps port register window.
+set clock_plan             1
+set clock_plan_pin         clk
+set clock_plan_buffer      BUFx4_ASAP7_75t_L
+set clock_plan_fine_buffer BUFx2_ASAP7_75t_L
+set clock_plan_coarse      60
+set clock_plan_tolerance   8
+set clock_plan_rounds      12
+set clock_plan_limit       15

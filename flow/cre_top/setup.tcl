@@ -68,6 +68,16 @@ set placement_density  0.70
 # its pin, and SDFHx1 alone gave it 145 ps.
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
+# Flat timing of the die takes the port budgets from a register near the
+# mean of every register of the die, which shares less of the clock tree
+# with the top's ingress queues than the top's own reference does, so the
+# derates leave those paths less room flat than alone. With no margin here
+# the queues missed hold by 6 to 8 ps flat (run 41), and with 20 ps their
+# setup missed by 19.5 ps (run 42). Hold at the clocked inputs is repaired
+# against an arrival this much earlier than the constraints give.
+set port_hold_margin   9
+set port_hold_ports    {ingress?_valid ingress?_data* egress?_credit_*}
+
 # The delay cells are barred with the other small cells of the library, but
 # hold repair at the ports needs them: a port's earliest data comes with the
 # mean clock arrival, which the capturing register's late clock passes by a
