@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline fixed at RTL freeze: 186.624 x 153.36 um, 59% base utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28621

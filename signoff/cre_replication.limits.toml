@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline fixed at RTL freeze: 383.616 x 54.0 um, 51% base utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20716

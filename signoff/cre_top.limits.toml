@@ -67,3 +67,8 @@ min = 0.95
 [[goal]]
 figure = "bench_notification_rate"
 min = 0.95
+
+# Die fixed at RTL freeze: 411.264 x 389.34 um, from the partition outlines
+[[goal]]
+figure = "die_area_um2"
+max = 160122
