@@ -11,7 +11,8 @@ The block is checked at its ports by one self-checking testbench,
 its ports alone. A transaction-level reference model (``cre_model``) holds
 the group tables, the arrival counts, the recorded completions and the
 counters, and predicts every copy that an ingress word causes. Every
-expectation comes from the interface datasheet, not from the RTL.
+expectation comes from the interface datasheet, not from the RTL. The
+memory models start every run with random contents (section 1.4).
 
 1. Testbench
 ============
@@ -27,8 +28,9 @@ reset of the reset_core run.
 
 While a run writes its tables before any traffic, the core clock is slowed
 to 20 ns, below the APB clock. This is done at the start of the rounds,
-multicast, stall, onebank, starve and random runs and for the tables of the
-group sweep (section 2.3). The interface datasheet gives the APB clock as
+multicast, stall, onebank, starve and random runs, for the group of eight
+slots that the errors run fills the port queues with, and for the tables of
+the group sweep (section 2.3). The interface datasheet gives the APB clock as
 asynchronous to the core clock, so the register bridge must work at this
 ratio too, and the set-up then costs about 10 core cycles per access instead
 of 75. No core reset, rate or latency falls in these phases, and the
@@ -97,6 +99,34 @@ a round can release its group, and so change what other words of the group
 mean; such a word is queued only on a link that holds no other word of its
 group, and no word of the group goes to another link while it waits.
 
+1.4 Start values
+----------------
+
+Headers and bitmaps are not cleared at power-up (interface datasheet,
+section 3.1), and neither is any other memory of the block. Both memory
+models therefore fill every word and their read register with random
+contents at the start of every run. The contents come from ``+memory_seed``
+(1 by default) mixed with the instance name, so a run repeats, and no two
+memories start alike. The fill is part of the models alone and is not read
+by synthesis, which takes the macros' own views.
+
+Every run writes the header of each group to which it sends a notification
+or descriptor, and the bitmap of each slot that such a word uses, before the
+word is queued. The bench checks this for every queued word. A word for a
+group whose header the run has not written fails, and so does a counted
+notification or a kept descriptor whose slot bitmap the run has not written.
+Words with a reserved opcode go to any group, since they read no table. A
+sweep (section 2.3) takes the groups whose header the run has not written,
+as the bench has recorded them.
+
+With the check in place, all twelve runs passed in the sign-off bench check
+into ``build/bench-runs/top_bench`` (seed 1), and with seeds 2, 3 and 4 in
+Verilator, built as the sign-off command builds the bench, into
+``build/bench-runs/vl/cur/mem2`` to ``mem4``. A copy of the bench that left the
+bitmap of group 4 unwritten failed the rounds run at its first notification
+for that group, both on the check above and on 34 copies that reached ports
+of the random bitmap.
+
 2. Runs
 =======
 
@@ -124,7 +154,7 @@ multicast      descriptors on all eight slots of a group in bank 0 and one in   
                bank whose groups are issuing, read back; the idle bit of a
                group whose descriptors last held every job entry of bank 0,
                read while barrier picks of twelve other groups take those
-               entries (section 2.8)
+               entries, placed by a probe of the same read (section 2.8)
 reset_core     core reset three times at random phases under back-to-back       none
                traffic, held 40 ns: ready low at once and at every edge,
                egress quiet, STATUS read in the first APB cycle after release
@@ -171,17 +201,20 @@ reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      
                2 and 3, with table reads across the slow core clock
 errors         drops (disabled group, stale epoch both ways, round beyond the   none
                rounds, descriptor of a disabled group), reserved opcodes,
-               completion overflow, credit overflow (the port then sends
-               exactly 31 words, and exactly 8 after CREDIT_INIT is written);
-               every port queue filled to 16 copies with no credit returned,
-               each port sending exactly its credits; INT_STATUS set, clear
-               and set again under
+               completion overflow, credit overflow at every port (each then
+               sends exactly 31 words); after CREDIT_INIT is written with 8,
+               28 copies to the ports of one position on every link with no
+               credit returned, the eight positions in turn, so each queue
+               fills to 16 and the rest wait, each port sending exactly 8;
+               INT_STATUS set, clear and set again under
                events, interrupt per enable bit, unmapped addresses, read-only
                and reserved table writes, register field widths
 random         random groups, descriptors (one group with all 64 ports in its   none
                bitmap), drops, credit delays, starved and slow ports, table
-               reads, group disable and rewrite, CREDIT_INIT change; run
-               twice (``+seed=1``, ``+seed=2``)
+               reads, group disable and rewrite; a credit audit after the
+               traffic, in which every port is starved and must send exactly
+               the credits that the bench counts for it; CREDIT_INIT change;
+               run twice (``+seed=1``, ``+seed=2``)
 ============== ================================================================ ======================================
 
 Every run prints ``FIGURE cycles N``, its length in core cycles. The three
@@ -348,41 +381,44 @@ The sign-off command runs the bench in Verilator, where the twelve runs must
 take less than 40 s together. Verilator spends roughly 50 to 150 us on each
 core cycle of this design, depending on the machine's load and hardly on the
 traffic, so the run time follows the core cycles. The runs before the
-changes of sections 2.3, 2.8 and the stall run (before) are those of the
-sign-off bench check into ``build/h_mut3/bank_mut0``, and the present runs
-(now) those of the check into ``build/h_mut3/top_ci``, both at ``L = 8``,
-with 4 and 2 runs at a time and at machine loads of about 4 to 10 that were
-not the same, so the times compare less well than the cycles. The figures
-are the same in both checks.
+changes of sections 1.4 and 2.8 and of the credit checks of the errors and
+random runs (before) are those of the sign-off bench check into
+``build/h_mut3/top_ci``, and the present runs (now) those of the check into
+``build/bench-runs/top_bench``, both at ``L = 8`` with 4 runs at a time, at
+machine loads that were not the same, so the times compare less well than
+the cycles. The figures are the same in both checks.
 
 ============== ======== ======== ======= ======= ==================================
 Run            Cycles   Cycles   Time    Time    Figures now
                before   now      before  now
 ============== ======== ======== ======= ======= ==================================
-rounds          33,613   41,777   1.53 s  1.82 s
-multicast        7,344   14,950   0.52 s  0.65 s
-reset_core      13,571   13,571   0.57 s  0.52 s
-reset_apb       17,687   17,687   0.92 s  0.71 s
-stall            6,878    8,444   0.38 s  0.38 s
-onebank          4,734    4,734   0.33 s  0.21 s ``onebank_copy_rate`` 1.000,
+rounds          41,777   41,777   1.82 s  2.29 s
+multicast       14,950   16,176   0.65 s  0.77 s
+reset_core      13,571   13,621   0.52 s  0.58 s
+reset_apb       17,687   17,687   0.71 s  0.87 s
+stall            8,444    8,444   0.38 s  0.38 s
+onebank          4,734    4,734   0.21 s  0.25 s ``onebank_copy_rate`` 1.000,
                                                  ``onebank_multicast_intake`` 0.989
-starve           7,553    7,553   0.38 s  0.44 s ``starve_other_lane_rate`` 1.000
-workload        17,273   17,273   0.77 s  0.67 s ``round_latency_cycles`` 12,
+starve           7,553    7,553   0.44 s  0.37 s ``starve_other_lane_rate`` 1.000
+workload        17,273   17,273   0.67 s  0.84 s ``round_latency_cycles`` 12,
                                                  ``copy_rate`` 1.000,
                                                  ``notification_rate`` 0.981
-reconfig        40,734   48,960   2.12 s  1.97 s
-errors          14,299   14,299   0.56 s  0.51 s
-random 1         6,360    6,360   0.29 s  0.28 s
-random 2         4,051    4,051   0.24 s  0.19 s
-all twelve     174,097  199,659   8.59 s  8.35 s
+reconfig        48,960   48,960   1.97 s  2.20 s
+errors          14,299   15,251   0.51 s  0.71 s
+random 1         6,360    5,620   0.28 s  0.27 s
+random 2         4,051    5,369   0.19 s  0.30 s
+all twelve     199,659  202,465   8.35 s  9.82 s
 ============== ======== ======== ======= ======= ==================================
 
-The present runs have 15% more core cycles than before. The runs before
-took 33.7 s in the CI function check into ``build/h_mut2/ci/ci-cre_top`` at
-a load of about 11, so at such a load the present runs would take about
-39 s by the cycle count. That was not measured, and the margin to 40 s is
-small when the machine is loaded. The reconfig run, the longest, stands at
-48,960 of the watchdog's 60,000 cycles.
+The present runs have 1.4% more core cycles than before. The random runs
+draw their traffic from one generator, so the credit audit, whose
+descriptors take numbers from it, changes the rest of each run. The
+runs of the CI function check into ``build/h_mut2/ci/ci-cre_top``, 174,097
+core cycles, took 33.7 s at a load of about 11, so at such a load the
+present runs would take about 39.2 s by the cycle count. That was not
+measured, and the margin to 40 s is small when the machine is loaded. The
+reconfig run, the longest, stands at 48,960 of the watchdog's 60,000
+cycles.
 
 2.7 Final drop run
 ------------------
@@ -412,18 +448,20 @@ least 0.24 on the held lane, whose class 0 copies hold four of its five
 buffer entries (*Miltenberg-CRE specification*, section 10.5, one copy in
 four cycles).
 
-The results at ``L = 8`` are given below.
+The results at ``L = 8`` are given below, for the final drop's earlier RTL
+(before) and for the present RTL with the present bench, run in Verilator
+into ``build/bench-runs/vl/final`` (now).
 
-================================= =========== ==================================
-Figure                            Result      Bound
-================================= =========== ==================================
-``final_class_ratio``             6.987       6.86 to 7.14, every link
-``final_class1_rate``             0.875       none (words per link and cycle)
-``final_class0_rate``             0.125       none (words per link and cycle)
-longest gap, class 0 and class 1  8 and 2     64 cycles
-``final_other_lane_class1_rate``  0.800       0.75
-``final_held_lane_class1_rate``   0.200       0.24, missed
-================================= =========== ==================================
+================================= =========== =========== ==================================
+Figure                            Before      Now         Bound
+================================= =========== =========== ==================================
+``final_class_ratio``             6.987       6.987       6.86 to 7.14, every link
+``final_class1_rate``             0.875       0.875       none (words per link and cycle)
+``final_class0_rate``             0.125       0.125       none (words per link and cycle)
+longest gap, class 0 and class 1  8 and 2     8 and 2     64 cycles
+``final_other_lane_class1_rate``  0.800       0.925       0.75
+``final_held_lane_class1_rate``   0.200       0.250       0.24 (missed before)
+================================= =========== =========== ==================================
 
 2.8 Idle bit against reused job entries
 ---------------------------------------
@@ -441,18 +479,134 @@ every entry is left with a word of group 48. Once every copy has been seen,
 the bench reads the group's state. Twelve groups of bank 0 (148 to 192 in
 steps of 4), each of one round with the eight ports of link 1, then take one
 notification each, so that their picks take entries 0 to 11 in successive
-cycles while those jobs' copies wait on their lane. The notifications are
-timed from the core edge that first follows the APB edge on which the
-command's access phase begins, so that the pick into entry ``d`` falls in
-the cycle before the bank reads the state, and ``d`` runs from 0 to 11. The
-read must show the group idle, with its whole state as the model predicts.
+cycles while those jobs' copies wait on their lane. The read must show the
+group idle, with its whole state as the model predicts.
 
-The offset was measured on the present RTL with a probe build that is not
-part of the bench, and every one of the twelve reads met its entry. Entries
-12 to 15 are not checked, because the first job's entry is free again before
-the thirteenth pick. A change of latency in the bank or the register bridge
-moves the picks off the reads without failing the run, which then no longer
-checks the bit. The part costs about 7,600 core cycles.
+The picks are placed by the state read itself, the poll that software makes
+before it rewrites a group. Group 196, set up as the twelve, is the probe.
+Its notification goes a chosen number of core cycles (the offset) after the
+core edge that first follows the APB edge on which the read command's access
+phase begins, and the same command reads the probe's own state. The read
+shows the pick when the round's recorded completion is gone and the group
+is either not idle or already in its next epoch. Starting from the offset
+of the RTL as measured before (-1), the run moves the notification one
+cycle at a time until it finds the latest offset whose pick the read still
+shows. That pick falls in the cycle before the bank reads the state, which
+is the cycle the check aims at. For the check of entry ``d`` the twelve
+notifications go ``d`` cycles earlier than that offset, so the pick into
+entry ``d`` falls there. After the twelve checks the probe is read once more
+at the offset, where it must show the pick, and one cycle later, where it
+must not. The run fails when no offset within 24 cycles of the start meets
+the read, or when the last two probes disagree. A change of latency in the
+bank, the register bridge or the ingress path therefore moves the offset
+with it, and cannot leave the part running without checking its entries.
+
+On the present RTL the offset is -1. Entries 12 to 15 are not checked,
+because the first job's entry is free again before the thirteenth pick. The
+part costs about 8,800 core cycles, four probes included.
+
+The part was seen to fail on planted faults. Each fault was made in a copy
+of the RTL under ``build/bench-runs/plant``, outside the sources, and the
+multicast run was built and run in Verilator as the sign-off command builds
+the bench, both with the present bench and with the bench before this
+change (``build/bench-runs/vl``). The results are listed below.
+
+====== ================================================ =================== ============
+Copy   Change                                           Present bench       Bench before
+====== ================================================ =================== ============
+A      entry 11's idle match taken for barrier entries  fails (offset -1)   fails
+       too
+B      as A, and 12 more core cycles in the table unit  fails (offset 11)   passes
+       before each access
+C      the 12 cycles of B alone                         passes (offset 11)  not run
+D      the idle bit of every bank held low              fails               not run
+====== ================================================ =================== ============
+
+In A and B, group 48 reads as not idle in the check of entry 11, the last
+that the part reaches, so the pick must fall exactly on the read. B is the
+case that the measured offset missed. Its reads came 12 cycles after every
+pick and checked no entry, and the bench before this change passed. D fails
+at the first state read of a settled group, long before this part.
+
+2.9 Reset runs
+--------------
+
+A second testbench, ``cre_reset_xcheck``, applies the resets of section 7
+of the interface datasheet to the RTL and to the synthesized netlists,
+each reset held for exactly 40 ns. The runs from an unknown state are in
+four states: every flip-flop starts unknown and the memories start with
+random contents. The runs from a random state keep ``cre_top`` in two
+states and draw every flip-flop and memory word from the seed
+(``XCHECK_SEED``, 1 by default). The make include of the simulator runs
+them.
+
+The runs are listed below.
+
+============== ==================================================================
+Run            Resets and accesses
+============== ==================================================================
+together       both resets at once at power-up, then reads of ID and STATUS
+core_first     ``rst_n`` first, ``presetn`` 20 ns later, overlapping
+apb_first      ``presetn`` first, ``rst_n`` 55 ns later, overlapping
+core_after_apb ``presetn`` alone, then ``rst_n`` alone 55 ns after its release
+apb            ``presetn`` alone, with the core never reset (unknown state only)
+traffic        both resets at power-up, four groups set up, then 16 resets under
+               traffic and back-to-back accesses: the core reset alone, the APB
+               reset alone, both at once and both overlapping in either order,
+               each followed by an access in the first ``pclk`` cycle after the
+               last release, a write and a read
+sweep          both resets at power-up, then the asserting edge of the core
+               reset, of the APB reset and of both, and the releasing edge of
+               the core reset, moved over every ``clk`` cycle of a read of ID
+               and of a write of ``TABLE_DATA_LO``, three cycles before it to
+               its end, each followed by an access in the first ``pclk`` cycle
+               after the release
+============== ==================================================================
+
+Every run checks the points below.
+
+* No ready, valid, interrupt or error output, and no control port of a
+  partition, is unknown once its domain has been reset.
+* ``ingress{k}_ready`` and ``egress{k}_valid`` are low 1 ps after ``rst_n``
+  falls, while it is low and for 128 ``clk`` cycles after its release.
+* ``pready`` is low 1 ps after ``presetn`` falls, while it is low and at the
+  first two ``pclk`` edges after its release. ``interrupt`` is low from the
+  first ``pclk`` edge of the APB reset to the second after it.
+* Every access completes within 64 ``pclk`` cycles or is abandoned by
+  ``presetn``. One that ends with ``pslverr`` has ``prdata`` 0 and no
+  effect. One whose access phase begins at the fourth ``pclk`` edge after
+  the release of ``rst_n`` or later ends without error.
+* ID reads its exact value. ``TABLE_DATA_LO`` reads a value that it may hold:
+  0 after a core reset, the last write, or either of two values when a write
+  or read met a reset.
+* The ingress links open after every core reset, and in the traffic run
+  every reset falls while words pass in and out.
+
+The case of ``rst_n`` alone from an unknown state is not run, because the
+datasheet excludes it (section 7.3). Run in the netlist, it leaves the
+request synchronizer of the register bridge unknown and fails.
+
+At 40 ns no access can be set up and completed inside a core reset, so the
+error during the core reset (section 6.1) is checked by the reset_apb run of
+section 2 and here only as one of the two allowed outcomes. The runs from a
+random state take about 35 ns of simulated time a second in the netlists,
+so the traffic and sweep runs from a random state are made on the RTL
+alone.
+
+Each run was also made on a copy of the design with one line changed by a
+case in ``tests/cases``, and failed as listed below.
+
+======================= ============== ================= ===========================================
+Case                    File           Run               Failure
+======================= ============== ================= ===========================================
+pready_no_reset         top netlist    apb, unknown      ``pready`` unknown after reset
+core_reset_from_presetn ``cre_top``    core_after_apb    ingress ready high after a core reset alone
+ready_not_gated         ``cre_top``    traffic           ``ingress0_ready`` high just after ``rst_n``
+                                                         falls
+reset_error_lost        bridge core    sweep             read of ID returns 0 without error
+pready_set_in_reset     APB side       together, random  ``pready`` high while the APB side is in
+                                                         reset
+======================= ============== ================= ===========================================
 
 3. Mutants and coverage
 =======================
@@ -462,8 +616,8 @@ checks the bit. The part costs about 7,600 core cycles.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic, and a run that fails or hangs catches a mutant. The
-draw depends only on the RTL, which is unchanged, so the same 50 mutants
-were drawn in every check listed below.
+draw depends only on the RTL. The base revision's logic is unchanged, and
+the same 50 mutants were drawn in every check listed below.
 
 ========================= ========================================= ======== ==========
 Check                     Runs                                      All      Control
@@ -477,13 +631,18 @@ Check                     Runs                                      All      Con
                           7, idle reads, stall groups
 ``build/h_mut3/top_ci1``  the start rule of section 2.3 for every   26       17
                           sweep group
-``build/h_mut3/top_ci``   present runs: the start rule from index   26       17
-                          128 only
+``build/h_mut3/top_ci``   the start rule from index 128 only        26       17
+``build/bench-runs/top_mut`` present runs: start values of section     26       17
+                          1.4, idle reads placed by a probe
+                          (section 2.8), credit checks of the
+                          errors and random runs
 bar                                                                 26 of 30 14 of 20
 ========================= ========================================= ======== ==========
 
-The check into ``build/h_mut2/top_mut`` was run with ``--only
-bench,mutants``, the one into ``build/h_mut2/ci`` is the top's part of
+The check into ``build/bench-runs/top_mut`` was run with ``--only mutants``
+and left the same seven survivors as ``build/h_mut3/top_ci``, each given
+below with its reason. The check into ``build/h_mut2/top_mut`` was run with
+``--only bench,mutants``, the one into ``build/h_mut2/ci`` is the top's part of
 ``make ci-function`` (``ci-cre_top`` in that folder), and the three into
 ``build/h_mut3`` were run with ``--only lock,design,bench,mutants,coverage``.
 The mutant item of the ``build/h_mut2`` checks failed only because the
@@ -542,12 +701,20 @@ Mutant   Reason
          most 16 copies and the count falls only when it is not zero, so the
          bit is zero whenever it is used. The errors run fills every queue of
          every link to 16. Equivalent.
-99       table holding register of bank 1 valid during and one cycle after
-         reset. The bank then repeats its last table access after a core
-         reset. A repeated write stores the same word and the idle table
-         unit ignores the repeated response, so only a write cut by the
-         reset in its one cycle in the register would differ, and the
-         datasheet leaves its outcome open. Not shown equivalent.
+99       table holding register of bank 1 held valid during reset, and so
+         for one cycle after it. The bank then carries out its last table
+         access in every reset cycle and once more after the release. A
+         write that completed has already stored its word, so repeating it
+         changes no table, and the response to a repeated read is dropped by
+         the table unit, which the reset has left idle. A repeated header
+         or state read also takes the group's epoch from its header at once
+         rather than at the group's first access, which matters only for a
+         later header write that neither enables the group nor keeps its
+         epoch (section 4). Otherwise only a write cut by the reset while
+         it stood in the register would differ, and the datasheet leaves
+         the outcome of an access cut by the core reset open. At power-up the register holds the simulator's start values,
+         all ones in the mutant check, which name the reserved table 15.
+         Not shown equivalent.
 ======== ====================================================================
 
 The bank's own draw (``signoff run signoff/cre_bank.toml --only
@@ -570,8 +737,10 @@ Check                        Runs                                         All   
                              11 (section 2.8)
 ``build/h_mut3/bank_mut4``   the start rule of section 2.3 for every       25       19
                              sweep group
-``build/h_mut3/bank_mut``    present runs: the start rule from index 128   26       19
-                             only
+``build/h_mut3/bank_mut``    the start rule from index 128 only            26       19
+``build/bench-runs/bank_mut``   present runs: start values of section 1.4,    26       19
+                             idle reads placed by a probe (section 2.8),
+                             credit checks of the errors and random runs
 bar                                                                        26 of 30 14 of 20
 ============================ ============================================ ======== ==========
 
@@ -582,8 +751,10 @@ wrapped less often. With the start rule from index 128 alone it is caught
 again. The cause was not traced further. The mutant item of the last
 check still fails, because the pending list of the sign-off configuration
 names the bank's mutant score as open, and the command asks for that row to
-be removed. The mutants that the new stimulus
-catches are listed below.
+be removed. The check into ``build/bench-runs/bank_mut`` was run
+with ``--only mutants`` on the present runs. It drew the same 50 mutants
+and left the same five survivors. The mutants that the stimulus of
+``build/h_mut3`` caught are listed below.
 
 ======== ====================================================== =============
 Mutant   Change                                                 Caught by
@@ -617,21 +788,71 @@ Mutant   Change and reason
 ======== ====================================================================
 3, 23    response word of a bitmap write set to the bitmap read (3), and
          state read flag set for a state table write (23). Both change only
-         the bank's response to a table write, which the table unit never
-         loads into ``TABLE_DATA``, since it takes response data for reads
-         alone. Not visible at the block's ports.
+         the bank's response to a table write. The top's table unit loads
+         response data into ``TABLE_DATA`` only for reads, since its read
+         strobe needs the read bit of the access word, so no port of the
+         block can differ. Equivalent within the block, though not at the
+         bank's own ports.
 8        bit 9 of the bank's registered accepts (lane 4, class 1) held low.
-         The base revision has one class, and the lanes read no class 1
-         accept. Visible only in the final drop, which the mutant check
-         does not build.
+         The bit registers the replication's class 1 accept of lane 4,
+         which the base revision ties to 0 (a constant output in the
+         replication's sign-off configuration), so it is 0 in every cycle
+         either way. Equivalent within the block of the base revision. In
+         the final drop, which the mutant check does not build, the bit is
+         live.
 15       ready flag after a release in group 103 (group 412) one cycle late,
          as mutants 27 and 29 of the top (section 3.2).
 92       flags word of stage B3 loaded in cycles with no operation in B2.
-         The word is used only in the cycle after a B2 operation that
-         writes the flags, or through the B4 copy when the next operation
-         matched that write, so the extra loads change nothing. Not shown
-         equivalent, since the command's proof did not decide it.
+         The word is read in three places: as write data of the arrival
+         count memories, which are written only while ``b3_flags_write`` is
+         high; through the first bypass of stage B2, which also needs
+         ``b3_flags_write``; and through ``b4_flags_word``, which stage B2
+         takes only when its operation matched, one cycle earlier, a B3
+         stage with ``b3_flags_write`` high. ``b3_flags_write`` is loaded in
+         the same cycle as the word, from a counted notification or an
+         enabling header write in B2, both of which need ``b2_valid``. So
+         the word is read only after a cycle in which ``b2_valid`` was
+         high, where the mutant loads the same value. Equivalent, shown
+         from the RTL. The command's proof did not decide it in its time.
 ======== ====================================================================
+
+The replication's own draw (``signoff run signoff/cre_replication.toml
+--only mutants``), in which the replication is tested as
+``dut.u_replication`` of this bench, caught 29 of 30 and 16 of 20 in the
+sign-off run of layout run 37 (``build/signoff/cre_replication``). The five
+survivors all lay in the credit counters and the queue counts of the lanes,
+which the runs then checked only where a port sent more than its credits.
+The credit checks of the errors and random runs (section 2) catch every one
+of them in the check into ``build/bench-runs/repl_mut``, which reads 30 of 30
+and 20 of 20, with one mutant of the first draw and two of the second
+proved equivalent by the command and replaced.
+
+======== ====================================================== ================
+Mutant   Change                                                 Caught by
+======== ====================================================== ================
+20       bit 4 of the credit counter of port 1 of link 5 held   errors
+         low where a return adds one
+99       the counter of port 4 of link 6 never seen at its      errors
+         limit, so a return at 31 wraps it to 0
+100      bit 0 of ``CREDIT_INIT`` inverted where reset loads    random 2
+         the counters of link 5, which then hold 9 credits
+108      the queue count of port 1 of lane 6 held at zero, so   errors
+         the lane writes into a full queue over unsent copies
+111      a send and a return in one cycle on link 5 taken as a  random 1
+         send alone, so the counter loses a credit
+======== ====================================================== ================
+
+Mutants 20 and 99 need a counter above 15 and at 31, which the errors run
+now brings about at every port. Mutants 100 and 111 leave a counter one
+credit off, which shows only when the port is starved with more copies than
+credits, so the random runs end their traffic with such an audit of every
+port, before any write of ``CREDIT_INIT``. Mutant 108 needs a port queue
+filled past 16 while its lane is free to reach it. With copies to every
+port, the first port of each lane fills first and holds the lane, so no
+copy for port 1 reaches the arbiter. A first form of the errors run that
+filled every port at once passed with this mutant on
+(``build/bench-runs/m108b_errors.log``), so the run now fills the ports of one
+position at a time.
 
 3.2 Mutants 27 and 29
 ---------------------
@@ -670,9 +891,9 @@ bench has none.
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by the twelve runs together, with the instances of a module
 counted as one. The figures below are those of the check into
-``build/h_mut3/top_ci`` on the present runs, and are the same as those of
-the CI function check into ``build/h_mut2/ci/ci-cre_top`` before this
-change.
+``build/bench-runs/top_cov`` on the present runs, and are the same as those of
+the check into ``build/h_mut3/top_ci`` before the changes of sections 1.4
+and 2.8 and of the credit checks.
 
 ========= ============ =========== =====
 Measure   Reached      Percent     Bar
@@ -716,16 +937,22 @@ The bench leaves the points below unchecked.
 * Groups of three to seven rounds, beyond the few that the runs configure
   for their own parts. The sweep of section 2.3 gives its groups one, two
   or eight rounds.
-* The part of the multicast run that reads the idle bit while barrier
-  picks take job entries (section 2.8) is timed by an offset that was
-  measured on the present RTL. A change of the bank's pick latency would
-  leave it running without checking the entry it aims at, and nothing in
-  the bench shows that. Job entries 12 to 15 are not reached by it.
+* Job entries 12 to 15 in the part of the multicast run that reads the
+  idle bit while barrier picks take job entries (section 2.8).
 * The datasheet's rule that software writes the header of every group of a
-  bank before its first notification or descriptor (section 3.1). Apart
-  from the sweeps, which come after the runs' own parts, the runs write only
-  the headers they use and rely on the simulator starting the tables at
-  zero.
+  bank before its first notification or descriptor (section 3.1). The runs
+  write the headers and bitmaps that they use (section 1.4), and the groups
+  that a run leaves alone keep the random headers that the memory models
+  start with. Writing all 1,024 headers before the first traffic would cost
+  about 25,000 core cycles per run at the sweep's rate (section 2.3), which
+  the run time of section 2.6 does not allow.
+* The group state's epoch after a header write that neither enables the
+  group nor keeps the header's epoch, such as a disabling write with
+  another epoch. The datasheet gives the epoch only for an enabling write.
+  As read from the RTL, and not run, the bank then loads the new epoch if
+  the write is the group's first access since the core reset and keeps the
+  old one otherwise, while the model always keeps the old one. Every such
+  write in the runs carries the epoch that the model already holds.
 * The cycle in which a group issues once the job of its previous issue is
   done. The datasheet gives no bound for it (section 3.2).
 * In the final drop, whether a round advances while its normal copy waits
@@ -742,11 +969,19 @@ The bench leaves the points below unchecked.
 ===============
 
 The present runs passed the sign-off bench check at ``L = 8`` in Verilator
-(section 2.6). They were not run in the simulator, nor at ``L = 4`` and
-``L = 2``, nor with ``CRE_FINAL_DROP``. The results at those lane counts and
-in the final drop given below are those of the bench before the group sweep
-of section 2.3 and the slow set-up clock, when the random runs held a sweep
-of 14 bands.
+(section 2.6). All twelve also passed in Verilator, built as the sign-off
+command builds the bench, at ``L = 4`` and ``L = 2``
+(``build/bench-runs/vl/lanes4`` and ``lanes2``) and with ``CRE_FINAL_DROP`` at
+``L = 8`` (``build/bench-runs/vl/final``), and in the final drop the final run
+passed too. Those builds took the present RTL, whose final drop now lets a
+class with nothing waiting be granted from the lane buffer's input
+register: onebank read 1.000 copies per lane and cycle with an intake of
+0.994, and the final run's held lane 0.250, against its bound of 0.24. In
+the simulator the present runs were run at ``L = 8`` only, in the base
+revision, and all twelve passed (``build/bench-runs/poppy``). The misses
+described below are those of the bench before the group sweep of section
+2.3 and the slow set-up clock, when the random runs held a sweep of 14
+bands, on the final drop's earlier RTL.
 
 Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
 in Verilator. The onebank run fails as design review S6 foresees, with 0.800

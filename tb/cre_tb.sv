@@ -211,6 +211,7 @@ module cre_tb;
   bit          link_completing [4][$];
   bit          driven_completing [4];
   int          queued_words [1024];
+  bit [8:0]    table_written [1024];
   int          queued_notify [1024][4];
   int          queued_completing [1024][4];
   longint      link_transfers [4];
@@ -342,7 +343,13 @@ module cre_tb;
   // transferred, so the generator can see what the queues already hold.
   function automatic string push_word(int k, bit [95:0] w);
     string outcome;
+    int    g;
+    g = int'(w[55:46]);
     outcome = plan.accept(w);
+    if (!w[95] && !table_written[g][8])
+      fail($sformatf("bench: word %h for group %0d, whose header this run never wrote", w, g));
+    else if (outcome inside {"count", "complete", "overflow", "multicast"} && !table_written[g][int'(w[60:58])])
+      fail($sformatf("bench: word %h for group %0d uses slot %0d, which this run never wrote", w, g, w[60:58]));
     link_queue[k].push_back(w);
     link_completing[k].push_back(outcome == "complete" || outcome == "overflow");
     queued_words[int'(w[55:46])]++;
@@ -913,6 +920,8 @@ module cre_tb;
   endfunction
 
   function automatic void apply_table_write(apb_op op);
+    if (op.table_number <= 8)
+      table_written[op.group][op.table_number] = 1'b1;
     model.table_write(op.group, op.table_number, op.word);
     plan.table_write(op.group, op.table_number, op.word);
     if (op.table_number == 8 && op.word[0]) begin
@@ -1306,6 +1315,19 @@ module cre_tb;
     end
   endtask
 
+  // Waits for a word after cycle since, then for quiet cycles without one.
+  task automatic wait_egress_quiet(input longint since, input int quiet, input int limit);
+    longint start;
+    start = cycle;
+    while (last_egress_cycle <= since || cycle - last_egress_cycle < quiet) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("egress links never fall quiet");
+        return;
+      end
+    end
+  endtask
+
   function automatic string credit_report();
     string s;
     s = "";
@@ -1413,6 +1435,37 @@ module cre_tb;
     end
   end
 
+  // Every port is starved and sent two copies more than its credits, so
+  // each must send exactly the credits that the bench has counted for it.
+  // A counter that lost or gained a credit under traffic, or that reset
+  // loaded with another value, shows here. Group g sends to all 64 ports.
+  task automatic credit_audit(input int g);
+    int     left [64];
+    longint base [64];
+    longint start;
+    int     most;
+    starved = '1;
+    wait_cycles(4);
+    most = 0;
+    for (int p = 0; p < 64; p++) begin
+      left[p] = credit_base[p][0] + credits_returned[p][0] - credits_sent[p][0];
+      base[p] = port_sent[p];
+      if (left[p] > most)
+        most = left[p];
+    end
+    start = cycle;
+    for (int i = 0; i < most + 2; i++)
+      void'(push_word(i % 4, multicast_word(g, 0)));
+    wait_links_empty(2000);
+    wait_cycles(200);
+    wait_egress_quiet(start, 60, 2000);
+    for (int p = 0; p < 64; p++)
+      if (port_sent[p] - base[p] != left[p])
+        fail($sformatf("credit audit: port %0d sent %0d words on %0d credits", p, port_sent[p] - base[p], left[p]));
+    starved = '0;
+    drain(4000);
+  endtask
+
   // --------------------------------------------------------------------------
   // Counters and interrupt status
   // --------------------------------------------------------------------------
@@ -1437,7 +1490,19 @@ module cre_tb;
 
   // Credit counters can only be reloaded with nothing in flight.
   task automatic set_credit_init(input int value);
+    int owed;
     drain(4000);
+    for (int n = 0; n < 2000; n++) begin
+      owed = 0;
+      for (int p = 0; p < 64; p++)
+        owed += credits_owed[p][0] + credits_owed[p][1];
+      if (owed == 0)
+        break;
+      @(posedge clk);
+    end
+    if (owed != 0)
+      fail($sformatf("%0d credits still owed before CREDIT_INIT is written", owed));
+    wait_cycles(4);
     reg_write(A_CREDIT_INIT, 32'(value));
     wait_cycles(20);
     for (int p = 0; p < 64; p++) begin
@@ -1684,7 +1749,7 @@ module cre_tb;
 
     sweep_groups.delete();
     for (int i = 0; i < 1024; i++)
-      if (banks[i % 4] && plan.header[i] == '0 && queued_words[i] == 0)
+      if (banks[i % 4] && !table_written[i][8] && queued_words[i] == 0)
         sweep_groups.push_back(i);
     sweep_configure();
 
@@ -1880,18 +1945,64 @@ module cre_tb;
   // entry's word, so in that cycle the entry still names its last group. The
   // multicast run leaves a descriptor of one idle group in every entry and
   // reads the group's state while barrier picks of twelve other groups of
-  // bank 0 take entries 0 to 11, one per cycle. The notifications are queued
-  // IDLE_DELAY - d cycles after the core edge that takes the command's
-  // request, that is d + 1 cycles before it, which on the present RTL puts the
-  // pick into entry d in the cycle before the bank reads the state. The offset
-  // was measured, and a change of latency moves the picks off the read
-  // without a failure.
-  localparam int IDLE_PICKS = 12;
-  localparam int IDLE_DELAY = -1;
+  // bank 0 take entries 0 to 11, one per cycle. The picks are placed against
+  // the state read itself. A probe group's notification is moved along until
+  // the read first shows its pick, which puts that pick in the cycle before
+  // the read, and the twelve notifications then go d cycles earlier for entry
+  // d. A latency change moves the probe with the picks, and a probe that
+  // finds no such cycle fails the run.
+  localparam int IDLE_PICKS  = 12;
+  localparam int IDLE_PROBES = 24;
+  localparam int IDLE_START  = -1;
 
   function automatic int idle_pick_group(int j);
     return 148 + 4 * j;
   endfunction
+
+  // The read shows the pick once the round's completion is taken, whether
+  // the copies are still open or the release has already moved the epoch.
+  function automatic bit idle_picked(bit [63:0] state, bit [1:0] e);
+    return state[9:8] == 2'd0 && (!state[7] || state[6:5] != e);
+  endfunction
+
+  // Reads the state of group g and queues one notification for each pick
+  // group from first to last, offset core cycles after the core edge that
+  // first follows the APB edge on which the read command's access phase begins.
+  task automatic idle_read(input int g, input bit compare, input int offset, input int first, input int last,
+                           output bit [63:0] state);
+    longint  command_before;
+    realtime access_ns;
+    int      delay;
+    command_before = table_command_cycle;
+    fork
+      begin
+        queue_table_read(g, 9, compare);
+        apb_wait();
+        state = apb_word;
+      end
+      begin
+        // the request toggles on the second APB edge after the set-up starts
+        wait (table_command_cycle != command_before);
+        access_ns = $realtime + 2.0 * PCLK_NS;
+        @(posedge clk);
+        delay = int'($ceil((access_ns - $realtime) / period_ns)) + offset;
+        if (delay < 0)
+          fail($sformatf("multicast: picks at offset %0d would go before the state read begins", offset));
+        wait_cycles(delay);
+        for (int j = first; j <= last; j++)
+          void'(push_word(j % 4, notify_word(idle_pick_group(j), 0, plan.epoch[idle_pick_group(j)])));
+      end
+    join
+    drain(4000);
+  endtask
+
+  task automatic idle_probe(input int offset, output bit picked);
+    bit [63:0] state;
+    bit [1:0]  e;
+    e = plan.epoch[idle_pick_group(IDLE_PICKS)];
+    idle_read(idle_pick_group(IDLE_PICKS), 1'b0, offset, IDLE_PICKS, IDLE_PICKS, state);
+    picked = idle_picked(state, e);
+  endtask
 
   // --------------------------------------------------------------------------
   // multicast: descriptors with barriers, table accesses against traffic
@@ -1904,8 +2015,10 @@ module cre_tb;
     int        b3;
     int        s0;
     int        idle_group;
-    longint    command_before;
-    realtime   access_ns;
+    int        offset;
+    bit        picked;
+    bit        late;
+    bit        found;
     bit [63:0] data;
     m0 = 40;
     m1 = 41;
@@ -1944,9 +2057,9 @@ module cre_tb;
     disabled_groups.push_back(s0);
     cfg_maps[0] = 64'hFF << 16;
     config_group(idle_group, header_word(1'b1, 1, 2'd0, 1), 1);
-    for (int j = 0; j < IDLE_PICKS; j++)
+    for (int j = 0; j <= IDLE_PICKS; j++)
       queue_table_write(idle_pick_group(j), 0, 64'hFF << 8);
-    for (int j = 0; j < IDLE_PICKS; j++)
+    for (int j = 0; j <= IDLE_PICKS; j++)
       queue_table_write(idle_pick_group(j), 8, header_word(1'b1, 1, 2'd0, 1));
     apb_wait();
     setup_clock(1'b0);
@@ -1977,26 +2090,39 @@ module cre_tb;
     table_check(m0, 9);
     table_check(b3, 9);
 
+    // latest pick offset that the read still shows
+    offset = IDLE_START;
+    found  = 1'b0;
+    idle_probe(offset, picked);
+    for (int n = 0; n < IDLE_PROBES && !found; n++) begin
+      if (picked) begin
+        idle_probe(offset + 1, found);
+        found = !found;
+        if (!found)
+          offset++;
+      end else begin
+        offset--;
+        idle_probe(offset, found);
+      end
+    end
+    if (!found)
+      finish_fail($sformatf("multicast: no pick offset from %0d to %0d is the latest that the state read shows",
+                            IDLE_START - IDLE_PROBES, IDLE_START + IDLE_PROBES));
+    $display("multicast: a pick %0d cycles from the state read's access edge is the latest that it shows", offset);
+
     // idle bit while barrier picks reuse entries of the group's descriptors
     for (int d = 0; d < IDLE_PICKS; d++) begin
       for (int i = 0; i < 20; i++)
         void'(push_word(i % 4, multicast_word(idle_group, 0)));
       drain(4000);
-      command_before = table_command_cycle;
-      fork
-        table_check(idle_group, 9);
-        begin
-          // the request toggles on the second APB edge after the set-up starts
-          wait (table_command_cycle != command_before);
-          access_ns = $realtime + 2.0 * PCLK_NS;
-          @(posedge clk);
-          wait_cycles(int'($ceil((access_ns - $realtime) / period_ns)) + IDLE_DELAY - d);
-          for (int j = 0; j < IDLE_PICKS; j++)
-            void'(push_word(j % 4, notify_word(idle_pick_group(j), 0, 2'(d))));
-        end
-      join
-      drain(4000);
+      idle_read(idle_group, 1'b1, offset - d, 0, IDLE_PICKS - 1, data);
     end
+
+    // the probe still meets the same cycle
+    idle_probe(offset, picked);
+    idle_probe(offset + 1, late);
+    if (!picked || late)
+      fail($sformatf("multicast: the pick offset %0d no longer meets the state read after the idle reads", offset));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2768,14 +2894,13 @@ module cre_tb;
   task automatic test_errors();
     int        g1;
     int        g2;
-    int        p;
     bit [31:0] value;
     bit        err;
     int        waits;
     bit [63:0] data;
     bit [11:0] unmapped [4];
-    int        sent_before;
     longint    port_base [64];
+    longint    start;
     bit        racing;
     unmapped = '{12'h014, 12'h030, 12'h080, 12'hFFC};
     g1 = 401;
@@ -2786,6 +2911,14 @@ module cre_tb;
     cfg_maps[0] = random_ports(5);
     config_group(g2, header_word(1'b0, 1, 2'd0, 1), 1);
     multicast_group(403, 1, 4);
+    setup_clock(1'b1);
+    for (int j = 0; j < 8; j++) begin
+      cfg_maps[j] = '0;
+      for (int k = 0; k < 8; k++)
+        cfg_maps[j][8 * k + j] = 1'b1;
+    end
+    config_group(405, header_word(1'b1, 1, 2'd0, 1), 8);
+    setup_clock(1'b0);
 
     // register corners
     reg_expect(A_CREDIT_INIT, 32'd8, "CREDIT_INIT");
@@ -2875,60 +3008,57 @@ module cre_tb;
     drain(3000);
     table_check(g1, 9);
 
-    // credit overflow on an idle port, then the port sends exactly 31 words
+    // credit overflow on every idle port, so every counter passes 16 and
+    // stops at 31, then each port sends exactly 31 words
     reg_write(A_INT_ENABLE, 32'h8);
-    p = 42;
-    extra_returns[p] = 24;
-    wait_cycles(60);
-    if (credit_drops != 1)
-      fail($sformatf("errors: %0d credit returns counted as dropped, expected 1", credit_drops));
+    for (int q = 0; q < 64; q++)
+      extra_returns[q] = 24;
+    wait_cycles(8 * 24 + 40);
+    if (credit_drops != 64)
+      fail($sformatf("errors: %0d credit returns counted as dropped, expected one per port", credit_drops));
     repeat (8) @(posedge pclk);
     if (interrupt !== 1'b1)
       fail("interrupt low with INT_STATUS.CREDIT set and enabled");
     check_int_status(1'b1);
-    cfg_maps[0] = 64'h1 << p;
-    config_group(404, header_word(1'b1, 1, 2'd0, 1), 1);
-    starved[p] = 1'b1;
-    sent_before = int'(port_sent[p]);
-    for (int i = 0; i < 34; i++)
-      void'(push_word(i % 4, multicast_word(404, 0)));
-    wait_links_empty(2000);
-    wait_cycles(200);
-    if (port_sent[p] - sent_before != 31)
-      fail($sformatf("errors: port %0d sent %0d words on a counter at 31", p, port_sent[p] - sent_before));
-    starved[p] = 1'b0;
-    drain(3000);
-
-    // a CREDIT_INIT write loads the counter that stood at 31
-    set_credit_init(8);
-    starved[p] = 1'b1;
-    sent_before = int'(port_sent[p]);
-    for (int i = 0; i < 12; i++)
-      void'(push_word(i % 4, multicast_word(404, 0)));
-    wait_links_empty(2000);
-    wait_cycles(200);
-    if (port_sent[p] - sent_before != 8)
-      fail($sformatf("errors: port %0d sent %0d words after CREDIT_INIT was written with 8", p,
-                     port_sent[p] - sent_before));
-    starved[p] = 1'b0;
-    drain(3000);
-
-    // every port queue filled to its depth while no port returns a credit
     cfg_maps[0] = '1;
-    config_group(405, header_word(1'b1, 1, 2'd0, 1), 1);
+    config_group(404, header_word(1'b1, 1, 2'd0, 1), 1);
     starved = '1;
     for (int q = 0; q < 64; q++)
       port_base[q] = port_sent[q];
-    for (int i = 0; i < 24; i++)
-      void'(push_word(i % 4, multicast_word(405, 0)));
+    start = cycle;
+    for (int i = 0; i < 34; i++)
+      void'(push_word(i % 4, multicast_word(404, 0)));
     wait_links_empty(3000);
     wait_cycles(300);
+    wait_egress_quiet(start, 60, 3000);
     for (int q = 0; q < 64; q++)
-      if (port_sent[q] - port_base[q] != credit_base[q][0])
-        fail($sformatf("errors: starved port %0d sent %0d words on %0d credits", q, port_sent[q] - port_base[q],
-                       credit_base[q][0]));
+      if (port_sent[q] - port_base[q] != 31)
+        fail($sformatf("errors: port %0d sent %0d words on a counter at 31", q, port_sent[q] - port_base[q]));
     starved = '0;
-    drain(3000);
+    drain(4000);
+
+    // A CREDIT_INIT write loads the counters that stood at 31. The ports of
+    // one position on every link then get 28 copies on 8 credits, so each
+    // queue fills to 16 and the rest wait in the lane buffers. Only those
+    // ports are sent to, so no queue in front of them holds up their lane,
+    // and the eight positions take turns.
+    set_credit_init(8);
+    for (int j = 0; j < 8; j++) begin
+      starved = '0;
+      for (int k = 0; k < 8; k++)
+        starved[8 * k + j] = 1'b1;
+      for (int q = 0; q < 64; q++)
+        port_base[q] = port_sent[q];
+      for (int i = 0; i < 28; i++)
+        void'(push_word(i % 4, multicast_word(405, j)));
+      wait_links_empty(3000);
+      wait_cycles(60 + 28 * 8 / LANES);
+      for (int q = 0; q < 64; q++)
+        if (port_sent[q] - port_base[q] != (starved[q] ? credit_base[q][0] : 0))
+          fail($sformatf("errors: port %0d sent %0d words with 28 copies on %0d credits", q, port_sent[q] - port_base[q],
+                         credit_base[q][0]));
+      drain(4000);
+    end
 
     // clearing write racing a stream of drops sets the bit again
     reg_write(A_INT_ENABLE, 32'h0);
@@ -3030,6 +3160,7 @@ module cre_tb;
     gen_on = 1'b0;
     drain(4000);
     check_int_status(1'b1);
+    credit_audit(1003);
     if (chance(50)) begin
       set_credit_init(2 + rnd(6));
       gen_on = 1'b1;
@@ -3219,6 +3350,7 @@ module cre_tb;
     plan  = new(LANES, FINAL, 1'b0);
     for (int g = 0; g < 1024; g++) begin
       queued_words[g]       = 0;
+      table_written[g]      = '0;
       for (int k = 0; k < 4; k++) begin
         queued_notify[g][k]     = 0;
         queued_completing[g][k] = 0;
