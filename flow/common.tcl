@@ -91,6 +91,12 @@ proc timing_setup {} {
       [get_ports $::port_hold_ports]
   }
 
+  # Setup at the level's output ports against a longer output delay
+  if {[info exists ::port_setup_margin] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_output_delay {*}[at_mean_arrival clk] -max [expr {$::port_output_delay + $::port_setup_margin}] \
+      [get_ports $::port_setup_ports]
+  }
+
   foreach clock [all_clocks] {
     set period [get_property $clock period]
     set_clock_uncertainty -setup [expr {0.03 * $period}] $clock

@@ -72,11 +72,20 @@ set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 # mean of every register of the die, which shares less of the clock tree
 # with the top's ingress queues than the top's own reference does, so the
 # derates leave those paths less room flat than alone. With no margin here
-# the queues missed hold by 6 to 8 ps flat (run 41), and with 20 ps their
-# setup missed by 19.5 ps (run 42). Hold at the clocked inputs is repaired
+# the queues missed hold by 6 to 8 ps flat (run 41); with 20 ps their setup
+# missed by 19.5 ps (run 42), and with 9 ps the routed tree repair took the
+# top's setup to -18.5 ps (run 43). Hold at the clocked inputs is repaired
 # against an arrival this much earlier than the constraints give.
-set port_hold_margin   9
+set port_hold_margin   5
 set port_hold_ports    {ingress?_valid ingress?_data* egress?_credit_*}
+
+# The same holds for setup at the clocked outputs, whose budget is the
+# specification's 440 ps. The ingress ready outputs missed by 12 and 17 ps
+# flat with +10.6 and +15.2 ps at the top (runs 44 and 45): their clock
+# shares less of the tree with the die's reference than with the top's.
+set port_setup_margin  35
+set port_output_delay  440
+set port_setup_ports   {ingress?_ready egress?_valid egress?_data*}
 
 # The delay cells are barred with the other small cells of the library, but
 # hold repair at the ports needs them: a port's earliest data comes with the
