@@ -5,6 +5,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/setup.tcl
 
+# The gate judges the constraints as they stand: the port margins of a
+# level's settings serve its repairs only.
+unset -nocomplain port_hold_margin port_setup_margin
+
 set pending_file $::env(GATE_PENDING)
 set routed       [expr {$stage in {droute finish}}]
 set findings     {}
