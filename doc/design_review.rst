@@ -270,9 +270,11 @@ one is needed.
        in front) until its register mean meets the top's at SS and FF,
        within 15 ps, reads the latency at the pin's own slew, and reports
        the die's weighted mean. The partition budgets assume no offset; the
-       remainder comes out of the top's route share, and the top's routed
-       repair keeps 10 ps of setup for the die's ports.
-     - Flat timing across the levels (``make flat-timing-routed``) and the
-       top's sign-off; the clock plan's report in the top's clock tree
-       log.
+       remainder comes out of the top's route share. The die's own ports
+       are repaired at the top with margins for flat timing's reference (5
+       ps of hold at the inputs, 35 ps of setup at the outputs).
+     - Flat timing across the levels (``make flat-timing-routed``; run 46:
+       setup +7.1 ps, hold +16.4 ps at SS and +8.6 ps at FF in func mode)
+       and the top's sign-off; the clock plan's report in the top's clock
+       tree log (``runs/run39_clock_plan.rst``).
 

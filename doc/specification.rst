@@ -424,7 +424,7 @@ Partition           SS ps    FF ps    SS, 80 ps  Registers
 ``cre_replication`` 346.1    200.4    357.9      16,899
 =================== ======== ======== ========== ==========
 
-The offsets that remain in layout run 42, the top's register mean less a
+The offsets that remain in layout run 46, the top's register mean less a
 partition's, are given below. The die's mean, weighed by registers, lies
 1.6 ps (SS) and 2.3 ps (FF) after the top's.
 
@@ -710,10 +710,14 @@ clock-to-output and route the 400 ps cover.
 
 Every budget above assumes that the two levels of a path share one mean
 clock arrival (5.6). The offset that the clock plan leaves, at most 15 ps,
-comes out of the top's 184 ps of route, and the top's routed repair keeps
-10 ps of setup in hand for the block's ports, whose budgets count from the
-die's mean. The flat timing check across the hierarchy confirms these
-budgets after routing.
+comes out of the top's 184 ps of route. The block's own port budgets (8.2)
+count from a register near the die's mean in flat timing, which shares
+only the root of the tree with the top's port registers, so the derates
+leave those paths less room than at the top alone. The top's layout
+therefore repairs hold at its clocked inputs against an arrival 5 ps
+earlier, and setup at its clocked outputs against an output delay 35 ps
+longer, than these budgets give. The flat timing check across the
+hierarchy confirms the budgets after routing.
 
 8.4 Power, area and threshold voltage
 -------------------------------------

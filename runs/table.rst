@@ -91,6 +91,24 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 36  cre_top         finish +3.7    0.0       +1.2    0        0      2840.8   run36_bank_hold.rst
 37  cre_bank        finish +9.6    0.0       +1.3    0        0      11508.6  run36_bank_hold.rst
 37  cre_top         finish +1.5    0.0       +8.4    0        0      2857.8   run36_bank_hold.rst
+38A cre_replication groute -174.2  -16949.8  -50.8   14039    --     10821.9  run38_strip_outline.rst
+38B cre_replication groute -226.0  -62804.6  +4.6    34373    --     10553.9  run38_strip_outline.rst
+38C cre_replication groute -164.9  -30257.5  -12.1   11310    --     10996.8  run38_strip_outline.rst
+38D cre_replication cts    -487.5  -26672.0  -443.8  --       --     10635.8  run38_strip_outline.rst
+38E cre_replication groute -125.3  -8542.2   +1.0    9286     --     10994.6  run38_strip_outline.rst
+38F cre_replication groute -69.6   -2149.6   +8.5    2853     --     10525.7  run38_strip_outline.rst
+39  cre_bank        finish +9.2    0.0       +10.8   0        0      11540.5  run39_clock_plan.rst
+39  cre_replication finish +1.0    0.0       +11.1   0        0      10638.3  run39_clock_plan.rst
+39  cre_top         finish +0.3    0.0       +8.3    0        0      2957.3   run39_clock_plan.rst
+40  cre_top         finish -0.9    --        +3.8    0        0      2862.3   run39_clock_plan.rst
+41  cre_top         finish +10.2   0.0       +6.2    0        0      2864.6   run39_clock_plan.rst
+42  cre_top         finish +2.9    0.0       -8.7    0        0      2842.8   run39_clock_plan.rst
+43  cre_top         finish -18.5   -287.5    +2.3    0        0      2990.4   run39_clock_plan.rst
+44  cre_top         finish +10.6   0.0       +8.9    0        0      2864.3   run39_clock_plan.rst
+45  cre_top         finish +0.2    0.0       +8.6    0        0      2931.8   run39_clock_plan.rst
+46  cre_bank        finish +9.2    0.0       +10.8   0        0      11540.5  run39_clock_plan.rst
+46  cre_replication finish +1.0    0.0       +11.1   0        0      10638.3  run39_clock_plan.rst
+46  cre_top         finish -3.2    -5.4      +8.3    0        0      2899.7   run39_clock_plan.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -102,7 +120,12 @@ flow on a new machine (the bank and the strip up to detailed routing cell
 for cell as in run 34) and took a single-load clock buffer off the strip's
 one late port register. Run 36 repaired the bank's hold after its routed
 tree repair and rebuilt the top, whose sign-off hold then failed, and run
-37 took that repair back. Run 37, the same layouts as run 35, is the
-present layout. Run 13 placed the bank's newer netlist on
+37 took that repair back. Runs 38A to 38F are trials of the strip at
+lower heights that stopped at global route (A to D at 54.0 um, E at 58.32
+um, F at 62.64 um); their overflow is the router's count of gcell edges
+short of free tracks. Runs 39 to 46 built the clock plan of the die; from
+run 42 on, the top's slack is taken against its own port margins. Runs 44
+and 45 rebuilt the top alone in a trial folder. Run 46 is the present
+layout. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
