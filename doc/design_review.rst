@@ -12,9 +12,9 @@ the faults found then. Rows S1 to S6 were found when the changed
 architecture was worked through again in the same way. Row S7 came from the
 first synthesis of both revisions against the replication's outline goal,
 row S8 from layout trials at that outline, and row S9 from flat timing of
-the die. The changes of S7 and S9 were worked through in the same way before
-they were built into the flow or the RTL, and what that found is part of
-their rows. Each row gives the
+the die. The changes of S7 and S9 were worked through in the same way, S7
+after one trial synthesis and before it was built into the RTL, S9 after
+its first layout run, and what that found is part of their rows. Each row gives the
 failing case, its severity, the fix or the reason for none, and the
 testbench run or check that is to cover it. Run names are those of the
 testbench. The final drop's own runs come later, and the table says so where
@@ -259,7 +259,7 @@ one is needed.
        top's sign-off passed while flat timing of the die missed by 51.5 ps
        (setup, egress outputs) and 33.0 ps (hold, ingress inputs), and the
        paths from the partitions into the top relied on the late registers.
-       Worked through before it was built, the first fix measured each
+       Worked through after its first layout run, the first fix measured each
        partition's latency with an ideal clock at its pin (12 ps short
        behind a small buffer), aligned each partition alone rather than the
        die's mean, and could step past its aim.

@@ -8,18 +8,18 @@ cre_bank,bench_round_latency_cycles,12
 cre_bank,bench_starve_other_lane_rate,1
 cre_bank,bench_sustained_end_ns,12571
 cre_bank,bench_sustained_start_ns,10571
-cre_bank,cell_area_um2,11508.6
+cre_bank,cell_area_um2,11540.5
 cre_bank,core_area_um2,28419.1
 cre_bank,die_area_um2,28620.7
 cre_bank,excepted_endpoints,0
 cre_bank,exceptions,5
-cre_bank,hold_slack_ns,0.00122
+cre_bank,hold_slack_ns,0.010485
 cre_bank,period_ns,0.8
-cre_bank,power_mw,102.269
-cre_bank,setup_slack_ns,0.010513
+cre_bank,power_mw,102.305
+cre_bank,setup_slack_ns,0.0088
 cre_bank,synth_cells,70590
 cre_bank,timed_endpoints,52659
-cre_bank,wire_length_um,611633
+cre_bank,wire_length_um,611988
 cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,17273
 cre_replication,bench_notification_rate,0.981
@@ -29,18 +29,18 @@ cre_replication,bench_round_latency_cycles,12
 cre_replication,bench_starve_other_lane_rate,1
 cre_replication,bench_sustained_end_ns,12571
 cre_replication,bench_sustained_start_ns,10571
-cre_replication,cell_area_um2,10635
+cre_replication,cell_area_um2,10638.3
 cre_replication,core_area_um2,26929.8
 cre_replication,die_area_um2,27344.1
 cre_replication,excepted_endpoints,0
 cre_replication,exceptions,5
-cre_replication,hold_slack_ns,0.004947
+cre_replication,hold_slack_ns,0.00521
 cre_replication,period_ns,0.8
-cre_replication,power_mw,114.242
-cre_replication,setup_slack_ns,0.003719
+cre_replication,power_mw,114.243
+cre_replication,setup_slack_ns,0.005897
 cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
-cre_replication,wire_length_um,707306
+cre_replication,wire_length_um,707351
 cre_top,bench_copy_rate,1
 cre_top,bench_cycles,17273
 cre_top,bench_notification_rate,0.981
@@ -50,16 +50,16 @@ cre_top,bench_round_latency_cycles,12
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,2857.81
+cre_top,cell_area_um2,2899.7
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
 cre_top,excepted_endpoints,719
 cre_top,exceptions,22
-cre_top,hold_slack_ns,0.005242
+cre_top,hold_slack_ns,0.000758
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,531.749
-cre_top,setup_slack_ns,0.010593
+cre_top,power_mw,532.286
+cre_top,setup_slack_ns,0.010511
 cre_top,synth_cells,9654
 cre_top,timed_endpoints,20748
-cre_top,wire_length_um,478940
+cre_top,wire_length_um,477764

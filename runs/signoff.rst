@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. signoff.rst : whole sign-off runs of the first full pass
+.. signoff.rst : whole sign-off runs of every pass
 .. ===========================================================================
 
-==========================
-Sign-off runs, first pass
-==========================
+=============
+Sign-off runs
+=============
 
 1. Runs
 =======
@@ -470,3 +470,74 @@ every level of the base revision ends in SIGNOFF PASS on the present GDS
 and bench. The static drop of a partition and the top together is at most
 2.03% (``make check-ir-split``, 3% allowed). The figures of the bank's
 and the top's runs are in ``runs/signoff.csv``.
+
+9. Layout run 46
+================
+
+Layout run 46 carries the clock plan of the die and the hold repairs of
+every level (``runs/run39_clock_plan.rst``). The runs below were made from
+a clean clone of commit 55dda1f, one whole run at a time, each with
+``--record``, on the layouts that ``make layout`` built from that commit.
+``make signoff``, which rebuilds every level first, was not run end to end.
+
+=============== ======== ======= ========================= =======================
+Level           Layout   Commit  Verdict                   Failed or open
+=============== ======== ======= ========================= =======================
+cre_bank        46       55dda1f SIGNOFF PASS, 22 min      none
+cre_replication 46       55dda1f SIGNOFF OPEN, 33 min      goals (die area)
+cre_top         46       55dda1f SIGNOFF OPEN, 21 min      goals (die area); levels
+                                                           (the strip is open)
+=============== ======== ======= ========================= =======================
+
+The bank (``-j 8``) passed all 28 checks, its outline goal among them::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  clocks       10 of 10 items passed, 992 s
+    PASS  mutants      2 of 2 items passed, 1303 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS cre_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The replication (``-j 10``) passed 27 checks and is open on its outline
+goal alone::
+
+    PASS  slack        36 of 36 items passed, 150 s
+    PASS  mutants      2 of 2 items passed, 660 s
+    PASS  sdc          20 of 20 items passed, 1715 s
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 27344 (at most 20716) [open: the strip keeps 383.616 x 71.28 um ...]
+    SIGNOFF OPEN cre_replication (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top (``-j 12``) passed 27 checks and is open on its die area goal and,
+through the strip's open run, on the check of levels::
+
+    PASS  slack        39 of 39 items passed, 57 s
+    PASS  clocks       16 of 16 items passed, 228 s
+    PASS  mutants      2 of 2 items passed, 920 s
+    PASS  drc          3 of 3 items passed, 1093 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail cre_replication: build/signoff/cre_replication/report.json says OPEN [open: listed at the block's level]
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 1.6723e+05 (at most 1.6012e+05) [open: the die is 411.264 x 406.62 um ...]
+    SIGNOFF OPEN cre_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the three runs are given below.
+
+======================= ============ ============ ====================
+Figure                  cre_bank     replication  cre_top
+======================= ============ ============ ====================
+Setup, SS               +8.8 ps      +5.9 ps      +10.5 ps
+Hold, FF, func          +10.5 ps     +5.2 ps      +7.4 ps
+Hold, FF, shift         --           --           +0.8 ps
+Clock slew, typical     33.8 ps      32.4 ps      25.3 ps
+Port registers off mean 21.8 ps      29.8 ps      11.8 ps
+Static IR drop          0.94%        0.49%        1.10%
+Mutants, all / control  26/30, 19/20 30/30, 20/20 26/30, 17/20
+Lines, branches         100%, 100%   100%, 100%   99.6%, 99.0%
+Die area                28,621 um2   27,344 um2   167,228 um2
+======================= ============ ============ ====================
+
+Every level keeps at least 5 ps of hold in functional mode at its own
+sign-off; at the top the least is +7.4 ps, at ``ingress1_data[39]``. The
+top's least hold in shift mode is +0.8 ps, from ``scan_in[6]`` (the APB
+clock's chain) into the APB address register at FF. The figures of the
+three runs are in ``runs/signoff.csv``.

@@ -12,112 +12,139 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 37).
+the west column (layout run 46).
 
 ## Status
 
-This is the third pass over the base revision. Every level is routed
+This is the fourth pass over the base revision. Every level is routed
 without a router marker and streamed to GDS, and the laid-out netlists are
-proved equal to the RTL. Both partitions are signed off: the whole sign-off
-runs of `cre_replication` and `cre_bank` on layout run 37
-end in SIGNOFF PASS. The top's whole run on layout run 37, with both
-partitions as hardened blocks, ends in **SIGNOFF PASS** as well, so every
-level of the base revision is signed off on the present layout. Flat timing
-across the levels, an own check, still misses at the die's ports (see Open).
+proved equal to the RTL. The clock plan of the die now delays each
+partition's clock pin until its registers meet the mean of the top's own
+(`doc/specification.rst`, section 5.6), and flat timing across the levels
+passes in both modes at SS and FF. The bank's whole sign-off run ends in
+**SIGNOFF PASS**. The replication's and the top's end in SIGNOFF OPEN: every check passes but the
+outline goals, which are listed (and the top's check of levels, which
+follows the strip's open run).
 
-The present layout is run 37, made by the flow of the commit that holds
-this README; it repeats run 35 cell for cell at every level. The layout figures come
-from it (`runs/table.rst`, `runs/run35_port_clocks.rst`,
-`runs/run36_bank_hold.rst`); the sign-off figures come from the runs named
-in `runs/signoff.rst`. Continuous integration passed on a clean clone of
-commit 0fba9ff in 12 minutes; the commit after it changes this README only.
+**The base revision is not signed off**: the outline goals of the
+replication and of the top, which the locked limits now carry, are missed.
+The strip keeps 383.616 x 71.28 um against the 54.0 um that the
+specification's 51% gives, because no trial at 54.0 um came near a
+routable strip (`runs/run38_strip_outline.rst`), and the die's height
+follows the strip. Both misses stand in `signoff/pending`, and the base is
+not tagged.
+
+The present layout is layout run 46, made by the flow of commit 55dda1f
+from committed files (`make layout`). The layout figures come from it
+(`runs/table.rst`, `runs/run39_clock_plan.rst`); the sign-off figures come
+from the whole runs on commit 55dda1f named in `runs/signoff.rst`.
+Continuous integration passed on a clean clone of commit 55dda1f in 24
+minutes; the commits after it change records, pictures and documents
+only. The whole runs were made level by level with the sign-off command on
+the layouts that `make layout` built from that commit; `make signoff`,
+which rebuilds every level first, was not run end to end.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
-the same in every later commit. One later change touches the final drop
-alone (commit 37d355f): its bank did not fit its frozen outline
-(`check-outline-fit` read 64.72% against 63%), and its lane queues are now
-tag lists over one slice store, which brings it to 62.49% while the base
-netlist stays the same bit for bit. The outlines are fixed in
-`flow/cre_bank/setup.tcl` and `flow/cre_replication/setup.tcl`.
+the same in every later commit. Two later changes touch the final drop
+alone: its bank's lane queues became tag lists over one slice store (commit
+37d355f), and its replication reads the granted slot after the grant and
+grants an idle class from the input register (commit 03b4829), which cut
+its standard cells from 10,752 to 8,687 um2 and closed design review S6.
+The base netlist stayed the same bit for bit through both.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.6 ps, replication +1.0 ps, top +1.5 ps; hold at FF +1.3, +8.1 and +8.4 ps | run 37 |
-| Sign-off slack | setup and hold met | bank setup +10.5 ps, hold +1.2 ps (run 37); replication +3.7 ps, +4.9 ps (run 37); top +10.6 ps, +5.2 ps, both modes (run 37) | runs/signoff.rst |
-| Router markers | none | 0 at every level | run 37 |
-| Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 62,945, top 9,747 (synthesis, before the final drop's lane queue change) | runs/synthesis.rst |
-| Utilization, base | banks 59%, replication 51% | bank 59.38%, replication 38.35% (synthesized netlists in the frozen outlines, cells and macros over the core with the taps' share); routed 65.1% and 48.3% | `check-outline-fit`, run 37 |
-| Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 48.65% (+10.30 points, over the plan's 6) | `check-outline-fit` |
+| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.2 ps, replication +1.0 ps, top -3.2 ps against its own 35 ps margin at the outputs and no path under zero against the budgets; hold at FF +10.8, +11.1 and +8.3 ps | run 46 |
+| Sign-off slack | setup and hold met | bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps; top +10.5 ps, +7.4 ps in func and +0.8 ps in shift (run 46) | runs/signoff.rst |
+| Flat timing | setup and hold met | func: setup +7.1 ps, hold +16.4 ps (SS) and +8.6 ps (FF); shift: +434.2 and +14.0 ps (SS), +623.6 and +1.6 ps (FF) | run 46, `make flat-timing-routed` |
+| Router markers | none | 0 at every level | run 46 |
+| Outline, base | bank 59%, replication 51% (die area goals 28,621, 20,716 and 160,122 um2) | bank 59.38% in 28,621 um2; replication 38.35% in 27,344 um2 (goal missed); top 167,228 um2 (goal missed) | `check-outline-fit`, run 46 |
+| Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 41.03% (+2.68 points) in the present outline, 54.29% at 54.0 um | `check-outline-fit` |
+| Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 49,899, top 9,747 (synthesis) | runs/synthesis.rst; the replication from its synthesis after commit 03b4829 |
 | Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
-| SLVT share | at most 28% | 5.55% (bank), 6.10% (replication), 7.27% (top) | `make check-slvt`, run 37 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94% (run 37), replication 0.49%, top 1.10% (run 37); at most 2.03% for a partition and the top together (`make check-ir-split`) | runs/signoff.rst |
-| Clock slew, typical corner | at most 60 ps | sign-off: bank 33.8 ps (run 37), replication 32.4 ps (run 37), top 27.1 ps (run 37) | runs/signoff.rst |
-| Port register skew | within 40 ps of the mean | sign-off: bank 21.8 ps (run 37), replication 29.8 ps (run 37, 52.6 ps on run 34), top 15.0 ps (run 37) | runs/signoff.rst |
-| Round latency | at most 15 cycles | 12 cycles | bench, workload run |
+| SLVT share | at most 28% | 5.51% (bank), 6.09% (replication), 13.83% (top) | `make check-slvt`, run 46 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10% (run 46); at most 2.03% for a partition and the top together (`make check-ir-split`) | runs/signoff.rst |
+| Clock slew, typical corner | at most 60 ps | sign-off: bank 33.8 ps, replication 32.4 ps, top 25.3 ps (run 46) | runs/signoff.rst |
+| Port register skew | within 40 ps of the mean | sign-off: bank 21.8 ps, replication 29.8 ps, top 11.8 ps (run 46) | runs/signoff.rst |
+| Round latency | at most 15 cycles | 12 cycles (final drop 11) | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 37 |
-| Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20 (run 37); replication 96.7% and 80% (run 37); top 26 of 30 and 17 of 20 (run 37) | runs/signoff.rst |
-| Coverage | 90% of lines and branches | replication 100% of lines and branches (run 37); top 900 of 904 lines and 414 of 418 branches (CI function target, commit 0fba9ff) | runs/signoff.rst |
-| Flat timing | setup and hold met | run 37 (as run 35), func SS: setup -51.5 ps at the strip's egress outputs, hold -33.0 ps at ingress inputs; FF hold -21.9 ps; paths between levels inside the die met (+3.2 ps) | runs/run35_port_clocks.rst |
+| Final drop: onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | `make bench-final` |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 46 |
+| Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 (run 46) | runs/signoff.rst |
+| Coverage | 90% of lines and branches | bank and replication 100% of lines and branches; top 99.6% of lines and 99.0% of branches (run 46) | runs/signoff.rst |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface datasheet, partition interfaces, integration
-  notes and the design review table (`doc/`).
+  notes and the design review table (`doc/`), with rows S7 to S9 for the
+  final drop's area, the strip's outline and the clock plan.
 - Murphi models of the barrier protocol and the bank pipeline (`make model`,
   outside CI).
 - RTL of all three levels in both revisions, at 8 copy lanes, frozen.
 - Testbench and reference model: all twelve runs pass in the sign-off
-  command's bench check at every level and in the simulator at 8, 4 and 2
-  lanes; the group sweep takes every group of every bank through four
-  epochs, with groups of eight rounds in every bank.
+  command's bench check at every level, with every memory started from
+  seeded random contents and every header and bitmap that a run reads
+  written by it; the idle-bit checks follow the state read. The final
+  drop passes all thirteen runs of `make bench-final`.
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
 - Layout of every level to GDS with 0 markers, each laid-out netlist
   proved equal to its RTL (`make equivalence-layout-LEVEL`, in CI).
-- Sign-off of every level: the replication, the bank and the top end in
-  SIGNOFF PASS on layout run 37. The strip's late lane register is mended by its
-  routed ECO (`flow/port_clocks.tcl`), and the bank's mutant score reaches
-  26 of 30 with the new sweep groups.
-- Typical-corner clock slew at the memory leaves, by a clock buffer of its
-  own for each memory (bank 33.8 ps, replication 32.4 ps at sign-off).
-- The top's shift-mode output hold at scan_out[6] and its structure check.
-- The final drop's bank fits its outline (62.49%).
-- Own checks, each shown to fail on a bad input (see Checks below).
+- Clock plan of the die: flat timing passes (`runs/run39_clock_plan.rst`);
+  no buffer chain in front of an output port holds more than one delay
+  cell, where run 35 had about 190 ps of them on one port.
+- Hold at every level's own sign-off of at least 5 ps in functional mode
+  (bank +10.5 ps, replication +5.2 ps, top +7.4 ps, run 46).
+- Reset runs: each reset alone after the other domain, both together,
+  under traffic with an access in the first cycle after each release,
+  swept over every core cycle of an access, and from random start states,
+  each with a planted fault that fails it (`make xcheck`, in CI).
+- Timing exceptions inside one clock: each has a proof or an assertion
+  named beside it, and each assertion fails on a planted fault (`make
+  exceptions`, in CI).
+- The final drop fits its outline with room (design review S7), and S6 is
+  closed in it.
+- Own checks, each shown to fail on a bad input (see Checks below); `make
+  checks` fails on a miss that `signoff/pending` does not list.
 
-Open (each is a row of `signoff/pending` with its figure, where the sign-off
-command judges it):
+Open (each is a row of `signoff/pending` with its figure):
 
-- Flat timing reads port budgets against the mean of every register of the
-  die and misses at the strip's egress outputs (-51.5 ps setup at SS) and
-  the ingress inputs (-33.0 ps hold at SS, -21.9 ps at FF). The top's own
-  registers are clocked about 40 ps (SS) after the die's mean, and the top's
-  sign-off counts from them; the paths from the partitions into the top
-  rely on that lateness, so a fix needs a new split of the budgets between
-  the levels (`runs/run35_port_clocks.rst`, section 5).
-- The top's ingress inputs have a narrow window between setup at SS and
-  hold at FF. On run 36 the top missed sign-off hold by 12.9 ps there while
-  the flow read +1.2 ps, because sign-off takes another reference register
-  for the port budgets with one corner loaded (`runs/run36_bank_hold.rst`).
-  The bank keeps +1.3 ps of hold in its flow (+1.2 ps at sign-off) for that
-  reason.
-- The idle-bit part of the multicast run is timed by an offset measured on
-  the present RTL (`doc/verification.rst`, section 2.8).
-- Final drop: the replication's step is 10.30 points against the plan's 6
-  (it fits the 57% limit). Two of its runs fail on the earlier and the
-  present RTL alike: onebank reads 0.800 copies per lane and cycle from one
-  bank against 0.98, and final reads 0.200 copies per cycle for class 1 on
-  a lane that class 0 holds, against one in four. Both follow from class 0
-  holding four of the lane's five buffer entries (design review S6,
-  `doc/verification.rst`, section 5).
-- The bench writes only some headers of a bank before its first traffic
-  and relies on the simulator starting memories at zero
-  (`doc/verification.rst`, section 4).
-- The reset run from an unknown state fails when `rst_n` alone is applied
-  (listed miss, `make xcheck`).
+- `cre_replication:goals:die_area_um2`: the strip is 27,344 um2 against at
+  most 20,716 um2. Three trials at 54.0 um left 36% to 56% of the die over
+  what detailed routing can fill at global route, against 16% at 71.28 um
+  (`runs/run38_strip_outline.rst`). Meeting it needs another placement of
+  the queue memories against the banks' lane pins.
+- `cre_top:goals:die_area_um2`: the die is 167,228 um2 against at most
+  160,122 um2, since its height follows the strip's.
+
+Known limits, which no check judges and which have no row:
+
+- The runs do not write every header of a bank before its first traffic,
+  as the datasheet asks of software; they write, and check that they have
+  written, every header and bitmap that they read. At CI's load the
+  twelve runs are estimated at about 39 s against the bench check's 40 s
+  (`doc/verification.rst`, section 2.6).
+- Job entries 12 to 15 are not reached by the idle-bit check, and a group's
+  epoch after a disabling header write with another epoch is not defined
+  by the datasheet; the runs make no such write.
+- Surviving mutants of the bank (4 of 30) and the top (4 of 30) are argued
+  equivalent or untestable from the datasheet in `doc/verification.rst`,
+  section 3.
+- The top's least hold in shift mode is +0.8 ps at FF, from `scan_in[6]`
+  (the APB clock's chain) into the APB address register (run 46).
+- A core reset that falls while the APB side samples the bridge's result
+  can in silicon return mixed `prdata` bits with `pslverr` low; simulation
+  cannot show it.
+- Two of the exception checks' planted faults (the forcing gate on one
+  ingress ready, and on `pready`) pass, since the synchronous reset alone
+  meets the bounds; the case values on the partitions' `scan_out` pins at
+  the top have no proof.
+- The final drop has not been laid out, and its timing after layout, above
+  all the path from the lane buffers to the port queue memories, is
+  unchecked.
 
 ## Checks
 
@@ -131,9 +158,11 @@ Each has a target that runs it on a bad input, where it must fail.
 | Scan shift | `make check-scan` | writes each level's netlist from its layout and shifts a random stream through every chain with scan_en and test_mode high; each scan output must return its input after exactly the chain's length, inverted where the length is odd |
 | SLVT share | `make check-slvt` | SLVT cells at most 28% of the standard cells, fill, decap and taps left out |
 | Drop split | `make check-ir-split` | each level's worst static drop per rail from the sign-off run, at most 1.5% in a partition and in the top, and 3% together |
-| Reset from an unknown state | `make xcheck` | the RTL and the synthesized netlists start unknown; after each reset and both, no ready, valid, interrupt or error output may be unknown |
+| Reset runs | `make xcheck` | the RTL and the synthesized netlists, started unknown or from seeded random values in every flop and memory: each reset alone after the other domain, both together, under traffic, and swept over every core cycle of an access; no ready, valid, interrupt or error output may be unknown after reset, no port may take a transfer in reset, and accesses must end as the datasheet says |
+| Timing exceptions | `make exceptions` | an equivalence proof that no flop takes `scan_in` with `scan_en` low, and testbench assertions for the reset bounds and the forced ready, valid and `pready` outputs |
+| Open items | `make checks` | runs every own check, and fails on a miss without its row in `signoff/pending` and on a row whose check passes |
 | Flat timing | `make flat-timing-routed`, `make flat-timing` | the top's netlist linked with each partition copy's netlist and parasitics, both modes, SS and FF, one session each; from the finished layouts' own extraction, or from the sign-off runs' netlists and parasitics |
-| Outline fit | `make -f scripts/checks.mk check-outline-fit` | both revisions' synthesized netlists in the frozen partition outlines, cells and macros over the core with the taps' share; the final drop at most 63% in the bank and 57% in the replication |
+| Outline fit | `make -f scripts/checks.mk check-outline-fit`, `check-outline-step` | both revisions' synthesized netlists in the frozen partition outlines, cells and macros over the core with the taps' share; the final drop at most 63% in the bank and 57% in the replication, and at most 4 and 6 points over the base |
 | Equivalence of the layout | `make equivalence-layout-LEVEL` | the last netlist of the layout flow, without fill and taps, against the RTL |
 
 ## Layout of the repository
@@ -159,7 +188,7 @@ created by make (on a development machine it is a link to a cache folder).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what continuous integration runs (`.ci/run`): function checks at every level with mutants at the top, synthesis and layout of every level to GDS, the stage gate, the floorplan, scan shift, SLVT and reset checks with their bad inputs, the equivalence of every laid-out netlist and the early constraint checks |
+| `make ci` | the test command: what continuous integration runs (`.ci/run`): function checks at every level with mutants at the top, synthesis and layout of every level to GDS, the stage gate, the floorplan, scan shift, SLVT, reset and exception checks with their bad inputs, the equivalence of every laid-out netlist and the early constraint checks |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of every level in both revisions |
