@@ -120,9 +120,9 @@ sweep (section 2.3) takes the groups whose header the run has not written,
 as the bench has recorded them.
 
 With the check in place, all twelve runs passed in the sign-off bench check
-into ``build/bench-runs/top_bench`` (seed 1), and with seeds 2, 3 and 4 in
+into ``build/verify/top_bench`` (seed 1), and with seeds 2, 3 and 4 in
 Verilator, built as the sign-off command builds the bench, into
-``build/bench-runs/vl/cur/mem2`` to ``mem4``. A copy of the bench that left the
+``build/verify/vl/cur/mem2`` to ``mem4``. A copy of the bench that left the
 bitmap of group 4 unwritten failed the rounds run at its first notification
 for that group, both on the check above and on 34 copies that reached ports
 of the random bitmap.
@@ -384,7 +384,7 @@ traffic, so the run time follows the core cycles. The runs before the
 changes of sections 1.4 and 2.8 and of the credit checks of the errors and
 random runs (before) are those of the sign-off bench check into
 ``build/h_mut3/top_ci``, and the present runs (now) those of the check into
-``build/bench-runs/top_bench``, both at ``L = 8`` with 4 runs at a time, at
+``build/verify/top_bench``, both at ``L = 8`` with 4 runs at a time, at
 machine loads that were not the same, so the times compare less well than
 the cycles. The figures are the same in both checks.
 
@@ -450,7 +450,7 @@ four cycles).
 
 The results at ``L = 8`` are given below, for the final drop's earlier RTL
 (before) and for the present RTL with the present bench, run in Verilator
-into ``build/bench-runs/vl/final`` (now).
+into ``build/verify/vl/final`` (now).
 
 ================================= =========== =========== ==================================
 Figure                            Before      Now         Bound
@@ -506,10 +506,10 @@ because the first job's entry is free again before the thirteenth pick. The
 part costs about 8,800 core cycles, four probes included.
 
 The part was seen to fail on planted faults. Each fault was made in a copy
-of the RTL under ``build/bench-runs/plant``, outside the sources, and the
+of the RTL under ``build/verify/plant``, outside the sources, and the
 multicast run was built and run in Verilator as the sign-off command builds
 the bench, both with the present bench and with the bench before this
-change (``build/bench-runs/vl``). The results are listed below.
+change (``build/verify/vl``). The results are listed below.
 
 ====== ================================================ =================== ============
 Copy   Change                                           Present bench       Bench before
@@ -632,14 +632,14 @@ Check                     Runs                                      All      Con
 ``build/h_mut3/top_ci1``  the start rule of section 2.3 for every   26       17
                           sweep group
 ``build/h_mut3/top_ci``   the start rule from index 128 only        26       17
-``build/bench-runs/top_mut`` present runs: start values of section     26       17
+``build/verify/top_mut``  present runs: start values of section     26       17
                           1.4, idle reads placed by a probe
                           (section 2.8), credit checks of the
                           errors and random runs
 bar                                                                 26 of 30 14 of 20
 ========================= ========================================= ======== ==========
 
-The check into ``build/bench-runs/top_mut`` was run with ``--only mutants``
+The check into ``build/verify/top_mut`` was run with ``--only mutants``
 and left the same seven survivors as ``build/h_mut3/top_ci``, each given
 below with its reason. The check into ``build/h_mut2/top_mut`` was run with
 ``--only bench,mutants``, the one into ``build/h_mut2/ci`` is the top's part of
@@ -738,10 +738,10 @@ Check                        Runs                                         All   
 ``build/h_mut3/bank_mut4``   the start rule of section 2.3 for every       25       19
                              sweep group
 ``build/h_mut3/bank_mut``    the start rule from index 128 only            26       19
-``build/bench-runs/bank_mut``   present runs: start values of section 1.4,    26       19
+``build/verify/bank_mut``    present runs: start values of section 1.4,    26       19
                              idle reads placed by a probe (section 2.8),
                              credit checks of the errors and random runs
-bar                                                                        26 of 30 14 of 20
+bar                                                                       26 of 30 14 of 20
 ============================ ============================================ ======== ==========
 
 In ``build/h_mut3/bank_mut4`` mutant 21 (bit 1 of the index that the
@@ -751,7 +751,7 @@ wrapped less often. With the start rule from index 128 alone it is caught
 again. The cause was not traced further. The mutant item of the last
 check still fails, because the pending list of the sign-off configuration
 names the bank's mutant score as open, and the command asks for that row to
-be removed. The check into ``build/bench-runs/bank_mut`` was run
+be removed. The check into ``build/verify/bank_mut`` was run
 with ``--only mutants`` on the present runs. It drew the same 50 mutants
 and left the same five survivors. The mutants that the stimulus of
 ``build/h_mut3`` caught are listed below.
@@ -823,7 +823,7 @@ sign-off run of layout run 37 (``build/signoff/cre_replication``). The five
 survivors all lay in the credit counters and the queue counts of the lanes,
 which the runs then checked only where a port sent more than its credits.
 The credit checks of the errors and random runs (section 2) catch every one
-of them in the check into ``build/bench-runs/repl_mut``, which reads 30 of 30
+of them in the check into ``build/verify/repl_mut``, which reads 30 of 30
 and 20 of 20, with one mutant of the first draw and two of the second
 proved equivalent by the command and replaced.
 
@@ -851,7 +851,7 @@ filled past 16 while its lane is free to reach it. With copies to every
 port, the first port of each lane fills first and holds the lane, so no
 copy for port 1 reaches the arbiter. A first form of the errors run that
 filled every port at once passed with this mutant on
-(``build/bench-runs/m108b_errors.log``), so the run now fills the ports of one
+(``build/verify/m108b_errors.log``), so the run now fills the ports of one
 position at a time.
 
 3.2 Mutants 27 and 29
@@ -891,7 +891,7 @@ bench has none.
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by the twelve runs together, with the instances of a module
 counted as one. The figures below are those of the check into
-``build/bench-runs/top_cov`` on the present runs, and are the same as those of
+``build/verify/top_cov`` on the present runs, and are the same as those of
 the check into ``build/h_mut3/top_ci`` before the changes of sections 1.4
 and 2.8 and of the credit checks.
 
@@ -915,6 +915,59 @@ Place                           Not reached
 ``cre_table_unit.v`` 62         a table access that waits for its bank's
                                 table channel
 =============================== ==============================================
+
+3.4 Planted faults
+------------------
+
+Each hazard of the bank pipeline, and the class grant of the lane arbiters,
+has a planted fault, a one-line change of the RTL kept as a patch, which the
+sign-off command's fault check applies to a copy of the project. The fault
+must fail the named run or check, which passes without it. The faults are
+listed below.
+
+============================ ======================================== ============= ============================
+Fault                        Change                                   Configuration Caught by
+============================ ======================================== ============= ============================
+``b2_bypass_removed``        stage B2 takes no bypass from the B3     bank          rounds
+                             write register, so a repeat
+                             notification reads the old count
+``tag_barrier_ignored``      an accept charges its job whatever the   bank          multicast
+                             barrier bit of its tag
+``pick_stall_dropped``       a bitmap table access no longer holds    bank          reset_apb
+                             the picker's bitmap read
+``enable_keeps_counts``      the enabling header write leaves the     bank          reconfig
+                             group's arrival counts
+``final_lane_grant_removed`` final drop: the lane arbiter grants      replication   final run (``make
+                             class 0 only when class 1 has no                       check-bench-final-final``)
+                             candidate
+============================ ======================================== ============= ============================
+
+The bank's faults were run with ``signoff run signoff/cre_bank.toml --only
+faults`` into ``build/h_faults/cre_bank``, and every one was caught. The B2
+bypass fault fails ten of the twelve runs and the barrier bit fault nine,
+while the other two fail only the run named. The reconfig run, which design
+review S1 names for the barrier bit, passes with that fault, and the
+multicast run, which S3 names for the table stall, passes with the stall
+dropped. Only reset_apb brings a pick into the cycle of a bitmap access.
+
+The bench check does not build the final drop, so the class grant's fault is
+judged by the final drop's class run (section 2.7) through the make include.
+It was run with ``signoff run signoff/cre_replication.toml --only faults``
+into ``build/h_faults/cre_replication``, and the final run read a class
+ratio of 0.000 with the fault, against 6.987 without it.
+
+The same rule is also applied by the egress drains, the banks' lane emitters
+and the picker. With it removed from any one of these, the final run still
+passes, with a class ratio of 6.987, so these three have no fault entry. At
+``L = 8`` the lane arbiter writes at most one copy per link and cycle, which
+the link drains at once, so the drain's rule acts only when a link's queues
+hold both classes, and the lane arbiters take copies from four banks, which
+hides the emitters' rule. A part of the final run that feeds bank 0 alone
+with its four groups of each class, with the class ratio checked per link as
+in the first part, passed at 6.987 on a copy of the bench
+(``build/h_faults/scratch``) and failed with the emitters' rule removed. It
+is not yet in the bench. The same part passed with the drain's or the
+picker's rule removed, and no test of those two rules has been found.
 
 4. Not checked
 ==============
@@ -971,14 +1024,14 @@ The bench leaves the points below unchecked.
 The present runs passed the sign-off bench check at ``L = 8`` in Verilator
 (section 2.6). All twelve also passed in Verilator, built as the sign-off
 command builds the bench, at ``L = 4`` and ``L = 2``
-(``build/bench-runs/vl/lanes4`` and ``lanes2``) and with ``CRE_FINAL_DROP`` at
-``L = 8`` (``build/bench-runs/vl/final``), and in the final drop the final run
+(``build/verify/vl/lanes4`` and ``lanes2``) and with ``CRE_FINAL_DROP`` at
+``L = 8`` (``build/verify/vl/final``), and in the final drop the final run
 passed too. Those builds took the present RTL, whose final drop now lets a
 class with nothing waiting be granted from the lane buffer's input
 register: onebank read 1.000 copies per lane and cycle with an intake of
 0.994, and the final run's held lane 0.250, against its bound of 0.24. In
 the simulator the present runs were run at ``L = 8`` only, in the base
-revision, and all twelve passed (``build/bench-runs/poppy``). The misses
+revision, and all twelve passed (``build/verify/poppy``). The misses
 described below are those of the bench before the group sweep of section
 2.3 and the slow set-up clock, when the random runs held a sweep of 14
 bands, on the final drop's earlier RTL.

@@ -89,3 +89,31 @@ reason = "bits 78:77 of the table access word are zero by the partition interfac
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the bank takes its reset synchronized from the top and has no reset synchronizer of its own to bypass; the port keeps the partitions' test pins alike"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "b2_bypass_removed"
+patch = "tests/faults/b2_bypass_removed.patch"
+fails = "bench:run/test=rounds"
+
+# The reconfig run passes with this fault; the early frees of multicast
+# entries fail the other runs.
+[[fault]]
+name  = "tag_barrier_ignored"
+patch = "tests/faults/tag_barrier_ignored.patch"
+fails = "bench:run/test=multicast"
+
+# Only reset_apb brings a pick into the cycle of a bitmap access; the
+# multicast run passes with this fault.
+[[fault]]
+name  = "pick_stall_dropped"
+patch = "tests/faults/pick_stall_dropped.patch"
+fails = "bench:run/test=reset_apb"
+
+[[fault]]
+name  = "enable_keeps_counts"
+patch = "tests/faults/enable_keeps_counts.patch"
+fails = "bench:run/test=reconfig"

@@ -131,3 +131,15 @@ names  = ["bank*_lane_accept[1]", "bank*_lane_accept[3]",
           "egress*_data[71]", "egress*_data[72]", "egress*_data[73]",
           "egress*_data[74]", "egress*_data[75]", "egress*_data[79]"]
 reason = "the base revision has no priority class: the class-1 accepts, the egress class bit 79 and the reserved bits 75:64 are tied to 0, and the pins stay for the final drop"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The class grant exists only in the final drop, which the bench check does
+# not build, so the fault is judged by the final drop's class run.
+[[fault]]
+name    = "final_lane_grant_removed"
+patch   = "tests/faults/final_lane_grant_removed.patch"
+command = "make check-bench-final-final"
+says    = "bench: final drop final BENCH FAIL"
