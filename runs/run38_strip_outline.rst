@@ -35,21 +35,22 @@ the global router's final report of the share of the die asking for more
 than detailed routing can fill, its peak, and the flow's slack at global
 route.
 
-============================== ====== ======= ====== ========= ======= ======
-Attempt                        Height Over    Peak   WNS ps    Hold ps Util
-============================== ====== ======= ====== ========= ======= ======
-Run 37 (present layout)        71.28  16%     139%   -18.1     +7.4    48.3%
-A  present plan                54.0   46%     285%   -174.2    -50.8   64.9%
-B  queue row centred between   54.0   41%     412%   -226.0    +4.6    63.6%
-   the west and east lane pins
-C  M5 and M6 straps at 5.4 um  54.0   36%     244%   -164.9    -12.1   65.8%
-   (twice the pitch)
-D  C, and each lane's arbiter, 54.0   56%     400%   (CTS -487.5, -443.8) 64.0%
-   drain and credits held in a
-   region around its queue
-A  present plan                58.32  34%     222%   -125.3    +1.0    60.8%
-A  present plan                62.64  25%     180%   -69.6     +8.5    54.6%
-============================== ====== ======= ====== ========= ======= ======
+=========================== ====== ====== ====== ======== ======= ======
+Attempt                     Height Over   Peak   WNS ps   Hold ps Util
+=========================== ====== ====== ====== ======== ======= ======
+Run 37 (present layout)     71.28  16%    139%   -18.1    +7.4    48.3%
+A, present plan             54.0   46%    285%   -174.2   -50.8   64.9%
+B, queue row centred        54.0   41%    412%   -226.0   +4.6    63.6%
+between the lane pins
+C, M5 and M6 straps at      54.0   36%    244%   -164.9   -12.1   65.8%
+5.4 um (twice the pitch)
+D, as C, with each lane's   54.0   56%    400%   -487.5   -443.8  64.0%
+arbiter, drain and credits
+in a region at its queue
+(clock tree stage)
+E, present plan             58.32  34%    222%   -125.3   +1.0    60.8%
+F, present plan             62.64  25%    180%   -69.6    +8.5    54.6%
+=========================== ====== ====== ====== ======== ======= ======
 
 Attempt B moved the memories out of the east bank's lane pin rows, but the
 narrower gaps (5.4 um) left the drains no room, and the lane copies of both

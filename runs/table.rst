@@ -9,7 +9,7 @@ Layout runs
 1. Conditions
 =============
 
-Every run places the base revision's netlists from synthesis with the
+Every run but 47 places the base revision's netlists from synthesis with the
 functional constraints of each level. Slacks are at the slow corner (SS
 libraries) with ideal clocks and wires estimated from the placement, and hold
 is at the fast corner (FF libraries). From run 10 on, clocks are propagated
@@ -109,6 +109,9 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 46  cre_bank        finish +9.2    0.0       +10.8   0        0      11540.5  run39_clock_plan.rst
 46  cre_replication finish +1.0    0.0       +11.1   0        0      10638.3  run39_clock_plan.rst
 46  cre_top         finish -3.2    -5.4      +8.3    0        0      2899.7   run39_clock_plan.rst
+47  cre_bank        finish +16.8   0.0       +12.1   0        0      12556.7  run47_final_trial.rst
+47  cre_replication finish +4.4    0.0       +10.4   0        0      11569.9  run47_final_trial.rst
+47  cre_top         finish -11.8   -179.1    +5.4    0        0      2858.0   run47_final_trial.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -126,6 +129,7 @@ um, F at 62.64 um); their overflow is the router's count of gcell edges
 short of free tracks. Runs 39 to 46 built the clock plan of the die; from
 run 42 on, the top's slack is taken against its own port margins. Runs 44
 and 45 rebuilt the top alone in a trial folder. Run 46 is the present
-layout. Run 13 placed the bank's newer netlist on
+layout of the base revision. Run 47 is the first layout of the final drop,
+in the base's floorplan. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
