@@ -38,9 +38,9 @@ The present layout is layout run 46, made by the flow of commit 55dda1f
 from committed files (`make layout`). The layout figures come from it
 (`runs/table.rst`, `runs/run39_clock_plan.rst`); the sign-off figures come
 from the whole runs on commit 55dda1f named in `runs/signoff.rst`.
-Continuous integration passed on a clean clone of commit 55dda1f in 24
-minutes; the commits after it change records, pictures and documents
-only. The whole runs were made level by level with the sign-off command on
+Continuous integration passed on a clean clone of commit 7f1bcf4 in 22
+minutes; the commits after it add the planted faults, the record of the
+final drop's first layout and this README. The whole runs were made level by level with the sign-off command on
 the layouts that `make layout` built from that commit; `make signoff`,
 which rebuilds every level first, was not run end to end.
 
@@ -106,7 +106,13 @@ Closed:
   named beside it, and each assertion fails on a planted fault (`make
   exceptions`, in CI).
 - The final drop fits its outline with room (design review S7), and S6 is
-  closed in it.
+  closed in it. Its first layout in the base floorplan (run 47,
+  `runs/run47_final_trial.rst`) routes at every level without a marker.
+- Planted faults of the design's own hazards: the B2 bypass removed, the
+  job tag's barrier bit ignored, the picker's stall on a bitmap access
+  dropped and an enable write that keeps old counts each fail a bench run
+  (`[[fault]]` entries of the bank's configuration), and the final drop's
+  every-eighth lane grant removed fails its class run.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
   checks` fails on a miss that `signoff/pending` does not list.
 
@@ -142,9 +148,11 @@ Known limits, which no check judges and which have no row:
   ingress ready, and on `pready`) pass, since the synchronous reset alone
   meets the bounds; the case values on the partitions' `scan_out` pins at
   the top have no proof.
-- The final drop has not been laid out, and its timing after layout, above
-  all the path from the lane buffers to the port queue memories, is
-  unchecked.
+- The final drop has no sign-off run yet. Its first layout (run 47) misses
+  flat timing by 6.4 ps of setup at four ingress inputs at SS.
+- Removing the every-eighth grant from the final drop's egress drain, bank
+  lane emitter or picker is not caught by the present runs; only its
+  removal from the lane arbiter is (`doc/verification.rst`, section 3.4).
 
 ## Checks
 
