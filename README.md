@@ -38,9 +38,8 @@ The present layout is layout run 46, made by the flow of commit 55dda1f
 from committed files (`make layout`). The layout figures come from it
 (`runs/table.rst`, `runs/run39_clock_plan.rst`); the sign-off figures come
 from the whole runs on commit 55dda1f named in `runs/signoff.rst`.
-Continuous integration passed on a clean clone of commit 7f1bcf4 in 22
-minutes; the commits after it add the planted faults, the record of the
-final drop's first layout and this README. The whole runs were made level by level with the sign-off command on
+Continuous integration passed on a clean clone of commit 31e8523 in 24
+minutes; the commit after it changes this README only. The whole runs were made level by level with the sign-off command on
 the layouts that `make layout` built from that commit; `make signoff`,
 which rebuilds every level first, was not run end to end.
 
