@@ -14,6 +14,7 @@ include flow/flow.mk
 include murphi/model.mk
 include scripts/checks.mk
 include scripts/exceptions.mk
+include scripts/frozen.mk
 include tools/xcheck.mk
 
 SIGNOFF_LEVELS := cre_bank cre_replication cre_top

@@ -25,7 +25,7 @@ checks_newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1))
 
 .PHONY: checks-selftest
 checks-selftest: check-scan-selftest check-slvt-selftest check-ir-split-selftest check-outline-fit-selftest \
-  check-pending-selftest
+  check-same-floorplan-selftest check-pending-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -262,7 +262,7 @@ $(addprefix check-outline-step-,$(FIT_PARTITIONS)): check-outline-step-%:
 PENDING_FILE   ?= $(CHECKS_ROOT)/signoff/pending
 PENDING_OUT    ?= $(CHECKS_OUT)/pending
 PENDING_KEYS   := scan_shift slvt_share ir_split outline_fit final_step flat_timing \
-  reset_runs final_onebank final_classes
+  reset_runs final_onebank final_classes same_floorplan
 PENDING_CHECKS ?= $(PENDING_KEYS)
 
 # Flat timing reads the finished layouts (routed) or the sign-off runs (final)
@@ -278,6 +278,7 @@ pending_target_flat_timing       := check-flat-timing
 pending_target_reset_runs        := xcheck-rtl xcheck-gates xcheck-random
 pending_target_final_onebank     := check-bench-final-onebank
 pending_target_final_classes     := check-bench-final-final
+pending_target_same_floorplan    := check-same-floorplan
 
 pending_fail_scan_shift        := ^scan_shift: (FAIL|cre_[a-z_]+ SCAN FAIL)
 pending_miss_scan_shift        := ^scan_shift: cre_[a-z_]+ SCAN FAIL$$
@@ -297,6 +298,8 @@ pending_fail_final_onebank     := ^bench: final drop onebank
 pending_miss_final_onebank     := ^bench: final drop onebank BENCH FAIL$$
 pending_fail_final_classes     := ^bench: final drop final
 pending_miss_final_classes     := ^bench: final drop final BENCH FAIL$$
+pending_fail_same_floorplan    := ^frozen: .*FAIL
+pending_miss_same_floorplan    := ^frozen: cre_[a-z_]+ [0-9]+ macros, .*: FAIL [0-9]+ differences?$$
 
 # Flat timing ends without an error at negative slack, so its summaries are
 # read here. Summaries of an earlier session are removed first.
