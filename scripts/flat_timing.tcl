@@ -275,11 +275,9 @@ set summary [open $prefix.summary w]
 puts $summary "flat timing of $top, mode $mode, corner $corner, $data data"
 puts $summary ""
 if {$tree_built} {
-  set arrivals [dict get [::clock_arrival::sinks clk] $corner]
   set reference [lindex [at_mean_arrival clk] end]
-  puts $summary [format "%-22s %10.1f" clk_mean_arrival_ps [expr {1e12 * [::clock_arrival::mean $arrivals]}]]
-  puts $summary [format "%-22s %10.1f  %s" clk_reference_ps \
-    [expr {1e12 * [dict get $arrivals $reference]}] [get_full_name $reference]]
+  puts $summary [format "%-22s %10.1f" clk_mean_arrival_ps [mean_clock_arrival clk $corner]]
+  puts $summary [format "%-22s %s" clk_reference_pin [get_full_name $reference]]
 }
 puts $summary [format "%-22s %10.1f" setup_wns_ps $setup_wns]
 puts $summary [format "%-22s %10.1f" setup_tns_ps $setup_tns]
