@@ -190,8 +190,11 @@ xcheck-run-bad:
 # A level's netlist and SPEF are taken from its sign-off output folder, in
 # build/signoff/LEVEL, where the SPEF is named after the kit's corner (SS,
 # FF) as the timing folders there are. FLAT_NETLIST_LEVEL and
-# FLAT_SPEF_LEVEL_CORNER name other files.
-FLAT_DIR         ?= build/flat_timing
+# FLAT_SPEF_LEVEL_CORNER name other files. The final drop's runs and
+# results carry the suffix -final and _final.
+FLAT_REV         ?= $(or $(REV),base)
+FLAT_DIR         ?= build/flat_timing$(if $(filter final,$(FLAT_REV)),_final)
+FLAT_RUN_SUFFIX  ?= $(if $(filter final,$(FLAT_REV)),-final)
 FLAT_DATA        ?= final
 FLAT_LEVEL_DIR   ?= build/signoff
 FLAT_TREE        ?= 1
@@ -207,8 +210,8 @@ FLAT_SCRIPT      := scripts/flat_timing.tcl
 FLAT_SPEF_NAME_slow ?= SS
 FLAT_SPEF_NAME_fast ?= FF
 
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(FLAT_LEVEL_DIR)/$(1)/layout/final.v)
-flat_spef    = $(or $(FLAT_SPEF_$(1)_$(2)),$(FLAT_LEVEL_DIR)/$(1)/parasitics/$(FLAT_SPEF_NAME_$(2)).spef)
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(FLAT_LEVEL_DIR)/$(1)$(FLAT_RUN_SUFFIX)/layout/final.v)
+flat_spef    = $(or $(FLAT_SPEF_$(1)_$(2)),$(FLAT_LEVEL_DIR)/$(1)$(FLAT_RUN_SUFFIX)/parasitics/$(FLAT_SPEF_NAME_$(2)).spef)
 flat_blocks  = $(foreach level,cre_bank cre_replication,\
                  $(foreach instance,$(FLAT_INSTANCES_$(level)),$(instance) $(call flat_spef,$(level),$(1))))
 
@@ -252,7 +255,7 @@ flat-timing:
 # Until a whole run is made, each level's netlist and placement estimate are
 # written from its placed database, in the folder layout of sign-off. The
 # estimate takes the same wire values at both corners.
-FLAT_PLACED_REV    ?= base
+FLAT_PLACED_REV    ?= $(FLAT_REV)
 FLAT_PLACED_INPUTS := $(FLAT_DIR)/placed-inputs
 flat_placed_lefs_cre_top = $(foreach level,cre_bank cre_replication,build/pnr/$(level)/$(FLAT_PLACED_REV)/$(level).lef)
 
@@ -295,12 +298,12 @@ flat-timing-routed-inputs:
 
 flat-timing-routed: flat-timing-routed-inputs
 	@$(MAKE) -f tools/xcheck.mk --no-print-directory flat-timing \
-	  FLAT_DATA=routed FLAT_LEVEL_DIR=$(FLAT_ROUTED_INPUTS) FLAT_TREE=1
+	  FLAT_DATA=routed FLAT_LEVEL_DIR=$(FLAT_ROUTED_INPUTS) FLAT_RUN_SUFFIX= FLAT_TREE=1
 
 # Placed data has no clock tree, so its clocks are ideal.
 flat-timing-placed: flat-timing-placed-inputs
 	@$(MAKE) -f tools/xcheck.mk --no-print-directory flat-timing \
-	  FLAT_DATA=placed FLAT_LEVEL_DIR=$(FLAT_PLACED_INPUTS) FLAT_TREE=0
+	  FLAT_DATA=placed FLAT_LEVEL_DIR=$(FLAT_PLACED_INPUTS) FLAT_RUN_SUFFIX= FLAT_TREE=0
 
 # ----------------------------------------------------------------------------
 # Flat timing on bad inputs
