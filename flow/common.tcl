@@ -123,9 +123,9 @@ proc timing_setup {} {
 # The delay cells are freed for hold repair alone. Left free for every
 # repair, they served as port and slew buffers, and one of them drove a
 # 15 fF wire in 178 ps at the top.
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0}} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   set_dont_use $::hold_cells
 }
 

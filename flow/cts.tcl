@@ -127,8 +127,8 @@ if {$clock_plan} {
 }
 
 estimate_parasitics -placement
-repair_timing -setup
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $early_setup_margin
+repair_hold $hold_margin $early_setup_margin
 detailed_placement
 check_placement
 

@@ -25,8 +25,8 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -case_ports -slew_margin 20
 set_case_analysis 0 $test_ports
-repair_timing -setup
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $early_setup_margin
+repair_hold $hold_margin $early_setup_margin
 detailed_placement
 check_placement
 

@@ -15,6 +15,7 @@ set memory_clock_pins  {clk wclk rclk}
 # sign-off, which must keep at least 5 ps: the flow repairs to 8.
 set hold_margin        8
 set setup_margin       0
+set early_setup_margin 0
 
 # Strong memory clock buffers (runs 29 to 32) clocked the partitions'
 # registers earlier against the top's, whose egress outputs then missed

@@ -18,6 +18,7 @@ set hold_margin        8
 # Sign-off's extraction read the lane inputs 14 ps later than the flow's own
 # (run 33), so routed repair aims 20 ps above zero.
 set setup_margin       20
+set early_setup_margin 0
 
 # Strong memory clock buffers (runs 29 to 32) clocked the partitions'
 # registers earlier against the top's, whose egress outputs then missed

@@ -18,6 +18,12 @@ set hold_margin        8
 # which lies a few ps from the top's own (run 39: top +0.3 ps, flat -4.8 ps
 # at the ingress queues), so routed repair aims 10 ps above zero.
 set setup_margin       10
+
+# Repair before routing stopped at zero, and routing then took 2 to 7 ps
+# from the ingress queues' input paths (run 47: -2.2 ps at the top, -6.4 ps
+# flat). Repair after the tree and at global route keeps the routed margin,
+# and hold repair there may not take setup below it (run 48).
+set early_setup_margin 10
 set memory_buffers_strong 0
 set memory_buffers_own 0
 set memory_clock_buffer BUFx8_ASAP7_75t_L
