@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include murphi/model.mk
 include scripts/checks.mk
 include scripts/exceptions.mk
@@ -28,6 +29,7 @@ help:
 	@echo "make model       the Murphi models (needs the Debian package rumur)"
 	@echo "make synth       synthesis of every level and revision"
 	@echo "make layout      every level of the base to GDS"
+	@echo "make views       hand-off views of one revision (REV=base or REV=final)"
 	@echo "make checks      the project's own checks on the layouts"
 	@echo "make signoff     every level rebuilt, then the sign-off command and own checks"
 
@@ -52,7 +54,8 @@ CI_CORES ?= 4
 
 # Function checks: the design description and the testbench on the RTL at
 # every level. Mutants and coverage are judged at the top, whose RTL holds
-# every module of the three levels.
+# every module of the three levels. The final drop's bench runs at the top,
+# and its netlists are synthesized.
 ci-function:
 	@set -e; \
 	for level in cre_bank cre_replication; do \
@@ -64,7 +67,12 @@ ci-function:
 	signoff run signoff/cre_top.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/ci-cre_top > $(SIGNOFF_OUT)/ci-cre_top.log 2>&1 \
 	  || { tail -40 $(SIGNOFF_OUT)/ci-cre_top.log; exit 1; }; \
-	tail -12 $(SIGNOFF_OUT)/ci-cre_top.log
+	tail -12 $(SIGNOFF_OUT)/ci-cre_top.log; \
+	signoff run signoff/cre_top-final.toml -j $(CI_CORES) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/ci-cre_top-final > $(SIGNOFF_OUT)/ci-cre_top-final.log 2>&1 \
+	  || { tail -40 $(SIGNOFF_OUT)/ci-cre_top-final.log; exit 1; }; \
+	tail -6 $(SIGNOFF_OUT)/ci-cre_top-final.log
+	$(MAKE) --no-print-directory synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
 
 # Layout at full size to GDS, then the stage gate, the floorplan and scan
 # check, the own checks on the layouts, the equivalence of the laid-out
@@ -108,12 +116,20 @@ ci:
 
 # One whole run at a time, the partitions first, since the top's check of
 # levels reads their runs. The own checks follow on the same layouts, with
-# flat timing on the netlists and parasitics of the sign-off runs.
+# flat timing on the netlists and parasitics of the sign-off runs. REV=final
+# takes the final drop's configurations, whose floorplan is compared with the
+# base revision's layout, and SIGNOFF_FLAGS=--release the release bars.
+SIGNOFF_SUFFIX := $(if $(filter final,$(REV)),-final)
+SIGNOFF_FLAGS  ?=
+
 signoff:
-	$(MAKE) layout
-	$(MAKE) synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
+	$(MAKE) layout REV=base
+	$(if $(filter final,$(REV)),$(MAKE) layout REV=final)
+	$(MAKE) synth-cre_bank-base synth-cre_replication-base synth-cre_top-base \
+	  synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$$level$(SIGNOFF_SUFFIX) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks CHECKS_FLAT_DATA=final || status=1; \
+	$(MAKE) --no-print-directory checks REV=$(REV) CHECKS_FLAT_DATA=final || status=1; \
 	exit $$status

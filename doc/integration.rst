@@ -7,12 +7,17 @@ Miltenberg-CRE integration notes
 =====================================
 
 Miltenberg-CRE is delivered as one hardened block, ``cre_top``, of
-380 um by 370 um in ASAP7. It contains four copies of the bank partition and
-one replication partition, and is placed once per switch. Both revisions
-have the same pins, outline, macro placement and power grid, so the chip can
-take either without a change to its floorplan or routing. Ports, formats and
-registers are given in the *Miltenberg-CRE interface datasheet*, and the
-design behind them in the *Miltenberg-CRE specification*.
+411.264 um by 406.62 um in ASAP7. It contains four copies of the bank
+partition and one replication partition, and is placed once per switch. Both
+revisions have the same pins, outline, macro placement and power grid, so
+the chip can take either without a change to its floorplan or routing.
+Ports, formats and registers are given in the *Miltenberg-CRE interface
+datasheet*, and the design behind them in the *Miltenberg-CRE
+specification*.
+
+The figures of sections 1.1, 6.2 and 7.3 come from the hand-off views that
+``make views`` built from layout run 46 of the base revision and layout run
+47 of the final drop.
 
 1. Clocks
 =========
@@ -27,8 +32,37 @@ Clock     Functional                   Scan shift    Note
 ``pclk``  10 ns (100 MHz)              10 ns         APB, asynchronous to ``clk``
 ========= ============================ ============= ===================================
 
-The block builds its own clock trees from these pins. Its insertion delay at
-each corner is part of the Liberty views (section 7).
+1.1 Clock latency
+-----------------
+
+The block builds its own clock trees from these pins. Inside the block, each
+partition's clock pin is delayed until the mean clock arrival of the
+partition's registers meets that of the top's own registers (*Miltenberg-CRE
+specification*, section 5.6). Every port budget of section 6 counts from that
+mean arrival, not from the clock pin. The chip's tree must therefore reach
+the block's ``clk`` pin earlier than the chip's own registers at the far end
+of the block's ports by the latency below, so that both sides share a clock
+edge. The same holds for ``pclk`` and the APB ports.
+
+The mean latency from each clock pin to the top's own registers is given
+below, in ps, at a transition of 0 ps and 80 ps at the pin. It was measured
+at each corner in a session of its own.
+
+============== ========== ========= ========= ========= ========= ========= =========
+Clock          Slew at    Base SS   Base TT   Base FF   Final SS  Final TT  Final FF
+               the pin
+============== ========== ========= ========= ========= ========= ========= =========
+``clk``        0 ps       553.1     418.1     340.6     591.9     444.9     361.1
+``clk``        80 ps      567.9     428.9     348.3     607.2     456.2     369.2
+``pclk``       0 ps       153.2     115.7     94.4      132.4     100.7     82.6
+``pclk``       80 ps      169.0     127.4     102.9     145.7     110.0     88.9
+============== ========== ========= ========= ========= ========= ========= =========
+
+The latencies at 40 ps and 120 ps are in ``cre_top_CORNER.latency`` beside
+the views. The Liberty views carry the earliest and latest clock tree paths
+of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+final drop's latency differs from the base revision's, so a chip that takes
+either revision must be balanced for the one that it takes.
 
 2. Resets
 =========
@@ -52,7 +86,13 @@ Reset       Domain     Effect
 
 Group headers and bitmaps are kept through both resets. In ``test_mode`` the
 block's reset synchronizers pass the reset pins straight through, so the
-tester controls the resets.
+tester controls the resets. During scan shift both reset pins must be held
+high.
+
+The constraints bound each reset pin's path to the synchronizers to one core
+cycle (800 ps), the forcing of ``ingress{k}_ready`` and ``egress{k}_valid``
+by ``rst_n`` to 1,600 ps, and the forcing of ``pready`` by ``presetn`` to
+10 ns. No hold check applies to the reset pins.
 
 3. APB
 ======
@@ -66,6 +106,9 @@ section 6.
 4. Scan and test
 ================
 
+4.1 Test pins and modes
+-----------------------
+
 The block has full scan with chains of at most 300 flip-flops, each on one
 clock and within one level. The test pins are listed below.
 
@@ -75,20 +118,47 @@ Pin               Dir   Use
 ``scan_en``       in    shift enable, and the test enable of every clock gate
 ``test_mode``     in    puts the resets under pin control
 ``scan_in``       in    one input per chain, held low in functional mode
-``scan_out``      out   one output per chain
+``scan_out``      out   one output per chain, 0 while ``scan_en`` is low
 ================= ===== ===================================================================
 
-The width of ``scan_in`` and ``scan_out`` is the sum of the chain counts of
-the top, the four banks and the replication. It is 280 with the provisional
-counts, is set at the first synthesis of both revisions and is then fixed.
-The modes are listed below.
+The modes and the pins that each one holds are listed below.
 
-======= =========== ============= =========================================
-Mode    ``scan_en`` ``test_mode`` Clocks
-======= =========== ============= =========================================
-func    0           0             ``clk`` 0.8 ns, ``pclk`` 10 ns
-shift   1           1             ``clk`` and ``pclk`` 10 ns
-======= =========== ============= =========================================
+======= =========== ============= ========== =========== ===================================
+Mode    ``scan_en`` ``test_mode`` ``rst_n``  ``presetn`` Clocks
+======= =========== ============= ========== =========== ===================================
+func    0           0             free       free        ``clk`` 0.8 ns, ``pclk`` 10 ns
+shift   1           1             1          1           ``clk`` and ``pclk`` 10 ns
+======= =========== ============= ========== =========== ===================================
+
+4.2 Chains
+----------
+
+``scan_in`` and ``scan_out`` are 330 bits wide, the sum of the chain counts
+of the top (15), the four banks (59 each) and the replication (79). Port pair
+``k`` is ``scan_in[k]`` and ``scan_out[k]``. The pairs are assigned to the
+levels as listed below.
+
+=========== =================== ================ ================ ===============
+Pairs       Level               Clock            Flip-flops a     Flip-flops a
+                                                 chain, base      chain, final
+=========== =================== ================ ================ ===============
+0 to 5,     ``cre_top``         ``clk``          239 or 240       239 or 240
+7 to 14
+6           ``cre_top``         ``pclk``         87               87
+15 to 73    ``u_bank0``         ``clk``          199 or 200       210 or 211
+74 to 132   ``u_bank1``         ``clk``          199 or 200       210 or 211
+133 to 191  ``u_bank2``         ``clk``          199 or 200       210 or 211
+192 to 250  ``u_bank3``         ``clk``          199 or 200       210 or 211
+251 to 329  ``u_replication``   ``clk``          213 or 214       221 or 222
+=========== =================== ================ ================ ===============
+
+Pair 6 is the only chain of the APB clock and must be shifted on ``pclk``.
+Every scan flip-flop of the kit has an inverting output only, so a chain with
+an odd count of flip-flops returns its input inverted at ``scan_out``. The
+table of every chain, with its length, clock, polarity and first and last
+flip-flop, is ``LEVEL_scan.rst`` among the views (section 7). For the top it
+is traced from the laid-out netlist, port by port, into each partition's own
+chain. The reset synchronizers are kept off the chains.
 
 5. Physical
 ===========
@@ -96,40 +166,62 @@ shift   1           1             ``clk`` and ``pclk`` 10 ns
 5.1 Outline and pins
 --------------------
 
-The pins are grouped by edge, as listed below.
+The pins are grouped by edge, as listed below. The north edge has no pins.
 
-======== ===================================================== =======
-Edge     Ports                                                 Pins
-======== ===================================================== =======
-west     ``ingress{k}_*``                                      392
-east     ``egress{k}_*``, at the height of the middle strip    688
+======== ===================================================== ======= =======
+Edge     Ports                                                 Layer   Pins
+======== ===================================================== ======= =======
+west     ``ingress{k}_*``                                      M4      392
+east     ``egress{k}_*``, at the height of the middle strip    M4      688
          (151 um to 223 um from the south edge)
-south    APB, ``interrupt``, ``clk``, ``pclk``, resets, scan   648
-======== ===================================================== =======
+south    APB, ``interrupt``, ``clk``, ``pclk``, resets, scan   M3      748
+======== ===================================================== ======= =======
 
-The south count holds 280 scan inputs and 280 scan outputs, and changes with
-the chain counts until they are fixed.
+The south count holds 330 scan inputs and 330 scan outputs.
 
 5.2 Layers and the M7 reservation
 ---------------------------------
 
 The block uses M1 to M7. M8 and above are free for the chip. Every third M7
 track across the whole block is kept free of the block's shapes, supply
-included, so that the switch's port buses can cross the block on them. With
-the M7 pitch of 64 nm these tracks repeat every 192 nm. The block must be
-placed on the chip's M7 track grid so that its reserved tracks fall on the
-chip's. In the LEF abstract, M7 is covered by obstructions and supply pins
-except on the reserved tracks.
+included, so that the switch's port buses can cross the block on them. The
+M7 tracks lie at x = 16 nm + 64 nm * n from the block's west edge, and the
+reserved ones are those with n a multiple of 3, 2,142 tracks that repeat
+every 192 nm from x = 16 nm. The block's west edge must lie 16 nm west of
+one of the chip's M7 tracks, on the chip's 64 nm pitch, so that its reserved
+tracks fall on the chip's. The block may be placed in R0 or MX only.
+Mirrored about the y axis, its tracks would lie 32 nm off that grid.
+
+In the LEF abstract of ``cre_top``, M7 is covered by obstructions except for
+a band of 96 nm centred on each reserved track, which holds a 32 nm wire with
+32 nm of spacing on either side, and except for the supply pins with 32 nm
+around them. M1 to M6 are covered whole. When the abstract is written, every
+M7 wire, supply strap and via of the layout is checked against those bands,
+and the run fails if one enters a band.
 
 5.3 Power
 ---------
 
-The supply pins (``VDD``, ``VSS``) are the block's M7 straps, which lie
-between the reserved tracks and are built from minimum-width lines. The chip
-connects to them from its M8 straps. The block's static IR drop budget is 3%
-per rail, measured from its M7 pins: 1.5% in the top level and 1.5% in a
-partition. The drop in the chip's grid down to those pins is outside that
-budget.
+The supply pins are the block's M7 straps, listed below. They lie between
+the reserved tracks and are built from minimum-width lines. The chip connects
+to them from its M8 straps.
+
+======= ======= ======== ================ ==================== ================
+Pin     Straps  Width    Pitch            First strap (x)      Extent (y)
+======= ======= ======== ================ ==================== ================
+``VDD`` 73      32 nm    5.76 um          0.064 to 0.096 um    0.531 to
+                                                               406.089 um
+``VSS`` 73      32 nm    5.76 um          0.128 to 0.160 um    0.531 to
+                                                               406.089 um
+======= ======= ======== ================ ==================== ================
+
+The block's static IR drop budget is 3% per rail, measured from its M7 pins:
+1.5% in the top level and 1.5% in a partition. The drop in the chip's grid
+down to those pins is outside that budget. The sign-off runs on layout run 46
+of the base revision gave a worst drop of 0.94% in the bank, 0.49% in the
+replication and 1.10% in the top, and at most 2.03% for a partition and the
+top together. The final drop has no sign-off run, so its drop is not
+measured.
 
 The macros take 172 mW as estimated from 3 mW per 256x64 and 4 mW per
 128x64 macro. Standard-cell power is taken from the activity of the
@@ -138,10 +230,14 @@ sustained workload run.
 6. Port timing
 ==============
 
+6.1 Budgets
+-----------
+
 The budgets at the block's ports are listed below. Input delay is the time
 the chip takes before the block's pin, and output delay the time it needs
-after it, both against the clock at the block's pin. Inputs are driven by a
-BUFx4_ASAP7_75t_R and outputs are loaded with 10 fF.
+after it. Both count from the clock edge at the block's own registers, at
+their mean arrival (section 1.1), and hold at every corner. Inputs are
+driven by a BUFx4_ASAP7_75t_R and outputs are loaded with 10 fF.
 
 ================================== ====== ============= ==================
 Ports                              Mode   Input delay   Output delay
@@ -151,31 +247,154 @@ Ports                              Mode   Input delay   Output delay
 ``egress{k}_valid``, ``_data``     func                 440 ps
 ``egress{k}_credit_*``             func   360 ps
 APB ports and ``interrupt``        func   4 ns          4 ns
+``scan_in``, ``scan_out``          func   400 ps        440 ps
 every port                         shift  4 ns          4 ns
 ================================== ====== ============= ==================
+
+In functional mode ``scan_in`` has no setup check against ``clk``, and a
+bound of 5 ns against ``pclk``. Every budget has a minimum delay of 0.
+
+6.2 Slack at each corner
+------------------------
+
+The block's own worst slack against these budgets in functional mode is
+given below, in ps, for the top with its partitions read as Liberty views.
+A negative figure is a miss.
+
+=========================== ======= ======= ======= ======= ======= =======
+Ports, base revision        Setup   Setup   Setup   Hold    Hold    Hold
+                            SS      TT      FF      SS      TT      FF
+=========================== ======= ======= ======= ======= ======= =======
+``ingress{k}_valid, _data`` +8.9    +115.0  +165.8  +22.5   +13.7   +8.2
+``ingress{k}_ready``        +24.5   +125.6  +183.5  +119.1  +77.5   +52.7
+``egress{k}_valid, _data``  +23.2   +105.6  +152.9  +108.9  +66.4   +40.4
+``egress{k}_credit_*``      +60.5   +175.5  +234.3  +82.7   +50.0   +38.0
+APB inputs                  +4966.4 +5207.7 +5332.2 +40.0   +28.8   +19.5
+APB outputs, ``interrupt``  +5118.5 +5317.6 +5430.1 +274.6  +185.7  +133.6
+=========================== ======= ======= ======= ======= ======= =======
+
+The same figures for the final drop are given below.
+
+=========================== ======= ======= ======= ======= ======= =======
+Ports, final drop           Setup   Setup   Setup   Hold    Hold    Hold
+                            SS      TT      FF      SS      TT      FF
+=========================== ======= ======= ======= ======= ======= =======
+``ingress{k}_valid, _data`` -6.5    +107.2  +168.2  +45.5   +29.5   +13.1
+``ingress{k}_ready``        +116.4  +183.3  +216.8  +90.3   +66.0   +51.4
+``egress{k}_valid, _data``  +22.3   +96.4   +139.9  +95.5   +63.5   +42.4
+``egress{k}_credit_*``      +19.2   +155.8  +223.6  +111.1  +65.2   +43.6
+APB inputs                  +4988.5 +5216.3 +5336.0 +29.3   +19.1   +10.9
+APB outputs, ``interrupt``  +5044.0 +5265.6 +5383.6 +181.6  +121.0  +85.4
+=========================== ======= ======= ======= ======= ======= =======
+
+Every port group at every corner, in both modes, is in ``LEVEL_MODE_ports.rpt``
+beside the views. In shift mode the least hold slack of the base revision is
++3.2 ps at FF, at ``scan_in``. These figures come from the views' own
+extraction and timing, and differ by a few ps from those of the sign-off
+command, which are the ones that sign-off judges.
 
 7. Hand-off views
 =================
 
-The Makefile builds every view from the routed databases of both revisions.
-The views are listed below. The partition abstracts are the views that the
-top level is built with. The chip needs only those of ``cre_top``.
+7.1 Views
+---------
 
-========== ======================================= ==============================================
-View       Levels                                  Content
-========== ======================================= ==============================================
-GDS        ``cre_top``                             merged layout with the partitions and macros
-LEF        ``cre_top``, ``cre_bank``,              abstract: outline, pins, obstructions, supply
-           ``cre_replication``                     pins
-Liberty    ``cre_top``, ``cre_bank``,              timing model at SS (0.63 V, 100 C) and FF
-           ``cre_replication``                     (0.77 V, 0 C), one file per corner
-Netlist    every level                             Verilog after routing, with scan
-SPEF       every level                             extracted parasitics, one file per corner
-SDC        every level                             constraints, one file per mode
-========== ======================================= ==============================================
+``make views REV=base`` and ``make views REV=final`` build every view of one
+revision from its finished layouts, in ``build/views/REV/``. They read the
+layouts where the flow left them and do not rebuild them. Each view is made
+again when the content of one of its inputs changes, and an unchanged
+revision takes under a second. The views are listed below, with ``LEVEL``
+each of ``cre_top``, ``cre_bank`` and ``cre_replication``, and ``CORNER``
+each of ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) and
+``fast`` (FF, 0.77 V, 0 C).
 
-The SRAM views of the kit are typical-only, so every timing figure through a
-macro, in the Liberty views included, is an estimate.
+======================== ============================ =====================================================
+View                     File                         How it is made
+======================== ============================ =====================================================
+GDS                      ``LEVEL.gds``                link to the layout's stream, which for ``cre_top``
+                                                      holds the partitions and the macros' cells
+LEF abstract             ``LEVEL.lef``                the flow's abstract for a partition, and for
+                                                      ``cre_top`` one written from its layout, with M7
+                                                      drawn as in section 5.2
+Liberty                  ``LEVEL_CORNER.lib``         one session a corner with that corner's libraries
+                                                      alone, ``cre_top`` through the partitions' views
+Netlist                  ``LEVEL.v``                  link to the laid-out netlist with every cell
+Netlist without fill     ``LEVEL_logic.v``            link to the laid-out netlist without fill, decap and
+                                                      tap cells
+SPEF                     ``LEVEL.spef``,              one extraction with the kit's rules, to which the
+                         ``LEVEL_CORNER.spef``        corner files link
+SDC                      ``LEVEL_func.sdc``,          the project's constraints of the mode, read in a
+                         ``LEVEL_shift.sdc``          session with the layout and written out resolved
+Port slack               ``LEVEL_MODE_ports.rpt``     worst slack of each port group at each corner
+Scan chains              ``LEVEL_scan.rst``           the chain report of the layout as a table
+Clock latency            ``cre_top_CORNER.latency``   mean register latency of each clock (section 1.1)
+======================== ============================ =====================================================
+
+The chip needs only the views of ``cre_top``. The partitions' views are those
+that the top level is built with.
+
+7.2 How the views are made
+--------------------------
+
+Each Liberty view is written in a session that loads one corner only, since
+with several corners loaded the fast view took the slow clock-to-output and
+hid hold misses at the level above. The views are written from the
+functional constraints without the driving cell of the inputs, which the
+model would count into every arc. They keep the scan paths, so ``scan_en``
+is left free. For ``cre_top``, the functional mode's scan exceptions and its
+case values on the partitions' scan outputs go as well, since they hold only
+with ``scan_en`` low. In functional mode the chip must therefore hold
+``scan_en`` low in its own constraints. The model leaves out the exceptions
+that name an end point, the reset and crossing bounds of section 2 and
+section 8 among them, and so times those paths tighter than the constraints
+do.
+
+The constraints of the project count port delays from a register at the mean
+clock arrival, which a helper of the sign-off command finds in the layout.
+The written SDC names that register as the reference pin of each delay, so
+it needs no helper. It is read back alone in a second session, which must
+give the same worst slack at each corner and the same slack at every port and
+register input as the project's constraints, or the build fails. Times are in
+ps and capacitances in fF, the units of the kit's Liberty.
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level are the same extraction.
+
+``make views-selftest`` runs each check of the views on a bad input, where
+it must fail: the top's abstract with the reserved tracks moved onto the
+supply straps, the project's constraints unresolved, a written SDC with one
+port delay changed, scan ports with two outputs swapped, the top's view
+constraints with one more driving cell, and a view without its first
+comment line.
+
+7.3 Views kept in the repository
+--------------------------------
+
+The LEF abstracts and Liberty views of the partitions and the top, of both
+revisions, are kept in ``views/REV/`` when a file is under 5,000,000 bytes.
+``make views-keep REV=...`` copies them there. Each begins with a comment
+line that names the make target and the script that made it, and the built
+view carries the same line, so that a kept view equals the one that make
+builds from the same layout. The sizes are given below, in bytes.
+
+========================== ============ ============ ===========================
+View                       Base         Final        Kept
+========================== ============ ============ ===========================
+``cre_top.lef``            390,762      390,763      yes
+``cre_top_slow.lib``       4,800,706    4,821,379    yes
+``cre_top_typical.lib``    4,793,330    4,861,097    yes
+``cre_top_fast.lib``       4,770,056    4,949,632    yes
+``cre_bank.lef``           136,097      136,098      yes
+``cre_bank_CORNER.lib``    2.41 to 2.45 2.34 to 2.42 yes
+                           million      million
+``cre_replication.lef``    528,701      528,702      yes
+``cre_replication_*.lib``  8.08 to 8.16 8.19 to 8.39 no
+                           million      million
+========================== ============ ============ ===========================
+
+The replication's Liberty views are over the limit and are not kept. They
+must be built with ``make views``. The top's views lie within 1.1% of the
+limit in the final drop, and a larger top view would no longer be kept.
 
 8. Constraints by mode
 ======================
@@ -183,22 +402,72 @@ macro, in the Liberty views included, is an estimate.
 The constraints are kept per level and per mode. In ``func``, ``clk`` has a
 period of 0.8 ns and ``pclk`` of 10 ns, and the two are asynchronous, because
 every crossing between them goes through two-flop synchronizers, with held
-data on the register bridge's buses. ``scan_en`` and ``test_mode`` are held at 0. In
-``shift``, both clocks have a period of 10 ns, ``scan_en`` and
-``test_mode`` are held at 1, and every port has 4 ns of input and output
-delay. In both modes the setup uncertainty is 3% of the period and the hold
-uncertainty 8 ps.
+data on the register bridge's buses. The crossings are bounded to one core
+cycle and have no hold check. ``scan_en`` and ``test_mode`` are held at 0. In
+``shift``, both clocks have a period of 10 ns, ``scan_en``, ``test_mode``,
+``rst_n`` and ``presetn`` are held at 1, and every port has 4 ns of input
+and output delay. In both modes the setup uncertainty is 3% of the period
+and the hold uncertainty 8 ps. The base revision also holds at 0 the
+replication outputs that it ties off (section 9).
 
 9. Revisions
 ============
 
+9.1 Differences
+---------------
+
 The block is built in two revisions from one source tree. The base revision
-is built without the define ``CRE_FINAL_DROP``. The final drop, which adds a priority class, is
-built with the define ``CRE_FINAL_DROP`` for synthesis and simulation of
-every level. Pins, outline, macro placement and power grid are the same in
-both.
+is built without the define ``CRE_FINAL_DROP``. The final drop, which adds a
+priority class, is built with the define ``CRE_FINAL_DROP`` for synthesis and
+simulation of every level. Pins, outline, macro placement and power grid are
+the same in both.
 
 In the base revision, ``egress{k}_credit_class`` is ignored and bit 79 of
 each egress word is 0. The chip connects these in both revisions. Software
 can tell the revisions apart by ``ID[7:0]`` (1 for the base, 2 for the final
 drop), and ``ID[15:8]`` gives the number of copy lanes.
+
+9.2 Known limits of the base revision
+-------------------------------------
+
+The base revision is not signed off. Every sign-off check of the three
+levels passes on layout run 46 except the outline goals. The replication's
+strip keeps 383.616 um by 71.28 um (27,344 um2) against at most 20,716 um2,
+and the die keeps 167,228 um2 against at most 160,122 um2, since its height
+follows the strip. No trial at the goal's strip height of 54.0 um came near
+a routable layout.
+
+The other limits are these:
+
+* The least hold slack in shift mode is +0.8 ps at FF in the sign-off run,
+  from ``scan_in[6]`` into the APB address register.
+* A core reset that falls while the APB side samples the bridge's result can
+  in silicon return mixed ``prdata`` bits with ``pslverr`` low. Simulation
+  cannot show it.
+* The case values on the partitions' scan outputs in the top's functional
+  constraints have no proof.
+* Four surviving mutants of the bank and four of the top are argued
+  equivalent or untestable, not killed, and two planted faults of the
+  exception checks pass, since the synchronous reset alone meets the bounds.
+
+9.3 Known limits of the final drop
+----------------------------------
+
+The final drop has no sign-off run. Its only layout is layout run 47, in the
+base revision's floorplan, which routes at every level without a marker. No
+equivalence check and no own check other than flat timing was run on it.
+
+The other limits are these:
+
+* Flat timing of run 47 misses setup at SS by 6.4 ps at four ingress inputs.
+  The top alone misses its ingress input budget at SS by 6.5 ps
+  (section 6.2).
+* The removal of the every-eighth grant from the egress drain, the bank's
+  lane emitter or the picker is not caught by the present testbench runs.
+* The outline goals of the replication and the top are missed as in the
+  base revision, since the final drop keeps its floorplan.
+* The final drop's figures in these notes are those of run 47. A later
+  layout of the top changes them.
+
+In both revisions the SRAM views of the kit are typical-only, so every timing
+figure through a macro, in the Liberty views included, is an estimate.

@@ -83,3 +83,15 @@ reason = "bits 78:77 of the table access word are zero by the partition interfac
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the bank takes its reset synchronized from the top and has no reset synchronizer of its own to bypass; the port keeps the partitions' test pins alike"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/$revision/cre_bank.lef"
+built     = "build/views/$revision/cre_bank.lef"
+
+[[rebuilt]]
+committed = "views/$revision/cre_bank_*.lib"
+built     = "build/views/$revision/cre_bank_*.lib"

@@ -108,3 +108,13 @@ names  = ["bank*_lane_copy[46]", "bank*_lane_copy[47]", "bank*_lane_copy[110]",
           "bank*_lane_copy[431]", "bank*_lane_copy[494]",
           "bank*_lane_copy[495]"]
 reason = "bits 47:46 of each copy carry the bank's group bits, which the replication replaces with the number of the bank that sent the copy (partition interface, section 2)"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The partition's Liberty views are over 8 MB each and are not committed.
+
+[[rebuilt]]
+committed = "views/$revision/cre_replication.lef"
+built     = "build/views/$revision/cre_replication.lef"

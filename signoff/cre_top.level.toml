@@ -138,3 +138,15 @@ from   = ["scan_in"]
 to     = ["u_bank*.scan_in", "u_replication.scan_in"]
 modes  = ["func"]
 reason = "the partitions' scan inputs are read only while scan_en is high, which functional mode holds low, so they carry no data in this mode; shift mode times them on their chain's clock"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/$revision/cre_top.lef"
+built     = "build/views/$revision/cre_top.lef"
+
+[[rebuilt]]
+committed = "views/$revision/cre_top_*.lib"
+built     = "build/views/$revision/cre_top_*.lib"
