@@ -21,6 +21,18 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "the final drop ships in the base revision's floorplan, with no pin or outline change"
 
 # ----------------------------------------------------------------------------
+# Outputs of the final drop
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["egress*_data[64]", "egress*_data[65]", "egress*_data[66]",
+          "egress*_data[67]", "egress*_data[68]", "egress*_data[69]",
+          "egress*_data[70]", "egress*_data[71]", "egress*_data[72]",
+          "egress*_data[73]", "egress*_data[74]", "egress*_data[75]"]
+reason = "bits 75:64 of the egress word are its reserved field, which the final drop ties to 0 as the base does (interface datasheet, section 4.1)"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
