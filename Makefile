@@ -115,7 +115,8 @@ ci:
 # ----------------------------------------------------------------------------
 
 # One whole run at a time, the partitions first, since the top's check of
-# levels reads their runs. The own checks follow on the same layouts, with
+# levels reads their runs, and the committed views are compared with those
+# just built. The own checks follow on the same layouts, with
 # flat timing on the netlists and parasitics of the sign-off runs. REV=final
 # takes the final drop's configurations, whose floorplan is compared with the
 # base revision's layout, and SIGNOFF_FLAGS=--release the release bars.
@@ -125,6 +126,7 @@ SIGNOFF_FLAGS  ?=
 signoff:
 	$(MAKE) layout REV=base
 	$(if $(filter final,$(REV)),$(MAKE) layout REV=final)
+	$(MAKE) views REV=$(REV)
 	$(MAKE) synth-cre_bank-base synth-cre_replication-base synth-cre_top-base \
 	  synth-cre_bank-final synth-cre_replication-final synth-cre_top-final
 	@status=0; for level in $(SIGNOFF_LEVELS); do \

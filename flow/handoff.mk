@@ -24,9 +24,11 @@ views_layout = $(addprefix $(call out,$(1))/,finish.odb final.v final_logic.v re
   $(NETLIST_$(1)) $(if $(filter cre_top,$(1)),$(foreach part,$(PARTITIONS),\
   $(call views_flow_views,$(part)) $(call out,$(part))/reports/scan_chains.rpt))
 
-# The top's constraints of a mode join those of the revision
+# The top's constraints of a mode join those of the revision, with those
+# that sign-off alone reads
 views_mode_sdc = $(if $(filter cre_top,$(1)),$(FLOW_ROOT)/constraints/cre_top_$(2).sdc \
-  $(wildcard $(FLOW_ROOT)/constraints/cre_top_$(REV).sdc),$(FLOW_ROOT)/constraints/$(1)_$(2).sdc)
+  $(wildcard $(FLOW_ROOT)/constraints/cre_top_$(REV).sdc $(FLOW_ROOT)/constraints/cre_top_$(REV)_reserved.sdc),\
+  $(FLOW_ROOT)/constraints/$(1)_$(2).sdc)
 
 views_sum = $(foreach file,$(2),test -f $(file) || { echo "views: no $(file)"; exit 1; }; ) \
   mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \

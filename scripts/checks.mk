@@ -6,7 +6,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CHECKS_ROOT)/tools/checks.mk
 
 CHECKS_OUT      ?= $(CHECKS_ROOT)/build/checks
-CHECKS_REV      ?= base
+CHECKS_REV      ?= $(or $(REV),base)
 CHECKS_THREADS  ?= 2
 CHECKS_PYTHON   ?= python3
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7

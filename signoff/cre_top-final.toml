@@ -10,6 +10,23 @@ revision   = "final"
 run_suffix = "-final"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Sign-off alone holds the reserved egress bits as constant (see
+# cre_top_final.sdc).
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_top_func.sdc", "constraints/cre_top_$revision.sdc",
+        "constraints/cre_top_final_reserved.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_top_shift.sdc", "constraints/cre_top_$revision.sdc",
+        "constraints/cre_top_final_reserved.sdc"]
+
+# ----------------------------------------------------------------------------
 # Floorplan of the base revision
 # ----------------------------------------------------------------------------
 

@@ -8,18 +8,6 @@ def   = "build/pnr/cre_top/$revision/final.def"
 gds   = "build/pnr/cre_top/$revision/cre_top.gds"
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/cre_top_func.sdc", "constraints/cre_top_$revision.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cre_top_shift.sdc", "constraints/cre_top_$revision.sdc"]
-
-# ----------------------------------------------------------------------------
 # Macros and hardened partitions
 # ----------------------------------------------------------------------------
 

@@ -10,6 +10,18 @@ revision   = "base"
 run_suffix = ""
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_top_func.sdc", "constraints/cre_top_$revision.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_top_shift.sdc", "constraints/cre_top_$revision.sdc"]
+
+# ----------------------------------------------------------------------------
 # Outputs and inputs of the base revision
 # ----------------------------------------------------------------------------
 
