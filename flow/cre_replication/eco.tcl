@@ -41,6 +41,35 @@ while {[dict size $late] && [incr round] <= 2} {
 if {$round >= 1} { global_route -end_incremental }
 
 # ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer, delay cell or inverter between every input port
+# and its logic. Routed repair of the final drop took the one of
+# bank1_lane_valid[1] away (run 48), so an input that reaches logic directly
+# gets a buffer at its pin again.
+set port_loads {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend port_loads [$bterm getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+dict for {port loads} $port_loads {
+  set pin_box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -location $location -buffer_name port_input \
+    -load_pins [get_pins $loads]
+  puts "port buffers: $port drives [llength $loads] logic pins, buffered"
+}
+if {[dict size $port_loads]} {
+  follow_edits -detailed -extract_args [list -ext_model_file $rc_rules]
+}
+
+# ----------------------------------------------------------------------------
 # Hold margin
 # ----------------------------------------------------------------------------
 # Sign-off read the strip's hold 3.2 ps under the flow's on run 37 (+4.9
