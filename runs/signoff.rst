@@ -541,3 +541,57 @@ sign-off; at the top the least is +7.4 ps, at ``ingress1_data[39]``. The
 top's least hold in shift mode is +0.8 ps, from ``scan_in[6]`` (the APB
 clock's chain) into the APB address register at FF. The figures of the
 three runs are in ``runs/signoff.csv``.
+
+10. Final drop and layout runs 48 to 51
+=======================================
+
+The final drop has configurations of its own (``signoff/LEVEL-final.toml``),
+which build the RTL and bench with ``CRE_FINAL_DROP``, keep the base
+revision's pins, pin order and outline by ``[frozen]``, and add the class
+ratio goal. The runs below were made with the sign-off command from a clone
+of the named commit, one or two at a time.
+
+========================= ======== ======= ============================== =====================
+Configuration             Layout   Commit  Verdict                        Failed or open
+========================= ======== ======= ============================== =====================
+cre_bank-final            47       63b4507 FAIL (29 passed)               mutants, record
+cre_replication-final     48       e6f6422 FAIL                           electrical, mutants,
+                                                                          goals
+cre_top-final (partial)   48       63b4507 FAIL (13 of the groups run)    crossings,
+                                                                          constrained, power, ir
+cre_top                   50       55693ca FAIL (28 passed)               levels; goals open
+========================= ======== ======= ============================== =====================
+
+The final drop's bank passes every check but two. Its mutants are caught at
+80% (24 of 30, 18 of 20 in control) against 85%: beside the base revision's
+survivors, the load of a group's class bit on a header write, the ingress
+class entry pointer and the class-1 tag head at a barrier completion
+survive. Its record check has no row yet, since the run was made without
+``--record``. Setup +16.9 ps, hold +11.9 ps, clock slew 27.7 ps, port
+registers 19.5 ps off the mean, IR drop 0.94%, class ratio 6.987.
+
+The final drop's strip on layout run 48 passed timing (setup and hold in
+both modes), equivalence, gate simulation from random starts (24 of 24),
+LVS, crossings and frozen, and failed the electrical check on one input
+without a port buffer, which layout run 51 mends. Its mutant check could
+not start: run ``test=rounds`` fails on the RTL as the check's front end
+reads it, with unexpected barrier copies from cycle 1124, while the same
+RTL passes in the simulator built from random starts. The cause is not
+found and is listed in ``signoff/pending``. A whole run on layout run 51
+was started and had not ended when these records were written.
+
+The partial run of the final top found the 96 reserved egress bits, which
+the replication ties to 0, unconstrained and as unlisted crossings. Their
+case values stand in ``constraints/cre_top_final_reserved.sdc`` since
+commit 55693ca. Power and IR need the partitions' whole runs. Setup was
++0.1 ps and hold +8.0 ps on layout run 48; run 51 has no run.
+
+The base top on layout run 50 (run 48's layout) passed every check but two:
+the outline goal (open) and the check of levels, since the partitions' GDS
+were streamed again in layout run 48. Their layouts are the same cell for
+cell, but the files differ, so the partitions' runs of commit 55dda1f no
+longer judge them. Setup +9.2 ps, hold +7.6 ps in func and +2.5 ps in shift
+at FF, clock slew 27.8 ps, port registers 14.0 ps off the mean, IR drop
+0.58%, mutants 26 of 30 and 17 of 20, lines 99.6% and branches 99.0%. A
+whole run of the base bank on layout run 46 was started to close the check
+of levels and had not ended when these records were written.

@@ -112,6 +112,13 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 47  cre_bank        finish +16.8   0.0       +12.1   0        0      12556.7  run47_final_trial.rst
 47  cre_replication finish +4.4    0.0       +10.4   0        0      11569.9  run47_final_trial.rst
 47  cre_top         finish -11.8   -179.1    +5.4    0        0      2858.0   run47_final_trial.rst
+48  cre_top base    finish -0.9    -0.9      +8.2    0        0      2902.4   run48_top_repair_margin.rst
+48  cre_top final   finish -15.9   -907.7    +4.3    0        0      2849.6   run48_top_repair_margin.rst
+49  cre_top final   cts    --      --        --      --       --     --       run48_top_repair_margin.rst
+50  cre_top base    finish -0.9    -0.9      +8.2    0        0      2902.4   run48_top_repair_margin.rst
+50  cre_top final   finish -15.9   -907.7    +4.3    0        0      2849.6   run48_top_repair_margin.rst
+51  cre_replication finish +4.4    0.0       +10.4   0        0      11570.0  run48_top_repair_margin.rst
+51  cre_top final   finish +0.5    0.0       +4.2    0        0      2810.1   run48_top_repair_margin.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -130,6 +137,10 @@ short of free tracks. Runs 39 to 46 built the clock plan of the die; from
 run 42 on, the top's slack is taken against its own port margins. Runs 44
 and 45 rebuilt the top alone in a trial folder. Run 46 is the present
 layout of the base revision. Run 47 is the first layout of the final drop,
-in the base's floorplan. Run 13 placed the bank's newer netlist on
+in the base's floorplan. Runs 48 to 51 rebuilt the tops with a setup margin
+before routing; run 49 stopped in the clock plan, run 50 rebuilt run 48 bit
+for bit, and run 51 is the present layout of the final drop (its strip with
+one port buffer more). The final drop's bank is run 47's, and the base
+revision's partitions are run 46's, cell for cell. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.

@@ -16,32 +16,39 @@ the west column (layout run 46).
 
 ## Status
 
-This is the fourth pass over the base revision. Every level is routed
-without a router marker and streamed to GDS, and the laid-out netlists are
-proved equal to the RTL. The clock plan of the die now delays each
-partition's clock pin until its registers meet the mean of the top's own
-(`doc/specification.rst`, section 5.6), and flat timing across the levels
-passes in both modes at SS and FF. The bank's whole sign-off run ends in
-**SIGNOFF PASS**. The replication's and the top's end in SIGNOFF OPEN: every check passes but the
-outline goals, which are listed (and the top's check of levels, which
-follows the strip's open run).
+Two revisions share one floorplan: the base revision and the final drop
+(`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
+Both are laid out to GDS at every level without a router marker, and flat
+timing across the levels passes for both (`runs/run48_top_repair_margin.rst`).
 
-**The base revision is not signed off**: the outline goals of the
-replication and of the top, which the locked limits now carry, are missed.
-The strip keeps 383.616 x 71.28 um against the 54.0 um that the
-specification's 51% gives, because no trial at 54.0 um came near a
-routable strip (`runs/run38_strip_outline.rst`), and the die's height
-follows the strip. Both misses stand in `signoff/pending`, and the base is
-not tagged.
+**Neither revision is signed off, and no release is tagged.**
 
-The present layout is layout run 46, made by the flow of commit 55dda1f
-from committed files (`make layout`). The layout figures come from it
-(`runs/table.rst`, `runs/run39_clock_plan.rst`); the sign-off figures come
-from the whole runs on commit 55dda1f named in `runs/signoff.rst`.
-Continuous integration passed on a clean clone of commit 31e8523 in 24
-minutes; the commit after it changes this README only. The whole runs were made level by level with the sign-off command on
-the layouts that `make layout` built from that commit; `make signoff`,
-which rebuilds every level first, was not run end to end.
+- Base: the bank's whole run of commit 55dda1f ended in SIGNOFF PASS, and
+  the strip's in SIGNOFF OPEN on its outline goal. The top, rebuilt in
+  layout run 48 with a setup margin before routing, passes every check of
+  its whole run on commit 55693ca but its outline goal (open) and the check
+  of levels, since the partitions' GDS files were written again (same
+  layouts cell for cell). New whole runs of the bank and the strip are
+  needed to close the check of levels.
+- Final drop: its bank passes every check but its mutant score (80%
+  against 85%, listed) and the record, which has no row yet. Its strip and
+  top have no complete whole run on the present layout (run 51); the
+  earlier strip run found one input without a port buffer (mended in run
+  51) and a mutant check that cannot start (listed). `runs/signoff.rst`,
+  section 10, gives each run.
+
+The outline goals of the strip and the top are missed in both revisions
+(`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0 um
+of the specification's 51%, because no trial at 54.0 um came near a
+routable strip (`runs/run38_strip_outline.rst`).
+
+The present layouts are run 46 (base partitions), run 48 (base top), run 47
+(final bank) and run 51 (final strip and top), built by `make layout
+REV=base` and `make layout REV=final` from commit 76ab527. Continuous
+integration last passed on a clean clone of commit 31e8523 (24 minutes); a
+run on commit b9f17ba, which adds the final drop's bench and synthesis to
+it, was started when this README was written. `make signoff` and `signoff
+run --release` were not run end to end in either revision.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
 the same in every later commit. Two later changes touch the final drop
@@ -49,13 +56,12 @@ alone: its bank's lane queues became tag lists over one slice store (commit
 37d355f), and its replication reads the granted slot after the grant and
 grants an idle class from the input register (commit 03b4829), which cut
 its standard cells from 10,752 to 8,687 um2 and closed design review S6.
-The base netlist stayed the same bit for bit through both.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.2 ps, replication +1.0 ps, top -3.2 ps against its own 35 ps margin at the outputs and no path under zero against the budgets; hold at FF +10.8, +11.1 and +8.3 ps | run 46 |
-| Sign-off slack | setup and hold met | bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps; top +10.5 ps, +7.4 ps in func and +0.8 ps in shift (run 46) | runs/signoff.rst |
-| Flat timing | setup and hold met | func: setup +7.1 ps, hold +16.4 ps (SS) and +8.6 ps (FF); shift: +434.2 and +14.0 ps (SS), +623.6 and +1.6 ps (FF) | run 46, `make flat-timing-routed` |
+| Sign-off slack | setup and hold met | base: bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps (run 46); top +9.2 ps, +7.6 ps in func and +2.5 ps in shift (run 48); final drop: bank +16.9 ps, +11.9 ps (run 47) | runs/signoff.rst |
+| Flat timing | setup and hold met | base: func setup +12.0 ps (SS), hold +5.2 ps (FF), shift hold +3.0 ps (FF); final drop: func setup +8.6 ps, hold +5.4 ps, shift hold +5.4 ps | runs 48 and 51, `make flat-timing-routed` |
 | Router markers | none | 0 at every level | run 46 |
 | Outline, base | bank 59%, replication 51% (die area goals 28,621, 20,716 and 160,122 um2) | bank 59.38% in 28,621 um2; replication 38.35% in 27,344 um2 (goal missed); top 167,228 um2 (goal missed) | `check-outline-fit`, run 46 |
 | Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 41.03% (+2.68 points) in the present outline, 54.29% at 54.0 um | `check-outline-fit` |
@@ -68,7 +74,8 @@ The base netlist stayed the same bit for bit through both.
 | Round latency | at most 15 cycles | 12 cycles (final drop 11) | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
-| Final drop: onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | `make bench-final` |
+| Final drop: onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | `make bench-final`; sign-off bench of the final drop |
+| Final drop: class ratio | 7 to 1 within 2% | 6.987 | sign-off bench of `cre_top-final` |
 | Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 46 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 (run 46) | runs/signoff.rst |
 | Coverage | 90% of lines and branches | bank and replication 100% of lines and branches; top 99.6% of lines and 99.0% of branches (run 46) | runs/signoff.rst |
@@ -105,8 +112,14 @@ Closed:
   named beside it, and each assertion fails on a planted fault (`make
   exceptions`, in CI).
 - The final drop fits its outline with room (design review S7), and S6 is
-  closed in it. Its first layout in the base floorplan (run 47,
-  `runs/run47_final_trial.rst`) routes at every level without a marker.
+  closed in it. It is laid out in the base floorplan (runs 47 and 51) at
+  every level without a marker, and its floorplan equals the base's (`make
+  check-same-floorplan`: macros, supply straps, die and rows).
+- Sign-off configurations of the final drop (`signoff/LEVEL-final.toml`),
+  whose bench passes all twelve runs with a class ratio of 6.987.
+- Hand-off views of both revisions (`make views REV=base` or `REV=final`),
+  with the LEF and Liberty under 5 MB committed in `views/` and compared
+  with a fresh build by sign-off (`doc/integration.rst`).
 - Planted faults of the design's own hazards: the B2 bypass removed, the
   job tag's barrier bit ignored, the picker's stall on a bitmap access
   dropped and an enable write that keeps old counts each fail a bench run
@@ -117,13 +130,33 @@ Closed:
 
 Open (each is a row of `signoff/pending` with its figure):
 
-- `cre_replication:goals:die_area_um2`: the strip is 27,344 um2 against at
-  most 20,716 um2. Three trials at 54.0 um left 36% to 56% of the die over
-  what detailed routing can fill at global route, against 16% at 71.28 um
-  (`runs/run38_strip_outline.rst`). Meeting it needs another placement of
-  the queue memories against the banks' lane pins.
-- `cre_top:goals:die_area_um2`: the die is 167,228 um2 against at most
-  160,122 um2, since its height follows the strip's.
+- `cre_replication:goals:die_area_um2` and `cre_replication-final:...`: the
+  strip is 27,344 um2 against at most 20,716 um2. Three trials at 54.0 um
+  left 36% to 56% of the die over what detailed routing can fill at global
+  route, against 16% at 71.28 um (`runs/run38_strip_outline.rst`). Meeting
+  it needs another placement of the queue memories against the banks' lane
+  pins.
+- `cre_top:goals:die_area_um2` and `cre_top-final:...`: the die is 167,228
+  um2 against at most 160,122 um2, since its height follows the strip's.
+- `cre_bank-final:mutants:all`: 80% of the final drop's bank mutants are
+  caught, against 85%; three survivors lie in the final drop's own logic.
+- `cre_replication-final:mutants:*`: the mutant check cannot start, since
+  run `test=rounds` fails on the RTL as the check's front end reads it,
+  while the simulator and both netlists' gate simulation pass.
+
+Open without a row, since no run has judged them yet:
+
+- Whole sign-off runs of the final drop's strip and top on layout run 51,
+  of the base bank and strip on their re-written GDS (check of levels), and
+  the final bank's record row.
+- `make signoff` for both revisions, `signoff run --release` and the tag
+  `v1.0` of the release.
+- Testbench cases of design review S5 and R2 not built yet (a priority
+  round's bound while class 0 holds its entries, a full class 0 half with
+  priority traffic on its lane, and an assertion that no round advances
+  with a copy outstanding), and the removal of the every-eighth grant from
+  the egress drain, the bank's lane emitter or the picker, which the
+  present runs do not catch.
 
 Known limits, which no check judges and which have no row:
 
@@ -138,8 +171,8 @@ Known limits, which no check judges and which have no row:
 - Surviving mutants of the bank (4 of 30) and the top (4 of 30) are argued
   equivalent or untestable from the datasheet in `doc/verification.rst`,
   section 3.
-- The top's least hold in shift mode is +0.8 ps at FF, from `scan_in[6]`
-  (the APB clock's chain) into the APB address register (run 46).
+- The base top's least hold in shift mode is +2.5 ps at FF at its own
+  sign-off (run 48), and flat timing's +3.0 ps.
 - A core reset that falls while the APB side samples the bridge's result
   can in silicon return mixed `prdata` bits with `pslverr` low; simulation
   cannot show it.
@@ -147,11 +180,12 @@ Known limits, which no check judges and which have no row:
   ingress ready, and on `pready`) pass, since the synchronous reset alone
   meets the bounds; the case values on the partitions' `scan_out` pins at
   the top have no proof.
-- The final drop has no sign-off run yet. Its first layout (run 47) misses
-  flat timing by 6.4 ps of setup at four ingress inputs at SS.
-- Removing the every-eighth grant from the final drop's egress drain, bank
-  lane emitter or picker is not caught by the present runs; only its
-  removal from the lane arbiter is (`doc/verification.rst`, section 3.4).
+- The top's layout is sensitive to small changes of its inputs: case
+  values on pins without timing arcs moved its placement enough that the
+  clock tree came out 58 ps shorter and the clock plan could not align the
+  partitions (run 49). Those case values are read by sign-off alone.
+- The figures of `doc/integration.rst` come from the views of runs 46 and
+  47 and were not renewed for runs 48 and 51.
 
 ## Checks
 
@@ -170,6 +204,7 @@ Each has a target that runs it on a bad input, where it must fail.
 | Open items | `make checks` | runs every own check, and fails on a miss without its row in `signoff/pending` and on a row whose check passes |
 | Flat timing | `make flat-timing-routed`, `make flat-timing` | the top's netlist linked with each partition copy's netlist and parasitics, both modes, SS and FF, one session each; from the finished layouts' own extraction, or from the sign-off runs' netlists and parasitics |
 | Outline fit | `make -f scripts/checks.mk check-outline-fit`, `check-outline-step` | both revisions' synthesized netlists in the frozen partition outlines, cells and macros over the core with the taps' share; the final drop at most 63% in the bank and 57% in the replication, and at most 4 and 6 points over the base |
+| Same floorplan | `make check-same-floorplan` | the final drop's routed DEF of each level against the base's: macro places and orientations, supply wiring and pins, die and rows |
 | Equivalence of the layout | `make equivalence-layout-LEVEL` | the last netlist of the layout flow, without fill and taps, against the RTL |
 
 ## Layout of the repository
@@ -196,6 +231,8 @@ created by make (on a development machine it is a link to a cache folder).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what continuous integration runs (`.ci/run`): function checks at every level with mutants at the top, synthesis and layout of every level to GDS, the stage gate, the floorplan, scan shift, SLVT, reset and exception checks with their bad inputs, the equivalence of every laid-out netlist and the early constraint checks |
+| `make views REV=base` | hand-off views of one revision, `make views-keep` copies the small ones to `views/` |
+| `make signoff REV=final` | the layouts, views and whole sign-off runs of one revision, then the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of every level in both revisions |
