@@ -47,10 +47,16 @@ one is needed.
      - A copy queue and a tag FIFO per lane and class, accepts in order per
        lane and class, buffer entries kept per class, and a lane emitter
        that grants as the arbiter does.
-     - final (``make bench-final``): class ratio 6.987 on every link under
-       saturation, within 2% of seven to one. Not built yet: one port's
-       normal half held full with priority traffic on its lane, and an
-       assertion that no round advances early.
+     - final (``make bench-final``, and the final drop's sign-off runs):
+       class ratio 7.013 on every link under saturation, within 2% of seven
+       to one. Part 5 holds port 2's normal half full, with the copy that
+       ends each normal job waiting for it, while priority traffic runs on
+       its lane at 0.250 copies per cycle and through port 2's own priority
+       half. Every held copy then arrives, in order. In every run of the
+       final drop, a copy of an earlier issue must leave its port within 8
+       words of its class once a later issue of its group is seen. This
+       check failed on a copy of the RTL that ends a job at its last copy's
+       emission (``final_job_done_at_emit``).
    * - R3
      - Groups of two and three rounds, both in round 1 with a job in
        flight, hold the same scheduler state, and the header SRAM is busy
@@ -192,10 +198,13 @@ one is needed.
      - serious
      - 4 of the 16 job entries kept for class 1, and the starved-port limit
        of the specification corrected.
-     - final (``make bench-final``): while class 0 of a bank holds its 12
-       entries, class 1 keeps 0.925 copies per cycle on the free lanes
-       (bound 0.75), and 0.250 on the held lane, which meets the 0.25 of the
-       specification since S6 was closed.
+     - final (``make bench-final``, and the final drop's sign-off runs):
+       while class 0 of bank 0 holds its 12 entries behind a port without
+       class 0 credits, class 1 keeps 0.938 copies per cycle on the free
+       lanes (bound 0.75) and 0.250 on the held lane, which meets the 0.25
+       of the specification since S6 was closed. A class 1 round then
+       completed on the held lane reaches its port queue in 11 cycles
+       (bound 15, the round latency).
    * - S6
      - With one of 4 buffer entries kept for each class, a class holds at
        most 3 credits, which covers three quarters of the 4-cycle loop. One

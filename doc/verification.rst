@@ -420,48 +420,178 @@ measured, and the margin to 40 s is small when the machine is loaded. The
 reconfig run, the longest, stands at 48,960 of the watchdog's 60,000
 cycles.
 
+The sign-off configuration of the final drop builds all twelve runs with
+``CRE_FINAL_DROP`` and runs the final run of section 2.7 in place of the
+second random run. Its runs before the parts of section 2.7 that test the
+drains, the emitters and the picker (before) are those of the sign-off bench
+check into ``build/h_bench/so_final_orig``, and the present runs (now) those
+of the check into ``build/h_bench/so_final``, both with 3 runs at a time.
+The runs are listed below. Only the final run changed, and the other runs
+read the same cycles and figures in both checks.
+
+============== ======== ======== ======= ======= ==================================
+Run            Cycles   Cycles   Time    Time    Figures now
+               before   now      before  now
+============== ======== ======== ======= ======= ==================================
+rounds          41,569   41,569   2.94 s  3.29 s
+multicast       16,336   16,336   0.94 s  1.03 s
+reset_core      13,470   13,470   0.99 s  0.86 s
+reset_apb       18,202   18,202   1.03 s  1.16 s
+stall            8,457    8,457   0.59 s  0.56 s
+onebank          4,722    4,722   0.38 s  0.39 s ``onebank_copy_rate`` 1.000,
+                                                 ``onebank_multicast_intake`` 0.994
+starve           7,515    7,515   0.52 s  0.55 s ``starve_other_lane_rate`` 1.000
+workload        17,235   17,235   1.07 s  1.15 s ``round_latency_cycles`` 11,
+                                                 ``copy_rate`` 1.000,
+                                                 ``notification_rate`` 0.987
+reconfig        49,008   49,008   3.07 s  2.71 s
+errors          15,288   15,288   0.74 s  0.87 s
+random 1         4,452    4,452   0.33 s  0.32 s
+final           29,045   18,131   1.71 s  1.59 s the figures of section 2.7
+all twelve     225,299  214,385  14.31 s 14.46 s
+============== ======== ======== ======= ======= ==================================
+
+The final run is shorter than before although it has three more parts,
+because its table writes now go at the slow core clock of section 1.1,
+where an access costs about 10 core cycles instead of 75. The machine was
+more loaded during the present check, so the other runs took longer with
+the same cycles. An earlier check at a lighter load, of the same runs before
+a change to one message and to part 5's credit count, took 11.63 s for the
+twelve, 1.08 s of it in the final run. The base revision's check into
+``build/h_bench/so_base`` read the cycles and figures of the table above this
+one in every run, in 12.02 s for the twelve runs.
+
 2.7 Final drop run
 ------------------
 
 The run final (``+test=final``) checks the class arbitration of the final
-drop. It is not one of the sign-off runs and fails at once in the base
-revision. The simulator's make include runs it first in ``make
+drop and the rounds of a class that waits for a port. It fails at once in
+the base revision. The simulator's make include runs it first in ``make
 bench-final``, followed by the twelve runs, all built with
-``CRE_FINAL_DROP``. The run has two parts.
+``CRE_FINAL_DROP``. The tables of every part are written first, at the slow
+core clock of section 1.1. The parts are listed below, in the order in which
+they run, each followed by a drain.
 
-In the first part both classes are saturated. Every bank holds four groups
-of each class, of one round and with every port in the bitmap, and every
-link sends a notification in every cycle in which the guards of section 1.3
-allow one. In a window of 2,500 cycles that opens 600 cycles into the load,
-the class 1 words of every link must be 7 times its class 0 words within
-2%, and no link may go more than 64 cycles without a word of either class.
+==== ============================================ ==============================================
+Part Traffic                                      Checks
+==== ============================================ ==============================================
+1    four groups of each class in every bank, of  in 2,500 cycles from 600 cycles into the
+     one round with every port in the bitmap;     load, the class 1 words of every link are 7
+     every link sends whenever the guards of      times its class 0 words within 2%, and no
+     section 1.3 allow                            link goes 64 cycles without a word of either
+                                                  class
+2    the eight groups of part 1 in bank 0 alone   in 1,500 cycles from 300 cycles into the
+                                                  load, the same ratio on every link
+3    the groups of part 1 with no credit          each link sends exactly 8 class 0 words
+     returned, until every port queue half holds  among its first 64 after the write, and each
+     8 copies behind a counter at zero; then one  port exactly 8 words of each class
+     write of ``CREDIT_INIT`` with 8
+4    24 groups of class 1 and 8 of class 0 in     in 1,600 cycles, bank 0 issues 7 rounds of
+     bank 0, one port each on links 0 to 6        class 1 to one of class 0, within 2%
+5    port 2 returns no class 0 credits; twelve    see below
+     class 0 groups and four class 1 groups of
+     eight rounds in bank 0
+==== ============================================ ==============================================
 
-In the second part class 0 of bank 0 waits for a port. Port 2 returns no
-class 0 credits, and twelve class 0 groups of bank 0 with every port in
-their bitmaps hold the twelve job entries that class 0 may take. Four class
-1 groups of bank 0 with eight rounds each go on, two sending to the lane of
-port 2 alone and two to the other lanes alone, since a job that spans both
-would pace the free lanes by the held one. In a window of 1,000 cycles class
-1 of bank 0 must carry at least 0.75 copies per cycle on every free lane,
-the 0.800 that one class of one bank can fill (design review S6), and at
-least 0.24 on the held lane, whose class 0 copies hold four of its five
-buffer entries (*Miltenberg-CRE specification*, section 10.5, one copy in
-four cycles).
+Part 1 loads all four banks, so the lane arbiters choose the class of each
+copy. The other rules of the final drop are hidden there. At ``L = 8`` a
+lane writes at most one copy per link and cycle, which the link's drain
+sends at once, and each lane takes copies from four banks. Part 2 therefore
+feeds one bank alone, so that its lane emitters fill the lanes and set the
+class of each copy. Part 3 holds both classes in the port queues and gives
+every counter its credits in one register write, so that each drain must
+choose between 16 full queue halves. The bench counts the credits from the
+write, since nothing is sent before it takes effect.
+
+In part 4 each issue sends one copy, so the lanes stay nearly idle and the
+picker alone sets the class of each issue. The bank takes one notification
+per cycle and the picker issues one round per cycle, so completions pile up
+only while the picker issues fewer rounds than arrive. Thirty descriptors
+whose copies wait for port 63, which returns no credits, first hold about
+ten of bank 0's job entries for 400 cycles, during which both classes
+collect ready groups. Port 63 is then freed, and the window opens 100 cycles
+later with every job entry free.
+
+In part 5 class 0 of bank 0 waits for port 2, which returns no class 0
+credits. Twelve class 0 groups of bank 0 hold the twelve job entries that
+class 0 may take. Their bitmaps hold every port except ports 3 to 7 of link
+0, so that on the held lane the copy that would end each job is the one for
+port 2. This is the case of design review R2, where a normal copy that ends
+its job waits for a full normal queue half. Four class 1 groups of bank 0
+with eight rounds each go on, two sending to the lane of port 2 alone and
+two to the other lanes alone, since a job that spans both would pace the
+free lanes by the held one. The part checks the points below.
+
+* In a window of 1,000 cycles class 1 of bank 0 carries at least 0.75
+  copies per cycle on every free lane, the 0.800 that one class of one bank
+  can fill (design review S6), and at least 0.24 on the held lane, whose
+  class 0 copies hold four of its five buffer entries (*Miltenberg-CRE
+  specification*, section 10.5, one copy in four cycles).
+* Port 2 sends exactly the class 0 words of its credits while held, at
+  least 8 class 0 copies for it are still expected, so its class 0 half is
+  full, and it sends class 1 words from its other half.
+* Once the class 1 groups have settled, with class 0 still holding its
+  entries, a class 1 group of one round with the ports of the held lane
+  completes a round of 4 arrivals. Its first copy must reach its port queue
+  within 15 cycles of the last arrival's transfer, the round latency of
+  section 2.1, because section 10.5 of the specification leaves class 1
+  barriers going while class 0 holds its 12 entries, and the held lane's
+  fifth buffer entry and port 2's class 1 half take the copy at once.
+* After port 2 is freed, every held copy must arrive, in the order the
+  scoreboard of section 1.2 demands.
+
+In every run of the final drop the bench also checks that no group advances
+while a copy of its earlier issues is still outside its port queue. A copy
+of a later issue of a group proves that every copy of the earlier issues
+was written into its port queue. A port queue holds 8 copies of each class,
+and the bank needs more cycles to issue than the drain needs to send, so a
+word that left the queue before the group advanced is seen before the later
+issue. Each copy of an earlier issue that is still unseen when the later
+issue's first copy appears must therefore leave its port within the next 8
+words of its class there, or the run fails. The number of such copies is
+printed at the end of every run. In the sign-off check into
+``build/h_bench/so_final`` the final run checked 9 and the random run 20,
+and the other runs none, since their groups advance only after every copy
+has been sent. On a copy of the RTL in which a lane ends its part of a
+barrier job when it sends the job's last copy rather than when the copy is
+accepted (``tests/faults/final_job_done_at_emit.patch``), part 5 failed with
+groups 648 and 664, whose port 2 copies came out as the ninth class 0 word
+of the port after their groups had advanced. The scoreboard passed both.
 
 The results at ``L = 8`` are given below, for the final drop's earlier RTL
-(before) and for the present RTL with the present bench, run in Verilator
-into ``build/verify/vl/final`` (now).
+with the bench of that time (earlier RTL), for the present RTL with the bench
+before parts 2 to 4 and the checks of part 5 beyond its rates (bench before,
+``build/h_bench/so_final_orig``), and for the present bench (now,
+``build/h_bench/so_final``), all in Verilator. The random number stream of
+the run changed with the new parts, which moves the ratio of part 1.
 
-================================= =========== =========== ==================================
-Figure                            Before      Now         Bound
-================================= =========== =========== ==================================
-``final_class_ratio``             6.987       6.987       6.86 to 7.14, every link
-``final_class1_rate``             0.875       0.875       none (words per link and cycle)
-``final_class0_rate``             0.125       0.125       none (words per link and cycle)
-longest gap, class 0 and class 1  8 and 2     8 and 2     64 cycles
-``final_other_lane_class1_rate``  0.800       0.925       0.75
-``final_held_lane_class1_rate``   0.200       0.250       0.24 (missed before)
-================================= =========== =========== ==================================
+=================================== =========== ============ ======= ===============================
+Figure                              Earlier RTL Bench before Now     Bound
+=================================== =========== ============ ======= ===============================
+``final_class_ratio``               6.987       6.987        7.013   6.86 to 7.14, every link
+``final_class1_rate``               0.875       0.875        0.875   none (words per link and cycle)
+``final_class0_rate``               0.125       0.125        0.125   none (words per link and cycle)
+longest gap, class 0 and class 1    8 and 2     8 and 2      8 and 2 64 cycles
+``final_one_bank_class_ratio``      not run     not run      6.979   6.86 to 7.14, every link
+``final_drain_class0_words``        not run     not run      8       exactly 8 on every link
+``final_pick_class_ratio``          not run     not run      7.000   6.86 to 7.14
+``final_other_lane_class1_rate``    0.800       0.925        0.938   0.75
+``final_held_lane_class1_rate``     0.200       0.250        0.250   0.24 (missed before)
+``final_held_round_latency_cycles`` not run     not run      11      15
+=================================== =========== ============ ======= ===============================
+
+In part 5 port 2 sent its 8 class 0 credits, 32 class 0 copies for it were
+still expected, and it sent 101 class 1 words. The present final run also
+passed in the simulator (``make bench-final-one RUN=final``, into
+``build/h_bench/sim``), where part 2 read 7.021 and the free lanes of part 5
+0.931, and every other figure was as in Verilator.
+
+A second run, final_entries (``+test=final_entries``), repeats part 4 with
+port 63 kept starved, so that about six job entries stay free and the
+picker issues 0.75 rounds per cycle. It is not one of the sign-off runs.
+The picker must still give class 0 every eighth round, and on the present
+RTL it does not (section 5). The run failed in Verilator and in the
+simulator alike, with a ratio of 11.000.
 
 2.8 Idle bit against reused job entries
 ---------------------------------------
@@ -919,28 +1049,40 @@ Place                           Not reached
 3.4 Planted faults
 ------------------
 
-Each hazard of the bank pipeline, and the class grant of the lane arbiters,
-has a planted fault, a one-line change of the RTL kept as a patch, which the
-sign-off command's fault check applies to a copy of the project. The fault
-must fail the named run or check, which passes without it. The faults are
-listed below.
+Each hazard of the bank pipeline, and each class rule of the final drop,
+has a planted fault, a change of one or two lines of the RTL kept as a
+patch, which the sign-off command's fault check applies to a copy of the
+project. The fault must fail the named run or check, which passes without
+it. The faults are listed below, where the configuration top, final is the
+sign-off configuration of the final drop at the top level.
 
-============================ ======================================== ============= ============================
-Fault                        Change                                   Configuration Caught by
-============================ ======================================== ============= ============================
-``b2_bypass_removed``        stage B2 takes no bypass from the B3     bank          rounds
-                             write register, so a repeat
-                             notification reads the old count
-``tag_barrier_ignored``      an accept charges its job whatever the   bank          multicast
-                             barrier bit of its tag
-``pick_stall_dropped``       a bitmap table access no longer holds    bank          reset_apb
-                             the picker's bitmap read
-``enable_keeps_counts``      the enabling header write leaves the     bank          reconfig
-                             group's arrival counts
-``final_lane_grant_removed`` final drop: the lane arbiter grants      replication   final run (``make
-                             class 0 only when class 1 has no                       check-bench-final-final``)
-                             candidate
-============================ ======================================== ============= ============================
+=============================== ======================================== ============= ============================
+Fault                           Change                                   Configuration Caught by
+=============================== ======================================== ============= ============================
+``b2_bypass_removed``           stage B2 takes no bypass from the B3     bank          rounds
+                                write register, so a repeat
+                                notification reads the old count
+``tag_barrier_ignored``         an accept charges its job whatever the   bank          multicast
+                                barrier bit of its tag
+``pick_stall_dropped``          a bitmap table access no longer holds    bank          reset_apb
+                                the picker's bitmap read
+``enable_keeps_counts``         the enabling header write leaves the     bank          reconfig
+                                group's arrival counts
+``final_lane_grant_removed``    final drop: the lane arbiter grants      replication   final run (``make
+                                class 0 only when class 1 has no                       check-bench-final-final``)
+                                candidate
+``final_drain_grant_removed``   final drop: the egress drain sends       top, final    final run, part 3
+                                class 0 only when no class 1 copy
+                                holds a credit
+``final_emitter_grant_removed`` final drop: the lane emitter sends       top, final    final run, part 2
+                                class 0 only when class 1 has no copy
+                                it may send
+``final_pick_grant_removed``    final drop: the picker takes class 0     top, final    final run, part 4
+                                only when no class 1 group is ready
+``final_job_done_at_emit``      final drop: a lane ends its part of a    top, final    final run, part 5
+                                barrier job when it sends the job's
+                                last copy, not at its accept
+=============================== ======================================== ============= ============================
 
 The bank's faults were run with ``signoff run signoff/cre_bank.toml --only
 faults`` into ``build/h_faults/cre_bank``, and every one was caught. The B2
@@ -956,18 +1098,34 @@ It was run with ``signoff run signoff/cre_replication.toml --only faults``
 into ``build/h_faults/cre_replication``, and the final run read a class
 ratio of 0.000 with the fault, against 6.987 without it.
 
-The same rule is also applied by the egress drains, the banks' lane emitters
-and the picker. With it removed from any one of these, the final run still
-passes, with a class ratio of 6.987, so these three have no fault entry. At
-``L = 8`` the lane arbiter writes at most one copy per link and cycle, which
-the link drains at once, so the drain's rule acts only when a link's queues
-hold both classes, and the lane arbiters take copies from four banks, which
-hides the emitters' rule. A part of the final run that feeds bank 0 alone
-with its four groups of each class, with the class ratio checked per link as
-in the first part, passed at 6.987 on a copy of the bench
-(``build/h_faults/scratch``) and failed with the emitters' rule removed. It
-is not yet in the bench. The same part passed with the drain's or the
-picker's rule removed, and no test of those two rules has been found.
+The same rule is also applied by the egress drains, the banks' lane
+emitters and the picker. With it removed from any one of these, the final
+run as it stood before parts 2 to 4 of section 2.7 still passed, with a class
+ratio of 6.987, since the lane arbiters hide the other rules in part 1. Each
+part of section 2.7 therefore isolates one rule, and each grant fault fails
+its part alone. The four later faults of the final drop
+(``tests/faults/final_*.patch``) were run on copies of the RTL with the
+patch applied, built in Verilator into ``build/h_bench/vl/fault_*``, together
+with the lane arbiter's fault on the same bench. Every copy failed the final
+run, which passes on the present RTL, with the messages below.
+
+================================= ===========================================================
+Fault                             First message of the final run
+================================= ===========================================================
+``final_lane_grant_removed``      8 links send no class 0 word in the window (part 1)
+``final_drain_grant_removed``     link 0 sends 0 class 0 words among its first 64 after the
+                                  credit reload, expected 8, and the same on links 1 to 7
+``final_emitter_grant_removed``   one bank, 8 links send no class 0 word in the window
+``final_pick_grant_removed``      bank 0 with job entries free issues 1600 class 1 and 0
+                                  class 0 rounds, expected 7 to 1 within 2%
+``final_job_done_at_emit``        bank 0 with job entries free issues 1224 class 1 and 375
+                                  class 0 rounds (part 4), then group 648 advanced at cycle
+                                  16144 while its release copy to port 2 was not in the port
+                                  queue (part 5)
+================================= ===========================================================
+
+The sign-off command's fault check was not run on these four, because the
+sign-off configuration of the final drop names no fault yet.
 
 4. Not checked
 ==============
@@ -1008,9 +1166,17 @@ The bench leaves the points below unchecked.
   write in the runs carries the epoch that the model already holds.
 * The cycle in which a group issues once the job of its previous issue is
   done. The datasheet gives no bound for it (section 3.2).
-* In the final drop, whether a round advances while its normal copy waits
-  behind a full class 0 queue half (design review R2), and the rates of
-  classes that share one job.
+* In the final drop, the rates of classes that share one job, and an early
+  round advance whose outstanding copy reaches its port queue before 8
+  words of its class have left the port (section 2.7). Such a copy passes
+  the advance check, which sees only copies held for longer, as at the held
+  port of part 5.
+* In the final drop, the drains', emitters' and picker's class rules at
+  ``L = 4`` and ``L = 2``, and every part of the final run beyond the first
+  at those lane counts (section 5).
+* The time from a job's last accepted copy to the scheduler's job done.
+  The datasheet gives none, and the bench sees it only when a notification
+  of the next epoch is then dropped (section 5).
 * The group state of a group that had copies outstanding at any time after
   its read command began, because the bank reads it at an unknown time
   during the command. Only the enable bit is then compared.
@@ -1071,3 +1237,34 @@ the stalled bank, the starve run measured 0.54 to 0.74 at ``L = 8`` and
 passed at ``L = 4``. The run now sends even bitmaps and keeps the links of banks 1 to
 3 apart from bank 0, and it measures 1.000 at every lane count. The case of
 uneven bitmaps is left open.
+
+The final drop's picker gives class 0 fewer than one round in eight while
+its bank's job entries are short. In the run final_entries (section 2.7)
+about six entries stay free, both classes always hold ready groups, and
+bank 0 issued 1,100 rounds of class 1 and 100 of class 0, a ratio of 11.000
+against the seven to one of section 9 of the interface datasheet. With every
+entry free the same traffic gives 7.000 (part 4 of the final run). A probe
+on a copy of the bench counted 62 cycles out of 2,000 in which a registered
+class 0 pick was not taken, for want of an entry. As read from the RTL, the
+picker then picks again, counts the waiting class 0 pick as the class 0
+turn, and selects class 1, and the next take moves the turn counter on, so
+the turn is lost. The RTL was not changed, and the run is kept as a listed
+miss outside the twelve sign-off runs. It fails at once in the base
+revision, like the final run.
+
+Built at ``L = 4``, the final run fails. Its first part reads class ratios
+of 6.806 to 7.230 per link and a gap of 264 cycles without class 0, and it
+did so before the parts of section 2.7 were added (6.812 to 7.170, gap 264,
+``build/h_bench/vl/orig_l4``). In the present bench the drain after part 4
+then ends with 3 expected copies never sent, of groups 800, 804 and 912 of
+bank 0. A probe on a copy of the bench (``build/h_bench/vl/dbg_l4``) showed
+for group 800 that the release of its epoch 2 reached the egress at cycle
+13,481, while bank 0 reported the job done to its scheduler only at cycle
+15,215. Its job entry (10) was finished all that time, but the job table
+reports one finished barrier entry per cycle, the lowest first, and lower
+entries finished in every cycle while part 4 issued one round per cycle.
+The group therefore still held epoch 2 when a notification of epoch 0 came
+at cycle 13,484, sent after the release had been seen at the egress, and
+dropped it. At ``L = 8`` no finished entry of bank 0 waited more than one
+cycle in the final run. Why entries finish back to back only at ``L = 4``
+was not traced further, and ``L = 2`` was not run with the final drop.

@@ -36,3 +36,30 @@ sdc  = ["constraints/cre_top_shift.sdc", "constraints/cre_top_$revision.sdc",
 start  = "build/pnr/cre_top/base/final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "the final drop ships in the base revision's floorplan, with no pin or outline change"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each removes the every-eighth grant of class 0 from one place, or ends a
+# lane's part of a barrier job at the emit of its last copy instead of its
+# accept; the final run fails on each.
+[[fault]]
+name  = "final_drain_grant_removed"
+patch = "tests/faults/final_drain_grant_removed.patch"
+fails = "bench:run/test=final"
+
+[[fault]]
+name  = "final_emitter_grant_removed"
+patch = "tests/faults/final_emitter_grant_removed.patch"
+fails = "bench:run/test=final"
+
+[[fault]]
+name  = "final_pick_grant_removed"
+patch = "tests/faults/final_pick_grant_removed.patch"
+fails = "bench:run/test=final"
+
+[[fault]]
+name  = "final_job_done_at_emit"
+patch = "tests/faults/final_job_done_at_emit.patch"
+fails = "bench:run/test=final"

@@ -238,6 +238,10 @@ module cre_tb;
   longint      class_sent [8][2];
   longint      class_seen [8][2];
   longint      class_gap [8][2];
+  longint      port_class_sent [64][2];
+  bit          order_on;
+  int          order_words [8];
+  int          order_low [8];
   int          credit_skip_pct;
   int          slow_port;
   int          slow_gap;
@@ -260,6 +264,28 @@ module cre_tb;
   int          watch_epoch;
   int          watch_port;
   longint      watch_port_seen;
+
+  // --------------------------------------------------------------------------
+  // Round advance watch
+  // --------------------------------------------------------------------------
+  // A copy of a later issue of a group proves that every copy of the group's
+  // earlier issues was already written into its port queue. A port queue of
+  // the final drop holds 8 copies of each class, so such a copy must leave
+  // its port within 8 words of its class after the later issue is seen.
+  localparam int CLASS_QUEUE = 8;
+
+  typedef struct {
+    int unsigned issue;
+    int          group;
+    bit [63:0]   copy;
+    longint      limit;
+    longint      seen_at;
+  } advance_watch;
+
+  advance_watch advance_watches [64][2][$];
+  bit           advance_announced [int unsigned];
+  bit           advance_watched [longint];
+  longint       advance_checks;
 
   // --------------------------------------------------------------------------
   // Reset watch
@@ -574,6 +600,67 @@ module cre_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Round advance check
+  // --------------------------------------------------------------------------
+  // Called for every egress word of the final drop before the model takes it.
+  // Words that left a queue before the group advanced are seen before its
+  // later issue, since the bank needs more cycles to issue than the drain to
+  // send, so at most 7 words of the class can still be ahead of the copy.
+  function automatic void advance_check(int p, int c, bit [79:0] word);
+    cre_issue     is;
+    cre_issue     earlier;
+    advance_watch w;
+    int           g;
+    int           key;
+    int           cls;
+    g   = int'(word[55:46]);
+    key = p * 1024 + g;
+    if (!word[62] && model.barrier_fifo.exists(key) && model.barrier_fifo[key].size() > 0 &&
+        model.barrier_fifo[key][0].copy == word[63:0]) begin
+      is = model.barrier_fifo[key][0];
+      for (int i = 0; i < advance_watches[p][c].size(); i++) begin
+        if (advance_watches[p][c][i].issue == is.id) begin
+          advance_watched.delete(longint'(is.id) * 64 + p);
+          advance_watches[p][c].delete(i);
+          break;
+        end
+      end
+      if (!advance_announced.exists(is.id)) begin
+        advance_announced[is.id] = 1'b1;
+        for (int i = 0; i < model.open_issues[g].size(); i++) begin
+          earlier = model.open_issues[g][i];
+          if (earlier == is)
+            break;
+          cls = int'(earlier.copy[63]);
+          for (int q = 0; q < 64; q++) begin
+            if (!earlier.ports[q] || earlier.seen[q] || advance_watched.exists(longint'(earlier.id) * 64 + q))
+              continue;
+            w.issue   = earlier.id;
+            w.group   = g;
+            w.copy    = earlier.copy;
+            w.limit   = port_class_sent[q][cls] + CLASS_QUEUE;
+            w.seen_at = cycle;
+            advance_watches[q][cls].push_back(w);
+            advance_watched[longint'(earlier.id) * 64 + q] = 1'b1;
+            advance_checks++;
+          end
+        end
+      end
+    end
+    port_class_sent[p][c]++;
+    for (int i = advance_watches[p][c].size() - 1; i >= 0; i--) begin
+      w = advance_watches[p][c][i];
+      if (port_class_sent[p][c] >= w.limit) begin
+        fail({$sformatf("group %0d advanced at cycle %0d while its %s copy %h to port %0d was not in the port queue: ",
+                        w.group, w.seen_at, w.copy[61] ? "release" : "round", w.copy, p),
+              $sformatf("%0d words of class %0d left the port since, none of them the copy", CLASS_QUEUE, c)});
+        advance_watched.delete(longint'(w.issue) * 64 + p);
+        advance_watches[p][c].delete(i);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Cycle block: egress check, credit return, ingress handshake
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
@@ -623,6 +710,13 @@ module cre_tb;
         last_egress_cycle = cycle;
         if (int'(word[55:46]) == trace_group)
           $display("cycle %0d port %0d sends %h", cycle, p, word[63:46]);
+        if (FINAL)
+          advance_check(p, c, word);
+        if (order_on && order_words[k] < 64) begin
+          order_words[k]++;
+          if (c == 0)
+            order_low[k]++;
+        end
         msg = model.observe(k, word);
         if (msg != "")
           fail(msg);
@@ -764,6 +858,10 @@ module cre_tb;
       model.reset_core();
       plan.reset_core();
       reset_cursors();
+      for (int p = 0; p < 64; p++)
+        for (int c = 0; c < 2; c++)
+          advance_watches[p][c].delete();
+      advance_watched.delete();
       for (int k = 0; k < 4; k++)
         if (in_valid[k])
           void'(plan.accept(in_data[k]));
@@ -3187,12 +3285,152 @@ module cre_tb;
     return (cycle - class_seen[k][c] > class_gap[k][c]) ? cycle - class_seen[k][c] : class_gap[k][c];
   endfunction
 
+  // Class 1 to class 0 words of each link since base; links without class 0
+  // words are counted in missing.
+  function automatic void link_ratios(ref longint base [8][2], output real low, output real high,
+                                      output int missing);
+    real ratio;
+    low     = 100.0;
+    high    = 0.0;
+    missing = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (class_sent[k][0] == base[k][0]) begin
+        missing++;
+        continue;
+      end
+      ratio = real'(class_sent[k][1] - base[k][1]) / real'(class_sent[k][0] - base[k][0]);
+      if (ratio < low)
+        low = ratio;
+      if (ratio > high)
+        high = ratio;
+    end
+  endfunction
+
+  // Copies still expected at port p in class c
+  function automatic int pending_copies(int p, int c);
+    int n;
+    int key;
+    n = 0;
+    for (int g = 0; g < 1024; g++) begin
+      key = p * 1024 + g;
+      if (model.barrier_fifo.exists(key))
+        for (int i = 0; i < model.barrier_fifo[key].size(); i++)
+          if (model.barrier_fifo[key][i].copy[63] == 1'(c))
+            n++;
+    end
+    return n;
+  endfunction
+
+  // Bank 0: 24 groups of class 1 and 8 of class 0 with one port each on
+  // links 0 to 6, and a class 1 group of descriptors for port 63
+  function automatic void picker_tables();
+    bit [63:0] h [2];
+    for (int c = 0; c < 2; c++) begin
+      h[c] = header_word(1'b1, 1, 2'd0, 1);
+      h[c][60] = 1'(c);
+    end
+    for (int i = 0; i < 24; i++)
+      queue_table_write(800 + 4 * i, 0, 64'd1 << ((i % 7) * 8 + i / 7));
+    for (int i = 0; i < 8; i++)
+      queue_table_write(900 + 4 * i, 0, 64'd1 << ((i % 7) * 8 + 4 + i / 7));
+    queue_table_write(936, 0, 64'd1 << 63);
+    for (int i = 0; i < 24; i++)
+      queue_table_write(800 + 4 * i, 8, h[1]);
+    for (int i = 0; i < 8; i++)
+      queue_table_write(900 + 4 * i, 8, h[0]);
+    queue_table_write(936, 8, h[1]);
+  endfunction
+
+  // One copy per issue leaves the lanes nearly idle, so the picker alone
+  // sets the class of each issue. Completions only pile up while the picker
+  // issues fewer rounds than the links bring, so descriptors whose copies
+  // wait for port 63, which returns no credits, first hold about ten of bank
+  // 0's job entries. Once both classes hold ready groups, the port is freed
+  // (entries free) or stays starved (entries short), and the picker must
+  // give class 0 every eighth round.
+  task automatic picker_ratio(input bit entries_short);
+    longint base [8][2];
+    longint words [2];
+    real    ratio;
+    real    rate;
+    string  what;
+    what = entries_short ? "with job entries short" : "with job entries free";
+    starved[63] = 1'b1;
+    for (int i = 0; i < 30; i++)
+      void'(push_word(i % 4, multicast_word(936, 0)));
+    wait_links_empty(1000);
+    wait_cycles(100);
+    barrier_groups.delete();
+    for (int i = 0; i < 24; i++)
+      barrier_groups.push_back(800 + 4 * i);
+    for (int i = 0; i < 8; i++)
+      barrier_groups.push_back(900 + 4 * i);
+    w_notify     = 100;
+    w_multicast  = 0;
+    w_drop       = 0;
+    w_reserved   = 0;
+    gen_links    = 4'hF;
+    link_gap_pct = 0;
+    gen_depth    = 1;
+    bank_mode    = 0;
+    bank_strict  = 1'b0;
+    gen_on       = 1'b1;
+    wait_cycles(400);
+    if (!entries_short)
+      starved[63] = 1'b0;
+    wait_cycles(100);
+    window_open();
+    class_window_open(base);
+    wait_cycles(1600);
+    words = '{0, 0};
+    for (int k = 0; k < 8; k++)
+      for (int c = 0; c < 2; c++)
+        words[c] += class_sent[k][c] - base[k][c];
+    ratio = (words[0] > 0) ? real'(words[1]) / real'(words[0]) : 0.0;
+    rate  = real'(words[0] + words[1]) / real'(cycle - window_start);
+    if (entries_short)
+      $display("FIGURE final_entries_pick_class_ratio %0.3f", ratio);
+    else
+      $display("FIGURE final_pick_class_ratio %0.3f", ratio);
+    $display("final: bank 0 %s issues %0.3f rounds per cycle, class 1 %0d and class 0 %0d", what, rate, words[1],
+             words[0]);
+    if (words[0] == 0 || ratio < 7.0 * 0.98 || ratio > 7.0 * 1.02)
+      fail($sformatf("final: bank 0 %s issues %0d class 1 and %0d class 0 rounds, expected 7 to 1 within 2%%", what,
+                     words[1], words[0]));
+    gen_on = 1'b0;
+    drain(8000);
+  endtask
+
+  // final_entries: the picker's class rule while job entries are short
+  task automatic test_final_entries();
+    if (!FINAL) begin
+      fail("final_entries: this run needs the final drop, built with CRE_FINAL_DROP");
+      return;
+    end
+    setup_clock(1'b1);
+    picker_tables();
+    apb_wait();
+    setup_clock(1'b0);
+    picker_ratio(1'b1);
+  endtask
+
   task automatic test_final();
     bit [63:0] h [2];
+    bit [63:0] h_rounds;
+    bit [63:0] h_probe;
     int        x;
+    int        missing;
     longint    base [8][2];
     longint    words [2];
     longint    gap [2];
+    longint    since;
+    longint    held_sent [2];
+    int        held_credits;
+    int        held_pending;
+    int        n;
+    int        low_words;
+    int        high_words;
+    int        latency;
     real       ratio;
     real       low;
     real       high;
@@ -3205,21 +3443,51 @@ module cre_tb;
       return;
     end
 
-    // four groups of each class in every bank, every port in the bitmap
+    // ------------------------------------------------------------------------
+    // Tables of every part, written at the slow core clock
+    // ------------------------------------------------------------------------
     for (int c = 0; c < 2; c++) begin
       h[c] = header_word(1'b1, 1, 2'd0, 1);
       h[c][60] = 1'(c);
     end
+    h_rounds = header_word(1'b1, 8, 2'd0, 1);
+    h_rounds[60] = 1'b1;
+    h_probe = header_word(1'b1, 1, 2'd0, 4);
+    h_probe[60] = 1'b1;
+    x      = 2;
+    lane_x = (x / 8) % LANES;
+    held   = '0;
+    for (int p = 0; p < 64; p++)
+      if ((p / 8) % LANES == lane_x)
+        held[p] = 1'b1;
+
+    setup_clock(1'b1);
     for (int i = 0; i < 32; i++)
       queue_table_write(600 + i, 0, '1);
+    for (int i = 0; i < 12; i++)
+      queue_table_write(640 + 4 * i, 0, ~(held & ~((64'd2 << x) - 1)));
     for (int c = 0; c < 2; c++)
       for (int i = 0; i < 16; i++)
         queue_table_write(600 + 16 * c + i, 8, h[c]);
+    for (int i = 0; i < 12; i++)
+      queue_table_write(640 + 4 * i, 8, h[0]);
+    for (int r = 0; r < 8; r++)
+      for (int i = 0; i < 4; i++)
+        queue_table_write(700 + 4 * i, r, (i < 2) ? ~held : held);
+    queue_table_write(716, 0, held);
+    for (int i = 0; i < 4; i++)
+      queue_table_write(700 + 4 * i, 8, h_rounds);
+    queue_table_write(716, 8, h_probe);
+    picker_tables();
     apb_wait();
+    setup_clock(1'b0);
+
+    // ------------------------------------------------------------------------
+    // Both classes saturated on every link
+    // ------------------------------------------------------------------------
+    // Four groups of each class in every bank, every port in the bitmap
     for (int i = 0; i < 32; i++)
       barrier_groups.push_back(600 + i);
-
-    // both classes saturated on every link
     w_notify     = 100;
     w_multicast  = 0;
     w_drop       = 0;
@@ -3236,24 +3504,14 @@ module cre_tb;
     wait_cycles(2500);
     words = '{0, 0};
     gap   = '{0, 0};
-    low   = 100.0;
-    high  = 0.0;
     for (int k = 0; k < 8; k++) begin
       for (int c = 0; c < 2; c++) begin
         words[c] += class_sent[k][c] - base[k][c];
         if (class_gap_now(k, c) > gap[c])
           gap[c] = class_gap_now(k, c);
       end
-      if (class_sent[k][0] == base[k][0]) begin
-        fail($sformatf("final: link %0d sends no class 0 word in the window", k));
-        continue;
-      end
-      ratio = real'(class_sent[k][1] - base[k][1]) / real'(class_sent[k][0] - base[k][0]);
-      if (ratio < low)
-        low = ratio;
-      if (ratio > high)
-        high = ratio;
     end
+    link_ratios(base, low, high, missing);
     ratio = (words[0] > 0) ? real'(words[1]) / real'(words[0]) : 0.0;
     $display("FIGURE final_class_ratio %0.3f", ratio);
     $display("FIGURE final_class1_rate %0.3f", real'(words[1]) / real'(8 * (cycle - window_start)));
@@ -3261,7 +3519,9 @@ module cre_tb;
     $display("final: class ratio per link %0.3f to %0.3f, longest gap class 0 %0d class 1 %0d cycles", low, high,
              gap[0], gap[1]);
     $display("final: %s", window_links());
-    if (low < 7.0 * 0.98 || high > 7.0 * 1.02)
+    if (missing > 0)
+      fail($sformatf("final: %0d links send no class 0 word in the window", missing));
+    else if (low < 7.0 * 0.98 || high > 7.0 * 1.02)
       fail($sformatf("final: class 1 to class 0 words per link %0.3f to %0.3f, expected 7 within 2%%", low, high));
     if (gap[0] > 64 || gap[1] > 64)
       fail($sformatf("final: a link goes %0d cycles without class 0 and %0d without class 1 under load", gap[0], gap[1]));
@@ -3269,37 +3529,143 @@ module cre_tb;
     bank_strict = 1'b0;
     drain(8000);
 
+    // ------------------------------------------------------------------------
+    // One bank
+    // ------------------------------------------------------------------------
+    // Bank 0 alone fills the lanes, so its lane emitters and not the lane
+    // arbiters set the class of each copy.
+    barrier_groups.delete();
+    for (int i = 0; i < 8; i++)
+      barrier_groups.push_back(600 + 4 * i);
+    bank_mode = 0;
+    gen_on    = 1'b1;
+    wait_cycles(300);
+    class_window_open(base);
+    wait_cycles(1500);
+    link_ratios(base, low, high, missing);
+    $display("FIGURE final_one_bank_class_ratio %0.3f", (missing > 0) ? 0.0 : low);
+    $display("final: one bank, class ratio per link %0.3f to %0.3f", low, high);
+    if (missing > 0)
+      fail($sformatf("final: one bank, %0d links send no class 0 word in the window", missing));
+    else if (low < 7.0 * 0.98 || high > 7.0 * 1.02)
+      fail($sformatf("final: one bank, class 1 to class 0 words per link %0.3f to %0.3f, expected 7 within 2%%",
+                     low, high));
+    gen_on = 1'b0;
+    drain(8000);
+
+    // ------------------------------------------------------------------------
+    // Egress drains with both classes queued
+    // ------------------------------------------------------------------------
+    // At 8 lanes a lane writes one copy per link and cycle, which its drain
+    // sends at once, so the drain chooses a class only when copies of both
+    // wait. With no credit returned, every queue half fills behind a counter
+    // at zero. One write of CREDIT_INIT then gives every counter 8 credits at
+    // once, and each link must send one class 0 word in every 8 of its next
+    // 64 words.
+    barrier_groups.delete();
+    for (int i = 0; i < 32; i++)
+      barrier_groups.push_back(600 + i);
+    bank_mode   = 1;
+    bank_strict = 1'b1;
+    starved     = '1;
+    since       = cycle;
+    gen_on      = 1'b1;
+    wait_egress_quiet(since, 200, 6000);
+    gen_on = 1'b0;
+    wait_links_empty(1000);
+    wait_cycles(100);
+    missing = 0;
+    for (int p = 0; p < 64; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (credit_base[p][c] + credits_returned[p][c] - credits_sent[p][c] != 0 ||
+            pending_copies(p, c) < CLASS_QUEUE) begin
+          if (missing < 4)
+            $display("final: port %0d class %0d has %0d credits left and %0d copies waiting before the reload", p, c,
+                     credit_base[p][c] + credits_returned[p][c] - credits_sent[p][c], pending_copies(p, c));
+          missing++;
+        end
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("final: %0d port queue halves are not held full before the credit reload", missing));
+
+    // Nothing is sent until the write takes effect, so the counts start here
+    for (int p = 0; p < 64; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        credit_base[p][c]      = 8;
+        credits_sent[p][c]     = 0;
+        credits_returned[p][c] = 0;
+        credits_owed[p][c]     = 0;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      order_words[k] = 0;
+      order_low[k]   = 0;
+    end
+    order_on = 1'b1;
+    reg_write(A_CREDIT_INIT, 32'd8);
+    for (n = 0; n < 1000; n++) begin
+      low_words = 64;
+      for (int k = 0; k < 8; k++)
+        if (order_words[k] < low_words)
+          low_words = order_words[k];
+      if (low_words >= 64)
+        break;
+      @(posedge clk);
+    end
+    order_on   = 1'b0;
+    low_words  = 64;
+    high_words = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (order_low[k] < low_words)
+        low_words = order_low[k];
+      if (order_low[k] > high_words)
+        high_words = order_low[k];
+    end
+    $display("FIGURE final_drain_class0_words %0d", low_words);
+    $display("final: class 0 words in the first 64 after the reload, per link %0d to %0d", low_words, high_words);
+    for (int k = 0; k < 8; k++) begin
+      if (order_words[k] < 64)
+        fail($sformatf("final: link %0d sends only %0d words after the credit reload", k, order_words[k]));
+      else if (order_low[k] != 8)
+        fail($sformatf("final: link %0d sends %0d class 0 words among its first 64 after the credit reload, expected 8",
+                       k, order_low[k]));
+    end
+    wait_egress_quiet(since, 60, 2000);
+    for (int p = 0; p < 64; p++)
+      for (int c = 0; c < 2; c++)
+        if (credits_sent[p][c] != 8)
+          fail($sformatf("final: port %0d sends %0d class %0d words after the reload of 8 credits", p,
+                         credits_sent[p][c], c));
+    bank_strict = 1'b0;
+    drain(8000);
+
+    // ------------------------------------------------------------------------
+    // Picker
+    // ------------------------------------------------------------------------
+    picker_ratio(1'b0);
+
+    // ------------------------------------------------------------------------
+    // Class 0 held
+    // ------------------------------------------------------------------------
     // Class 0 of bank 0 waits for a port without class 0 credits and holds
-    // its twelve job entries, while class 1 of bank 0 goes on. A lane whose
+    // its twelve job entries, while class 1 of bank 0 goes on. The held
+    // port is the last port of the class 0 bitmaps on its lane, so the copy
+    // that would end each class 0 job is the one that waits. A lane whose
     // buffer entries hold class 0 copies of the bank carries class 1 at one
     // copy in four cycles, the other lanes at the four fifths that one class
     // of one bank can fill. Each class 1 group sends either to the held lane
     // alone or to the other lanes alone, since a job that spans both would
     // pace the free lanes by the held one, and has eight rounds, so that its
     // issues follow each other without waiting for the egress.
-    x      = 2;
-    lane_x = (x / 8) % LANES;
-    held   = '0;
-    for (int p = 0; p < 64; p++)
-      if ((p / 8) % LANES == lane_x)
-        held[p] = 1'b1;
-    for (int i = 0; i < 12; i++)
-      queue_table_write(640 + 4 * i, 0, '1);
-    for (int i = 0; i < 12; i++)
-      queue_table_write(640 + 4 * i, 8, h[0]);
-    for (int r = 0; r < 8; r++)
-      for (int i = 0; i < 4; i++)
-        queue_table_write(700 + 4 * i, r, (i < 2) ? ~held : held);
-    h[1] = header_word(1'b1, 8, 2'd0, 1);
-    h[1][60] = 1'b1;
-    for (int i = 0; i < 4; i++)
-      queue_table_write(700 + 4 * i, 8, h[1]);
-    apb_wait();
     barrier_groups.delete();
     for (int i = 0; i < 12; i++)
       barrier_groups.push_back(640 + 4 * i);
     for (int i = 0; i < 4; i++)
       barrier_groups.push_back(700 + 4 * i);
+    held_credits = credit_base[x][0] + credits_returned[x][0] - credits_sent[x][0];
+    for (int c = 0; c < 2; c++)
+      held_sent[c] = port_class_sent[x][c];
     starved_normal[x] = 1'b1;
     bank_mode = 0;
     gen_on    = 1'b1;
@@ -3325,7 +3691,53 @@ module cre_tb;
     $display("FIGURE final_other_lane_class1_rate %0.3f", worst);
     if (worst < 0.75)
       fail($sformatf("final: class 1 of bank 0 falls to %0.3f copies per cycle on a free lane while class 0 waits", worst));
+
+    // The held port's class 0 half is full, and its class 1 half still sends
+    held_pending = pending_copies(x, 0);
+    $display("final: port %0d sent %0d class 0 words on %0d credits and holds %0d, and sent %0d class 1 words", x,
+             port_class_sent[x][0] - held_sent[0], held_credits, held_pending, port_class_sent[x][1] - held_sent[1]);
+    if (port_class_sent[x][0] - held_sent[0] != held_credits)
+      fail($sformatf("final: port %0d sends %0d class 0 words while held, on %0d credits", x,
+                     port_class_sent[x][0] - held_sent[0], held_credits));
+    if (held_pending < CLASS_QUEUE)
+      fail($sformatf("final: port %0d holds only %0d class 0 copies, so its queue half is not full", x, held_pending));
+    if (port_class_sent[x][1] == held_sent[1])
+      fail($sformatf("final: port %0d sends no class 1 word while its class 0 half is full", x));
+
+    // A priority round while class 0 holds its entries: the class 1 groups
+    // settle, then a group of class 1 completes a round on the held lane,
+    // whose one free buffer entry and the held port's class 1 half must carry
+    // its first copy within the round latency.
     gen_on = 1'b0;
+    wait_links_empty(1000);
+    for (int i = 0; i < 4; i++)
+      wait_group_settled(700 + 4 * i, 6000);
+    wait_cycles(20);
+    probe_group = 716;
+    probe_start = -1;
+    probe_end   = -1;
+    for (int i = 0; i < 3; i++)
+      send_notify(i + 1, probe_group, 0, cursor_epoch[probe_group]);
+    wait_links_empty(1000);
+    wait_cycles(20);
+    send_notify(0, probe_group, 0, cursor_epoch[probe_group]);
+    wait_links_empty(1000);
+    wait_cycles(100);
+    advance_cursor(probe_group);
+    if (probe_start < 0 || probe_end < 0) begin
+      fail("final: no copy seen of the priority round while class 0 is held");
+    end else begin
+      latency = int'(probe_end - 1 - probe_start) - 3;
+      $display("FIGURE final_held_round_latency_cycles %0d", latency);
+      if (latency > 15)
+        fail($sformatf("final: priority round latency %0d cycles while class 0 is held, bound 15", latency));
+    end
+    probe_group = -1;
+    if (port_class_sent[x][0] - held_sent[0] != held_credits)
+      fail($sformatf("final: port %0d sends %0d class 0 words while held, on %0d credits", x,
+                     port_class_sent[x][0] - held_sent[0], held_credits));
+
+    // Released, the held copies must all arrive in order
     drain(8000);
   endtask
 
@@ -3389,8 +3801,11 @@ module cre_tb;
         credits_sent[p][c]     = 0;
         credits_returned[p][c] = 0;
         credits_owed[p][c]     = 0;
+        port_class_sent[p][c]  = 0;
       end
     end
+    advance_checks      = 0;
+    order_on            = 1'b0;
     starved             = '0;
     starved_normal      = '0;
     credit_skip_pct     = 0;
@@ -3426,19 +3841,20 @@ module cre_tb;
 
     boot();
     case (test_name)
-      "rounds":     test_rounds();
-      "multicast":  test_multicast();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "stall":      test_stall();
-      "onebank":    test_onebank();
-      "starve":     test_starve();
-      "workload":   test_workload();
-      "reconfig":   test_reconfig();
-      "errors":     test_errors();
-      "random":     test_random();
-      "final":      test_final();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "rounds":        test_rounds();
+      "multicast":     test_multicast();
+      "reset_core":    test_reset_core();
+      "reset_apb":     test_reset_apb();
+      "stall":         test_stall();
+      "onebank":       test_onebank();
+      "starve":        test_starve();
+      "workload":      test_workload();
+      "reconfig":      test_reconfig();
+      "errors":        test_errors();
+      "random":        test_random();
+      "final":         test_final();
+      "final_entries": test_final_entries();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Sixteen counter reads cost about 1,200 core cycles, so the runs that
@@ -3452,6 +3868,8 @@ module cre_tb;
     $display("%s: ingress stall cycles per link %0d %0d %0d %0d, transfers %0d %0d %0d %0d", test_name,
              link_stalls[0], link_stalls[1], link_stalls[2], link_stalls[3],
              link_transfers[0], link_transfers[1], link_transfers[2], link_transfers[3]);
+    if (FINAL)
+      $display("%s: %0d copies of earlier issues checked after their group advanced", test_name, advance_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

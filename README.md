@@ -116,7 +116,14 @@ Closed:
   every level without a marker, and its floorplan equals the base's (`make
   check-same-floorplan`: macros, supply straps, die and rows).
 - Sign-off configurations of the final drop (`signoff/LEVEL-final.toml`),
-  whose bench passes all twelve runs with a class ratio of 6.987.
+  whose bench passes all twelve runs. The final run now also checks one
+  bank's class ratio, the drains after a credit reload, the picker's
+  ratio, a priority round's latency while class 0 holds a port (design
+  review S5, 11 cycles against 15) and a full class 0 half with priority
+  traffic on its lane (R2), and every final-drop run checks that no issue
+  of a group follows while a copy of its earlier issue is still held (R2).
+  Planted faults: the every-eighth grant removed from the drain, the lane
+  emitter or the picker, and a job ended at emission, each fail it.
 - Hand-off views of both revisions (`make views REV=base` or `REV=final`),
   with the LEF and Liberty under 5 MB committed in `views/` and compared
   with a fresh build by sign-off (`doc/integration.rst`).
@@ -151,12 +158,13 @@ Open without a row, since no run has judged them yet:
   the final bank's record row.
 - `make signoff` for both revisions, `signoff run --release` and the tag
   `v1.0` of the release.
-- Testbench cases of design review S5 and R2 not built yet (a priority
-  round's bound while class 0 holds its entries, a full class 0 half with
-  priority traffic on its lane, and an assertion that no round advances
-  with a copy outstanding), and the removal of the every-eighth grant from
-  the egress drain, the bank's lane emitter or the picker, which the
-  present runs do not catch.
+- The final drop's picker loses class 0's turn when no job entry is free:
+  run `final_entries` (outside the twelve runs of sign-off) issues 11 class
+  1 rounds to 1 of class 0 in bank 0 against the datasheet's 7 to 1, in the
+  simulator and in Verilator. The RTL is unchanged; the run stays in as a
+  listed miss (`doc/verification.rst`, section 5).
+- The final run fails at 4 copy lanes (a finished job entry waited 1,700
+  cycles for its report to the scheduler); 2 lanes were not run.
 
 Known limits, which no check judges and which have no row:
 
