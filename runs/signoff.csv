@@ -41,6 +41,32 @@ cre_replication,setup_slack_ns,0.005897
 cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
 cre_replication,wire_length_um,707351
+cre_replication-final,bench_copy_rate,1
+cre_replication-final,bench_cycles,17235
+cre_replication-final,bench_final_class0_rate,0.125
+cre_replication-final,bench_final_class1_rate,0.875
+cre_replication-final,bench_final_class_ratio,6.987
+cre_replication-final,bench_final_held_lane_class1_rate,0.25
+cre_replication-final,bench_final_other_lane_class1_rate,0.925
+cre_replication-final,bench_notification_rate,0.987
+cre_replication-final,bench_onebank_copy_rate,1
+cre_replication-final,bench_onebank_multicast_intake,0.994
+cre_replication-final,bench_round_latency_cycles,11
+cre_replication-final,bench_starve_other_lane_rate,1
+cre_replication-final,bench_sustained_end_ns,12571
+cre_replication-final,bench_sustained_start_ns,10571
+cre_replication-final,cell_area_um2,11570
+cre_replication-final,core_area_um2,26929.8
+cre_replication-final,die_area_um2,27344.1
+cre_replication-final,excepted_endpoints,0
+cre_replication-final,exceptions,5
+cre_replication-final,hold_slack_ns,0.008571
+cre_replication-final,period_ns,0.8
+cre_replication-final,power_mw,112.053
+cre_replication-final,setup_slack_ns,0.004537
+cre_replication-final,synth_cells,49891
+cre_replication-final,timed_endpoints,77680
+cre_replication-final,wire_length_um,797991
 cre_top,bench_copy_rate,1
 cre_top,bench_cycles,17273
 cre_top,bench_notification_rate,0.981
@@ -50,16 +76,16 @@ cre_top,bench_round_latency_cycles,12
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,2899.7
+cre_top,cell_area_um2,2902.44
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
 cre_top,excepted_endpoints,719
 cre_top,exceptions,22
-cre_top,hold_slack_ns,0.000758
+cre_top,hold_slack_ns,0.002506
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,532.286
-cre_top,setup_slack_ns,0.010511
+cre_top,power_mw,8.768
+cre_top,setup_slack_ns,0.009234
 cre_top,synth_cells,9654
 cre_top,timed_endpoints,20748
-cre_top,wire_length_um,477764
+cre_top,wire_length_um,478424

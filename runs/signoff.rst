@@ -577,8 +577,11 @@ without a port buffer, which layout run 51 mends. Its mutant check could
 not start: run ``test=rounds`` fails on the RTL as the check's front end
 reads it, with unexpected barrier copies from cycle 1124, while the same
 RTL passes in the simulator built from random starts. The cause is not
-found and is listed in ``signoff/pending``. A whole run on layout run 51
-was started and had not ended when these records were written.
+found and is listed in ``signoff/pending``. The whole run on layout run 51
+(commit 76ab527, with ``--record``) passed 29 checks, the electrical check
+among them, and failed only the mutant check (as above) and the outline
+goal; both have rows in ``signoff/pending`` from commit b9f17ba on, which
+that run predates.
 
 The partial run of the final top found the 96 reserved egress bits, which
 the replication ties to 0, unconstrained and as unlisted crossings. Their

@@ -31,10 +31,10 @@ timing across the levels passes for both (`runs/run48_top_repair_margin.rst`).
   layouts cell for cell). New whole runs of the bank and the strip are
   needed to close the check of levels.
 - Final drop: its bank passes every check but its mutant score (80%
-  against 85%, listed) and the record, which has no row yet. Its strip and
-  top have no complete whole run on the present layout (run 51); the
-  earlier strip run found one input without a port buffer (mended in run
-  51) and a mutant check that cannot start (listed). `runs/signoff.rst`,
+  against 85%, listed) and the record, which has no row yet. Its strip's
+  whole run on layout run 51 passes every check but the mutant check, which
+  cannot start (listed), and the outline goal (listed). Its top has no
+  whole run on layout run 51. `runs/signoff.rst`,
   section 10, gives each run.
 
 The outline goals of the strip and the top are missed in both revisions
@@ -153,8 +153,8 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row, since no run has judged them yet:
 
-- Whole sign-off runs of the final drop's strip and top on layout run 51,
-  of the base bank and strip on their re-written GDS (check of levels), and
+- A whole sign-off run of the final drop's top on layout run 51, and of
+  the base bank and strip on their re-written GDS (check of levels), and
   the final bank's record row.
 - `make signoff` for both revisions, `signoff run --release` and the tag
   `v1.0` of the release.
