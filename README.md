@@ -45,9 +45,11 @@ routable strip (`runs/run38_strip_outline.rst`).
 The present layouts are run 46 (base partitions), run 48 (base top), run 47
 (final bank) and run 51 (final strip and top), built by `make layout
 REV=base` and `make layout REV=final` from commit 76ab527. Continuous
-integration last passed on a clean clone of commit 31e8523 (24 minutes); a
-run on commit b9f17ba, which adds the final drop's bench and synthesis to
-it, was started when this README was written. `make signoff` and `signoff
+integration passed on a clean clone of commit b9f17ba (28 minutes, with the
+final drop's bench and synthesis). Commit b09a90b changes the testbench,
+and its function checks (`make ci-function`) passed on a clean clone in 18
+minutes; the layout part of CI reads no testbench, and the later commits
+change the README and run records only. `make signoff` and `signoff
 run --release` were not run end to end in either revision.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
