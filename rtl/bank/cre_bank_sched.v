@@ -295,22 +295,29 @@ module cre_bank_sched (
   endgenerate
 
   // Class choice. The normal class is held back when its job entries are used
-  // up. A pending normal pick of the registered stage counts as its turn
-  // already, because the turn counter only moves with the take.
+  // up. The turn counter holds the priority takes since the last normal take,
+  // and stays at seven until a normal pick is taken, so that a normal pick
+  // that waits for an entry, or a normal class without room, keeps its turn.
+  // The take of this cycle counts already: a priority take makes the seventh
+  // from six, and a normal take is the turn itself. A normal pick that is not
+  // taken leaves the turn open.
   wire normal_found = class_any[0] & normal_room;
   wire selected_class;
 
   generate
     if (CLASSES > 1) begin : g_turn
       reg  [2:0] pick_turn;
-      wire       normal_pending = pick_valid_q & ~pick_class_q;
-      wire       normal_turn    = normal_found & (~class_any[1] | ((pick_turn == 3'd7) & ~normal_pending));
+      wire       priority_take = pick_take & pick_class_q;
+      wire       normal_take   = pick_take & ~pick_class_q;
+      wire       turn_due      = (pick_turn == 3'd7) | ((pick_turn == 3'd6) & priority_take);
+      wire       normal_turn   = normal_found & (~class_any[1] | (turn_due & ~normal_take));
 
       always @(posedge clk) begin
         if (reset) begin
           pick_turn <= 3'd0;
         end else if (pick_take) begin
-          pick_turn <= pick_turn + 3'd1;
+          pick_turn <= ~pick_class_q ? 3'd0 :
+                       (pick_turn == 3'd7) ? 3'd7 : pick_turn + 3'd1;
         end
       end
 
