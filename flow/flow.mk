@@ -242,9 +242,13 @@ pnr-check-selftest: $(call out,cre_bank)/placed.def
 # Every finding that signoff/pending does not list fails the gate.
 GATE_PENDING ?= $(FLOW_ROOT)/signoff/pending
 
+# Case values that sign-off alone reads (the final drop's reserved egress
+# bits at the top) hold those outputs constant for the gate as well.
+gate_case_sdc = $(wildcard $(FLOW_ROOT)/constraints/$(1)_$(REV)_reserved.sdc)
+
 define gate_rule
 pnr-$(1)-gate: $(call out,$(1))/$(LAST_STAGE).odb
-	@$(call flow_env,$(1),$(LAST_STAGE)) GATE_PENDING=$(GATE_PENDING) \
+	@$(call flow_env,$(1),$(LAST_STAGE)) GATE_PENDING=$(GATE_PENDING) GATE_CASE_SDC="$(call gate_case_sdc,$(1))" \
 	  $$(call pnr_run,$(FLOW_ROOT)/scripts/check_stage.tcl,$(call out,$(1))/gate.log,$(THREADS_$(1)),$(CPUS_$(1))); \
 	  status=$$$$?; \
 	  grep '^gate' $(call out,$(1))/gate.log || tail -20 $(call out,$(1))/gate.log; \

@@ -42,6 +42,9 @@ proc ::read_sdc {args} {
 }
 
 load_stage $stage
+foreach case_sdc [split [string trim $::env(GATE_CASE_SDC)]] {
+  read_sdc $case_sdc
+}
 set_routing_layers -signal $routing_layers
 if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
