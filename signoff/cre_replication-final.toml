@@ -33,6 +33,20 @@ names  = ["egress*_data[64]", "egress*_data[65]", "egress*_data[66]",
 reason = "bits 75:64 of the egress word are its reserved field, which the final drop ties to 0 as the base does (interface datasheet, section 4.1)"
 
 # ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The mutant check's netlist of the lane buffer does not simulate as its RTL
+# in the final drop: each variable part-select store of the class order
+# lists is written as a part-select with a negative base, which the bench's
+# simulator gets wrong, so every run fails with no mutant on. The buffer is
+# simulated as written and draws no mutant in this revision; the base
+# revision's configurations still draw mutants in it.
+[[mutants.keep]]
+module = "cre_repl_lane_buffer"
+reason = "the check's netlist of its class order lists (variable part-select stores) does not simulate as the RTL in the bench's simulator, so with no mutant on every run fails; its RTL passes every run"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

@@ -38,6 +38,20 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "the final drop ships in the base revision's floorplan, with no pin or outline change"
 
 # ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The mutant check's netlist of the lane buffer does not simulate as its RTL
+# in the final drop: each variable part-select store of the class order
+# lists is written as a part-select with a negative base, which the bench's
+# simulator gets wrong, so every run fails with no mutant on. The buffer is
+# simulated as written and draws no mutant in this revision; the base
+# revision's configurations still draw mutants in it.
+[[mutants.keep]]
+module = "cre_repl_lane_buffer"
+reason = "the check's netlist of its class order lists (variable part-select stores) does not simulate as the RTL in the bench's simulator, so with no mutant on every run fails; its RTL passes every run"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
