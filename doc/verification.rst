@@ -422,44 +422,43 @@ cycles.
 
 The sign-off configuration of the final drop builds all twelve runs with
 ``CRE_FINAL_DROP`` and runs the final run of section 2.7 in place of the
-second random run. Its runs before the parts of section 2.7 that test the
-drains, the emitters and the picker (before) are those of the sign-off bench
-check into ``build/h_bench/so_final_orig``, and the present runs (now) those
-of the check into ``build/h_bench/so_final``, both with 3 runs at a time.
-The runs are listed below. Only the final run changed, and the other runs
+second random run. The runs before the picker's turn fix and the checks of
+section 2.7 added with it (before) are those of the sign-off bench check into
+``build/h_bench/so_final``, and the present runs (now) those of the check
+into ``build/h_bench15/so_final3``, both with 3 runs at a time. The runs are
+listed below. Only the final run changed in cycles, and every other run
 read the same cycles and figures in both checks.
 
 ============== ======== ======== ======= ======= ==================================
 Run            Cycles   Cycles   Time    Time    Figures now
                before   now      before  now
 ============== ======== ======== ======= ======= ==================================
-rounds          41,569   41,569   2.94 s  3.29 s
-multicast       16,336   16,336   0.94 s  1.03 s
-reset_core      13,470   13,470   0.99 s  0.86 s
-reset_apb       18,202   18,202   1.03 s  1.16 s
-stall            8,457    8,457   0.59 s  0.56 s
-onebank          4,722    4,722   0.38 s  0.39 s ``onebank_copy_rate`` 1.000,
+rounds          41,569   41,569   3.29 s  2.65 s
+multicast       16,336   16,336   1.03 s  1.13 s
+reset_core      13,470   13,470   0.86 s  0.76 s
+reset_apb       18,202   18,202   1.16 s  1.09 s
+stall            8,457    8,457   0.56 s  0.63 s
+onebank          4,722    4,722   0.39 s  0.38 s ``onebank_copy_rate`` 1.000,
                                                  ``onebank_multicast_intake`` 0.994
-starve           7,515    7,515   0.52 s  0.55 s ``starve_other_lane_rate`` 1.000
-workload        17,235   17,235   1.07 s  1.15 s ``round_latency_cycles`` 11,
+starve           7,515    7,515   0.55 s  0.61 s ``starve_other_lane_rate`` 1.000
+workload        17,235   17,235   1.15 s  1.17 s ``round_latency_cycles`` 11,
                                                  ``copy_rate`` 1.000,
                                                  ``notification_rate`` 0.987
-reconfig        49,008   49,008   3.07 s  2.71 s
-errors          15,288   15,288   0.74 s  0.87 s
-random 1         4,452    4,452   0.33 s  0.32 s
-final           29,045   18,131   1.71 s  1.59 s the figures of section 2.7
-all twelve     225,299  214,385  14.31 s 14.46 s
+reconfig        49,008   49,008   2.71 s  3.40 s
+errors          15,288   15,288   0.87 s  1.00 s
+random 1         4,452    4,452   0.32 s  0.30 s
+final           18,131   21,315   1.59 s  1.62 s the figures of section 2.7
+all twelve     214,385  217,569  14.46 s 14.75 s
 ============== ======== ======== ======= ======= ==================================
 
-The final run is shorter than before although it has three more parts,
-because its table writes now go at the slow core clock of section 1.1,
-where an access costs about 10 core cycles instead of 75. The machine was
-more loaded during the present check, so the other runs took longer with
-the same cycles. An earlier check at a lighter load, of the same runs before
-a change to one message and to part 5's credit count, took 11.63 s for the
-twelve, 1.08 s of it in the final run. The base revision's check into
-``build/h_bench/so_base`` read the cycles and figures of the table above this
-one in every run, in 12.02 s for the twelve runs.
+The final run gained 3,184 cycles, most of them in the second half of part
+4, which repeats the picker's traffic with the job entries short. The held
+job table at the end of part 4 adds about 350 and the descriptors of part 5
+about 400. The present check ran while whole sign-off runs of other levels
+used the machine, so the times compare less well than the cycles. The
+twelve runs stay well under 40 s. The base revision's check into
+``build/h_bench15/so_base`` read the cycles and figures of the table above
+this one in every run, in 14.40 s for the twelve runs.
 
 2.7 Final drop run
 ------------------
@@ -487,7 +486,10 @@ Part Traffic                                      Checks
      8 copies behind a counter at zero; then one  port exactly 8 words of each class
      write of ``CREDIT_INIT`` with 8
 4    24 groups of class 1 and 8 of class 0 in     in 1,600 cycles, bank 0 issues 7 rounds of
-     bank 0, one port each on links 0 to 6        class 1 to one of class 0, within 2%
+     bank 0, one port each on links 0 to 6; run   class 1 to one of class 0, within 2%, in
+     twice, with job entries free and short;      both runs; every descriptor's copy
+     then 40 class 1 descriptors for port 63      arrives once port 63 is freed
+     with no credit returned
 5    port 2 returns no class 0 credits; twelve    see below
      class 0 groups and four class 1 groups of
      eight rounds in bank 0
@@ -510,7 +512,19 @@ only while the picker issues fewer rounds than arrive. Thirty descriptors
 whose copies wait for port 63, which returns no credits, first hold about
 ten of bank 0's job entries for 400 cycles, during which both classes
 collect ready groups. Port 63 is then freed, and the window opens 100 cycles
-later with every job entry free.
+later with every job entry free. The part then runs a second time with
+port 63 kept starved, so that about six job entries stay free and the
+picker issues 0.75 rounds per cycle. A class 0 pick then often waits for an
+entry, and its turn must not pass to class 1 meanwhile. Last, 40 class 1
+descriptors for port 63 fill its queue half and lane buffer and then hold
+all 16 job entries of bank 0 (interface datasheet, section 8.1), with the
+rest waiting at the input, for 300 cycles. Class 1 may take every entry.
+As read from the RTL, a descriptor takes the highest free entry, so only a
+full table brings descriptors into the lowest entries, and the scoreboard
+checks their copies once the port is freed. A probe on a copy of the RTL
+(``build/h_bench15/vl/m105p2``) saw entry 1 take a descriptor five times
+in this step, while mutant 105 of section 3.5, which acts only there,
+survived every run before it.
 
 In part 5 class 0 of bank 0 waits for port 2, which returns no class 0
 credits. Twelve class 0 groups of bank 0 hold the twelve job entries that
@@ -537,8 +551,34 @@ free lanes by the held one. The part checks the points below.
   section 2.1, because section 10.5 of the specification leaves class 1
   barriers going while class 0 holds its 12 entries, and the held lane's
   fifth buffer entry and port 2's class 1 half take the copy at once.
+* Sixteen descriptors of a class 1 group of bank 0, each with one port on
+  every free lane, are then queued while class 0 still holds its entries.
+  The four entries kept for class 1 (interface datasheet, section 9) must
+  take every one, so within 600 cycles all of them must have been
+  transferred and all their copies must have arrived.
+* A descriptor of a class 0 group of bank 0 with the same kind of bitmap
+  follows, and four more class 1 descriptors are queued behind it 40 cycles
+  later. Class 0 has no entry left, so none of its copies may arrive in the
+  next 300 cycles. It and the descriptors behind it are served once port 2
+  is freed.
 * After port 2 is freed, every held copy must arrive, in the order the
   scoreboard of section 1.2 demands.
+
+The descriptors carry their class from the group as the bank's input takes
+them, and the two kinds of descriptor check that the bank counts each in
+its own class wherever it stands in the bank's input FIFO. A class 1
+descriptor counted as class 0 stalls the input, and a class 0 descriptor
+counted as class 1 takes a kept entry and sends its copies.
+
+In the final drop the group sweep of the rounds run (section 2.3) writes
+class 1 into the header of every group of banks 0 and 1, while the
+reconfig run's sweep keeps class 0 in banks 2 and 3. Every group index of a
+bank is therefore loaded with class 1 by a header write, and the
+scoreboard compares the class in bit 63 of every copy with the header. Each
+sweep group has a port in each half of the switch, so class 1 barrier jobs
+of many groups are open at once on every lane. The header values do not
+change the order of the sweep's writes, and the rounds run keeps its
+cycles.
 
 In every run of the final drop the bench also checks that no group advances
 while a copy of its earlier issues is still outside its port queue. A copy
@@ -550,7 +590,7 @@ issue. Each copy of an earlier issue that is still unseen when the later
 issue's first copy appears must therefore leave its port within the next 8
 words of its class there, or the run fails. The number of such copies is
 printed at the end of every run. In the sign-off check into
-``build/h_bench/so_final`` the final run checked 9 and the random run 20,
+``build/h_bench15/so_final3`` the final run checked 8 and the random run 20,
 and the other runs none, since their groups advance only after every copy
 has been sent. On a copy of the RTL in which a lane ends its part of a
 barrier job when it sends the job's last copy rather than when the copy is
@@ -558,40 +598,52 @@ accepted (``tests/faults/final_job_done_at_emit.patch``), part 5 failed with
 groups 648 and 664, whose port 2 copies came out as the ninth class 0 word
 of the port after their groups had advanced. The scoreboard passed both.
 
-The results at ``L = 8`` are given below, for the final drop's earlier RTL
-with the bench of that time (earlier RTL), for the present RTL with the bench
-before parts 2 to 4 and the checks of part 5 beyond its rates (bench before,
-``build/h_bench/so_final_orig``), and for the present bench (now,
-``build/h_bench/so_final``), all in Verilator. The random number stream of
-the run changed with the new parts, which moves the ratio of part 1.
+The results at ``L = 8`` are given below, all in Verilator. They are taken
+for the final drop's earlier RTL with the bench of that time (earlier RTL),
+for the RTL before the picker's turn fix with the bench before parts 2 to 4
+and the checks of part 5 beyond its rates (bench before,
+``build/h_bench/so_final_orig``), for the same RTL with parts 2 to 5 (before
+the fix, ``build/h_bench/so_final``), and for the present RTL and bench (now,
+``build/h_bench15/so_final3``). The random number stream of the run changed
+with parts 2 to 5, which moved the ratio of part 1.
 
-=================================== =========== ============ ======= ===============================
-Figure                              Earlier RTL Bench before Now     Bound
-=================================== =========== ============ ======= ===============================
-``final_class_ratio``               6.987       6.987        7.013   6.86 to 7.14, every link
-``final_class1_rate``               0.875       0.875        0.875   none (words per link and cycle)
-``final_class0_rate``               0.125       0.125        0.125   none (words per link and cycle)
-longest gap, class 0 and class 1    8 and 2     8 and 2      8 and 2 64 cycles
-``final_one_bank_class_ratio``      not run     not run      6.979   6.86 to 7.14, every link
-``final_drain_class0_words``        not run     not run      8       exactly 8 on every link
-``final_pick_class_ratio``          not run     not run      7.000   6.86 to 7.14
-``final_other_lane_class1_rate``    0.800       0.925        0.938   0.75
-``final_held_lane_class1_rate``     0.200       0.250        0.250   0.24 (missed before)
-``final_held_round_latency_cycles`` not run     not run      11      15
-=================================== =========== ============ ======= ===============================
+=================================== =========== ============ ========== ======= ===============================
+Figure                              Earlier RTL Bench before Before the Now     Bound
+                                                             fix
+=================================== =========== ============ ========== ======= ===============================
+``final_class_ratio``               6.987       6.987        7.013      7.013   6.86 to 7.14, every link
+``final_class1_rate``               0.875       0.875        0.875      0.875   none (words per link and cycle)
+``final_class0_rate``               0.125       0.125        0.125      0.125   none (words per link and cycle)
+longest gap, class 0 and class 1    8 and 2     8 and 2      8 and 2    8 and 2 64 cycles
+``final_one_bank_class_ratio``      not run     not run      6.979      6.979   6.86 to 7.14, every link
+``final_drain_class0_words``        not run     not run      8          8       exactly 8 on every link
+``final_pick_class_ratio``          not run     not run      7.000      7.000   6.86 to 7.14
+``final_entries_pick_class_ratio``  not run     not run      not run    7.000   6.86 to 7.14
+``final_other_lane_class1_rate``    0.800       0.925        0.938      0.932   0.75
+``final_held_lane_class1_rate``     0.200       0.250        0.250      0.250   0.24 (missed before)
+``final_held_round_latency_cycles`` not run     not run      11         11      15
+=================================== =========== ============ ========== ======= ===============================
 
-In part 5 port 2 sent its 8 class 0 credits, 32 class 0 copies for it were
-still expected, and it sent 101 class 1 words. The present final run also
-passed in the simulator (``make bench-final-one RUN=final``, into
-``build/h_bench/sim``), where part 2 read 7.021 and the free lanes of part 5
-0.931, and every other figure was as in Verilator.
+In part 5 of the present run port 2 sent its 8 class 0 credits, 32 class 0
+copies for it were still expected, and it sent 104 class 1 words. The
+sixteen class 1 descriptors were served in 40 cycles, and the class 0
+descriptor sent no copy while port 2 was held. Part 4 issued 1,400 rounds
+of class 1 and 200 of class 0 with the entries free, and 1,050 and 150
+with the entries short. The present final run also passed in the
+simulator, started with the command line of ``make bench-final-one`` but
+with its log in ``build/h_bench15/sim``. There it ran 21,302 cycles, part 2
+read 7.021, the free lanes of part 5 0.937, and port 2 sent 105 class 1
+words, and every other figure was as in Verilator.
 
-A second run, final_entries (``+test=final_entries``), repeats part 4 with
-port 63 kept starved, so that about six job entries stay free and the
-picker issues 0.75 rounds per cycle. It is not one of the sign-off runs.
-The picker must still give class 0 every eighth round, and on the present
-RTL it does not (section 5). The run failed in Verilator and in the
-simulator alike, with a ratio of 11.000.
+A second run, final_entries (``+test=final_entries``), runs the second half
+of part 4 alone, with port 63 kept starved, so that about six job entries
+stay free and the picker issues 0.75 rounds per cycle. It is not one of the
+sign-off runs, and ``make bench-final-one RUN=final_entries`` runs it in the
+simulator. On the RTL before the picker's turn fix it failed in Verilator
+and in the simulator alike, with a ratio of 11.000 (section 5). With the
+fix it read 7.000 (1,050 rounds of class 1 and 150 of class 0) in Verilator
+(``build/h_bench15/vl/cur``) and in the simulator (``build/h_bench15/sim``),
+and the same check now runs within the final run.
 
 2.8 Idle bit against reused job entries
 ---------------------------------------
@@ -1124,8 +1176,114 @@ Fault                             First message of the final run
                                   queue (part 5)
 ================================= ===========================================================
 
-The sign-off command's fault check was not run on these four, because the
-sign-off configuration of the final drop names no fault yet.
+The sign-off configuration of the final drop now names these four faults.
+Its fault check into ``build/h_bench15/so_faults2``, on the present RTL and
+runs, failed the final run with the drain, emitter and job-done faults, the
+last of them now first in part 4 (1,209 rounds of class 1 and 390 of class
+0), and the reconfig run with the job-done fault too. It ended with an error
+on ``final_pick_grant_removed``, whose patch no longer applies to the picker
+after its turn fix, so that fault was not judged by the check. The same
+change made by hand to a copy of the present RTL (class 0 taken only when no
+class 1 group is ready, ``build/h_bench15/vl/pick``) failed the final run in
+part 4, with 1,600 rounds of class 1 and none of class 0 with the entries
+free, and 1,200 and none with the entries short. The patch must be brought
+up to the present RTL before the fault check can pass.
+
+3.5 Mutants of the final drop's bank
+------------------------------------
+
+The sign-off configuration of the final drop's bank draws its mutants from
+the bank built with ``CRE_FINAL_DROP`` and runs the twelve runs of the final
+drop (section 2.6) with the mutated bank as bank 0. The picker's turn fix of
+section 5 added one control mutant in the new turn logic (99) and moved the
+later control mutants up by one number. The 30 mutants over all modules are
+the same in every check below, all run with ``--only mutants`` except the
+whole sign-off run.
+
+================================== ========================================== ======== ==========
+Check                              RTL and runs                               All      Control
+================================== ========================================== ======== ==========
+``build/signoff/cre_bank-final``   RTL before the turn fix, final run before  24       18
+                                   parts 2 to 4 of section 2.7
+``build/h_bench15/so_mut0``        present RTL, runs before this change       25       18
+``build/h_bench15/so_mut``         present RTL, runs without the held job     27       18
+                                   table at the end of part 4
+``build/h_bench15/so_mut2``        present RTL and runs                       27       19
+bar                                                                           26 of 30 14 of 20
+================================== ========================================== ======== ==========
+
+Three survivors of the whole sign-off run lay in the final drop's own logic,
+and one more in the job table. Each is caught in ``build/h_bench15/so_mut2``
+by the run given below.
+
+======== ====================================================== ===========================
+Mutant   Change                                                 Caught by
+======== ====================================================== ===========================
+0        class bit of group 131 in bank 0 (group 524) never     rounds (sweep groups of
+         loaded by a header write                               class 1, section 2.7)
+5        entry pointer of the class bits of the bank's input    final, part 5 (class 0
+         FIFO never advanced                                    descriptor)
+25       charge bit of the class 1 tags of lane 2 inverted at   final (part 4), also in
+         the accept                                             ``build/h_bench15/so_mut0``
+105      entry 1's job word not loaded by a descriptor write    final, end of part 4 (held
+                                                                job table)
+======== ====================================================== ===========================
+
+Mutant 0 leaves group 524 in class 0, and its first copy of the sweep came
+out with bit 63 clear where the header gives class 1. Mutant 5 writes the
+class of every word pushed into one entry, so a word read from any other
+entry of the FIFO takes a stale class. The mutant check starts every
+register at all ones, and with those start values the class 0 descriptor of
+part 5 was counted as class 1 and sent its 7 copies while class 0 held its
+12 entries. With the stale bits at zero (``+verilator+rand+reset+0`` and
+``+2`` on a copy of the RTL with the pointer held, ``build/h_bench15/vl/m5``)
+the class 1 descriptors of part 5 were held at the bank's input instead,
+and the run failed 600 cycles after they were queued. Mutant 25 charges a class 1
+accept of lane 2 to its job only when the copy is not the job's last on the
+lane, so a job with one copy there never ends. The class 1 groups of part 4
+whose one port lies on link 2 (808, 836, 864 and 892) then never issue
+again, and the drain after part 4 fails with their 8 copies unsent. The
+final run as it stood before this change caught it in the same way.
+
+Mutant 105 is not in the base draw. A descriptor reaches entry 1 only
+while entries 2 to 15 are all held, and the mutant then leaves the entry
+with the word of its previous job. At the end of part 4 that was a barrier
+job of group 916, whose release copy then came out at port 36 unexpected.
+
+The other survivors are those of the base revision's logic. Mutants 4 and
+29 change only the response to a table write, as mutants 3 and 23 of the
+base draw, mutant 18 is the late ready flag of group 103 (mutant 15 of the
+base draw), and mutant 92 is the B3 flags word of the base draw's mutant
+92, each with the reason given in section 3.1. The base revision's own
+check into ``build/h_bench15/so_mut_base`` left the five survivors of
+section 3.1 (3, 8, 15, 23 and 92) and read 26 of 30 and 19 of 20, as
+before, since this change touches only runs of the final drop.
+
+3.6 Mutants of the final drop's replication
+-------------------------------------------
+
+The mutant check builds a netlist of the RTL with its own front end and runs
+the bench on it in Verilator. In the final drop that netlist of the lane
+buffer (``cre_repl_lane_buffer``) does not behave as the RTL. Each variable
+part-select store of the class order lists (``order_port`` and
+``order_number``) is written as a part-select with a negative signed base,
+128 of them in the replication, and Verilator returns wrong bits for such a
+select where IEEE 1800, section 11.5.1, keeps the bits in range. Every copy
+queued in entries 1 to 3 of a list then went to port 0, and run ``rounds``
+failed at cycle 1124 with no mutant on, so the check could not start for the
+strip or the top. The RTL passes every run in the simulator and in
+Verilator, both laid-out netlists pass gate simulation, and the same netlist
+with those selects written as shifts passed all twelve runs.
+
+The final drop's configurations of the strip and the top therefore hold the
+lane buffer as written (``[[mutants.keep]]``), and it draws no mutant there.
+This is a gap in the final drop's mutant check: the class order lists of
+the lane buffer are judged by no mutant, only by the runs and by the planted
+fault ``final_lane_grant_removed``. The base revision's configurations still
+draw mutants in the lane buffer, whose base logic has no such store. With
+the lane buffer kept, a check of the strip alone (``--only mutants``, on
+the bench as it stood while section 3.5 was written) caught 28 of 30 and 17
+of 20 and passed. The whole sign-off runs are listed in the run records.
 
 4. Not checked
 ==============
@@ -1238,33 +1396,37 @@ passed at ``L = 4``. The run now sends even bitmaps and keeps the links of banks
 3 apart from bank 0, and it measures 1.000 at every lane count. The case of
 uneven bitmaps is left open.
 
-The final drop's picker gives class 0 fewer than one round in eight while
-its bank's job entries are short. In the run final_entries (section 2.7)
+The final drop's picker gave class 0 fewer than one round in eight while
+its bank's job entries were short. In the run final_entries (section 2.7)
 about six entries stay free, both classes always hold ready groups, and
 bank 0 issued 1,100 rounds of class 1 and 100 of class 0, a ratio of 11.000
-against the seven to one of section 9 of the interface datasheet. With every
-entry free the same traffic gives 7.000 (part 4 of the final run). A probe
-on a copy of the bench counted 62 cycles out of 2,000 in which a registered
-class 0 pick was not taken, for want of an entry. As read from the RTL, the
-picker then picks again, counts the waiting class 0 pick as the class 0
-turn, and selects class 1, and the next take moves the turn counter on, so
-the turn is lost. The RTL was not changed, and the run is kept as a listed
-miss outside the twelve sign-off runs. It fails at once in the base
-revision, like the final run.
+against the seven to one of section 9 of the interface datasheet, while
+every entry free gave 7.000. A probe on a copy of the bench counted 62
+cycles out of 2,000 in which a registered class 0 pick was not taken, for
+want of an entry. The picker then picked again, counted the waiting class 0
+pick as the class 0 turn and selected class 1, and the next take moved the
+turn counter on, so the turn was lost. The turn counter now counts the
+priority takes since the last normal take and holds the turn until a
+normal pick is taken. Part 4 of the final run, one of the twelve sign-off
+runs, now repeats its traffic with the entries short, and it read 7.000
+there (1,050 rounds of class 1 and 150 of class 0) in the sign-off bench
+check into ``build/h_bench15/so_final3``, so this miss is closed.
 
 Built at ``L = 4``, the final run fails. Its first part reads class ratios
 of 6.806 to 7.230 per link and a gap of 264 cycles without class 0, and it
 did so before the parts of section 2.7 were added (6.812 to 7.170, gap 264,
-``build/h_bench/vl/orig_l4``). In the present bench the drain after part 4
-then ends with 3 expected copies never sent, of groups 800, 804 and 912 of
-bank 0. A probe on a copy of the bench (``build/h_bench/vl/dbg_l4``) showed
-for group 800 that the release of its epoch 2 reached the egress at cycle
-13,481, while bank 0 reported the job done to its scheduler only at cycle
-15,215. Its job entry (10) was finished all that time, but the job table
+``build/h_bench/vl/orig_l4``). In the bench before the picker's turn fix
+the drain after part 4 then ended with 3 expected copies never sent, of
+groups 800, 804 and 912 of bank 0. A probe on a copy of the bench
+(``build/h_bench/vl/dbg_l4``) showed for group 800 that the release of its
+epoch 2 reached the egress at cycle 13,481, while bank 0 reported the job
+done to its scheduler only at cycle 15,215. Its job entry (10) was finished all that time, but the job table
 reports one finished barrier entry per cycle, the lowest first, and lower
 entries finished in every cycle while part 4 issued one round per cycle.
 The group therefore still held epoch 2 when a notification of epoch 0 came
 at cycle 13,484, sent after the release had been seen at the egress, and
 dropped it. At ``L = 8`` no finished entry of bank 0 waited more than one
 cycle in the final run. Why entries finish back to back only at ``L = 4``
-was not traced further, and ``L = 2`` was not run with the final drop.
+was not traced further, and ``L = 2`` was not run with the final drop. The
+final run was not run at ``L = 4`` after the turn fix and the checks of
+section 2.7 added with it.

@@ -1778,13 +1778,21 @@ module cre_tb;
     return (64'h1 << p) | (64'h1 << (32 + (p + 8 * (s / 2)) % 32));
   endfunction
 
-  function automatic bit [63:0] sweep_header(int rounds, bit [1:0] e);
+  // In the final drop the groups of banks 0 and 1 take class 1 from their
+  // header, so every group index of a bank is seen to load the class bit and
+  // to carry it on its copies, on every lane.
+  function automatic bit sweep_class(int g);
+    return FINAL && (g % 4) < 2;
+  endfunction
+
+  function automatic bit [63:0] sweep_header(int rounds, bit [1:0] e, bit cls);
     bit [63:0] h;
     h = '0;
     h[0]   = 1'b1;
     h[3:1] = 3'(rounds - 1);
     for (int r = 0; r < rounds; r++)
       h[4 + 7*r +: 7] = 7'd1;
+    h[60]    = cls;
     h[62:61] = e;
     return h;
   endfunction
@@ -1818,11 +1826,14 @@ module cre_tb;
           if (s < sweep_rounds(g) && sweep_port(g, s) == p)
             queue_table_write(g, s, sweep_bitmap(g, s));
         end
-    for (int r = 1; r <= 8; r++)
-      for (int e = 0; e < 4; e++)
-        foreach (sweep_groups[i])
-          if (sweep_rounds(sweep_groups[i]) == r && sweep_epoch(sweep_groups[i]) == 2'(e))
-            queue_table_write(sweep_groups[i], 8, sweep_header(r, 2'(e)));
+    for (int c = 0; c < 2; c++)
+      for (int r = 1; r <= 8; r++)
+        for (int e = 0; e < 4; e++)
+          foreach (sweep_groups[i]) begin
+            g = sweep_groups[i];
+            if (sweep_class(g) == 1'(c) && sweep_rounds(g) == r && sweep_epoch(g) == 2'(e))
+              queue_table_write(g, 8, sweep_header(r, 2'(e), 1'(c)));
+          end
     apb_wait();
 
     // reads across the slow core clock
@@ -3475,9 +3486,13 @@ module cre_tb;
       for (int i = 0; i < 4; i++)
         queue_table_write(700 + 4 * i, r, (i < 2) ? ~held : held);
     queue_table_write(716, 0, held);
+    queue_table_write(720, 0, lane_ports(1) & ~held);
+    queue_table_write(724, 0, lane_ports(2) & ~held);
     for (int i = 0; i < 4; i++)
       queue_table_write(700 + 4 * i, 8, h_rounds);
     queue_table_write(716, 8, h_probe);
+    queue_table_write(720, 8, h[1]);
+    queue_table_write(724, 8, h[0]);
     picker_tables();
     apb_wait();
     setup_clock(1'b0);
@@ -3644,6 +3659,19 @@ module cre_tb;
     // Picker
     // ------------------------------------------------------------------------
     picker_ratio(1'b0);
+    picker_ratio(1'b1);
+
+    // ------------------------------------------------------------------------
+    // Every job entry held
+    // ------------------------------------------------------------------------
+    // Class 1 descriptors for port 63, which returns no credits, fill its
+    // queue half and lane buffer and then hold all 16 job entries of bank 0,
+    // with more waiting at the input. Freed, every copy must arrive.
+    starved[63] = 1'b1;
+    for (int i = 0; i < 40; i++)
+      void'(push_word(i % 4, multicast_word(936, 0)));
+    wait_cycles(300);
+    drain(8000);
 
     // ------------------------------------------------------------------------
     // Class 0 held
@@ -3733,6 +3761,36 @@ module cre_tb;
         fail($sformatf("final: priority round latency %0d cycles while class 0 is held, bound 15", latency));
     end
     probe_group = -1;
+
+    // Descriptors of class 1 while class 0 holds its entries. The entries
+    // kept for class 1 must take every one, so the bank's input never waits
+    // for class 0, and their copies to the free lanes arrive while the held
+    // port still waits.
+    for (int i = 0; i < 16; i++)
+      void'(push_word(i % 4, multicast_word(720, 0)));
+    n = 0;
+    while ((!links_empty() || model.multicast_open[720] > 0) && n < 600) begin
+      @(posedge clk);
+      n++;
+    end
+    if (links_empty() && model.multicast_open[720] == 0)
+      $display("final: 16 class 1 descriptors of bank 0 served in %0d cycles while class 0 is held", n);
+    if (!links_empty())
+      fail("final: class 1 descriptors still wait at the input of bank 0 600 cycles after they were queued");
+    else if (model.multicast_open[720] > 0)
+      fail($sformatf("final: %0d copies of class 1 descriptors still unsent 600 cycles after they were queued",
+                     model.multicast_open[720]));
+
+    // A descriptor of class 0 now finds no entry of its class and must wait
+    // until the held port is freed, with the class 1 words queued behind it.
+    void'(push_word(0, multicast_word(724, 0)));
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++)
+      void'(push_word(i, multicast_word(720, 0)));
+    wait_cycles(300);
+    if (queued_words[724] == 0 && model.multicast_open[724] < $countones(lane_ports(2) & ~held))
+      fail($sformatf("final: a class 0 descriptor of bank 0 sends %0d copies while class 0 holds its 12 job entries",
+                     $countones(lane_ports(2) & ~held) - model.multicast_open[724]));
     if (port_class_sent[x][0] - held_sent[0] != held_credits)
       fail($sformatf("final: port %0d sends %0d class 0 words while held, on %0d credits", x,
                      port_class_sent[x][0] - held_sent[0], held_credits));
