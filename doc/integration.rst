@@ -15,9 +15,11 @@ Ports, formats and registers are given in the *Miltenberg-CRE interface
 datasheet*, and the design behind them in the *Miltenberg-CRE
 specification*.
 
-The figures of sections 1.1, 6.2 and 7.3 come from the hand-off views that
-``make views`` built from layout run 46 of the base revision and layout run
-47 of the final drop.
+The figures of sections 1.1, 4.2, 5.1, 6.2 and 7.3 and the supply pins of
+section 5.3 come from the hand-off views that ``make views`` built. Those of
+the base revision were built from the partitions of layout run 46 and the top
+of layout run 48. Those of the final drop were built from the bank and the
+top of layout run 52 and the replication of layout run 51.
 
 1. Clocks
 =========
@@ -52,10 +54,10 @@ at each corner in a session of its own.
 Clock          Slew at    Base SS   Base TT   Base FF   Final SS  Final TT  Final FF
                the pin
 ============== ========== ========= ========= ========= ========= ========= =========
-``clk``        0 ps       553.1     418.1     340.6     591.9     444.9     361.1
-``clk``        80 ps      567.9     428.9     348.3     607.2     456.2     369.2
-``pclk``       0 ps       153.2     115.7     94.4      132.4     100.7     82.6
-``pclk``       80 ps      169.0     127.4     102.9     145.7     110.0     88.9
+``clk``        0 ps       586.5     441.1     356.8     643.5     482.9     389.4
+``clk``        80 ps      601.5     451.9     364.5     658.7     494.0     397.4
+``pclk``       0 ps       153.4     115.8     94.4      134.2     103.3     85.4
+``pclk``       80 ps      169.2     127.5     102.9     145.4     110.8     90.5
 ============== ========== ========= ========= ========= ========= ========= =========
 
 The latencies at 40 ps and 120 ps are in ``cre_top_CORNER.latency`` beside
@@ -173,7 +175,7 @@ Edge     Ports                                                 Layer   Pins
 ======== ===================================================== ======= =======
 west     ``ingress{k}_*``                                      M4      392
 east     ``egress{k}_*``, at the height of the middle strip    M4      688
-         (151 um to 223 um from the south edge)
+         (173.3 um to 239.3 um from the south edge)
 south    APB, ``interrupt``, ``clk``, ``pclk``, resets, scan   M3      748
 ======== ===================================================== ======= =======
 
@@ -209,19 +211,31 @@ to them from its M8 straps.
 ======= ======= ======== ================ ==================== ================
 Pin     Straps  Width    Pitch            First strap (x)      Extent (y)
 ======= ======= ======== ================ ==================== ================
-``VDD`` 73      32 nm    5.76 um          0.064 to 0.096 um    0.531 to
+``VDD`` 72      32 nm    5.76 um          0.064 to 0.096 um    0.531 to
                                                                406.089 um
-``VSS`` 73      32 nm    5.76 um          0.128 to 0.160 um    0.531 to
+``VSS`` 72      32 nm    5.76 um          0.128 to 0.160 um    0.531 to
                                                                406.089 um
 ======= ======= ======== ================ ==================== ================
 
 The block's static IR drop budget is 3% per rail, measured from its M7 pins:
 1.5% in the top level and 1.5% in a partition. The drop in the chip's grid
-down to those pins is outside that budget. The sign-off runs on layout run 46
-of the base revision gave a worst drop of 0.94% in the bank, 0.49% in the
-replication and 1.10% in the top, and at most 2.03% for a partition and the
-top together. The final drop has no sign-off run, so its drop is not
-measured.
+down to those pins is outside that budget. The worst static drop of each
+rail in the newest whole sign-off run of each level is listed below.
+
+=========================== ========== ======== ========
+Level                       Layout run VDD      VSS
+=========================== ========== ======== ========
+``cre_bank``, base          46         0.94%    0.89%
+``cre_replication``, base   46         0.41%    0.49%
+``cre_top``, base           48         0.58%    0.57%
+``cre_bank``, final         52         no run   no run
+``cre_replication``, final  51         0.41%    0.49%
+``cre_top``, final          52         no run   no run
+=========================== ========== ======== ========
+
+The final drop's bank and top have no whole run on layout run 52 yet, so their
+drop is not measured. In the base revision the bank and the top together
+drop 1.52% on ``VDD``, the largest sum of a partition and the top.
 
 The macros take 172 mW as estimated from 3 mW per 256x64 and 4 mW per
 128x64 macro. Standard-cell power is taken from the activity of the
@@ -265,12 +279,12 @@ A negative figure is a miss.
 Ports, base revision        Setup   Setup   Setup   Hold    Hold    Hold
                             SS      TT      FF      SS      TT      FF
 =========================== ======= ======= ======= ======= ======= =======
-``ingress{k}_valid, _data`` +8.9    +115.0  +165.8  +22.5   +13.7   +8.2
-``ingress{k}_ready``        +24.5   +125.6  +183.5  +119.1  +77.5   +52.7
-``egress{k}_valid, _data``  +23.2   +105.6  +152.9  +108.9  +66.4   +40.4
-``egress{k}_credit_*``      +60.5   +175.5  +234.3  +82.7   +50.0   +38.0
-APB inputs                  +4966.4 +5207.7 +5332.2 +40.0   +28.8   +19.5
-APB outputs, ``interrupt``  +5118.5 +5317.6 +5430.1 +274.6  +185.7  +133.6
+``ingress{k}_valid, _data`` +9.5    +117.8  +175.5  +27.5   +16.4   +9.3
+``ingress{k}_ready``        +105.1  +175.6  +215.2  +97.1   +67.0   +49.5
+``egress{k}_valid, _data``  +30.0   +111.3  +155.2  +101.3  +62.7   +37.8
+``egress{k}_credit_*``      +50.0   +171.4  +232.3  +85.9   +53.6   +41.9
+APB inputs                  +4924.8 +5178.8 +5319.0 +29.9   +22.8   +15.3
+APB outputs, ``interrupt``  +5133.3 +5321.3 +5425.9 +270.9  +182.8  +131.3
 =========================== ======= ======= ======= ======= ======= =======
 
 The same figures for the final drop are given below.
@@ -279,19 +293,20 @@ The same figures for the final drop are given below.
 Ports, final drop           Setup   Setup   Setup   Hold    Hold    Hold
                             SS      TT      FF      SS      TT      FF
 =========================== ======= ======= ======= ======= ======= =======
-``ingress{k}_valid, _data`` -6.5    +107.2  +168.2  +45.5   +29.5   +13.1
-``ingress{k}_ready``        +116.4  +183.3  +216.8  +90.3   +66.0   +51.4
-``egress{k}_valid, _data``  +22.3   +96.4   +139.9  +95.5   +63.5   +42.4
-``egress{k}_credit_*``      +19.2   +155.8  +223.6  +111.1  +65.2   +43.6
-APB inputs                  +4988.5 +5216.3 +5336.0 +29.3   +19.1   +10.9
-APB outputs, ``interrupt``  +5044.0 +5265.6 +5383.6 +181.6  +121.0  +85.4
+``ingress{k}_valid, _data`` +0.2    +110.4  +164.4  +33.3   +20.1   +12.3
+``ingress{k}_ready``        +98.7   +164.3  +201.6  +92.1   +67.3   +51.7
+``egress{k}_valid, _data``  +34.9   +109.3  +150.5  +86.6   +51.4   +32.1
+``egress{k}_credit_*``      +5.8    +138.5  +209.0  +117.6  +76.2   +50.7
+APB inputs                  +4987.3 +5206.4 +5326.0 +44.6   +23.8   +13.2
+APB outputs, ``interrupt``  +5064.9 +5279.0 +5400.4 +176.2  +116.5  +80.9
 =========================== ======= ======= ======= ======= ======= =======
 
 Every port group at every corner, in both modes, is in ``LEVEL_MODE_ports.rpt``
-beside the views. In shift mode the least hold slack of the base revision is
-+3.2 ps at FF, at ``scan_in``. These figures come from the views' own
-extraction and timing, and differ by a few ps from those of the sign-off
-command, which are the ones that sign-off judges.
+beside the views. In shift mode the least hold slack is +5.0 ps at FF in the
+base revision and +6.1 ps in the final drop, both at ``scan_in``. These
+figures come from the views' own extraction and timing, and differ by a few
+ps from those of the sign-off command, which are the ones that sign-off
+judges.
 
 7. Hand-off views
 =================
@@ -381,11 +396,11 @@ builds from the same layout. The sizes are given below, in bytes.
 View                       Base         Final        Kept
 ========================== ============ ============ ===========================
 ``cre_top.lef``            390,762      390,763      yes
-``cre_top_slow.lib``       4,800,706    4,821,379    yes
-``cre_top_typical.lib``    4,793,330    4,861,097    yes
-``cre_top_fast.lib``       4,770,056    4,949,632    yes
+``cre_top_slow.lib``       4,806,337    4,850,587    yes
+``cre_top_typical.lib``    4,915,700    4,938,894    yes
+``cre_top_fast.lib``       4,836,171    4,825,816    yes
 ``cre_bank.lef``           136,097      136,098      yes
-``cre_bank_CORNER.lib``    2.41 to 2.45 2.34 to 2.42 yes
+``cre_bank_CORNER.lib``    2.41 to 2.45 2.36 to 2.49 yes
                            million      million
 ``cre_replication.lef``    528,701      528,702      yes
 ``cre_replication_*.lib``  8.08 to 8.16 8.19 to 8.39 no
@@ -393,8 +408,9 @@ View                       Base         Final        Kept
 ========================== ============ ============ ===========================
 
 The replication's Liberty views are over the limit and are not kept. They
-must be built with ``make views``. The top's views lie within 1.1% of the
-limit in the final drop, and a larger top view would no longer be kept.
+must be built with ``make views``. The largest top view, the final drop's
+typical one, lies 1.2% under the limit, and a larger top view would no
+longer be kept.
 
 8. Constraints by mode
 ======================
@@ -430,17 +446,27 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off. Every sign-off check of the three
-levels passes on layout run 46 except the outline goals. The replication's
-strip keeps 383.616 um by 71.28 um (27,344 um2) against at most 20,716 um2,
-and the die keeps 167,228 um2 against at most 160,122 um2, since its height
-follows the strip. No trial at the goal's strip height of 54.0 um came near
-a routable layout.
+The base revision is not signed off. Its newest whole sign-off runs stand as
+follows:
+
+* The bank on layout run 46 passed every check.
+* The replication's new whole run on layout run 46 had not ended when this
+  was written. Its earlier whole run on the same layout missed only its
+  outline goal.
+* The top on layout run 48 passed every check except its outline goal and
+  the check of levels, since neither partition then had a whole run of its
+  own on its present GDS.
+
+The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
+at most 20,716 um2, and the die keeps 167,228 um2 against at most
+160,122 um2, since its height follows the strip. No trial at the goal's
+strip height of 54.0 um came near a routable layout.
 
 The other limits are these:
 
-* The least hold slack in shift mode is +0.8 ps at FF in the sign-off run,
-  from ``scan_in[6]`` into the APB address register.
+* The least hold slack in shift mode is +2.5 ps at FF in the top's sign-off
+  run on layout run 48, from ``scan_in[6]`` into the APB address register,
+  and +3.0 ps in flat timing.
 * A core reset that falls while the APB side samples the bridge's result can
   in silicon return mixed ``prdata`` bits with ``pslverr`` low. Simulation
   cannot show it.
@@ -453,21 +479,42 @@ The other limits are these:
 9.3 Known limits of the final drop
 ----------------------------------
 
-The final drop has no sign-off run. Its only layout is layout run 47, in the
-base revision's floorplan, which routes at every level without a marker. No
-equivalence check and no own check other than flat timing was run on it.
+The final drop is laid out in the base revision's floorplan, with the bank
+and the top of layout run 52 and the replication of layout run 51. The
+floorplan of every level equals the base's, every level routes without a
+marker, and every laid-out netlist was proved equal to its RTL
+(``make equivalence-layout-LEVEL REV=final``). Flat timing of run 52
+(``make flat-timing-routed REV=final``) passes in both modes, as listed
+below in ps.
+
+======= ============= =============
+Mode    Setup, SS     Hold, FF
+======= ============= =============
+func    +9.2          +8.2
+shift   +455.7        +8.2
+======= ============= =============
+
+The final drop is not signed off. Its newest whole sign-off runs stand as
+follows:
+
+* The replication on layout run 51 passed every check except its outline
+  goal and its mutant check. The mutant check could not start, since run
+  ``rounds`` of the testbench fails on the RTL as that check reads it.
+* The bank and the top of layout run 52 have no whole run yet.
 
 The other limits are these:
 
-* Flat timing of run 47 misses setup at SS by 6.4 ps at four ingress inputs.
-  The top alone misses its ingress input budget at SS by 6.5 ps
+* The testbench run ``final`` still fails with 4 copy lanes. The block is
+  delivered with 8.
+* The top alone meets its ingress input budget at SS by 0.2 ps
   (section 6.2).
-* The removal of the every-eighth grant from the egress drain, the bank's
-  lane emitter or the picker is not caught by the present testbench runs.
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
-* The final drop's figures in these notes are those of run 47. A later
-  layout of the top changes them.
+
+Layout run 52 carries the fix of the bank picker, which lost class 0's turn,
+and the run ``final_entries`` now reads a pick class ratio of 7.000 against
+11.000 before. The removal of the every-eighth grant from the egress drain, the
+bank's lane emitter or the picker is now caught by the run ``final``.
 
 In both revisions the SRAM views of the kit are typical-only, so every timing
 figure through a macro, in the Liberty views included, is an estimate.
