@@ -13,7 +13,7 @@ RAILS = ("VDD", "VSS")
 
 # Where each source keeps a level's node voltages, and the supply it was run at
 SOURCES = {
-    "signoff": {"path": "signoff/{level}/ir/{rail}.voltage.csv", "supply": 0.70},
+    "signoff": {"path": "signoff/{level}{suffix}/ir/{rail}.voltage.csv", "supply": 0.70},
     "place":   {"path": "pnr/{level}/{revision}/reports/place.ir_{rail}.csv", "supply": 0.63},
 }
 
@@ -68,8 +68,8 @@ def worst_drop(path, rail, supply):
     return 100.0 * drop / supply, 1000.0 * drop, nodes
 
 
-def signoff_figure(build, level):
-    path = os.path.join(build, "signoff", level, "report.json")
+def signoff_figure(build, level, suffix=""):
+    path = os.path.join(build, "signoff", level + suffix, "report.json")
     if not os.path.isfile(path):
         return None
     try:
@@ -98,6 +98,8 @@ def main():
     source = SOURCES[args.source]
     supply = args.supply if args.supply is not None else source["supply"]
     levels = args.partitions + [args.top]
+    # The final drop's sign-off runs keep their own folders
+    run_suffix = "" if args.revision == "base" else f"-{args.revision}"
     drops = {}
     failures = []
 
@@ -106,7 +108,8 @@ def main():
     for level in levels:
         for rail in RAILS:
             path = os.path.join(args.build, source["path"].format(level=level, rail=rail,
-                                                                   revision=args.revision))
+                                                                   revision=args.revision,
+                                                                   suffix=run_suffix))
             try:
                 percent, millivolts, nodes = worst_drop(path, rail, supply)
             except (Failure, OSError) as error:
@@ -119,7 +122,7 @@ def main():
                 failures.append(f"{level} {rail}: {percent:.3f} % over {args.level_limit:g} %")
             print(f"ir_split: {level:<28} {rail:<4} {percent:7.3f} {millivolts:7.2f} {nodes:8d}  {verdict}")
         if args.source == "signoff":
-            figure = signoff_figure(args.build, level)
+            figure = signoff_figure(args.build, level, run_suffix)
             if figure is not None:
                 print(f"ir_split: {level:<28} sign-off figure ir_drop_pct {figure}")
 
