@@ -74,7 +74,27 @@ final      52    +9.2            +8.2            +455.7          +8.2
 
 The floorplan of each level equals the base's (``make check-same-floorplan``).
 
-4. Not checked
+4. Run 53: ECO at the top
+=========================
+
+The whole sign-off run of the final top on run 52 missed setup at SS by
+0.97 ps at one endpoint (``ingress0_data[47]`` to link 0's ``ready_q``),
+which the flow's extraction read at +1.6 ps. The path carried three delay
+cells from the port hold repair (an HB2xp67, an HB1xp67 and a BUFx2), and
+the endpoint's hold at FF was +22.3 ps at sign-off. The top's finish stage
+now steps the largest delay cell of each register path under 4 ps of setup
+down one size in place, keeps the step only where hold at FF stays over the
+8 ps hold margin, and routes the changed nets (``flow/cre_top/eco.tcl``).
+
+In run 53 the HB2xp67 of that path became an HB1xp67, with no router marker
+and no wiring fault. The path reads +13.9 ps in the flow (worst paths
+elsewhere are unchanged) and the least hold through the cell +15.7 ps.
+Flat timing reads +11.8 ps of setup at SS and +8.2 ps of hold at FF
+(run 52: +9.2 and +8.2). The layout netlist is equal to the RTL, the stage
+gate passes and the floorplan equals the base's. The base top's worst
+register path is 4.85 ps in the flow, so the step leaves it as it was.
+
+5. Not checked
 ==============
 
 The sign-off runs of the final drop on run 52 are listed in

@@ -121,6 +121,7 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 51  cre_top final   finish +0.5    0.0       +4.2    0        0      2810.1   run48_top_repair_margin.rst
 52  cre_bank final  finish +10.5   0.0       +8.2    0        0      12495.0  run52_final_picker.rst
 52  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run52_final_picker.rst
+53  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run52_final_picker.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -142,8 +143,9 @@ layout of the base revision. Run 47 is the first layout of the final drop,
 in the base's floorplan. Runs 48 to 51 rebuilt the tops with a setup margin
 before routing; run 49 stopped in the clock plan, run 50 rebuilt run 48 bit
 for bit, and run 51 rebuilt the final drop's strip with one port buffer more. Run
-52 is the present layout of the final drop's bank and top, after the
-picker's turn fix, and its strip is run 51's. The base revision's
+52 is the present layout of the final drop's bank, after the picker's
+turn fix, and run 53 stepped one delay cell of run 52's top down by a
+scripted ECO; the final strip is run 51's. The base revision's
 partitions are run 46's, cell for cell. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
