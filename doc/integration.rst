@@ -18,8 +18,9 @@ specification*.
 The figures of sections 1.1, 4.2, 5.1, 6.2 and 7.3 and the supply pins of
 section 5.3 come from the hand-off views that ``make views`` built. Those of
 the base revision were built from the partitions of layout run 46 and the top
-of layout run 48. Those of the final drop were built from the bank and the
-top of layout run 52 and the replication of layout run 51.
+of layout run 48. Those of the final drop were built from the bank of
+layout run 52, the top of layout run 53 and the replication of layout run
+51.
 
 1. Clocks
 =========
@@ -227,15 +228,15 @@ Level                       Layout run VDD      VSS
 =========================== ========== ======== ========
 ``cre_bank``, base          46         0.94%    0.89%
 ``cre_replication``, base   46         0.41%    0.49%
-``cre_top``, base           48         0.58%    0.57%
-``cre_bank``, final         52         no run   no run
+``cre_top``, base           48         1.09%    1.10%
+``cre_bank``, final         52         0.94%    0.89%
 ``cre_replication``, final  51         0.41%    0.49%
-``cre_top``, final          52         no run   no run
+``cre_top``, final          53         1.12%    1.13%
 =========================== ========== ======== ========
 
-The final drop's bank and top have no whole run on layout run 52 yet, so their
-drop is not measured. In the base revision the bank and the top together
-drop 1.52% on ``VDD``, the largest sum of a partition and the top.
+The bank and the top together drop at most 2.03% on ``VDD`` in the base
+revision and 2.06% in the final drop, the largest sums of a partition
+and the top (``make -f scripts/checks.mk check-ir-split``).
 
 The macros take 172 mW as estimated from 3 mW per 256x64 and 4 mW per
 128x64 macro. Standard-cell power is taken from the activity of the
@@ -293,7 +294,7 @@ The same figures for the final drop are given below.
 Ports, final drop           Setup   Setup   Setup   Hold    Hold    Hold
                             SS      TT      FF      SS      TT      FF
 =========================== ======= ======= ======= ======= ======= =======
-``ingress{k}_valid, _data`` +0.2    +110.4  +164.4  +33.3   +20.1   +12.3
+``ingress{k}_valid, _data`` +2.7    +110.4  +164.4  +33.3   +20.1   +12.3
 ``ingress{k}_ready``        +98.7   +164.3  +201.6  +92.1   +67.3   +51.7
 ``egress{k}_valid, _data``  +34.9   +109.3  +150.5  +86.6   +51.4   +32.1
 ``egress{k}_credit_*``      +5.8    +138.5  +209.0  +117.6  +76.2   +50.7
@@ -396,9 +397,9 @@ builds from the same layout. The sizes are given below, in bytes.
 View                       Base         Final        Kept
 ========================== ============ ============ ===========================
 ``cre_top.lef``            390,762      390,763      yes
-``cre_top_slow.lib``       4,806,337    4,850,587    yes
-``cre_top_typical.lib``    4,915,700    4,938,894    yes
-``cre_top_fast.lib``       4,836,171    4,825,816    yes
+``cre_top_slow.lib``       4,806,337    4,850,573    yes
+``cre_top_typical.lib``    4,915,700    4,938,890    yes
+``cre_top_fast.lib``       4,836,171    4,825,830    yes
 ``cre_bank.lef``           136,097      136,098      yes
 ``cre_bank_CORNER.lib``    2.41 to 2.45 2.36 to 2.49 yes
                            million      million
@@ -446,16 +447,14 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off. Its newest whole sign-off runs stand as
-follows:
+The base revision is not signed off, since its outline goals are missed.
+Its whole sign-off runs of commit c3a3be3 stand as follows:
 
 * The bank on layout run 46 passed every check.
-* The replication's new whole run on layout run 46 had not ended when this
-  was written. Its earlier whole run on the same layout missed only its
-  outline goal.
-* The top on layout run 48 passed every check except its outline goal and
-  the check of levels, since neither partition then had a whole run of its
-  own on its present GDS.
+* The replication on layout run 46 passed every check except its outline
+  goal.
+* The top on layout run 48 passed every check except its outline goal,
+  and its check of levels is open only on the replication's goal.
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
@@ -480,34 +479,38 @@ The other limits are these:
 ----------------------------------
 
 The final drop is laid out in the base revision's floorplan, with the bank
-and the top of layout run 52 and the replication of layout run 51. The
+of layout run 52, the top of layout run 53 and the replication of layout
+run 51. The
 floorplan of every level equals the base's, every level routes without a
 marker, and every laid-out netlist was proved equal to its RTL
-(``make equivalence-layout-LEVEL REV=final``). Flat timing of run 52
+(``make equivalence-layout-LEVEL REV=final``). Flat timing of run 53
 (``make flat-timing-routed REV=final``) passes in both modes, as listed
 below in ps.
 
 ======= ============= =============
 Mode    Setup, SS     Hold, FF
 ======= ============= =============
-func    +9.2          +8.2
+func    +11.8         +8.2
 shift   +455.7        +8.2
 ======= ============= =============
 
 The final drop is not signed off. Its newest whole sign-off runs stand as
 follows:
 
+* The bank on layout run 52 passed every check.
 * The replication on layout run 51 passed every check except its outline
-  goal and its mutant check. The mutant check could not start, since run
-  ``rounds`` of the testbench fails on the RTL as that check reads it.
-* The bank and the top of layout run 52 have no whole run yet.
+  goal. Its mutant check holds the lane buffer as written, since the
+  check's own netlist of that module does not simulate as its RTL.
+* The top on layout run 53 passed every check except its mutant check,
+  which caught 24 of 30 against 26. Its outline goal and its check of
+  levels are open.
 
 The other limits are these:
 
 * The testbench run ``final`` still fails with 4 copy lanes. The block is
   delivered with 8.
-* The top alone meets its ingress input budget at SS by 0.2 ps
-  (section 6.2).
+* The top alone meets its ingress input budget at SS by 2.7 ps in its
+  views (section 6.2).
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
 

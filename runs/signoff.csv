@@ -20,6 +20,37 @@ cre_bank,setup_slack_ns,0.0088
 cre_bank,synth_cells,70590
 cre_bank,timed_endpoints,52659
 cre_bank,wire_length_um,611988
+cre_bank-final,bench_copy_rate,1
+cre_bank-final,bench_cycles,17235
+cre_bank-final,bench_final_class0_rate,0.125
+cre_bank-final,bench_final_class1_rate,0.875
+cre_bank-final,bench_final_class_ratio,7.013
+cre_bank-final,bench_final_drain_class0_words,8
+cre_bank-final,bench_final_entries_pick_class_ratio,7
+cre_bank-final,bench_final_held_lane_class1_rate,0.25
+cre_bank-final,bench_final_held_round_latency_cycles,11
+cre_bank-final,bench_final_one_bank_class_ratio,6.979
+cre_bank-final,bench_final_other_lane_class1_rate,0.932
+cre_bank-final,bench_final_pick_class_ratio,7
+cre_bank-final,bench_notification_rate,0.987
+cre_bank-final,bench_onebank_copy_rate,1
+cre_bank-final,bench_onebank_multicast_intake,0.994
+cre_bank-final,bench_round_latency_cycles,11
+cre_bank-final,bench_starve_other_lane_rate,1
+cre_bank-final,bench_sustained_end_ns,12571
+cre_bank-final,bench_sustained_start_ns,10571
+cre_bank-final,cell_area_um2,12495
+cre_bank-final,core_area_um2,28419.1
+cre_bank-final,die_area_um2,28620.7
+cre_bank-final,excepted_endpoints,0
+cre_bank-final,exceptions,5
+cre_bank-final,hold_slack_ns,0.008113
+cre_bank-final,period_ns,0.8
+cre_bank-final,power_mw,104.965
+cre_bank-final,setup_slack_ns,0.009924
+cre_bank-final,synth_cells,79575
+cre_bank-final,timed_endpoints,55623
+cre_bank-final,wire_length_um,663078
 cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,17273
 cre_replication,bench_notification_rate,0.981
@@ -45,9 +76,14 @@ cre_replication-final,bench_copy_rate,1
 cre_replication-final,bench_cycles,17235
 cre_replication-final,bench_final_class0_rate,0.125
 cre_replication-final,bench_final_class1_rate,0.875
-cre_replication-final,bench_final_class_ratio,6.987
+cre_replication-final,bench_final_class_ratio,7.013
+cre_replication-final,bench_final_drain_class0_words,8
+cre_replication-final,bench_final_entries_pick_class_ratio,7
 cre_replication-final,bench_final_held_lane_class1_rate,0.25
-cre_replication-final,bench_final_other_lane_class1_rate,0.925
+cre_replication-final,bench_final_held_round_latency_cycles,11
+cre_replication-final,bench_final_one_bank_class_ratio,6.979
+cre_replication-final,bench_final_other_lane_class1_rate,0.932
+cre_replication-final,bench_final_pick_class_ratio,7
 cre_replication-final,bench_notification_rate,0.987
 cre_replication-final,bench_onebank_copy_rate,1
 cre_replication-final,bench_onebank_multicast_intake,0.994
@@ -84,8 +120,40 @@ cre_top,exceptions,22
 cre_top,hold_slack_ns,0.002506
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,8.768
+cre_top,power_mw,532.232
 cre_top,setup_slack_ns,0.009234
 cre_top,synth_cells,9654
 cre_top,timed_endpoints,20748
 cre_top,wire_length_um,478424
+cre_top-final,bench_copy_rate,1
+cre_top-final,bench_cycles,17235
+cre_top-final,bench_final_class0_rate,0.125
+cre_top-final,bench_final_class1_rate,0.875
+cre_top-final,bench_final_class_ratio,7.013
+cre_top-final,bench_final_drain_class0_words,8
+cre_top-final,bench_final_entries_pick_class_ratio,7
+cre_top-final,bench_final_held_lane_class1_rate,0.25
+cre_top-final,bench_final_held_round_latency_cycles,11
+cre_top-final,bench_final_one_bank_class_ratio,6.979
+cre_top-final,bench_final_other_lane_class1_rate,0.932
+cre_top-final,bench_final_pick_class_ratio,7
+cre_top-final,bench_notification_rate,0.987
+cre_top-final,bench_onebank_copy_rate,1
+cre_top-final,bench_onebank_multicast_intake,0.994
+cre_top-final,bench_round_latency_cycles,11
+cre_top-final,bench_starve_other_lane_rate,1
+cre_top-final,bench_sustained_end_ns,12571
+cre_top-final,bench_sustained_start_ns,10571
+cre_top-final,cell_area_um2,2878.02
+cre_top-final,core_area_um2,166784
+cre_top-final,die_area_um2,167228
+cre_top-final,excepted_endpoints,721
+cre_top-final,exceptions,22
+cre_top-final,hold_slack_ns,0.008018
+cre_top-final,max_delays_ns,17.4
+cre_top-final,period_ns,0.8
+cre_top-final,power_mw,540.625
+cre_top-final,setup_slack_ns,0.002339
+cre_top-final,synth_cells,9676
+cre_top-final,timed_endpoints,20861
+cre_top-final,wire_length_um,477485

@@ -598,3 +598,80 @@ at FF, clock slew 27.8 ps, port registers 14.0 ps off the mean, IR drop
 0.58%, mutants 26 of 30 and 17 of 20, lines 99.6% and branches 99.0%. A
 whole run of the base bank on layout run 46 was started to close the check
 of levels and had not ended when these records were written.
+
+11. Whole runs of commit c3a3be3
+================================
+
+Layout run 52 rebuilt the final drop's bank and top with the picker's turn
+fix (``runs/run52_final_picker.rst``), and the bench gained the final
+drop's class checks of commit 0b863b3. Every level was then run again with
+``--record`` from a clone of commit c3a3be3, one run at a time, so that the
+top's check of levels judges partitions' runs of the same sources. A first
+run of ``cre_bank-final`` was ended by the kernel's out-of-memory killer
+after its bench check, while the continuous integration run shared the
+machine, and was made again.
+
+========================= ======== ============================== =====================
+Configuration             Layout   Verdict                        Failed or open
+========================= ======== ============================== =====================
+cre_bank-final            52       PASS (30 passed)               none
+cre_replication-final     51       OPEN (30 passed)               goals
+cre_top-final             52       FAIL (28 passed)               slack, mutants; levels
+                                                                          and goals open
+cre_bank                  46       PASS (30 passed)               none
+cre_replication           46       OPEN (28 passed)               goals
+cre_top                   48       OPEN (28 passed)               levels and goals open
+cre_top-final (f150dd8)   53       OPEN (29 passed)               mutants, levels and goals
+                                                                          open
+========================= ======== ============================== =====================
+
+The final drop's bank passes every check: setup +9.9 ps at SS and hold
++8.1 ps at FF, clock slew 26.1 ps, port registers 19.5 ps off the mean, IR
+drop 0.94%, mutants 27 of 30 and 19 of 20, lines and branches 100%, class
+ratio 7.013 and the picker's 7.000 with job entries free and short.
+
+The final drop's strip passes every check but its outline goal: setup
++4.5 ps and hold +8.6 ps, clock slew 29.5 ps, port registers 36.5 ps off
+the mean, IR drop 0.49%, mutants 28 of 30 and 17 of 20 with the lane buffer
+held as written (``doc/verification.rst``, section 3.6).
+
+The final drop's top passes 28 checks and fails two, both now listed in
+``signoff/pending``. Setup at SS misses by 0.97 ps at one endpoint of 9,510
+(``ingress0_data[47]`` to ``g_link[0].u_ingress.ready_q``), timed with the
+partitions' Liberty views; the flow's own extraction gave that path +1.6 ps,
+and flat timing of the die (``make flat-timing-routed REV=final``, run 52)
++9.2 ps. The path holds an HB2xp67, an HB1xp67 and a BUFx2 from the port
+hold repair, and the endpoint's least hold at FF is +22.3 ps. The mutant
+check caught 24 of 30 (16 of 20 in control) against 26: beside the four
+survivors of the base top's draw, the credit reload term of link 1's
+dropped-credit flag and the epoch-loaded flag of group 75 in bank 2, set in
+every cycle, survive. Hold +8.0 ps at FF, clock slew 32.8 ps, port
+registers 15.6 ps off the mean, IR drop 1.13%, lines 99.6% and branches
+99.1%, and every planted fault of the final drop fails its run. The check
+of levels is open only on the strip's run, which is open on its outline
+goal. ``make -f scripts/checks.mk check-ir-split CHECKS_REV=final`` reads
+at most 2.055% for the top and the bank together.
+
+The base revision's three runs end as its runs of earlier commits did, and
+the top's check of levels is now open only on the strip's open outline
+goal. Bank: setup +8.8 ps, hold +10.5 ps, clock slew 33.8 ps, port
+registers 21.8 ps off the mean, IR drop 0.94%, mutants 26 of 30 and 19 of
+20. Strip: setup +5.9 ps, hold +5.2 ps, clock slew 32.4 ps, port registers
+29.8 ps off the mean, IR drop 0.49%, mutants 30 of 30 and 20 of 20. Top:
+setup +9.2 ps, hold +7.6 ps in func and +2.5 ps in shift at FF, clock slew
+27.8 ps, port registers 14.0 ps off the mean, IR drop 1.10%, mutants 26 of
+30 and 17 of 20, lines 99.6% and branches 99.0%. ``make -f
+scripts/checks.mk check-ir-split`` reads at most 2.03% for the top and the
+bank together.
+
+Layout run 53 stepped one delay cell of that path down by a scripted ECO
+(``runs/run52_final_picker.rst``, section 4), and the top's open row for
+the setup miss was removed. The final top's whole run of commit f150dd8,
+whose changes against c3a3be3 are the ECO, the top's views, the open items
+and the records, ends in SIGNOFF OPEN: setup +2.3 ps at SS, hold +8.0 ps at
+FF in both modes, clock slew 32.8 ps, port registers 15.6 ps off the mean,
+IR drop 1.13%, lines 99.6% and branches 99.1%, class ratio 7.013, and every
+planted fault fails its run. Its mutant check (24 of 30 and 16 of 20, as on
+run 52), its check of levels (the strip's open goal) and its outline goal
+are open and listed. ``check-ir-split`` reads at most 2.06% for the top and
+the bank together.

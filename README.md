@@ -19,67 +19,72 @@ the west column (layout run 46).
 Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
 Both are laid out to GDS at every level without a router marker, and flat
-timing across the levels passes for both (`runs/run48_top_repair_margin.rst`).
+timing across the levels passes for both (`runs/run48_top_repair_margin.rst`,
+`runs/run52_final_picker.rst`).
 
 **Neither revision is signed off, and no release is tagged.**
 
-- Base: the bank's whole run of commit 55dda1f ended in SIGNOFF PASS, and
-  the strip's in SIGNOFF OPEN on its outline goal. The top, rebuilt in
-  layout run 48 with a setup margin before routing, passes every check of
-  its whole run on commit 55693ca but its outline goal (open) and the check
-  of levels, since the partitions' GDS files were written again (same
-  layouts cell for cell). New whole runs of the bank and the strip are
-  needed to close the check of levels.
-- Final drop: its bank passes every check but its mutant score (80%
-  against 85%, listed) and the record, which has no row yet. Its strip's
-  whole run on layout run 51 passes every check but the mutant check, which
-  cannot start (listed), and the outline goal (listed). Its top has no
-  whole run on layout run 51. `runs/signoff.rst`,
-  section 10, gives each run.
+Every level was run again, one at a time: the partitions and the base top
+from commit c3a3be3, the final top from commit f150dd8, which changes only
+the top's ECO, its views and the run records (`runs/signoff.rst`, section
+11):
+
+- Base: the bank ends in SIGNOFF PASS. The strip and the top end in
+  SIGNOFF OPEN on their outline goals alone; the top's check of levels is
+  open only on the strip's open goal.
+- Final drop: the bank (layout run 52) ends in SIGNOFF PASS, and the strip
+  (run 51) in SIGNOFF OPEN on its outline goal alone.
+  The top (run 53) ends in SIGNOFF OPEN on three listed items: its mutant
+  score (24 of 30 against 26), its outline goal, and its check of levels,
+  which is open only on the strip's goal. On run 52 it had also missed
+  setup by 0.97 ps on one ingress path; the ECO of run 53 gives +2.3 ps.
 
 The outline goals of the strip and the top are missed in both revisions
 (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0 um
 of the specification's 51%, because no trial at 54.0 um came near a
 routable strip (`runs/run38_strip_outline.rst`).
 
-The present layouts are run 46 (base partitions), run 48 (base top), run 47
-(final bank) and run 51 (final strip and top), built by `make layout
-REV=base` and `make layout REV=final` from commit 76ab527. Continuous
-integration passed on a clean clone of commit b9f17ba (28 minutes, with the
-final drop's bench and synthesis). Commit b09a90b changes the testbench,
-and its function checks (`make ci-function`) passed on a clean clone in 18
-minutes; the layout part of CI reads no testbench, and the later commits
-change the README and run records only. `make signoff` and `signoff
-run --release` were not run end to end in either revision.
+The present layouts are run 46 (base partitions), run 48 (base top), run 51
+(final strip), run 52 (final bank) and run 53 (final top, run 52's top
+after a scripted ECO), built by `make layout REV=base` and `make layout
+REV=final`; run 53 is from commit 63cfefc. Continuous integration
+(`.ci/run`) passed on a clean clone of commit f150dd8 in 21 minutes; the
+later commits change the README, the documents and the run records only.
+`make signoff` and `signoff run --release` were not run end to end in
+either revision.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
-the same in every later commit. Two later changes touch the final drop
-alone: its bank's lane queues became tag lists over one slice store (commit
-37d355f), and its replication reads the granted slot after the grant and
-grants an idle class from the input register (commit 03b4829), which cut
-its standard cells from 10,752 to 8,687 um2 and closed design review S6.
+the same in every later commit, and its synthesized netlists are the same
+byte for byte. Three later changes touch the final drop alone: its bank's
+lane queues became tag lists over one slice store (commit 37d355f), its
+replication reads the granted slot after the grant and grants an idle
+class from the input register (commit 03b4829), which cut its standard
+cells from 10,752 to 8,687 um2 and closed design review S6, and its bank
+picker keeps class 0's turn until a class 0 pick is taken (commit
+6e1ea96, `runs/run52_final_picker.rst`), which took the picker's class
+ratio with job entries short from 11.000 to 7.000.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.2 ps, replication +1.0 ps, top -3.2 ps against its own 35 ps margin at the outputs and no path under zero against the budgets; hold at FF +10.8, +11.1 and +8.3 ps | run 46 |
-| Sign-off slack | setup and hold met | base: bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps (run 46); top +9.2 ps, +7.6 ps in func and +2.5 ps in shift (run 48); final drop: bank +16.9 ps, +11.9 ps (run 47) | runs/signoff.rst |
-| Flat timing | setup and hold met | base: func setup +12.0 ps (SS), hold +5.2 ps (FF), shift hold +3.0 ps (FF); final drop: func setup +8.6 ps, hold +5.4 ps, shift hold +5.4 ps | runs 48 and 51, `make flat-timing-routed` |
+| Sign-off slack | setup and hold met | base: bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps (run 46); top +9.2 ps, +7.6 ps in func and +2.5 ps in shift (run 48); final drop: bank +9.9 ps, +8.1 ps (run 52); replication +4.5 ps, +8.6 ps (run 51); top +2.3 ps, +8.0 ps (run 53) | runs/signoff.rst, section 11 |
+| Flat timing | setup and hold met | base: func setup +12.0 ps (SS), hold +5.2 ps (FF), shift hold +3.0 ps (FF); final drop: func setup +11.8 ps, hold +8.2 ps, shift hold +8.2 ps | runs 48 and 53, `make flat-timing-routed` |
 | Router markers | none | 0 at every level | run 46 |
 | Outline, base | bank 59%, replication 51% (die area goals 28,621, 20,716 and 160,122 um2) | bank 59.38% in 28,621 um2; replication 38.35% in 27,344 um2 (goal missed); top 167,228 um2 (goal missed) | `check-outline-fit`, run 46 |
 | Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 41.03% (+2.68 points) in the present outline, 54.29% at 54.0 um | `check-outline-fit` |
 | Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 49,899, top 9,747 (synthesis) | runs/synthesis.rst; the replication from its synthesis after commit 03b4829 |
 | Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
 | SLVT share | at most 28% | 5.51% (bank), 6.09% (replication), 13.83% (top) | `make check-slvt`, run 46 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10% (run 46); at most 2.03% for a partition and the top together (`make check-ir-split`) | runs/signoff.rst |
+| Static IR drop | 1.5% top + 1.5% partition | base: bank 0.94%, replication 0.49%, top 1.10%, at most 2.03% for a partition and the top together; final drop: 0.94%, 0.49%, 1.13%, at most 2.06% (`make -f scripts/checks.mk check-ir-split`) | runs/signoff.rst, section 11 |
 | Clock slew, typical corner | at most 60 ps | sign-off: bank 33.8 ps, replication 32.4 ps, top 25.3 ps (run 46) | runs/signoff.rst |
 | Port register skew | within 40 ps of the mean | sign-off: bank 21.8 ps, replication 29.8 ps, top 11.8 ps (run 46) | runs/signoff.rst |
 | Round latency | at most 15 cycles | 12 cycles (final drop 11) | bench, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
 | Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
 | Final drop: onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | `make bench-final`; sign-off bench of the final drop |
-| Final drop: class ratio | 7 to 1 within 2% | 6.987 | sign-off bench of `cre_top-final` |
+| Final drop: class ratio | 7 to 1 within 2% | 7.013 in the final run; picker 7.000 with job entries free and short | bench, final run (`make bench-final-one RUN=final`) |
 | Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 46 |
-| Mutants | 26 of 30, 14 of 20 in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 (run 46) | runs/signoff.rst |
+| Mutants | 26 of 30, 14 of 20 in control | base: bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 (run 46); final drop: bank 27 and 19, replication 28 and 17 (lane buffer kept as written), top 24 and 16 (missed, listed) | runs/signoff.rst |
 | Coverage | 90% of lines and branches | bank and replication 100% of lines and branches; top 99.6% of lines and 99.0% of branches (run 46) | runs/signoff.rst |
 
 ## Closed and open
@@ -136,6 +141,14 @@ Closed:
   every-eighth lane grant removed fails its class run.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
   checks` fails on a miss that `signoff/pending` does not list.
+- The final top's last setup miss (-0.97 ps on one ingress path at its own
+  sign-off on run 52) is mended by a scripted ECO in the finish stage
+  (`flow/cre_top/eco.tcl`, layout run 53), which steps a delay cell down
+  where hold allows.
+- The final drop's picker keeps class 0's turn while job entries are short
+  (layout run 52): the final run now checks the picker's ratio with entries
+  free and short (7.000 both), and the final bank's mutant score rose from
+  24 to 27 of 30 with runs aimed at its survivors.
 
 Open (each is a row of `signoff/pending` with its figure):
 
@@ -147,26 +160,26 @@ Open (each is a row of `signoff/pending` with its figure):
   pins.
 - `cre_top:goals:die_area_um2` and `cre_top-final:...`: the die is 167,228
   um2 against at most 160,122 um2, since its height follows the strip's.
-- `cre_bank-final:mutants:all`: 80% of the final drop's bank mutants are
-  caught, against 85%; three survivors lie in the final drop's own logic.
-- `cre_replication-final:mutants:*`: the mutant check cannot start, since
-  run `test=rounds` fails on the RTL as the check's front end reads it,
-  while the simulator and both netlists' gate simulation pass.
+- `cre_top-final:mutants:all`: 24 of 30 mutants caught against 26. Beside
+  the base top's four argued survivors, the credit reload term of a link's
+  dropped-credit flag and a group's epoch-loaded flag set in every cycle
+  survive the present runs.
 
-Open without a row, since no run has judged them yet:
+Open without a row:
 
-- A whole sign-off run of the final drop's top on layout run 51, and of
-  the base bank and strip on their re-written GDS (check of levels), and
-  the final bank's record row.
 - `make signoff` for both revisions, `signoff run --release` and the tag
-  `v1.0` of the release.
-- The final drop's picker loses class 0's turn when no job entry is free:
-  run `final_entries` (outside the twelve runs of sign-off) issues 11 class
-  1 rounds to 1 of class 0 in bank 0 against the datasheet's 7 to 1, in the
-  simulator and in Verilator. The RTL is unchanged; the run stays in as a
-  listed miss (`doc/verification.rst`, section 5).
+  `v1.0` of the release. The release bars fail on the open outline goals.
 - The final run fails at 4 copy lanes (a finished job entry waited 1,700
-  cycles for its report to the scheduler); 2 lanes were not run.
+  cycles for its report to the scheduler); 2 lanes were not run. The block
+  ships at 8 lanes, where every run passes.
+- The final drop's mutant checks of the strip and the top hold the lane
+  buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
+  (`[[mutants.keep]]`): the check's own netlist of its class order lists
+  holds 128 part-selects with a negative signed base, which the bench's
+  simulator computes wrongly, so every run failed there with no mutant on.
+  Those lists are judged only by the runs and by one planted fault
+  (`doc/verification.rst`, section 3.6). The base revision's checks still
+  draw mutants in the lane buffer.
 
 Known limits, which no check judges and which have no row:
 
@@ -194,8 +207,6 @@ Known limits, which no check judges and which have no row:
   values on pins without timing arcs moved its placement enough that the
   clock tree came out 58 ps shorter and the clock plan could not align the
   partitions (run 49). Those case values are read by sign-off alone.
-- The figures of `doc/integration.rst` come from the views of runs 46 and
-  47 and were not renewed for runs 48 and 51.
 
 ## Checks
 
