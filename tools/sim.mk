@@ -94,3 +94,19 @@ bench-final:
 
 bench-final-one:
 	$(call bench-run,8,+define+CRE_FINAL_DROP,8-final,$(RUN))
+
+# The final drop at four and two lanes. The final run fails at both counts
+# and the second random run at four; the misses are listed, not waived.
+.PHONY: bench-final-lanes bench-final-lanes-one
+
+bench-final-lanes:
+	@status=0 ; \
+	for lanes in $(SIM_LANES) ; do \
+	  for run in $(SIM_FINAL_RUNS) ; do \
+	    $(MAKE) -f tools/sim.mk --no-print-directory bench-final-lanes-one LANES=$$lanes RUN=$$run || status=1 ; \
+	  done ; \
+	done ; \
+	exit $$status
+
+bench-final-lanes-one:
+	$(call bench-run,$(LANES),+define+CRE_FINAL_DROP,$(LANES)-final,$(RUN))
