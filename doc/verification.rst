@@ -374,6 +374,56 @@ any expected copy is missing. The simulator's make include runs these four
 runs alone (``make bench-ports``) and all twelve runs at both lane counts
 (``make bench-lanes``).
 
+The final drop's thirteen runs at 4 and 2 lanes are made by ``make
+bench-final-lanes``. Three of them fail, and they stay in as listed misses
+(``build/sim/4-final`` and ``build/sim/2-final``, commit a38ab79 with the
+same RTL and bench as the release):
+
+============ ======= ===========================================================
+Run          Lanes   Failure
+============ ======= ===========================================================
+final        4, 2    copies never sent after a group's release (1 at 4 lanes,
+                     9 at 2 lanes), and the per-link class ratio and gap
+                     checks of parts 1 and 2
+random-2     4       group 163 of bank 3 never issues again, and the run
+                     times out at cycle 7,906
+============ ======= ===========================================================
+
+The causes below were found with traces of banks 0 and 3, from probes added
+to a scratch copy of the RTL.
+
+* The job table reports finished barrier jobs to the scheduler one a cycle,
+  lowest entry first. While the picker issues one round a cycle and a lower
+  entry finishes in every cycle, a higher finished entry is not reported
+  and its group stays busy at its old epoch. At 4 lanes, lane 3 carries
+  link 3 and port 63, so barrier jobs for link 3 wait behind port 63's
+  class 1 copies and then finish together with new jobs. Entries 8 to 10
+  of bank 0 waited 1,726 to 1,736 cycles. The bench sends the group's next
+  notification once the release is seen at the egress, and the bank drops
+  it, since the group still holds the old epoch. The fault lies in both
+  revisions at every lane count, but no run at 8 lanes bunches the finished
+  jobs so. A report in turn from the entry after the last one reported
+  cut the waits to at most 8 cycles at 4 lanes and 12 at 2, and passes every run at
+  8 lanes. It changes the banks' netlists, and its layout trial (run 54)
+  stopped in the base top's clock plan, so it is not in this release.
+* With that change the final run still loses one copy at 4 lanes. The bench
+  takes a group to be in its next epoch about 5 cycles after the release
+  reaches the egress, and one report a cycle cannot always meet that after
+  a burst. This is a timing assumption of the bench.
+* The per-link ratio and gap checks of the final run were written for
+  8 lanes, where every link has a lane of its own. At 4 and 2 lanes a lane
+  serves 2 or 4 links and the seven-to-one rule holds per lane. The total
+  ratio is 7.013, as at 8 lanes. This was read from the figures, and the
+  per-lane ratio was not measured.
+* In run random-2 at 4 lanes, bank 3's class 0 entries are all held by
+  descriptors of group 1003. Group 163 is ready at cycle 1,106, and the
+  pick made then is presented one cycle later, when no class 0 entry is
+  free. When an entry frees, the class 0 descriptor waiting at B0 takes it
+  in the same cycle, so the pick loses every time. The base revision's rule
+  that the picker wins the last free entry does not cover the final drop's
+  bound of 12 class 0 entries. The fault is in the final drop's RTL and is
+  not fixed.
+
 2.6 Run time
 ------------
 

@@ -122,6 +122,10 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 52  cre_bank final  finish +10.5   0.0       +8.2    0        0      12495.0  run52_final_picker.rst
 52  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run52_final_picker.rst
 53  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run52_final_picker.rst
+54  cre_bank base   finish +17.4   0.0       +10.4   0        0      11473.7  run54_done_report_trial.rst
+54  cre_top base    cts    --      --        --      --       --     --       run54_done_report_trial.rst
+54  cre_bank final  finish +0.2    0.0       +10.5   0        0      12428.5  run54_done_report_trial.rst
+54  cre_top final   finish +1.3    0.0       +4.8    0        0      2827.5   run54_done_report_trial.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -146,6 +150,8 @@ for bit, and run 51 rebuilt the final drop's strip with one port buffer more. Ru
 52 is the present layout of the final drop's bank, after the picker's
 turn fix, and run 53 stepped one delay cell of run 52's top down by a
 scripted ECO; the final strip is run 51's. The base revision's
-partitions are run 46's, cell for cell. Run 13 placed the bank's newer netlist on
+partitions are run 46's, cell for cell. Run 54 was a trial of the job table's
+report in turn, in a scratch folder: the strips came out as in runs 46 and
+51, and the base top stopped in its clock plan. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
