@@ -474,6 +474,11 @@ The other limits are these:
 * Four surviving mutants of the bank and four of the top are argued
   equivalent or untestable, not killed, and two planted faults of the
   exception checks pass, since the synchronous reset alone meets the bounds.
+* The job table reports finished barrier jobs to the scheduler one a cycle,
+  lowest entry first. Where lower entries finish in every cycle, a higher
+  one waits, and its group keeps its old epoch and drops the next
+  notification. No run at 8 copy lanes shows it, but at 4 lanes entries
+  waited up to 1,736 cycles (verification plan, section 2.5).
 
 9.3 Known limits of the final drop
 ----------------------------------
@@ -507,8 +512,11 @@ follows:
 
 The other limits are these:
 
-* The testbench run ``final`` still fails with 4 copy lanes. The block is
-  delivered with 8.
+* The testbench runs ``final`` (4 and 2 copy lanes) and ``random-2``
+  (4 lanes) fail. The block is delivered with 8, where every run passes.
+  Beside the job report of section 9.2, a class 0 pick can lose the last
+  of its 12 job entries to a waiting class 0 descriptor in every cycle, so
+  a group can starve while one other group holds every class 0 entry.
 * The top alone meets its ingress input budget at SS by 2.7 ps in its
   views (section 6.2).
 * The outline goals of the replication and the top are missed as in the

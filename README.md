@@ -169,9 +169,17 @@ Open without a row:
 
 - `make signoff` for both revisions, `signoff run --release` and the tag
   `v1.0` of the release. The release bars fail on the open outline goals.
-- The final run fails at 4 copy lanes (a finished job entry waited 1,700
-  cycles for its report to the scheduler); 2 lanes were not run. The block
-  ships at 8 lanes, where every run passes.
+- At 4 and 2 copy lanes the final drop's runs `final` (both counts) and
+  `random-2` (4 lanes) fail (`make bench-final-lanes`, listed misses in
+  `doc/verification.rst`, section 2.5). Two faults of the RTL are behind
+  them. The job table reports finished barrier jobs lowest entry first, so
+  a higher entry can wait 1,736 cycles for its report while its group stays
+  at its old epoch (both revisions, not reached by any run at 8 lanes). In
+  the final drop a class 0 pick can lose the last of its 12 entries to a
+  waiting descriptor in every cycle (random-2). A round-robin report cuts
+  the waits to 12 cycles, but its layout trial (run 54) stopped in the base
+  top's clock plan, so neither fault is mended in this release. The block
+  ships at 8 lanes, where every run of both revisions passes.
 - The final drop's mutant checks of the strip and the top hold the lane
   buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
   (`[[mutants.keep]]`): the check's own netlist of its class order lists
