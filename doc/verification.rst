@@ -1325,6 +1325,18 @@ strip or the top. The RTL passes every run in the simulator and in
 Verilator, both laid-out netlists pass gate simulation, and the same netlist
 with those selects written as shifts passed all twelve runs.
 
+The check was tried again with sign-off command 1.6d on the strip's final
+configuration with the lane buffer's entry removed (``--only mutants``, on
+commit a38ab79, whose RTL and bench are those of section 3.5). It failed as
+before, in 192 s:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=rounds of cre_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 14492400 ns cycle 1124
+   MISMATCH port 56: barrier copy 2001000000000000 (group 4 round 0 epoch 0
+   release 1) not expected
+
 The final drop's configurations of the strip and the top therefore hold the
 lane buffer as written (``[[mutants.keep]]``), and it draws no mutant there.
 This is a gap in the final drop's mutant check: the class order lists of
