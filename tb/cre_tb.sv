@@ -247,6 +247,7 @@ module cre_tb;
   int          slow_gap;
   longint      slow_next;
   int          extra_returns [64];
+  bit          extra_return_class;
   int          credit_drops;
   bit          credit_event;
 
@@ -764,7 +765,7 @@ module cre_tb;
           extra_returns[p]--;
           cr_valid[k] <= 1'b1;
           cr_port[k]  <= 3'(p % 8);
-          cr_class[k] <= 1'b0;
+          cr_class[k] <= extra_return_class;
           credit_pointer[k] = (p % 8 + 1) % 8;
           break;
         end
@@ -1565,6 +1566,108 @@ module cre_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Credit returns against a counter load
+  // --------------------------------------------------------------------------
+  localparam int LOAD_SWEEP_FIRST = 33;
+  localparam int LOAD_SWEEP_LAST  = 45;
+
+  realtime clk_rise_ns;
+  longint  pclk_edges;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  // Every counter stands at 31 and CREDIT_INIT is written with 31 again.
+  // A trial returns one credit on every link, to one port and class, and a
+  // return dropped at 31 before or after the load sets INT_STATUS.CREDIT.
+  // The return that meets the load takes no counter past 31, since the
+  // counter is loaded, so that trial must leave the flag clear. The write
+  // starts at a pclk edge of the same phase in every trial, a multiple of
+  // 20 APB cycles apart, so the load falls on the same core cycle.
+  bit      load_trial_started;
+  longint  load_trial_edge;
+
+  task automatic load_trial(input int offset, input int port, input bit port_class, output bit flag);
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    real       phase;
+
+    // The phase steps by 0.04 ns in each APB cycle, so one edge in 20 falls
+    // in a window 0.05 of a core cycle wide, clear of the core clock's edges.
+    if (!load_trial_started) begin
+      for (int n = 0; n <= 20; n++) begin
+        @(posedge pclk);
+        #0.01;
+        phase = ($realtime - 0.01 - clk_rise_ns) / nominal_ns;
+        if (phase >= 0.3 - 0.001 && phase < 0.35 - 0.001)
+          break;
+        if (n == 20)
+          fail("errors: no APB edge found at the phase of the credit load trials");
+      end
+      load_trial_edge    = pclk_edges;
+      load_trial_started = 1'b1;
+    end
+    while ((pclk_edges - load_trial_edge) % 20 != 0) begin
+      @(posedge pclk);
+      #0.01;
+    end
+
+    queue_access(1'b1, A_CREDIT_INIT, 32'd31, CHK_OK, 32'h0, 0, "");
+    repeat (offset) @(posedge clk);
+    #0.1;
+    extra_return_class = port_class;
+    for (int k = 0; k < 8; k++)
+      extra_returns[8 * k + port] = 1;
+    apb_wait();
+    wait_cycles(4);
+    apb_access(1'b0, A_INT_STATUS, 32'h0, value, err, waits);
+    flag = value[3];
+    apb_access(1'b1, A_INT_STATUS, 32'h8, value, err, waits);
+    @(posedge pclk);
+    #0.01;
+  endtask
+
+  // The load is found with port 0, class 0, and every other port and class
+  // then takes one trial in the cycle found.
+  task automatic credit_load_sweep();
+    bit flag;
+    int clear_trials;
+    int clear_offset;
+    set_credit_init(31);
+    reg_write(A_INT_STATUS, 32'h8);
+    credit_event       = 1'b0;
+    load_trial_started = 1'b0;
+    clear_trials       = 0;
+    clear_offset       = -1;
+    for (int offset = LOAD_SWEEP_FIRST; offset <= LOAD_SWEEP_LAST; offset++) begin
+      load_trial(offset, 0, 1'b0, flag);
+      if (!flag) begin
+        clear_trials++;
+        clear_offset = offset;
+      end
+    end
+    $display("errors: credit returns %0d to %0d cycles after the CREDIT_INIT write, flag clear at %0d in %0d trials",
+             LOAD_SWEEP_FIRST, LOAD_SWEEP_LAST, clear_offset, clear_trials);
+    if (clear_trials != 1)
+      fail($sformatf("errors: %0d trials of a credit return against the counter load left INT_STATUS.CREDIT clear, expected 1",
+                     clear_trials));
+    if (clear_offset >= 0) begin
+      for (int q = 1; q < (FINAL ? 16 : 8); q++) begin
+        load_trial(clear_offset, FINAL ? q / 2 : q, FINAL ? 1'(q % 2) : 1'b0, flag);
+        if (flag)
+          fail($sformatf("errors: a return to port %0d class %0d in the cycle of the counter load sets INT_STATUS.CREDIT",
+                         FINAL ? q / 2 : q, FINAL ? q % 2 : 0));
+      end
+    end
+    extra_return_class = 1'b0;
+    credit_event       = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Counters and interrupt status
   // --------------------------------------------------------------------------
   task automatic check_counters();
@@ -2262,6 +2365,17 @@ module cre_tb;
     multicast_group(603, 1, 9);
     cfg_maps[0] = random_ports(4);
     config_group(x, header_word(1'b1, 1, 2'd1, 3), 1);
+
+    // groups one epoch past their header before the first reset
+    for (int b = 0; b < 4; b++) begin
+      cfg_maps[0] = random_ports(3);
+      config_group(300 + b, header_word(1'b1, 1, 2'(b), 1), 1);
+      send_now(4'(1 << b), notify_word(300 + b, 0, 2'(b)), "complete");
+    end
+    for (int b = 0; b < 4; b++) begin
+      wait_group_settled(300 + b, 3000);
+      table_check(300 + b, 8);
+    end
     set_credit_init(12);
     reg_write(A_INT_ENABLE, 32'h5);
     send_now(4'h3, notify_word(x, 0, 2'd1), "count");
@@ -2287,6 +2401,12 @@ module cre_tb;
       reg_expect(A_INT_ENABLE, 32'd0, "INT_ENABLE after core reset");
       if (i == 0) begin
         table_check(x, 8);
+
+        // the scheduler's epoch is lost, so each group counts in its header's
+        for (int b = 0; b < 4; b++) begin
+          table_check(300 + b, 8);
+          send_now(4'(1 << b), notify_word(300 + b, 0, 2'(b)), "complete");
+        end
         gen_on = 1'b0;
         wait_links_empty(2000);
         send_now(4'h4, notify_word(x, 0, 2'd1), "count");
@@ -3145,6 +3265,7 @@ module cre_tb;
         fail($sformatf("errors: port %0d sent %0d words on a counter at 31", q, port_sent[q] - port_base[q]));
     starved = '0;
     drain(4000);
+    credit_load_sweep();
 
     // A CREDIT_INIT write loads the counters that stood at 31. The ports of
     // one position on every link then get 28 copies on 8 credits, so each
