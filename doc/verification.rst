@@ -164,7 +164,10 @@ reset_core     core reset three times at random phases under back-to-back       
                after a release in functional mode than after one in test
                mode; an access whose edge falls on the first or second APB
                edge after the release does not repeat the last write before
-               the reset
+               the reset; groups 300 to 303 (index 75 of each bank), each one
+               epoch past its header after a release, read back with the
+               header's epoch after the reset and count a notification of
+               that epoch (section 3.7)
 reset_apb      presetn alone swept across a table write under traffic (write    none
                done or not, nothing else changed, next access normal); APB
                accesses during core reset end with pslverr and change no
@@ -202,7 +205,12 @@ reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      
 errors         drops (disabled group, stale epoch both ways, round beyond the   none
                rounds, descriptor of a disabled group), reserved opcodes,
                completion overflow, credit overflow at every port (each then
-               sends exactly 31 words); after CREDIT_INIT is written with 8,
+               sends exactly 31 words); a credit return on every link swept
+               over 13 cycles around a CREDIT_INIT write with every counter
+               at 31, which must leave INT_STATUS.CREDIT clear in exactly one
+               trial, then a return to each other port and class in the
+               cycle found, each leaving it clear (section 3.7); after
+               CREDIT_INIT is written with 8,
                28 copies to the ports of one position on every link with no
                credit returned, the eight positions in turn, so each queue
                fills to 16 and the rest wait, each port sending exactly 8;
@@ -509,6 +517,28 @@ used the machine, so the times compare less well than the cycles. The
 twelve runs stay well under 40 s. The base revision's check into
 ``build/h_bench15/so_base`` read the cycles and figures of the table above
 this one in every run, in 14.40 s for the twelve runs.
+
+The checks of section 3.7 lengthen the reset_core and errors runs of both
+revisions, and every other run keeps its cycles. The runs were made with the
+make include in the simulator (``make bench`` and ``make bench-final``) at
+``L = 8``, one run of each revision at a time, before and after the change.
+The times are those of each make target, the simulator's start included, on
+a machine that other jobs loaded, so they compare less well than the cycles.
+
+============== ======== ======== ======== ======= =======
+Run            Revision Cycles   Cycles   Time    Time
+                        before   now      before  now
+============== ======== ======== ======== ======= =======
+reset_core     base       13,621   19,017  3.5 s   7.6 s
+errors         base       15,251   25,479  3.9 s   7.4 s
+reset_core     final      13,859   18,754  5.7 s   7.9 s
+errors         final      15,288   29,495  6.0 s   9.4 s
+============== ======== ======== ======== ======= =======
+
+The errors run of the final drop spends about 14,000 cycles on the credit
+load trials, about 500 cycles each, and stands at half of the watchdog's
+60,000 cycles. The reset_core run spends about 5,000 cycles on the table
+accesses of its four epoch groups at the nominal clock.
 
 2.7 Final drop run
 ------------------
@@ -1346,6 +1376,94 @@ draw mutants in the lane buffer, whose base logic has no such store. With
 the lane buffer kept, a check of the strip alone (``--only mutants``, on
 the bench as it stood while section 3.5 was written) caught 28 of 30 and 17
 of 20 and passed. The whole sign-off runs are listed in the run records.
+
+3.7 Mutants of the final drop's top
+-----------------------------------
+
+The sign-off configuration of the final drop's top draws 30 mutants over all
+modules and 20 in control logic from the top built with ``CRE_FINAL_DROP``,
+with the lane buffer kept as written (section 3.6). The checks below were
+run with ``--only mutants`` and drew the same 50 mutants.
+
+============== ============================================== ======== ==========
+Check          Runs                                           All      Control
+============== ============================================== ======== ==========
+``build/mut1`` runs before this change                        24       16
+``build/mut2`` the epoch after a core reset in the reset_core 25       16
+               run, and a first form of the credit load
+               sweep in the errors run
+``build/mut3`` present runs, with the return to every port    26       16
+               and class in the cycle of the load
+bar                                                           26 of 30 14 of 20
+============== ============================================== ======== ==========
+
+The mutant item of ``build/mut3`` failed only because the pending list of
+the sign-off configuration still named the final top's mutant score as open,
+and the command asked for that row to be removed, which this change does.
+
+Six mutants survived in ``build/mut1``. Four of them are those of the base
+draw. Mutants 3 and 27 hold the load enable of a job entry high (entry 14
+of bank 2 and entry 7 of bank 1), as mutants 1 and 28 of section 3.1, and
+mutants 26 and 28 make the ready flag after a job done one cycle late
+(group 182 of bank 3 and group 215 of bank 1), as mutants 27 and 29 of
+section 3.2. No run aimed at the other two, which are listed below with
+the run that now catches each.
+
+======== ====================================================== ============
+Mutant   Change                                                 Caught by
+======== ====================================================== ============
+4        the load term of link 1's dropped-credit flag held      errors
+         high, so a return that meets the counter load counts
+         as dropped
+29       epoch-loaded flag of group 75 in bank 2 (group 302)    reset_core
+         set in every cycle
+======== ====================================================== ============
+
+Mutant 29 keeps group 302 loaded through the core reset and from power-up,
+so the group keeps whatever epoch its scheduler holds. The specification
+(section 3.3) takes the epoch of a group that is not loaded from its header,
+so every group starts with the epoch of its header. In the reset_core run,
+groups 300 to 303 (index 75 of each bank) each release once before the
+first reset and stand one epoch past their headers. After the reset each
+must read back with its header's epoch, and a notification of that epoch
+must be counted and issue the release. In ``build/mut2`` the run failed
+before the first reset, at cycle 11,613, because group 302 never settled:
+its notification of epoch 2 after the header write was not counted. The
+mutant check starts every register at all ones, and the group most likely
+held epoch 3 from power-up, which the header write did not replace. This
+was not traced further.
+
+Mutant 4 acts only when a credit return reaches a counter at 31 in the
+cycle in which ``CREDIT_INIT`` is loaded. That counter is loaded, so the
+return takes it past 31 in no reading of section 4.2 of the interface
+datasheet, and it must not set ``INT_STATUS.CREDIT``. The errors run writes
+``CREDIT_INIT`` with 31 while every counter stands at 31, and returns one
+credit to port 0, class 0, on every link 33 to 45 core cycles after the APB
+edge that precedes the write's setup phase, one cycle later in each trial.
+That edge has the same phase to the core clock in every trial, a multiple
+of 20 APB cycles apart, so the load falls on the same core cycle each time.
+Every return that misses the load is dropped at 31 and sets the flag, so
+exactly one trial must leave it clear. On the present RTL that is the trial
+at 39 cycles. Each other port and class then takes one trial at that offset,
+which must leave the flag clear too.
+
+The first form of the sweep, in ``build/mut2``, returned to port ``d mod
+8`` in the trial at ``d`` cycles, so only port 7, class 0, met the load. It
+failed on a copy of the RTL with the load term removed from every counter,
+in the simulator and in Verilator, but passed with mutant 4 on. The mutant
+check's netlist holds the term once for each counter, and mutant 4 removes
+it only where the return queue compares equal to 11, the counter of port 5,
+class 1, on link 1 (``mutants/mutated.v`` of the check). With the trials
+at the load for every port and class, the errors run fails on mutant 4 in
+``build/mut3`` at cycle 22,693, where a return to port 5, class 1, in the
+cycle of the load sets ``INT_STATUS.CREDIT``.
+
+The sweep is placed by the latency of the register bridge. A change of that
+latency by more than 6 core cycles would move the load out of the sweep and
+fail the run, and the sweep would then have to be moved.
+
+The four survivors of the control draw (90, 96, 101 and 102) were not
+examined, since the control score of 16 of 20 meets its bar.
 
 4. Not checked
 ==============
