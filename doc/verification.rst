@@ -540,6 +540,17 @@ load trials, about 500 cycles each, and stands at half of the watchdog's
 60,000 cycles. The reset_core run spends about 5,000 cycles on the table
 accesses of its four epoch groups at the nominal clock.
 
+The sign-off bench checks of both tops were then run side by side, each
+with 4 runs at a time (``--only lock,design,bench`` into
+``build/signoff/tb-base`` and ``build/signoff/tb-final``). Both passed with
+the figures above. By Verilator's own wall times, the base revision's twelve
+runs took 30.8 s over 217,600 core cycles, and the final drop's took
+40.9 s over 236,500. The final drop's check noted that its runs took 41 s in
+all, above the 40 s that it asks for, which slows its gate and mutant
+checks without failing them. A trial of the credit load sweep spends most of
+its 500 cycles waiting for the APB edge of the fixed phase, so a shorter
+wait is where the errors run can be cut.
+
 2.7 Final drop run
 ------------------
 
