@@ -448,13 +448,13 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 -------------------------------------
 
 The base revision is not signed off, since its outline goals are missed.
-Its whole sign-off runs of commit c3a3be3 stand as follows:
+Its release sign-off runs of commit c6a9a99 (release 1.0, on the layouts of
+runs 46 and 48 as rebuilt by run 55) stand as follows:
 
-* The bank on layout run 46 passed every check.
-* The replication on layout run 46 passed every check except its outline
-  goal.
-* The top on layout run 48 passed every check except its outline goal,
-  and its check of levels is open only on the replication's goal.
+* The bank passed every check (SIGNOFF PASS).
+* The replication passed every check except its outline goal.
+* The top passed every check except its outline goal and its check of
+  levels, which fails only on the replication's verdict.
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
@@ -463,9 +463,9 @@ strip height of 54.0 um came near a routable layout.
 
 The other limits are these:
 
-* The least hold slack in shift mode is +2.5 ps at FF in the top's sign-off
-  run on layout run 48, from ``scan_in[6]`` into the APB address register,
-  and +3.0 ps in flat timing.
+* The least hold slack in shift mode is +2.5 ps at FF in the top's release
+  sign-off run, from ``scan_in[6]`` into the APB address register, and
+  +2.6 ps in flat timing.
 * A core reset that falls while the APB side samples the bridge's result can
   in silicon return mixed ``prdata`` bits with ``pslverr`` low. Simulation
   cannot show it.
@@ -499,16 +499,17 @@ func    +11.8         +8.2
 shift   +455.7        +8.2
 ======= ============= =============
 
-The final drop is not signed off. Its newest whole sign-off runs stand as
-follows:
+The final drop is not signed off. Its release sign-off runs of commit
+c6a9a99 (release 1.0, on the layouts of runs 51 to 53 as rebuilt by run 55)
+stand as follows:
 
-* The bank on layout run 52 passed every check.
-* The replication on layout run 51 passed every check except its outline
-  goal. Its mutant check holds the lane buffer as written, since the
-  check's own netlist of that module does not simulate as its RTL.
-* The top on layout run 53 passed every check except its mutant check,
-  which caught 24 of 30 against 26. Its outline goal and its check of
-  levels are open.
+* The bank passed every check (SIGNOFF PASS).
+* The replication passed every check except its outline goal. Its mutant
+  check holds the lane buffer as written, since the check's own netlist of
+  that module does not simulate as its RTL.
+* The top passed every check except its outline goal and its check of
+  levels, which fails only on the replication's verdict. Its mutant check
+  caught 26 of 30.
 
 The other limits are these:
 

@@ -384,8 +384,9 @@ runs alone (``make bench-ports``) and all twelve runs at both lane counts
 
 The final drop's thirteen runs at 4 and 2 lanes are made by ``make
 bench-final-lanes``. Three of them fail, and they stay in as listed misses
-(``build/sim/4-final`` and ``build/sim/2-final``, commit a38ab79 with the
-same RTL and bench as the release):
+(``build/sim/4-final`` and ``build/sim/2-final``, commit a38ab79, whose
+RTL is the release's and whose bench differs from it only in the reset_core
+and errors runs of section 3.7):
 
 ============ ======= ===========================================================
 Run          Lanes   Failure

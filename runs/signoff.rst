@@ -675,3 +675,29 @@ planted fault fails its run. Its mutant check (24 of 30 and 16 of 20, as on
 run 52), its check of levels (the strip's open goal) and its outline goal
 are open and listed. ``check-ir-split`` reads at most 2.06% for the top and
 the bank together.
+
+12. Release runs of commit c6a9a99
+==================================
+
+The machine was replaced, and a clean checkout rebuilt every layout of both
+revisions (layout run 55), with the committed views the same byte for
+byte. ``make signoff REV=base`` and ``REV=final`` with
+``SIGNOFF_FLAGS="--release -j 12"`` then ran every level whole, one at a
+time, and the own checks. Under ``--release`` an item of the pending list
+fails rather than staying open. The verdicts are listed below, and the
+figures and excerpts are in ``runs/run55_release.rst``.
+
+========================= ======== ============================== =====================
+Configuration             Layout   Verdict                        Failed
+========================= ======== ============================== =====================
+cre_bank                  46       PASS (31 passed)               none
+cre_replication           46       FAIL (29 passed)               goals
+cre_top                   48       FAIL (29 passed)               levels, goals
+cre_bank-final            52       PASS (31 passed)               none
+cre_replication-final     51       FAIL (31 passed)               goals
+cre_top-final             53       FAIL (31 passed)               levels, goals
+========================= ======== ============================== =====================
+
+Every failure is an outline goal of the pending list, or the top's check
+of levels on the strip's verdict. The own checks of both revisions passed
+with no miss listed.

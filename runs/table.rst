@@ -126,6 +126,12 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 54  cre_top base    cts    --      --        --      --       --     --       run54_done_report_trial.rst
 54  cre_bank final  finish +0.2    0.0       +10.5   0        0      12428.5  run54_done_report_trial.rst
 54  cre_top final   finish +1.3    0.0       +4.8    0        0      2827.5   run54_done_report_trial.rst
+55  cre_bank base   finish +9.2    0.0       +10.8   0        0      11540.5  run55_release.rst
+55  cre_replication finish +1.0    0.0       +11.1   0        0      10638.3  run55_release.rst
+55  cre_top base    finish -0.9    -0.9      +8.2    0        0      2902.4   run55_release.rst
+55  cre_bank final  finish +10.5   0.0       +8.2    0        0      12495.0  run55_release.rst
+55  cre_replication finish +4.4    0.0       +10.4   0        0      11570.0  run55_release.rst
+55  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run55_release.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -152,6 +158,10 @@ turn fix, and run 53 stepped one delay cell of run 52's top down by a
 scripted ECO; the final strip is run 51's. The base revision's
 partitions are run 46's, cell for cell. Run 54 was a trial of the job table's
 report in turn, in a scratch folder: the strips came out as in runs 46 and
-51, and the base top stopped in its clock plan. Run 13 placed the bank's newer netlist on
+51, and the base top stopped in its clock plan. Run 55 rebuilt both revisions
+from a clean checkout on a new machine for the release, with the flow's
+figures of runs 46, 48, 51, 52 and 53 and the committed views of both
+revisions byte for byte; its replication rows are the base (first) and the
+final drop (second). Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.

@@ -19,39 +19,36 @@ the west column (layout run 46).
 Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
 Both are laid out to GDS at every level without a router marker, and flat
-timing across the levels passes for both (`runs/run48_top_repair_margin.rst`,
-`runs/run52_final_picker.rst`).
+timing across the levels passes for both.
 
-**Neither revision is signed off, and no release is tagged.**
+**Release 1.0** is tagged `v1.0`. Its figures come from the release
+sign-off runs of commit c6a9a99 (`runs/run55_release.rst`): `make signoff
+REV=base` and `REV=final` with `SIGNOFF_FLAGS="--release -j 12"` on a clean
+checkout, after a clean rebuild of every layout on a new machine that
+reproduced the committed views byte for byte. The later commits change the
+README, the documents and the run records only.
 
-Every level was run again, one at a time: the partitions and the base top
-from commit c3a3be3, the final top from commit f150dd8, which changes only
-the top's ECO, its views and the run records (`runs/signoff.rst`, section
-11):
+| Level | Base revision | Final drop |
+|---|---|---|
+| `cre_bank` | SIGNOFF PASS | SIGNOFF PASS |
+| `cre_replication` | SIGNOFF FAIL on its outline goal alone | SIGNOFF FAIL on its outline goal alone |
+| `cre_top` | SIGNOFF FAIL on its outline goal and its check of levels, which fails only on the strip's verdict | SIGNOFF FAIL on its outline goal and its check of levels, which fails only on the strip's verdict |
 
-- Base: the bank ends in SIGNOFF PASS. The strip and the top end in
-  SIGNOFF OPEN on their outline goals alone; the top's check of levels is
-  open only on the strip's open goal.
-- Final drop: the bank (layout run 52) ends in SIGNOFF PASS, and the strip
-  (run 51) in SIGNOFF OPEN on its outline goal alone.
-  The top (run 53) ends in SIGNOFF OPEN on three listed items: its mutant
-  score (24 of 30 against 26), its outline goal, and its check of levels,
-  which is open only on the strip's goal. On run 52 it had also missed
-  setup by 0.97 ps on one ingress path; the ECO of run 53 gives +2.3 ps.
+**The strip and the top of both revisions are not signed off.** Their
+outline goals are missed (`signoff/pending`): the strip keeps 383.616 x
+71.28 um against the 54.0 um of the specification's 51%, because no trial
+at 54.0 um came near a routable strip (`runs/run38_strip_outline.rst`), and
+the die's height follows the strip. Every other check of every level
+passes. The release goes on from these routed databases: runs 46 (base
+partitions), 48 (base top), 51 (final strip), 52 (final bank) and 53 (final
+top, after a scripted ECO), rebuilt as run 55 by `make layout REV=base` and
+`make layout REV=final`.
 
-The outline goals of the strip and the top are missed in both revisions
-(`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0 um
-of the specification's 51%, because no trial at 54.0 um came near a
-routable strip (`runs/run38_strip_outline.rst`).
-
-The present layouts are run 46 (base partitions), run 48 (base top), run 51
-(final strip), run 52 (final bank) and run 53 (final top, run 52's top
-after a scripted ECO), built by `make layout REV=base` and `make layout
-REV=final`; run 53 is from commit 63cfefc. Continuous integration
-(`.ci/run`) passed on a clean clone of commit f150dd8 in 21 minutes; the
-later commits change the README, the documents and the run records only.
-`make signoff` and `signoff run --release` were not run end to end in
-either revision.
+Continuous integration (`.ci/run`) passed on a clean clone of commit
+05588ae in 35 minutes on the new machine, beside a 4-thread mutant check;
+commit c6a9a99 after it adds the bench's aimed checks of section 3.7 of the
+verification plan, whose bench checks passed at both tops and whose
+function checks ran again in the release runs.
 
 **RTL freeze** is declared at commit c072de8. The base revision's RTL is
 the same in every later commit, and its synthesized netlists are the same
@@ -64,28 +61,60 @@ picker keeps class 0's turn until a class 0 pick is taken (commit
 6e1ea96, `runs/run52_final_picker.rst`), which took the picker's class
 ratio with job entries short from 11.000 to 7.000.
 
-| Target (requirements) | Limit | Measured | Source |
+The targets of the requirements are listed below for each revision, with
+the figure measured and the run that made it. "Run 55" is the release
+sign-off of commit c6a9a99 (`runs/run55_release.rst`), on layout runs 46
+and 48 for the base revision and 51 to 53 for the final drop; slack is at
+SS for setup and at FF for hold.
+
+Base revision:
+
+| Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns | routed, flow's extraction, SS: bank +9.2 ps, replication +1.0 ps, top -3.2 ps against its own 35 ps margin at the outputs and no path under zero against the budgets; hold at FF +10.8, +11.1 and +8.3 ps | run 46 |
-| Sign-off slack | setup and hold met | base: bank setup +8.8 ps, hold +10.5 ps; replication +5.9 ps, +5.2 ps (run 46); top +9.2 ps, +7.6 ps in func and +2.5 ps in shift (run 48); final drop: bank +9.9 ps, +8.1 ps (run 52); replication +4.5 ps, +8.6 ps (run 51); top +2.3 ps, +8.0 ps (run 53) | runs/signoff.rst, section 11 |
-| Flat timing | setup and hold met | base: func setup +12.0 ps (SS), hold +5.2 ps (FF), shift hold +3.0 ps (FF); final drop: func setup +11.8 ps, hold +8.2 ps, shift hold +8.2 ps | runs 48 and 53, `make flat-timing-routed` |
-| Router markers | none | 0 at every level | run 46 |
-| Outline, base | bank 59%, replication 51% (die area goals 28,621, 20,716 and 160,122 um2) | bank 59.38% in 28,621 um2; replication 38.35% in 27,344 um2 (goal missed); top 167,228 um2 (goal missed) | `check-outline-fit`, run 46 |
-| Utilization, final drop | bank at most 63%, replication at most 57% | bank 62.49% (+3.11 points), replication 41.03% (+2.68 points) in the present outline, 54.29% at 54.0 um | `check-outline-fit` |
-| Cells, final drop | bank 47,000, replication 71,000, top 33,000 | bank 81,525, replication 49,899, top 9,747 (synthesis) | runs/synthesis.rst; the replication from its synthesis after commit 03b4829 |
-| Channels between partitions | at most 12 um | held by the floorplan check | `make pnr-cre_top-check` |
-| SLVT share | at most 28% | 5.51% (bank), 6.09% (replication), 13.83% (top) | `make check-slvt`, run 46 |
-| Static IR drop | 1.5% top + 1.5% partition | base: bank 0.94%, replication 0.49%, top 1.10%, at most 2.03% for a partition and the top together; final drop: 0.94%, 0.49%, 1.13%, at most 2.06% (`make -f scripts/checks.mk check-ir-split`) | runs/signoff.rst, section 11 |
-| Clock slew, typical corner | at most 60 ps | sign-off: bank 33.8 ps, replication 32.4 ps, top 25.3 ps (run 46) | runs/signoff.rst |
-| Port register skew | within 40 ps of the mean | sign-off: bank 21.8 ps, replication 29.8 ps, top 11.8 ps (run 46) | runs/signoff.rst |
-| Round latency | at most 15 cycles | 12 cycles (final drop 11) | bench, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | bench, workload run |
-| Notification rate | at least 0.95 per bank per cycle | 0.981 | bench, workload run |
-| Final drop: onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | `make bench-final`; sign-off bench of the final drop |
-| Final drop: class ratio | 7 to 1 within 2% | 7.013 in the final run; picker 7.000 with job entries free and short | bench, final run (`make bench-final-one RUN=final`) |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains; every chain shifts in simulation | `make check-scan`, run 46 |
-| Mutants | 26 of 30, 14 of 20 in control | base: bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 (run 46); final drop: bank 27 and 19, replication 28 and 17 (lane buffer kept as written), top 24 and 16 (missed, listed) | runs/signoff.rst |
-| Coverage | 90% of lines and branches | bank and replication 100% of lines and branches; top 99.6% of lines and 99.0% of branches (run 46) | runs/signoff.rst |
+| Clock | 0.8 ns, setup met | bank +8.8 ps, replication +5.9 ps, top +9.2 ps | 55 |
+| Hold | met | bank +10.5 ps, replication +5.2 ps, top +7.6 ps in func and +2.5 ps in shift | 55 |
+| Flat timing | setup and hold met | func setup +16.4 ps, hold +2.8 ps; shift hold +2.6 ps (sign-off netlists and parasitics) | 55, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 55 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2 (59.38% utilization); replication 27,344 um2 (missed); top 167,228 um2 (missed) | 55, `check-outline-fit` |
+| Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 80,198, replication 60,874, top 22,377 (the flow's count at the end of layout) | 55 (layout) |
+| SLVT share | at most 28% | bank 5.51%, replication 6.09%, top 12.64% | 55, `make check-slvt` |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 55, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 33.8 ps, replication 32.4 ps, top 27.8 ps | 55 |
+| Port register skew | within 40 ps of the mean | bank 21.8 ps, replication 29.8 ps, top 14.0 ps | 55 |
+| Round latency | at most 15 cycles | 12 cycles | 55, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 55, workload run |
+| Notification rate | at least 0.95 per bank per cycle | 0.981 | 55, workload run |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 55, `make check-scan` |
+| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 and 20; top 26 and 17 | 55 |
+| Coverage | 90% of lines and branches | bank and replication 100% and 100%; top 99.6% and 99.0% | 55 |
+| Power, workload run | none | bank 102.3 mW, replication 114.2 mW, top 532.2 mW | 55 |
+
+Final drop:
+
+| Target (requirements) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock | 0.8 ns, setup met | bank +9.9 ps, replication +4.5 ps, top +2.3 ps | 55 |
+| Hold | met | bank +8.1 ps, replication +8.6 ps, top +8.0 ps in func and in shift | 55 |
+| Flat timing | setup and hold met | func setup +8.2 ps, hold +7.0 ps; shift hold +7.0 ps (sign-off netlists and parasitics) | 55, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 55 |
+| Cells, placed | bank 47,000 (four), replication 71,000, top 33,000 (estimates) | bank 89,651, replication 68,193, top 22,530 | 55 (layout) |
+| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 55, frozen check and `check-same-floorplan` |
+| Utilization | bank at most 63%, replication at most 57% | bank 62.45%, replication 41.03% in the present outline | 55, `check-outline-fit` |
+| Die area goals | as the base | as the base: replication and top missed | 55 |
+| SLVT share | at most 28% | bank 5.02%, replication 8.75%, top 8.47% | 55, `make check-slvt` |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 55, `make check-scan` |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.13% | 55, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 26.1 ps, replication 29.5 ps, top 32.8 ps | 55 |
+| Port register skew | within 40 ps of the mean | bank 19.5 ps, replication 36.5 ps, top 15.6 ps | 55 |
+| Round latency | at most 15 cycles | 11 cycles; a priority round while class 0 holds a port 11 cycles | 55, workload and final runs |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 55, workload run |
+| Notification rate | at least 0.95 per bank per cycle | 0.987 | 55, workload run |
+| Onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | 55, onebank and final runs |
+| Class ratio | 7 to 1 within 2% | 7.013; one bank 6.979; picker 7.000 with job entries free and short | 55, final run |
+| Mutants | 85% of all, 70% in control | bank 27 of 30 and 19 of 20; replication 28 and 17 (lane buffer kept as written); top 26 and 16, lane buffer kept | 55 |
+| Coverage | 90% of lines and branches | bank and replication 100% and 100%; top 99.6% and 99.1% | 55 |
+| Power, workload run | none | bank 105.0 mW, replication 112.1 mW, top 540.6 mW | 55 |
 
 ## Closed and open
 
@@ -110,7 +139,7 @@ Closed:
   no buffer chain in front of an output port holds more than one delay
   cell, where run 35 had about 190 ps of them on one port.
 - Hold at every level's own sign-off of at least 5 ps in functional mode
-  (bank +10.5 ps, replication +5.2 ps, top +7.4 ps, run 46).
+  (base: bank +10.5 ps, replication +5.2 ps, top +7.6 ps, run 55).
 - Reset runs: each reset alone after the other domain, both together,
   under traffic with an access in the first cycle after each release,
   swept over every core cycle of an access, and from random start states,
@@ -149,6 +178,14 @@ Closed:
   (layout run 52): the final run now checks the picker's ratio with entries
   free and short (7.000 both), and the final bank's mutant score rose from
   24 to 27 of 30 with runs aimed at its survivors.
+- The final top's mutant score: the reset_core and errors runs now aim at
+  the two survivors that no run reached (a link's credit reload term of
+  its dropped-credit flag, and a group's epoch-loaded flag set in every
+  cycle), and the check catches 26 of 30 (`doc/verification.rst`, section
+  3.7). Its row in `signoff/pending` is removed.
+- Release runs of both revisions from a clean checkout (`make signoff` with
+  `--release`, run 55), on layouts rebuilt from scratch on a new machine,
+  which gave the committed views of both revisions byte for byte.
 
 Open (each is a row of `signoff/pending` with its figure):
 
@@ -160,15 +197,12 @@ Open (each is a row of `signoff/pending` with its figure):
   pins.
 - `cre_top:goals:die_area_um2` and `cre_top-final:...`: the die is 167,228
   um2 against at most 160,122 um2, since its height follows the strip's.
-- `cre_top-final:mutants:all`: 24 of 30 mutants caught against 26. Beside
-  the base top's four argued survivors, the credit reload term of a link's
-  dropped-credit flag and a group's epoch-loaded flag set in every cycle
-  survive the present runs.
 
 Open without a row:
 
-- `make signoff` for both revisions, `signoff run --release` and the tag
-  `v1.0` of the release. The release bars fail on the open outline goals.
+- The release bars of the strip and the top of both revisions, which fail
+  on the open outline goals above (and the top's check of levels on the
+  strip's verdict).
 - At 4 and 2 copy lanes the final drop's runs `final` (both counts) and
   `random-2` (4 lanes) fail (`make bench-final-lanes`, listed misses in
   `doc/verification.rst`, section 2.5). Two faults of the RTL are behind
@@ -187,14 +221,17 @@ Open without a row:
   simulator computes wrongly, so every run failed there with no mutant on.
   Those lists are judged only by the runs and by one planted fault
   (`doc/verification.rst`, section 3.6). The base revision's checks still
-  draw mutants in the lane buffer.
+  draw mutants in the lane buffer. The check was tried again with the
+  sign-off command at 1.6d without the keep entry, and failed as before.
 
 Known limits, which no check judges and which have no row:
 
 - The runs do not write every header of a bank before its first traffic,
   as the datasheet asks of software; they write, and check that they have
-  written, every header and bitmap that they read. At CI's load the
-  twelve runs are estimated at about 39 s against the bench check's 40 s
+  written, every header and bitmap that they read.
+- The final drop's twelve sign-off runs took 40.9 s at the bench check,
+  above the 40 s that it asks for, which slows its gate and mutant checks
+  without failing them; the base revision's took 30.8 s
   (`doc/verification.rst`, section 2.6).
 - Job entries 12 to 15 are not reached by the idle-bit check, and a group's
   epoch after a disabling header write with another epoch is not defined
@@ -203,7 +240,7 @@ Known limits, which no check judges and which have no row:
   equivalent or untestable from the datasheet in `doc/verification.rst`,
   section 3.
 - The base top's least hold in shift mode is +2.5 ps at FF at its own
-  sign-off (run 48), and flat timing's +3.0 ps.
+  sign-off (run 55), and flat timing's +2.6 ps.
 - A core reset that falls while the APB side samples the bridge's result
   can in silicon return mixed `prdata` bits with `pslverr` low; simulation
   cannot show it.
