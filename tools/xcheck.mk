@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 XCHECK_DIR       ?= build/xcheck
-XCHECK_REV       ?= base
+XCHECK_REV       ?= $(or $(REV),base)
 XCHECK_THREADS   ?= 2
 XCHECK_SEED      ?= 1
 XCHECK_SEQUENCES := apb together core_first apb_first core_after_apb traffic sweep
