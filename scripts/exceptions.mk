@@ -4,8 +4,8 @@
 
 include tools/exceptions.mk
 
-EXCEPTIONS_OUT   ?= build/exceptions
-EXCEPTIONS_REV   ?= base
+EXCEPTIONS_REV   ?= $(or $(REV),base)
+EXCEPTIONS_OUT   ?= build/exceptions$(if $(filter final,$(EXCEPTIONS_REV)),_final)
 EXCEPTIONS_SEEDS ?= 1 2 3
 EXCEPTIONS_BENCH := tb/cre_exception_checks.sv
 EXCEPTIONS_CASES := tests/cases
@@ -13,7 +13,8 @@ ASAP7_STDCELL    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 EXCEPTIONS_LEVELS := cre_top cre_bank cre_replication
 
-exceptions_rtl   := $(sort $(wildcard rtl/common/*.v rtl/macros/*.v rtl/bank/*.v rtl/replication/*.v rtl/top/*.v))
+exceptions_rtl   := $(if $(filter final,$(EXCEPTIONS_REV)),+define+CRE_FINAL_DROP) \
+                    $(sort $(wildcard rtl/common/*.v rtl/macros/*.v rtl/bank/*.v rtl/replication/*.v rtl/top/*.v))
 exceptions_cells := $(ASAP7_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 exceptions_netlist = $(or $(EXCEPTIONS_NETLIST_$(1)),build/pnr/$(1)/$(EXCEPTIONS_REV)/final_logic.v)
