@@ -203,6 +203,7 @@ module cre_bank #(
   // ----------------------------------------------------------------------------
 
   wire       normal_room;
+  wire       normal_ready;
   wire       pick_valid;
   wire       pick_take;
   wire [7:0] pick_group;
@@ -241,6 +242,7 @@ module cre_bank #(
     .state_ready        (state_ready),
     .state_completions  (state_completions),
     .normal_room        (normal_room),
+    .normal_ready       (normal_ready),
     .pick_take          (pick_take),
     .pick_valid         (pick_valid),
     .pick_group         (pick_group),
@@ -290,6 +292,7 @@ module cre_bank #(
     .table_wdata        (op_wdata),
     .bitmap_rdata       (bitmap_rdata),
     .normal_room        (normal_room),
+    .normal_ready       (normal_ready),
     .pick_valid         (pick_valid),
     .pick_take          (pick_take),
     .pick_group         (pick_group),

@@ -28,6 +28,7 @@ module cre_bank_jobs #(
   input  wire [63:0]                table_wdata,
   output wire [63:0]                bitmap_rdata,
   output wire                       normal_room,
+  input  wire                       normal_ready,
   input  wire                       pick_valid,
   output wire                       pick_take,
   input  wire [7:0]                 pick_group,
@@ -117,9 +118,10 @@ module cre_bank_jobs #(
   assign pick_take = pick_valid & any_free & ~table_valid & (pick_class | normal_room_one);
 
   // The picker takes the lowest free entry and a descriptor the highest, and
-  // the picker wins the last one.
-  wire pick_normal        = pick_take & ~pick_class;
-  wire descriptor_class_ok = descriptor_class | (pick_normal ? normal_room_two : normal_room_one);
+  // the picker wins the last one. The last normal entry is kept for the
+  // picker while a normal group is ready.
+  wire pick_normal         = pick_take & ~pick_class;
+  wire descriptor_class_ok = descriptor_class | ((pick_normal | normal_ready) ? normal_room_two : normal_room_one);
 
   assign descriptor_grant = any_free & ~(one_free & pick_take) & descriptor_class_ok;
   assign descriptor_tag   = highest_free;
@@ -299,8 +301,22 @@ module cre_bank_jobs #(
   wire [ENTRIES-1:0] entry_release;
   wire [ENTRIES-1:0] entry_multicast_match;
 
-  // Barrier jobs report to the scheduler one at a time, lowest entry first.
-  assign done_select = entry_finished & entry_barrier & (~(entry_finished & entry_barrier) + 16'd1);
+  // Barrier jobs report to the scheduler one at a time, in turn from the
+  // entry after the last one reported.
+  wire [ENTRIES-1:0] done_ready = entry_finished & entry_barrier;
+  reg  [ENTRIES-1:0] done_above_q;
+  wire [ENTRIES-1:0] done_upper = done_ready & done_above_q;
+  wire [ENTRIES-1:0] done_pool  = (|done_upper) ? done_upper : done_ready;
+
+  assign done_select = done_pool & (~done_pool + 16'd1);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      done_above_q <= {ENTRIES{1'b1}};
+    end else if (|done_ready) begin
+      done_above_q <= ~(done_select | (done_select - 16'd1));
+    end
+  end
 
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry

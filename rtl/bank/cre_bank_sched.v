@@ -32,6 +32,7 @@ module cre_bank_sched (
   output wire        state_ready,
   output wire [15:0] state_completions,
   input  wire        normal_room,
+  output wire        normal_ready,
   input  wire        pick_take,
   output wire        pick_valid,
   output wire [7:0]  pick_group,
@@ -248,7 +249,10 @@ module cre_bank_sched (
 
   // The pick is registered, and the issue that takes it in the next cycle
   // updates the group. The registered group is kept out of the next pick
-  // because its ready bit falls one cycle late.
+  // because its ready bit falls one cycle late once taken. A pick that is
+  // not taken is held until it is, so that an entry freed in any cycle meets
+  // a valid pick. Only a normal pick without normal room is given up, to let
+  // the priority class go ahead.
   reg        restart_q;
   reg  [7:0] restart_group_q;
   wire [GROUPS-1:0] candidates = group_ready & ~pick_onehot_q;
@@ -328,6 +332,7 @@ module cre_bank_sched (
   endgenerate
 
   wire pick_found = class_any[CLASSES-1] | normal_found;
+  wire pick_hold  = pick_valid & ~pick_take & (pick_class_q | normal_room);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -335,17 +340,35 @@ module cre_bank_sched (
       pick_onehot_q <= 256'd0;
       restart_q     <= 1'b0;
     end else begin
-      pick_valid_q  <= pick_found;
-      pick_onehot_q <= pick_found ? class_onehot[GROUPS*selected_class +: GROUPS] : 256'd0;
-      restart_q     <= update_valid & update_restart;
+      if (!pick_hold) begin
+        pick_valid_q  <= pick_found;
+        pick_onehot_q <= pick_found ? class_onehot[GROUPS*selected_class +: GROUPS] : 256'd0;
+      end
+      restart_q <= update_valid & update_restart;
     end
   end
 
   always @(posedge clk) begin
-    pick_group_q    <= class_index[8*selected_class +: 8];
-    pick_class_q    <= selected_class;
+    if (!pick_hold) begin
+      pick_group_q <= class_index[8*selected_class +: 8];
+      pick_class_q <= selected_class;
+    end
     restart_group_q <= update_group;
   end
+
+  // A normal group that is ready keeps the last normal job entry from
+  // descriptors, since its pick is only made once the entry is free.
+  reg normal_ready_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      normal_ready_q <= 1'b0;
+    end else begin
+      normal_ready_q <= |(group_ready & ~group_class);
+    end
+  end
+
+  assign normal_ready = normal_ready_q;
 
   // ----------------------------------------------------------------------------
   // Pick result

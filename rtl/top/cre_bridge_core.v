@@ -26,6 +26,7 @@ module cre_bridge_core (
     output            table_start,
     output            table_write,
     input             table_busy,
+    input             table_sent,
     input             table_done,
 
     output reg [2:0]  config_stat_select,
@@ -69,16 +70,24 @@ module cre_bridge_core (
     // Access sequence
     // ------------------------------------------------------------------------
 
-    // While this side is in reset every request is taken at once and answered
-    // with an error, so a request that was pending at the reset has no effect
-    // after it.
+    // While this side is in reset every request is taken at once. An answer
+    // already sent keeps its result words, since the APB side samples them
+    // two to three pclk edges after the acknowledge. A request still open is
+    // answered with an error, unless it has had an effect: a computed result
+    // goes out as it is, and a table write that has reached its bank is
+    // carried out there, so it completes normally.
+    wire open_request = (request_toggle != ack_toggle);
+    wire table_kept   = (state == S_TABLE) & table_sent & write_q & wdata_q[0];
+
     always @(posedge clk) begin
         if (reset) begin
-            state        <= S_IDLE;
-            ack_toggle   <= request_toggle;
-            result_data  <= 32'd0;
-            result_error <= 1'b1;
-            wait_count   <= 3'd0;
+            state      <= S_IDLE;
+            ack_toggle <= request_toggle;
+            wait_count <= 3'd0;
+            if (open_request && (state != S_RESPOND)) begin
+                result_data  <= 32'd0;
+                result_error <= ~table_kept;
+            end
         end else begin
             case (state)
                 S_IDLE: begin

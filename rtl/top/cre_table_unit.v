@@ -13,6 +13,7 @@ module cre_table_unit (
     input      [3:0]   table_number,
     input      [63:0]  table_data,
     output             busy,
+    output             sent,
     output             done,
     output             read_valid,
     output     [63:0]  read_data,
@@ -85,6 +86,7 @@ module cre_table_unit (
     end
 
     assign busy       = (state != S_IDLE);
+    assign sent       = (state == S_WAIT);
     // one flop per bank keeps the feeds' bus select short
     assign request    = request_q;
     assign done       = (state == S_WAIT) & response;

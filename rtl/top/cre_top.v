@@ -295,6 +295,7 @@ module cre_top (
     wire        table_start;
     wire        table_write;
     wire        table_busy;
+    wire        table_sent_bridge;
     wire        table_done;
     wire [2:0]  config_stat_select;
     wire [31:0] status_stat_data;
@@ -329,6 +330,7 @@ module cre_top (
         .table_start        (table_start),
         .table_write        (table_write),
         .table_busy         (table_busy),
+        .table_sent         (table_sent_bridge),
         .table_done         (table_done),
         .config_stat_select (config_stat_select),
         .status_stat_data   (status_stat_data)
@@ -386,6 +388,7 @@ module cre_top (
         .table_number   (table_number),
         .table_data     (table_data),
         .busy           (table_busy),
+        .sent           (table_sent_bridge),
         .done           (table_done),
         .read_valid     (table_read_valid),
         .read_data      (table_read_data),
