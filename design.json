@@ -54,6 +54,7 @@
       "+test=onebank",
       "+test=starve",
       "+test=workload",
+      "+test=fairness",
       "+test=reconfig",
       "+test=errors",
       "+test=random +seed=1",

@@ -16,6 +16,7 @@ package cre_model_pkg;
     bit          multicast;
     bit          releasing;
     int          slot;
+    int          number;
     bit [63:0]   copy;
     bit [63:0]   ports;
     bit [63:0]   seen;
@@ -54,6 +55,7 @@ package cre_model_pkg;
     int          recorded [1024][8];
     int          completions [1024][8];
     int          releases [1024];
+    int          issued   [1024];
 
     // what the egress has shown of each group
     bit [1:0]    epoch_base   [1024];
@@ -126,6 +128,7 @@ package cre_model_pkg;
         epoch_base[g]    = header[g][62:61];
         current[g]       = 0;
         releases[g]      = 0;
+        issued[g]        = 0;
         releases_done[g] = 0;
         open_issues[g].delete();
         multicast_open[g] = 0;
@@ -166,6 +169,7 @@ package cre_model_pkg;
           epoch_base[g]    = data[62:61];
           current[g]       = 0;
           releases[g]      = 0;
+          issued[g]        = 0;
           releases_done[g] = 0;
           for (int r = 0; r < 8; r++) begin
             count[g][r]       = 0;
@@ -304,7 +308,8 @@ package cre_model_pkg;
         copy[55:46] = 10'(g);
         is = new_issue(g, bitmap[g][c], copy);
         is.releasing = last;
-        is.slot    = c;
+        is.slot      = c;
+        is.number    = issued[g]++;
         if (track) begin
           open_issues[g].push_back(is);
           for (int p = 0; p < 64; p++)

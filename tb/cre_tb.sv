@@ -208,12 +208,8 @@ module cre_tb;
   // Ingress links
   // --------------------------------------------------------------------------
   bit [95:0]   link_queue [4][$];
-  bit          link_completing [4][$];
-  bit          driven_completing [4];
   int          queued_words [1024];
   bit [8:0]    table_written [1024];
-  int          queued_notify [1024][4];
-  int          queued_completing [1024][4];
   longint      link_transfers [4];
   longint      bank_transfers [4];
   longint      bank_notifications [4];
@@ -222,6 +218,33 @@ module cre_tb;
   int          link_gap_pct;
   longint      last_transfer_cycle;
   longint      last_egress_cycle;
+
+  // --------------------------------------------------------------------------
+  // Words in flight
+  // --------------------------------------------------------------------------
+  // A notification is in flight from the moment it is queued until the bench
+  // can prove that its bank has taken it. Each link keeps the order of its
+  // words for one bank, so a word is proved taken by a later word of the
+  // same link and bank that is proved taken: a descriptor whose copy is
+  // seen, or a notification that an issue seen at the egress must have
+  // counted. The place of a word counts the link's words for its bank.
+  class flight_word;
+    int       link;
+    longint   place;
+    int       round;
+    bit [1:0] epoch;
+    bit       counted;
+    bit       fixed;
+  endclass
+
+  flight_word  flight [1024][$];
+  flight_word  link_flight [4][$];
+  flight_word  driven_flight [4];
+  longint      link_places [4][4];
+  longint      link_taken [4][4];
+  int          arrivals [1024][8][4];
+  longint      arrival_places [int][$];
+  longint      descriptor_place [longint];
 
   // --------------------------------------------------------------------------
   // Egress ports and credits
@@ -265,6 +288,9 @@ module cre_tb;
   int          watch_epoch;
   int          watch_port;
   longint      watch_port_seen;
+  bit          fair_arm;
+  bit          fair_member [1024];
+  bit [1:0]    fair_epoch [1024];
 
   // --------------------------------------------------------------------------
   // Round advance watch
@@ -378,13 +404,118 @@ module cre_tb;
     else if (outcome inside {"count", "complete", "overflow", "multicast"} && !table_written[g][int'(w[60:58])])
       fail($sformatf("bench: word %h for group %0d uses slot %0d, which this run never wrote", w, g, w[60:58]));
     link_queue[k].push_back(w);
-    link_completing[k].push_back(outcome == "complete" || outcome == "overflow");
+    link_flight[k].push_back(new_flight(k, w, outcome));
     queued_words[int'(w[55:46])]++;
-    if (w[95:94] == 2'b00)
-      queued_notify[int'(w[55:46])][k]++;
-    if (outcome == "complete" || outcome == "overflow")
-      queued_completing[int'(w[55:46])][k]++;
     return outcome;
+  endfunction
+
+  // A notification that the plan drops whatever the epoch (disabled group,
+  // round beyond the rounds) is fixed, and order cannot change it.
+  function automatic flight_word new_flight(int k, bit [95:0] w, string outcome);
+    flight_word f;
+    int         g;
+    if (w[95:94] != 2'b00)
+      return null;
+    g         = int'(w[55:46]);
+    f         = new;
+    f.link    = k;
+    f.place   = -1;
+    f.round   = int'(w[60:58]);
+    f.epoch   = w[57:56];
+    f.counted = outcome != "drop";
+    f.fixed   = outcome == "drop" && (!plan.enable[g] || f.round >= plan.rounds_of(g));
+    flight[g].push_back(f);
+    return f;
+  endfunction
+
+  // Called at the transfer of every word that is not of a reserved opcode.
+  function automatic void word_placed(int k, bit [95:0] w, flight_word f);
+    int     g;
+    int     b;
+    longint place;
+    g     = int'(w[55:46]);
+    b     = g % 4;
+    place = link_places[k][b]++;
+    if (w[94]) begin
+      descriptor_place[longint'(w[45:0])] = place * 16 + k * 4 + b;
+    end else if (f != null) begin
+      f.place = place;
+      if (f.counted) begin
+        arrivals[g][f.round][k]++;
+        arrival_places[(g * 8 + f.round) * 4 + k].push_back(place);
+      end
+    end
+  endfunction
+
+  function automatic void taken_through(int k, int b, longint place);
+    if (place + 1 > link_taken[k][b])
+      link_taken[k][b] = place + 1;
+  endfunction
+
+  function automatic void descriptor_seen(bit [45:0] payload);
+    longint code;
+    if (!descriptor_place.exists(longint'(payload)))
+      return;
+    code = descriptor_place[longint'(payload)];
+    descriptor_place.delete(longint'(payload));
+    taken_through(int'(code / 4 % 4), int'(code % 4), code / 16);
+  endfunction
+
+  // Issue n of a group, in cycle i = n / R at round c = n % R, needs i + 1
+  // completions of rounds 0 to c and i of the others. Round r's words must
+  // then have reached the bank at least need times in all, so at least
+  // need - (those of the other links) of link k's words, the oldest first.
+  function automatic void issue_seen(cre_issue is);
+    int g;
+    int rounds;
+    int need;
+    int total;
+    int first;
+    int key;
+    g      = is.group;
+    rounds = model.rounds_of(g);
+    for (int r = 0; r < rounds; r++) begin
+      need  = (is.number / rounds + ((r <= is.number % rounds) ? 1 : 0)) * model.expected_of(g, r);
+      total = 0;
+      for (int k = 0; k < 4; k++)
+        total += arrivals[g][r][k];
+      for (int k = 0; k < 4; k++) begin
+        key = (g * 8 + r) * 4 + k;
+        if (!arrival_places.exists(key))
+          continue;
+        while (arrival_places[key].size() > 0) begin
+          first = arrivals[g][r][k] - arrival_places[key].size() + 1;
+          if (first > need - (total - arrivals[g][r][k]))
+            break;
+          taken_through(k, g % 4, arrival_places[key].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void forget_group(int g);
+    flight[g].delete();
+    for (int r = 0; r < 8; r++)
+      for (int k = 0; k < 4; k++) begin
+        arrivals[g][r][k] = 0;
+        arrival_places.delete((g * 8 + r) * 4 + k);
+      end
+  endfunction
+
+  // Everything in flight is lost at a core reset.
+  function automatic void forget_flight();
+    for (int k = 0; k < 4; k++) begin
+      link_flight[k].delete();
+      driven_flight[k] = null;
+      for (int b = 0; b < 4; b++)
+        link_taken[k][b] = link_places[k][b];
+    end
+    for (int g = 0; g < 1024; g++)
+      if (flight[g].size() > 0)
+        flight[g].delete();
+    arrivals = '{default: 0};
+    arrival_places.delete();
+    descriptor_place.delete();
   endfunction
 
   // --------------------------------------------------------------------------
@@ -462,24 +593,71 @@ module cre_tb;
     return notify_safe(g, cursor_round[g], cursor_epoch[g]);
   endfunction
 
-  // --------------------------------------------------------------------------
-  // Word choice
-  // --------------------------------------------------------------------------
-  // Words of one group stay on one link until they are taken, so the bank
-  // counts them in the order in which the plan saw them.
-  // A word that completes a round may release the group, and would then
-  // change the meaning of words of the group on other links.
-  function automatic bit link_free_for(int g, int k, bit completes);
-    for (int j = 0; j < 4; j++)
-      if (j != k && (queued_completing[g][j] > 0 || (completes && queued_notify[g][j] > 0)))
+  // Words of different links may pass each other on the way to the bank, and
+  // arrivals are counted whatever their epoch, so a word of one link can
+  // complete a round in place of a word still in flight on another, and
+  // release the group before that word arrives. A counted notification of
+  // round r for link k is therefore sent only when every epoch-dependent
+  // notification of its group in flight on another link means the same in
+  // every epoch that the bank can hold until it arrives. Those epochs run
+  // from the last release proved at the egress to the number of releases
+  // that all words of the group can make without that word and the words
+  // queued behind it on its own link.
+  function automatic bit order_safe(int g, int k, int r);
+    flight_word x;
+    int         rounds;
+    int         total [8];
+    int         removed [8];
+    int         top;
+    int         reach;
+    int         done;
+    bit [1:0]   state;
+
+    // words proved taken
+    for (int i = flight[g].size() - 1; i >= 0; i--)
+      if (flight[g][i].place >= 0 && flight[g][i].place < link_taken[flight[g][i].link][g % 4])
+        flight[g].delete(i);
+
+    rounds = plan.rounds_of(g);
+    for (int rr = 0; rr < rounds; rr++)
+      total[rr] = plan.completions[g][rr] * plan.expected_of(g, rr) + plan.count[g][rr] + ((rr == r) ? 1 : 0);
+    done = model.releases_done[g];
+    for (int i = 0; i < flight[g].size(); i++) begin
+      x = flight[g][i];
+      if (x.link == k || x.fixed)
+        continue;
+      for (int rr = 0; rr < rounds; rr++)
+        removed[rr] = 0;
+      for (int j = i; j < flight[g].size(); j++)
+        if (flight[g][j].link == x.link && flight[g][j].counted && flight[g][j].round < rounds)
+          removed[flight[g][j].round]++;
+      top = -1;
+      for (int rr = 0; rr < rounds; rr++) begin
+        reach = (total[rr] - removed[rr]) / plan.expected_of(g, rr);
+        if (top < 0 || reach < top)
+          top = reach;
+      end
+      // fewer releases than proved, so the word has arrived
+      if (top < done)
+        continue;
+      if (top - done > 3)
         return 1'b0;
+      for (int s = done; s <= top; s++) begin
+        state = model.epoch_base[g] + 2'(s);
+        if (x.counted != (x.epoch == state || x.epoch == state + 2'd1)) begin
+          if (g == trace_group)
+            $display("cycle %0d link %0d: round %0d waits for the epoch %0d word in flight on link %0d", cycle, k, r,
+                     x.epoch, x.link);
+          return 1'b0;
+        end
+      end
+    end
     return 1'b1;
   endfunction
 
-  function automatic bit would_complete(int g, int r);
-    return plan.count[g][r] + 1 >= plan.expected_of(g, r);
-  endfunction
-
+  // --------------------------------------------------------------------------
+  // Word choice
+  // --------------------------------------------------------------------------
   function automatic int pick_group(ref int list [$], input int bank, input bit barrier, input int k);
     int start;
     int g;
@@ -492,7 +670,7 @@ module cre_tb;
         continue;
       if (barrier && !barrier_candidate(g))
         continue;
-      if (barrier && !link_free_for(g, k, would_complete(g, cursor_round[g])))
+      if (barrier && !order_safe(g, k, cursor_round[g]))
         continue;
       if (!barrier && (frozen[g] || !plan.enable[g]))
         continue;
@@ -569,7 +747,7 @@ module cre_tb;
       w = chance(50) ? notify_word(g, rnd(8), 2'(rnd(4))) : multicast_word(g, rnd(8));
     end else if (barrier_groups.size() > 0) begin
       g = barrier_groups[rnd(barrier_groups.size())];
-      if (frozen[g] || !plan.enable[g] || !link_free_for(g, k, 1'b0))
+      if (frozen[g] || !plan.enable[g])
         return w;
       if (kind == 1 && plan.rounds_of(g) < 8) begin
         w = notify_word(g, plan.rounds_of(g) + rnd(8 - plan.rounds_of(g)), cursor_epoch[g]);
@@ -671,6 +849,7 @@ module cre_tb;
     bit [79:0] word;
     string     msg;
     bit        taken;
+    cre_issue  proof;
 
     cycle = cycle + 1;
     model.tick(cycle);
@@ -718,15 +897,26 @@ module cre_tb;
           if (c == 0)
             order_low[k]++;
         end
+        g = int'(word[55:46]);
+        proof = null;
+        if (!word[62] && model.barrier_fifo.exists(p * 1024 + g) && model.barrier_fifo[p * 1024 + g].size() > 0)
+          proof = model.barrier_fifo[p * 1024 + g][0];
         msg = model.observe(k, word);
         if (msg != "")
           fail(msg);
-        g = int'(word[55:46]);
+        if (word[62])
+          descriptor_seen(word[45:0]);
+        else if (proof != null && proof.observed == 1)
+          issue_seen(proof);
         if (!word[62]) begin
           if (g == probe_group && probe_start >= 0 && probe_end < 0)
             probe_end = cycle;
           if (word[61] && group_release_seen[g] < 0)
             group_release_seen[g] = cycle;
+          if (word[61] && fair_arm && fair_member[g] && fair_epoch[g] != word[57:56] + 2'd1) begin
+            fair_epoch[g] = word[57:56] + 2'd1;
+            send_notify(g / 4 % 4, g, 0, fair_epoch[g]);
+          end
           if (g == watch_group && int'(word[60:58]) == watch_round && int'(word[57:56]) == watch_epoch &&
               !word[61] && watch_round_seen < 0)
             watch_round_seen = cycle;
@@ -808,10 +998,8 @@ module cre_tb;
         if (msg == "count" || msg == "complete" || msg == "overflow")
           bank_notifications[g % 4]++;
         queued_words[g]--;
-        if (in_data[k][95:94] == 2'b00)
-          queued_notify[g][k]--;
-        if (driven_completing[k])
-          queued_completing[g][k]--;
+        if (!in_data[k][95])
+          word_placed(k, in_data[k], driven_flight[k]);
         last_transfer_cycle = cycle;
       end else if (in_valid[k]) begin
         link_stalls[k]++;
@@ -822,7 +1010,7 @@ module cre_tb;
         if (link_queue[k].size() > 0) begin
           in_valid[k] <= 1'b1;
           in_data[k]  <= link_queue[k].pop_front();
-          driven_completing[k] = link_completing[k].pop_front();
+          driven_flight[k] = link_flight[k].pop_front();
         end else begin
           in_valid[k] <= 1'b0;
         end
@@ -848,12 +1036,7 @@ module cre_tb;
       for (int k = 0; k < 4; k++) begin
         while (link_queue[k].size() > 0) begin
           queued_words[int'(link_queue[k][0][55:46])]--;
-          if (link_queue[k][0][95:94] == 2'b00)
-            queued_notify[int'(link_queue[k][0][55:46])][k]--;
-          if (link_completing[k][0])
-            queued_completing[int'(link_queue[k][0][55:46])][k]--;
           void'(link_queue[k].pop_front());
-          void'(link_completing[k].pop_front());
         end
       end
       model.reset_core();
@@ -863,9 +1046,10 @@ module cre_tb;
         for (int c = 0; c < 2; c++)
           advance_watches[p][c].delete();
       advance_watched.delete();
+      forget_flight();
       for (int k = 0; k < 4; k++)
         if (in_valid[k])
-          void'(plan.accept(in_data[k]));
+          driven_flight[k] = new_flight(k, in_data[k], plan.accept(in_data[k]));
       for (int p = 0; p < 64; p++) begin
         for (int c = 0; c < 2; c++) begin
           credit_base[p][c]      = 8;
@@ -944,6 +1128,8 @@ module cre_tb;
   bit [63:0]   apb_word;
   bit          apb_ready_timeout;
   longint      table_command_cycle;
+  realtime     apb_setup_ns;
+  realtime     apb_done_ns;
 
   always @(posedge pclk) begin
     if (judge && presetn === 1'b0 && pready === 1'b1)
@@ -1021,6 +1207,8 @@ module cre_tb;
   function automatic void apply_table_write(apb_op op);
     if (op.table_number <= 8)
       table_written[op.group][op.table_number] = 1'b1;
+    if (op.table_number == 8 && op.word[0] && !plan.enable[op.group])
+      forget_group(op.group);
     model.table_write(op.group, op.table_number, op.word);
     plan.table_write(op.group, op.table_number, op.word);
     if (op.table_number == 8 && op.word[0]) begin
@@ -1169,6 +1357,7 @@ module cre_tb;
       end else begin
         if (op.check == CHK_COMMAND)
           table_command_cycle = cycle;
+        apb_setup_ns = $realtime;
         psel    <= 1'b1;
         penable <= 1'b0;
         pwrite  <= op.write;
@@ -1191,8 +1380,9 @@ module cre_tb;
             break;
           end
         end
-        apb_rdata = prdata;
-        apb_err   = pslverr;
+        apb_rdata   = prdata;
+        apb_err     = pslverr;
+        apb_done_ns = $realtime;
         psel    <= 1'b0;
         penable <= 1'b0;
         if (!apb_abandoned && $isunknown({apb_err, apb_err ? 32'h0 : apb_rdata}))
@@ -1512,7 +1702,7 @@ module cre_tb;
   always @(posedge clk) begin
     if (script_link.size() > 0 && rst_n === 1'b1) begin
       if (notify_safe(script_group[0], script_round[0], script_epoch[0]) &&
-          link_free_for(script_group[0], script_link[0], would_complete(script_group[0], script_round[0]))) begin
+          order_safe(script_group[0], script_link[0], script_round[0])) begin
         void'(push_word(script_link[0], notify_word(script_group[0], script_round[0], script_epoch[0])));
         script_wait = 0;
         void'(script_link.pop_front());
@@ -2010,8 +2200,7 @@ module cre_tb;
             continue;
           late_seen[k] = -1;
         end
-        if (notify_safe(w.group, w.round, w.epoch) &&
-            link_free_for(w.group, k, would_complete(w.group, w.round))) begin
+        if (notify_safe(w.group, w.round, w.epoch) && order_safe(w.group, k, w.round)) begin
           void'(push_word(k, notify_word(w.group, w.round, w.epoch)));
           void'(sweep_queue[k].pop_front());
           moved = 1'b1;
@@ -2128,11 +2317,13 @@ module cre_tb;
     drain(4000);
     cursor_epoch[c] = cursor_epoch[c] + 2'd1;
 
-    // next epoch before the release is accepted, and for round 0 while round 1 waits
+    // Next epoch before the release is accepted, and for round 0 while round
+    // 1 waits. Group a's words share one link: on another link a word of the
+    // next epoch could complete the round in place of one still in flight.
     for (int i = 0; i < 3; i++)
-      send_notify(i, a, 0, cursor_epoch[a]);
+      send_notify(1, a, 0, cursor_epoch[a]);
     for (int i = 0; i < 3; i++)
-      send_notify(3 - i, a, 0, cursor_epoch[a] + 2'd1);
+      send_notify(1, a, 0, cursor_epoch[a] + 2'd1);
     drain(4000);
     cursor_epoch[a] = cursor_epoch[a] + 2'd2;
     send_notify(0, b, 0, cursor_epoch[b]);
@@ -2353,12 +2544,129 @@ module cre_tb;
   // --------------------------------------------------------------------------
   // reset_core: core reset under traffic
   // --------------------------------------------------------------------------
+  // Reads run back to back until rst_n falls, so one of them is usually in
+  // progress at the fall. A read that ends without pslverr must return the
+  // register's value before the reset or its reset value, and one that ends
+  // with it must return 0 (interface datasheet, sections 6.1 and 7.1).
+  bit reset_reads_stop;
+  int reset_reads_met;
+
+  task automatic reads_across_reset(input bit [63:0] data);
+    bit [11:0] address [3];
+    bit [31:0] present [3];
+    bit [31:0] cleared [3];
+    bit [31:0] value;
+    bit        err;
+    int        waits;
+    int        i;
+    int        reads;
+    int        cut;
+    address = '{A_TABLE_LO, A_TABLE_HI, A_ID};
+    present = '{data[31:0], data[63:32], {16'h4352, 8'(LANES), FINAL ? 8'd2 : 8'd1}};
+    cleared = '{32'h0, 32'h0, present[2]};
+    i     = 0;
+    reads = 0;
+    cut   = 0;
+    while (!reset_reads_stop) begin
+      apb_access(1'b0, address[i], 32'h0, value, err, waits);
+      reads++;
+      if (err)
+        cut++;
+      if (err && value !== 32'h0)
+        fail($sformatf("read of %h across core reset ends with pslverr and prdata %h, expected 0", address[i], value));
+      if (!err && value !== present[i] && value !== cleared[i])
+        fail($sformatf("read of %h across core reset returns %h without pslverr, neither %h nor its reset value %h",
+                       address[i], value, present[i], cleared[i]));
+      i = (i + 1) % 3;
+    end
+    if (apb_done_ns > reset_fall_ns)
+      reset_reads_met++;
+    $display("reset_core: %0d reads up to the core reset, %0d of them with pslverr, the last done %0.1f ns after the fall",
+             reads, cut, apb_done_ns - reset_fall_ns);
+  endtask
+
+  // A TABLE_CMD write in progress when rst_n falls must complete normally,
+  // with the bitmap written, or with pslverr high, prdata 0 and the bitmap
+  // kept, since bitmaps are kept through the core reset (interface
+  // datasheet, sections 6.1, 7.1 and 3.1). The fall is swept from 30 to
+  // 45 ns after the pclk edge that starts the access's setup phase.
+  localparam int TABLE_RESET_TRIALS = 11;
+
+  task automatic table_write_reset();
+    bit [63:0] kept;
+    bit [63:0] written;
+    bit [63:0] data;
+    bit [31:0] value;
+    bit        err;
+    real       offset;
+    realtime   setup_ns;
+    realtime   fall_ns;
+    int        met;
+    int        errors_seen;
+
+    table_write(0, 8, header_word(1'b0, 1, 2'd0, 1));
+    kept = random_ports(20);
+    table_write(0, 1, kept);
+    met         = 0;
+    errors_seen = 0;
+    for (int i = 0; i < TABLE_RESET_TRIALS; i++) begin
+      offset = 30.0 + 15.0 * i / (TABLE_RESET_TRIALS - 1);
+      do
+        written = random_ports(20);
+      while (written == kept);
+
+      // address and data, then the command
+      table_cache_valid = 1'b0;
+      reg_write(A_TABLE_ADDR, 32'h0001_0000);
+      reg_write(A_TABLE_LO, written[31:0]);
+      reg_write(A_TABLE_HI, written[63:32]);
+      setup_ns = apb_setup_ns;
+      queue_access(1'b1, A_TABLE_CMD, 32'h1, CHK_RAW, 32'h0, 0, "");
+      wait (apb_setup_ns != setup_ns);
+      #(offset);
+      fall_ns = $realtime;
+      core_reset(RESET_NS);
+      apb_wait();
+      err   = apb_err;
+      value = apb_rdata;
+      if (apb_done_ns > fall_ns)
+        met++;
+      if (err)
+        errors_seen++;
+
+      // the bitmap after the reset
+      wait_ready(3000);
+      check_ready_window();
+      table_read(0, 1, data);
+      $display("reset_core: TABLE_CMD write, rst_n falls %0.1f ns after setup, access %s, pslverr %b, bitmap %s",
+               offset, (apb_done_ns > fall_ns) ? "in progress" : "done",
+               err, (data == written) ? "written" : (data == kept) ? "kept" : "other");
+      if (err && value !== 32'h0)
+        fail($sformatf("TABLE_CMD write met by core reset %0.1f ns after setup ends with pslverr and prdata %h",
+                       offset, value));
+      if (err && data != kept)
+        fail($sformatf("TABLE_CMD write met by core reset %0.1f ns after setup ends with pslverr, but bitmap 1 of group 0 reads %h, expected the old %h%s",
+                       offset, data, kept, (data == written) ? " (the write took effect)" : ""));
+      if (!err && data != written)
+        fail($sformatf("TABLE_CMD write met by core reset %0.1f ns after setup ends without pslverr, but bitmap 1 of group 0 reads %h, expected %h",
+                       offset, data, written));
+      model.table_write(0, 1, data);
+      plan.table_write(0, 1, data);
+      kept = data;
+    end
+    $display("reset_core: %0d of %0d TABLE_CMD writes in progress at the fall, %0d ended with pslverr",
+             met, TABLE_RESET_TRIALS, errors_seen);
+    if (met == 0)
+      fail("reset_core: no TABLE_CMD write of the sweep was in progress when rst_n fell");
+  endtask
+
   task automatic test_reset_core();
     int        x;
     bit [31:0] value;
     bit        err;
     int        waits;
     longint    open_cycles [2];
+    bit [63:0] data;
     x = 501;
     random_groups(1, 2, 3, 6);
     multicast_group(600, 2, 5);
@@ -2385,11 +2693,25 @@ module cre_tb;
     w_reserved   = 0;
     gen_links    = 4'hF;
     link_gap_pct = 0;
+
+    // three resets at random phases, with reads running up to each
+    reset_reads_met = 0;
     for (int i = 0; i < 3; i++) begin
+      data = {32'(rnd(32'hFFFF_FFFF)), 32'(rnd(32'hFFFF_FFFF))};
+      reg_write(A_TABLE_LO, data[31:0]);
+      reg_write(A_TABLE_HI, data[63:32]);
+      table_cache_valid = 1'b0;
+      reset_reads_stop  = 1'b0;
       gen_on = 1'b1;
-      wait_cycles(300 + rnd(300));
-      #(0.011 * rnd(73));
-      core_reset(RESET_NS);
+      fork
+        reads_across_reset(data);
+        begin
+          wait_cycles(300 + rnd(300));
+          #(0.011 * rnd(73));
+          reset_reads_stop = 1'b1;
+          core_reset(RESET_NS);
+        end
+      join
       @(posedge pclk);
       #0.01;
       apb_access(1'b0, A_STATUS, 32'h0, value, err, waits);
@@ -2416,6 +2738,8 @@ module cre_tb;
       end
     end
     gen_on = 1'b0;
+    if (reset_reads_met == 0)
+      fail("reset_core: no register read was in progress at any of the three core resets");
     drain(4000);
 
     // release through the synchronizer, and around it in test mode
@@ -2453,6 +2777,9 @@ module cre_tb;
       check_ready_window();
       reg_expect(A_INT_ENABLE, 32'h0, "INT_ENABLE after an access at the core reset release");
     end
+
+    // table writes met by the core reset
+    table_write_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2945,15 +3272,317 @@ module cre_tb;
       if (rate < worst)
         worst = rate;
     end
-    $display("FIGURE notification_rate %0.3f", worst);
+    $display("workload: lowest bank counts %0.3f notifications per cycle under the sustained load", worst);
     $display("workload: words per bank per cycle %0.3f %0.3f %0.3f %0.3f", bank_rate(0), bank_rate(1), bank_rate(2),
              bank_rate(3));
     $display("workload: %s", window_links());
-    if (worst < 0.95)
-      fail($sformatf("workload: a bank counts %0.3f notifications per cycle, expected 0.95 or more", worst));
     gen_on      = 1'b0;
     bank_strict = 1'b0;
     drain(4000);
+
+    uniform_notifications();
+  endtask
+
+  // Four saturated links with uniform groups must keep every bank near one
+  // word per cycle (specification, section 3.1). Each link presents a
+  // notification in every cycle, for a bank drawn at random, so the links
+  // contend for the banks. Eleven groups of eight rounds per bank, with an
+  // expected count of 127 in every round and filled evenly, hold 11,088
+  // arrivals per bank short of completion, more than the 10,100 cycles of
+  // the phase can bring, so nothing is issued.
+  localparam int UNIFORM_GROUPS = 11;
+  localparam int UNIFORM_ROUNDS = 8;
+  localparam int UNIFORM_WINDOW = 10000;
+
+  function automatic bit [95:0] uniform_word();
+    int start;
+    int b;
+    int g;
+    int r;
+    start = rnd(UNIFORM_GROUPS);
+    b     = rnd(4);
+    for (int i = 0; i < UNIFORM_GROUPS; i++) begin
+      g = 640 + 4 * ((start + i) % UNIFORM_GROUPS) + b;
+      r = 0;
+      for (int j = 1; j < UNIFORM_ROUNDS; j++)
+        if (plan.count[g][j] < plan.count[g][r])
+          r = j;
+      if (plan.count[g][r] + 1 < plan.expected_of(g, r))
+        break;
+    end
+    if (plan.count[g][r] + 1 >= plan.expected_of(g, r))
+      fail($sformatf("workload: bench would complete round %0d of group %0d in the uniform phase", r, g));
+    return notify_word(g, r, cursor_epoch[g]);
+  endfunction
+
+  task automatic uniform_notifications();
+    bit [63:0] h;
+    bit [63:0] map;
+    bit        stop;
+    real       rate;
+    real       worst;
+    string     rates;
+    h   = header_word(1'b1, UNIFORM_ROUNDS, 2'(rnd(4)), 127);
+    map = random_ports(1);
+    setup_clock(1'b1);
+    for (int i = 0; i < 4 * UNIFORM_GROUPS; i++)
+      for (int s = 0; s < UNIFORM_ROUNDS; s++)
+        queue_table_write(640 + i, s, map);
+    for (int i = 0; i < 4 * UNIFORM_GROUPS; i++)
+      queue_table_write(640 + i, 8, h);
+    apb_wait();
+    setup_clock(1'b0);
+
+    // valid held on every link, the window from cycle 100 of the phase
+    stop = 1'b0;
+    fork
+      begin
+        while (!stop) begin
+          for (int k = 0; k < 4; k++)
+            while (link_queue[k].size() < 2)
+              if (push_word(k, uniform_word()) != "count")
+                fail("workload: a notification of the uniform phase is not counted in the plan");
+          @(posedge clk);
+        end
+      end
+      begin
+        wait_cycles(100);
+        window_open();
+        wait_cycles(UNIFORM_WINDOW);
+        stop = 1'b1;
+      end
+    join
+    worst = 2.0;
+    rates = "";
+    for (int b = 0; b < 4; b++) begin
+      rate  = notification_rate(b);
+      rates = {rates, $sformatf(" %0.3f", rate)};
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("FIGURE notification_rate %0.3f", worst);
+    $display("workload: uniform groups, notifications per bank per cycle%s over %0d cycles", rates, UNIFORM_WINDOW);
+    $display("workload: %s", window_links());
+    if (worst < 0.95)
+      fail($sformatf("workload: four saturated links with uniform groups, a bank counts %0.3f notifications per cycle, expected 0.95 or more",
+                     worst));
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fairness: a ready barrier group is issued within a bounded time
+  // --------------------------------------------------------------------------
+  // A group issues its slot once its round holds a recorded completion and
+  // every copy of its previous issue has been accepted (interface
+  // datasheet, section 3.3), whatever the other groups and descriptors of
+  // its bank do.
+  localparam int FAIR_GROUPS  = 33;
+  localparam int FAIR_PERIODS = 8;    // length of part C in issue periods
+
+  // Links 1 to 3 send a descriptor of group d in every cycle, and after 800
+  // cycles one notification on link 0 completes the only round of group a.
+  // Descriptors of d reach no port of lane 0 and a's port is on lane 0, so
+  // a's copy waits for no copy of d once issued. The release must be seen
+  // within 200 cycles at 8 lanes: a fair picker takes one of the next job
+  // entries to free, and the descriptors queued ahead of the notification
+  // leave at the rate of d's copies, which is 8/L times slower at L lanes,
+  // so the bound grows by that factor. Descriptors stop 200 cycles after
+  // the bound at the latest.
+  task automatic fair_descriptors(input string part, input int a, input int d);
+    int     bound;
+    int     n;
+    bit     stop;
+    longint sent;
+    bound       = 200 * 8 / LANES;
+    probe_group = a;
+    probe_start = -1;
+    probe_end   = -1;
+    stop        = 1'b0;
+    fork
+      begin
+        while (!stop) begin
+          for (int k = 1; k < 4; k++)
+            while (link_queue[k].size() < 2)
+              void'(push_word(k, multicast_word(d, rnd(2))));
+          @(posedge clk);
+        end
+      end
+      begin
+        wait_cycles(800);
+        sent = cycle;
+        send_now(4'h1, notify_word(a, 0, cursor_epoch[a]), "complete");
+        n = 0;
+        while (probe_end < 0 && n < bound + 200) begin
+          @(posedge clk);
+          if (probe_start >= 0)
+            n++;
+          else if (cycle - sent > 200)
+            break;
+        end
+        stop = 1'b1;
+      end
+    join
+    if (probe_start < 0) begin
+      fail($sformatf("fairness: part %s: the notification completing group %0d was not taken in 200 cycles", part, a));
+    end else if (probe_end < 0) begin
+      fail($sformatf("fairness: part %s: group %0d not issued %0d cycles after its completing notification while descriptors of group %0d flow, bound %0d",
+                     part, a, n, d, bound));
+    end else begin
+      $display("fairness: part %s: group %0d issued %0d cycles after its completing notification, bound %0d", part, a,
+               probe_end - probe_start, bound);
+      if (probe_end - probe_start > bound)
+        fail($sformatf("fairness: part %s: group %0d waits %0d cycles for its release while descriptors of group %0d flow, bound %0d",
+                       part, a, probe_end - probe_start, d, bound));
+    end
+    probe_group = -1;
+    advance_cursor(a);
+    drain(4000);
+  endtask
+
+  // Every group of one bank sends to all 64 ports, so one issue fills every
+  // lane for 64/L cycles, and each group notifies its next epoch as soon as
+  // a release copy of the current one is seen. All groups are then ready
+  // most of the time, and each should issue about once in every mean issue
+  // period. A fair round-robin serves a ready group within one turn of the
+  // others, so no wait may exceed three mean periods. A wait runs from the
+  // group's completing notification, or from the last copy seen of its
+  // previous issue when that is later, to the first copy of the issue.
+  task automatic fair_rounds(input int bank);
+    cre_issue issues [int][$];
+    cre_issue is;
+    longint   start;
+    longint   stop;
+    longint   ready;
+    longint   wait_for;
+    longint   longest [int];
+    longint   longest_ready [int];
+    bit       open_wait [int];
+    int       seen;
+    int       g;
+    real      period;
+    int       bound;
+    model.fresh.delete();
+    model.keep_fresh = 1'b1;
+    fair_arm = 1'b1;
+    start    = cycle;
+    for (int i = 0; i < FAIR_GROUPS; i++) begin
+      g = 4 * i + bank;
+      fair_epoch[g] = cursor_epoch[g];
+      send_notify(i % 4, g, 0, cursor_epoch[g]);
+    end
+    wait_cycles(FAIR_PERIODS * FAIR_GROUPS * 64 / LANES);
+    fair_arm = 1'b0;
+    stop     = cycle;
+
+    // issues of each group in order, and the waits before them
+    foreach (model.fresh[i])
+      if (fair_member[model.fresh[i].group] && !model.fresh[i].multicast)
+        issues[model.fresh[i].group].push_back(model.fresh[i]);
+    seen = 0;
+    foreach (issues[gi]) begin
+      longest[gi]   = -1;
+      open_wait[gi] = 1'b0;
+      for (int n = 0; n < issues[gi].size(); n++) begin
+        is    = issues[gi][n];
+        ready = is.created;
+        if (n > 0) begin
+          if (issues[gi][n - 1].observed < issues[gi][n - 1].copies)
+            break;
+          if (issues[gi][n - 1].last_seen > ready)
+            ready = issues[gi][n - 1].last_seen;
+        end
+        if (is.first_seen >= 0 && is.first_seen <= stop) begin
+          seen++;
+          wait_for = is.first_seen - ready;
+        end else begin
+          wait_for = stop - ready;
+        end
+        if (wait_for > longest[gi]) begin
+          longest[gi]       = wait_for;
+          longest_ready[gi] = ready;
+          open_wait[gi]     = !(is.first_seen >= 0 && is.first_seen <= stop);
+        end
+        if (is.first_seen < 0 || is.first_seen > stop)
+          break;
+      end
+    end
+    model.keep_fresh = 1'b0;
+    model.fresh.delete();
+    if (seen == 0) begin
+      fail("fairness: part C: no issue seen");
+    end else begin
+      period = real'(stop - start) * FAIR_GROUPS / seen;
+      bound  = int'(3.0 * period);
+      $display("fairness: part C: %0d groups of bank %0d issued %0d times in %0d cycles, mean issue period %0.1f cycles, bound %0d",
+               FAIR_GROUPS, bank, seen, stop - start, period, bound);
+      foreach (longest[gi]) begin
+        if (longest[gi] > bound)
+          fail($sformatf("fairness: part C: group %0d, ready at cycle %0d, %s %0d cycles for its issue, bound %0d",
+                         gi, longest_ready[gi], open_wait[gi] ? "still waits after" : "waits", longest[gi], bound));
+      end
+      g = -1;
+      foreach (longest[gi])
+        if (g < 0 || longest[gi] > longest[g])
+          g = gi;
+      $display("fairness: part C: longest wait %0d cycles, group %0d", longest[g], g);
+    end
+    drain(8000);
+  endtask
+
+  task automatic test_fairness();
+    bit [63:0] h;
+    bit [63:0] map [2];
+    int        links [$];
+    int        g;
+
+    // descriptor bitmaps of 24 ports, spread over the links of lanes 1 up
+    for (int k = 0; k < 8; k++)
+      if (k % LANES != 0)
+        links.push_back(k);
+    for (int s = 0; s < 2; s++) begin
+      map[s] = '0;
+      for (int i = 0; $countones(map[s]) < 24; i++)
+        map[s][links[i % links.size()] * 8 + (i / links.size() + 4 * s) % 8] = 1'b1;
+    end
+
+    // tables, written at the slow core clock
+    set_credit_init(31);
+    setup_clock(1'b1);
+    for (int c = 0; c < (FINAL ? 2 : 1); c++) begin
+      cfg_maps[0] = map[0];
+      cfg_maps[1] = map[1];
+      h = header_word(1'b1, 1, 2'd0, 1);
+      h[60] = FINAL ? 1'(1 - c) : h[60];
+      config_group(400 + 8 * c, h, 2);
+      cfg_maps[0] = 64'h1 << 3;
+      h = header_word(1'b1, 1, 2'(rnd(4)), 1);
+      h[60] = FINAL ? 1'(1 - c) : h[60];
+      config_group(404 + 8 * c, h, 1);
+    end
+    h = header_word(1'b1, 1, 2'(rnd(4)), 1);
+    if (FINAL)
+      h[60] = 1'b0;
+    for (int i = 0; i < FAIR_GROUPS; i++)
+      queue_table_write(4 * i + 1, 0, '1);
+    for (int i = 0; i < FAIR_GROUPS; i++) begin
+      g = 4 * i + 1;
+      queue_table_write(g, 8, h);
+      fair_member[g] = 1'b1;
+    end
+    apb_wait();
+    setup_clock(1'b0);
+
+    // A: descriptors beside a barrier of bank 0, class 1 in the final drop
+    fair_descriptors("A", 404, 400);
+
+    // B: the same in class 0, which only the final drop tells apart
+    if (FINAL)
+      fair_descriptors("B", 412, 408);
+    else
+      $display("fairness: part B is the class 0 form of part A and runs in the final drop only");
+
+    // C: groups of one bank that are ready together
+    fair_rounds(1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3942,15 +4571,13 @@ module cre_tb;
     for (int g = 0; g < 1024; g++) begin
       queued_words[g]       = 0;
       table_written[g]      = '0;
-      for (int k = 0; k < 4; k++) begin
-        queued_notify[g][k]     = 0;
-        queued_completing[g][k] = 0;
-      end
       slots_used[g]         = 1;
       frozen[g]             = 1'b0;
       epoch_limit[g]        = 0;
       epochs_done[g]        = 0;
       group_release_seen[g] = -1;
+      fair_member[g]        = 1'b0;
+      fair_epoch[g]         = '0;
     end
     reset_cursors();
     for (int k = 0; k < 4; k++) begin
@@ -3961,7 +4588,11 @@ module cre_tb;
       link_idle[k]      = 0;
       gen_count[k]      = 0;
       link_bank[k]      = k;
-      driven_completing[k] = 1'b0;
+      driven_flight[k]  = null;
+      for (int b = 0; b < 4; b++) begin
+        link_places[k][b] = 0;
+        link_taken[k][b]  = 0;
+      end
     end
     for (int k = 0; k < 8; k++) begin
       link_sent[k]      = 0;
@@ -3999,6 +4630,7 @@ module cre_tb;
     watch_round_seen    = -1;
     watch_port          = -1;
     watch_port_seen     = -1;
+    fair_arm            = 1'b0;
     gen_on              = 1'b0;
     gen_depth           = 2;
     link_gap_pct        = 0;
@@ -4028,6 +4660,7 @@ module cre_tb;
       "onebank":       test_onebank();
       "starve":        test_starve();
       "workload":      test_workload();
+      "fairness":      test_fairness();
       "reconfig":      test_reconfig();
       "errors":        test_errors();
       "random":        test_random();
