@@ -118,6 +118,81 @@ proc offset_cost {offsets name} {
 }
 
 # ----------------------------------------------------------------------------
+# Late partitions
+# ----------------------------------------------------------------------------
+# Delay in front of a pin only makes a partition later. One whose registers
+# come after the top's mean at either corner is therefore moved one level up
+# the tree, to the net that feeds its pin's buffer, and the alignment below
+# then delays it back. A buffer left without a load is removed.
+proc raise_late_partitions {offsets} {
+  set block [ord::get_db_block]
+  set raised 0
+  foreach {name master pin} [partition_clock_pins] {
+    set late 0
+    foreach corner $::corners {
+      if {[dict get $offsets $corner $name] < -$::clock_plan_tolerance} { set late 1 }
+    }
+    if {!$late} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "clock plan: no driver on the clock net of $name" }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    if {$upper eq "NULL"} { error "clock plan: no net in front of [$buffer getName]" }
+    $iterm disconnect
+    $iterm connect $upper
+    puts "clock plan: $name moved from [$net getName] to [$upper getName]"
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      puts "clock plan: [$buffer getName] removed with no load left"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr raised
+  }
+  return $raised
+}
+
+# ----------------------------------------------------------------------------
+# First buffer
+# ----------------------------------------------------------------------------
+# A buffer adds more delay at SS than at FF, and a partition can be early at
+# SS and on time at FF, where one fixed cell overshoots at FF (run 56: the
+# banks went from +17.7 and -0.1 ps to -9.5 and -15.5 ps). Each cell of the
+# list is therefore tried in front of the pin, and the one that leaves the
+# smaller of the larger offsets stays, or none where none helps.
+proc first_partition_buffer {name pin cost index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set load [$block findITerm [get_full_name $pin]]
+  lassign [$load getAvgXY] found x y
+  set best ""
+  set best_cost $cost
+  foreach cell $::clock_plan_first_buffers {
+    set trial clock_plan_${name}_trial_$index
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $trial -net_name $trial
+    set inst [[[$load getNet] getFirstOutput] getInst]
+    if {![string match ${trial}* [$inst getName]]} {
+      error "clock plan: trial buffer $trial not found in front of $name"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set trial_cost [offset_cost [clock_offsets] $name]
+    puts [format "clock plan: %s with %s in front: %.1f ps" $name $cell $trial_cost]
+    if {$trial_cost < $best_cost} {
+      set best $cell
+      set best_cost $trial_cost
+    }
+    remove_buffers [$inst getName]
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  return $best
+}
+
+# ----------------------------------------------------------------------------
 # Alignment
 # ----------------------------------------------------------------------------
 # Cells are slower at SS than at FF by more than the top's tree and a
@@ -136,6 +211,12 @@ proc align_partition_clocks {} {
   set done {}
   set offsets [clock_offsets]
   report_clock_offsets before $offsets
+  if {[raise_late_partitions $offsets]} {
+    detailed_placement
+    estimate_parasitics -placement
+    set offsets [clock_offsets]
+    report_clock_offsets raised $offsets
+  }
   for {set round 0} {$round < $::clock_plan_rounds} {incr round} {
     set inserted {}
     foreach {name master pin} [partition_clock_pins] {
@@ -160,7 +241,12 @@ proc align_partition_clocks {} {
         set cell $::clock_plan_fine_buffer
       } else {
         set load_pin $pin
-        set cell $::clock_plan_buffer
+        set cell [first_partition_buffer $name $pin $cost $added]
+        if {$cell eq ""} {
+          puts "clock plan: $name keeps its pin, since no buffer in front lowers its offset"
+          lappend done $name
+          continue
+        }
       }
       set load [$block findITerm [get_full_name $load_pin]]
       lassign [$load getAvgXY] found x y

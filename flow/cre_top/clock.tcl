@@ -4,6 +4,15 @@
 
 set clock_layers       M4-M7
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# The final drop's tree came out with a trunk of BUFx4 cells on long wires,
+# whose delay grows more from FF to SS than that of the ingress queues'
+# branches: those registers were clocked 105 ps before the top's mean at SS
+# and 59 ps after it at FF, and their input paths missed setup by 113 ps
+# after hold repair (run 57). Its tree is built from the two strong cells.
+if {[string match */final $::env(FLOW_OUT)]} {
+  set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     30
 
@@ -33,7 +42,7 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 # of sign-off's 40 ps port register window.
 set clock_plan             1
 set clock_plan_pin         clk
-set clock_plan_buffer      BUFx4_ASAP7_75t_L
+set clock_plan_first_buffers {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_plan_fine_buffer BUFx2_ASAP7_75t_L
 set clock_plan_coarse      60
 set clock_plan_tolerance   8
