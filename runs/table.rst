@@ -132,6 +132,16 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 55  cre_bank final  finish +10.5   0.0       +8.2    0        0      12495.0  run55_release.rst
 55  cre_replication finish +4.4    0.0       +10.4   0        0      11570.0  run55_release.rst
 55  cre_top final   finish -1.4    -1.4      +6.9    0        0      2878.0   run55_release.rst
+56  cre_top base    groute -133.4  -32789.8  --      --       --     --       run56_ingress_pool.rst
+56  cre_top base    groute -134.4  -16124.9  --      --       --     --       run56_ingress_pool.rst
+56  cre_top base    finish -207.8  -115177.1 +8.3    0        --     --       run56_ingress_pool.rst
+56  cre_top base    finish -42.3   -11258.6  +7.9    0        --     3750.7   run56_ingress_pool.rst
+57  cre_bank base   finish +7.2    0.0       +10.4   0        0      11316.0  run57_mends.rst
+57  cre_replication finish +1.0    0.0       +11.1   0        0      10638.3  run57_mends.rst
+57  cre_top base    finish +4.1    0.0       +10.0   0        0      2863.7   run57_mends.rst
+57  cre_bank final  finish +4.0    0.0       +11.3   0        0      12508.6  run57_mends.rst
+57  cre_replication finish +4.4    0.0       +10.4   0        0      11570.0  run57_mends.rst
+57  cre_top final   finish -9.7    -13.1     +2.3    0        0      2892.7   run57_mends.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -162,6 +172,9 @@ report in turn, in a scratch folder: the strips came out as in runs 46 and
 from a clean checkout on a new machine for the release, with the flow's
 figures of runs 46, 48, 51, 52 and 53 and the committed views of both
 revisions byte for byte; its replication rows are the base (first) and the
-final drop (second). Run 13 placed the bank's newer netlist on
+final drop (second). Run 56 tried a shared ingress pool at the base top (trials A to
+D of its record, in that order), and run 57 laid out both revisions on the
+mended bank and top RTL; its replication rows are the base (first) and the
+final drop (second), cell for cell as runs 46 and 51. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
