@@ -9,7 +9,7 @@ VIEWS_CORNERS  := slow typical fast
 VIEWS_MODES    := func shift
 VIEWS_THREADS  ?= 4
 VIEWS_JOBS     ?= 2
-VIEWS_KEEP_MAX ?= 5000000
+VIEWS_KEEP_MAX ?= 6000000
 VIEWS_MAKE     := $(FLOW_ROOT)/flow/handoff.mk
 
 # ----------------------------------------------------------------------------
