@@ -93,7 +93,7 @@ $(addprefix xcheck-rtl-,$(XCHECK_SEQUENCES)): xcheck-rtl-%:
 	$(call xcheck-run,$(XCHECK_REV)-rtl,$*,$(xcheck_rtl_sources),$(xcheck_define_$(XCHECK_REV)))
 
 $(addprefix xcheck-gates-,$(XCHECK_SEQUENCES)): xcheck-gates-%: xcheck-inputs
-	$(call xcheck-run,$(XCHECK_REV)-gates,$*,$(call xcheck_gate_sources,$(XCHECK_NETLISTS)),-nospecify)
+	$(call xcheck-run,$(XCHECK_REV)-gates,$*,$(call xcheck_gate_sources,$(XCHECK_NETLISTS)),-nospecify $(xcheck_define_$(XCHECK_REV)))
 
 # From a random state, in two states
 $(addprefix xcheck-random-rtl-,$(XCHECK_RANDOM_SEQUENCES)): xcheck-random-rtl-%:
@@ -102,7 +102,7 @@ $(addprefix xcheck-random-rtl-,$(XCHECK_RANDOM_SEQUENCES)): xcheck-random-rtl-%:
 
 $(addprefix xcheck-random-gates-,$(XCHECK_RANDOM_GATES)): xcheck-random-gates-%: xcheck-inputs
 	$(call xcheck-run,$(XCHECK_REV)-random$(XCHECK_SEED)-gates,$*,$(call xcheck_gate_sources,$(XCHECK_NETLISTS)),\
-	  -nospecify $(XCHECK_RANDOM_OPTIONS))
+	  -nospecify $(xcheck_define_$(XCHECK_REV)) $(XCHECK_RANDOM_OPTIONS))
 
 # Every run, going on after a failure
 xcheck-rtl xcheck-gates: xcheck-%:
