@@ -54,6 +54,7 @@
       "+test=onebank",
       "+test=starve",
       "+test=workload",
+      "+test=uniform",
       "+test=fairness",
       "+test=reconfig",
       "+test=errors",

@@ -28,14 +28,15 @@ reset of the reset_core run.
 
 While a run writes its tables before any traffic, the core clock is slowed
 to 20 ns, below the APB clock. This is done at the start of the rounds,
-multicast, stall, onebank, starve and random runs, for the group of eight
-slots that the errors run fills the port queues with, and for the tables of
-the group sweep (section 2.3). The interface datasheet gives the APB clock as
-asynchronous to the core clock, so the register bridge must work at this
-ratio too, and the set-up then costs about 10 core cycles per access instead
-of 75. No core reset, rate or latency falls in these phases, and the
-workload run keeps the nominal clock throughout. The APB wait cycles seen at
-the slow clock are left out of the table access bound (section 2.4).
+multicast, stall, onebank, starve, fairness and random runs, for the group
+of eight slots that the errors run fills the port queues with, for the
+tables of the group sweep (section 2.3) and for those of the uniform run
+of the workload run (section 2.2). The interface datasheet gives the APB
+clock as asynchronous to the core clock, so the register bridge must work at
+this ratio too, and the set-up then costs about 10 core cycles per access
+instead of 75. No core reset, rate or latency falls in these phases. The
+APB wait cycles seen at the slow clock are left out of the table access
+bound (section 2.4).
 
 The bench has the parts below.
 
@@ -60,8 +61,11 @@ Watchdog              a run still going after 60,000 core cycles fails, and
 ------------------------
 
 The model counts notifications in the order of their transfers and issues
-each round as soon as it holds a recorded completion, so its issue sequence
-of each group is the one the block must produce. Bitmaps are read by the
+each round as soon as it holds a recorded completion. A bank may take the
+words of different links in another order (specification, section 3.1),
+but the generator sends only words whose outcome does not depend on that
+order (section 1.3), so the model's issue sequence of each group is the one
+the block must produce. Bitmaps are read by the
 model at the time it issues, so the bench rewrites a bitmap only while its
 group is disabled and idle, or enabled with nothing open.
 
@@ -88,16 +92,56 @@ these sixteen reads to save run time.
 1.3 Timing-independent traffic
 ------------------------------
 
-Whether a notification is kept depends on the epoch that the bank holds when
-it reads the word, and that depends on when the last release was accepted.
-The generator sends a word only when it means the same in every epoch that
-the bank can hold: from the epoch after the last release seen complete at
-the egress to the one after every release still open. It also keeps every
-round at two completions or fewer that the egress has not yet shown to be
-issued, so no completion overflow depends on timing. A word that completes
-a round can release its group, and so change what other words of the group
-mean; such a word is queued only on a link that holds no other word of its
-group, and no word of the group goes to another link while it waits.
+Whether a notification is kept depends on the epoch that the bank holds
+when it reads the word. That depends on when the last release was accepted,
+and on the words of the group that the bank has already counted, because
+arrivals are counted whatever their epoch (interface datasheet, section
+3.2). A bank keeps the order of the words of one link, while words of
+different links may pass each other (specification, section 3.1). The
+generator therefore sends a word only under the rules below.
+
+* The word must mean the same, counted or dropped, in every epoch that the
+  bank can hold. These run from the epoch after the last release seen
+  complete at the egress to the one after every release still open.
+* A counted notification for link ``k`` is sent only when every notification
+  of its group in flight on another link means the same in every epoch that
+  the bank can hold until that word arrives. The highest of these epochs
+  follows from the releases that all words of the group could make without
+  that word and the words queued behind it on its own link.
+* Every round keeps two completions or fewer that the egress has not yet
+  shown to be issued, so no completion overflow depends on timing.
+
+A word is in flight from the moment it is queued until the bench can prove
+that its bank has taken it. No latency is assumed. The proof is a later word
+of the same link and bank that is known to be taken, either a descriptor
+whose copy has been seen or a notification that an issue seen at the egress
+must have counted. Issue ``n`` of a group of ``R`` rounds, in cycle ``i = n
+/ R`` at round ``c = n mod R``, needs ``i + 1`` completions of rounds 0 to
+``c`` and ``i`` of the others, so at least that many counted words of each
+round have been taken, and on each link the oldest first. A word of the next
+epoch therefore goes behind the words of the current epoch on their link,
+or waits until they are proved taken, because on another link it could
+complete the round in place of one of them and release the group before
+that word arrives. Words that only fill a round still spread over every
+link.
+
+The rules were seen to matter on a scratch copy of the RTL whose
+distributor picks among the four links at random, which the datasheet
+allows. With the earlier rule, which held a group's words to one link only
+while they were queued in the bench, the random runs with seeds 1 to 5 at 8,
+4 and 2 lanes failed three times in fifteen. One of them was seed 2 at 4
+lanes, where a word of epoch 3 of group 97 on link 1 completed its round
+before the word of epoch 2 on link 0 arrived, so that the latter was dropped
+and the release of epoch 3 never came. With the present rules the same
+fifteen runs passed, and so did seeds 1 to 3 of the final drop at 4 lanes.
+
+The bench takes a group's epoch to have advanced once the last copy of its
+release has been seen at the egress. The datasheet gives no time for the
+advance, and the final run shows this assumption failing at 2 lanes
+(section 5). The directed words of some runs are queued without these
+rules. The repeats of the rounds run send both epochs of group 9 on links 0
+and 1 at once, and rely on the distributor to take the first epoch's words
+of both links before the release.
 
 1.4 Start values
 ----------------
@@ -119,11 +163,10 @@ Words with a reserved opcode go to any group, since they read no table. A
 sweep (section 2.3) takes the groups whose header the run has not written,
 as the bench has recorded them.
 
-With the check in place, all twelve runs passed in the sign-off bench check
-into ``build/verify/top_bench`` (seed 1), and with seeds 2, 3 and 4 in
-Verilator, built as the sign-off command builds the bench, into
-``build/verify/vl/cur/mem2`` to ``mem4``. A copy of the bench that left the
-bitmap of group 4 unwritten failed the rounds run at its first notification
+The runs were made with memory seeds 2, 3 and 4 as well as 1 when the
+check was added (``build/verify/vl/cur/mem2`` to ``mem4``), and have been
+made with seed 1 alone since. A copy of the bench that left the bitmap of
+group 4 unwritten failed the rounds run at its first notification
 for that group, both on the check above and on 34 copies that reached ports
 of the random bitmap.
 
@@ -167,7 +210,9 @@ reset_core     core reset three times at random phases under back-to-back       
                the reset; groups 300 to 303 (index 75 of each bank), each one
                epoch past its header after a release, read back with the
                header's epoch after the reset and count a notification of
-               that epoch (section 3.7)
+               that epoch (section 3.7); reads back to back up to each of the
+               three resets (section 2.10); a ``TABLE_CMD`` bitmap write met
+               by the core reset, swept over 11 phases (section 2.10)
 reset_apb      presetn alone swept across a table write under traffic (write    none
                done or not, nothing else changed, next access normal); APB
                accesses during core reset end with pslverr and change no
@@ -190,10 +235,16 @@ starve         port 11 returns no credits and only bank 0 sends to it, while    
                within the bound while bank 0 is stalled, the port sends
                exactly its credits
 workload       uncontended round latency in each bank (15 or less); sustained   ``round_latency_cycles``,
-               load of section 2.2: lanes' copy rate (0.95 or more) and         ``copy_rate``,
-               notifications counted per bank (0.95 or more), every copy        ``notification_rate``,
-               checked; header and bitmap reads during the window               ``sustained_start_ns``,
+               load of section 2.2: lanes' copy rate (0.95 or more), every      ``copy_rate``,
+               copy checked, header and bitmap reads during the window          ``sustained_start_ns``,
                                                                                 ``sustained_end_ns``
+uniform        four saturated links with uniform groups (section 2.2):          ``notification_rate``
+               notifications counted by the lowest bank per cycle (0.95 or
+               more)
+fairness       a ready barrier group of bank 0 issued within its bound while    none
+               descriptors of its bank flow, in each class of the final drop;
+               33 groups of bank 1 that are ready together each issued within
+               three mean issue periods (section 2.11)
 reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      none
                rewrite of an idle enabled group; release held by a starved
                port while the next epoch completes round 0 (no issue before
@@ -225,7 +276,7 @@ random         random groups, descriptors (one group with all 64 ports in its   
                run twice (``+seed=1``, ``+seed=2``)
 ============== ================================================================ ======================================
 
-Every run prints ``FIGURE cycles N``, its length in core cycles. The three
+Every run prints ``FIGURE cycles N``, its length in core cycles. The
 figures of the workload run are printed by no other run.
 
 2.1 Figures
@@ -239,15 +290,14 @@ the egress words per lane per cycle, averaged over the lanes, in a window of
 2,500 cycles that opens 400 cycles after the sustained load starts. Lane
 ``j`` serves the links ``k`` with ``k mod L = j``, so at ``L = 8`` the copy
 rate is the words per egress link per cycle. The notification rate is the
-notifications counted per bank per cycle over the same window, the lowest of
-the four banks. Descriptors, drops and reserved opcodes are left out of it.
-The rate runs also print how many link cycles of the window were stalled by
+notifications counted per bank per cycle in the window of the uniform run
+(section 2.2), the lowest of the four banks. The rate runs also print how many link cycles of the window were stalled by
 the block and how many were left idle by the bench, so that a rate held down
 by the traffic can be told apart. The workload run prints the window's start
 and end in ns, so that power can be taken from the sustained load alone.
 
-2.2 Sustained load
-------------------
+2.2 Sustained load and uniform run
+----------------------------------
 
 The four links bring at most four notifications per cycle and the lanes
 queue at most ``L`` copies per cycle, so the lanes can only stay busy when a
@@ -280,8 +330,37 @@ offered copies           ``1.01 * L`` per cycle at ``L = 8`` (1.71 from
                          cycle), ``1.08 * L`` at 4 and 2
 ======================== =====================================================
 
-The whole run, set-up and drain included, is about 17,800 core cycles
-long.
+The sustained load also prints the notifications counted by its lowest
+bank per cycle, with no bound, since the links there give every bank exactly
+one word per cycle in turn and do not contend.
+
+The uniform run stands apart from the workload run, whose window gives the
+activity that sign-off's power and drop checks take. Every link
+presents a notification in every cycle, each for a bank drawn at random, so
+the links contend for the banks as four saturated links with uniform groups
+do (specification, section 3.1), and every bank is loaded with one word per
+cycle on average. Its settings are listed below.
+
+======================== =====================================================
+Item                     Setting
+======================== =====================================================
+groups                   11 per bank (640 to 683), 8 rounds, expected count
+                         127 in every round, one port in every slot bitmap
+word choice              a random group of the bank among those with room,
+                         and its round with the fewest arrivals
+window                   10,000 cycles from cycle 100 of the load
+bound                    0.95 notifications per cycle in the lowest bank
+======================== =====================================================
+
+The groups of a bank hold 11,088 arrivals short of completion, more than
+the 10,100 cycles of the load can bring, so no round completes and nothing
+is issued. With four saturated links the random split of words between the
+banks alone moves one bank's count by about 1.5% over 3,000 cycles, and by
+about 0.8% over the 10,000 cycles of the window.
+
+The uniform run, set-up and drain included, is about 19,100 core cycles
+long at 8 lanes in the base revision, 10,100 in its load and most of the
+rest in its 396 table writes at the slow core clock.
 
 2.3 Group sweep
 ---------------
@@ -379,178 +458,101 @@ expected to receive copies. The scoreboard takes each word's port from its
 link and port field and fails a copy that reaches a port outside its bitmap,
 a port twice, or the wrong port of a barrier issue, and the drain fails when
 any expected copy is missing. The simulator's make include runs these four
-runs alone (``make bench-ports``) and all twelve runs at both lane counts
-(``make bench-lanes``).
+runs alone (``make bench-ports``) and all fourteen runs at both lane counts
+(``make bench-lanes``). The final drop's fifteen runs at 4 and 2 lanes are
+made by ``make bench-final-lanes``.
 
-The final drop's thirteen runs at 4 and 2 lanes are made by ``make
-bench-final-lanes``. Three of them fail, and they stay in as listed misses
-(``build/sim/4-final`` and ``build/sim/2-final``, commit a38ab79, whose
-RTL is the release's and whose bench differs from it only in the reset_core
-and errors runs of section 3.7):
+In the present runs of ``bench-lanes-one`` and ``bench-final-lanes-one`` at
+4 and 2 lanes, the uniform run fails in both revisions (section 5), and the final run fails as listed below. Every other run
+passes.
 
 ============ ======= ===========================================================
 Run          Lanes   Failure
 ============ ======= ===========================================================
-final        4, 2    copies never sent after a group's release (1 at 4 lanes,
-                     9 at 2 lanes), and the per-link class ratio and gap
-                     checks of parts 1 and 2
-random-2     4       group 163 of bank 3 never issues again, and the run
-                     times out at cycle 7,906
+final        4       per-link class ratio and gap checks of parts 1 and 2; one
+                     release of group 836 never sent
+final        2       per-link class ratio and gap checks of parts 1 and 2;
+                     part 4 with entries free issues 1,279 rounds of class 1
+                     and 316 of class 0; 40 expected copies never sent
 ============ ======= ===========================================================
 
-The causes below were found with traces of banks 0 and 3, from probes added
-to a scratch copy of the RTL.
+The causes below were found with traces of bank 0, from probes added to a
+scratch copy of the RTL.
 
-* The job table reports finished barrier jobs to the scheduler one a cycle,
-  lowest entry first. While the picker issues one round a cycle and a lower
-  entry finishes in every cycle, a higher finished entry is not reported
-  and its group stays busy at its old epoch. At 4 lanes, lane 3 carries
-  link 3 and port 63, so barrier jobs for link 3 wait behind port 63's
-  class 1 copies and then finish together with new jobs. Entries 8 to 10
-  of bank 0 waited 1,726 to 1,736 cycles. The bench sends the group's next
-  notification once the release is seen at the egress, and the bank drops
-  it, since the group still holds the old epoch. The fault lies in both
-  revisions at every lane count, but no run at 8 lanes bunches the finished
-  jobs so. A report in turn from the entry after the last one reported
-  cut the waits to at most 8 cycles at 4 lanes and 12 at 2, and passes every run at
-  8 lanes. It changes the banks' netlists, and its layout trial (run 54)
-  stopped in the base top's clock plan, so it is not in this release.
-* With that change the final run still loses one copy at 4 lanes. The bench
-  takes a group to be in its next epoch about 5 cycles after the release
-  reaches the egress, and one report a cycle cannot always meet that after
-  a burst. This is a timing assumption of the bench.
 * The per-link ratio and gap checks of the final run were written for
   8 lanes, where every link has a lane of its own. At 4 and 2 lanes a lane
   serves 2 or 4 links and the seven-to-one rule holds per lane. The total
-  ratio is 7.013, as at 8 lanes. This was read from the figures, and the
-  per-lane ratio was not measured.
-* In run random-2 at 4 lanes, bank 3's class 0 entries are all held by
-  descriptors of group 1003. Group 163 is ready at cycle 1,106, and the
-  pick made then is presented one cycle later, when no class 0 entry is
-  free. When an entry frees, the class 0 descriptor waiting at B0 takes it
-  in the same cycle, so the pick loses every time. The base revision's rule
-  that the picker wins the last free entry does not cover the final drop's
-  bound of 12 class 0 entries. The fault is in the final drop's RTL and is
-  not fixed.
+  ratio is 7.013, as at 8 lanes. The per-lane ratio is not measured.
+* At 4 lanes the bank dropped a notification of group 836 (epoch 0) in
+  stage B2 because it still held epoch 2: the bench had queued the word as
+  soon as it saw the last copy of the epoch-2 release at the egress, and the
+  release's job done reached the scheduler in the cycle of the word's B2.
+  This is the timing assumption of section 1.3, as at 2 lanes below. (A
+  trace of the same run with a probe at B2 shows the drop.)
+* At 2 lanes the bank dropped notifications of groups 800 and 828, among
+  others, because it still held the old epoch. In each case the bench had
+  seen the last copy of the release at the egress before it queued the
+  word, and the release's job done reached the scheduler one cycle after
+  the word's stage B2. This is the timing assumption of section 1.3. The
+  releases that never come leave class 1 groups waiting, so part 4 finds
+  fewer class 1 groups ready than its ratio check needs.
 
 2.6 Run time
 ------------
 
-The sign-off command runs the bench in Verilator, where the twelve runs must
-take less than 40 s together. Verilator spends roughly 50 to 150 us on each
-core cycle of this design, depending on the machine's load and hardly on the
-traffic, so the run time follows the core cycles. The runs before the
-changes of sections 1.4 and 2.8 and of the credit checks of the errors and
-random runs (before) are those of the sign-off bench check into
-``build/h_mut3/top_ci``, and the present runs (now) those of the check into
-``build/verify/top_bench``, both at ``L = 8`` with 4 runs at a time, at
-machine loads that were not the same, so the times compare less well than
-the cycles. The figures are the same in both checks.
+The sign-off command runs the bench in Verilator, where the runs of the
+design description must take less than 40 s together. There are fourteen
+of them since the fairness run was added, and the sign-off configuration of
+the final drop runs the final run of section 2.7 in place of the second
+random run. Verilator spends roughly 50 to 150 us on each core cycle of this
+design, depending on the machine's load and hardly on the traffic, so the
+run time follows the core cycles.
 
-============== ======== ======== ======= ======= ==================================
-Run            Cycles   Cycles   Time    Time    Figures now
-               before   now      before  now
-============== ======== ======== ======= ======= ==================================
-rounds          41,777   41,777   1.82 s  2.29 s
-multicast       14,950   16,176   0.65 s  0.77 s
-reset_core      13,571   13,621   0.52 s  0.58 s
-reset_apb       17,687   17,687   0.71 s  0.87 s
-stall            8,444    8,444   0.38 s  0.38 s
-onebank          4,734    4,734   0.21 s  0.25 s ``onebank_copy_rate`` 1.000,
+The present runs were made in the simulator with the make include, one make
+target per run (``bench-RUN`` and ``bench-final-one``) at ``L = 8``, three
+at a time with 2 threads each. The times are those of each make target, the
+simulator's build included. The runs are listed below.
+
+============== ======== ======= ======== ======= ====================================
+Run            Cycles   Time    Cycles   Time    Figures, base revision
+               base     base    final    final
+============== ======== ======= ======== ======= ====================================
+rounds           41,790  15.2 s   41,599  15.7 s
+multicast        15,498   7.9 s   15,834   9.9 s
+reset_core       30,137  13.8 s   29,999  14.5 s
+reset_apb        18,340  10.0 s   18,038  10.7 s
+stall             8,520   6.5 s    8,520   6.7 s
+onebank           4,734   4.2 s    4,722   5.2 s ``onebank_copy_rate`` 1.000,
                                                  ``onebank_multicast_intake`` 0.989
-starve           7,553    7,553   0.44 s  0.37 s ``starve_other_lane_rate`` 1.000
-workload        17,273   17,273   0.67 s  0.84 s ``round_latency_cycles`` 12,
-                                                 ``copy_rate`` 1.000,
-                                                 ``notification_rate`` 0.981
-reconfig        48,960   48,960   1.97 s  2.20 s
-errors          14,299   15,251   0.51 s  0.71 s
-random 1         6,360    5,620   0.28 s  0.27 s
-random 2         4,051    5,369   0.19 s  0.30 s
-all twelve     199,659  202,465   8.35 s  9.82 s
-============== ======== ======== ======= ======= ==================================
+starve            7,553   5.2 s    7,515   6.9 s ``starve_other_lane_rate`` 1.000
+workload         35,785  15.3 s   35,801  13.3 s ``round_latency_cycles`` 12,
+                                                 ``copy_rate`` 1.000
+uniform          19,061  --       --      --     ``notification_rate`` 0.760 (fails)
+fairness          5,776   4.8 s    6,962   5.8 s
+reconfig         48,920  16.6 s   49,021  18.7 s
+errors           25,479   9.4 s   29,495  12.6 s
+random 1          5,887   5.0 s    8,518   6.6 s
+random 2          4,631   4.6 s    7,525   6.2 s
+final                             21,327  12.3 s the figures of section 2.7
+all             253,050 118.5 s  284,876 145.1 s
+============== ======== ======= ======== ======= ====================================
 
-The present runs have 1.4% more core cycles than before. The random runs
-draw their traffic from one generator, so the credit audit, whose
-descriptors take numbers from it, changes the rest of each run. The
-runs of the CI function check into ``build/h_mut2/ci/ci-cre_top``, 174,097
-core cycles, took 33.7 s at a load of about 11, so at such a load the
-present runs would take about 39.2 s by the cycle count. That was not
-measured, and the margin to 40 s is small when the machine is loaded. The
-reconfig run, the longest, stands at 48,960 of the watchdog's 60,000
-cycles.
+The workload row was taken while the uniform run was a phase of it; alone,
+the workload run now takes 17,273 cycles in the base revision, and the uniform
+run's row is from ``make bench-uniform`` at 8 lanes, whose time was not
+taken.
 
-The sign-off configuration of the final drop builds all twelve runs with
-``CRE_FINAL_DROP`` and runs the final run of section 2.7 in place of the
-second random run. The runs before the picker's turn fix and the checks of
-section 2.7 added with it (before) are those of the sign-off bench check into
-``build/h_bench/so_final``, and the present runs (now) those of the check
-into ``build/h_bench15/so_final3``, both with 3 runs at a time. The runs are
-listed below. Only the final run changed in cycles, and every other run
-read the same cycles and figures in both checks.
-
-============== ======== ======== ======= ======= ==================================
-Run            Cycles   Cycles   Time    Time    Figures now
-               before   now      before  now
-============== ======== ======== ======= ======= ==================================
-rounds          41,569   41,569   3.29 s  2.65 s
-multicast       16,336   16,336   1.03 s  1.13 s
-reset_core      13,470   13,470   0.86 s  0.76 s
-reset_apb       18,202   18,202   1.16 s  1.09 s
-stall            8,457    8,457   0.56 s  0.63 s
-onebank          4,722    4,722   0.39 s  0.38 s ``onebank_copy_rate`` 1.000,
-                                                 ``onebank_multicast_intake`` 0.994
-starve           7,515    7,515   0.55 s  0.61 s ``starve_other_lane_rate`` 1.000
-workload        17,235   17,235   1.15 s  1.17 s ``round_latency_cycles`` 11,
-                                                 ``copy_rate`` 1.000,
-                                                 ``notification_rate`` 0.987
-reconfig        49,008   49,008   2.71 s  3.40 s
-errors          15,288   15,288   0.87 s  1.00 s
-random 1         4,452    4,452   0.32 s  0.30 s
-final           18,131   21,315   1.59 s  1.62 s the figures of section 2.7
-all twelve     214,385  217,569  14.46 s 14.75 s
-============== ======== ======== ======= ======= ==================================
-
-The final run gained 3,184 cycles, most of them in the second half of part
-4, which repeats the picker's traffic with the job entries short. The held
-job table at the end of part 4 adds about 350 and the descriptors of part 5
-about 400. The present check ran while whole sign-off runs of other levels
-used the machine, so the times compare less well than the cycles. The
-twelve runs stay well under 40 s. The base revision's check into
-``build/h_bench15/so_base`` read the cycles and figures of the table above
-this one in every run, in 14.40 s for the twelve runs.
-
-The checks of section 3.7 lengthen the reset_core and errors runs of both
-revisions, and every other run keeps its cycles. The runs were made with the
-make include in the simulator (``make bench`` and ``make bench-final``) at
-``L = 8``, one run of each revision at a time, before and after the change.
-The times are those of each make target, the simulator's start included, on
-a machine that other jobs loaded, so they compare less well than the cycles.
-
-============== ======== ======== ======== ======= =======
-Run            Revision Cycles   Cycles   Time    Time
-                        before   now      before  now
-============== ======== ======== ======== ======= =======
-reset_core     base       13,621   19,017  3.5 s   7.6 s
-errors         base       15,251   25,479  3.9 s   7.4 s
-reset_core     final      13,859   18,754  5.7 s   7.9 s
-errors         final      15,288   29,495  6.0 s   9.4 s
-============== ======== ======== ======== ======= =======
-
-The errors run of the final drop spends about 14,000 cycles on the credit
-load trials, about 500 cycles each, and stands at half of the watchdog's
-60,000 cycles. The reset_core run spends about 5,000 cycles on the table
-accesses of its four epoch groups at the nominal clock.
-
-The sign-off bench checks of both tops were then run side by side, each
-with 4 runs at a time (``--only lock,design,bench`` into
-``build/signoff/tb-base`` and ``build/signoff/tb-final``). Both passed with
-the figures above. By Verilator's own wall times, the base revision's twelve
-runs took 30.8 s over 217,600 core cycles, and the final drop's took
-40.9 s over 236,500. The final drop's check noted that its runs took 41 s in
-all, above the 40 s that it asks for, which slows its gate and mutant
-checks without failing them. A trial of the credit load sweep spends most of
-its 500 cycles waiting for the APB edge of the fixed phase, so a shorter
-wait is where the errors run can be cut.
+Against the last sign-off bench checks (``build/signoff/tb-base`` and
+``tb-final``), the reset_core run gained about 11,100 cycles for the
+accesses of section 2.10, and the uniform run (about 19,100 cycles, split
+from the workload run after these counts) and the fairness run are new. The random runs changed with the rule
+of section 1.3, which changes the words that the generator draws. The base
+revision's runs of the design description now take 253,050 core cycles,
+and the final drop's about 277,400, against 217,600 and 236,500 in those
+checks, which took 30.8 s and 40.9 s in Verilator. By the cycle count the
+base revision would take about 36 s and the final drop about 48 s, above
+its bound. This was not measured in Verilator. At 4 and 2 lanes the base
+revision's thirteen runs take 260,495 and 275,045 core cycles.
 
 2.7 Final drop run
 ------------------
@@ -558,7 +560,7 @@ wait is where the errors run can be cut.
 The run final (``+test=final``) checks the class arbitration of the final
 drop and the rounds of a class that waits for a port. It fails at once in
 the base revision. The simulator's make include runs it first in ``make
-bench-final``, followed by the twelve runs, all built with
+bench-final``, followed by the fourteen runs, all built with
 ``CRE_FINAL_DROP``. The tables of every part are written first, at the slow
 core clock of section 1.1. The parts are listed below, in the order in which
 they run, each followed by a drain.
@@ -690,42 +692,39 @@ accepted (``tests/faults/final_job_done_at_emit.patch``), part 5 failed with
 groups 648 and 664, whose port 2 copies came out as the ninth class 0 word
 of the port after their groups had advanced. The scoreboard passed both.
 
-The results at ``L = 8`` are given below, all in Verilator. They are taken
-for the final drop's earlier RTL with the bench of that time (earlier RTL),
-for the RTL before the picker's turn fix with the bench before parts 2 to 4
-and the checks of part 5 beyond its rates (bench before,
-``build/h_bench/so_final_orig``), for the same RTL with parts 2 to 5 (before
-the fix, ``build/h_bench/so_final``), and for the present RTL and bench (now,
-``build/h_bench15/so_final3``). The random number stream of the run changed
-with parts 2 to 5, which moved the ratio of part 1.
+The results at ``L = 8`` are given below. They are taken in Verilator for
+the final drop's earlier RTL with the bench of that time (earlier RTL), for
+the RTL before the picker's turn fix with the bench before parts 2 to 4 and
+the checks of part 5 beyond its rates (bench before,
+``build/h_bench/so_final_orig``) and for the same RTL with parts 2 to 5
+(before the fix, ``build/h_bench/so_final``), and in the simulator for the
+present RTL and bench (present, ``make bench-final-one RUN=final``). The
+random number stream of the run changed with parts 2 to 5, which moved the
+ratio of part 1.
 
 =================================== =========== ============ ========== ======= ===============================
-Figure                              Earlier RTL Bench before Before the Now     Bound
+Figure                              Earlier RTL Bench before Before the Present Bound
                                                              fix
 =================================== =========== ============ ========== ======= ===============================
 ``final_class_ratio``               6.987       6.987        7.013      7.013   6.86 to 7.14, every link
 ``final_class1_rate``               0.875       0.875        0.875      0.875   none (words per link and cycle)
 ``final_class0_rate``               0.125       0.125        0.125      0.125   none (words per link and cycle)
 longest gap, class 0 and class 1    8 and 2     8 and 2      8 and 2    8 and 2 64 cycles
-``final_one_bank_class_ratio``      not run     not run      6.979      6.979   6.86 to 7.14, every link
+``final_one_bank_class_ratio``      not run     not run      6.979      7.021   6.86 to 7.14, every link
 ``final_drain_class0_words``        not run     not run      8          8       exactly 8 on every link
 ``final_pick_class_ratio``          not run     not run      7.000      7.000   6.86 to 7.14
 ``final_entries_pick_class_ratio``  not run     not run      not run    7.000   6.86 to 7.14
-``final_other_lane_class1_rate``    0.800       0.925        0.938      0.932   0.75
+``final_other_lane_class1_rate``    0.800       0.925        0.938      0.925   0.75
 ``final_held_lane_class1_rate``     0.200       0.250        0.250      0.250   0.24 (missed before)
 ``final_held_round_latency_cycles`` not run     not run      11         11      15
 =================================== =========== ============ ========== ======= ===============================
 
 In part 5 of the present run port 2 sent its 8 class 0 credits, 32 class 0
-copies for it were still expected, and it sent 104 class 1 words. The
+copies for it were still expected, and it sent 103 class 1 words. The
 sixteen class 1 descriptors were served in 40 cycles, and the class 0
 descriptor sent no copy while port 2 was held. Part 4 issued 1,400 rounds
 of class 1 and 200 of class 0 with the entries free, and 1,050 and 150
-with the entries short. The present final run also passed in the
-simulator, started with the command line of ``make bench-final-one`` but
-with its log in ``build/h_bench15/sim``. There it ran 21,302 cycles, part 2
-read 7.021, the free lanes of part 5 0.937, and port 2 sent 105 class 1
-words, and every other figure was as in Verilator.
+with the entries short. The run took 21,327 cycles.
 
 A second run, final_entries (``+test=final_entries``), runs the second half
 of part 4 alone, with port 63 kept starved, so that about six job entries
@@ -882,8 +881,92 @@ pready_set_in_reset     APB side       together, random  ``pready`` high while t
                                                          reset
 ======================= ============== ================= ===========================================
 
+2.10 Accesses across the core reset
+-----------------------------------
+
+The reset_core run checks what an APB access meets when ``rst_n`` falls
+during it. An access in progress then completes either normally or with
+``pslverr`` high, ``prdata`` 0 and no effect (interface datasheet, sections
+6.1 and 7.1).
+
+Before each of its three resets under traffic the run loads a random word
+into ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, and reads these two registers
+and ``ID`` back to back until ``rst_n`` falls. A read that ends without
+``pslverr`` must return the register's value or its reset value, and one
+that ends with it must return 0. At least one of the three resets must fall
+while a read is in progress.
+
+The run then writes bitmap 1 of group 0, whose header it leaves disabled,
+eleven times with a new word, each time through a ``TABLE_CMD`` write met by
+a core reset of 40 ns. The reset falls 30 to 45 ns after the ``pclk`` edge
+that begins the access's setup phase, 1.5 ns later in each trial. Once the
+links are open again the bitmap is read back. After a write that ended
+without ``pslverr`` it must hold the new word, and after one that ended with
+``pslverr`` the old word, since bitmaps are kept through the core reset
+(section 3.1 of the datasheet). At least one write must be in progress when
+``rst_n`` falls.
+
+In the present runs at 8, 4 and 2 lanes of both revisions every one of the
+eleven writes was in progress at the fall, and every one completed without
+``pslverr`` and wrote the bitmap. The outcome with ``pslverr`` and the
+bitmap kept was therefore not reached, and the check of that branch is
+untried. Between five and seven reads ran up to each reset.
+
+2.11 Fairness run
+-----------------
+
+A group issues its slot once its round holds a recorded completion and
+every copy of its previous issue has been accepted (interface datasheet,
+section 3.3), whatever the other groups and descriptors of its bank do. The
+datasheet gives no bound for the wait, so the fairness run sets bounds of
+its own from what a fair round-robin picker allows. ``CREDIT_INIT`` is set
+to 31. The parts are listed below.
+
+==== ======================================================================= ===============================
+Part Traffic                                                                 Bound
+==== ======================================================================= ===============================
+A    links 1 to 3 send a descriptor of group 400 in every cycle, with        release seen within
+     bitmaps of 24 ports on the links of lanes 1 and up; after 800 cycles    ``200 * 8 / L`` cycles of the
+     one notification on link 0 completes the only round of group 404,       notification's transfer
+     whose port (3) is on lane 0; class 1 in the final drop
+B    as A with groups 408 and 412 in class 0, final drop only                as A
+C    33 groups of bank 1 (1 to 129 in steps of 4), one round with all 64     every wait within three mean
+     ports, each notifying its next epoch as soon as a release copy of the   issue periods
+     current one is seen; ``8 * 33 * 64 / L`` cycles
+==== ======================================================================= ===============================
+
+In part A the copies of group 404 wait for no copy of group 400 once issued.
+A fair picker takes one of the next job entries to free, and the
+descriptors queued ahead of the notification leave at the rate of group
+400's copies, which is ``8 / L`` times slower at ``L`` lanes. In part C one
+issue fills every lane for ``64 / L`` cycles and the groups are ready most
+of the time. A wait runs from the group's completing notification, or from
+the last copy of its previous issue when that is later, to the first copy
+of the issue. The mean issue period is the length of the part times 33,
+divided by the issues seen.
+
+The present runs read the cycles below, each against its bound. The
+fairness run prints them as plain lines, not as figures.
+
+===== ======== ============= ============= ================= ===============
+Lanes Revision Part A        Part B        Part C mean       Part C longest
+                                           issue period      wait
+===== ======== ============= ============= ================= ===============
+8     base     39 of 200     not run       265.9             257 of 798
+8     final    38 of 200     32 of 200     265.9             257 of 798
+4     base     59 of 400     not run       529.9             513 of 1,590
+4     final    58 of 400     60 of 400     529.9             513 of 1,590
+2     base     155 of 800    not run       1,055.9           1,025 of 3,168
+2     final    154 of 800    156 of 800    1,055.9           1,025 of 3,168
+===== ======== ============= ============= ================= ===============
+
 3. Mutants and coverage
 =======================
+
+The checks of this section were made on the bench before the fairness run,
+the uniform run, the accesses of section 2.10 and the
+rules of section 1.3, when the design description named twelve runs. They
+have not been repeated on the present bench.
 
 3.1 Mutant score
 ----------------
@@ -1133,7 +1216,7 @@ position at a time.
 
 Mutants 27 and 29 act only in a group of more than one round, when a round's
 completion is recorded before the job of the previous round is done. A probe
-on a copy of the bench, not one of the twelve runs, gave a group of two
+on a copy of the bench, not one of the runs, gave a group of two
 rounds in bank 1 one notification per round and swept the second
 notification over the cycles around the moment at which the copy of the
 first round is written into its port queue (cycle ``q``, 3 cycles before its
@@ -1163,7 +1246,7 @@ bench has none.
 ------------
 
 The sign-off command's coverage check counts the lines and branches of the
-RTL reached by the twelve runs together, with the instances of a module
+RTL reached by the runs together, with the instances of a module
 counted as one. The figures below are those of the check into
 ``build/verify/top_cov`` on the present runs, and are the same as those of
 the check into ``build/h_mut3/top_ci`` before the changes of sections 1.4
@@ -1285,8 +1368,8 @@ up to the present RTL before the fault check can pass.
 ------------------------------------
 
 The sign-off configuration of the final drop's bank draws its mutants from
-the bank built with ``CRE_FINAL_DROP`` and runs the twelve runs of the final
-drop (section 2.6) with the mutated bank as bank 0. The picker's turn fix of
+the bank built with ``CRE_FINAL_DROP`` and runs the runs of the final
+drop's sign-off configuration (section 2.6) with the mutated bank as bank 0. The picker's turn fix of
 section 5 added one control mutant in the new turn logic (99) and moved the
 later control mutants up by one number. The 30 mutants over all modules are
 the same in every check below, all run with ``--only mutants`` except the
@@ -1490,8 +1573,9 @@ The bench leaves the points below unchecked.
   barrier issues, beyond the same-order rule of section 1.2.
 * Whether a group disabled with a recorded completion still issues; the
   bench disables only idle groups.
-* Whether an access begun as the core reset falls ends with or without an
-  error; only its completion and the next access are checked.
+* Which of its two outcomes an access meets when the core reset falls
+  during it. The reset_core run checks the data of either outcome, but its
+  table write sweep has met only the normal one (section 2.10).
 * The exact cycle at which an ``INT_STATUS`` clearing write meets an event;
   the errors run only checks that events after the write set the bit again.
 * Scan shift, and test mode beyond the release of the core reset.
@@ -1515,7 +1599,12 @@ The bench leaves the points below unchecked.
   old one otherwise, while the model always keeps the old one. Every such
   write in the runs carries the epoch that the model already holds.
 * The cycle in which a group issues once the job of its previous issue is
-  done. The datasheet gives no bound for it (section 3.2).
+  done. The datasheet gives no bound for it (section 3.2), and the fairness
+  run holds it only to bounds of its own (section 2.11).
+* Outcomes that depend on the order in which words of one group on
+  different links reach the bank. The generator avoids them (section 1.3),
+  and the directed repeats of group 9 in the rounds run rely on the
+  distributor.
 * In the final drop, the rates of classes that share one job, and an early
   round advance whose outstanding copy reaches its port queue before 8
   words of its class have left the port (section 2.7). Such a copy passes
@@ -1525,8 +1614,9 @@ The bench leaves the points below unchecked.
   ``L = 4`` and ``L = 2``, and every part of the final run beyond the first
   at those lane counts (section 5).
 * The time from a job's last accepted copy to the scheduler's job done.
-  The datasheet gives none, and the bench sees it only when a notification
-  of the next epoch is then dropped (section 5).
+  The datasheet gives none. The bench takes it to be short (section 1.3)
+  and sees it only when a notification of the next epoch is then dropped,
+  as in the final run at 2 lanes (section 2.5).
 * The group state of a group that had copies outstanding at any time after
   its read command began, because the bank reads it at an unknown time
   during the command. Only the enable bit is then compared.
@@ -1537,31 +1627,39 @@ The bench leaves the points below unchecked.
 5. Known misses
 ===============
 
-The present runs passed the sign-off bench check at ``L = 8`` in Verilator
-(section 2.6). All twelve also passed in Verilator, built as the sign-off
-command builds the bench, at ``L = 4`` and ``L = 2``
-(``build/verify/vl/lanes4`` and ``lanes2``) and with ``CRE_FINAL_DROP`` at
-``L = 8`` (``build/verify/vl/final``), and in the final drop the final run
-passed too. Those builds took the present RTL, whose final drop now lets a
-class with nothing waiting be granted from the lane buffer's input
-register: onebank read 1.000 copies per lane and cycle with an intake of
-0.994, and the final run's held lane 0.250, against its bound of 0.24. In
-the simulator the present runs were run at ``L = 8`` only, in the base
-revision, and all twelve passed (``build/verify/poppy``). The misses
-described below are those of the bench before the group sweep of section
-2.3 and the slow set-up clock, when the random runs held a sweep of 14
-bands, on the final drop's earlier RTL.
+The present runs are those of the make include in the simulator, one make
+target per run, at 8, 4 and 2 lanes in both revisions (sections 2.5 and
+2.6). Every run passes except those listed below.
 
-Built with ``CRE_FINAL_DROP`` at ``L = 8``, eleven of the twelve runs pass
-in Verilator. The onebank run fails as design review S6 foresees, with 0.800
-copies per lane and cycle from one bank and a multicast intake of 0.795,
-against 0.98 for both. The final run (section 2.7) meets its class ratio and
-its free-lane rate but fails on the held lane, where class 1 of the bank
-carries 0.200 copies per cycle against the one copy in four cycles given in
-the *Miltenberg-CRE specification*, section 10.5. With class 0 holding four
-of the lane's five buffer entries, class 1 keeps one credit, which returns
-after the five-cycle loop noted in S6, so the two misses have one cause.
-``make bench-final`` gave the same results in the simulator.
+============ =============== ================================================================
+Run          Lanes, revision Failure
+============ =============== ================================================================
+uniform      all             the lowest bank counts 0.759 to 0.770
+                             notifications per cycle, against 0.95
+final        4 and 2, final  see section 2.5
+============ =============== ================================================================
+
+The ingress holds a queue of two words per link and bank, and a link's
+ready needs room in all four of its queues (specification, section 3.1).
+Design review R12 gives about 0.66 words per bank and cycle for a
+distributor with one input queue per link, and the queues per link and bank
+read about 0.76. A pool per link shared by its banks reached 0.953 in
+layout run 56's trial RTL but did not close timing at the top.
+
+In the final run at 2 lanes the bank drops notifications that the bench
+sends after a release's last copy has been seen at the egress, because the
+job done reaches the scheduler later than the word (section 2.5). A trial
+bench that took a release as done only once a later issue of its group had
+been seen, which needs no time to be assumed, lost no copy in the final run
+at 8, 4 and 2 lanes. It held the notifications beside the onebank run's
+multicast stream to 0.888 per cycle and link, against 0.95, because every
+second epoch of a group then waits for the issue of the one before, and it
+leaves a round of a one-round group with at most one recorded completion,
+so part 4 of the final run no longer makes two completions of one round.
+The trial was not adopted.
+
+The workload run's copy rate has the least margin at 2 lanes in the base
+revision, 0.962 against 1.000 at 4 and 8 lanes and in the final drop.
 
 An earlier form of the random run kept its traffic going until the last
 sweep notification had been sent. Built with ``CRE_FINAL_DROP``, both random
@@ -1570,12 +1668,7 @@ limit of 5,000 cycles, and another never issued while traffic continued.
 A form that stopped the traffic once the sweep was queued passed. The
 cause was not found. It may be a slow port that the longer traffic
 overloads, or a fault of the final drop's RTL, and it is left open. The
-present sweeps run without other traffic and were not run in the final
-drop.
-
-The workload run at ``L = 2`` has the least margin. Its copy rate was 0.985,
-against 0.999 at ``L = 4`` and 1.000 at ``L = 8``, and its notification
-rate was 0.991.
+present sweeps run without other traffic and pass in the final drop.
 
 Section 8.2 of the interface datasheet promises the other lanes their rate
 while a port is starved, but does not say whether that holds for bitmaps
@@ -1584,41 +1677,6 @@ emitted its last copy, so with random bitmaps a lane of a bank can run out
 of work while its job table waits for another lane. With such bitmaps, and
 with every link sending to every bank, so that the links also waited behind
 the stalled bank, the starve run measured 0.54 to 0.74 at ``L = 8`` and
-passed at ``L = 4``. The run now sends even bitmaps and keeps the links of banks 1 to
-3 apart from bank 0, and it measures 1.000 at every lane count. The case of
-uneven bitmaps is left open.
-
-The final drop's picker gave class 0 fewer than one round in eight while
-its bank's job entries were short. In the run final_entries (section 2.7)
-about six entries stay free, both classes always hold ready groups, and
-bank 0 issued 1,100 rounds of class 1 and 100 of class 0, a ratio of 11.000
-against the seven to one of section 9 of the interface datasheet, while
-every entry free gave 7.000. A probe on a copy of the bench counted 62
-cycles out of 2,000 in which a registered class 0 pick was not taken, for
-want of an entry. The picker then picked again, counted the waiting class 0
-pick as the class 0 turn and selected class 1, and the next take moved the
-turn counter on, so the turn was lost. The turn counter now counts the
-priority takes since the last normal take and holds the turn until a
-normal pick is taken. Part 4 of the final run, one of the twelve sign-off
-runs, now repeats its traffic with the entries short, and it read 7.000
-there (1,050 rounds of class 1 and 150 of class 0) in the sign-off bench
-check into ``build/h_bench15/so_final3``, so this miss is closed.
-
-Built at ``L = 4``, the final run fails. Its first part reads class ratios
-of 6.806 to 7.230 per link and a gap of 264 cycles without class 0, and it
-did so before the parts of section 2.7 were added (6.812 to 7.170, gap 264,
-``build/h_bench/vl/orig_l4``). In the bench before the picker's turn fix
-the drain after part 4 then ended with 3 expected copies never sent, of
-groups 800, 804 and 912 of bank 0. A probe on a copy of the bench
-(``build/h_bench/vl/dbg_l4``) showed for group 800 that the release of its
-epoch 2 reached the egress at cycle 13,481, while bank 0 reported the job
-done to its scheduler only at cycle 15,215. Its job entry (10) was finished all that time, but the job table
-reports one finished barrier entry per cycle, the lowest first, and lower
-entries finished in every cycle while part 4 issued one round per cycle.
-The group therefore still held epoch 2 when a notification of epoch 0 came
-at cycle 13,484, sent after the release had been seen at the egress, and
-dropped it. At ``L = 8`` no finished entry of bank 0 waited more than one
-cycle in the final run. Why entries finish back to back only at ``L = 4``
-was not traced further, and ``L = 2`` was not run with the final drop. The
-final run was not run at ``L = 4`` after the turn fix and the checks of
-section 2.7 added with it.
+passed at ``L = 4``. The run now sends even bitmaps and keeps the links of
+banks 1 to 3 apart from bank 0, and it measures 1.000 at every lane count.
+The case of uneven bitmaps is left open.

@@ -3279,8 +3279,6 @@ module cre_tb;
     gen_on      = 1'b0;
     bank_strict = 1'b0;
     drain(4000);
-
-    uniform_notifications();
   endtask
 
   // Four saturated links with uniform groups must keep every bank near one
@@ -3289,7 +3287,8 @@ module cre_tb;
   // contend for the banks. Eleven groups of eight rounds per bank, with an
   // expected count of 127 in every round and filled evenly, hold 11,088
   // arrivals per bank short of completion, more than the 10,100 cycles of
-  // the phase can bring, so nothing is issued.
+  // the run can bring, so nothing is issued. The run stands apart from the
+  // workload run, whose window gives the activity for power.
   localparam int UNIFORM_GROUPS = 11;
   localparam int UNIFORM_ROUNDS = 8;
   localparam int UNIFORM_WINDOW = 10000;
@@ -3311,11 +3310,11 @@ module cre_tb;
         break;
     end
     if (plan.count[g][r] + 1 >= plan.expected_of(g, r))
-      fail($sformatf("workload: bench would complete round %0d of group %0d in the uniform phase", r, g));
+      fail($sformatf("uniform: bench would complete round %0d of group %0d in the run", r, g));
     return notify_word(g, r, cursor_epoch[g]);
   endfunction
 
-  task automatic uniform_notifications();
+  task automatic test_uniform();
     bit [63:0] h;
     bit [63:0] map;
     bit        stop;
@@ -3333,7 +3332,7 @@ module cre_tb;
     apb_wait();
     setup_clock(1'b0);
 
-    // valid held on every link, the window from cycle 100 of the phase
+    // valid held on every link, the window from cycle 100 of the load
     stop = 1'b0;
     fork
       begin
@@ -3341,7 +3340,7 @@ module cre_tb;
           for (int k = 0; k < 4; k++)
             while (link_queue[k].size() < 2)
               if (push_word(k, uniform_word()) != "count")
-                fail("workload: a notification of the uniform phase is not counted in the plan");
+                fail("uniform: a notification of the run is not counted in the plan");
           @(posedge clk);
         end
       end
@@ -3361,10 +3360,10 @@ module cre_tb;
         worst = rate;
     end
     $display("FIGURE notification_rate %0.3f", worst);
-    $display("workload: uniform groups, notifications per bank per cycle%s over %0d cycles", rates, UNIFORM_WINDOW);
-    $display("workload: %s", window_links());
+    $display("uniform: notifications per bank per cycle%s over %0d cycles", rates, UNIFORM_WINDOW);
+    $display("uniform: %s", window_links());
     if (worst < 0.95)
-      fail($sformatf("workload: four saturated links with uniform groups, a bank counts %0.3f notifications per cycle, expected 0.95 or more",
+      fail($sformatf("uniform: four saturated links with uniform groups, a bank counts %0.3f notifications per cycle, expected 0.95 or more",
                      worst));
     drain(4000);
   endtask
@@ -4660,6 +4659,7 @@ module cre_tb;
       "onebank":       test_onebank();
       "starve":        test_starve();
       "workload":      test_workload();
+      "uniform":       test_uniform();
       "fairness":      test_fairness();
       "reconfig":      test_reconfig();
       "errors":        test_errors();
