@@ -159,8 +159,9 @@ one is needed.
      - moderate
      - A two-entry queue per link and bank in the distributor. The starved
        port is a stated limit of the specification.
-     - workload: intake of at least 0.95 per bank and cycle. starve: ports
-       on other lanes keep their rate until a bank's job table fills.
+     - workload, uniform phase: four saturated links with uniform groups,
+       the lowest bank takes at least 0.95 notifications per cycle. starve:
+       ports on other lanes keep their rate until a bank's job table fills.
    * - S1
      - A multicast job frees its entry at its last emission, and a barrier
        job takes the entry before the multicast copy is accepted. The late

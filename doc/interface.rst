@@ -61,7 +61,10 @@ Ingress and egress ports are synchronous to ``clk``. APB ports and
 used in scan shift mode only. Chain 6 (``scan_in[6]`` to ``scan_out[6]``)
 holds the flip-flops of the ``pclk`` domain and shifts on ``pclk``. Every
 other chain shifts on ``clk``. In functional mode ``scan_in`` is ignored and
-``scan_out`` carries no meaning.
+``scan_out`` is driven to 0.
+
+Either clock may run below its nominal frequency, in any ratio to the other.
+The reset lengths are then counted in cycles of each clock (section 7).
 
 2. Ingress links
 ================
@@ -259,9 +262,11 @@ cycles after its ingress transfer. At the ports this is seen as at most
 The register block follows APB (AMBA 3). Every access is carried to the core
 clock domain and back, so ``pready`` is low for a few cycles of each clock.
 Accesses to unmapped addresses complete with ``pslverr`` high and have no
-effect. While the core domain is in reset, every access completes with
-``pslverr`` high, ``prdata`` 0 and no effect. ``pready`` is low while
-``presetn`` is low.
+effect. A write to a read-only register completes without ``pslverr`` and has
+no effect. A read of ``TABLE_CMD`` completes without ``pslverr``, returns 0
+and starts no table access. While the core domain is in reset, every access
+completes with ``pslverr`` high, ``prdata`` 0 and no effect. ``pready`` is
+low while ``presetn`` is low.
 
 6.2 Register map
 ----------------
@@ -302,10 +307,26 @@ Table Content         Access Word
 ===== =============== ====== =====================================================
 0-7   bitmap slot 0-7 RW     64-bit peer-port bitmap
 8     header          RW     header (3.1)
-9     group state     RO     [2:0] current round, [3] busy, [4] enable, [6:5] epoch,
-                             [7] idle, [23:8] recorded completions, 2 bits per round
+9     group state     RO     group state word (below)
 10-15 reserved        RO     reads 0, writes have no effect
 ===== =============== ====== =====================================================
+
+The group state word has the fields below.
+
+======== ============ ===========================================================
+Bits     Field        Meaning
+======== ============ ===========================================================
+2:0      round        current round ``c``
+3        busy         1: copies of a barrier issue are outstanding
+4        enable       header bit 0
+6:5      epoch        epoch ``E``
+7        idle         0 while busy is 1, while a descriptor job of the group is in
+                      its bank's job table (until its last copy leaves the bank),
+                      or while a recorded completion of round ``c`` waits to be
+                      issued, and 1 otherwise
+23:8     completions  recorded completions of round r in bits 8+2r+1 : 8+2r (0 to 2)
+63:24    reserved     reads 0
+======== ============ ===========================================================
 
 A table access completes within 64 cycles of ``clk`` after it reaches the
 core domain, whatever the traffic and whatever the state of the egress
@@ -315,11 +336,12 @@ the cycle in which each reads the tables in its bank.
 A header write that enables a disabled group clears the group's arrival
 counts and recorded completions, sets its current round to 0 and loads its
 epoch from the header. A header write that disables a group stops its
-counting. An issue already made completes, and the group's state is kept.
-A group is idle when no copy of its issues is outstanding. Before software
-rewrites a group's header or bitmaps it disables the group and waits for the
-idle bit. A bitmap rewrite of an enabled group takes effect at the group's
-next issue.
+counting. Its recorded completions are still issued as in 3.3, and its round
+and epoch advance as each issue is accepted, until round ``c`` holds no
+recorded completion. The group is idle once those issues and its descriptor
+jobs are done. Before software rewrites a group's header or bitmaps it
+disables the group and waits for the idle bit. A bitmap rewrite of an
+enabled group takes effect at the group's next issue.
 
 7. Resets
 =========
@@ -349,11 +371,14 @@ The APB side learns of the core reset through a two-flop synchronizer on
 ``pclk``. An access that is set up and completed while ``rst_n`` is low
 completes with ``pslverr`` high, ``prdata`` 0 and no effect (6.1). An access
 in progress when ``rst_n`` falls completes, either normally or in that way.
-After the release, an access whose access phase begins at the first or
-second rising edge of ``pclk`` still completes with ``pslverr`` high,
-``prdata`` 0 and no effect. At the third edge it completes either way,
-depending on the phase of the two clocks. An access whose access phase
-begins at the fourth edge or later completes normally.
+After the release, an access whose ``psel`` and ``penable`` are first
+sampled high at the first or second rising edge of ``pclk`` still completes
+with ``pslverr`` high, ``prdata`` 0 and no effect. At the third edge it
+completes either way, depending on the phase of the two clocks. From the
+fourth edge on it completes normally. These edges are counted from the rise
+of ``rst_n`` while two cycles of ``clk`` are shorter than one of ``pclk``, as
+at the nominal clocks. With a slower ``clk`` they are counted from the second
+rising edge of ``clk`` after ``rst_n`` rises.
 
 7.2 APB reset
 -------------
@@ -365,10 +390,10 @@ after ``presetn`` rises. ``interrupt`` is low from the first rising edge of
 ``pclk`` after ``presetn`` falls until that second edge. An APB access in
 progress is abandoned, and a register write of it may or may not have taken
 effect. A table access already passed to a bank completes there but its
-result is discarded. An access set up in the first ``pclk`` cycle after
-``presetn`` rises is held with ``pready`` low until the APB side leaves
-reset, and then completes normally with its own data. Traffic and core
-registers are not affected.
+result is discarded. An access set up in the ``pclk`` cycle that begins at
+the first rising edge of ``pclk`` after ``presetn`` rises is held with
+``pready`` low until the APB side leaves reset, and then completes normally
+with its own data. Traffic and core registers are not affected.
 
 7.3 Both resets
 ---------------
@@ -384,8 +409,9 @@ since power-up.
 After that, the two resets may be asserted in any order and overlap in any
 way. The first access after both have been released completes as 7.1 and
 7.2 say: it is held while the APB side is in reset, and it may end with the
-error if its access phase begins within the first three rising edges of
-``pclk`` after ``rst_n`` rises.
+error if its ``psel`` and ``penable`` are first sampled high within the
+window of 7.1, which at the nominal clocks is the first three rising edges
+of ``pclk`` after ``rst_n`` rises.
 
 8. Limits
 =========
@@ -414,10 +440,13 @@ and in bit 79 of the egress word. Each port queue holds 8 copies of each
 class, and each port has a credit counter for each class, returned by
 ``egress{k}_credit_class``. Copy lanes and egress links grant class 1 except
 at every eighth grant, which goes to class 0 when class 0 has a copy
-waiting, so that under a sustained load of both classes the copy rates are
-seven to one. Each bank's round picker follows the same rule between the
-ready groups of the two classes. Four of each bank's 16 job entries are kept
-for class 1.
+waiting. Under a sustained load of both classes in which every bank's input
+keeps moving, the copy rates are seven to one. A class-0 descriptor waiting
+for one of its 12 job entries holds the class-1 words behind it in its bank
+(8.1), so with descriptors of both classes at full rate into one bank the
+ratio follows that bank's input. Each bank's round picker follows the same
+rule between the ready groups of the two classes. Four of each bank's 16 job
+entries are kept for class 1.
 
 A copy lane carries either class from a single bank at one copy per cycle.
 While class-0 copies of one bank wait for a port without class-0 credits and

@@ -101,13 +101,15 @@ counting.
 3.1 Ingress and distributor
 ---------------------------
 
-Each ingress link has an input register and a two-entry skid buffer, and its
-decode steers the word to a two-entry queue for its bank (group bits 1:0).
-Words with a reserved opcode are dropped at decode. Per bank, the distributor
-picks one of the four link queues round-robin and registers the word onto the
-bank's traffic channel. Queues per link and bank avoid head-of-line blocking
-between banks, so four saturated links with uniform groups keep every bank
-near one word per cycle.
+Each ingress link decodes its words into a two-entry queue for each bank
+(group bits 1:0). Words with a reserved opcode are dropped at decode. Per
+bank, the distributor picks one of the four link queues round-robin and
+registers the word onto the bank's traffic channel. The link's ready is
+registered and the bank of its next word is not known, so the ready is set
+only while all four of the link's queues have room. A bank that stalls
+therefore holds back the link's words for the other banks as well. With each
+link sending to banks in turn every bank takes one word per cycle, and with
+four saturated links and uniform groups each bank takes about 0.77.
 
 Table accesses from the register bridge use the bank's second input channel
 and are sent ahead of traffic. Bank status and events return to the top,
@@ -167,12 +169,12 @@ The scheduler keeps each group's state in flip-flops, with the fields below
 Field            Bits Meaning
 ================ ==== ============================================================
 loaded           1    the header fields below are valid, cleared by the core reset
-enable           1    from the header
 rounds           3    number of rounds minus one, from the header
 class            1    from the header (final drop)
 epoch            2    ``E``, loaded from the header at enable, advanced at release
 current round    3    ``c``
 busy             1    a barrier issue has copies outstanding
+ready            1    not busy, and a completion of the current round is recorded
 completions      16   recorded completions, 2 bits per round (0 to 2)
 ================ ==== ============================================================
 
@@ -183,13 +185,18 @@ reset therefore needs no sweep of the header SRAM, and every group starts
 with the epoch of its header.
 
 The scheduler accepts one completion event and one job done per cycle. Both
-can name the same group, and are then merged. An enabled group that is not
-busy and holds a completion of its current round is set in a 256-bit ready
-set held in registers. A round-robin picker issues one group per cycle while
-the job table has a free entry. The pick consumes one completion, sets busy,
-and marks the job as a release when the current round is the last. The
-bitmap of slot ``c`` is read in the next cycle, and the eight-way round mux
-selects its word into the job register. A disabled group is not picked.
+can name the same group, and are then merged. A group that is not busy and
+holds a completion of its current round is set in the 256-bit ready set
+formed by the ready fields. The header's enable plays no part, so a disabled
+group still issues the completions that it has recorded, and its round and
+epoch advance as each job is done. A round-robin picker issues one group per
+cycle while the job table has a free entry. A pick that is not taken is held
+until it is, so that an entry freed in any cycle meets it, and the picker
+wins a last free entry over a descriptor. Only a class-0 pick that finds no
+class-0 room is given up, so that class 1 goes on. The pick consumes one completion,
+sets busy, and marks the job as a release when the current round is the
+last. The bitmap of slot ``c`` is read in the next cycle, and the eight-way
+round mux selects its word into the job register.
 
 When a barrier job is done, busy is cleared and the round advances to
 ``c + 1``, or after a release to 0 with epoch ``E + 1``. A job whose bitmap
@@ -222,6 +229,11 @@ bit. An accept whose tag is a multicast tag returns the credit and charges no
 job, because a multicast entry may already hold a barrier job. A barrier job
 is done when every copy has been accepted, and only then is the group's busy
 flag cleared and its round advanced. Multicast jobs never set busy.
+
+Finished barrier jobs report to the scheduler one per cycle, in turn from
+the entry after the last one reported, so no entry waits longer than one
+report of each other entry. In the final drop, while a class-0 group is
+ready, the last class-0 entry is kept from descriptors for the picker.
 
 3.5 Copy lanes
 --------------
@@ -357,7 +369,7 @@ The core reset alone clears every flip-flop of the ``clk`` domain, so every
 notification, descriptor and copy in flight is lost. The APB side sees the
 core in reset through a synchronizer and completes an access with an error
 while the core is in reset and for up to three ``pclk`` edges after its
-release (*Miltenberg-CRE interface datasheet*, section 7.1).
+synchronizer releases (*Miltenberg-CRE interface datasheet*, section 7.1).
 The APB reset alone clears the APB side and the core side of the bridge and
 leaves traffic untouched. An access already passed to a bank completes there
 and its result is discarded (5.2).
