@@ -466,19 +466,16 @@ The other limits are these:
 * The least hold slack in shift mode is +2.5 ps at FF in the top's release
   sign-off run, from ``scan_in[6]`` into the APB address register, and
   +2.6 ps in flat timing.
-* A core reset that falls while the APB side samples the bridge's result can
-  in silicon return mixed ``prdata`` bits with ``pslverr`` low. Simulation
-  cannot show it.
 * The case values on the partitions' scan outputs in the top's functional
   constraints have no proof.
 * Four surviving mutants of the bank and four of the top are argued
   equivalent or untestable, not killed, and two planted faults of the
   exception checks pass, since the synchronous reset alone meets the bounds.
-* The job table reports finished barrier jobs to the scheduler one a cycle,
-  lowest entry first. Where lower entries finish in every cycle, a higher
-  one waits, and its group keeps its old epoch and drops the next
-  notification. No run at 8 copy lanes shows it, but at 4 lanes entries
-  waited up to 1,736 cycles (verification plan, section 2.5).
+* With four saturated links and uniform groups each bank takes about 0.75
+  notifications per cycle, against the 0.95 of the requirements: a link's
+  ready needs room in all four of its bank queues, so one stalled bank
+  stops the link for the others (specification, section 3.1). With each
+  link sending to the banks in turn every bank takes one word per cycle.
 
 9.3 Known limits of the final drop
 ----------------------------------
@@ -513,11 +510,13 @@ stand as follows:
 
 The other limits are these:
 
-* The testbench runs ``final`` (4 and 2 copy lanes) and ``random-2``
-  (4 lanes) fail. The block is delivered with 8, where every run passes.
-  Beside the job report of section 9.2, a class 0 pick can lose the last
-  of its 12 job entries to a waiting class 0 descriptor in every cycle, so
-  a group can starve while one other group holds every class 0 entry.
+* The testbench run ``final`` fails at 4 and 2 copy lanes: its per-link
+  class checks were written for 8 lanes, where each link has a lane of its
+  own, and the bench sends notifications that assume the epoch has advanced
+  once a release is seen at the egress, which the bank reaches a few cycles
+  later (verification plan, section 2.5). The block is delivered with 8
+  lanes.
+* The uniform ingress load of section 9.2 applies as well.
 * The top alone meets its ingress input budget at SS by 2.7 ps in its
   views (section 6.2).
 * The outline goals of the replication and the top are missed as in the

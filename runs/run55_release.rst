@@ -150,9 +150,15 @@ runs' netlists and parasitics read setup +8.2 ps at SS and hold +7.0 ps at
 FF in functional mode, and hold +7.0 ps at FF in shift mode. The drop split
 reads at most 2.055% for the top and a bank together.
 
-Every scan chain shifted, the reset runs, the final drop's onebank and
-class runs and the floorplan comparison passed, and ``make checks`` ended
-with no miss listed::
+Every scan chain shifted, the final drop's onebank and class runs and the
+floorplan comparison passed, and ``make checks`` ended with no miss
+listed. The reset runs that passed in this target were not the final
+drop's: the reset runs' make include set the revision to the base unless
+told otherwise, so ``make checks REV=final`` simulated the base revision's
+RTL (without ``CRE_FINAL_DROP``) and netlists again. The exception checks
+(``make exceptions``), which prove the functional false path on
+``scan_in``, are not part of the target and were not run for the final
+drop::
 
     pending: 10 own checks, 0 misses listed, 0 failures against signoff/pending
     pending: pass
