@@ -60,6 +60,8 @@
       "+test=onebank",
       "+test=starve",
       "+test=workload",
+      "+test=uniform",
+      "+test=fairness",
       "+test=reconfig",
       "+test=errors",
       "+test=random +seed=1",
