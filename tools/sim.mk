@@ -96,7 +96,8 @@ bench-final-one:
 	$(call bench-run,8,+define+CRE_FINAL_DROP,8-final,$(RUN))
 
 # The final drop at four and two lanes. The final run fails at both counts
-# and the uniform run at every count; the misses are listed, not waived.
+# and the uniform run's figure lies under its goal at every count; the
+# misses are listed, not waived.
 .PHONY: bench-final-lanes bench-final-lanes-one
 
 bench-final-lanes:
