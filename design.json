@@ -54,8 +54,6 @@
       "+test=onebank",
       "+test=starve",
       "+test=workload",
-      "+test=uniform",
-      "+test=fairness",
       "+test=reconfig",
       "+test=errors",
       "+test=random +seed=1",

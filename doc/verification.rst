@@ -30,7 +30,7 @@ While a run writes its tables before any traffic, the core clock is slowed
 to 20 ns, below the APB clock. This is done at the start of the rounds,
 multicast, stall, onebank, starve, fairness and random runs, for the group
 of eight slots that the errors run fills the port queues with, for the
-tables of the group sweep (section 2.3) and for those of the uniform run
+tables of the group sweep (section 2.3) and for those of the uniform load
 of the workload run (section 2.2). The interface datasheet gives the APB
 clock as asynchronous to the core clock, so the register bridge must work at
 this ratio too, and the set-up then costs about 10 core cycles per access
@@ -224,6 +224,11 @@ stall          one notification per cycle per link with table reads and         
                half of its arrival count memories (bank indices below and
                from 128), so that words of two groups of one half follow
                each other with counts part way
+               first the fair issue of section 2.11: a ready barrier group
+               of bank 0 issued within its bound while descriptors of its
+               bank flow, in each class of the final drop; 33 groups of bank
+               1 that are ready together each issued within three mean
+               issue periods
 onebank        16 groups of bank 0 with full bitmaps: copies per lane per       ``onebank_copy_rate``,
                cycle (0.98 or more); single-bank multicast with one copy per    ``onebank_multicast_intake``
                lane: descriptors taken per cycle (0.98 or more) while other
@@ -238,13 +243,9 @@ workload       uncontended round latency in each bank (15 or less); sustained   
                load of section 2.2: lanes' copy rate (0.95 or more), every      ``copy_rate``,
                copy checked, header and bitmap reads during the window          ``sustained_start_ns``,
                                                                                 ``sustained_end_ns``
-uniform        four saturated links with uniform groups (section 2.2):          ``notification_rate``
-               notifications counted by the lowest bank per cycle, whose
-               bar of 0.95 is the sign-off goal on the figure
-fairness       a ready barrier group of bank 0 issued within its bound while    none
-               descriptors of its bank flow, in each class of the final drop;
-               33 groups of bank 1 that are ready together each issued within
-               three mean issue periods (section 2.11)
+               then four saturated links with uniform groups (the uniform       ``notification_rate``
+               load of section 2.2): notifications counted by the lowest
+               bank per cycle, whose bar of 0.95 is the sign-off goal
 reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      none
                rewrite of an idle enabled group; release held by a starved
                port while the next epoch completes round 0 (no issue before
@@ -290,14 +291,14 @@ the egress words per lane per cycle, averaged over the lanes, in a window of
 2,500 cycles that opens 400 cycles after the sustained load starts. Lane
 ``j`` serves the links ``k`` with ``k mod L = j``, so at ``L = 8`` the copy
 rate is the words per egress link per cycle. The notification rate is the
-notifications counted per bank per cycle in the window of the uniform run
+notifications counted per bank per cycle in the window of the uniform load
 (section 2.2), the lowest of the four banks. The rate runs also print how many link cycles of the window were stalled by
 the block and how many were left idle by the bench, so that a rate held down
 by the traffic can be told apart. The workload run prints the window's start
 and end in ns, so that power can be taken from the sustained load alone.
 
-2.2 Sustained load and uniform run
-----------------------------------
+2.2 Sustained load and uniform load
+-----------------------------------
 
 The four links bring at most four notifications per cycle and the lanes
 queue at most ``L`` copies per cycle, so the lanes can only stay busy when a
@@ -334,8 +335,8 @@ The sustained load also prints the notifications counted by its lowest
 bank per cycle, with no bound, since the links there give every bank exactly
 one word per cycle in turn and do not contend.
 
-The uniform run stands apart from the workload run, whose window gives the
-activity that sign-off's power and drop checks take. Every link
+The uniform load ends the workload run, after the window that gives the
+activity for sign-off's power and drop checks. Every link
 presents a notification in every cycle, each for a bank drawn at random, so
 the links contend for the banks as four saturated links with uniform groups
 do (specification, section 3.1), and every bank is loaded with one word per
@@ -360,9 +361,9 @@ is issued. With four saturated links the random split of words between the
 banks alone moves one bank's count by about 1.5% over 3,000 cycles, and by
 about 0.8% over the 10,000 cycles of the window.
 
-The uniform run, set-up and drain included, is about 19,100 core cycles
-long at 8 lanes in the base revision, 10,100 in its load and most of the
-rest in its 396 table writes at the slow core clock.
+The uniform load, set-up and drain included, takes about 18,500 core
+cycles of the workload run, 10,100 in its load and most of the rest in its
+396 table writes at the slow core clock.
 
 2.3 Group sweep
 ---------------
@@ -460,12 +461,12 @@ expected to receive copies. The scoreboard takes each word's port from its
 link and port field and fails a copy that reaches a port outside its bitmap,
 a port twice, or the wrong port of a barrier issue, and the drain fails when
 any expected copy is missing. The simulator's make include runs these four
-runs alone (``make bench-ports``) and all fourteen runs at both lane counts
-(``make bench-lanes``). The final drop's fifteen runs at 4 and 2 lanes are
+runs alone (``make bench-ports``) and all twelve runs at both lane counts
+(``make bench-lanes``). The final drop's thirteen runs at 4 and 2 lanes are
 made by ``make bench-final-lanes``.
 
 In the present runs of ``bench-lanes-one`` and ``bench-final-lanes-one`` at
-4 and 2 lanes, the uniform run's figure lies under its goal in both
+4 and 2 lanes, the workload run's notification rate lies under its goal in both
 revisions (section 5), and the final run fails as listed below. Every other run
 passes.
 
@@ -504,8 +505,8 @@ scratch copy of the RTL.
 ------------
 
 The sign-off command runs the bench in Verilator, where the runs of the
-design description must take less than 40 s together. There are fourteen
-of them since the fairness run was added, and the sign-off configuration of
+design description must take less than 40 s together. There are twelve
+of them, the most that a design description may hold, and the sign-off configuration of
 the final drop runs the final run of section 2.7 in place of the second
 random run. Verilator spends roughly 50 to 150 us on each core cycle of this
 design, depending on the machine's load and hardly on the traffic, so the
@@ -530,8 +531,8 @@ onebank           4,734   4.2 s    4,722   5.2 s ``onebank_copy_rate`` 1.000,
 starve            7,553   5.2 s    7,515   6.9 s ``starve_other_lane_rate`` 1.000
 workload         35,785  15.3 s   35,801  13.3 s ``round_latency_cycles`` 12,
                                                  ``copy_rate`` 1.000
-uniform          19,061  --       --      --     ``notification_rate`` 0.760 (under its goal)
-fairness          5,776   4.8 s    6,962   5.8 s
+uniform load     19,061  --       --      --     ``notification_rate`` 0.760 (under its goal)
+fair issue        5,776   4.8 s    6,962   5.8 s
 reconfig         48,920  16.6 s   49,021  18.7 s
 errors           25,479   9.4 s   29,495  12.6 s
 random 1          5,887   5.0 s    8,518   6.6 s
@@ -540,15 +541,17 @@ final                             21,327  12.3 s the figures of section 2.7
 all             253,050 118.5 s  284,876 145.1 s
 ============== ======== ======= ======== ======= ====================================
 
-The workload row was taken while the uniform run was a phase of it; alone,
-the workload run now takes 17,273 cycles in the base revision, and the uniform
-run's row is from ``make bench-uniform`` at 8 lanes, whose time was not
+The uniform load is a phase of the workload run, and the fair issue of
+section 2.11 now opens the stall run, since a design description holds
+twelve runs at most. The workload run without the uniform load takes 17,273
+cycles in the base revision and the uniform load 19,061 alone (``make
+bench-uniform``); the times of the stall run with the fair issue were not
 taken.
 
 Against the last sign-off bench checks (``build/signoff/tb-base`` and
 ``tb-final``), the reset_core run gained about 11,100 cycles for the
-accesses of section 2.10, and the uniform run (about 19,100 cycles, split
-from the workload run after these counts) and the fairness run are new. The random runs changed with the rule
+accesses of section 2.10, the workload run about 18,500 for its uniform
+load, and the fair issue is new. The random runs changed with the rule
 of section 1.3, which changes the words that the generator draws. The base
 revision's runs of the design description now take 253,050 core cycles,
 and the final drop's about 277,400, against 217,600 and 236,500 in those
@@ -563,7 +566,7 @@ revision's thirteen runs take 260,495 and 275,045 core cycles.
 The run final (``+test=final``) checks the class arbitration of the final
 drop and the rounds of a class that waits for a port. It fails at once in
 the base revision. The simulator's make include runs it first in ``make
-bench-final``, followed by the fourteen runs, all built with
+bench-final``, followed by the twelve runs, all built with
 ``CRE_FINAL_DROP``. The tables of every part are written first, at the slow
 core clock of section 1.1. The parts are listed below, in the order in which
 they run, each followed by a drain.
@@ -921,7 +924,7 @@ untried. Between five and seven reads ran up to each reset.
 A group issues its slot once its round holds a recorded completion and
 every copy of its previous issue has been accepted (interface datasheet,
 section 3.3), whatever the other groups and descriptors of its bank do. The
-datasheet gives no bound for the wait, so the fairness run sets bounds of
+datasheet gives no bound for the wait, so the fair issue sets bounds of
 its own from what a fair round-robin picker allows. ``CREDIT_INIT`` is set
 to 31. The parts are listed below.
 
@@ -949,7 +952,7 @@ of the issue. The mean issue period is the length of the part times 33,
 divided by the issues seen.
 
 The present runs read the cycles below, each against its bound. The
-fairness run prints them as plain lines, not as figures.
+fair issue prints them as plain lines, not as figures.
 
 ===== ======== ============= ============= ================= ===============
 Lanes Revision Part A        Part B        Part C mean       Part C longest
@@ -966,8 +969,8 @@ Lanes Revision Part A        Part B        Part C mean       Part C longest
 3. Mutants and coverage
 =======================
 
-The checks of this section were made on the bench before the fairness run,
-the uniform run, the accesses of section 2.10 and the
+The checks of this section were made on the bench before the fair issue,
+the uniform load, the accesses of section 2.10 and the
 rules of section 1.3, when the design description named twelve runs. They
 have not been repeated on the present bench.
 
@@ -1633,14 +1636,14 @@ The bench leaves the points below unchecked.
 The present runs are those of the make include in the simulator, one make
 target per run, at 8, 4 and 2 lanes in both revisions (sections 2.5 and
 2.6). Every run passes and meets its goals except as listed below. The
-uniform run prints its figure and leaves its bar to the sign-off goal,
+uniform load prints its figure and leaves its bar to the sign-off goal,
 since the mutant, power and drop checks need every run to pass on the
 unmutated design.
 
 ============ =============== ================================================================
 Run          Lanes, revision Failure
 ============ =============== ================================================================
-uniform      all             the lowest bank counts 0.759 to 0.770
+workload     all             uniform load: the lowest bank counts 0.759 to 0.770
                              notifications per cycle, under the goal of 0.95
                              (the run passes; sign-off's goals check fails)
 final        4 and 2, final  see section 2.5

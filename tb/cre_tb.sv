@@ -2932,6 +2932,10 @@ module cre_tb;
   task automatic test_stall();
     int burst_group;
     longint stalls;
+
+    // The design description holds twelve runs at most, so the fair-issue
+    // parts come first in this run, from the state after boot.
+    test_fairness();
     // Four groups in each bank, two in each half of its arrival count
     // memories, so that words of different groups of one half follow each
     // other in the bank with counts part way to their expected arrivals.
@@ -3279,6 +3283,9 @@ module cre_tb;
     gen_on      = 1'b0;
     bank_strict = 1'b0;
     drain(4000);
+
+    // The uniform load follows the window that gives the activity for power.
+    test_uniform();
   endtask
 
   // Four saturated links with uniform groups must keep every bank near one
@@ -3287,8 +3294,7 @@ module cre_tb;
   // contend for the banks. Eleven groups of eight rounds per bank, with an
   // expected count of 127 in every round and filled evenly, hold 11,088
   // arrivals per bank short of completion, more than the 10,100 cycles of
-  // the run can bring, so nothing is issued. The run stands apart from the
-  // workload run, whose window gives the activity for power.
+  // the load can bring, so nothing is issued.
   localparam int UNIFORM_GROUPS = 11;
   localparam int UNIFORM_ROUNDS = 8;
   localparam int UNIFORM_WINDOW = 10000;
