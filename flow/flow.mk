@@ -259,13 +259,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call gate_rule,$(level))))
 
-# The bank's placement has hold to fix before its clock tree, so a pending
-# file without the slack rows must fail the gate on it. An empty pending
-# list leaves grep nothing to print, which is no error.
-pnr-gate-selftest: $(call out,cre_bank)/place.odb
+# The bank's floorplan, timed before placement, misses setup and hold, so a
+# pending file without the slack rows must fail the gate on it. An empty
+# pending list leaves grep nothing to print, which is no error. (The placed
+# bank served until its netlist of layout run 57 met hold at placement.)
+pnr-gate-selftest: $(call out,cre_bank)/floorplan.odb
 	mkdir -p $(PNR_BUILD)/selftest
 	grep -v ':slack ' $(GATE_PENDING) > $(PNR_BUILD)/selftest/pending; test $$? -le 1
-	@if $(MAKE) --no-print-directory pnr-cre_bank-gate LAST_STAGE=place \
+	@if $(MAKE) --no-print-directory pnr-cre_bank-gate LAST_STAGE=floorplan \
 	    GATE_PENDING=$(PNR_BUILD)/selftest/pending > $(PNR_BUILD)/selftest/gate.log 2>&1; then \
 	  cat $(PNR_BUILD)/selftest/gate.log; echo "gate passed without the slack rows"; exit 1; \
 	fi
