@@ -3,4 +3,4 @@
 # ============================================================================
 
 # Applied to a copy of cre_bridge_core.v. Only the reset branch changes.
-/if (reset) begin/,/end else begin/s/result_error <= 1'b1;/result_error <= 1'b0;/
+/if (reset) begin/,/end else begin/s/result_error <= ~table_kept;/result_error <= 1'b0;/
