@@ -1,25 +1,25 @@
 name,figure,value
 cre_bank,bench_copy_rate,1
-cre_bank,bench_cycles,17273
-cre_bank,bench_notification_rate,0.981
+cre_bank,bench_cycles,35801
+cre_bank,bench_notification_rate,0.754
 cre_bank,bench_onebank_copy_rate,1
 cre_bank,bench_onebank_multicast_intake,0.989
 cre_bank,bench_round_latency_cycles,12
 cre_bank,bench_starve_other_lane_rate,1
 cre_bank,bench_sustained_end_ns,12571
 cre_bank,bench_sustained_start_ns,10571
-cre_bank,cell_area_um2,11540.5
+cre_bank,cell_area_um2,11316
 cre_bank,core_area_um2,28419.1
 cre_bank,die_area_um2,28620.7
 cre_bank,excepted_endpoints,0
 cre_bank,exceptions,5
-cre_bank,hold_slack_ns,0.010485
+cre_bank,hold_slack_ns,0.010087
 cre_bank,period_ns,0.8
-cre_bank,power_mw,102.305
-cre_bank,setup_slack_ns,0.0088
-cre_bank,synth_cells,70590
-cre_bank,timed_endpoints,52659
-cre_bank,wire_length_um,611988
+cre_bank,power_mw,103.092
+cre_bank,setup_slack_ns,0.014684
+cre_bank,synth_cells,67801
+cre_bank,timed_endpoints,52821
+cre_bank,wire_length_um,603448
 cre_bank-final,bench_copy_rate,1
 cre_bank-final,bench_cycles,17235
 cre_bank-final,bench_final_class0_rate,0.125
