@@ -52,8 +52,8 @@ cre_bank-final,synth_cells,79575
 cre_bank-final,timed_endpoints,55623
 cre_bank-final,wire_length_um,663078
 cre_replication,bench_copy_rate,1
-cre_replication,bench_cycles,17273
-cre_replication,bench_notification_rate,0.981
+cre_replication,bench_cycles,35801
+cre_replication,bench_notification_rate,0.754
 cre_replication,bench_onebank_copy_rate,1
 cre_replication,bench_onebank_multicast_intake,0.989
 cre_replication,bench_round_latency_cycles,12
@@ -67,7 +67,7 @@ cre_replication,excepted_endpoints,0
 cre_replication,exceptions,5
 cre_replication,hold_slack_ns,0.00521
 cre_replication,period_ns,0.8
-cre_replication,power_mw,114.243
+cre_replication,power_mw,114.36
 cre_replication,setup_slack_ns,0.005897
 cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
@@ -104,27 +104,27 @@ cre_replication-final,synth_cells,49891
 cre_replication-final,timed_endpoints,77680
 cre_replication-final,wire_length_um,797991
 cre_top,bench_copy_rate,1
-cre_top,bench_cycles,17273
-cre_top,bench_notification_rate,0.981
+cre_top,bench_cycles,35801
+cre_top,bench_notification_rate,0.754
 cre_top,bench_onebank_copy_rate,1
 cre_top,bench_onebank_multicast_intake,0.989
 cre_top,bench_round_latency_cycles,12
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,2902.44
+cre_top,cell_area_um2,2863.67
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
-cre_top,excepted_endpoints,719
+cre_top,excepted_endpoints,721
 cre_top,exceptions,22
-cre_top,hold_slack_ns,0.002506
+cre_top,hold_slack_ns,0.009271
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,532.232
-cre_top,setup_slack_ns,0.009234
-cre_top,synth_cells,9654
-cre_top,timed_endpoints,20748
-cre_top,wire_length_um,478424
+cre_top,power_mw,535.32
+cre_top,setup_slack_ns,0.014309
+cre_top,synth_cells,9716
+cre_top,timed_endpoints,20749
+cre_top,wire_length_um,468822
 cre_top-final,bench_copy_rate,1
 cre_top-final,bench_cycles,17235
 cre_top-final,bench_final_class0_rate,0.125

@@ -701,3 +701,52 @@ cre_top-final             53       FAIL (31 passed)               levels, goals
 Every failure is an outline goal of the pending list, or the top's check
 of levels on the strip's verdict. The own checks of both revisions passed
 with no miss listed.
+
+13. Base revision on the mended RTL, run 58
+============================================
+
+The RTL mends of commit 53ecb13 change the bank and the top of both
+revisions, and layout run 57 laid both revisions out again. The base
+revision's three levels then ran whole with ``--record`` on commit a9074cf,
+one at a time (``make signoff REV=base SIGNOFF_FLAGS="--record -j 10"`` for
+the bank and the strip, then ``signoff run signoff/cre_top.toml --record -j
+14`` once the strip's report was written). Three earlier starts were
+stopped: the failing uniform run first stopped the power and drop checks
+at the bank, then its mutant check, and the design check allows twelve
+bench runs where the new runs made fourteen. The uniform load and the fair
+issue are now phases of the workload and stall runs, and the bar on the
+notification rate is the sign-off goal alone. A first start of the top,
+made while the strip's last timing audit still ran, found no strip report
+for its power check and was stopped too.
+
+========================= ======== ============================== ======================
+Configuration             Layout   Verdict                        Failed or open
+========================= ======== ============================== ======================
+cre_bank                  57       FAIL (29 passed)               faults
+cre_replication           57       OPEN (28 passed)               goals (listed)
+cre_top                   57       FAIL (28 passed)               levels; goals (listed)
+========================= ======== ============================== ======================
+
+The bank's only failure is its planted fault ``pick_stall_dropped``, which
+no bench run catches any more::
+
+    FAIL  faults       3 of 4 items passed, 379 s
+            fail pick_stall_dropped: no item of bench:run/test=reset_apb went from pass to fail
+
+The same patch on the twelve base runs in the simulator passed them all.
+A pick that is not taken is now held, so the runs no longer bring a pick
+and a bitmap table access of different groups into one cycle. The fault
+has a row in ``signoff/pending`` since this run. The strip's layout is run
+46's cell for cell, and its figures equal run 55's.
+
+The top's check of levels fails on the bank's verdict alone, and its goals
+are open: the die area and the notification rate, 0.754 at the lowest bank
+under four saturated links with uniform groups. Its main figures are setup
++14.3 ps at SS, hold +10.0 ps at FF in functional mode and +9.3 ps in
+shift mode, clock slew 26.5 ps at TT, port register skew 21.7 ps, drop
+1.11%, mutants 26 of 30 and 17 of 20, lines and branches 99.6% and 99.1%,
+and 535.3 mW. The bank reads setup +14.7 ps and hold +10.1 ps. The own
+checks that followed (``make checks REV=base CHECKS_FLAT_DATA=final``) read
+flat timing at func setup +23.5 ps (SS) and hold +10.0 ps (FF), and shift
+hold +9.3 ps; scan shift, SLVT (at most 10.07%), the drop split (2.04% for
+the top and a bank together) and the outline checks passed.
