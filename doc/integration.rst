@@ -447,19 +447,23 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off, since its outline goals are missed.
-Its release sign-off runs of commit c6a9a99 (release 1.0, on the layouts of
-runs 46 and 48 as rebuilt by run 55) stand as follows:
+The base revision is not signed off. Its whole sign-off runs of commit
+a9074cf on the layouts of run 57 (run 58) stand as follows:
 
-* The bank passed every check (SIGNOFF PASS).
-* The replication passed every check except its outline goal.
-* The top passed every check except its outline goal and its check of
-  levels, which fails only on the replication's verdict.
+* The bank passed every check but its planted-fault check: the fault that
+  lets a pick be taken in the cycle of a bitmap table access no longer
+  fails a bench run, since a pick that is not taken is now held.
+* The replication passed every check but its outline goal, which the
+  pending list holds (SIGNOFF OPEN).
+* The top passed every check but its check of levels, which reads the
+  bank's failure, and its two goals (die area and notification rate),
+  which the pending list holds.
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
 160,122 um2, since its height follows the strip. No trial at the goal's
-strip height of 54.0 um came near a routable layout.
+strip height of 54.0 um came near a routable layout. The notification rate
+under four saturated links with uniform groups is missed (below).
 
 The other limits are these:
 
@@ -480,33 +484,14 @@ The other limits are these:
 9.3 Known limits of the final drop
 ----------------------------------
 
-The final drop is laid out in the base revision's floorplan, with the bank
-of layout run 52, the top of layout run 53 and the replication of layout
-run 51. The
-floorplan of every level equals the base's, every level routes without a
-marker, and every laid-out netlist was proved equal to its RTL
-(``make equivalence-layout-LEVEL REV=final``). Flat timing of run 53
-(``make flat-timing-routed REV=final``) passes in both modes, as listed
-below in ps.
-
-======= ============= =============
-Mode    Setup, SS     Hold, FF
-======= ============= =============
-func    +11.8         +8.2
-shift   +455.7        +8.2
-======= ============= =============
-
-The final drop is not signed off. Its release sign-off runs of commit
-c6a9a99 (release 1.0, on the layouts of runs 51 to 53 as rebuilt by run 55)
-stand as follows:
-
-* The bank passed every check (SIGNOFF PASS).
-* The replication passed every check except its outline goal. Its mutant
-  check holds the lane buffer as written, since the check's own netlist of
-  that module does not simulate as its RTL.
-* The top passed every check except its outline goal and its check of
-  levels, which fails only on the replication's verdict. Its mutant check
-  caught 26 of 30.
+The final drop is laid out in the base revision's floorplan at every level
+on the mended RTL (layout run 57): bank +4.0 ps and +11.3 ps, replication
++4.4 ps and +10.4 ps, top -9.7 ps and +2.3 ps (setup at SS, hold at FF, the
+flow's own timing). Every level routes without a marker and its floorplan
+equals the base's (``make check-same-floorplan``). The final drop is not
+signed off, and its sign-off runs, own checks and flat timing were not made
+on run 57's layouts. The top misses setup on one ingress queue's fill bit
+and two queue clock gates.
 
 The other limits are these:
 
@@ -517,8 +502,6 @@ The other limits are these:
   later (verification plan, section 2.5). The block is delivered with 8
   lanes.
 * The uniform ingress load of section 9.2 applies as well.
-* The top alone meets its ingress input budget at SS by 2.7 ps in its
-  views (section 6.2).
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
 

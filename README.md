@@ -12,109 +12,110 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 46).
+the west column (layout run 57).
 
 ## Status
 
 Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
-Both are laid out to GDS at every level without a router marker, and flat
-timing across the levels passes for both.
+Both are laid out to GDS at every level without a router marker.
 
-**Release 1.0** is tagged `v1.0`. Its figures come from the release
-sign-off runs of commit c6a9a99 (`runs/run55_release.rst`): `make signoff
-REV=base` and `REV=final` with `SIGNOFF_FLAGS="--release -j 12"` on a clean
-checkout, after a clean rebuild of every layout on a new machine that
-reproduced the committed views byte for byte. The later commits change the
-README, the documents and the run records only.
+**Present state.** Three faults of the RTL are mended in both revisions (commit 53ecb13): a core reset no longer misreports a table
+write or changes an answer already sent by the register bridge, a ready
+barrier group is issued within a bound however busy its bank is, and
+finished barrier jobs report in turn. Both revisions were laid out again on
+it (layout run 57, `runs/run57_mends.rst`), and the base revision's whole
+sign-off runs of commit a9074cf follow (run 58, `runs/signoff.rst`,
+section 13).
 
-| Level | Base revision | Final drop |
+| Level | Base revision (run 58) | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF PASS | SIGNOFF PASS |
-| `cre_replication` | SIGNOFF FAIL on its outline goal alone | SIGNOFF FAIL on its outline goal alone |
-| `cre_top` | SIGNOFF FAIL on its outline goal and its check of levels, which fails only on the strip's verdict | SIGNOFF FAIL on its outline goal and its check of levels, which fails only on the strip's verdict |
+| `cre_bank` | SIGNOFF FAIL on one planted fault alone (29 passed) | not signed off on run 57's layout |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed) | not signed off on run 57's layout |
+| `cre_top` | SIGNOFF FAIL on its check of levels, which reads the bank's FAIL; its two goals are open (28 passed) | not signed off; its layout misses setup by 9.7 ps at finish |
 
-**The strip and the top of both revisions are not signed off.** Their
-outline goals are missed (`signoff/pending`): the strip keeps 383.616 x
-71.28 um against the 54.0 um of the specification's 51%, because no trial
-at 54.0 um came near a routable strip (`runs/run38_strip_outline.rst`), and
-the die's height follows the strip. Every other check of every level
-passes. The release goes on from these routed databases: runs 46 (base
-partitions), 48 (base top), 51 (final strip), 52 (final bank) and 53 (final
-top, after a scripted ECO), rebuilt as run 55 by `make layout REV=base` and
-`make layout REV=final`.
+**No level is signed off.** Four items stand in the way:
 
-Continuous integration (`.ci/run`) passed on a clean clone of commit
-05588ae in 35 minutes on the new machine, beside a 4-thread mutant check;
-commit c6a9a99 after it adds the bench's aimed checks of section 3.7 of the
-verification plan, whose bench checks passed at both tops and whose
-function checks ran again in the release runs.
+- The notification-rate goal is missed in both revisions (`signoff/pending`,
+  rows `cre_top:goals:bench_notification_rate` and
+  `cre_top-final:...`). With four saturated links and uniform groups (the
+  workload run's uniform load) the lowest bank takes 0.754 notifications per
+  cycle against at least 0.95, since a link's ready needs room in all four of its two-entry bank queues.
+  A pool per link shared by its banks fits the top's scan chains and reached
+  0.953 in simulation, but missed setup by 208 ps at the top in the present
+  outline and by 42 ps with a west column 6.9 um wider (layout run 56,
+  `runs/run56_ingress_pool.rst`). Meeting the bar needs that wider column,
+  which changes the die of both revisions and their hand-off views.
+- The bank's planted fault `pick_stall_dropped` (a pick taken in the cycle
+  of a bitmap table access) no longer fails any bench run, since an untaken
+  pick is now held; no run aims at that cycle yet. It is the only check
+  that the bank's run 58 failed, and it now has a row in `signoff/pending`
+  (`cre_bank:faults:pick_stall_dropped`).
+- The outline goals of the strip and the top are missed in both revisions
+  (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
+  um of the specification's 51%, since no trial at 54.0 um came near a
+  routable strip (`runs/run38_strip_outline.rst`), and the die's height
+  follows the strip.
+- The final drop's top misses setup by 9.7 ps at the end of its layout, on
+  one ingress queue's fill bit, and its hold at FF is +2.3 ps against the
+  flow's 8 ps. Its tree builder made a trunk of weak buffers with the new
+  bank views; a tree of strong buffers took the miss from 113 ps to 9.7 ps,
+  and a scripted ECO of clock delays on the last three endpoints left
+  router markers and was not kept (`runs/run57_mends.rst`). The final
+  drop's sign-off runs were not made on run 57's layouts.
 
-**RTL freeze** is declared at commit c072de8. The base revision's RTL is
-the same in every later commit, and its synthesized netlists are the same
-byte for byte. Three later changes touch the final drop alone: its bank's
-lane queues became tag lists over one slice store (commit 37d355f), its
-replication reads the granted slot after the grant and grants an idle
-class from the input register (commit 03b4829), which cut its standard
-cells from 10,752 to 8,687 um2 and closed design review S6, and its bank
-picker keeps class 0's turn until a class 0 pick is taken (commit
-6e1ea96, `runs/run52_final_picker.rst`), which took the picker's class
-ratio with job entries short from 11.000 to 7.000.
+Continuous integration (`.ci/run`) was run on a clean clone of commit
+a9074cf beside the sign-off runs: its function checks (with the mutant
+check at the top) passed, and its layout checks stopped on the gate's
+self-test, whose bad input had lost its negative slack with the new bank.
+The self-test and two more bad inputs were mended (commits 97459a0,
+f71fa7b and 6fa4b41), and the layout checks from
+there to the end passed when run again on the mended files. A whole run of
+`.ci/run` on the present commit was not made.
 
-The targets of the requirements are listed below for each revision, with
-the figure measured and the run that made it. "Run 55" is the release
-sign-off of commit c6a9a99 (`runs/run55_release.rst`), on layout runs 46
-and 48 for the base revision and 51 to 53 for the final drop; slack is at
-SS for setup and at FF for hold.
+**Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
+of commit c6a9a99 on layouts 46 to 53 are recorded in
+`runs/run55_release.rst`. Its RTL holds the three faults mended since.
 
-Base revision:
+The targets of the requirements are listed below for the base revision,
+with the figure measured and the run that made it. "Run 58" is the base
+revision's whole sign-off runs of commit a9074cf on layout run 57;
+slack is at SS for setup and at FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +8.8 ps, replication +5.9 ps, top +9.2 ps | 55 |
-| Hold | met | bank +10.5 ps, replication +5.2 ps, top +7.6 ps in func and +2.5 ps in shift | 55 |
-| Flat timing | setup and hold met | func setup +16.4 ps, hold +2.8 ps; shift hold +2.6 ps (sign-off netlists and parasitics) | 55, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 55 |
-| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2 (59.38% utilization); replication 27,344 um2 (missed); top 167,228 um2 (missed) | 55, `check-outline-fit` |
+| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +14.3 ps | 58 |
+| Hold | met | bank +10.1 ps, replication +5.2 ps, top +10.0 ps in func and +9.3 ps in shift | 58 |
+| Flat timing | setup and hold met | func setup +23.5 ps at SS, hold +10.0 ps at FF; shift hold +9.3 ps (sign-off netlists and parasitics) | 58, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 58 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2 (64.42% utilization); replication 27,344 um2 (missed); top 167,228 um2 (missed) | 58 |
 | Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
-| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 80,198, replication 60,874, top 22,377 (the flow's count at the end of layout) | 55 (layout) |
-| SLVT share | at most 28% | bank 5.51%, replication 6.09%, top 12.64% | 55, `make check-slvt` |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 55, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 33.8 ps, replication 32.4 ps, top 27.8 ps | 55 |
-| Port register skew | within 40 ps of the mean | bank 21.8 ps, replication 29.8 ps, top 14.0 ps | 55 |
-| Round latency | at most 15 cycles | 12 cycles | 55, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 55, workload run |
-| Notification rate | at least 0.95 per bank per cycle | 0.981 | 55, workload run |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 55, `make check-scan` |
-| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 and 20; top 26 and 17 | 55 |
-| Coverage | 90% of lines and branches | bank and replication 100% and 100%; top 99.6% and 99.0% | 55 |
-| Power, workload run | none | bank 102.3 mW, replication 114.2 mW, top 532.2 mW | 55 |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 22,070 | 58 |
+| SLVT share | at most 28% | bank 3.21%, replication 6.09%, top 10.07% | 58, `make check-slvt` |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.11%; top and bank together 2.04% | 58, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 26.5 ps | 58 |
+| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 21.7 ps | 58 |
+| Round latency | at most 15 cycles | 12 cycles | 58, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 58, workload run |
+| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.754 (missed, listed) | 58, workload run's uniform load |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 58, `make check-scan` |
+| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 58 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 58 |
+| Power, workload run | none | bank 103.1 mW, replication 114.4 mW, top 535.3 mW | 58 |
 
-Final drop:
+For the final drop, the layout figures of run 57 are listed below; the
+sign-off command was not run on them, and the figures of release 1.0 are
+those of its earlier RTL (`runs/run55_release.rst`).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +9.9 ps, replication +4.5 ps, top +2.3 ps | 55 |
-| Hold | met | bank +8.1 ps, replication +8.6 ps, top +8.0 ps in func and in shift | 55 |
-| Flat timing | setup and hold met | func setup +8.2 ps, hold +7.0 ps; shift hold +7.0 ps (sign-off netlists and parasitics) | 55, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 55 |
-| Cells, placed | bank 47,000 (four), replication 71,000, top 33,000 (estimates) | bank 89,651, replication 68,193, top 22,530 | 55 (layout) |
-| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 55, frozen check and `check-same-floorplan` |
-| Utilization | bank at most 63%, replication at most 57% | bank 62.45%, replication 41.03% in the present outline | 55, `check-outline-fit` |
-| Die area goals | as the base | as the base: replication and top missed | 55 |
-| SLVT share | at most 28% | bank 5.02%, replication 8.75%, top 8.47% | 55, `make check-slvt` |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 55, `make check-scan` |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.13% | 55, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 26.1 ps, replication 29.5 ps, top 32.8 ps | 55 |
-| Port register skew | within 40 ps of the mean | bank 19.5 ps, replication 36.5 ps, top 15.6 ps | 55 |
-| Round latency | at most 15 cycles | 11 cycles; a priority round while class 0 holds a port 11 cycles | 55, workload and final runs |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 55, workload run |
-| Notification rate | at least 0.95 per bank per cycle | 0.987 | 55, workload run |
-| Onebank, held lane | 0.98 copies per lane and cycle, 0.25 | 1.000 and 0.250 | 55, onebank and final runs |
-| Class ratio | 7 to 1 within 2% | 7.013; one bank 6.979; picker 7.000 with job entries free and short | 55, final run |
-| Mutants | 85% of all, 70% in control | bank 27 of 30 and 19 of 20; replication 28 and 17 (lane buffer kept as written); top 26 and 16, lane buffer kept | 55 |
-| Coverage | 90% of lines and branches | bank and replication 100% and 100%; top 99.6% and 99.1% | 55 |
-| Power, workload run | none | bank 105.0 mW, replication 112.1 mW, top 540.6 mW | 55 |
+| Clock | 0.8 ns, setup met | bank +4.0 ps, replication +4.4 ps, top -9.7 ps (missed) | 57, the flow's own timing |
+| Hold | met | bank +11.3 ps, replication +10.4 ps, top +2.3 ps | 57, the flow's own timing |
+| Router markers | none | 0 at every level | 57 |
+| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 57, `make check-same-floorplan` |
+| Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make xcheck-rtl xcheck-gates xcheck-random REV=final` |
+| Timing exceptions | proofs and assertions hold | `scan_in` unused in functional mode proved on run 57's netlists of every level; assertions pass | `make exceptions REV=final` |
+| Bench, 8 lanes | every run passes | all 13 runs pass; the workload run's uniform load reads 0.760 against its goal of 0.95 | `make bench-final-one` for each run |
 
 ## Closed and open
 
@@ -122,73 +123,59 @@ Closed:
 
 - Specification, interface datasheet, partition interfaces, integration
   notes and the design review table (`doc/`), with rows S7 to S9 for the
-  final drop's area, the strip's outline and the clock plan.
+  final drop's area, the strip's outline and the clock plan. The datasheet
+  and the specification describe the block as built, its limits included.
 - Murphi models of the barrier protocol and the bank pipeline (`make model`,
   outside CI).
-- RTL of all three levels in both revisions, at 8 copy lanes, frozen.
-- Testbench and reference model: all twelve runs pass in the sign-off
-  command's bench check at every level, with every memory started from
-  seeded random contents and every header and bitmap that a run reads
-  written by it; the idle-bit checks follow the state read. The final
-  drop passes all thirteen runs of `make bench-final`.
+- RTL of all three levels in both revisions, at 8 copy lanes, with the
+  three mends of commit 53ecb13:
+  - A core reset no longer rewrites the register bridge's answer after its
+    acknowledge, and a TABLE_CMD write that has reached its bank completes
+    without `pslverr` (it ended with `pslverr` high in 11 of 11 trials
+    before). The result words now change only together with the
+    acknowledge, so the mixed `prdata` bits that a reset could return with
+    `pslverr` low, which came from the same rewrite, cannot arise; no run
+    shows a read completing normally across a reset.
+  - A pick that is not taken is held until it is, and in the final drop the
+    last class-0 job entry is kept for the picker while a class-0 group is
+    ready, so a ready group is issued within a bound while descriptors or
+    other groups keep its bank busy (the fair issue that opens the stall run, parts A to C,
+    which failed before in both revisions).
+  - Finished barrier jobs report to the scheduler in turn, where a higher
+    entry could wait as long as lower ones finished.
+- Testbench and reference model: twelve runs at 8 lanes in the base
+  revision and thirteen in the final drop (`make bench`, `make
+  bench-final`), with new checks of the table write at a
+  core reset, the uniform ingress load and fair issue, and a generator that
+  sends no word whose meaning depends on the order of words of different
+  links (`doc/verification.rst`).
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
-- Layout of every level to GDS with 0 markers, each laid-out netlist
-  proved equal to its RTL (`make equivalence-layout-LEVEL`, in CI).
-- Clock plan of the die: flat timing passes (`runs/run39_clock_plan.rst`);
-  no buffer chain in front of an output port holds more than one delay
-  cell, where run 35 had about 190 ps of them on one port.
-- Hold at every level's own sign-off of at least 5 ps in functional mode
-  (base: bank +10.5 ps, replication +5.2 ps, top +7.6 ps, run 55).
-- Reset runs: each reset alone after the other domain, both together,
-  under traffic with an access in the first cycle after each release,
-  swept over every core cycle of an access, and from random start states,
-  each with a planted fault that fails it (`make xcheck`, in CI).
+- Layout of every level of both revisions to GDS with 0 markers (run 57).
+- Clock plan of the die: each partition's first clock buffer is chosen by
+  trial, so partitions early at SS and on time at FF align (base top within
+  9.2 ps at both corners, run 57).
+- Reset runs of both revisions on their own RTL and netlists: the make
+  include now follows `REV`, and the final drop's runs, which had simulated
+  the base revision in every earlier final-drop target, pass
+  (`make xcheck-rtl xcheck-gates xcheck-random REV=final`).
 - Timing exceptions inside one clock: each has a proof or an assertion
   named beside it, and each assertion fails on a planted fault (`make
-  exceptions`, in CI).
-- The final drop fits its outline with room (design review S7), and S6 is
-  closed in it. It is laid out in the base floorplan (runs 47 and 51) at
-  every level without a marker, and its floorplan equals the base's (`make
-  check-same-floorplan`: macros, supply straps, die and rows).
-- Sign-off configurations of the final drop (`signoff/LEVEL-final.toml`),
-  whose bench passes all twelve runs. The final run now also checks one
-  bank's class ratio, the drains after a credit reload, the picker's
-  ratio, a priority round's latency while class 0 holds a port (design
-  review S5, 11 cycles against 15) and a full class 0 half with priority
-  traffic on its lane (R2), and every final-drop run checks that no issue
-  of a group follows while a copy of its earlier issue is still held (R2).
-  Planted faults: the every-eighth grant removed from the drain, the lane
-  emitter or the picker, and a job ended at emission, each fail it.
-- Hand-off views of both revisions (`make views REV=base` or `REV=final`),
-  with the LEF and Liberty under 5 MB committed in `views/` and compared
-  with a fresh build by sign-off (`doc/integration.rst`).
-- Planted faults of the design's own hazards: the B2 bypass removed, the
-  job tag's barrier bit ignored, the picker's stall on a bitmap access
-  dropped and an enable write that keeps old counts each fail a bench run
-  (`[[fault]]` entries of the bank's configuration), and the final drop's
-  every-eighth lane grant removed fails its class run.
+  exceptions`, in CI). The final drop's proof of the unused `scan_in` now
+  runs on its own laid-out netlists (`make exceptions REV=final`).
+- Hand-off views of both revisions from run 57 (`make views REV=base` or
+  `REV=final`), with the LEF and Liberty under 6 MB committed in `views/`.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
   checks` fails on a miss that `signoff/pending` does not list.
-- The final top's last setup miss (-0.97 ps on one ingress path at its own
-  sign-off on run 52) is mended by a scripted ECO in the finish stage
-  (`flow/cre_top/eco.tcl`, layout run 53), which steps a delay cell down
-  where hold allows.
-- The final drop's picker keeps class 0's turn while job entries are short
-  (layout run 52): the final run now checks the picker's ratio with entries
-  free and short (7.000 both), and the final bank's mutant score rose from
-  24 to 27 of 30 with runs aimed at its survivors.
-- The final top's mutant score: the reset_core and errors runs now aim at
-  the two survivors that no run reached (a link's credit reload term of
-  its dropped-credit flag, and a group's epoch-loaded flag set in every
-  cycle), and the check catches 26 of 30 (`doc/verification.rst`, section
-  3.7). Its row in `signoff/pending` is removed.
-- Release runs of both revisions from a clean checkout (`make signoff` with
-  `--release`, run 55), on layouts rebuilt from scratch on a new machine,
-  which gave the committed views of both revisions byte for byte.
 
 Open (each is a row of `signoff/pending` with its figure):
 
+- `cre_top:goals:bench_notification_rate` and `cre_top-final:...`: the
+  uniform load's lowest bank takes 0.754 notifications per cycle against
+  at least 0.95 (see Status; 0.760 in the simulator's `make
+  bench-uniform`). The load prints its figure and leaves the bar to this
+  goal, since the mutant, power and drop checks need every run to pass
+  on the unmutated design.
 - `cre_replication:goals:die_area_um2` and `cre_replication-final:...`: the
   strip is 27,344 um2 against at most 20,716 um2. Three trials at 54.0 um
   left 36% to 56% of the die over what detailed routing can fill at global
@@ -200,58 +187,42 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row:
 
-- The release bars of the strip and the top of both revisions, which fail
-  on the open outline goals above (and the top's check of levels on the
-  strip's verdict).
-- At 4 and 2 copy lanes the final drop's runs `final` (both counts) and
-  `random-2` (4 lanes) fail (`make bench-final-lanes`, listed misses in
-  `doc/verification.rst`, section 2.5). Two faults of the RTL are behind
-  them. The job table reports finished barrier jobs lowest entry first, so
-  a higher entry can wait 1,736 cycles for its report while its group stays
-  at its old epoch (both revisions, not reached by any run at 8 lanes). In
-  the final drop a class 0 pick can lose the last of its 12 entries to a
-  waiting descriptor in every cycle (random-2). A round-robin report cuts
-  the waits to 12 cycles, but its layout trial (run 54) stopped in the base
-  top's clock plan, so neither fault is mended in this release. The block
-  ships at 8 lanes, where every run of both revisions passes.
+- The final drop's top misses setup by 9.7 ps at the end of layout run 57,
+  and the final drop's sign-off runs, own checks and flat timing were not
+  made on run 57's layouts (see Status).
+- The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
+  `doc/verification.rst`, section 2.5): its per-link class checks were
+  written for 8 lanes, and the bench sends notifications that take the
+  epoch to have advanced once a release is seen at the egress, which the
+  bank reaches a few cycles later (a probe at stage B2 shows the drop). The
+  block ships at 8 lanes, where every run passes.
+- The mutant and coverage figures of `doc/verification.rst`, section 3, are
+  from the bench before its new runs; run 58 gives the base revision's.
 - The final drop's mutant checks of the strip and the top hold the lane
   buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
   (`[[mutants.keep]]`): the check's own netlist of its class order lists
   holds 128 part-selects with a negative signed base, which the bench's
   simulator computes wrongly, so every run failed there with no mutant on.
-  Those lists are judged only by the runs and by one planted fault
-  (`doc/verification.rst`, section 3.6). The base revision's checks still
-  draw mutants in the lane buffer. The check was tried again with the
-  sign-off command at 1.6d without the keep entry, and failed as before.
 
 Known limits, which no check judges and which have no row:
 
 - The runs do not write every header of a bank before its first traffic,
   as the datasheet asks of software; they write, and check that they have
   written, every header and bitmap that they read.
-- The final drop's twelve sign-off runs took 40.9 s at the bench check,
-  above the 40 s that it asks for, which slows its gate and mutant checks
-  without failing them; the base revision's took 30.8 s
-  (`doc/verification.rst`, section 2.6).
+- The bench check of each level's sign-off asks for 40 s; with the new
+  runs the design descriptions' runs take longer (`doc/verification.rst`,
+  section 2.6), which slows the gate and mutant checks without failing
+  them.
 - Job entries 12 to 15 are not reached by the idle-bit check, and a group's
   epoch after a disabling header write with another epoch is not defined
   by the datasheet; the runs make no such write.
-- Surviving mutants of the bank (4 of 30) and the top (4 of 30) are argued
-  equivalent or untestable from the datasheet in `doc/verification.rst`,
-  section 3.
-- The base top's least hold in shift mode is +2.5 ps at FF at its own
-  sign-off (run 55), and flat timing's +2.6 ps.
-- A core reset that falls while the APB side samples the bridge's result
-  can in silicon return mixed `prdata` bits with `pslverr` low; simulation
-  cannot show it.
 - Two of the exception checks' planted faults (the forcing gate on one
   ingress ready, and on `pready`) pass, since the synchronous reset alone
   meets the bounds; the case values on the partitions' `scan_out` pins at
   the top have no proof.
-- The top's layout is sensitive to small changes of its inputs: case
-  values on pins without timing arcs moved its placement enough that the
-  clock tree came out 58 ps shorter and the clock plan could not align the
-  partitions (run 49). Those case values are read by sign-off alone.
+- The top's layout is sensitive to small changes of its inputs: the final
+  drop's tree came out with a weak trunk once the bank's views changed
+  (run 57), as case values once moved it (run 49).
 
 ## Checks
 
