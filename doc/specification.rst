@@ -34,8 +34,8 @@ the sign-off names. The levels and their units are listed below.
 =================== ========= ============ ============ ==================================================
 Level               Instances Cells, base  Cells, final Units
 =================== ========= ============ ============ ==================================================
-``cre_top``         1         33,000       33,000       ingress ports (4), distributor with a two-entry
-                                                        queue per link and bank, APB register block,
+``cre_top``         1         33,000       33,000       ingress ports (4) with a word pool each,
+                                                        distributor, APB register block,
                                                         register bridge, reset synchronizers, counters
                                                         and interrupt
 ``cre_bank``        4         44,000       47,000       bank input, notification pipeline, scheduler,
@@ -101,15 +101,21 @@ counting.
 3.1 Ingress and distributor
 ---------------------------
 
-Each ingress link decodes its words into a two-entry queue for each bank
-(group bits 1:0). Words with a reserved opcode are dropped at decode. Per
-bank, the distributor picks one of the four link queues round-robin and
-registers the word onto the bank's traffic channel. The link's ready is
-registered and the bank of its next word is not known, so the ready is set
-only while all four of the link's queues have room. A bank that stalls
-therefore holds back the link's words for the other banks as well. With each
-link sending to banks in turn every bank takes one word per cycle, and with
-four saturated links and uniform groups each bank takes about 0.77.
+Each ingress link keeps a pool of 16 entries shared by its four banks.
+Three entries hold a whole word and thirteen the 13 bits that a
+notification needs (round, epoch and group bits 9:2), since the group's
+bits 1:0 name the bank and a notification's payload is ignored. A word
+lands in a free entry chosen ahead of it, and in the next cycle it is
+linked, in arrival order, to a list of its bank behind that bank's head
+register, or loaded straight into an empty head. Words with a reserved
+opcode are dropped at decode. Per bank, the distributor picks one of the
+four link heads round-robin and registers the word onto the bank's traffic
+channel. The link's ready is registered, and the kind of the next word is
+not known, so it is set while a whole entry is free beside the one that a
+word of the current cycle may take. A bank that stalls therefore holds
+back its links only once their pools are full of its words. With each link
+sending to banks in turn every bank takes one word per cycle, and with four
+saturated links and uniform groups the lowest bank takes about 0.96.
 
 Table accesses from the register bridge use the bank's second input channel
 and are sent ahead of traffic. Bank status and events return to the top,
@@ -272,27 +278,27 @@ has a 5-bit credit counter loaded from ``CREDIT_INIT``.
 
 The requirement is 15 cycles from a notification's ingress transfer to its
 first next-round copy written into a port queue, uncontended. The cycles are
-spent as listed below, 12 in all, which leaves 3 cycles of margin.
+spent as listed below, 13 in all, which leaves 2 cycles of margin.
 
 ========== ========================================================================
 Cycle      Work
 ========== ========================================================================
-1 to 2     ingress register, skid and decode into the bank queue, distributor
+1 to 3     ingress landing entry, link to the bank's head register, distributor
            arbitration and register
-3 to 6     bank B0 to B3
-7 to 9     pick from the ready set, bitmap read, round mux into the job register
-10         lane slice pick into the lane output register
-11 to 12   replication lane input register, arbitration and queue write
+4 to 7     bank B0 to B3
+8 to 10    pick from the ready set, bitmap read, round mux into the job register
+11         lane slice pick into the lane output register
+12 to 13   replication lane input register, arbitration and queue write
 ========== ========================================================================
 
 In the final drop the replication writes the queue one cycle earlier
-(section 9.1), which leaves 4 cycles of margin.
+(section 9.1), which leaves 3 cycles of margin.
 
 The testbench sees only ports, so it measures to the first copy's
 ``egress{k}_valid`` and subtracts the depth from queue write to egress valid.
 That depth is fixed at 3 cycles: the drain's registered pick, the queue SRAM
 read and the egress register. The planned figure at the ports is
-therefore 15 cycles, against a limit of 18.
+therefore 16 cycles, against a limit of 18.
 
 5. Clocks, resets and modes
 ===========================

@@ -104,7 +104,8 @@ reason = "response held by the core side from before the acknowledge toggle; rea
 
 [[allow]]
 what   = "unread_input"
-names  = ["ingress*_data[64]", "ingress*_data[65]", "ingress*_data[66]",
+names  = ["ingress*_data[61]", "ingress*_data[62]", "ingress*_data[63]",
+          "ingress*_data[64]", "ingress*_data[65]", "ingress*_data[66]",
           "ingress*_data[67]", "ingress*_data[68]", "ingress*_data[69]",
           "ingress*_data[70]", "ingress*_data[71]", "ingress*_data[72]",
           "ingress*_data[73]", "ingress*_data[74]", "ingress*_data[75]",
@@ -114,7 +115,7 @@ names  = ["ingress*_data[64]", "ingress*_data[65]", "ingress*_data[66]",
           "ingress*_data[85]", "ingress*_data[86]", "ingress*_data[87]",
           "ingress*_data[88]", "ingress*_data[89]", "ingress*_data[90]",
           "ingress*_data[91]", "ingress*_data[92]", "ingress*_data[93]"]
-reason = "bits 93:64 of the ingress word lie in its reserved field, which the block ignores (interface datasheet, section 2.2)"
+reason = "bits 93:61 of the ingress word are its reserved field, which the block ignores (interface datasheet, section 2.2)"
 
 # ----------------------------------------------------------------------------
 # Scan inputs in functional mode
