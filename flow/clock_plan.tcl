@@ -154,21 +154,25 @@ proc raise_late_partitions {offsets} {
 }
 
 # ----------------------------------------------------------------------------
-# First buffer
+# Buffer trials
 # ----------------------------------------------------------------------------
+
 # A buffer adds more delay at SS than at FF, and a partition can be early at
 # SS and on time at FF, where one fixed cell overshoots at FF (run 56: the
-# banks went from +17.7 and -0.1 ps to -9.5 and -15.5 ps). Each cell of the
+# banks went from +17.7 and -0.1 ps to -9.5 and -15.5 ps). Each cell of a
 # list is therefore tried in front of the pin, and the one that leaves the
-# smaller of the larger offsets stays, or none where none helps.
-proc first_partition_buffer {name pin cost index} {
+# smaller of the larger offsets stays, or none where none helps. The first
+# buffer and each later one are picked this way, from lists of their own,
+# since a strong cell in front of the chain adds only a few ps (run 59: a
+# second BUFx2 took the strip from +1.2 and +16.4 ps to about -40 ps at SS).
+proc trial_partition_buffer {name pin cost index cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set load [$block findITerm [get_full_name $pin]]
   lassign [$load getAvgXY] found x y
   set best ""
   set best_cost $cost
-  foreach cell $::clock_plan_first_buffers {
+  foreach cell $cells {
     set trial clock_plan_${name}_trial_$index
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -238,10 +242,15 @@ proc align_partition_clocks {} {
       }
       if {[dict exists $heads $name]} {
         set load_pin [get_pins [[dict get $heads $name] getName]/A]
-        set cell $::clock_plan_fine_buffer
+        set cell [trial_partition_buffer $name $load_pin $cost $added $::clock_plan_fine_buffers]
+        if {$cell eq ""} {
+          puts "clock plan: $name keeps its chain, since no buffer in front lowers its offset"
+          lappend done $name
+          continue
+        }
       } else {
         set load_pin $pin
-        set cell [first_partition_buffer $name $pin $cost $added]
+        set cell [trial_partition_buffer $name $pin $cost $added $::clock_plan_first_buffers]
         if {$cell eq ""} {
           puts "clock plan: $name keeps its pin, since no buffer in front lowers its offset"
           lappend done $name

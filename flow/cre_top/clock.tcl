@@ -3,16 +3,13 @@
 # ============================================================================
 
 set clock_layers       M4-M7
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
-# The final drop's tree came out with a trunk of BUFx4 cells on long wires,
-# whose delay grows more from FF to SS than that of the ingress queues'
-# branches: those registers were clocked 105 ps before the top's mean at SS
-# and 59 ps after it at FF, and their input paths missed setup by 113 ps
-# after hold repair (run 57). Its tree is built from the two strong cells.
-if {[string match */final $::env(FLOW_OUT)]} {
-  set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-}
+# Trees with a trunk of BUFx4 cells on long wires put the top's registers
+# 30 to 50 ps after the partitions' at SS and made their delay grow more
+# from FF to SS than that of the partitions (runs 57 and 59: the final
+# drop's ingress paths missed setup by 113 ps, and the base's clock plan
+# left the strip 17.7 ps early at FF). The tree is built from the two
+# strong cells.
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     30
 
@@ -43,7 +40,7 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_plan             1
 set clock_plan_pin         clk
 set clock_plan_first_buffers {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set clock_plan_fine_buffer BUFx2_ASAP7_75t_L
+set clock_plan_fine_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_plan_coarse      60
 set clock_plan_tolerance   8
 set clock_plan_rounds      12
