@@ -2783,7 +2783,8 @@ module cre_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // reset_apb: APB reset, both resets, resets swept across an access
+  // reset_apb: APB reset, both resets, resets swept across an access, bitmap
+  // accesses against picks
   // --------------------------------------------------------------------------
   task automatic sweep_access(input int kind, input real delay_ns, input int s0);
     bit [31:0] value;
@@ -2815,6 +2816,95 @@ module cre_tb;
         end
       end
     join
+  endtask
+
+  // Sixteen groups of bank 0 of one round, each sending to port 0 or 1 of
+  // one link, take notifications on every link, so the picker issues a round
+  // in nearly every cycle. TABLE_CMD meanwhile writes and reads two slots of
+  // a disabled group of the same bank whose bitmaps hold only ports 4 to 7,
+  // and the pick that meets the access must still send its copy to its own
+  // port. Fewer copies than PICK_RATE per cycle over an access fail the part,
+  // since it would then no longer bring a pick into the access's cycle.
+  localparam int  PICK_GROUPS = 16;
+  localparam int  PICK_TABLE  = 704;
+  localparam real PICK_RATE   = 0.9;
+
+  function automatic bit [63:0] upper_ports(int n);
+    bit [63:0] m;
+    m = '0;
+    while ($countones(m) < n)
+      m[rnd(8) * 8 + 4 + rnd(4)] = 1'b1;
+    return m;
+  endfunction
+
+  task automatic access_picks();
+    int        slots [2];
+    int        kept [$];
+    bit [63:0] h;
+    longint    start;
+    longint    copies;
+    real       rate;
+    string     what;
+
+    // tables at the slow core clock, one header word for all groups
+    slots = '{5, 2};
+    setup_clock(1'b1);
+    foreach (slots[i])
+      queue_table_write(PICK_TABLE, slots[i], upper_ports(8));
+    queue_table_write(PICK_TABLE, 8, header_word(1'b0, 1, 2'd0, 1));
+    for (int i = 0; i < PICK_GROUPS; i++)
+      queue_table_write(512 + 4 * i, 0, 64'h1 << ((i % 8) * 8 + i / 8));
+    h = header_word(1'b1, 1, 2'(rnd(4)), 1);
+    for (int i = 0; i < PICK_GROUPS; i++)
+      queue_table_write(512 + 4 * i, 8, h);
+    apb_wait();
+    setup_clock(1'b0);
+
+    // notifications of these groups alone, on every link
+    kept = barrier_groups;
+    barrier_groups.delete();
+    for (int i = 0; i < PICK_GROUPS; i++)
+      barrier_groups.push_back(512 + 4 * i);
+    w_notify     = 100;
+    w_multicast  = 0;
+    w_drop       = 0;
+    w_reserved   = 0;
+    link_gap_pct = 0;
+    bank_mode    = 2;
+    bank_strict  = 1'b1;
+    for (int k = 0; k < 4; k++)
+      link_bank[k] = 0;
+    gen_links = 4'hF;
+    gen_on    = 1'b1;
+    wait_cycles(40);
+
+    // a write and a read of each slot
+    foreach (slots[i]) begin
+      for (int read = 0; read < 2; read++) begin
+        what   = read ? "read" : "write";
+        start  = cycle;
+        copies = model.copies_observed;
+        if (read)
+          queue_table_read(PICK_TABLE, slots[i], 1'b1);
+        else
+          queue_table_write(PICK_TABLE, slots[i], upper_ports(8));
+        apb_wait();
+        rate = real'(model.copies_observed - copies) / real'(cycle - start);
+        $display("reset_apb: bitmap %s of slot %0d in cycles %0d to %0d met %0.2f copies per cycle", what,
+                 slots[i], start, cycle, rate);
+        if (rate < PICK_RATE)
+          fail($sformatf("bitmap %s of slot %0d met %0.2f copies per cycle, under %0.2f, so its cycle may hold no pick",
+                         what, slots[i], rate, PICK_RATE));
+      end
+    end
+
+    gen_on = 1'b0;
+    drain(4000);
+    barrier_groups = kept;
+    bank_mode      = 0;
+    bank_strict    = 1'b0;
+    for (int k = 0; k < 4; k++)
+      link_bank[k] = k;
   endtask
 
   task automatic test_reset_apb();
@@ -2924,6 +3014,9 @@ module cre_tb;
     end
     gen_on = 1'b0;
     drain(4000);
+
+    // bitmap accesses against picks
+    access_picks();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2939,10 +3032,13 @@ module cre_tb;
     // Four groups in each bank, two in each half of its arrival count
     // memories, so that words of different groups of one half follow each
     // other in the bank with counts part way to their expected arrivals.
+    // They lie outside the fair-issue groups (1 to 129), which stay enabled,
+    // since rewriting an enabled group's header breaks the bench's count of
+    // its releases.
     setup_clock(1'b1);
     for (int b = 0; b < 4; b++)
       for (int h = 0; h < 4; h++)
-        barrier_group(64 + 256 * h + 33 * b, 2, 12, 3, 2'(b));
+        barrier_group(100 + 256 * h + 33 * b, 2, 12, 3, 2'(b));
     burst_group = 800;
     for (int s = 0; s < 2; s++)
       cfg_maps[s] = '1;
