@@ -113,7 +113,8 @@ four link heads round-robin and registers the word onto the bank's traffic
 channel. The link's ready is registered, and the kind of the next word is
 not known, so it is set while a whole entry is free beside the one that a
 word of the current cycle may take. A bank that stalls therefore holds
-back its links only once their pools are full of its words. With each link
+back a link only once the link's whole entries are taken, by three of its
+descriptors or, with notifications, once the pool is full. With each link
 sending to banks in turn every bank takes one word per cycle, and with four
 saturated links and uniform groups the lowest bank takes about 0.96.
 

@@ -111,3 +111,22 @@ foreach port $south {
 set south [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 spread_pins $south $south_pin_layer bottom $corner_keepout [expr {$width - $corner_keepout}] \
   $south_pitch_tracks
+
+# ----------------------------------------------------------------------------
+# Channel entrances
+# ----------------------------------------------------------------------------
+# Every wire from the west column to the partitions' channel pins turns the
+# corners where the channels meet the column. With cells packed up to those
+# corners the router left 5 to 30 markers there on M2 to M6 and did not
+# converge (run 59, base top), so the cells keep off a strip beside each
+# channel entrance. The blockage is soft, since the row ends' fixed cells
+# lie under it.
+set entrance_width  3.456
+set entrance_reach  4.32
+foreach {low high} [list [expr {$south_margin + $bank_height}] $repl_y \
+                         [expr {$repl_y + $repl_height}] $north_y] {
+  set entrance [odb::dbBlockage_create $block \
+    [expr {round(($west - $entrance_width) * $dbu)}] [expr {round(($low - $entrance_reach) * $dbu)}] \
+    [expr {round($west * $dbu)}] [expr {round(($high + $entrance_reach) * $dbu)}]]
+  $entrance setSoft
+}

@@ -5,7 +5,7 @@
 # The scan enable of the first flop of chain 0, whose scan input is
 # scan_in[0], is tied high, so the flop takes scan_in on clk with scan_en
 # low. Applied to a copy of the top's laid-out netlist.
-/\\g_link\[3\]\.u_ingress\.g_bank\[1\]\.u_queue\.tail_entry\[24\]\$_DFF_P_ /{
+/\\g_link\[0\]\.u_ingress\.g_entry\[3\]\.g_small\.word_q\[1\]\$_DFF_P_ /{
 :pins
 /;/!{
 N
