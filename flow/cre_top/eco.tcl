@@ -61,3 +61,83 @@ if {[llength $stepped]} {
   set_routing_layers -signal $routing_layers -clock $clock_layers
   puts "eco: [llength $stepped] delay cells stepped, [finish_route] router markers, [check_wiring] wiring faults"
 }
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# Timing repair may rebuffer an input port's net so that a gate hangs on the
+# port itself; sign-off asks for a buffer between every switching port and
+# its logic (run 60: presetn drove an AND2 of the reset path). Such loads get
+# a buffer of their own.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffered {}
+global_route -start_incremental
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} continue
+  set logic {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock] || [string match fake* [$master getName]]} continue
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} continue
+    lappend logic $pin
+  }
+  if {![llength $logic]} continue
+  set load [[ord::get_db_block] findITerm [get_full_name [lindex $logic 0]]]
+  lassign [$load getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins $logic \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_port_$name -net_name eco_port_$name
+  lappend port_buffered $name
+}
+
+# ----------------------------------------------------------------------------
+# APB chain head
+# ----------------------------------------------------------------------------
+# The APB clock's chain is timed in shift mode against a reference that the
+# flow's functional hold repair does not see, and its head missed hold by
+# 10.1 ps at FF at sign-off (run 60, scan_in[6] to the first flop's SI).
+# A delay cell of about 26 ps at FF goes in front of that SI pin; the scan
+# input has no setup check in functional mode and over 170 ps in shift mode.
+set chain_head_cell HB3xp67_ASAP7_75t_R
+set chain_heads {}
+foreach {root ports} $scan_clock_ports {
+  foreach index $ports {
+    # the scan input's net, followed through buffers to a scan data pin
+    set nets [list [[[ord::get_db_block] findBTerm scan_in\[$index\]] getNet]]
+    set head ""
+    while {[llength $nets] && $head eq ""} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[string match {BUF*} [$master getName]] || [string match {HB*} [$master getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          set head [get_pins [[$iterm getInst] getName]/SI]
+          break
+        }
+      }
+    }
+    if {$head eq ""} { error "eco: scan_in\[$index\] reaches no scan data pin at the top" }
+    set load [[ord::get_db_block] findITerm [get_full_name $head]]
+    lassign [$load getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $chain_head_cell -load_pins [list $head] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_scan_head_$index -net_name eco_scan_head_$index
+    lappend chain_heads [get_full_name $head]
+  }
+}
+
+# The new cells are placed and their nets routed incrementally
+detailed_placement
+global_route -end_incremental
+set_routing_layers -signal $routing_layers -clock $clock_layers
+detailed_route -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+  -top_routing_layer [lindex [split $routing_layers -] 1]
+puts "eco: port buffers on [join $port_buffered {, }]; delay cells at [join $chain_heads {, }]:\
+  [finish_route] router markers, [check_wiring] wiring faults"
