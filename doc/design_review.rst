@@ -157,8 +157,11 @@ one is needed.
        4x4 distributor give about 0.66 words per bank and cycle. A port
        that returns no credits stops its lane.
      - moderate
-     - A two-entry queue per link and bank in the distributor. The starved
-       port is a stated limit of the specification.
+     - A pool of 16 entries per link shared by its banks, behind a head
+       register per bank, so a stalled bank holds a link back only once the
+       link's whole entries are taken. The two-entry queues per link and
+       bank built first read about 0.76. The starved port is a stated limit
+       of the specification.
      - workload, uniform phase: four saturated links with uniform groups,
        the lowest bank takes at least 0.95 notifications per cycle. starve:
        ports on other lanes keep their rate until a bank's job table fills.

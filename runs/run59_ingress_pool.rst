@@ -83,3 +83,18 @@ revisions, three levels from the strip's pins. The clock plan ended within
 check-scan`` (330 chains of at most 294 flip-flops, every one shifts) and
 ``make check-slvt`` (top 8.47%) pass. The top's layout picture is
 ``runs/cre_top_final.png``.
+
+5. Late changes
+===============
+
+The base top's first whole sign-off run on this layout failed two items
+and was stopped: ``presetn`` drove an AND2 of the reset path with no
+buffer between, since timing repair had rebuffered its net, and shift-mode
+hold from ``scan_in[6]`` to the APB chain's first flop missed by 10.1 ps
+at FF, a path that the flow's functional hold repair does not see. The
+top's late changes (``flow/cre_top/eco.tcl``, commit 5ed32f7) now give an
+input port's gate loads a buffer of their own and put an HB3xp67 in front
+of that chain head's scan input, routed incrementally. Both tops then
+ended with 0 markers and the figures of section 4, and sign-off's slack
+and electrical checks passed on them: setup +18.0 ps and hold +8.0 ps in
+the base revision, +3.7 ps and +8.0 ps in the final drop.
