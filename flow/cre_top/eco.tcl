@@ -133,6 +133,39 @@ foreach {root ports} $scan_clock_ports {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Egress credit registers, final drop
+# ----------------------------------------------------------------------------
+# The final drop's tree clocks the 40 egress credit registers at the east
+# edge from two leaves of their own, 45 ps before the mean of the port
+# registers at SS and 40 ps at FF, against sign-off's 40 ps (run 60). A
+# buffer in front of their clock pins, on each leaf, delays them. A BUFx2
+# there took their clock slew at TT to 61.8 ps, over sign-off's 60 ps, so
+# the buffer is a BUFx4.
+set credit_clock_cell BUFx4_ASAP7_75t_L
+set credit_clock_nets {}
+if {[string match */final $::env(FLOW_OUT)]} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^credit_(class|port|valid)_q\\?\[} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    dict lappend leaves [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
+  }
+  set index 0
+  dict for {net pins} $leaves {
+    set load [[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]]
+    lassign [$load getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $credit_clock_cell -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_credit_clock_$index -net_name eco_credit_clock_$index
+    lappend credit_clock_nets "$net ([llength $pins] pins)"
+    incr index
+  }
+  puts "eco: credit register clocks delayed on [join $credit_clock_nets {, }]"
+}
+
 # The new cells are placed and their nets routed incrementally
 detailed_placement
 global_route -end_incremental
