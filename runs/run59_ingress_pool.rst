@@ -98,3 +98,12 @@ of that chain head's scan input, routed incrementally. Both tops then
 ended with 0 markers and the figures of section 4, and sign-off's slack
 and electrical checks passed on them: setup +18.0 ps and hold +8.0 ps in
 the base revision, +3.7 ps and +8.0 ps in the final drop.
+
+The final top's first whole sign-off run then failed its port register
+window: the 40 egress credit registers at the east edge hang on two clock
+leaves of their own and were clocked 44.9 ps before the mean of the port
+registers at SS, against 40 ps. In the final drop only, a buffer now goes
+in front of their clock pins on each leaf (commit 910adb2). A BUFx2 mended
+the window but took their clock slew at TT to 61.8 ps, over 60 ps, in
+sign-off's clock check; the buffer is a BUFx4. The final top keeps +4.8 ps
+of setup and +8.4 ps of hold at finish, with 0 markers.

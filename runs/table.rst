@@ -142,6 +142,10 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 57  cre_bank final  finish +4.0    0.0       +11.3   0        0      12508.6  run57_mends.rst
 57  cre_replication finish +4.4    0.0       +10.4   0        0      11570.0  run57_mends.rst
 57  cre_top final   finish -9.7    -13.1     +2.3    0        0      2892.7   run57_mends.rst
+59  cre_top base    groute +8.7    0.0       +8.0    0        --     3586.9   run59_ingress_pool.rst
+59  cre_top base    finish +4.2    0.0       +8.3    0        0      3599.1   run59_ingress_pool.rst
+59  cre_top final   groute -0.7    -0.7      -8.0    0        --     3851.6   run59_ingress_pool.rst
+59  cre_top final   finish +4.8    0.0       +8.4    0        0      3849.5   run59_ingress_pool.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -175,6 +179,8 @@ revisions byte for byte; its replication rows are the base (first) and the
 final drop (second). Run 56 tried a shared ingress pool at the base top (trials A to
 D of its record, in that order), and run 57 laid out both revisions on the
 mended bank and top RTL; its replication rows are the base (first) and the
-final drop (second), cell for cell as runs 46 and 51. Run 13 placed the bank's newer netlist on
+final drop (second), cell for cell as runs 46 and 51. Run 59 laid out
+the top of both revisions on the ingress pool, with the late changes of
+commit 5ed32f7 at finish. Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
