@@ -447,51 +447,45 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off. Its whole sign-off runs of commit
-a9074cf on the layouts of run 57 (run 58) stand as follows:
+The base revision is not signed off at the top. Its sign-off runs on the
+layouts of runs 57 and 59 (run 60) stand as follows:
 
-* The bank passed every check but its planted-fault check: the fault that
-  lets a pick be taken in the cycle of a bitmap table access no longer
-  fails a bench run, since a pick that is not taken is now held.
-* The replication passed every check but its outline goal, which the
-  pending list holds (SIGNOFF OPEN).
-* The top passed every check but its check of levels, which reads the
-  bank's failure, and its two goals (die area and notification rate),
-  which the pending list holds.
+* The bank passed every check (SIGNOFF PASS).
+* The replication's last run (run 58, commit a9074cf) passed every check
+  but its outline goal, which the pending list holds (SIGNOFF OPEN). Its
+  layout and RTL are unchanged since.
+* The top passed every check but its check of levels, which takes the
+  replication's run as changed since, because the replication's bench
+  includes the top's RTL, and its die-area goal, which the pending list
+  holds.
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
 160,122 um2, since its height follows the strip. No trial at the goal's
-strip height of 54.0 um came near a routable layout. The notification rate
-under four saturated links with uniform groups is missed (below).
+strip height of 54.0 um came near a routable layout.
 
 The other limits are these:
 
-* The least hold slack in shift mode is +2.5 ps at FF in the top's release
-  sign-off run, from ``scan_in[6]`` into the APB address register, and
-  +2.6 ps in flat timing.
+* A state read of a group can show idle 0 for one read when a descriptor
+  of that group reaches the bank's tables one cycle after the read and is
+  then dropped, for a disabled group, or becomes a job. Software that
+  waits for the idle bit before it rewrites a group (interface datasheet,
+  section 6.3) then reads once more; idle is never shown 1 too early.
 * The case values on the partitions' scan outputs in the top's functional
   constraints have no proof.
 * Four surviving mutants of the bank and four of the top are argued
   equivalent or untestable, not killed, and two planted faults of the
   exception checks pass, since the synchronous reset alone meets the bounds.
-* With four saturated links and uniform groups each bank takes about 0.75
-  notifications per cycle, against the 0.95 of the requirements: a link's
-  ready needs room in all four of its bank queues, so one stalled bank
-  stops the link for the others (specification, section 3.1). With each
-  link sending to the banks in turn every bank takes one word per cycle.
 
 9.3 Known limits of the final drop
 ----------------------------------
 
 The final drop is laid out in the base revision's floorplan at every level
-on the mended RTL (layout run 57): bank +4.0 ps and +11.3 ps, replication
-+4.4 ps and +10.4 ps, top -9.7 ps and +2.3 ps (setup at SS, hold at FF, the
-flow's own timing). Every level routes without a marker and its floorplan
-equals the base's (``make check-same-floorplan``). The final drop is not
-signed off, and its sign-off runs, own checks and flat timing were not made
-on run 57's layouts. The top misses setup on one ingress queue's fill bit
-and two queue clock gates.
+(layout runs 57 and 59), and its floorplan equals the base's at every
+level (``make check-same-floorplan``). Its sign-off runs of run 60 read:
+bank SIGNOFF PASS, replication SIGNOFF OPEN on its outline goal alone, and
+top SIGNOFF OPEN on its check of levels, which reads the replication's
+OPEN, and on its die-area goal.
 
 The other limits are these:
 
@@ -501,7 +495,13 @@ The other limits are these:
   once a release is seen at the egress, which the bank reaches a few cycles
   later (verification plan, section 2.5). The block is delivered with 8
   lanes.
-* The uniform ingress load of section 9.2 applies as well.
+* The idle bit of section 9.2 applies as well, and the final drop's
+  multicast run fails on it in the simulator at 8 lanes.
+* Flat timing of the die misses hold by 16.3 ps at FF from the ingress data
+  pins into the pool's entries, counted from the die's mean clock arrival,
+  where the top's own sign-off, counted from its own registers, reads
+  +8.0 ps. A chip that times the block from its registers' mean arrival
+  should give those inputs about 17 ps more hold time.
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
 

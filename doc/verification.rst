@@ -217,7 +217,8 @@ reset_apb      presetn alone swept across a table write under traffic (write    
                done or not, nothing else changed, next access normal); APB
                accesses during core reset end with pslverr and change no
                table; both resets together at 40 ns; presetn, rst_n and both
-               swept over 5 phases of one access
+               swept over 5 phases of one access; bitmap writes and reads
+               against picks (section 2.12)
 stall          one notification per cycle per link with table reads and         ingress stall cycles
                bursts of full-bitmap descriptors; every notification counted
                once; four groups of 12 arrivals in each bank, two in each
@@ -514,51 +515,44 @@ run time follows the core cycles.
 
 The present runs were made in the simulator with the make include, one make
 target per run (``bench-RUN`` and ``bench-final-one``) at ``L = 8``, three
-at a time with 2 threads each. The times are those of each make target, the
-simulator's build included. The runs are listed below.
+at a time with 2 threads each, on commit 741f9d9 while a sign-off run held
+10 more threads. The times are those of each make target, the simulator's
+build included. The runs are listed below.
 
 ============== ======== ======= ======== ======= ====================================
 Run            Cycles   Time    Cycles   Time    Figures, base revision
                base     base    final    final
 ============== ======== ======= ======== ======= ====================================
-rounds           41,790  15.2 s   41,599  15.7 s
-multicast        15,498   7.9 s   15,834   9.9 s
-reset_core       30,137  13.8 s   29,999  14.5 s
-reset_apb        18,340  10.0 s   18,038  10.7 s
-stall             8,520   6.5 s    8,520   6.7 s
-onebank           4,734   4.2 s    4,722   5.2 s ``onebank_copy_rate`` 1.000,
-                                                 ``onebank_multicast_intake`` 0.989
-starve            7,553   5.2 s    7,515   6.9 s ``starve_other_lane_rate`` 1.000
-workload         35,785  15.3 s   35,801  13.3 s ``round_latency_cycles`` 12,
-                                                 ``copy_rate`` 1.000
-uniform load     19,061  --       --      --     ``notification_rate`` 0.760 (under its goal)
-fair issue        5,776   4.8 s    6,962   5.8 s
-reconfig         48,920  16.6 s   49,021  18.7 s
-errors           25,479   9.4 s   29,495  12.6 s
-random 1          5,887   5.0 s    8,518   6.6 s
-random 2          4,631   4.6 s    7,525   6.2 s
-final                             21,327  12.3 s the figures of section 2.7
-all             253,050 118.5 s  284,876 145.1 s
+rounds           41,727  18.4 s   41,561  18.5 s
+multicast        15,686  12.2 s   15,683  12.1 s final drop fails (section 5)
+reset_core       30,225  16.6 s   29,948  15.8 s
+reset_apb        20,459  11.6 s   20,044  11.2 s
+stall            13,800  10.7 s   15,086  12.6 s
+onebank           4,734   4.9 s    4,734   7.1 s ``onebank_copy_rate`` 1.000,
+                                                 ``onebank_multicast_intake`` 1.000
+starve            7,566   7.0 s    7,528   9.5 s ``starve_other_lane_rate`` 1.000
+workload         35,851  18.4 s   35,701  20.6 s ``round_latency_cycles`` 13,
+                                                 ``copy_rate`` 1.000,
+                                                 ``notification_rate`` 0.957
+reconfig         48,870  19.3 s   48,936  27.9 s
+errors           25,441  12.8 s   29,457  14.5 s
+random 1          3,465   4.3 s    5,016   5.6 s
+random 2         10,153   5.8 s    6,182   6.0 s
+final                             21,277  11.3 s the figures of section 2.7
+all             257,977 142.0 s  281,153 172.7 s
 ============== ======== ======= ======== ======= ====================================
 
 The uniform load is a phase of the workload run, and the fair issue of
-section 2.11 now opens the stall run, since a design description holds
-twelve runs at most. The workload run without the uniform load takes 17,273
-cycles in the base revision and the uniform load 19,061 alone (``make
-bench-uniform``); the times of the stall run with the fair issue were not
-taken.
+section 2.11 opens the stall run, since a design description holds twelve
+runs at most.
 
-Against the last sign-off bench checks (``build/signoff/tb-base`` and
-``tb-final``), the reset_core run gained about 11,100 cycles for the
-accesses of section 2.10, the workload run about 18,500 for its uniform
-load, and the fair issue is new. The random runs changed with the rule
-of section 1.3, which changes the words that the generator draws. The base
-revision's runs of the design description now take 253,050 core cycles,
-and the final drop's about 277,400, against 217,600 and 236,500 in those
-checks, which took 30.8 s and 40.9 s in Verilator. By the cycle count the
-base revision would take about 36 s and the final drop about 48 s, above
-its bound. This was not measured in Verilator. At 4 and 2 lanes the base
-revision's thirteen runs take 260,495 and 275,045 core cycles.
+The base revision's runs of the design description take 257,977 core
+cycles and the final drop's about 281,100 (the final run in place of the
+second random run). The bench check passed in every sign-off run of run 60
+(``runs/signoff.rst``, section 14). In the final drop's partial run of the
+top in continuous integration on commit 7000a64, made beside a sign-off
+run, the runs took 46 s together, over the 40 s above which the check
+notes that the gate-level and mutant checks slow down.
 
 2.7 Final drop run
 ------------------
@@ -780,7 +774,7 @@ the read, or when the last two probes disagree. A change of latency in the
 bank, the register bridge or the ingress path therefore moves the offset
 with it, and cannot leave the part running without checking its entries.
 
-On the present RTL the offset is -1. Entries 12 to 15 are not checked,
+On the present RTL the offset is -2. Entries 12 to 15 are not checked,
 because the first job's entry is free again before the thirteenth pick. The
 part costs about 8,800 core cycles, four probes included.
 
@@ -965,6 +959,22 @@ Lanes Revision Part A        Part B        Part C mean       Part C longest
 2     base     155 of 800    not run       1,055.9           1,025 of 3,168
 2     final    154 of 800    156 of 800    1,055.9           1,025 of 3,168
 ===== ======== ============= ============= ================= ===============
+
+2.12 Bitmap accesses against picks
+---------------------------------
+
+The last part of the reset_apb run brings bitmap table accesses into the
+cycles of picks. Sixteen one-round groups of bank 0 (512 to 572 in steps
+of 4), each sending to port 0 or 1 of one link, take notifications on all
+four links, so that the picker issues a round in nearly every cycle. In
+the meantime ``TABLE_CMD`` writes and then reads slots 5 and 2 of the
+disabled group 704 of the same bank, whose bitmaps hold only ports 4 to 7
+of each link. Every copy is checked against its own group's bitmap, and
+the part fails when fewer than 0.9 copies per cycle are seen over an
+access, since the accesses would then no longer be likely to meet a pick.
+It adds about 2,170 core cycles to the run, and it fails with the planted
+fault ``pick_stall_dropped`` in both revisions (section 3). It aims at
+bank 0 and at class 0 only.
 
 3. Mutants and coverage
 =======================
@@ -1323,7 +1333,8 @@ bypass fault fails ten of the twelve runs and the barrier bit fault nine,
 while the other two fail only the run named. The reconfig run, which design
 review S1 names for the barrier bit, passes with that fault, and the
 multicast run, which S3 names for the table stall, passes with the stall
-dropped. Only reset_apb brings a pick into the cycle of a bitmap access.
+dropped. Only reset_apb brings a pick into the cycle of a bitmap access,
+in its last part (section 2.12).
 
 The bench check does not build the final drop, so the class grant's fault is
 judged by the final drop's class run (section 2.7) through the make include.
@@ -1643,18 +1654,26 @@ unmutated design.
 ============ =============== ================================================================
 Run          Lanes, revision Failure
 ============ =============== ================================================================
-workload     all             uniform load: the lowest bank counts 0.759 to 0.770
-                             notifications per cycle, under the goal of 0.95
-                             (the run passes; sign-off's goals check fails)
+multicast    8, final        a state read of the disabled group 44 shows idle 0 (cycle
+                             2267), against the model's 1
 final        4 and 2, final  see section 2.5
 ============ =============== ================================================================
 
-The ingress holds a queue of two words per link and bank, and a link's
-ready needs room in all four of its queues (specification, section 3.1).
-Design review R12 gives about 0.66 words per bank and cycle for a
-distributor with one input queue per link, and the queues per link and bank
-read about 0.76. A pool per link shared by its banks reached 0.953 in
-layout run 56's trial RTL but did not close timing at the top.
+The multicast miss is a fault of the bank's RTL in both revisions. A
+descriptor reserves its job entry as it leaves B0 and learns only in B3
+that its group is disabled, and the idle query of a state read counts every
+valid multicast entry of the group when the read is in B3. A descriptor of
+the group that enters B1 one cycle after the read, and so reads the tables
+after it, therefore shows the group busy, although it is then dropped and
+is never a job (interface datasheet, sections 3.4 and 6.3). The read sees
+a false 0 for that one cycle and never a false 1. Probes showed the same
+cycle with the ingress queues of earlier commits at other generator seeds
+(the final drop's multicast run failed alike at seed 9) and in the base
+revision with a directed stream of descriptors for a disabled group; the
+ingress pool moved the words so that the delivered seed meets it. A mend
+that leaves last cycle's descriptor entry out of the query (five flip-flops
+per bank) passed every final-drop run at 8 lanes in a trial copy; it is not
+built, since it changes the bank's layout in both revisions.
 
 In the final run at 2 lanes the bank drops notifications that the bench
 sends after a release's last copy has been seen at the egress, because the

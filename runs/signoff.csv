@@ -1,10 +1,10 @@
 name,figure,value
 cre_bank,bench_copy_rate,1
-cre_bank,bench_cycles,35801
-cre_bank,bench_notification_rate,0.754
+cre_bank,bench_cycles,35866
+cre_bank,bench_notification_rate,0.955
 cre_bank,bench_onebank_copy_rate,1
-cre_bank,bench_onebank_multicast_intake,0.989
-cre_bank,bench_round_latency_cycles,12
+cre_bank,bench_onebank_multicast_intake,1
+cre_bank,bench_round_latency_cycles,13
 cre_bank,bench_starve_other_lane_rate,1
 cre_bank,bench_sustained_end_ns,12571
 cre_bank,bench_sustained_start_ns,10571
@@ -15,42 +15,42 @@ cre_bank,excepted_endpoints,0
 cre_bank,exceptions,5
 cre_bank,hold_slack_ns,0.010087
 cre_bank,period_ns,0.8
-cre_bank,power_mw,103.092
+cre_bank,power_mw,102.531
 cre_bank,setup_slack_ns,0.014684
 cre_bank,synth_cells,67801
 cre_bank,timed_endpoints,52821
 cre_bank,wire_length_um,603448
 cre_bank-final,bench_copy_rate,1
-cre_bank-final,bench_cycles,17235
+cre_bank-final,bench_cycles,35802
 cre_bank-final,bench_final_class0_rate,0.125
 cre_bank-final,bench_final_class1_rate,0.875
-cre_bank-final,bench_final_class_ratio,7.013
+cre_bank-final,bench_final_class_ratio,6.987
 cre_bank-final,bench_final_drain_class0_words,8
 cre_bank-final,bench_final_entries_pick_class_ratio,7
 cre_bank-final,bench_final_held_lane_class1_rate,0.25
-cre_bank-final,bench_final_held_round_latency_cycles,11
-cre_bank-final,bench_final_one_bank_class_ratio,6.979
-cre_bank-final,bench_final_other_lane_class1_rate,0.932
+cre_bank-final,bench_final_held_round_latency_cycles,12
+cre_bank-final,bench_final_one_bank_class_ratio,7.021
+cre_bank-final,bench_final_other_lane_class1_rate,0.937
 cre_bank-final,bench_final_pick_class_ratio,7
-cre_bank-final,bench_notification_rate,0.987
+cre_bank-final,bench_notification_rate,0.961
 cre_bank-final,bench_onebank_copy_rate,1
-cre_bank-final,bench_onebank_multicast_intake,0.994
-cre_bank-final,bench_round_latency_cycles,11
+cre_bank-final,bench_onebank_multicast_intake,0.995
+cre_bank-final,bench_round_latency_cycles,12
 cre_bank-final,bench_starve_other_lane_rate,1
 cre_bank-final,bench_sustained_end_ns,12571
 cre_bank-final,bench_sustained_start_ns,10571
-cre_bank-final,cell_area_um2,12495
+cre_bank-final,cell_area_um2,12508.6
 cre_bank-final,core_area_um2,28419.1
 cre_bank-final,die_area_um2,28620.7
 cre_bank-final,excepted_endpoints,0
 cre_bank-final,exceptions,5
-cre_bank-final,hold_slack_ns,0.008113
+cre_bank-final,hold_slack_ns,0.010972
 cre_bank-final,period_ns,0.8
-cre_bank-final,power_mw,104.965
-cre_bank-final,setup_slack_ns,0.009924
-cre_bank-final,synth_cells,79575
-cre_bank-final,timed_endpoints,55623
-cre_bank-final,wire_length_um,663078
+cre_bank-final,power_mw,105.314
+cre_bank-final,setup_slack_ns,0.01033
+cre_bank-final,synth_cells,78546
+cre_bank-final,timed_endpoints,55787
+cre_bank-final,wire_length_um,664108
 cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,35801
 cre_replication,bench_notification_rate,0.754
@@ -73,21 +73,21 @@ cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
 cre_replication,wire_length_um,707351
 cre_replication-final,bench_copy_rate,1
-cre_replication-final,bench_cycles,17235
+cre_replication-final,bench_cycles,35802
 cre_replication-final,bench_final_class0_rate,0.125
 cre_replication-final,bench_final_class1_rate,0.875
-cre_replication-final,bench_final_class_ratio,7.013
+cre_replication-final,bench_final_class_ratio,6.987
 cre_replication-final,bench_final_drain_class0_words,8
 cre_replication-final,bench_final_entries_pick_class_ratio,7
 cre_replication-final,bench_final_held_lane_class1_rate,0.25
-cre_replication-final,bench_final_held_round_latency_cycles,11
-cre_replication-final,bench_final_one_bank_class_ratio,6.979
-cre_replication-final,bench_final_other_lane_class1_rate,0.932
+cre_replication-final,bench_final_held_round_latency_cycles,12
+cre_replication-final,bench_final_one_bank_class_ratio,7.021
+cre_replication-final,bench_final_other_lane_class1_rate,0.937
 cre_replication-final,bench_final_pick_class_ratio,7
-cre_replication-final,bench_notification_rate,0.987
+cre_replication-final,bench_notification_rate,0.961
 cre_replication-final,bench_onebank_copy_rate,1
-cre_replication-final,bench_onebank_multicast_intake,0.994
-cre_replication-final,bench_round_latency_cycles,11
+cre_replication-final,bench_onebank_multicast_intake,0.995
+cre_replication-final,bench_round_latency_cycles,12
 cre_replication-final,bench_starve_other_lane_rate,1
 cre_replication-final,bench_sustained_end_ns,12571
 cre_replication-final,bench_sustained_start_ns,10571
@@ -98,62 +98,62 @@ cre_replication-final,excepted_endpoints,0
 cre_replication-final,exceptions,5
 cre_replication-final,hold_slack_ns,0.008571
 cre_replication-final,period_ns,0.8
-cre_replication-final,power_mw,112.053
+cre_replication-final,power_mw,112.284
 cre_replication-final,setup_slack_ns,0.004537
 cre_replication-final,synth_cells,49891
 cre_replication-final,timed_endpoints,77680
 cre_replication-final,wire_length_um,797991
 cre_top,bench_copy_rate,1
-cre_top,bench_cycles,35801
-cre_top,bench_notification_rate,0.754
+cre_top,bench_cycles,35866
+cre_top,bench_notification_rate,0.955
 cre_top,bench_onebank_copy_rate,1
-cre_top,bench_onebank_multicast_intake,0.989
-cre_top,bench_round_latency_cycles,12
+cre_top,bench_onebank_multicast_intake,1
+cre_top,bench_round_latency_cycles,13
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,2863.67
+cre_top,cell_area_um2,3599.07
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
-cre_top,excepted_endpoints,721
+cre_top,excepted_endpoints,719
 cre_top,exceptions,22
-cre_top,hold_slack_ns,0.009271
+cre_top,hold_slack_ns,0.007958
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,535.32
-cre_top,setup_slack_ns,0.014309
-cre_top,synth_cells,9716
-cre_top,timed_endpoints,20749
-cre_top,wire_length_um,468822
+cre_top,power_mw,535.964
+cre_top,setup_slack_ns,0.017986
+cre_top,synth_cells,14739
+cre_top,timed_endpoints,24106
+cre_top,wire_length_um,537088
 cre_top-final,bench_copy_rate,1
-cre_top-final,bench_cycles,17235
+cre_top-final,bench_cycles,35802
 cre_top-final,bench_final_class0_rate,0.125
 cre_top-final,bench_final_class1_rate,0.875
-cre_top-final,bench_final_class_ratio,7.013
+cre_top-final,bench_final_class_ratio,6.987
 cre_top-final,bench_final_drain_class0_words,8
 cre_top-final,bench_final_entries_pick_class_ratio,7
 cre_top-final,bench_final_held_lane_class1_rate,0.25
-cre_top-final,bench_final_held_round_latency_cycles,11
-cre_top-final,bench_final_one_bank_class_ratio,6.979
-cre_top-final,bench_final_other_lane_class1_rate,0.932
+cre_top-final,bench_final_held_round_latency_cycles,12
+cre_top-final,bench_final_one_bank_class_ratio,7.021
+cre_top-final,bench_final_other_lane_class1_rate,0.937
 cre_top-final,bench_final_pick_class_ratio,7
-cre_top-final,bench_notification_rate,0.987
+cre_top-final,bench_notification_rate,0.961
 cre_top-final,bench_onebank_copy_rate,1
-cre_top-final,bench_onebank_multicast_intake,0.994
-cre_top-final,bench_round_latency_cycles,11
+cre_top-final,bench_onebank_multicast_intake,0.995
+cre_top-final,bench_round_latency_cycles,12
 cre_top-final,bench_starve_other_lane_rate,1
 cre_top-final,bench_sustained_end_ns,12571
 cre_top-final,bench_sustained_start_ns,10571
-cre_top-final,cell_area_um2,2878.02
+cre_top-final,cell_area_um2,3849.69
 cre_top-final,core_area_um2,166784
 cre_top-final,die_area_um2,167228
 cre_top-final,excepted_endpoints,721
 cre_top-final,exceptions,22
-cre_top-final,hold_slack_ns,0.008018
+cre_top-final,hold_slack_ns,0.00797
 cre_top-final,max_delays_ns,17.4
 cre_top-final,period_ns,0.8
-cre_top-final,power_mw,540.625
-cre_top-final,setup_slack_ns,0.002339
-cre_top-final,synth_cells,9676
-cre_top-final,timed_endpoints,20861
-cre_top-final,wire_length_um,477485
+cre_top-final,power_mw,545.084
+cre_top-final,setup_slack_ns,0.003036
+cre_top-final,synth_cells,14611
+cre_top-final,timed_endpoints,24219
+cre_top-final,wire_length_um,530647

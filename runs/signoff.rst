@@ -750,3 +750,77 @@ checks that followed (``make checks REV=base CHECKS_FLAT_DATA=final``) read
 flat timing at func setup +23.5 ps (SS) and hold +10.0 ps (FF), and shift
 hold +9.3 ps; scan shift, SLVT (at most 10.07%), the drop split (2.04% for
 the top and a bank together) and the outline checks passed.
+
+14. Both revisions on the ingress pool, run 60
+===============================================
+
+Commit a3690ce replaces the ingress queues with a word pool per link, and
+layout run 59 laid out the top of both revisions again on it. The bench
+gained an aimed part in reset_apb (commit 741f9d9). The levels then ran
+whole with ``--record``, one at a time, from a clean clone of the commit
+named below beside the project's tree, whose build folder they shared.
+
+========================= ========= ======== ============================== ============================
+Configuration             Commit    Layout   Verdict                        Failed or open
+========================= ========= ======== ============================== ============================
+cre_replication-final     d9a2927   57       OPEN (30 passed)               goals (listed)
+cre_bank-final            741f9d9   57       PASS (30 passed)
+cre_bank                  7000a64   57       PASS (30 passed)
+cre_top                   5ed32f7   59       FAIL (28 passed)               levels; goals (listed)
+cre_top-final             910adb2   59       OPEN (30 passed)               levels, goals (listed)
+========================= ========= ======== ============================== ============================
+
+The bank's planted fault ``pick_stall_dropped`` now fails the reset_apb run
+again, and the bank passes in both revisions: setup +14.7 ps and hold
++10.1 ps in the base revision, +10.3 ps and +11.0 ps in the final drop,
+mutants 26 of 30 and 19 of 20, and 27 of 30 and 18 of 20, lines and
+branches 100%. The final drop's strip reads setup +4.5 ps, hold +8.6 ps,
+mutants 28 of 30 and 18 of 20, with its outline goal open.
+
+A first whole run of the base top on commit 7000a64 failed two items and
+was stopped: ``presetn`` met an AND2 with no buffer, and shift-mode hold
+from ``scan_in[6]`` missed by 10.1 ps at FF. The top's late changes of
+commit 5ed32f7 mend both (``runs/run59_ingress_pool.rst``, section 5).
+
+The base top then passed every check but two. Its check of levels reads
+the strip's run 58, which the command takes as changed since, because the
+strip's design description includes the bench and with it the top's
+RTL::
+
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail cre_replication: build/signoff/cre_replication/report.json says OPEN, but changed since: rtl/top/cre_ingress_port.v
+
+The strip's base run was not made again on these commits. Its goals are
+open on the die area alone. The notification rate reads 0.955 at the
+lowest bank under the uniform load, against at least 0.95. The main
+figures are setup +18.0 ps at SS, hold +8.0 ps at FF in both modes, clock
+slew 33.8 ps at TT, port register skew 24.9 ps, drop 1.10%, mutants 26 of
+30 and 17 of 20, lines and branches 99.6% and 99.1%, 536.0 mW and a round
+latency of 13 cycles.
+
+The final top's first whole run, on commit 5ed32f7, was stopped after its
+clock check failed the port register window by 4.9 ps at SS at the egress
+credit registers; commit 910adb2 puts a buffer in front of their clock
+leaves (``runs/run59_ingress_pool.rst``, section 5). The next run passed
+every check but its check of levels, which reads the strip's OPEN, and its
+die-area goal. Its planted faults all fail their runs. The main figures
+are setup +3.0 ps at SS, hold +8.0 ps at FF in both modes, clock slew
+39.5 ps at TT, port register skew 34.5 ps, drop 1.13%, mutants 26 of 30
+and 16 of 20, lines and branches 99.6% and 99.2%, 545.1 mW, a round
+latency of 12 cycles and 0.961 notifications per cycle at the lowest bank
+under the uniform load.
+
+The own checks followed on the sign-off netlists and parasitics. ``make
+checks REV=base CHECKS_FLAT_DATA=final`` passed every check: flat timing
+func setup +23.7 ps at SS and hold +1.9 ps at FF, shift hold +1.9 ps, the
+drop split 2.03% for the top and a bank together. ``make checks REV=final
+CHECKS_FLAT_DATA=final`` fails on flat timing, which misses hold by 16.3 ps
+at FF (setup +0.5 ps at SS), from ingress data pins into the pool's
+entries, and has no row in the pending list::
+
+    flat_timing: func slow: setup WNS 0.5 ps, hold WNS -1.0 ps FAIL
+    flat_timing: func fast: setup WNS 134.1 ps, hold WNS -16.3 ps FAIL
+
+Its drop split was started before the top's sign-off run had written its
+drop maps and was run again alone (``make check-ir-split REV=final``): 2.06%
+for the top and a bank together. Every other own check passed.

@@ -12,7 +12,7 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 57).
+the west column (layout run 59).
 
 ## Status
 
@@ -20,102 +20,104 @@ Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
 Both are laid out to GDS at every level without a router marker.
 
-**Present state.** Three faults of the RTL are mended in both revisions (commit 53ecb13): a core reset no longer misreports a table
-write or changes an answer already sent by the register bridge, a ready
-barrier group is issued within a bound however busy its bank is, and
-finished barrier jobs report in turn. Both revisions were laid out again on
-it (layout run 57, `runs/run57_mends.rst`), and the base revision's whole
-sign-off runs of commit a9074cf follow (run 58, `runs/signoff.rst`,
-section 13).
+**Present state.** Each ingress link now keeps a pool of 16 word entries
+shared by its four banks, behind a head register per bank (commit a3690ce,
+specification section 3.1), in place of a two-entry queue per link and bank
+whose link ready needed room in all four. With four saturated links and
+uniform groups the lowest bank takes 0.955 notifications per cycle in the
+base revision's sign-off bench and 0.961 in the final drop's, against at
+least 0.95 (0.754 before). The top of both revisions was laid out again on
+it (layout run 59, `runs/run59_ingress_pool.rst`), and every level's
+sign-off run was made on it but the base strip's (run 60,
+`runs/signoff.rst`, section 14). The mends of commit 53ecb13 (core reset
+against a table write, issue of ready groups, report of finished jobs)
+stay in both revisions.
 
-| Level | Base revision (run 58) | Final drop |
+| Level | Base revision | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF FAIL on one planted fault alone (29 passed) | not signed off on run 57's layout |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed) | not signed off on run 57's layout |
-| `cre_top` | SIGNOFF FAIL on its check of levels, which reads the bank's FAIL; its two goals are open (28 passed) | not signed off; its layout misses setup by 9.7 ps at finish |
+| `cre_bank` | SIGNOFF PASS (30 passed), run 60 | SIGNOFF PASS (30 passed), run 60 |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 58; its run is stale since the top's RTL changed | SIGNOFF OPEN on its outline goal alone (30 passed), run 60 |
+| `cre_top` | SIGNOFF FAIL on its check of levels alone, which finds the strip's run 58 changed since; its die-area goal is open (28 passed), run 60 | SIGNOFF OPEN on its check of levels, which reads the strip's OPEN, and its die-area goal (30 passed), run 60 |
 
-**No level is signed off.** Four items stand in the way:
+**No top level is signed off.** These items stand in the way:
 
-- The notification-rate goal is missed in both revisions (`signoff/pending`,
-  rows `cre_top:goals:bench_notification_rate` and
-  `cre_top-final:...`). With four saturated links and uniform groups (the
-  workload run's uniform load) the lowest bank takes 0.754 notifications per
-  cycle against at least 0.95, since a link's ready needs room in all four of its two-entry bank queues.
-  A pool per link shared by its banks fits the top's scan chains and reached
-  0.953 in simulation, but missed setup by 208 ps at the top in the present
-  outline and by 42 ps with a west column 6.9 um wider (layout run 56,
-  `runs/run56_ingress_pool.rst`). Meeting the bar needs that wider column,
-  which changes the die of both revisions and their hand-off views.
-- The bank's planted fault `pick_stall_dropped` (a pick taken in the cycle
-  of a bitmap table access) no longer fails any bench run, since an untaken
-  pick is now held; no run aims at that cycle yet. It is the only check
-  that the bank's run 58 failed, and it now has a row in `signoff/pending`
-  (`cre_bank:faults:pick_stall_dropped`).
 - The outline goals of the strip and the top are missed in both revisions
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
   routable strip (`runs/run38_strip_outline.rst`), and the die's height
   follows the strip.
-- The final drop's top misses setup by 9.7 ps at the end of its layout, on
-  one ingress queue's fill bit, and its hold at FF is +2.3 ps against the
-  flow's 8 ps. Its tree builder made a trunk of weak buffers with the new
-  bank views; a tree of strong buffers took the miss from 113 ps to 9.7 ps,
-  and a scripted ECO of clock delays on the last three endpoints left
-  router markers and was not kept (`runs/run57_mends.rst`). The final
-  drop's sign-off runs were not made on run 57's layouts.
+- The base top's check of levels reads the strip's sign-off run of commit
+  a9074cf, which the command takes as changed, since the strip's design
+  description includes the bench and so the top's RTL. The strip's base run
+  was not made again on the present commit; its layout and RTL are those of
+  run 58.
+- A fault of the bank's RTL in both revisions, found by probes of the
+  final drop's multicast run and not mended: a state read can show a disabled group not idle for one
+  cycle, when a descriptor of the group that reads the tables one cycle
+  after the read holds a job entry until it is dropped in B3 (interface
+  datasheet, sections 3.4 and 6.3). The final drop's multicast run fails on
+  it in the simulator at 8 lanes (`doc/verification.rst`, section 5); the
+  sign-off command's bench passes the same run. A mend of five flip-flops
+  per bank passed every final-drop run in a trial copy, but changes the
+  bank's layout in both revisions.
+- The final drop's flat timing, an own check (`make checks REV=final
+  CHECKS_FLAT_DATA=final`), misses hold by 16.3 ps at FF from ingress data
+  pins into the pool's entries, timed from the die's mean clock arrival,
+  where the top's own sign-off reads +8.0 ps. It has no row in
+  `signoff/pending`, whose rows serve both revisions, so that command
+  fails; the base revision's flat timing passes.
 
-Continuous integration (`.ci/run`) was run on a clean clone of commit
-a9074cf beside the sign-off runs: its function checks (with the mutant
-check at the top) passed, and its layout checks stopped on the gate's
-self-test, whose bad input had lost its negative slack with the new bank.
-The self-test and two more bad inputs were mended (commits 97459a0,
-f71fa7b and 6fa4b41), and the layout checks from
-there to the end passed when run again on the mended files. A whole run of
-`.ci/run` on the present commit was not made.
+Continuous integration (`.ci/run`) passed on a clean clone of commit
+7000a64 in 64.5 minutes, beside a sign-off run, with an empty HOME. The
+commits after it change the top's late layout changes, the kept views,
+documents and records.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
-`runs/run55_release.rst`. Its RTL holds the three faults mended since.
+`runs/run55_release.rst`. Its RTL holds the faults mended since.
 
 The targets of the requirements are listed below for the base revision,
-with the figure measured and the run that made it. "Run 58" is the base
-revision's whole sign-off runs of commit a9074cf on layout run 57;
-slack is at SS for setup and at FF for hold.
+with the figure measured and the run that made it. "Run 60" is the sign-off
+runs of section 14 of `runs/signoff.rst` (bank on commit 7000a64, top on
+5ed32f7, layouts 57 and 59); "run 58" is the strip's run of commit a9074cf
+on layout run 57, whose layout is unchanged. Slack is at SS for setup and
+at FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +14.3 ps | 58 |
-| Hold | met | bank +10.1 ps, replication +5.2 ps, top +10.0 ps in func and +9.3 ps in shift | 58 |
-| Flat timing | setup and hold met | func setup +23.5 ps at SS, hold +10.0 ps at FF; shift hold +9.3 ps (sign-off netlists and parasitics) | 58, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 58 |
-| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2 (64.42% utilization); replication 27,344 um2 (missed); top 167,228 um2 (missed) | 58 |
+| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +18.0 ps | 60, 58 |
+| Hold | met | bank +10.1 ps, replication +5.2 ps, top +8.0 ps in func and in shift | 60, 58 |
+| Flat timing | setup and hold met | func setup +23.7 ps at SS, hold +1.9 ps at FF; shift hold +1.9 ps (sign-off netlists and parasitics) | 60, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 58 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 58 |
 | Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
-| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 22,070 | 58 |
-| SLVT share | at most 28% | bank 3.21%, replication 6.09%, top 10.07% | 58, `make check-slvt` |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.11%; top and bank together 2.04% | 58, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 26.5 ps | 58 |
-| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 21.7 ps | 58 |
-| Round latency | at most 15 cycles | 12 cycles | 58, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 58, workload run |
-| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.754 (missed, listed) | 58, workload run's uniform load |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 240; every chain shifts in simulation | 58, `make check-scan` |
-| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 58 |
-| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 58 |
-| Power, workload run | none | bank 103.1 mW, replication 114.4 mW, top 535.3 mW | 58 |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 25,879 | 60, 58 |
+| SLVT share | at most 28% | bank 3.21%, replication 6.09%, top 8.47% | `make check-slvt` on layouts 57 and 59 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 60, 58, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 33.8 ps | 60, 58 |
+| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 24.9 ps | 60, 58 |
+| Round latency | at most 15 cycles | 13 cycles | 60, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 60, workload run |
+| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 60, workload run's uniform load |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 294; every chain shifts in simulation | `make check-scan` on layouts 57 and 59 |
+| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 60, 58 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 60, 58 |
+| Power, workload run | none | bank 102.5 mW, replication 114.4 mW, top 536.0 mW | 60, 58 |
 
-For the final drop, the layout figures of run 57 are listed below; the
-sign-off command was not run on them, and the figures of release 1.0 are
-those of its earlier RTL (`runs/run55_release.rst`).
+The final drop's figures of run 60 are listed below (bank on commit
+741f9d9, strip on d9a2927, top on 5ed32f7).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +4.0 ps, replication +4.4 ps, top -9.7 ps (missed) | 57, the flow's own timing |
-| Hold | met | bank +11.3 ps, replication +10.4 ps, top +2.3 ps | 57, the flow's own timing |
-| Router markers | none | 0 at every level | 57 |
-| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 57, `make check-same-floorplan` |
-| Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make xcheck-rtl xcheck-gates xcheck-random REV=final` |
-| Timing exceptions | proofs and assertions hold | `scan_in` unused in functional mode proved on run 57's netlists of every level; assertions pass | `make exceptions REV=final` |
-| Bench, 8 lanes | every run passes | all 13 runs pass; the workload run's uniform load reads 0.760 against its goal of 0.95 | `make bench-final-one` for each run |
+| Clock | 0.8 ns, setup met | bank +10.3 ps, replication +4.5 ps, top +3.0 ps | 60 |
+| Hold | met | bank +11.0 ps, replication +8.6 ps, top +8.0 ps in func and in shift | 60 |
+| Flat timing | setup and hold met | func setup +0.5 ps at SS; hold -16.3 ps at FF in both modes (missed) | 60, `make checks REV=final` |
+| Notification rate | at least 0.95 | 0.961 at the lowest bank | 60 |
+| Round latency | at most 15 cycles | 12 cycles | 60 |
+| Mutants | 85% of all, 70% in control | bank 27 of 30 and 18 of 20; replication 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | 60 |
+| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 59, `make check-same-floorplan` |
+| Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make xcheck REV=final` on commit a3690ce's RTL and netlists |
+| Bench, 8 lanes | every run passes | 13 of 14 pass; multicast fails on the bank fault above | `make bench-final-one` for each run, commit 741f9d9 |
 
 ## Closed and open
 
@@ -143,18 +145,25 @@ Closed:
     which failed before in both revisions).
   - Finished barrier jobs report to the scheduler in turn, where a higher
     entry could wait as long as lower ones finished.
+  - Each ingress link keeps a pool of 16 word entries shared by its banks
+    (commit a3690ce), so a stalled bank no longer stops a link's words for
+    the other banks: the uniform load's lowest bank reads 0.955
+    notifications per cycle at sign-off (0.754 before).
 - Testbench and reference model: twelve runs at 8 lanes in the base
   revision and thirteen in the final drop (`make bench`, `make
-  bench-final`), with new checks of the table write at a
-  core reset, the uniform ingress load and fair issue, and a generator that
-  sends no word whose meaning depends on the order of words of different
-  links (`doc/verification.rst`).
+  bench-final`), with checks of the table write at a core reset, the
+  uniform ingress load, fair issue and bitmap accesses against picks (the
+  last part of reset_apb, which the planted fault `pick_stall_dropped`
+  fails again), and a generator that sends no word whose meaning depends
+  on the order of words of different links (`doc/verification.rst`).
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
-- Layout of every level of both revisions to GDS with 0 markers (run 57).
-- Clock plan of the die: each partition's first clock buffer is chosen by
-  trial, so partitions early at SS and on time at FF align (base top within
-  9.2 ps at both corners, run 57).
+- Layout of every level of both revisions to GDS with 0 markers (partitions
+  run 57, top run 59), the top with late changes that buffer input ports
+  meeting logic and delay the APB chain's scan input.
+- Clock plan of the die: each buffer in front of a partition's clock pin is
+  chosen by trial from a list, so partitions early at SS and on time at FF
+  align (base top within 5.6 ps at SS and 13.2 ps at FF, run 59).
 - Reset runs of both revisions on their own RTL and netlists: the make
   include now follows `REV`, and the final drop's runs, which had simulated
   the base revision in every earlier final-drop target, pass
@@ -163,19 +172,14 @@ Closed:
   named beside it, and each assertion fails on a planted fault (`make
   exceptions`, in CI). The final drop's proof of the unused `scan_in` now
   runs on its own laid-out netlists (`make exceptions REV=final`).
-- Hand-off views of both revisions from run 57 (`make views REV=base` or
-  `REV=final`), with the LEF and Liberty under 6 MB committed in `views/`.
+- Hand-off views of both revisions from runs 57 and 59 (`make views
+  REV=base` or `REV=final`), with the LEF and Liberty under 6 MB committed
+  in `views/`.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
   checks` fails on a miss that `signoff/pending` does not list.
 
 Open (each is a row of `signoff/pending` with its figure):
 
-- `cre_top:goals:bench_notification_rate` and `cre_top-final:...`: the
-  uniform load's lowest bank takes 0.754 notifications per cycle against
-  at least 0.95 (see Status; 0.760 in the simulator's `make
-  bench-uniform`). The load prints its figure and leaves the bar to this
-  goal, since the mutant, power and drop checks need every run to pass
-  on the unmutated design.
 - `cre_replication:goals:die_area_um2` and `cre_replication-final:...`: the
   strip is 27,344 um2 against at most 20,716 um2. Three trials at 54.0 um
   left 36% to 56% of the die over what detailed routing can fill at global
@@ -187,17 +191,20 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row:
 
-- The final drop's top misses setup by 9.7 ps at the end of layout run 57,
-  and the final drop's sign-off runs, own checks and flat timing were not
-  made on run 57's layouts (see Status).
+- The base top's check of levels (see Status): the strip's base sign-off
+  run has to be made again on the present commit, and the top's after it.
+- The bank's idle query (see Status and `doc/verification.rst`, section
+  5): the final drop's multicast run fails at 8 lanes in the simulator.
+- The final drop's flat timing hold (see Status).
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
   written for 8 lanes, and the bench sends notifications that take the
   epoch to have advanced once a release is seen at the egress, which the
   bank reaches a few cycles later (a probe at stage B2 shows the drop). The
-  block ships at 8 lanes, where every run passes.
+  block ships at 8 lanes.
 - The mutant and coverage figures of `doc/verification.rst`, section 3, are
-  from the bench before its new runs; run 58 gives the base revision's.
+  from the bench before its later runs; run 60 gives those of both
+  revisions.
 - The final drop's mutant checks of the strip and the top hold the lane
   buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
   (`[[mutants.keep]]`): the check's own netlist of its class order lists
@@ -222,7 +229,10 @@ Known limits, which no check judges and which have no row:
   the top have no proof.
 - The top's layout is sensitive to small changes of its inputs: the final
   drop's tree came out with a weak trunk once the bank's views changed
-  (run 57), as case values once moved it (run 49).
+  (run 57), as case values once moved it (run 49), and in run 59 a lower
+  placement density left the strip's clock offset larger at FF than at SS,
+  which the clock plan cannot mend, while the first base placement routed
+  only after the channel entrances were kept free of cells.
 
 ## Checks
 
