@@ -790,7 +790,7 @@ RTL::
     FAIL  levels       1 of 2 items passed, 0 s
             fail cre_replication: build/signoff/cre_replication/report.json says OPEN, but changed since: rtl/top/cre_ingress_port.v
 
-The strip's base run was not made again on these commits. Its goals are
+The strip's base run was not made again on these commits. The top's goals are
 open on the die area alone. The notification rate reads 0.955 at the
 lowest bank under the uniform load, against at least 0.95. The main
 figures are setup +18.0 ps at SS, hold +8.0 ps at FF in both modes, clock
