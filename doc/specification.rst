@@ -115,8 +115,11 @@ not known, so it is set while a whole entry is free beside the one that a
 word of the current cycle may take. A bank that stalls therefore holds
 back a link only once the link's whole entries are taken, by three of its
 descriptors or, with notifications, once the pool is full. With each link
-sending to banks in turn every bank takes one word per cycle, and with four
-saturated links and uniform groups the lowest bank takes about 0.96.
+sending to banks in turn every bank takes one word per cycle. With four
+saturated links and uniform groups the lowest bank takes about 0.96
+notifications per cycle, and about 0.86 descriptors per cycle when the
+links send descriptors alone, because a descriptor can wait only in its
+link's three whole entries.
 
 Table accesses from the register bridge use the bank's second input channel
 and are sent ahead of traffic. Bank status and events return to the top,

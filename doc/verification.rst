@@ -739,8 +739,10 @@ and the same check now runs within the final run.
 2.8 Idle bit against reused job entries
 ---------------------------------------
 
-A group is idle when no copy of its issues is outstanding (interface
-datasheet, section 6.3). A barrier pick marks its job entry valid one cycle
+The idle bit of a group is 0 while busy is 1, while a descriptor job of
+the group is in its bank's job table, or while a recorded completion of the
+current round waits to be issued, and 1 otherwise (interface datasheet,
+section 6.3). A barrier pick marks its job entry valid one cycle
 before the entry's word is written, so for that cycle the entry still names
 the group of its last job, and the idle bit of that group must ignore it.
 The last part of the multicast run checks this in bank 0, twelve times.
