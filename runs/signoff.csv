@@ -52,11 +52,11 @@ cre_bank-final,synth_cells,78546
 cre_bank-final,timed_endpoints,55787
 cre_bank-final,wire_length_um,664108
 cre_replication,bench_copy_rate,1
-cre_replication,bench_cycles,35801
-cre_replication,bench_notification_rate,0.754
+cre_replication,bench_cycles,35866
+cre_replication,bench_notification_rate,0.955
 cre_replication,bench_onebank_copy_rate,1
-cre_replication,bench_onebank_multicast_intake,0.989
-cre_replication,bench_round_latency_cycles,12
+cre_replication,bench_onebank_multicast_intake,1
+cre_replication,bench_round_latency_cycles,13
 cre_replication,bench_starve_other_lane_rate,1
 cre_replication,bench_sustained_end_ns,12571
 cre_replication,bench_sustained_start_ns,10571
@@ -67,7 +67,7 @@ cre_replication,excepted_endpoints,0
 cre_replication,exceptions,5
 cre_replication,hold_slack_ns,0.00521
 cre_replication,period_ns,0.8
-cre_replication,power_mw,114.36
+cre_replication,power_mw,114.298
 cre_replication,setup_slack_ns,0.005897
 cre_replication,synth_cells,44197
 cre_replication,timed_endpoints,74940
