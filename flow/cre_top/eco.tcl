@@ -2,6 +2,165 @@
 # eco.tcl : late changes of the top level
 # ============================================================================
 
+source $flow_dir/$level/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Bank clocks after routing, final drop
+# ----------------------------------------------------------------------------
+# The clock plan aligns the partitions with the top's registers on estimated
+# wires. Routed, the final drop's top tree came out 38 ps later at FF than
+# that estimate, against 17 ps in the base revision, so the banks' registers
+# lay 22 to 38 ps (FF) and 34 to 54 ps (SS) before the top's mean (run 60).
+# Flat timing counts the die's ports from the die's mean, which the banks
+# dominate, and the ingress inputs then missed hold by 16.3 ps at FF. Each
+# bank's clock pin gets delay from buffers chosen by trial on the extracted
+# wires, as long as the bank's outputs into the top keep setup slack at SS.
+# The strip stays early, since its egress outputs have no such slack flat.
+set routed_clock_banks   {u_bank0 u_bank1 u_bank2 u_bank3}
+set routed_clock_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set routed_clock_rounds  4
+set routed_clock_floor   15
+set routed_clock_added   {}
+
+# Setup slack at SS of a bank's outputs, hold slack at FF of its inputs
+proc bank_port_slacks {name} {
+  set outputs [get_pins $name/* -filter "direction == output"]
+  set inputs  [get_pins $name/* -filter "direction == input"]
+  set setup [get_property [lindex [find_timing_paths -from $outputs -path_delay max -corner slow] 0] slack]
+  set hold  [get_property [lindex [find_timing_paths -to $inputs -path_delay min -corner fast] 0] slack]
+  list $setup $hold
+}
+
+# A trial buffer's wires are not routed and count as pin loads alone; the
+# extraction is made again after each trial, since the edit drops the
+# parasitics of the net in front of the pin.
+proc trial_bank_buffer {name pin cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+  set best ""
+  set best_cost [offset_cost [clock_offsets] $name]
+  foreach cell $cells {
+    set trial routed_clock_${name}_trial
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $trial -net_name $trial
+    set inst [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    if {![string match ${trial}* [$inst getName]]} {
+      error "eco: trial buffer $trial not found in front of $name"
+    }
+    set cost [offset_cost [clock_offsets] $name]
+    lassign [bank_port_slacks $name] setup hold
+    puts [format "eco: %s with %s in front: offset %.1f ps, output setup %.1f ps, input hold %.1f ps" \
+      $name $cell $cost $setup $hold]
+    if {$cost < $best_cost && $setup >= $::routed_clock_floor && $hold >= $::hold_margin} {
+      set best $cell
+      set best_cost $cost
+    }
+    remove_buffers [$inst getName]
+    routed_parasitics
+  }
+  return $best
+}
+
+if {[string match */final $::env(FLOW_OUT)]} {
+  source $flow_dir/clock_plan.tcl
+  global_route -start_incremental
+  routed_parasitics
+  report_clock_offsets routed [clock_offsets]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $routed_clock_banks {
+    set pin [get_pins $name/$clock_plan_pin]
+    for {set round 0} {$round < $routed_clock_rounds} {incr round} {
+      set offsets [clock_offsets]
+      if {[offset_cost $offsets $name] <= $clock_plan_tolerance} break
+      if {[dict get $offsets slow $name] < 0 || [dict get $offsets fast $name] < 0} break
+      set cell [trial_bank_buffer $name $pin $routed_clock_cells]
+      if {$cell eq ""} break
+      lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+      set buffer routed_clock_${name}_$round
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name $buffer
+      lappend routed_clock_added "$name $cell"
+      routed_parasitics
+    }
+  }
+  report_clock_offsets banks [clock_offsets]
+  puts "eco: bank clock buffers [join $routed_clock_added {, }]"
+
+  # Egress credit registers
+  # The final drop's tree clocks the 40 egress credit registers at the east
+  # edge from two leaves of their own, 45 ps before the mean of the port
+  # registers at SS and 40 ps at FF, against sign-off's 40 ps (run 60). A
+  # buffer in front of their clock pins, on each leaf, delays them. A BUFx2
+  # there took their clock slew at TT to 61.8 ps, over sign-off's 60 ps, so
+  # the buffer is a BUFx4.
+  set credit_clock_cell BUFx4_ASAP7_75t_L
+  set credit_clock_nets {}
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^credit_(class|port|valid)_q\\?\[} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    dict lappend leaves [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
+  }
+  set index 0
+  dict for {net pins} $leaves {
+    set load [[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]]
+    lassign [$load getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $credit_clock_cell -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_credit_clock_$index -net_name eco_credit_clock_$index
+    lappend credit_clock_nets "$net ([llength $pins] pins)"
+    incr index
+  }
+  puts "eco: credit register clocks delayed on [join $credit_clock_nets {, }]"
+
+  # Clocked input paths in SLVT
+  # A delay cell's delay grows about 1.9 times from FF to SS in RVT and 1.6
+  # times in SLVT, and the clocked inputs must hold at FF from the die's mean
+  # while they meet setup at SS from the top's. The buffers and delay cells
+  # between those ports and their registers become SLVT cells of the same
+  # footprint, and hold repair below takes SLVT delay cells alone.
+  set swapped 0
+  set nets [lmap port [get_ports $port_hold_ports] { get_nets -of_objects $port }]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![regexp {^((BUF|HB)\w+)_ASAP7_75t_(R|L|SL)$} $master -> base kind flavor]} continue
+      if {$flavor ne "SL"} {
+        replace_cell $inst ${base}_ASAP7_75t_SL
+        incr swapped
+      }
+      lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    }
+  }
+  puts "eco: $swapped cells on the clocked input paths made SLVT"
+  detailed_placement
+  global_route -end_incremental
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  detailed_route -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+    -top_routing_layer [lindex [split $routing_layers -] 1]
+  routed_parasitics
+  report_clock_offsets placed [clock_offsets]
+
+  # Hold at the clocked inputs and scan inputs is repaired from the die's
+  # mean at FF, which flat timing takes as the ports' reference, where that
+  # lies before the top's own.
+  set die_offset [dict get [clock_offsets] fast die]
+  if {$die_offset > 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-($port_hold_margin + $die_offset)}] \
+      [get_ports [concat $port_hold_ports scan_in*]]
+    puts [format "eco: port hold counted from %.1f ps before the top's mean" [expr {$port_hold_margin + $die_offset}]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Hold margin
 # ----------------------------------------------------------------------------
@@ -10,9 +169,11 @@
 # -18.4 ps (run 43), so the top leaves its tree as routed: its clock slew
 # at the registers was 27 ps at sign-off, against 60. Hold is repaired to
 # the flow's margin, and setup keeps the margin of the die's ports.
-source $flow_dir/$level/clock.tcl
+set routed_hold_cells [expr {[string match */final $::env(FLOW_OUT)] ? {HB?xp67_ASAP7_75t_SL} : {}}]
+if {[llength $routed_hold_cells]} { unset_dont_use $routed_hold_cells }
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds 2 \
   -extract_args [list -ext_model_file $rc_rules] -design_args -case_ports
+if {[llength $routed_hold_cells]} { set_dont_use $routed_hold_cells }
 
 # ----------------------------------------------------------------------------
 # Delay cells on short setup paths
@@ -93,6 +254,50 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
 }
 
 # ----------------------------------------------------------------------------
+# Hold left over
+# ----------------------------------------------------------------------------
+# Hold repair can leave a few endpoints behind (RSZ-0064) where setup has
+# room. A delay cell goes in front of each such pin, the smallest that
+# meets hold at FF and keeps setup at SS above the floor.
+set leftover_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set leftover_floor 10
+set leftovers {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+                -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port]} continue
+  set name [get_full_name $pin]
+  set load [[ord::get_db_block] findITerm $name]
+  lassign [$load getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index [llength $leftovers]
+  set kept ""
+  foreach cell $leftover_cells {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_trial -net_name eco_hold_trial
+    set inst [[[$load getNet] getFirstOutput] getInst]
+    set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
+    # scan inputs have no setup check in this mode
+    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+    remove_buffers [$inst getName]
+    if {$setup < $leftover_floor} break
+    set kept [list $cell $hold $setup]
+    if {$hold >= 0} break
+  }
+  if {$kept eq ""} {
+    puts [format "eco: %s left at hold %.1f ps" $name [get_property $path slack]]
+    continue
+  }
+  insert_buffer -buffer_cell [lindex $kept 0] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  lappend leftovers "$name [lindex $kept 0]"
+  puts [format "eco: %s behind %s, hold %.1f ps, setup %.1f ps" $name {*}$kept]
+}
+
+# ----------------------------------------------------------------------------
 # APB chain head
 # ----------------------------------------------------------------------------
 # The APB clock's chain is timed in shift mode against a reference that the
@@ -131,39 +336,6 @@ foreach {root ports} $scan_clock_ports {
       -buffer_name eco_scan_head_$index -net_name eco_scan_head_$index
     lappend chain_heads [get_full_name $head]
   }
-}
-
-# ----------------------------------------------------------------------------
-# Egress credit registers, final drop
-# ----------------------------------------------------------------------------
-# The final drop's tree clocks the 40 egress credit registers at the east
-# edge from two leaves of their own, 45 ps before the mean of the port
-# registers at SS and 40 ps at FF, against sign-off's 40 ps (run 60). A
-# buffer in front of their clock pins, on each leaf, delays them. A BUFx2
-# there took their clock slew at TT to 61.8 ps, over sign-off's 60 ps, so
-# the buffer is a BUFx4.
-set credit_clock_cell BUFx4_ASAP7_75t_L
-set credit_clock_nets {}
-if {[string match */final $::env(FLOW_OUT)]} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^credit_(class|port|valid)_q\\?\[} [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    dict lappend leaves [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
-  }
-  set index 0
-  dict for {net pins} $leaves {
-    set load [[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]]
-    lassign [$load getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $credit_clock_cell -load_pins $pins \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_credit_clock_$index -net_name eco_credit_clock_$index
-    lappend credit_clock_nets "$net ([llength $pins] pins)"
-    incr index
-  }
-  puts "eco: credit register clocks delayed on [join $credit_clock_nets {, }]"
 }
 
 # The new cells are placed and their nets routed incrementally
