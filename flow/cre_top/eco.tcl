@@ -176,6 +176,46 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -roun
 if {[llength $routed_hold_cells]} { set_dont_use $routed_hold_cells }
 
 # ----------------------------------------------------------------------------
+# Clocked input paths after repair, final drop
+# ----------------------------------------------------------------------------
+# Hold repair from the die's mean adds RVT and LVT buffers to the clocked
+# input paths as well, and sign-off read such a path 7 ps worse at SS than
+# the flow's extraction (-3.8 against +3.2 ps). Where a clocked input's
+# setup at SS is under the floor below, the buffers and delay cells of its
+# path become SLVT one at a time, each only while hold at FF from the die's
+# mean stays met on every path through it.
+set input_setup_floor 12
+set input_swaps 0
+if {[string match */final $::env(FLOW_OUT)]} {
+  routed_parasitics
+  set input_ports [lmap port [get_ports $port_hold_ports] { get_full_name $port }]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $input_setup_floor \
+                  -group_path_count 400 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port] || [get_full_name $start] ni $input_ports} continue
+    set slack [get_property $path slack]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set inst [get_cells -of_objects $pin]
+      if {![regexp {^((BUF|HB)\w+)_ASAP7_75t_(R|L)$} [get_property $inst ref_name] -> base kind flavor]} continue
+      replace_cell $inst ${base}_ASAP7_75t_SL
+      set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $pin] 0] slack]
+      if {$hold < 0} {
+        replace_cell $inst ${base}_ASAP7_75t_$flavor
+        continue
+      }
+      incr input_swaps
+      set slack [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+                  -to [get_property $path endpoint]] 0] slack]
+      if {$slack >= $input_setup_floor} break
+    }
+    puts [format "eco: %s at %.1f ps of setup" [get_full_name [get_property $path endpoint]] $slack]
+  }
+  puts "eco: $input_swaps cells of the clocked input paths made SLVT after repair"
+}
+
+# ----------------------------------------------------------------------------
 # Delay cells on short setup paths
 # ----------------------------------------------------------------------------
 # Port hold repair puts delay cells on the ingress input paths, whose setup
