@@ -42,7 +42,9 @@ The block builds its own clock trees from these pins. Inside the block, each
 partition's clock pin is delayed until the mean clock arrival of the
 partition's registers meets that of the top's own registers (*Miltenberg-CRE
 specification*, section 5.6). Every port budget of section 6 counts from that
-mean arrival, not from the clock pin. The chip's tree must therefore reach
+mean arrival, not from the clock pin. Routed, the final drop's partitions
+stay 6 to 49 ps (FF) before the top's mean, and its clocked inputs also hold
+from the mean of every register of the die. The chip's tree must reach
 the block's ``clk`` pin earlier than the chip's own registers at the far end
 of the block's ports by the latency below, so that both sides share a clock
 edge. The same holds for ``pclk`` and the APB ports.
@@ -55,10 +57,10 @@ at each corner in a session of its own.
 Clock          Slew at    Base SS   Base TT   Base FF   Final SS  Final TT  Final FF
                the pin
 ============== ========== ========= ========= ========= ========= ========= =========
-``clk``        0 ps       586.5     441.1     356.8     643.5     482.9     389.4
-``clk``        80 ps      601.5     451.9     364.5     658.7     494.0     397.4
-``pclk``       0 ps       153.4     115.8     94.4      134.2     103.3     85.4
-``pclk``       80 ps      169.2     127.5     102.9     145.4     110.8     90.5
+``clk``        0 ps       540.3     411.5     338.3     579.0     447.7     372.8
+``clk``        80 ps      556.2     423.3     346.9     594.4     459.2     381.1
+``pclk``       0 ps       136.1     104.9     87.6      158.2     120.6     99.2
+``pclk``       80 ps      149.1     113.9     93.7      173.8     132.0     107.4
 ============== ========== ========= ========= ========= ========= ========= =========
 
 The latencies at 40 ps and 120 ps are in ``cre_top_CORNER.latency`` beside

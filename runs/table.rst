@@ -146,6 +146,10 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 59  cre_top base    finish +4.2    0.0       +8.3    0        0      3599.1   run59_ingress_pool.rst
 59  cre_top final   groute -0.7    -0.7      -8.0    0        --     3851.6   run59_ingress_pool.rst
 59  cre_top final   finish +4.8    0.0       +8.4    0        0      3849.5   run59_ingress_pool.rst
+61A cre_top final   finish -4.9    -24.1     -11.7   0        0      3874.3   run61_final_port_hold.rst
+61B cre_top final   finish +5.0    0.0       -13.3   0        0      3943.6   run61_final_port_hold.rst
+61C cre_top final   finish +3.2    0.0       +1.0    0        0      3944.9   run61_final_port_hold.rst
+61D cre_top final   finish +5.0    0.0       +0.7    0        0      3945.0   run61_final_port_hold.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -181,6 +185,9 @@ D of its record, in that order), and run 57 laid out both revisions on the
 mended bank and top RTL; its replication rows are the base (first) and the
 final drop (second), cell for cell as runs 46 and 51. Run 59 laid out
 the top of both revisions on the ingress pool, with the late changes of
-commit 5ed32f7 at finish. Run 13 placed the bank's newer netlist on
+commit 5ed32f7 at finish. Runs 61A to 61D are the final top's late
+changes at finish on run 59's routed database, each from the same
+detailed route; their hold is counted from the die's mean clock arrival.
+Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
