@@ -120,7 +120,7 @@ cre_top,exceptions,22
 cre_top,hold_slack_ns,0.007958
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,535.964
+cre_top,power_mw,535.902
 cre_top,setup_slack_ns,0.017986
 cre_top,synth_cells,14739
 cre_top,timed_endpoints,24106
