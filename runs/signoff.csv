@@ -144,16 +144,16 @@ cre_top-final,bench_round_latency_cycles,12
 cre_top-final,bench_starve_other_lane_rate,1
 cre_top-final,bench_sustained_end_ns,12571
 cre_top-final,bench_sustained_start_ns,10571
-cre_top-final,cell_area_um2,3849.69
+cre_top-final,cell_area_um2,3944.95
 cre_top-final,core_area_um2,166784
 cre_top-final,die_area_um2,167228
 cre_top-final,excepted_endpoints,721
 cre_top-final,exceptions,22
-cre_top-final,hold_slack_ns,0.00797
+cre_top-final,hold_slack_ns,0.008074
 cre_top-final,max_delays_ns,17.4
 cre_top-final,period_ns,0.8
-cre_top-final,power_mw,545.084
-cre_top-final,setup_slack_ns,0.003036
+cre_top-final,power_mw,545.559
+cre_top-final,setup_slack_ns,0.004198
 cre_top-final,synth_cells,14611
 cre_top-final,timed_endpoints,24219
-cre_top-final,wire_length_um,530647
+cre_top-final,wire_length_um,535275
