@@ -449,17 +449,15 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off at the top. Its sign-off runs on the
-layouts of runs 57 and 59 (run 60) stand as follows:
+The base revision is not signed off at the top. Its last sign-off runs,
+on the layouts of runs 57 and 59 (runs 60 and 62), stand as follows:
 
 * The bank passed every check (SIGNOFF PASS).
-* The replication's last run (run 58, commit a9074cf) passed every check
-  but its outline goal, which the pending list holds (SIGNOFF OPEN). Its
-  layout and RTL are unchanged since.
-* The top passed every check but its check of levels, which takes the
-  replication's run as changed since, because the replication's bench
-  includes the top's RTL, and its die-area goal, which the pending list
-  holds.
+* The replication passed every check but its outline goal, which the
+  pending list holds (SIGNOFF OPEN).
+* The top passed every check but its die-area goal, which the pending list
+  holds, and its check of levels, which reads the replication's OPEN
+  (SIGNOFF OPEN).
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
@@ -483,11 +481,10 @@ The other limits are these:
 ----------------------------------
 
 The final drop is laid out in the base revision's floorplan at every level
-(layout runs 57 and 59), and its floorplan equals the base's at every
-level (``make check-same-floorplan``). Its sign-off runs of run 60 read:
-bank SIGNOFF PASS, replication SIGNOFF OPEN on its outline goal alone, and
-top SIGNOFF OPEN on its check of levels, which reads the replication's
-OPEN, and on its die-area goal.
+(layout runs 57 and 61), and its floorplan equals the base's at every
+level (``make check-same-floorplan``). Its last sign-off runs read: bank
+SIGNOFF PASS and replication SIGNOFF OPEN on its outline goal alone (run
+60), and top SIGNOFF OPEN on its die-area goal and its check of levels, which reads the replication's OPEN (run 62).
 
 The other limits are these:
 
@@ -499,11 +496,6 @@ The other limits are these:
   lanes.
 * The idle bit of section 9.2 applies as well, and the final drop's
   multicast run fails on it in the simulator at 8 lanes.
-* Flat timing of the die misses hold by 16.3 ps at FF from the ingress data
-  pins into the pool's entries, counted from the die's mean clock arrival,
-  where the top's own sign-off, counted from its own registers, reads
-  +8.0 ps. A chip that times the block from its registers' mean arrival
-  should give those inputs about 17 ps more hold time.
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
 

@@ -92,6 +92,24 @@ on sign-off's data). Sign-off's timing and clock checks of the top alone
 ps; 61C had read -3.8 ps of setup at SS on ``ingress2_data[17]``, where the
 flow read +3.2 ps. The routed top has 0 markers.
 
+The whole sign-off run of 61D (run 62, ``runs/signoff.rst``, section 15)
+reads setup +4.2 ps at SS and hold +8.1 ps at FF, and flat timing on its
+netlists and parasitics (``make checks REV=final CHECKS_FLAT_DATA=final``)
+reads, against run 60:
+
+===== ============= ============= ============= =====================
+Run   func SS setup func FF hold  shift FF hold Worst hold at
+===== ============= ============= ============= =====================
+60    +0.5          -16.3         -16.3         ``ingress2_data[37]``
+62    +12.8         +6.7          +6.7          ``ingress3_data[57]``
+===== ============= ============= ============= =====================
+
+The top's SLVT share rose from 8.47% to 15.28% (``make check-slvt
+REV=final``), and its power on the workload run from 545.1 to 545.6 mW.
+Bank 1 and the strip stay 38 to 54 ps before the top's mean; the hold at
+the clocked inputs rests on the repair from the die's mean, which the
+flow takes from the partitions' latency files.
+
 4. Partition streams
 ====================
 

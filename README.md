@@ -20,24 +20,28 @@ Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
 Both are laid out to GDS at every level without a router marker.
 
-**Present state.** Each ingress link now keeps a pool of 16 word entries
-shared by its four banks, behind a head register per bank (commit a3690ce,
-specification section 3.1), in place of a two-entry queue per link and bank
-whose link ready needed room in all four. With four saturated links and
-uniform groups the lowest bank takes 0.955 notifications per cycle in the
-base revision's sign-off bench and 0.961 in the final drop's, against at
-least 0.95 (0.754 before). The top of both revisions was laid out again on
-it (layout run 59, `runs/run59_ingress_pool.rst`), and every level's
-sign-off run was made on it but the base strip's (run 60,
-`runs/signoff.rst`, section 14). The mends of commit 53ecb13 (core reset
-against a table write, issue of ready groups, report of finished jobs)
-stay in both revisions.
+**Present state.** Each ingress link keeps a pool of 16 word entries shared
+by its four banks, behind a head register per bank (commit a3690ce,
+specification section 3.1). With four saturated links and uniform groups
+the lowest bank takes 0.955 notifications per cycle in the base revision's
+sign-off bench and 0.961 in the final drop's, against at least 0.95. The
+tops were laid out on it in layout run 59. In the final drop, whose routed
+tree put the die's mean clock arrival 34 ps (FF) before the top's own, the
+top's finish stage now delays three banks' clocks, builds the clocked
+input paths from SLVT cells and repairs their hold from the die's mean
+(layout run 61, `runs/run61_final_port_hold.rst`), so that flat timing
+meets hold at the ingress and credit inputs. Sign-off runs 60 and 62
+(`runs/signoff.rst`, sections 14 and 15) cover every level on the present
+layouts.
+
+The verdicts of the last whole sign-off run of each level are listed
+below.
 
 | Level | Base revision | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF PASS (30 passed), run 60 | SIGNOFF PASS (30 passed), run 60 |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 58; its run is stale since the top's RTL changed | SIGNOFF OPEN on its outline goal alone (30 passed), run 60 |
-| `cre_top` | SIGNOFF FAIL on its check of levels alone, which finds the strip's run 58 changed since; its die-area goal is open (28 passed), run 60 | SIGNOFF OPEN on its check of levels, which reads the strip's OPEN, and its die-area goal (30 passed), run 60 |
+| `cre_bank` | SIGNOFF PASS (30 passed), run 60, commit 7000a64 | SIGNOFF PASS (30 passed), run 60, commit 741f9d9 |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 62, commit 55073e2 | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927 |
+| `cre_top` | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the strip's OPEN (28 passed), run 62, commit bc927f0 | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the strip's OPEN (30 passed), run 62, commit c222d6a |
 
 **No top level is signed off.** These items stand in the way:
 
@@ -45,77 +49,82 @@ stay in both revisions.
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
   routable strip (`runs/run38_strip_outline.rst`), and the die's height
-  follows the strip.
-- The base top's check of levels reads the strip's sign-off run of commit
-  a9074cf, which the command takes as changed, since the strip's design
-  description includes the bench and so the top's RTL. The strip's base run
-  was not made again on the present commit; its layout and RTL are those of
-  run 58.
+  follows the strip. Three attempts were made; the tops' checks of levels
+  read the strip's OPEN for the same reason.
 - A fault of the bank's RTL in both revisions, found by probes of the
-  final drop's multicast run and not mended: a state read can show a disabled group not idle for one
-  cycle, when a descriptor of the group that reads the tables one cycle
-  after the read holds a job entry until it is dropped in B3 (interface
-  datasheet, sections 3.4 and 6.3). The final drop's multicast run fails on
-  it in the simulator at 8 lanes (`doc/verification.rst`, section 5); the
-  sign-off command's bench passes the same run. A mend of five flip-flops
-  per bank passed every final-drop run in a trial copy, but changes the
-  bank's layout in both revisions.
-- The final drop's flat timing, an own check (`make checks REV=final
-  CHECKS_FLAT_DATA=final`), misses hold by 16.3 ps at FF from ingress data
-  pins into the pool's entries, timed from the die's mean clock arrival,
-  where the top's own sign-off reads +8.0 ps. It has no row in
-  `signoff/pending`, whose rows serve both revisions, so that command
-  fails; the base revision's flat timing passes.
+  final drop's multicast run and not mended: a state read can show a
+  disabled group not idle for one cycle, when a descriptor of the group
+  that reads the tables one cycle after the read holds a job entry until
+  it is dropped in B3 (interface datasheet, sections 3.4 and 6.3). The
+  final drop's multicast run fails on it in the simulator at 8 lanes
+  (`doc/verification.rst`, section 5); the sign-off command's bench passes
+  the same run. A mend of five flip-flops per bank passed every final-drop
+  run in a trial copy, but changes the bank's layout in both revisions.
 
-Continuous integration (`.ci/run`) passed on a clean clone of commit
-7000a64 in 64.5 minutes, beside a sign-off run, with an empty HOME. The
-commits after it change the top's late layout changes, the kept views,
-documents and records.
+The project's own checks pass in both revisions on the sign-off runs'
+netlists and parasitics (`make checks REV=base` and `REV=final`, with
+`CHECKS_FLAT_DATA=final`), flat timing included.
+
+@CI_LINE@
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
 `runs/run55_release.rst`. Its RTL holds the faults mended since.
 
 The targets of the requirements are listed below for the base revision,
-with the figure measured and the run that made it. "Run 60" is the sign-off
-runs of section 14 of `runs/signoff.rst` (bank on commit 7000a64, top on
-5ed32f7, layouts 57 and 59); "run 58" is the strip's run of commit a9074cf
-on layout run 57, whose layout is unchanged. Slack is at SS for setup and
-at FF for hold.
+with the figure measured and the run that made it. "Run 60" is the bank's
+sign-off run of section 14 of `runs/signoff.rst` (commit 7000a64, layout
+57); "run 62" is the strip's (commit 55073e2, layout 57) and the top's
+(commit bc927f0, layout 59) of section 15. Slack is at SS for setup and at
+FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +18.0 ps | 60, 58 |
-| Hold | met | bank +10.1 ps, replication +5.2 ps, top +8.0 ps in func and in shift | 60, 58 |
-| Flat timing | setup and hold met | func setup +23.7 ps at SS, hold +1.9 ps at FF; shift hold +1.9 ps (sign-off netlists and parasitics) | 60, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 58 |
-| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 58 |
+| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +18.0 ps | 60, 62 |
+| Hold | met, 8 ps uncertainty | bank +10.1 ps, replication +5.2 ps, top +8.0 ps in func and in shift | 60, 62 |
+| Flat timing | setup and hold met across the levels | func setup +23.7 ps at SS, hold +1.9 ps at FF; shift hold +1.9 ps (sign-off netlists and parasitics) | 62, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 62 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 62 |
 | Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
-| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 25,879 | 60, 58 |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 25,879 | 60, 62 |
 | SLVT share | at most 28% | bank 3.21%, replication 6.09%, top 8.47% | `make check-slvt` on layouts 57 and 59 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 60, 58, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 33.8 ps | 60, 58 |
-| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 24.9 ps | 60, 58 |
-| Round latency | at most 15 cycles | 13 cycles | 60, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 60, workload run |
-| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 60, workload run's uniform load |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 60, 62, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 33.8 ps | 60, 62 |
+| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 30.8 ps | 60, 62 |
+| Round latency | at most 15 cycles | 13 cycles | 62, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 62, workload run |
+| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 62, workload run's uniform load |
 | Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 294; every chain shifts in simulation | `make check-scan` on layouts 57 and 59 |
-| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 60, 58 |
-| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 60, 58 |
-| Power, workload run | none | bank 102.5 mW, replication 114.4 mW, top 536.0 mW | 60, 58 |
+| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 60, 62 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 60, 62 |
+| Power, workload run | none | bank 102.5 mW, replication 114.3 mW, top 535.9 mW | 60, 62 |
 
-The final drop's figures of run 60 are listed below (bank on commit
-741f9d9, strip on d9a2927, top on 5ed32f7).
+The final drop's targets are listed below in the same way. "Run 60" is the
+bank's (commit 741f9d9) and the strip's (commit d9a2927) sign-off runs on
+layout 57, and "run 62" the top's (commit c222d6a, layout 61).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +10.3 ps, replication +4.5 ps, top +3.0 ps | 60 |
-| Hold | met | bank +11.0 ps, replication +8.6 ps, top +8.0 ps in func and in shift | 60 |
-| Flat timing | setup and hold met | func setup +0.5 ps at SS; hold -16.3 ps at FF in both modes (missed) | 60, `make checks REV=final` |
-| Notification rate | at least 0.95 | 0.961 at the lowest bank | 60 |
-| Round latency | at most 15 cycles | 12 cycles | 60 |
-| Mutants | 85% of all, 70% in control | bank 27 of 30 and 18 of 20; replication 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | 60 |
-| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | 59, `make check-same-floorplan` |
+| Clock | 0.8 ns, setup met | bank +10.3 ps, replication +4.5 ps, top +4.2 ps | 60, 62 |
+| Hold | met, 8 ps uncertainty | bank +11.0 ps, replication +8.6 ps, top +8.1 ps in func and in shift | 60, 62 |
+| Flat timing | setup and hold met across the levels | func setup +12.8 ps at SS, hold +6.7 ps at FF; shift hold +6.7 ps (sign-off netlists and parasitics; run 60 read -16.3 ps of hold) | 62, `make checks REV=final` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 62 |
+| Die area goals | as the base revision | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 62 |
+| Channels between partitions | at most 12 um | held, in the base revision's floorplan | `make check-same-floorplan` |
+| Cells, placed | bank 47,000 (four), replication 71,000, top 33,000 | bank 88,783, replication 68,193, top 29,753 | 60, 62 |
+| SLVT share | at most 28% | bank 6.19%, replication 8.75%, top 15.28% | `make check-slvt REV=final` on layouts 57 and 61 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.13%; top and bank together 2.06% | 60, 62, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 28.2 ps, replication 29.5 ps, top 39.8 ps | 60, 62 |
+| Port register skew | within 40 ps of the mean | bank 16.8 ps, replication 36.5 ps, top 34.6 ps | 60, 62 |
+| Round latency | at most 15 cycles | 12 cycles | 62, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 62, workload run |
+| Notification rate | at least 0.95 per bank per cycle, uniform load | 0.961 at the lowest bank | 62, workload run's uniform load |
+| Class copy rates (requirement 7) | seven to one within 2% | 6.987 (0.875 and 0.125 of a lane's copies) | 62, run `final` |
+| Scan chains | at most 300 flip-flops | 330 chains of at most 294; every chain shifts in simulation | `make check-scan REV=final` on layouts 57 and 61 |
+| Mutants | 85% of all, 70% in control | bank 27 of 30 and 18 of 20; replication 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | 60, 62 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.2% | 60, 62 |
+| Power, workload run | none | bank 105.3 mW, replication 112.3 mW, top 545.6 mW | 60, 62 |
+| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | `make check-same-floorplan` on layouts 57, 59 and 61 |
 | Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make xcheck REV=final` on commit a3690ce's RTL and netlists |
 | Bench, 8 lanes | every run passes | 13 of 14 pass; multicast fails on the bank fault above | `make bench-final-one` for each run, commit 741f9d9 |
 
@@ -159,8 +168,12 @@ Closed:
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
 - Layout of every level of both revisions to GDS with 0 markers (partitions
-  run 57, top run 59), the top with late changes that buffer input ports
-  meeting logic and delay the APB chain's scan input.
+  run 57, base top run 59, final top run 61), the top with late changes that
+  buffer input ports meeting logic and delay the APB chain's scan input. In
+  the final drop they also delay three banks' clock pins, build the clocked
+  input paths from SLVT cells and repair their hold from the die's mean
+  clock arrival (`flow/cre_top/eco.tcl`), which flat timing takes as the
+  ports' reference.
 - Clock plan of the die: each buffer in front of a partition's clock pin is
   chosen by trial from a list, so partitions early at SS and on time at FF
   align (base top within 5.6 ps at SS and 13.2 ps at FF, run 59).
@@ -172,7 +185,7 @@ Closed:
   named beside it, and each assertion fails on a planted fault (`make
   exceptions`, in CI). The final drop's proof of the unused `scan_in` now
   runs on its own laid-out netlists (`make exceptions REV=final`).
-- Hand-off views of both revisions from runs 57 and 59 (`make views
+- Hand-off views of both revisions from runs 57, 59 and 61 (`make views
   REV=base` or `REV=final`), with the LEF and Liberty under 6 MB committed
   in `views/`.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
@@ -191,11 +204,8 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row:
 
-- The base top's check of levels (see Status): the strip's base sign-off
-  run has to be made again on the present commit, and the top's after it.
 - The bank's idle query (see Status and `doc/verification.rst`, section
   5): the final drop's multicast run fails at 8 lanes in the simulator.
-- The final drop's flat timing hold (see Status).
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
   written for 8 lanes, and the bench sends notifications that take the
@@ -203,7 +213,7 @@ Open without a row:
   bank reaches a few cycles later (a probe at stage B2 shows the drop). The
   block ships at 8 lanes.
 - The mutant and coverage figures of `doc/verification.rst`, section 3, are
-  from the bench before its later runs; run 60 gives those of both
+  from the bench before its later runs; runs 60 and 62 give those of both
   revisions.
 - The final drop's mutant checks of the strip and the top hold the lane
   buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
@@ -233,6 +243,15 @@ Known limits, which no check judges and which have no row:
   placement density left the strip's clock offset larger at FF than at SS,
   which the clock plan cannot mend, while the first base placement routed
   only after the channel entrances were kept free of cells.
+- The clock plan aligns the partitions with the top on placement wires.
+  Routed, the final drop's top came out 38 ps later at FF, and its strip
+  and bank 1 stay 38 to 54 ps before the top's mean: the strip's egress
+  outputs (+0.5 ps of setup flat before run 61) and bank 1's status
+  outputs leave no room to delay them.
+- The GDS rule goes by file dates, and a stream carries the time at which
+  it was written: a partition's stream written again, even from the same
+  layout, is a file that its sign-off run has not judged
+  (`runs/run61_final_port_hold.rst`, section 4).
 
 ## Checks
 
