@@ -4,6 +4,19 @@
 
 source $flow_dir/$level/clock.tcl
 
+# A buffer in front of load pins, placed at the first of them; the buffer
+# that now drives that pin is returned
+proc buffer_loads {cell pins name} {
+  set block [ord::get_db_block]
+  set load [$block findITerm [get_full_name [lindex $pins 0]]]
+  lassign [$load getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+  return [[[$load getNet] getFirstOutput] getInst]
+}
+
 # ----------------------------------------------------------------------------
 # Bank clocks after routing, final drop
 # ----------------------------------------------------------------------------
@@ -35,17 +48,11 @@ proc bank_port_slacks {name} {
 # extraction is made again after each trial, since the edit drops the
 # parasitics of the net in front of the pin.
 proc trial_bank_buffer {name pin cells} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
   set best ""
   set best_cost [offset_cost [clock_offsets] $name]
   foreach cell $cells {
     set trial routed_clock_${name}_trial
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $trial -net_name $trial
-    set inst [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    set inst [buffer_loads $cell [list $pin] $trial]
     if {![string match ${trial}* [$inst getName]]} {
       error "eco: trial buffer $trial not found in front of $name"
     }
@@ -68,8 +75,6 @@ if {[string match */final $::env(FLOW_OUT)]} {
   global_route -start_incremental
   routed_parasitics
   report_clock_offsets routed [clock_offsets]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   foreach name $routed_clock_banks {
     set pin [get_pins $name/$clock_plan_pin]
     for {set round 0} {$round < $routed_clock_rounds} {incr round} {
@@ -78,11 +83,7 @@ if {[string match */final $::env(FLOW_OUT)]} {
       if {[dict get $offsets slow $name] < 0 || [dict get $offsets fast $name] < 0} break
       set cell [trial_bank_buffer $name $pin $routed_clock_cells]
       if {$cell eq ""} break
-      lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
-      set buffer routed_clock_${name}_$round
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $buffer -net_name $buffer
+      buffer_loads $cell [list $pin] routed_clock_${name}_$round
       lappend routed_clock_added "$name $cell"
       routed_parasitics
     }
@@ -108,12 +109,7 @@ if {[string match */final $::env(FLOW_OUT)]} {
   }
   set index 0
   dict for {net pins} $leaves {
-    set load [[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]]
-    lassign [$load getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $credit_clock_cell -load_pins $pins \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_credit_clock_$index -net_name eco_credit_clock_$index
+    buffer_loads $credit_clock_cell $pins eco_credit_clock_$index
     lappend credit_clock_nets "$net ([llength $pins] pins)"
     incr index
   }
@@ -284,12 +280,7 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
     lappend logic $pin
   }
   if {![llength $logic]} continue
-  set load [[ord::get_db_block] findITerm [get_full_name [lindex $logic 0]]]
-  lassign [$load getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $port_buffer_cell -load_pins $logic \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_port_$name -net_name eco_port_$name
+  buffer_loads $port_buffer_cell $logic eco_port_$name
   lappend port_buffered $name
 }
 
@@ -307,16 +298,10 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 \
   set pin [get_property $path endpoint]
   if {[$pin is_top_level_port]} continue
   set name [get_full_name $pin]
-  set load [[ord::get_db_block] findITerm $name]
-  lassign [$load getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set index [llength $leftovers]
   set kept ""
   foreach cell $leftover_cells {
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_hold_trial -net_name eco_hold_trial
-    set inst [[[$load getNet] getFirstOutput] getInst]
+    set inst [buffer_loads $cell [list $pin] eco_hold_trial]
     set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
     # scan inputs have no setup check in this mode
     set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
@@ -330,9 +315,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 \
     puts [format "eco: %s left at hold %.1f ps" $name [get_property $path slack]]
     continue
   }
-  insert_buffer -buffer_cell [lindex $kept 0] -load_pins [list $pin] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  buffer_loads [lindex $kept 0] [list $pin] eco_hold_$index
   lappend leftovers "$name [lindex $kept 0]"
   puts [format "eco: %s behind %s, hold %.1f ps, setup %.1f ps" $name {*}$kept]
 }
@@ -368,12 +351,7 @@ foreach {root ports} $scan_clock_ports {
       }
     }
     if {$head eq ""} { error "eco: scan_in\[$index\] reaches no scan data pin at the top" }
-    set load [[ord::get_db_block] findITerm [get_full_name $head]]
-    lassign [$load getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $chain_head_cell -load_pins [list $head] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_scan_head_$index -net_name eco_scan_head_$index
+    buffer_loads $chain_head_cell [list $head] eco_scan_head_$index
     lappend chain_heads [get_full_name $head]
   }
 }
