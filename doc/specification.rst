@@ -731,15 +731,19 @@ ports in the top and reach the replication from those registers, whose
 clock-to-output and route the 400 ps cover.
 
 Every budget above assumes that the two levels of a path share one mean
-clock arrival (5.6). The offset that the clock plan leaves, at most 15 ps,
-comes out of the top's 184 ps of route. The block's own port budgets (8.2)
+clock arrival (5.6). The offset that the clock plan leaves on placement
+wires, at most 15 ps, comes out of the top's 184 ps of route. The block's own port budgets (8.2)
 count from a register near the die's mean in flat timing, which shares
 only the root of the tree with the top's port registers, so the derates
 leave those paths less room than at the top alone. The top's layout
 therefore repairs hold at its clocked inputs against an arrival 5 ps
 earlier, and setup at its clocked outputs against an output delay 35 ps
-longer, than these budgets give. The flat timing check across the
-hierarchy confirms the budgets after routing.
+longer, than these budgets give. In the final drop the routed top's
+registers came 34 ps (FF) after the die's mean, so its late changes delay
+three banks' clock pins, build the clocked input paths from SLVT cells and
+repair their hold, and that of ``scan_in``, from the die's mean itself.
+The flat timing check across the hierarchy confirms the budgets after
+routing.
 
 8.4 Power, area and threshold voltage
 -------------------------------------
