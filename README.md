@@ -65,7 +65,10 @@ The project's own checks pass in both revisions on the sign-off runs'
 netlists and parasitics (`make checks REV=base` and `REV=final`, with
 `CHECKS_FLAT_DATA=final`), flat timing included.
 
-@CI_LINE@
+Continuous integration (`.ci/run`) passed on a clean clone of commit
+48d0544 in 56.4 minutes, with an empty HOME. The commits after it put the
+top's buffer placement of the late changes into one procedure (both tops'
+finish stages give the same database, byte for byte) and change documents.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
