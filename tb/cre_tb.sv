@@ -3846,8 +3846,69 @@ module cre_tb;
     drain(3000);
     table_check(321, 9);
 
+    // a disabled group reads idle while descriptors of it arrive and are dropped
+    g = 328;
+    cfg_maps[0] = random_ports(1);
+    config_group(g, header_word(1'b1, 1, 2'd0, 1), 1);
+    send_notify(0, g, 0, 2'd0);
+    drain(3000);
+    h = header_word(1'b0, 1, 2'd0, 1);
+    table_write(g, 8, h);
+    wait_group_settled(g, 2000);
+    table_read(g, 9, data);
+    if (data[7] !== 1'b1 || data[4] !== 1'b0 || data[3] !== 1'b0)
+      fail($sformatf("reconfig: disabled group %0d reads state %h at rest", g, data));
+    disabled_stream(g, 4'b0001, data);
+    disabled_stream(g, 4'b1111, data);
+
     // every other group of banks 2 and 3
     group_sweep(4'b1100);
+  endtask
+
+  // Interface datasheet 3.4 and 6.3: a descriptor of a disabled group is
+  // dropped and never becomes a job, so the group's idle bit stays 1. Each
+  // link in links presents a descriptor of g in every cycle while software
+  // reads the group's state sixteen times; every read must equal rest.
+  task automatic disabled_stream(input int g, input bit [3:0] links, input bit [63:0] rest);
+    bit        streaming;
+    bit [63:0] state;
+    int        wrong;
+    longint    taken0;
+    streaming = 1'b1;
+    wrong     = 0;
+    taken0    = bank_transfers[g % 4];
+    fork
+      begin
+        while (streaming) begin
+          for (int k = 0; k < 4; k++)
+            if (links[k] && link_queue[k].size() < 2)
+              void'(push_word(k, multicast_word(g, 0)));
+          @(posedge clk);
+        end
+      end
+      begin
+        wait_cycles(20);
+        for (int i = 0; i < 16; i++) begin
+          table_read(g, 9, state);
+          if (state !== rest) begin
+            wrong++;
+            if (wrong == 1)
+              fail($sformatf("reconfig: disabled group %0d reads state %h while descriptors arrive on links %b, %h at rest",
+                             g, state, links, rest));
+          end
+        end
+        streaming = 1'b0;
+      end
+    join
+    drain(3000);
+    if (wrong > 0)
+      $display("reconfig: %0d of 16 state reads of disabled group %0d differ from rest under descriptors on links %b",
+               wrong, g, links);
+    $display("reconfig: disabled group %0d took %0d descriptors on links %b during 16 state reads",
+             g, bank_transfers[g % 4] - taken0, links);
+    table_read(g, 9, state);
+    if (state !== rest)
+      fail($sformatf("reconfig: disabled group %0d reads state %h after the descriptors, %h at rest", g, state, rest));
   endtask
 
   // --------------------------------------------------------------------------

@@ -321,6 +321,7 @@ module cre_bank_jobs #(
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       reg             valid_q;
+      reg             kept_q;
       reg             barrier_q;
       reg             issued_q;
       wire            class_bit;
@@ -349,19 +350,29 @@ module cre_bank_jobs #(
       wire finished = valid_q & issued_q & ~|lane_busy_q;
       wire release_entry = (finished & ~barrier_q) | done_select[e] | (result_hit[e] & result_drop);
 
+      // A descriptor takes its entry before it reads the tables, and it is a
+      // job of its group only once stage B3 has kept it (interface datasheet,
+      // sections 3.4 and 6.3). The idle query counts only kept entries. A
+      // result names only an entry that holds its descriptor, and every
+      // write clears the bit, so a barrier job's entry is never kept.
       always @(posedge clk) begin
         if (reset) begin
           valid_q     <= 1'b0;
+          kept_q      <= 1'b0;
           issued_q    <= 1'b0;
           lane_busy_q <= {LANES{1'b0}};
         end else begin
           if (write_word) begin
             valid_q     <= 1'b1;
+            kept_q      <= 1'b0;
             issued_q    <= 1'b0;
             lane_busy_q <= {LANES{1'b0}};
           end else begin
             if (release_entry) begin
               valid_q <= 1'b0;
+            end
+            if (result_hit[e] & ~result_drop) begin
+              kept_q <= 1'b1;
             end
             if (issue_hit[e]) begin
               issued_q    <= 1'b1;
@@ -403,7 +414,7 @@ module cre_bank_jobs #(
       assign entry_finished[e]        = finished;
       assign entry_group[8*e +: 8]    = word_q[53:46];
       assign entry_release[e]         = word_q[59];
-      assign entry_multicast_match[e] = valid_q & ~barrier_q & (word_q[53:46] == query_group);
+      assign entry_multicast_match[e] = valid_q & kept_q & (word_q[53:46] == query_group);
       assign entry_words[62*e +: 62]  = {class_bit, word_q};
     end
   endgenerate
