@@ -18,6 +18,92 @@ proc buffer_loads {cell pins name} {
 }
 
 # ----------------------------------------------------------------------------
+# Strip clock after routing
+# ----------------------------------------------------------------------------
+# The strip's egress outputs reach the die's ports through two cells of the
+# top, so their setup at SS follows the strip's clock. The clock plan aligns
+# the strip on estimated wires; routed, it came out 6 ps later at SS than
+# planned, and the egress outputs missed setup by 19.9 ps in the final drop
+# and 6.7 ps in the base (run 63). Where they miss the floor, the buffer that
+# drives the strip's clock pin takes a stronger cell, by trial on the
+# extracted wires, and last the pin is tried on the net in front of that
+# buffer. The first trial that meets the floor stays, or else the one with
+# the most setup, as long as the strip's outputs keep hold at FF over the
+# hold margin and its inputs, from the banks, keep setup at SS over the floor.
+set strip_clock_name  u_replication
+set strip_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set strip_clock_floor $setup_margin
+
+# Setup at SS of the strip's outputs and of its inputs, hold at FF of its outputs
+proc strip_port_slacks {name} {
+  set outputs [get_pins $name/* -filter "direction == output"]
+  set inputs  [get_pins $name/* -filter "direction == input"]
+  set output_setup [get_property [lindex [find_timing_paths -from $outputs -path_delay max -corner slow] 0] slack]
+  set output_hold  [get_property [lindex [find_timing_paths -from $outputs -path_delay min -corner fast] 0] slack]
+  set input_setup  [get_property [lindex [find_timing_paths -to $inputs -path_delay max -corner slow] 0] slack]
+  list $output_setup $output_hold $input_setup
+}
+
+routed_parasitics
+set strip_pin [[ord::get_db_block] findITerm $strip_clock_name/$clock_plan_pin]
+set strip_driver [[$strip_pin getNet] getFirstOutput]
+set strip_buffer [expr {$strip_driver eq "NULL" ? "" : [[$strip_driver getInst] getName]}]
+lassign [strip_port_slacks $strip_clock_name] strip_setup strip_hold strip_input
+puts [format "eco: strip outputs at %.1f ps of setup and %.1f ps of hold, inputs at %.1f ps of setup" \
+  $strip_setup $strip_hold $strip_input]
+if {$strip_setup < $strip_clock_floor && [string match clock_plan_${strip_clock_name}_* $strip_buffer]} {
+  set strip_inst  [[ord::get_db_block] findInst $strip_buffer]
+  set strip_net   [$strip_pin getNet]
+  set strip_upper [[$strip_inst findITerm A] getNet]
+  set strip_cell  [[$strip_inst getMaster] getName]
+  set strip_best  [list $strip_cell $strip_setup]
+  set trials [lrange $strip_clock_cells [expr {[lsearch $strip_clock_cells $strip_cell] + 1}] end]
+  foreach cell [concat $trials none] {
+    if {$cell eq "none"} {
+      replace_cell [get_cells $strip_buffer] $strip_cell
+      $strip_pin disconnect
+      $strip_pin connect $strip_upper
+    } else {
+      replace_cell [get_cells $strip_buffer] $cell
+    }
+    routed_parasitics
+    lassign [strip_port_slacks $strip_clock_name] setup hold input
+    puts [format "eco: strip clock pin behind %s: output setup %.1f ps, output hold %.1f ps, input setup %.1f ps" \
+      [expr {$cell eq "none" ? [$strip_upper getName] : "$strip_buffer as $cell"}] $setup $hold $input]
+    if {$cell eq "none"} {
+      $strip_pin disconnect
+      $strip_pin connect $strip_net
+    }
+    if {$hold < $hold_margin || $input < $strip_clock_floor} break
+    if {$setup > [lindex $strip_best 1]} { set strip_best [list $cell $setup] }
+    if {$setup >= $strip_clock_floor} break
+  }
+  replace_cell [get_cells $strip_buffer] $strip_cell
+  routed_parasitics
+}
+if {[info exists strip_best] && [lindex $strip_best 0] ne $strip_cell} {
+  global_route -start_incremental
+  if {[lindex $strip_best 0] eq "none"} {
+    $strip_pin disconnect
+    $strip_pin connect $strip_upper
+    odb::dbInst_destroy $strip_inst
+    odb::dbNet_destroy $strip_net
+  } else {
+    replace_cell [get_cells $strip_buffer] [lindex $strip_best 0]
+  }
+  detailed_placement
+  global_route -end_incremental
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  detailed_route -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+    -top_routing_layer [lindex [split $routing_layers -] 1]
+  routed_parasitics
+  lassign [strip_port_slacks $strip_clock_name] strip_setup strip_hold strip_input
+  puts [format "eco: %s from %s to %s, strip outputs at %.1f ps of setup and %.1f ps of hold" \
+    $strip_buffer $strip_cell [lindex $strip_best 0] $strip_setup $strip_hold]
+}
+
+# ----------------------------------------------------------------------------
 # Bank clocks after routing, final drop
 # ----------------------------------------------------------------------------
 # The clock plan aligns the partitions with the top's registers on estimated
