@@ -231,16 +231,22 @@ if {[string match */final $::env(FLOW_OUT)]} {
     -top_routing_layer [lindex [split $routing_layers -] 1]
   routed_parasitics
   report_clock_offsets placed [clock_offsets]
+}
 
-  # Hold at the clocked inputs and scan inputs is repaired from the die's
-  # mean at FF, which flat timing takes as the ports' reference, where that
-  # lies before the top's own.
-  set die_offset [dict get [clock_offsets] fast die]
-  if {$die_offset > 0} {
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-($port_hold_margin + $die_offset)}] \
-      [get_ports [concat $port_hold_ports scan_in*]]
-    puts [format "eco: port hold counted from %.1f ps before the top's mean" [expr {$port_hold_margin + $die_offset}]]
-  }
+# ----------------------------------------------------------------------------
+# Port hold from the die's mean
+# ----------------------------------------------------------------------------
+# Hold at the clocked inputs and scan inputs is repaired from the die's mean
+# at FF, which flat timing takes as the ports' reference, where that lies
+# before the top's own. In the base revision the strip's clock step above
+# moved the die's mean earlier, and an ingress input missed hold flat by
+# 2.5 ps at FF on routed data (run 63).
+source $flow_dir/clock_plan.tcl
+set die_offset [dict get [clock_offsets] fast die]
+if {$die_offset > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-($port_hold_margin + $die_offset)}] \
+    [get_ports [concat $port_hold_ports scan_in*]]
+  puts [format "eco: port hold counted from %.1f ps before the top's mean" [expr {$port_hold_margin + $die_offset}]]
 }
 
 # ----------------------------------------------------------------------------
