@@ -168,3 +168,26 @@ final     81,525  14,229      18,131.0    10.8%  +32
 The scan chain count of 59 per bank still holds 20% spare over the final
 drop's 14,229 flip-flops. The replication's base netlist after its statistics
 select was registered has 44,205 cells and 16,891 flip-flops (+4 ps).
+
+8. Bank with the job table's kept bit
+=====================================
+
+Commit 750a450 gives each of the bank's 16 job entries a kept bit, which the
+idle query reads. The bank of both revisions was synthesized again (``make
+synth-cre_bank-base``, ``make synth-cre_bank-final``), and the RTL of the
+commit before it (f357929) in a scratch folder with the same targets. The
+counts of each netlist's report are listed below.
+
+========= ============= ======= =========== =========== ============ ============
+Revision  RTL           Cells   Flip-flops  Clock gates Area (um2)   Slack (ps)
+========= ============= ======= =========== =========== ============ ============
+base      f357929       67,812  11,814      1,343       16,426.9     +4
+base      750a450       69,990  11,830      1,343       16,559.5     +7
+final     f357929       78,557  12,454      1,540       17,407.9     +3
+final     750a450       79,291  12,470      1,540       17,452.7     +12
+========= ============= ======= =========== =========== ============ ============
+
+The 16 flip-flops are the kept bits. The rest of the change in cells comes
+from the timing-driven mapping, whose estimated worst path in both
+revisions starts at the state read's group register in B3, the path through
+the idle query.

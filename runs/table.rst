@@ -150,6 +150,14 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 61B cre_top final   finish +5.0    0.0       -13.3   0        0      3943.6   run61_final_port_hold.rst
 61C cre_top final   finish +3.2    0.0       +1.0    0        0      3944.9   run61_final_port_hold.rst
 61D cre_top final   finish +5.0    0.0       +0.7    0        0      3945.0   run61_final_port_hold.rst
+63  cre_bank base   groute +3.8    0.0       +8.7    0        --     11441.3  run63_kept_bit.rst
+63  cre_bank base   finish +14.8   0.0       +11.3   0        0      11471.6  run63_kept_bit.rst
+63  cre_bank final  groute +2.3    0.0       +9.5    0        --     12470.7  run63_kept_bit.rst
+63  cre_bank final  finish +0.8    0.0       +11.3   0        0      12509.1  run63_kept_bit.rst
+63  cre_top base    groute +10.7   0.0       +0.3    0        --     3685.8   run63_kept_bit.rst
+63  cre_top base    finish +11.4   0.0       +2.7    0        0      3687.2   run63_kept_bit.rst
+63  cre_top final   groute +2.1    0.0       +3.4    0        --     3659.6   run63_kept_bit.rst
+63  cre_top final   finish +11.0   0.0       +8.0    0        0      3693.4   run63_kept_bit.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to
@@ -187,7 +195,10 @@ final drop (second), cell for cell as runs 46 and 51. Run 59 laid out
 the top of both revisions on the ingress pool, with the late changes of
 commit 5ed32f7 at finish. Runs 61A to 61D are the final top's late
 changes at finish on run 59's routed database, each from the same
-detailed route; their hold is counted from the die's mean clock arrival.
+detailed route; their hold is counted from the die's mean clock arrival. Run 63
+laid out the bank and the top of both revisions on the bank's kept bit
+(commit 750a450), the tops with the strip's clock step at finish; the base
+top's hold is counted from the die's mean there, 19.3 ps before its own.
 Run 13 placed the bank's newer netlist on
 its own, since the other levels had not yet been synthesized with the new
 chain counts.
