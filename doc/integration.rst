@@ -466,11 +466,6 @@ strip height of 54.0 um came near a routable layout.
 
 The other limits are these:
 
-* A state read of a group can show idle 0 for one read when a descriptor
-  of that group reaches the bank's tables one cycle after the read and is
-  then dropped, for a disabled group, or becomes a job. Software that
-  waits for the idle bit before it rewrites a group (interface datasheet,
-  section 6.3) then reads once more; idle is never shown 1 too early.
 * The case values on the partitions' scan outputs in the top's functional
   constraints have no proof.
 * Four surviving mutants of the bank and four of the top are argued
@@ -494,8 +489,6 @@ The other limits are these:
   once a release is seen at the egress, which the bank reaches a few cycles
   later (verification plan, section 2.5). The block is delivered with 8
   lanes.
-* The idle bit of section 9.2 applies as well, and the final drop's
-  multicast run fails on it in the simulator at 8 lanes.
 * The outline goals of the replication and the top are missed as in the
   base revision, since the final drop keeps its floorplan.
 

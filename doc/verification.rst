@@ -253,8 +253,11 @@ reconfig       barrier abandoned at 3 of 4 and restarted from zero; bitmap      
                the release is accepted); barrier behind delayed multicast
                copies on its lane (no next round before its copy is accepted);
                in every bank, a group disabled in round 1 and enabled again
-               issues its round 0; the group sweep of section 2.3 over banks
-               2 and 3, with table reads across the slow core clock
+               issues its round 0; a disabled group reads idle, with its
+               state as at rest, in 16 state reads while one link, then all
+               four, send a descriptor of it in every cycle (section 2.8);
+               the group sweep of section 2.3 over banks 2 and 3, with table
+               reads across the slow core clock
 errors         drops (disabled group, stale epoch both ways, round beyond the   none
                rounds, descriptor of a disabled group), reserved opcodes,
                completion overflow, credit overflow at every port (each then
@@ -780,6 +783,18 @@ On the present RTL the offset is -2. Entries 12 to 15 are not checked,
 because the first job's entry is free again before the thirteenth pick. The
 part costs about 8,800 core cycles, four probes included.
 
+Descriptors that are then dropped are the other case. A descriptor takes
+its job entry at the bank's input, before it reads the tables, and is a
+job of its group only once stage B3 has kept it; a descriptor of a disabled
+group is dropped there (interface datasheet, sections 3.4 and 6.3). The
+reconfig run disables group 328 after one round and reads its state once
+at rest, then sixteen times while link 0 presents a descriptor of the group
+in every cycle, and sixteen times more with all four links doing so. Every
+read must equal the one at rest, idle bit included. In each set the bank
+takes about 3,800 descriptors of the group during the sixteen reads. On the
+RTL before the job table's kept bit, every one of these reads gave
+``0x20`` (idle 0) against ``0xa0`` at rest, in both revisions.
+
 The part was seen to fail on planted faults. Each fault was made in a copy
 of the RTL under ``build/verify/plant``, outside the sources, and the
 multicast run was built and run in Verilator as the sign-off command builds
@@ -802,6 +817,12 @@ that the part reaches, so the pick must fall exactly on the read. B is the
 case that the measured offset missed. Its reads came 12 cycles after every
 pick and checked no entry, and the bench before this change passed. D fails
 at the first state read of a settled group, long before this part.
+
+These faults were planted in the RTL before the job table's kept bit. The
+idle query now leaves a barrier job's entry out because the pick's write
+clears the entry's kept bit, and it no longer reads the barrier bit, so
+copies A and B have no counterpart in the present RTL; they were not made
+again.
 
 2.9 Reset runs
 --------------
@@ -1579,6 +1600,38 @@ fail the run, and the sweep would then have to be moved.
 The four survivors of the control draw (90, 96, 101 and 102) were not
 examined, since the control score of 16 of 20 meets its bar.
 
+3.8 Mutants of the bank on the kept bit
+---------------------------------------
+
+Commit 750a450 added the job table's kept bit (section 2.8), and the draw,
+which depends only on the RTL, changed in both revisions. The bank's whole
+sign-off run of the base revision on layout run 63 (``signoff run
+signoff/cre_bank.toml``, commit b308a7c) and the final drop's bank check
+with ``--only mutants`` (commit b308a7c) left the survivors below.
+
+========= ============================== ======== ========== ========
+Revision  Survivors (all; control)       All      Control    Bar
+========= ============================== ======== ========== ========
+base      2, 8, 15, 19, 23; 92           25       19         26, 14
+final     3, 4, 18, 29; 92, 99           26       18         26, 14
+========= ============================== ======== ========== ========
+
+Mutant 19 of the base draw and mutant 4 of the final drop's invert the
+reset value of job entry 3's kept bit. No output can see it: the idle query
+reads an entry's kept bit only while the entry is valid, a reset clears
+every entry's valid bit, and every write that makes an entry valid clears
+its kept bit in the same cycle. It is equivalent, shown from the RTL; the
+command's proof did not decide it. The other survivors are those of the
+earlier draws with new numbers: the response to a table write (2 and 23 of
+the base draw, 3 and 29 of the final drop's, as mutants 3 and 23 of section
+3.1), the registered class 1 accept of lane 4 in the base revision (8), the
+late ready flag of group 103 (15 and 18) and the B3 flags word (92), each
+with the reason of section 3.1. The final drop's control survivor 99, a
+term of the picker's turn, was not read further; control logic passes in
+both revisions. The base revision's bank reads 25 of 30 against 26, which
+``signoff/pending`` lists: no bench run can reach its five survivors
+through the block's ports, for the reasons above.
+
 4. Not checked
 ==============
 
@@ -1656,26 +1709,8 @@ unmutated design.
 ============ =============== ================================================================
 Run          Lanes, revision Failure
 ============ =============== ================================================================
-multicast    8, final        a state read of the disabled group 44 shows idle 0 (cycle
-                             2267), against the model's 1
 final        4 and 2, final  see section 2.5
 ============ =============== ================================================================
-
-The multicast miss is a fault of the bank's RTL in both revisions. A
-descriptor reserves its job entry as it leaves B0 and learns only in B3
-that its group is disabled, and the idle query of a state read counts every
-valid multicast entry of the group when the read is in B3. A descriptor of
-the group that enters B1 one cycle after the read, and so reads the tables
-after it, therefore shows the group busy, although it is then dropped and
-is never a job (interface datasheet, sections 3.4 and 6.3). The read sees
-a false 0 for that one cycle and never a false 1. Probes showed the same
-cycle with the ingress queues of earlier commits at other generator seeds
-(the final drop's multicast run failed alike at seed 9) and in the base
-revision with a directed stream of descriptors for a disabled group; the
-ingress pool moved the words so that the delivered seed meets it. A mend
-that leaves last cycle's descriptor entry out of the query (five flip-flops
-per bank) passed every final-drop run at 8 lanes in a trial copy; it is not
-built, since it changes the bank's layout in both revisions.
 
 In the final run at 2 lanes the bank drops notifications that the bench
 sends after a release's last copy has been seen at the egress, because the

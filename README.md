@@ -51,15 +51,6 @@ below.
   routable strip (`runs/run38_strip_outline.rst`), and the die's height
   follows the strip. Three attempts were made; the tops' checks of levels
   read the strip's OPEN for the same reason.
-- A fault of the bank's RTL in both revisions, found by probes of the
-  final drop's multicast run and not mended: a state read can show a
-  disabled group not idle for one cycle, when a descriptor of the group
-  that reads the tables one cycle after the read holds a job entry until
-  it is dropped in B3 (interface datasheet, sections 3.4 and 6.3). The
-  final drop's multicast run fails on it in the simulator at 8 lanes
-  (`doc/verification.rst`, section 5); the sign-off command's bench passes
-  the same run. A mend of five flip-flops per bank passed every final-drop
-  run in a trial copy, but changes the bank's layout in both revisions.
 
 The project's own checks pass in both revisions on the sign-off runs'
 netlists and parasitics (`make checks REV=base` and `REV=final`, with
@@ -207,8 +198,6 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row:
 
-- The bank's idle query (see Status and `doc/verification.rst`, section
-  5): the final drop's multicast run fails at 8 lanes in the simulator.
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
   written for 8 lanes, and the bench sends notifications that take the
