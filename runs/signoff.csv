@@ -8,18 +8,18 @@ cre_bank,bench_round_latency_cycles,13
 cre_bank,bench_starve_other_lane_rate,1
 cre_bank,bench_sustained_end_ns,12571
 cre_bank,bench_sustained_start_ns,10571
-cre_bank,cell_area_um2,11316
+cre_bank,cell_area_um2,11471.6
 cre_bank,core_area_um2,28419.1
 cre_bank,die_area_um2,28620.7
 cre_bank,excepted_endpoints,0
 cre_bank,exceptions,5
-cre_bank,hold_slack_ns,0.010087
+cre_bank,hold_slack_ns,0.010682
 cre_bank,period_ns,0.8
-cre_bank,power_mw,102.531
-cre_bank,setup_slack_ns,0.014684
-cre_bank,synth_cells,67801
-cre_bank,timed_endpoints,52821
-cre_bank,wire_length_um,603448
+cre_bank,power_mw,102.005
+cre_bank,setup_slack_ns,0.018465
+cre_bank,synth_cells,69979
+cre_bank,timed_endpoints,52885
+cre_bank,wire_length_um,602796
 cre_bank-final,bench_copy_rate,1
 cre_bank-final,bench_cycles,35802
 cre_bank-final,bench_final_class0_rate,0.125
