@@ -3,9 +3,10 @@
 # ============================================================================
 
 # The scan enable of the first flop of the bank's chain 54, whose scan input
-# is scan_in[54], is tied high, so the flop takes scan_in with scan_en low.
-# Applied to a copy of the bank's laid-out netlist.
-/\\g_lane\[0\]\.u_lane\.g_class\[0\]\.head_slice_q\[7\]\$_DFFE_PP_ /{
+# is scan_in[54] in the base revision's layout run 63, is tied high, so the
+# flop takes scan_in with scan_en low. Applied to a copy of the bank's
+# laid-out netlist; a new layout can move the chain's head.
+/\\g_lane\[1\]\.u_lane\.g_class\[0\]\.u_queue\.storage\[2\]\[6\]\$_DFFE_PP_ /{
 :pins
 /;/!{
 N
