@@ -39,18 +39,18 @@ cre_bank-final,bench_round_latency_cycles,12
 cre_bank-final,bench_starve_other_lane_rate,1
 cre_bank-final,bench_sustained_end_ns,12571
 cre_bank-final,bench_sustained_start_ns,10571
-cre_bank-final,cell_area_um2,12508.6
+cre_bank-final,cell_area_um2,12509.1
 cre_bank-final,core_area_um2,28419.1
 cre_bank-final,die_area_um2,28620.7
 cre_bank-final,excepted_endpoints,0
 cre_bank-final,exceptions,5
-cre_bank-final,hold_slack_ns,0.010972
+cre_bank-final,hold_slack_ns,0.011061
 cre_bank-final,period_ns,0.8
-cre_bank-final,power_mw,105.314
-cre_bank-final,setup_slack_ns,0.01033
-cre_bank-final,synth_cells,78546
-cre_bank-final,timed_endpoints,55787
-cre_bank-final,wire_length_um,664108
+cre_bank-final,power_mw,105.478
+cre_bank-final,setup_slack_ns,0.005271
+cre_bank-final,synth_cells,79280
+cre_bank-final,timed_endpoints,55851
+cre_bank-final,wire_length_um,673645
 cre_replication,bench_copy_rate,1
 cre_replication,bench_cycles,35866
 cre_replication,bench_notification_rate,0.955
