@@ -311,8 +311,12 @@ if {[string match */final $::env(FLOW_OUT)]} {
 # flow's extraction (-0.97 against +1.6 ps, run 52), so where a register
 # misses the floor below, the largest delay cell on its worst path steps
 # down one size in place. A step that leaves hold at FF under the hold
-# margin is taken back.
-set eco_setup_floor 4
+# margin is taken back. Sign-off's extraction gave the nets of a 14-level
+# path of the final drop's register bridge about 10% more capacitance, and
+# read it 15.7 ps worse (-3.8 against +11.9 ps, address_q[10] to
+# result_data[9] behind two delay cells, run 64), so the final drop's floor
+# is higher; the base top met setup at sign-off with +13.2 ps.
+set eco_setup_floor [expr {[string match */final $::env(FLOW_OUT)] ? 20 : 4}]
 set delay_steps {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
 routed_parasitics
 set stepped {}
