@@ -73,6 +73,20 @@ in both revisions (commit cd973bd); the final drop's finish output is the
 same byte for byte with the step moved. The base top's port hold is counted
 from 19.3 ps before its mean.
 
+The final top's first whole sign-off run (run 64), stopped once its slack
+check had failed, missed setup at SS by 3.8 ps on one endpoint of the register bridge, ``address_q[10]`` to
+``result_data[9]``, 14 levels behind two delay cells, which the flow's
+extraction read at +11.9 ps: sign-off gave its nets about 10% more
+capacitance, and the path's data delay read 17 ps longer. In the final
+drop, the finish stage's step-down of the largest delay cell on a short
+setup path now starts below 20 ps instead of 4 ps, still only where hold at
+FF keeps the hold margin (commit 43b6628). It stepped 18 delay cells, among
+them ``hold14162`` on that path (HB3xp67 to HB2xp67), and kept one at 4.5
+ps of hold. The base top, which met setup at sign-off with +13.2 ps, keeps
+the floor of 4 ps, and its finish output is unchanged byte for byte. Flat
+timing of the final drop on routed data read the same figures after the
+step as before it.
+
 The flow's figures (setup at SS, hold at FF, the tops' against their own
 port margins, the base top's hold against the die's mean) are listed below.
 No global route left an edge over capacity, and every level ended with 0
@@ -84,7 +98,7 @@ Level           Revision Global route Finish       Cells   Area (um2)
 cre_bank        base     +3.8 / +8.7  +14.8 / +11.3 79,571 11,471.6
 cre_bank        final    +2.3 / +9.5  +0.8 / +11.3 90,017  12,509.1
 cre_top         base     +10.7 / +0.3 +11.4 / +2.7 27,231  3,687.2
-cre_top         final    +2.1 / +3.4  +11.0 / +8.0 27,429  3,693.4
+cre_top         final    +2.1 / +3.4  +11.0 / +8.0 27,429  3,693.1
 =============== ======== ============ ============ ======= ============
 
 3. Checks on the layouts
