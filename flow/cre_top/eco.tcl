@@ -114,7 +114,7 @@ if {[info exists strip_best] && [lindex $strip_best 0] ne $strip_cell} {
 # dominate, and the ingress inputs then missed hold by 16.3 ps at FF. Each
 # bank's clock pin gets delay from buffers chosen by trial on the extracted
 # wires, as long as the bank's outputs into the top keep setup slack at SS.
-# The strip stays early, since its egress outputs have no such slack flat.
+# The strip has a step of its own above.
 set routed_clock_banks   {u_bank0 u_bank1 u_bank2 u_bank3}
 set routed_clock_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set routed_clock_rounds  4
@@ -176,30 +176,6 @@ if {[string match */final $::env(FLOW_OUT)]} {
   }
   report_clock_offsets banks [clock_offsets]
   puts "eco: bank clock buffers [join $routed_clock_added {, }]"
-
-  # Egress credit registers
-  # The final drop's tree clocks the 40 egress credit registers at the east
-  # edge from two leaves of their own, 45 ps before the mean of the port
-  # registers at SS and 40 ps at FF, against sign-off's 40 ps (run 60). A
-  # buffer in front of their clock pins, on each leaf, delays them. A BUFx2
-  # there took their clock slew at TT to 61.8 ps, over sign-off's 60 ps, so
-  # the buffer is a BUFx4.
-  set credit_clock_cell BUFx4_ASAP7_75t_L
-  set credit_clock_nets {}
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^credit_(class|port|valid)_q\\?\[} [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    dict lappend leaves [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
-  }
-  set index 0
-  dict for {net pins} $leaves {
-    buffer_loads $credit_clock_cell $pins eco_credit_clock_$index
-    lappend credit_clock_nets "$net ([llength $pins] pins)"
-    incr index
-  }
-  puts "eco: credit register clocks delayed on [join $credit_clock_nets {, }]"
 
   # Clocked input paths in SLVT
   # A delay cell's delay grows about 1.9 times from FF to SS in RVT and 1.6
