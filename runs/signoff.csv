@@ -112,19 +112,19 @@ cre_top,bench_round_latency_cycles,13
 cre_top,bench_starve_other_lane_rate,1
 cre_top,bench_sustained_end_ns,12571
 cre_top,bench_sustained_start_ns,10571
-cre_top,cell_area_um2,3599.07
+cre_top,cell_area_um2,3687.22
 cre_top,core_area_um2,166784
 cre_top,die_area_um2,167228
 cre_top,excepted_endpoints,719
 cre_top,exceptions,22
-cre_top,hold_slack_ns,0.007958
+cre_top,hold_slack_ns,0.007152
 cre_top,max_delays_ns,17.4
 cre_top,period_ns,0.8
-cre_top,power_mw,535.902
-cre_top,setup_slack_ns,0.017986
+cre_top,power_mw,533.925
+cre_top,setup_slack_ns,0.013162
 cre_top,synth_cells,14739
 cre_top,timed_endpoints,24106
-cre_top,wire_length_um,537088
+cre_top,wire_length_um,535992
 cre_top-final,bench_copy_rate,1
 cre_top-final,bench_cycles,35802
 cre_top-final,bench_final_class0_rate,0.125
@@ -144,16 +144,16 @@ cre_top-final,bench_round_latency_cycles,12
 cre_top-final,bench_starve_other_lane_rate,1
 cre_top-final,bench_sustained_end_ns,12571
 cre_top-final,bench_sustained_start_ns,10571
-cre_top-final,cell_area_um2,3944.95
+cre_top-final,cell_area_um2,3686.87
 cre_top-final,core_area_um2,166784
 cre_top-final,die_area_um2,167228
 cre_top-final,excepted_endpoints,721
 cre_top-final,exceptions,22
-cre_top-final,hold_slack_ns,0.008074
+cre_top-final,hold_slack_ns,0.008166
 cre_top-final,max_delays_ns,17.4
 cre_top-final,period_ns,0.8
-cre_top-final,power_mw,545.559
-cre_top-final,setup_slack_ns,0.004198
+cre_top-final,power_mw,545.415
+cre_top-final,setup_slack_ns,0.010762
 cre_top-final,synth_cells,14611
 cre_top-final,timed_endpoints,24219
-cre_top-final,wire_length_um,535275
+cre_top-final,wire_length_um,525708
