@@ -449,15 +449,21 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off at the top. Its last sign-off runs,
-on the layouts of runs 57 and 59 (runs 60 and 62), stand as follows:
+The base revision is not signed off at the top. Its last sign-off runs
+stand as follows:
 
-* The bank passed every check (SIGNOFF PASS).
-* The replication passed every check but its outline goal, which the
-  pending list holds (SIGNOFF OPEN).
-* The top passed every check but its die-area goal, which the pending list
-  holds, and its check of levels, which reads the replication's OPEN
-  (SIGNOFF OPEN).
+* The bank, on layout run 63 (run 64), passed every check but its mutant
+  score, 25 of 30 against 26, which the pending list holds (SIGNOFF OPEN):
+  one survivor changes the reset value of a job entry's kept bit, which no
+  output can see, and the other four cannot be reached through the block's
+  ports.
+* The replication, on layout run 57 (run 62), passed every check but its
+  outline goal, which the pending list holds (SIGNOFF OPEN). Its bench holds
+  the banks' RTL, so the sign-off command counts that run as changed since
+  the bank's kept bit; it has not been repeated.
+* The top, on layout run 63 (run 64), passed every check but its die-area
+  goal, which the pending list holds, and its check of levels, which fails
+  on the replication's run for that reason (SIGNOFF FAIL).
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
@@ -468,7 +474,7 @@ The other limits are these:
 
 * The case values on the partitions' scan outputs in the top's functional
   constraints have no proof.
-* Four surviving mutants of the bank and four of the top are argued
+* Five surviving mutants of the bank and four of the top are argued
   equivalent or untestable, not killed, and two planted faults of the
   exception checks pass, since the synchronous reset alone meets the bounds.
 
@@ -476,10 +482,12 @@ The other limits are these:
 ----------------------------------
 
 The final drop is laid out in the base revision's floorplan at every level
-(layout runs 57 and 61), and its floorplan equals the base's at every
+(layout runs 57 and 63), and its floorplan equals the base's at every
 level (``make check-same-floorplan``). Its last sign-off runs read: bank
-SIGNOFF PASS and replication SIGNOFF OPEN on its outline goal alone (run
-60), and top SIGNOFF OPEN on its die-area goal and its check of levels, which reads the replication's OPEN (run 62).
+SIGNOFF PASS (run 64), replication SIGNOFF OPEN on its outline goal alone
+(run 60, counted as changed since the bank's kept bit, as in section 9.2,
+and not repeated), and top SIGNOFF FAIL on its check of levels alone,
+which fails on that replication run, with its die-area goal open (run 64).
 
 The other limits are these:
 

@@ -1604,10 +1604,11 @@ examined, since the control score of 16 of 20 meets its bar.
 ---------------------------------------
 
 Commit 750a450 added the job table's kept bit (section 2.8), and the draw,
-which depends only on the RTL, changed in both revisions. The bank's whole
-sign-off run of the base revision on layout run 63 (``signoff run
-signoff/cre_bank.toml``, commit b308a7c) and the final drop's bank check
-with ``--only mutants`` (commit b308a7c) left the survivors below.
+which depends only on the RTL, changed in both revisions. The banks' whole
+sign-off runs on layout run 63 (sign-off run 64: ``signoff run
+signoff/cre_bank.toml`` on commits cb3ab24 and 6b3a828, and ``signoff run
+signoff/cre_bank-final.toml`` on commit 83b1740) left the survivors below,
+the same in both base runs.
 
 ========= ============================== ======== ========== ========
 Revision  Survivors (all; control)       All      Control    Bar

@@ -87,6 +87,18 @@ the floor of 4 ps, and its finish output is unchanged byte for byte. Flat
 timing of the final drop on routed data read the same figures after the
 step as before it.
 
+The final top's second run, stopped once its clock check had failed,
+found the 40 egress credit registers 56.8 ps after the port registers'
+mean at SS, against 40 ps. Since run 59 the final drop's finish stage had
+put a BUFx4 in front of their clock pins on each of their two leaves,
+because that tree clocked them 45 ps early. A timing session on run 63's
+routed database without the two buffers put them 20.5 to 22.6 ps after the
+mean at SS and 4.9 to 7.0 ps at FF, and the worst port register at +31.8
+ps. The step left the flow (commit 299049a) and stands, not read by the
+flow or continuous integration, in ``flow/cre_top/parked/credit_clocks.tcl``;
+it last ran at commit b6d9138. On the finish stage without it the port
+registers read at most +31.7 ps at SS and -13.0 ps at FF from their mean.
+
 The flow's figures (setup at SS, hold at FF, the tops' against their own
 port margins, the base top's hold against the die's mean) are listed below.
 No global route left an edge over capacity, and every level ended with 0
@@ -98,7 +110,7 @@ Level           Revision Global route Finish       Cells   Area (um2)
 cre_bank        base     +3.8 / +8.7  +14.8 / +11.3 79,571 11,471.6
 cre_bank        final    +2.3 / +9.5  +0.8 / +11.3 90,017  12,509.1
 cre_top         base     +10.7 / +0.3 +11.4 / +2.7 27,231  3,687.2
-cre_top         final    +2.1 / +3.4  +11.0 / +8.0 27,429  3,693.1
+cre_top         final    +2.1 / +3.4  +11.4 / +8.2 27,352  3,686.9
 =============== ======== ============ ============ ======= ============
 
 3. Checks on the layouts

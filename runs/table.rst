@@ -157,7 +157,7 @@ Run Level           Stage  WNS ps  TNS ps    Hold ps Overflow DRC    Area um2 Re
 63  cre_top base    groute +10.7   0.0       +0.3    0        --     3685.8   run63_kept_bit.rst
 63  cre_top base    finish +11.4   0.0       +2.7    0        0      3687.2   run63_kept_bit.rst
 63  cre_top final   groute +2.1    0.0       +3.4    0        --     3659.6   run63_kept_bit.rst
-63  cre_top final   finish +11.0   0.0       +8.0    0        0      3693.1   run63_kept_bit.rst
+63  cre_top final   finish +11.4   0.0       +8.2    0        0      3686.9   run63_kept_bit.rst
 === =============== ====== ======= ========= ======= ======== ====== ======== ==========================
 
 Run 14 is the last placement-only run. Runs 16 to 37 take every level to

@@ -12,7 +12,7 @@ reached over APB at 100 MHz. The block has three levels: `cre_top`,
 
 The picture shows the routed top level of the base revision, with the four
 banks north and south of the replication strip and the top's own cells in
-the west column (layout run 59).
+the west column (layout run 63).
 
 ## Status
 
@@ -20,107 +20,125 @@ Two revisions share one floorplan: the base revision and the final drop
 (`CRE_FINAL_DROP`), which adds a strict-priority class for barrier traffic.
 Both are laid out to GDS at every level without a router marker.
 
-**Present state.** Each ingress link keeps a pool of 16 word entries shared
-by its four banks, behind a head register per bank (commit a3690ce,
-specification section 3.1). With four saturated links and uniform groups
-the lowest bank takes 0.955 notifications per cycle in the base revision's
-sign-off bench and 0.961 in the final drop's, against at least 0.95. The
-tops were laid out on it in layout run 59. In the final drop, whose routed
-tree put the die's mean clock arrival 34 ps (FF) before the top's own, the
-top's finish stage now delays three banks' clocks, builds the clocked
-input paths from SLVT cells and repairs their hold from the die's mean
-(layout run 61, `runs/run61_final_port_hold.rst`), so that flat timing
-meets hold at the ingress and credit inputs. Sign-off runs 60 and 62
-(`runs/signoff.rst`, sections 14 and 15) cover every level on the present
-layouts.
+**Present state.** The bank's job table holds a kept bit per entry
+(commit 750a450): a descriptor counts in its group's idle query only once
+stage B3 has kept it, so a disabled group reads idle while descriptors of
+it arrive and are dropped (interface datasheet, sections 3.4 and 6.3). The
+reconfig run checks it with descriptors on one link and on four while
+software polls the group's state. The banks and the tops of both
+revisions were laid out again on it (layout run 63,
+`runs/run63_kept_bit.rst`); the tops' finish stage now also steps the
+strip's clock pin by trial after routing and, in both revisions, repairs
+hold at the clocked inputs from the die's mean clock arrival, which flat
+timing takes as the ports' reference. Sign-off run 64 (`runs/signoff.rst`,
+section 16) covers the banks and the tops of both revisions on these
+layouts; the strip keeps its layouts of run 57 and its runs 60 and 62. Each
+ingress link keeps a pool of 16 word entries shared by its four banks
+(specification, section 3.1).
 
 The verdicts of the last whole sign-off run of each level are listed
 below.
 
 | Level | Base revision | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF PASS (30 passed), run 60, commit 7000a64 | SIGNOFF PASS (30 passed), run 60, commit 741f9d9 |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 62, commit 55073e2 | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927 |
-| `cre_top` | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the strip's OPEN (28 passed), run 62, commit bc927f0 | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the strip's OPEN (30 passed), run 62, commit c222d6a |
+| `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (29 passed), run 64, commit 6b3a828 | SIGNOFF PASS (30 passed), run 64, commit 83b1740 |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 62, commit 55073e2; counted as changed since the bank's kept bit, not repeated | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
+| `cre_top` | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (28 passed, die-area goal open), run 64, commit 83f8871 | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (30 passed, die-area goal open), run 64, commit b989c67 |
 
 **No top level is signed off.** These items stand in the way:
 
+- The strip's sign-off runs of both revisions were not repeated after the
+  bank's kept bit. The strip's RTL and layout are unchanged, but its bench
+  holds the banks' RTL, so the sign-off command counts those runs as
+  changed, and both tops' checks of levels fail on them. Each takes about
+  55 minutes, and the tops' runs must follow them.
 - The outline goals of the strip and the top are missed in both revisions
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
   routable strip (`runs/run38_strip_outline.rst`), and the die's height
   follows the strip. Three attempts were made; the tops' checks of levels
   read the strip's OPEN for the same reason.
+- The base revision's bank catches 25 of 30 mutants against 26
+  (`signoff/pending`). Its draw on the kept-bit RTL holds the reset value of
+  one entry's kept bit, which no output can see, beside the four survivors
+  of the earlier draws, which the block's ports cannot reach either
+  (`doc/verification.rst`, section 3.8). The final drop's bank passes with
+  26 of 30.
 
 The project's own checks pass in both revisions on the sign-off runs'
-netlists and parasitics (`make checks REV=base` and `REV=final`, with
-`CHECKS_FLAT_DATA=final`), flat timing included.
+netlists and parasitics of run 64 (`make checks REV=base` and `REV=final`,
+with `CHECKS_FLAT_DATA=final`), flat timing included: base func setup +28.8
+ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps.
 
-Continuous integration (`.ci/run`) passed on a clean clone of commit
-48d0544 in 56.4 minutes, with an empty HOME. The commits after it put the
-top's buffer placement of the late changes into one procedure (both tops'
-finish stages give the same database, byte for byte) and change documents.
+Continuous integration (`.ci/run`) ran on a clean clone of commit cb483d3
+with an empty HOME and failed after 38.4 minutes in the exception checks'
+self-test: the bad bank netlist named a flop that layout run 63 no longer
+made a chain head. Commit 643fc3c names the present head, and `make
+ci-layout-checks` then passed in that clone (23.9 minutes); the function
+checks had passed in the first run. The later commits change the final
+drop's finish stage alone (the base revision's layouts, which CI builds,
+come out the same byte for byte), views, records and documents.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
 `runs/run55_release.rst`. Its RTL holds the faults mended since.
 
 The targets of the requirements are listed below for the base revision,
-with the figure measured and the run that made it. "Run 60" is the bank's
-sign-off run of section 14 of `runs/signoff.rst` (commit 7000a64, layout
-57); "run 62" is the strip's (commit 55073e2, layout 57) and the top's
-(commit bc927f0, layout 59) of section 15. Slack is at SS for setup and at
+with the figure measured and the run that made it. "Run 64" is the bank's
+and the top's sign-off runs of section 16 of `runs/signoff.rst` (bank:
+commit 6b3a828, top: commit 83f8871, layout 63); "run 62" is the strip's
+(commit 55073e2, layout 57) of section 15. Slack is at SS for setup and at
 FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +14.7 ps, replication +5.9 ps, top +18.0 ps | 60, 62 |
-| Hold | met, 8 ps uncertainty | bank +10.1 ps, replication +5.2 ps, top +8.0 ps in func and in shift | 60, 62 |
-| Flat timing | setup and hold met across the levels | func setup +23.7 ps at SS, hold +1.9 ps at FF; shift hold +1.9 ps (sign-off netlists and parasitics) | 62, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 62 |
-| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 62 |
+| Clock | 0.8 ns, setup met | bank +18.5 ps, replication +5.9 ps, top +13.2 ps | 64, 62 |
+| Hold | met, 8 ps uncertainty | bank +10.7 ps, replication +5.2 ps, top +7.2 ps in func and in shift | 64, 62 |
+| Flat timing | setup and hold met across the levels | func setup +28.8 ps at SS, hold +2.6 ps at FF; shift hold +2.6 ps (sign-off netlists and parasitics) | 64, `make checks` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 64, 62 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 64, 62 |
 | Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
-| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 76,682, replication 60,874, top 25,879 | 60, 62 |
-| SLVT share | at most 28% | bank 3.21%, replication 6.09%, top 8.47% | `make check-slvt` on layouts 57 and 59 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.03% | 60, 62, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 25.7 ps, replication 32.4 ps, top 33.8 ps | 60, 62 |
-| Port register skew | within 40 ps of the mean | bank 17.3 ps, replication 29.8 ps, top 30.8 ps | 60, 62 |
-| Round latency | at most 15 cycles | 13 cycles | 62, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 62, workload run |
-| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 62, workload run's uniform load |
-| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 294; every chain shifts in simulation | `make check-scan` on layouts 57 and 59 |
-| Mutants | 85% of all, 70% in control | bank 26 of 30 and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 60, 62 |
-| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 60, 62 |
-| Power, workload run | none | bank 102.5 mW, replication 114.3 mW, top 535.9 mW | 60, 62 |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 79,571, replication 60,874, top 27,231 (337,558 over all levels) | 64, 62 |
+| SLVT share | at most 28% | bank 5.16%, replication 6.09%, top 9.38% | `make check-slvt` on layouts 57 and 63 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.02% | 64, 62, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 26.3 ps, replication 32.4 ps, top 29.3 ps | 64, 62 |
+| Port register skew | within 40 ps of the mean | bank 18.2 ps, replication 29.8 ps, top 20.3 ps | 64, 62 |
+| Round latency | at most 15 cycles | 13 cycles | 64, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 64, workload run |
+| Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 64, workload run's uniform load |
+| Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 294; every chain shifts in simulation | `make check-scan` on layouts 57 and 63 |
+| Mutants | 85% of all, 70% in control | bank 25 of 30 (missed, listed) and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 64, 62 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 64, 62 |
+| Power, workload run | none | bank 102.0 mW, replication 114.3 mW, top 533.9 mW | 64, 62 |
 
-The final drop's targets are listed below in the same way. "Run 60" is the
-bank's (commit 741f9d9) and the strip's (commit d9a2927) sign-off runs on
-layout 57, and "run 62" the top's (commit c222d6a, layout 61).
+The final drop's targets are listed below in the same way. "Run 64" is the
+bank's (commit 83b1740) and the top's (commit b989c67) sign-off runs on
+layout 63, and "run 60" the strip's (commit d9a2927, layout 57).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +10.3 ps, replication +4.5 ps, top +4.2 ps | 60, 62 |
-| Hold | met, 8 ps uncertainty | bank +11.0 ps, replication +8.6 ps, top +8.1 ps in func and in shift | 60, 62 |
-| Flat timing | setup and hold met across the levels | func setup +12.8 ps at SS, hold +6.7 ps at FF; shift hold +6.7 ps (sign-off netlists and parasitics; run 60 read -16.3 ps of hold) | 62, `make checks REV=final` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 60, 62 |
-| Die area goals | as the base revision | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 60, 62 |
+| Clock | 0.8 ns, setup met | bank +5.3 ps, replication +4.5 ps, top +10.8 ps | 64, 60 |
+| Hold | met, 8 ps uncertainty | bank +11.1 ps, replication +8.6 ps, top +8.2 ps in func and in shift | 64, 60 |
+| Flat timing | setup and hold met across the levels | func setup +10.6 ps at SS, hold +8.2 ps at FF; shift hold +8.2 ps (sign-off netlists and parasitics) | 64, `make checks REV=final` |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 64, 60 |
+| Die area goals | as the base revision | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 64, 60 |
 | Channels between partitions | at most 12 um | held, in the base revision's floorplan | `make check-same-floorplan` |
-| Cells, placed | bank 47,000 (four), replication 71,000, top 33,000 | bank 88,783, replication 68,193, top 29,753 | 60, 62 |
-| SLVT share | at most 28% | bank 6.19%, replication 8.75%, top 15.28% | `make check-slvt REV=final` on layouts 57 and 61 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.13%; top and bank together 2.06% | 60, 62, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 28.2 ps, replication 29.5 ps, top 39.8 ps | 60, 62 |
-| Port register skew | within 40 ps of the mean | bank 16.8 ps, replication 36.5 ps, top 34.6 ps | 60, 62 |
-| Round latency | at most 15 cycles | 12 cycles | 62, workload run |
-| Copy rate | at least 0.95 per lane per cycle | 1.000 | 62, workload run |
-| Notification rate | at least 0.95 per bank per cycle, uniform load | 0.961 at the lowest bank | 62, workload run's uniform load |
-| Class copy rates (requirement 7) | seven to one within 2% | 6.987 (0.875 and 0.125 of a lane's copies) | 62, run `final` |
-| Scan chains | at most 300 flip-flops | 330 chains of at most 294; every chain shifts in simulation | `make check-scan REV=final` on layouts 57 and 61 |
-| Mutants | 85% of all, 70% in control | bank 27 of 30 and 18 of 20; replication 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | 60, 62 |
-| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.2% | 60, 62 |
-| Power, workload run | none | bank 105.3 mW, replication 112.3 mW, top 545.6 mW | 60, 62 |
-| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | `make check-same-floorplan` on layouts 57, 59 and 61 |
-| Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make xcheck REV=final` on commit a3690ce's RTL and netlists |
-| Bench, 8 lanes | every run passes | 13 of 14 pass; multicast fails on the bank fault above | `make bench-final-one` for each run, commit 741f9d9 |
+| Cells, placed | bank 47,000 (four), replication 71,000, top 33,000 | bank 90,017, replication 68,193, top 27,352 (380,176 over all levels) | 64, 60 |
+| SLVT share | at most 28% | bank 7.89%, replication 8.75%, top 13.14% | `make check-slvt REV=final` on layouts 57 and 63 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.14%; top and bank together 2.06% | 64, 60, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 25.5 ps, replication 29.5 ps, top 28.1 ps | 64, 60 |
+| Port register skew | within 40 ps of the mean | bank 19.1 ps, replication 36.5 ps, top 26.8 ps | 64, 60 |
+| Round latency | at most 15 cycles | 12 cycles | 64, workload run |
+| Copy rate | at least 0.95 per lane per cycle | 1.000 | 64, workload run |
+| Notification rate | at least 0.95 per bank per cycle, uniform load | 0.961 at the lowest bank | 64, workload run's uniform load |
+| Class copy rates (requirement 7) | seven to one within 2% | 6.987 (0.875 and 0.125 of a lane's copies) | 64, run `final` |
+| Scan chains | at most 300 flip-flops | 330 chains of at most 294; every chain shifts in simulation | `make check-scan REV=final` on layouts 57 and 63 |
+| Mutants | 85% of all, 70% in control | bank 26 of 30 and 18 of 20; replication 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | 64, 60 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.2% | 64, 60 |
+| Power, workload run | none | bank 105.5 mW, replication 112.3 mW, top 545.4 mW | 64, 60 |
+| Same floorplan as the base | macros, supply straps, die, rows, pins | equal at every level | `make check-same-floorplan` on layouts 57 and 63 |
+| Reset runs | every run passes | RTL and netlists, unknown and random starts: all pass | `make checks REV=final` (reset runs) on layout 63 |
+| Bench, 8 lanes | every run passes | 13 of 13 pass (`make bench-final`) | `make bench-final-one` for each run, commit 750a450 |
 
 ## Closed and open
 
@@ -132,8 +150,14 @@ Closed:
   and the specification describe the block as built, its limits included.
 - Murphi models of the barrier protocol and the bank pipeline (`make model`,
   outside CI).
-- RTL of all three levels in both revisions, at 8 copy lanes, with the
-  three mends of commit 53ecb13:
+- RTL of all three levels in both revisions, at 8 copy lanes, with these
+  mends:
+  - A descriptor's job entry counts in its group's idle query only once
+    stage B3 has kept the descriptor (commit 750a450). A state read of a
+    disabled group read idle 0 for as long as descriptors of it arrived
+    before; the reconfig run now reads it sixteen times under a descriptor
+    in every cycle on one link and on four, and fails on the earlier RTL
+    in both revisions.
   - A core reset no longer rewrites the register bridge's answer after its
     acknowledge, and a TABLE_CMD write that has reached its bank completes
     without `pslverr` (it ended with `pslverr` high in 11 of 11 trials
@@ -157,20 +181,23 @@ Closed:
   bench-final`), with checks of the table write at a core reset, the
   uniform ingress load, fair issue and bitmap accesses against picks (the
   last part of reset_apb, which the planted fault `pick_stall_dropped`
-  fails again), and a generator that sends no word whose meaning depends
+  fails again), a disabled group's state under streams of its descriptors
+  (reconfig), and a generator that sends no word whose meaning depends
   on the order of words of different links (`doc/verification.rst`).
 - Synthesis of every level in both revisions, each netlist proved equal to
   its RTL in functional mode (`runs/synthesis.rst`).
-- Layout of every level of both revisions to GDS with 0 markers (partitions
-  run 57, base top run 59, final top run 61), the top with late changes that
+- Layout of every level of both revisions to GDS with 0 markers (banks and
+  tops run 63, strip run 57), the top with late changes that step the
+  strip's clock pin by trial, repair hold at the clocked inputs from the
+  die's mean clock arrival, which flat timing takes as the ports' reference,
   buffer input ports meeting logic and delay the APB chain's scan input. In
-  the final drop they also delay three banks' clock pins, build the clocked
-  input paths from SLVT cells and repair their hold from the die's mean
-  clock arrival (`flow/cre_top/eco.tcl`), which flat timing takes as the
-  ports' reference.
+  the final drop they may also delay the banks' clock pins (none in run 63)
+  and build the clocked input paths from SLVT cells
+  (`flow/cre_top/eco.tcl`).
 - Clock plan of the die: each buffer in front of a partition's clock pin is
   chosen by trial from a list, so partitions early at SS and on time at FF
-  align (base top within 5.6 ps at SS and 13.2 ps at FF, run 59).
+  align (base top within 6.0 ps at SS and 12.1 ps at FF before routing,
+  run 63).
 - Reset runs of both revisions on their own RTL and netlists: the make
   include now follows `REV`, and the final drop's runs, which had simulated
   the base revision in every earlier final-drop target, pass
@@ -179,9 +206,9 @@ Closed:
   named beside it, and each assertion fails on a planted fault (`make
   exceptions`, in CI). The final drop's proof of the unused `scan_in` now
   runs on its own laid-out netlists (`make exceptions REV=final`).
-- Hand-off views of both revisions from runs 57, 59 and 61 (`make views
-  REV=base` or `REV=final`), with the LEF and Liberty under 6 MB committed
-  in `views/`.
+- Hand-off views of both revisions from runs 57 (strip) and 63 (banks and
+  tops) (`make views REV=base` or `REV=final`), with the LEF and Liberty
+  under 6 MB committed in `views/`.
 - Own checks, each shown to fail on a bad input (see Checks below); `make
   checks` fails on a miss that `signoff/pending` does not list.
 
@@ -195,8 +222,16 @@ Open (each is a row of `signoff/pending` with its figure):
   pins.
 - `cre_top:goals:die_area_um2` and `cre_top-final:...`: the die is 167,228
   um2 against at most 160,122 um2, since its height follows the strip's.
+- `cre_bank:mutants:all`: the base revision's bank catches 25 of 30 mutants
+  against 26 on the kept-bit RTL; survivor 19, the reset value of a job
+  entry's kept bit, no output can see, and the other four cannot be reached
+  through the block's ports (`doc/verification.rst`, section 3.8).
 
 Open without a row:
+
+- The strip's sign-off runs of both revisions count as changed since the
+  bank's kept bit, because the strip's bench holds the banks' RTL, and were
+  not repeated; both tops' checks of levels fail on them (SIGNOFF FAIL).
 
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
@@ -204,9 +239,10 @@ Open without a row:
   epoch to have advanced once a release is seen at the egress, which the
   bank reaches a few cycles later (a probe at stage B2 shows the drop). The
   block ships at 8 lanes.
-- The mutant and coverage figures of `doc/verification.rst`, section 3, are
-  from the bench before its later runs; runs 60 and 62 give those of both
-  revisions.
+- The mutant and coverage figures of `doc/verification.rst`, sections 3.1
+  to 3.7, are from the bench before its later runs; runs 60, 62 and 64 give
+  those of both revisions, and section 3.8 the banks' draws on the kept
+  bit.
 - The final drop's mutant checks of the strip and the top hold the lane
   buffer (`cre_repl_lane_buffer`) as written, with no mutant in it
   (`[[mutants.keep]]`): the check's own netlist of its class order lists
@@ -234,16 +270,26 @@ Known limits, which no check judges and which have no row:
   (run 57), as case values once moved it (run 49), and in run 59 a lower
   placement density left the strip's clock offset larger at FF than at SS,
   which the clock plan cannot mend, while the first base placement routed
-  only after the channel entrances were kept free of cells.
+  only after the channel entrances were kept free of cells. In run 63 the
+  bank's new timing views alone took the routed tops' egress setup from
+  about +5 ps to -20 and -7 ps before the strip's clock step.
 - The clock plan aligns the partitions with the top on placement wires.
-  Routed, the final drop's top came out 38 ps later at FF, and its strip
-  and bank 1 stay 38 to 54 ps before the top's mean: the strip's egress
-  outputs (+0.5 ps of setup flat before run 61) and bank 1's status
-  outputs leave no room to delay them.
+  Routed, the strip came out about 6 ps later at SS than planned (run 63),
+  and the finish stage's trials on the extracted wires then move it; they
+  choose among a fixed list of cells, and a routed tree that moves further
+  than the list reaches leaves the strip's egress outputs or the clocked
+  inputs short.
 - The GDS rule goes by file dates, and a stream carries the time at which
   it was written: a partition's stream written again, even from the same
   layout, is a file that its sign-off run has not judged
-  (`runs/run61_final_port_hold.rst`, section 4).
+  (`runs/run61_final_port_hold.rst`, section 4; it happened again in run
+  63, section 4 of its record).
+- The scan shift check writes each level's netlist into one folder for
+  both revisions, so two checks started at once spoil each other; run one
+  revision at a time (run 63).
+- The exception check's bad netlists name the first flop of a chain, and a
+  new layout can stitch the chains anew (run 63 moved the bank's head of
+  chain 54, and continuous integration failed until the name followed).
 
 ## Checks
 
