@@ -23,7 +23,7 @@ Both are laid out to GDS at every level without a router marker.
 **Present state.** The bank's job table holds a kept bit per entry
 (commit 750a450): a descriptor counts in its group's idle query only once
 stage B3 has kept it, so a disabled group reads idle while descriptors of
-it arrive and are dropped (interface datasheet, sections 3.4 and 6.3). The
+it arrive and are dropped (interface datasheet, sections 3.4 and 6.3); the
 reconfig run checks it with descriptors on one link and on four while
 software polls the group's state. The banks and the tops of both
 revisions were laid out again on it (layout run 63,
@@ -153,11 +153,8 @@ Closed:
 - RTL of all three levels in both revisions, at 8 copy lanes, with these
   mends:
   - A descriptor's job entry counts in its group's idle query only once
-    stage B3 has kept the descriptor (commit 750a450). A state read of a
-    disabled group read idle 0 for as long as descriptors of it arrived
-    before; the reconfig run now reads it sixteen times under a descriptor
-    in every cycle on one link and on four, and fails on the earlier RTL
-    in both revisions.
+    stage B3 has kept the descriptor (commit 750a450), so a disabled
+    group reads idle while its descriptors are dropped.
   - A core reset no longer rewrites the register bridge's answer after its
     acknowledge, and a TABLE_CMD write that has reached its bank completes
     without `pslverr` (it ended with `pslverr` high in 11 of 11 trials
