@@ -74,15 +74,18 @@ same byte for byte with the step moved. The base top's port hold is counted
 from 19.3 ps before its mean.
 
 The final top's first whole sign-off run (run 64), stopped once its slack
-check had failed, missed setup at SS by 3.8 ps on one endpoint of the register bridge, ``address_q[10]`` to
+check had failed, missed setup at SS by 3.8 ps on one endpoint of the
+register bridge, ``address_q[10]`` to
 ``result_data[9]``, 14 levels behind two delay cells, which the flow's
 extraction read at +11.9 ps: sign-off gave its nets about 10% more
 capacitance, and the path's data delay read 17 ps longer. In the final
 drop, the finish stage's step-down of the largest delay cell on a short
 setup path now starts below 20 ps instead of 4 ps, still only where hold at
-FF keeps the hold margin (commit 43b6628). It stepped 18 delay cells, among
-them ``hold14162`` on that path (HB3xp67 to HB2xp67), and kept one at 4.5
-ps of hold. The base top, which met setup at sign-off with +13.2 ps, keeps
+FF keeps the hold margin (commit 43b6628). At that commit it stepped 18
+delay cells, among them ``hold14162`` on that path (HB3xp67 to HB2xp67), and
+kept one at 4.5 ps of hold; on the present finish stage, without the step
+below, it steps 18 again, and the final top's last sign-off run reads the
+bridge's worst path (to ``result_data[28]``) at +10.8 ps. The base top, which met setup at sign-off with +13.2 ps, keeps
 the floor of 4 ps, and its finish output is unchanged byte for byte. Flat
 timing of the final drop on routed data read the same figures after the
 step as before it.
