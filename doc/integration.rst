@@ -457,13 +457,14 @@ stand as follows:
   one survivor changes the reset value of a job entry's kept bit, which no
   output can see, and the other four cannot be reached through the block's
   ports.
-* The replication, on layout run 57 (run 62), passed every check but its
-  outline goal, which the pending list holds (SIGNOFF OPEN). Its bench holds
-  the banks' RTL, so the sign-off command counts that run as changed since
-  the bank's kept bit; it has not been repeated.
+* The replication, on layout run 57 (run 64), passed every check but its
+  outline goal, which the pending list holds (SIGNOFF OPEN).
 * The top, on layout run 63 (run 64), passed every check but its die-area
-  goal, which the pending list holds, and its check of levels, which fails
-  on the replication's run for that reason (SIGNOFF FAIL).
+  goal, which the pending list holds, and its check of levels (SIGNOFF
+  FAIL). The replication's bench holds the banks' RTL, so when the top ran,
+  the sign-off command counted the replication's earlier run as changed
+  since the bank's kept bit; the replication has run again since, the top
+  not.
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most

@@ -42,16 +42,17 @@ below.
 | Level | Base revision | Final drop |
 |---|---|---|
 | `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (29 passed), run 64, commit 6b3a828 | SIGNOFF PASS (30 passed), run 64, commit 83b1740 |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 62, commit 55073e2; counted as changed since the bank's kept bit, not repeated | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 64, commit 44a4d2a | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
 | `cre_top` | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (28 passed, die-area goal open), run 64, commit 83f8871 | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (30 passed, die-area goal open), run 64, commit b989c67 |
 
 **No top level is signed off.** These items stand in the way:
 
-- The strip's sign-off runs of both revisions were not repeated after the
-  bank's kept bit. The strip's RTL and layout are unchanged, but its bench
-  holds the banks' RTL, so the sign-off command counts those runs as
-  changed, and both tops' checks of levels fail on them. Each takes about
-  55 minutes, and the tops' runs must follow them.
+- The tops' checks of levels fail on the strip's runs as they stood when
+  the tops ran: the strip's bench holds the banks' RTL, so the sign-off
+  command counted its runs as changed since the bank's kept bit. The base
+  strip has run again since (run 64, SIGNOFF OPEN on its outline goal
+  alone, 48 minutes), but the base top has not; the final drop's strip
+  and then its top still need a run each.
 - The outline goals of the strip and the top are missed in both revisions
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
@@ -86,30 +87,30 @@ of commit c6a9a99 on layouts 46 to 53 are recorded in
 The targets of the requirements are listed below for the base revision,
 with the figure measured and the run that made it. "Run 64" is the bank's
 and the top's sign-off runs of section 16 of `runs/signoff.rst` (bank:
-commit 6b3a828, top: commit 83f8871, layout 63); "run 62" is the strip's
-(commit 55073e2, layout 57) of section 15. Slack is at SS for setup and at
-FF for hold.
+commit 6b3a828, top: commit 83f8871, layout 63) and the strip's (commit
+44a4d2a, layout 57), whose figures equal those of its run 62. Slack is at SS
+for setup and at FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.8 ns, setup met | bank +18.5 ps, replication +5.9 ps, top +13.2 ps | 64, 62 |
-| Hold | met, 8 ps uncertainty | bank +10.7 ps, replication +5.2 ps, top +7.2 ps in func and in shift | 64, 62 |
+| Clock | 0.8 ns, setup met | bank +18.5 ps, replication +5.9 ps, top +13.2 ps | 64 |
+| Hold | met, 8 ps uncertainty | bank +10.7 ps, replication +5.2 ps, top +7.2 ps in func and in shift | 64 |
 | Flat timing | setup and hold met across the levels | func setup +28.8 ps at SS, hold +2.6 ps at FF; shift hold +2.6 ps (sign-off netlists and parasitics) | 64, `make checks` |
-| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 64, 62 |
-| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 64, 62 |
+| DRC, LVS, router markers | none | sign-off DRC and LVS pass at every level; 0 markers | 64 |
+| Die area goals | bank 28,621, replication 20,716, top 160,122 um2 | bank 28,621 um2; replication 27,344 um2 (missed); top 167,228 um2 (missed) | 64 |
 | Channels between partitions | at most 12 um | held | `make pnr-cre_top-check`, CI |
-| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 79,571, replication 60,874, top 27,231 (337,558 over all levels) | 64, 62 |
+| Cells, placed | final drop's estimates: bank 47,000 (four), replication 71,000, top 33,000 | bank 79,571, replication 60,874, top 27,231 (337,558 over all levels) | 64 |
 | SLVT share | at most 28% | bank 5.16%, replication 6.09%, top 9.38% | `make check-slvt` on layouts 57 and 63 |
-| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.02% | 64, 62, `check-ir-split` |
-| Clock slew, typical corner | at most 60 ps | bank 26.3 ps, replication 32.4 ps, top 29.3 ps | 64, 62 |
-| Port register skew | within 40 ps of the mean | bank 18.2 ps, replication 29.8 ps, top 20.3 ps | 64, 62 |
+| Static IR drop | 1.5% top + 1.5% partition | bank 0.94%, replication 0.49%, top 1.10%; top and bank together 2.02% | 64, `check-ir-split` |
+| Clock slew, typical corner | at most 60 ps | bank 26.3 ps, replication 32.4 ps, top 29.3 ps | 64 |
+| Port register skew | within 40 ps of the mean | bank 18.2 ps, replication 29.8 ps, top 20.3 ps | 64 |
 | Round latency | at most 15 cycles | 13 cycles | 64, workload run |
 | Copy rate | at least 0.95 per lane per cycle | 1.000 | 64, workload run |
 | Notification rate | at least 0.95 per bank per cycle, four saturated links with uniform groups | 0.955 at the lowest bank | 64, workload run's uniform load |
 | Scan chains | at most 300 flip-flops | 59, 79 and 15 chains of at most 294; every chain shifts in simulation | `make check-scan` on layouts 57 and 63 |
-| Mutants | 85% of all, 70% in control | bank 25 of 30 (missed, listed) and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 64, 62 |
-| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 64, 62 |
-| Power, workload run | none | bank 102.0 mW, replication 114.3 mW, top 533.9 mW | 64, 62 |
+| Mutants | 85% of all, 70% in control | bank 25 of 30 (missed, listed) and 19 of 20; replication 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 | 64 |
+| Coverage | 90% of lines and branches | bank 100.0% and 100.0%; replication 100.0% and 100.0%; top 99.6% and 99.1% | 64 |
+| Power, workload run | none | bank 102.0 mW, replication 114.3 mW, top 533.9 mW | 64 |
 
 The final drop's targets are listed below in the same way. "Run 64" is the
 bank's (commit 83b1740) and the top's (commit b989c67) sign-off runs on
@@ -226,9 +227,10 @@ Open (each is a row of `signoff/pending` with its figure):
 
 Open without a row:
 
-- The strip's sign-off runs of both revisions count as changed since the
-  bank's kept bit, because the strip's bench holds the banks' RTL, and were
-  not repeated; both tops' checks of levels fail on them (SIGNOFF FAIL).
+- The final drop's strip run counts as changed since the bank's kept bit,
+  because the strip's bench holds the banks' RTL, and was not repeated; the
+  base strip's was (run 64), after the base top's run. Both tops' checks of
+  levels therefore failed (SIGNOFF FAIL).
 
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
