@@ -74,11 +74,9 @@ ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps.
 Continuous integration (`.ci/run`) ran on a clean clone of commit cb483d3
 with an empty HOME and failed after 38.4 minutes in the exception checks'
 self-test: the bad bank netlist named a flop that layout run 63 no longer
-made a chain head. Commit 643fc3c names the present head, and `make
-ci-layout-checks` then passed in that clone (23.9 minutes); the function
-checks had passed in the first run. The later commits change the final
-drop's finish stage alone (the base revision's layouts, which CI builds,
-come out the same byte for byte), views, records and documents.
+made a chain head. Commit 643fc3c names the present head. `.ci/run` then passed on a clean
+clone of commit 6f367ba in 48.4 minutes, with an empty HOME; the commits
+after it change records and documents alone.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
