@@ -28,10 +28,10 @@ help:
 	@echo "make bench       the testbench in the simulator, every run"
 	@echo "make model       the Murphi models (needs the Debian package rumur)"
 	@echo "make synth       synthesis of every level and revision"
-	@echo "make layout      every level of the base to GDS"
+	@echo "make layout      every level of one revision to GDS (REV=base or REV=final)"
 	@echo "make views       hand-off views of one revision (REV=base or REV=final)"
 	@echo "make checks      the project's own checks on the layouts"
-	@echo "make signoff     every level rebuilt, then the sign-off command and own checks"
+	@echo "make signoff     both revisions laid out, then the sign-off command and own checks"
 
 # ----------------------------------------------------------------------------
 # Layout of every level
@@ -117,15 +117,16 @@ ci:
 # One whole run at a time, the partitions first, since the top's check of
 # levels reads their runs, and the committed views are compared with those
 # just built. The own checks follow on the same layouts, with
-# flat timing on the netlists and parasitics of the sign-off runs. REV=final
-# takes the final drop's configurations, whose floorplan is compared with the
-# base revision's layout, and SIGNOFF_FLAGS=--release the release bars.
+# flat timing on the netlists and parasitics of the sign-off runs. Both
+# revisions are laid out whichever REV names, since the own checks compare
+# the final drop's floorplan with the base revision's. REV=final takes the
+# final drop's configurations and SIGNOFF_FLAGS=--release the release bars.
 SIGNOFF_SUFFIX := $(if $(filter final,$(REV)),-final)
 SIGNOFF_FLAGS  ?=
 
 signoff:
 	$(MAKE) layout REV=base
-	$(if $(filter final,$(REV)),$(MAKE) layout REV=final)
+	$(MAKE) layout REV=final
 	$(MAKE) views REV=$(REV)
 	$(MAKE) synth-cre_bank-base synth-cre_replication-base synth-cre_top-base \
 	  synth-cre_bank-final synth-cre_replication-final synth-cre_top-final

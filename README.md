@@ -333,13 +333,13 @@ created by make (on a development machine it is a link to a cache folder).
 |---|---|
 | `make ci` | the test command: what continuous integration runs (`.ci/run`): function checks at every level with mutants at the top, synthesis and layout of every level to GDS, the stage gate, the floorplan, scan shift, SLVT, reset and exception checks with their bad inputs, the equivalence of every laid-out netlist and the early constraint checks |
 | `make views REV=base` | hand-off views of one revision, `make views-keep` copies the small ones to `views/` |
-| `make signoff REV=final` | the layouts, views and whole sign-off runs of one revision, then the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff REV=final` | the layouts of both revisions, then the views and whole sign-off runs of the final drop and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of every level in both revisions |
-| `make layout` | every level of the base revision to GDS |
-| `make checks` | the own checks on the layouts |
-| `make signoff` | every level rebuilt, then the sign-off command on each, one at a time, and the own checks |
+| `make layout` | every level of the base revision to GDS (`REV=final`: the final drop) |
+| `make checks` | the own checks on the layouts of the revision that `REV` names; the floorplan comparison reads both revisions |
+| `make signoff` | the layouts of both revisions, since the own checks compare their floorplans, then the base revision's views, the sign-off command on each of its levels, one at a time, and the own checks |
 
 The final drop is built from the same sources with the define
 `CRE_FINAL_DROP` (`REV=final`).
