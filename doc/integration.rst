@@ -449,22 +449,20 @@ drop), and ``ID[15:8]`` gives the number of copy lanes.
 9.2 Known limits of the base revision
 -------------------------------------
 
-The base revision is not signed off at the top. Its last sign-off runs
-stand as follows:
+The base revision is not signed off at the top. Its last sign-off runs,
+made by ``make signoff`` on a clean checkout of commit 71a4861 with the
+figures of run 64, stand as follows:
 
-* The bank, on layout run 63 (run 64), passed every check but its mutant
-  score, 25 of 30 against 26, which the pending list holds (SIGNOFF OPEN):
-  one survivor changes the reset value of a job entry's kept bit, which no
+* The bank, on layout run 63, passed every check but its mutant score, 25
+  of 30 against 26, which the pending list holds (SIGNOFF OPEN): one
+  survivor changes the reset value of a job entry's kept bit, which no
   output can see, and the other four cannot be reached through the block's
   ports.
-* The replication, on layout run 57 (run 64), passed every check but its
-  outline goal, which the pending list holds (SIGNOFF OPEN).
-* The top, on layout run 63 (run 64), passed every check but its die-area
-  goal, which the pending list holds, and its check of levels (SIGNOFF
-  FAIL). The replication's bench holds the banks' RTL, so when the top ran,
-  the sign-off command counted the replication's earlier run as changed
-  since the bank's kept bit; the replication has run again since, the top
-  not.
+* The replication, on layout run 57, passed every check but its outline
+  goal, which the pending list holds (SIGNOFF OPEN).
+* The top, on layout run 63, passed every check but its die-area goal,
+  which the pending list holds, and its check of levels, which reads the
+  bank's and the replication's open items (SIGNOFF OPEN).
 
 The replication's strip keeps 383.616 um by 71.28 um (27,344 um2) against
 at most 20,716 um2, and the die keeps 167,228 um2 against at most
@@ -486,8 +484,9 @@ The final drop is laid out in the base revision's floorplan at every level
 (layout runs 57 and 63), and its floorplan equals the base's at every
 level (``make check-same-floorplan``). Its last sign-off runs read: bank
 SIGNOFF PASS (run 64), replication SIGNOFF OPEN on its outline goal alone
-(run 60, counted as changed since the bank's kept bit, as in section 9.2,
-and not repeated), and top SIGNOFF FAIL on its check of levels alone,
+(run 60, which the sign-off command counts as changed since the bank's
+kept bit, since the replication's bench holds the banks' RTL; not
+repeated), and top SIGNOFF FAIL on its check of levels alone,
 which fails on that replication run, with its die-area goal open (run 64).
 
 The other limits are these:

@@ -32,7 +32,11 @@ strip's clock pin by trial after routing and, in both revisions, repairs
 hold at the clocked inputs from the die's mean clock arrival, which flat
 timing takes as the ports' reference. Sign-off run 64 (`runs/signoff.rst`,
 section 16) covers the banks and the tops of both revisions on these
-layouts; the strip keeps its layouts of run 57 and its runs 60 and 62. Each
+layouts; the strip keeps its layouts of run 57 and its runs 60 and 62.
+`make signoff` on a clean checkout of commit 71a4861 laid out both
+revisions from an empty build folder, ran the base revision's levels whole
+with the figures of run 64, passed every own check and exited with 0 (3
+hours 24 minutes, `runs/signoff.rst`, section 17). Each
 ingress link keeps a pool of 16 word entries shared by its four banks
 (specification, section 3.1).
 
@@ -41,18 +45,18 @@ below.
 
 | Level | Base revision | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (29 passed), run 64, commit 6b3a828 | SIGNOFF PASS (30 passed), run 64, commit 83b1740 |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (28 passed), run 64, commit 44a4d2a | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
-| `cre_top` | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (28 passed, die-area goal open), run 64, commit 83f8871 | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (30 passed, die-area goal open), run 64, commit b989c67 |
+| `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (30 passed), `make signoff`, commit 71a4861 | SIGNOFF PASS (30 passed), run 64, commit 83b1740 |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (29 passed), `make signoff`, commit 71a4861 | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
+| `cre_top` | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the bank's and the strip's listed items (29 passed), `make signoff`, commit 71a4861 | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (30 passed, die-area goal open), run 64, commit b989c67 |
 
 **No top level is signed off.** These items stand in the way:
 
-- The tops' checks of levels fail on the strip's runs as they stood when
-  the tops ran: the strip's bench holds the banks' RTL, so the sign-off
-  command counted its runs as changed since the bank's kept bit. The base
-  strip has run again since (run 64, SIGNOFF OPEN on its outline goal
-  alone, 48 minutes), but the base top has not; the final drop's strip
-  and then its top still need a run each.
+- The final drop's top fails its check of levels on the final strip's
+  run 60, which the sign-off command counts as changed since the bank's
+  kept bit, since the strip's bench holds the banks' RTL. The final drop's
+  strip and then its top need a whole run each. The base revision's levels
+  ran whole in `make signoff` on commit 71a4861, and its top's check of
+  levels is open on the bank's and the strip's listed items alone.
 - The outline goals of the strip and the top are missed in both revisions
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
@@ -69,7 +73,9 @@ below.
 The project's own checks pass in both revisions on the sign-off runs'
 netlists and parasitics of run 64 (`make checks REV=base` and `REV=final`,
 with `CHECKS_FLAT_DATA=final`), flat timing included: base func setup +28.8
-ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps.
+ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps. The base revision's
+checks passed again, with the same figures, in `make signoff` on commit
+71a4861.
 
 Continuous integration (`.ci/run`) ran on a clean clone of commit cb483d3
 with an empty HOME and failed after 38.4 minutes in the exception checks'
@@ -86,8 +92,9 @@ The targets of the requirements are listed below for the base revision,
 with the figure measured and the run that made it. "Run 64" is the bank's
 and the top's sign-off runs of section 16 of `runs/signoff.rst` (bank:
 commit 6b3a828, top: commit 83f8871, layout 63) and the strip's (commit
-44a4d2a, layout 57), whose figures equal those of its run 62. Slack is at SS
-for setup and at FF for hold.
+44a4d2a, layout 57), whose figures equal those of its run 62; the base
+levels' runs in `make signoff` on commit 71a4861 (section 17) gave the same
+figures. Slack is at SS for setup and at FF for hold.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -226,9 +233,10 @@ Open (each is a row of `signoff/pending` with its figure):
 Open without a row:
 
 - The final drop's strip run counts as changed since the bank's kept bit,
-  because the strip's bench holds the banks' RTL, and was not repeated; the
-  base strip's was (run 64), after the base top's run. Both tops' checks of
-  levels therefore failed (SIGNOFF FAIL).
+  because the strip's bench holds the banks' RTL, and was not repeated, so
+  the final top's check of levels fails (SIGNOFF FAIL). The base levels
+  ran again in `make signoff` on commit 71a4861, where the base top's check
+  of levels is open on the listed items alone.
 
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
