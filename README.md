@@ -77,12 +77,9 @@ ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps. The base revision's
 checks passed again, with the same figures, in `make signoff` on commit
 71a4861.
 
-Continuous integration (`.ci/run`) ran on a clean clone of commit cb483d3
-with an empty HOME and failed after 38.4 minutes in the exception checks'
-self-test: the bad bank netlist named a flop that layout run 63 no longer
-made a chain head. Commit 643fc3c names the present head. `.ci/run` then passed on a clean
-clone of commit 6f367ba in 48.4 minutes, with an empty HOME; the commits
-after it change records and documents alone.
+Continuous integration (`.ci/run`) passed on a clean clone of commit
+11d243d in 38.5 minutes, with an empty HOME; the commit after it changes
+this paragraph alone.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
 of commit c6a9a99 on layouts 46 to 53 are recorded in
