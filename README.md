@@ -193,7 +193,10 @@ Closed:
   buffer input ports meeting logic and delay the APB chain's scan input. In
   the final drop they may also delay the banks' clock pins (none in run 63)
   and build the clocked input paths from SLVT cells
-  (`flow/cre_top/eco.tcl`).
+  (`flow/cre_top/eco.tcl`). The final drop's delay of the egress credit
+  registers' clocks, which layout run 63 no longer needs, is parked in
+  `flow/cre_top/parked/credit_clocks.tcl`, outside the build and
+  continuous integration; it runs at commit b6d9138.
 - Clock plan of the die: each buffer in front of a partition's clock pin is
   chosen by trial from a list, so partitions early at SS and on time at FF
   align (base top within 6.0 ps at SS and 12.1 ps at FF before routing,
