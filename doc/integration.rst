@@ -223,20 +223,22 @@ Pin     Straps  Width    Pitch            First strap (x)      Extent (y)
 The block's static IR drop budget is 3% per rail, measured from its M7 pins:
 1.5% in the top level and 1.5% in a partition. The drop in the chip's grid
 down to those pins is outside that budget. The worst static drop of each
-rail in the newest whole sign-off run of each level is listed below.
+rail in the newest whole sign-off run of each level (``make signoff`` on
+commit 71a4861 for the base revision and ``make signoff REV=final`` on
+commit b23270b for the final drop) is listed below.
 
 =========================== ========== ======== ========
 Level                       Layout run VDD      VSS
 =========================== ========== ======== ========
-``cre_bank``, base          46         0.94%    0.89%
-``cre_replication``, base   46         0.41%    0.49%
-``cre_top``, base           48         1.09%    1.10%
-``cre_bank``, final         52         0.94%    0.89%
-``cre_replication``, final  51         0.41%    0.49%
-``cre_top``, final          53         1.12%    1.13%
+``cre_bank``, base          63         0.94%    0.89%
+``cre_replication``, base   57         0.41%    0.49%
+``cre_top``, base           63         1.09%    1.10%
+``cre_bank``, final         63         0.94%    0.89%
+``cre_replication``, final  57         0.41%    0.49%
+``cre_top``, final          63         1.13%    1.14%
 =========================== ========== ======== ========
 
-The bank and the top together drop at most 2.03% on ``VDD`` in the base
+The bank and the top together drop at most 2.02% on ``VDD`` in the base
 revision and 2.06% in the final drop, the largest sums of a partition
 and the top (``make -f scripts/checks.mk check-ir-split``).
 
@@ -482,12 +484,12 @@ The other limits are these:
 
 The final drop is laid out in the base revision's floorplan at every level
 (layout runs 57 and 63), and its floorplan equals the base's at every
-level (``make check-same-floorplan``). Its last sign-off runs read: bank
-SIGNOFF PASS (run 64), replication SIGNOFF OPEN on its outline goal alone
-(run 60, which the sign-off command counts as changed since the bank's
-kept bit, since the replication's bench holds the banks' RTL; not
-repeated), and top SIGNOFF FAIL on its check of levels alone,
-which fails on that replication run, with its die-area goal open (run 64).
+level (``make check-same-floorplan``). Its last sign-off runs, made by
+``make signoff REV=final`` on a clean checkout of commit b23270b with the
+figures of runs 60 and 64, read: bank SIGNOFF PASS, replication SIGNOFF
+OPEN on its outline goal alone, which the pending list holds, and top
+SIGNOFF OPEN on its die-area goal, which the pending list holds, and its
+check of levels, which reads the replication's open goal.
 
 The other limits are these:
 

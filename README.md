@@ -30,52 +30,47 @@ revisions were laid out again on it (layout run 63,
 `runs/run63_kept_bit.rst`); the tops' finish stage now also steps the
 strip's clock pin by trial after routing and, in both revisions, repairs
 hold at the clocked inputs from the die's mean clock arrival, which flat
-timing takes as the ports' reference. Sign-off run 64 (`runs/signoff.rst`,
-section 16) covers the banks and the tops of both revisions on these
-layouts; the strip keeps its layouts of run 57 and its runs 60 and 62.
-`make signoff` on a clean checkout of commit 71a4861 laid out both
-revisions from an empty build folder, ran the base revision's levels whole
-with the figures of run 64, passed every own check and exited with 0 (3
-hours 24 minutes, `runs/signoff.rst`, section 17). Each
-ingress link keeps a pool of 16 word entries shared by its four banks
-(specification, section 3.1).
+timing takes as the ports' reference; the strip keeps its layout of run
+57. `make signoff` laid out both revisions from an empty build folder on a
+clean checkout, ran every level of one revision whole, passed every own
+check and exited with 0: the base revision on commit 71a4861 (3 hours 24
+minutes, `runs/signoff.rst`, section 17) and the final drop, with
+`--record`, on commit b23270b (2 hours 40 minutes, section 18). Both gave
+the figures of sign-off runs 60 and 64 (sections 14 and 16), on which the
+run table `runs/signoff.csv` stands. Each ingress link keeps a pool of 16
+word entries shared by its four banks (specification, section 3.1).
 
 The verdicts of the last whole sign-off run of each level are listed
 below.
 
 | Level | Base revision | Final drop |
 |---|---|---|
-| `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (30 passed), `make signoff`, commit 71a4861 | SIGNOFF PASS (30 passed), run 64, commit 83b1740 |
-| `cre_replication` | SIGNOFF OPEN on its outline goal alone (29 passed), `make signoff`, commit 71a4861 | SIGNOFF OPEN on its outline goal alone (30 passed), run 60, commit d9a2927; counted as changed since the bank's kept bit, not repeated |
-| `cre_top` | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the bank's and the strip's listed items (29 passed), `make signoff`, commit 71a4861 | SIGNOFF FAIL on its check of levels alone, which finds the strip's run changed since (30 passed, die-area goal open), run 64, commit b989c67 |
+| `cre_bank` | SIGNOFF OPEN on its listed mutant score alone (30 passed), `make signoff`, commit 71a4861 | SIGNOFF PASS (30 passed), `make signoff REV=final`, commit b23270b |
+| `cre_replication` | SIGNOFF OPEN on its outline goal alone (29 passed), `make signoff`, commit 71a4861 | SIGNOFF OPEN on its outline goal alone (30 passed), `make signoff REV=final`, commit b23270b |
+| `cre_top` | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the bank's and the strip's listed items (29 passed), `make signoff`, commit 71a4861 | SIGNOFF OPEN on its die-area goal and its check of levels, which reads the strip's listed outline goal (30 passed), `make signoff REV=final`, commit b23270b |
 
 **No top level is signed off.** These items stand in the way:
 
-- The final drop's top fails its check of levels on the final strip's
-  run 60, which the sign-off command counts as changed since the bank's
-  kept bit, since the strip's bench holds the banks' RTL. The final drop's
-  strip and then its top need a whole run each. The base revision's levels
-  ran whole in `make signoff` on commit 71a4861, and its top's check of
-  levels is open on the bank's and the strip's listed items alone.
 - The outline goals of the strip and the top are missed in both revisions
   (`signoff/pending`): the strip keeps 383.616 x 71.28 um against the 54.0
   um of the specification's 51%, since no trial at 54.0 um came near a
   routable strip (`runs/run38_strip_outline.rst`), and the die's height
-  follows the strip. Three attempts were made; the tops' checks of levels
-  read the strip's OPEN for the same reason.
+  follows the strip. Three attempts were made.
 - The base revision's bank catches 25 of 30 mutants against 26
   (`signoff/pending`). Its draw on the kept-bit RTL holds the reset value of
   one entry's kept bit, which no output can see, beside the four survivors
   of the earlier draws, which the block's ports cannot reach either
   (`doc/verification.rst`, section 3.8). The final drop's bank passes with
   26 of 30.
+- The tops' checks of levels read the partitions' runs and are open on
+  these listed items alone: in the base revision the bank's mutant score
+  and the strip's outline goal, in the final drop the strip's outline goal.
 
 The project's own checks pass in both revisions on the sign-off runs'
-netlists and parasitics of run 64 (`make checks REV=base` and `REV=final`,
-with `CHECKS_FLAT_DATA=final`), flat timing included: base func setup +28.8
-ps and hold +2.6 ps, final drop +10.6 ps and +8.2 ps. The base revision's
-checks passed again, with the same figures, in `make signoff` on commit
-71a4861.
+netlists and parasitics (`make checks REV=base` and `REV=final`, with
+`CHECKS_FLAT_DATA=final`, in `make signoff` on commits 71a4861 and
+b23270b), flat timing included: base func setup +28.8 ps and hold +2.6 ps,
+final drop +10.6 ps and +8.2 ps.
 
 Continuous integration (`.ci/run`) passed on a clean clone of commit
 11d243d in 38.5 minutes, with an empty HOME; the commit after it changes
@@ -116,7 +111,9 @@ figures. Slack is at SS for setup and at FF for hold.
 
 The final drop's targets are listed below in the same way. "Run 64" is the
 bank's (commit 83b1740) and the top's (commit b989c67) sign-off runs on
-layout 63, and "run 60" the strip's (commit d9a2927, layout 57).
+layout 63, and "run 60" the strip's (commit d9a2927, layout 57); the
+final drop's runs in `make signoff REV=final` on commit b23270b (section
+18) gave the same figures and wrote the same rows of `runs/signoff.csv`.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -231,12 +228,6 @@ Open (each is a row of `signoff/pending` with its figure):
   through the block's ports (`doc/verification.rst`, section 3.8).
 
 Open without a row:
-
-- The final drop's strip run counts as changed since the bank's kept bit,
-  because the strip's bench holds the banks' RTL, and was not repeated, so
-  the final top's check of levels fails (SIGNOFF FAIL). The base levels
-  ran again in `make signoff` on commit 71a4861, where the base top's check
-  of levels is open on the listed items alone.
 
 - The final run fails at 4 and 2 copy lanes (`make bench-final-lanes`,
   `doc/verification.rst`, section 2.5): its per-link class checks were
