@@ -73,7 +73,7 @@ b23270b), flat timing included: base func setup +28.8 ps and hold +2.6 ps,
 final drop +10.6 ps and +8.2 ps.
 
 Continuous integration (`.ci/run`) passed on a clean clone of commit
-11d243d in 38.5 minutes, with an empty HOME; the commit after it changes
+22cc7c3 in 34.9 minutes, with an empty HOME; the commit after it changes
 this paragraph alone.
 
 **Release 1.0** (commit 14aa7b0) stays the last release: its sign-off runs
